@@ -1,0 +1,1005 @@
+..
+   ===========================================================================
+   plan.rst : Coshocton-GFR block specification
+   ===========================================================================
+
+===========================
+Coshocton-GFR specification
+===========================
+
+
+1 Design
+========
+
+Coshocton-GFR decapsulates the GTP-U traffic of one 400GbE tap port and marks
+every inner packet with the subscriber that owns its tunnel. The MAC's stream
+enters on a 512-bit AXI4-Stream. The block removes the outer Ethernet, IP, UDP
+and GTP-U headers with their extension headers, keeps the QFI, reassembles
+fragmented IPv4 datagrams at the outer and at the inner level, and looks the
+tunnel endpoint identifier (TEID) up in a hashed table of 1,024 tunnels. The
+inner packet leaves on a 512-bit AXI4-Stream with a 64-bit TUSER that carries
+the subscriber index, the QFI, the TEID and flags. Byte and packet counts are
+kept for each of the 1,024 subscribers. Session events arrive on a 128-bit
+valid/ready control-plane port, and configuration, counters and records are
+reached through a request/acknowledge register port. What is seen at the ports
+and registers is specified in the Coshocton-GFR interface specification.
+
+The block is one flat level, top module ``gfr``, implemented in ASAP7 with
+about 50,000 instances and eight ``fakeram_256x128`` macros. The core clock
+runs at 1.171875 GHz in R400 mode, which is 1.5 times the 781.25 MHz word rate
+of 400GbE on 512 bits, and at 585.9375 MHz in R200 mode. The pipeline takes
+one beat per cycle and one packet every two cycles. The number of reassembly
+contexts is the parameter ``REASM_CONTEXTS`` of ``gfr``. It is 16, values from
+8 to 32 are accepted, and the line rate does not depend on it. It moves the
+area more than any other choice.
+
+The units are listed below in data-flow order, from the west edge to the east
+edge. Instance names are fixed, because the floorplan scripts find cells by
+them.
+
+=========== =========== =============== ==================================================
+Instance    Module      Clocks          Function
+=========== =========== =============== ==================================================
+u_ingress   gfr_ingress core            Port registers, skid buffer, spacing rule, discard after a core reset
+u_parser    gfr_parser  core            Header parse and packet class
+u_aligner   gfr_aligner core            Removal of the outer headers by a two-stage funnel shift
+u_reasm     gfr_reasm   core            Fragment store, contexts, timeout scan, replay and merge
+u_teid      gfr_teid    core            TEID lookup in two hashed ways and a 16-entry stash
+u_update    gfr_update  cp, core        Event FIFO, create, modify and delete sequencer, stash relocation
+u_egress    gfr_egress  core            TUSER assembly, output port registers, record update requests
+u_record    gfr_record  core            Read-modify-write of the 1,024 subscriber records
+u_regs      gfr_regs    reg, core       Register port, counters, record read, rate-switch sequencer
+u_clkctl    gfr_clkctl  all             Rate switch, scan clock muxes, reset synchronizers
+=========== =========== =============== ==================================================
+
+Shared field positions and sizes are ``localparam`` values in
+``rtl/gfr_params.vh``, which every unit includes inside its module body.
+
+
+2 Pipeline
+==========
+
+2.1 Internal stream
+-------------------
+
+Every unit boundary carries the same beat bundle. Its signals take the prefix
+of the stage that drives them (``ing_``, ``prs_``, ``aln_``, ``rsm_`` and
+``tid_``). The bundle is given in the following table.
+
+========== ======= ===========================================================
+Signal     Width   Meaning
+========== ======= ===========================================================
+valid      1       The beat is valid in this cycle
+data       512     Byte 0 in bits 7:0, first on the wire
+keep       64      Byte enables, contiguous from byte 0
+sop        1       First beat of a packet
+eop        1       Last beat of a packet
+err        1       MAC error, meaningful with eop
+desc       190     Packet descriptor, valid with sop (from the parser on)
+========== ======= ===========================================================
+
+At every boundary two beats with ``valid`` and ``sop`` are at least two cycles
+apart, so a one-beat packet is followed by an idle cycle or by a beat that
+does not start a packet. This spacing rule leaves every other cycle of the
+TEID macros to the update engine and keeps the record updater at one update
+per two cycles. Every unit checks the spacing of its input with an immediate
+assertion.
+
+2.2 Head segment and hold
+-------------------------
+
+The ingress, the parser, the aligner and the store side of the reassembler
+form the head segment, which can hold. Everything below the reassembler's
+merge point (u_teid, u_record and u_egress) is a valid-qualified pipeline of
+fixed latency that never stalls, and the analytics neighbour accepts every
+beat, so the output has no TREADY.
+
+The merge drives ``head_hold`` from a register. While it is 1, every
+head-segment stage keeps its registers through its stage clock-gate enable,
+and u_ingress keeps arriving beats in its skid buffer, which makes
+``s_axis_tready`` fall. The merge has a two-beat skid of its own that absorbs
+the beats already in flight when the hold rises.
+
+2.3 Packet descriptor
+---------------------
+
+The parser produces one descriptor for each packet, and the aligner and the
+reassembler pass it on. Its fields and their positions in the 190-bit vector
+are as follows.
+
+====== ===== ===== ===========================================================
+Field  LSB   Width Meaning
+====== ===== ===== ===========================================================
+cls    0     3     Packet class (see below)
+strip  3     7     Leading bytes the aligner removes (outer headers of GPDU and GPDU_IFRAG, else 0)
+rhdr   10    7     Header bytes the replay removes from a stored piece
+teid   17    32    GTP-U TEID (GPDU, GPDU_IFRAG, OFRAG_FIRST)
+qfi    49    6     QFI from a PDU session container, else 0
+fkey   55    88    Source, destination, identification and protocol of the fragmented IPv4 header
+foff   143   13    Fragment offset in 8-byte units
+fmf    156   1     More-fragments flag
+flen   157   16    Fragment payload bytes (total length less the IPv4 header)
+slen   173   16    Bytes to store
+ifrag  189   1     OFRAG_FIRST whose inner packet is itself an IPv4 fragment
+====== ===== ===== ===========================================================
+
+The field ``rhdr`` holds, for an outer fragment, the Ethernet header and the
+outer IPv4 header, and for OFRAG_FIRST also the UDP and GTP-U headers with the
+extension headers. For an inner fragment it holds the inner IPv4 header. The
+field ``slen`` is the inner IPv4 total length for GPDU_IFRAG, and the Ethernet
+header length plus the outer IPv4 total length for an outer fragment. The
+field ``fkey`` holds the source address in bits 31:0, the destination in bits
+63:32, the identification in bits 79:64 and the protocol in bits 87:80.
+
+The classes are encoded as follows.
+
+===== ============== =========================================================
+Code  Class          Packet
+===== ============== =========================================================
+0     PASS           Anything that is not a G-PDU handled below
+1     GPDU           G-PDU whose inner packet is not a fragment
+2     GPDU_IFRAG     G-PDU whose inner IPv4 packet is a fragment
+3     OFRAG_FIRST    First outer IPv4 fragment of a G-PDU, all headers inside it
+4     OFRAG_NEXT     Outer IPv4 fragment at a non-zero offset
+===== ============== =========================================================
+
+
+3 Units
+=======
+
+3.1 u_ingress
+-------------
+
+The ingress registers the ``s_axis_*`` inputs at the port and puts the beats
+into a two-beat skid buffer. Because ``s_axis_tready`` is a flop, it cannot
+see the ``tlast`` of a one-beat frame in time to stop the next frame, so the
+spacing rule is applied at the skid output, which inserts one idle cycle after
+a one-beat packet. ``s_axis_tready`` falls whenever the skid buffer holds a
+beat that it cannot pass on, and also while the core is in reset or its sweep
+is running, while ``rate_hold`` is set (applied at a packet boundary), and
+while the ingress is discarding.
+
+The flag ``in_pkt`` is set by an accepted beat without ``tlast`` and cleared
+by ``tlast``. It is reset only by ``core_por``. If it is set when a core reset
+begins, the ingress discards the accepted beats up to and including the next
+``tlast`` after the reset, and counts them. The unit sends the pulses
+``st_rx_packet``, ``st_rx_mac_error`` and ``st_discarded_beat`` to u_regs and
+reports ``ingress_busy`` while it holds a beat.
+
+3.2 u_parser
+------------
+
+The parser classifies each packet from its first 128 bytes, which are the
+first two beats. The classification rules are given in the interface
+specification, section 5.1. The first beat is held until the second has been
+seen, so the descriptor is complete with ``sop``. A packet whose headers end
+beyond byte 127 is PASS. Checksums are not checked. The parser sends
+``st_not_gtp`` for each PASS packet and reports ``prs_busy``.
+
+3.3 u_aligner
+-------------
+
+The aligner removes ``strip`` leading bytes (0 to 127) with a 1024-to-512-bit
+funnel shift in two registered stages, and packs the following beats. A beat
+that becomes empty is dropped and ``eop`` moves to the beat before it. With
+``strip`` = 0 the beats pass unchanged. The shift select fans out to 512 bits,
+so it is registered and replicated for each 64-bit lane.
+
+3.4 u_reasm
+-----------
+
+The reassembler has a store side, a context table, a timeout scanner, a replay
+engine and a merge.
+
+The store side matches each fragment against the contexts by the key {level,
+TEID for the inner level, source, destination, identification, protocol}. A
+new key takes a free context. A piece needs ``ceil(slen / 128)`` chunks of its
+own in the fragment buffer. A piece that finds no free context, or not enough
+free chunks, passes through at once and is flagged. Stored fragments stop at
+the store point and do not cross the merge themselves. An inner fragment is
+stored from its inner IPv4 header, after the aligner has removed the outer
+headers. An outer fragment is stored whole. The first outer fragment is parsed
+in full on arrival, and its TEID, QFI and header lengths are kept in the
+context.
+
+A context completes when its last piece (MF = 0) has arrived and its pieces
+cover the datagram without gap or overlap. The replay engine then reads the
+pieces in offset order, removes ``rhdr`` bytes from each and concatenates
+them. Every header length that is removed is even (Ethernet with 0 to 2 tags
+is 14, 18 or 22 bytes, the others are multiples of 4), so the concatenation
+works in 2-byte units, which keeps the shifter at 32 positions. For an inner
+datagram the engine rewrites the IPv4 total length, clears MF and the offset
+and corrects the header checksum. A context that times out, takes a piece with
+a MAC error, meets an overlap or a ninth piece is replayed piece by piece in
+arrival order instead.
+
+The timeout scanner ages the contexts in units of 256 core cycles against
+``timeout_units``. No new replay starts while ``replay_block`` is set.
+
+The merge joins the replay to the main stream in the cycles that stored
+fragments leave empty. A non-fragment packet that reaches the merge while a
+replay owns it raises ``head_hold``. The spacing rule is applied again at the
+merge output, because a replayed datagram could otherwise start one cycle
+after a one-beat packet. The merge output carries the ``rsm_*`` bundle with
+``rsm_lookup``, ``rsm_teid``, ``rsm_qfi`` and ``rsm_flags`` (the TUSER flag
+bits NOT_GTP, REASSEMBLED, FRAG_PASS, FRAG_REPLAY, INNER_FRAG and OUTER_FRAG).
+The unit reports ``reasm_busy`` while the merge or the replay has a packet
+open or beats in flight, ``contexts_used`` and ``chunks_free``, and sends the
+pulses ``st_reasm_done``, ``st_piece_replayed`` and ``st_frag_passed``.
+
+3.5 u_teid
+----------
+
+For a packet with ``rsm_lookup`` = 1, u_teid hashes the TEID for both ways,
+reads both bucket macros in one cycle, compares the six stored quotients and
+the sixteen stash TEIDs, and selects the subscriber of the matching entry.
+Its output adds ``tid_sub``, ``tid_hit`` and the HIT or MISS flag to the
+stream. The latency from the ``rsm_*`` input to the ``tid_*`` output is fixed.
+The unit also sweeps its macros after a core reset and sends the pulses
+``st_gpdu_hit`` and ``st_teid_miss``.
+
+u_teid and u_update share the bucket macros through the signals in the
+following table, all on the core clock.
+
+================ ========= ====================================================
+Signal           Direction Meaning
+================ ========= ====================================================
+lookup_next      to upd    A lookup reads both macros in the next cycle, which the update engine must leave free
+upd_rd           to teid   Read both macros in this cycle
+upd_rd_bucket0   to teid   Bucket index for way 0 (8 bits)
+upd_rd_bucket1   to teid   Bucket index for way 1 (8 bits)
+upd_rd_valid     to upd    The read words are valid, two cycles after ``upd_rd``
+upd_rd_word0/1   to upd    The read words, registered (128 bits each)
+upd_wr           to teid   Write one macro in this cycle
+upd_wr_way       to teid   Way to write
+upd_wr_bucket    to teid   Bucket index (8 bits)
+upd_wr_word      to teid   Word to write (128 bits)
+stash_wr         to teid   Write one stash entry
+stash_wr_idx     to teid   Stash index (4 bits)
+stash_wr_entry   to teid   Entry {valid, sub[9:0], teid[31:0]}
+stash_all        to upd    The sixteen stash entries (16 x 43 bits)
+teid_sweep_done  out       The bucket sweep after a core reset has ended
+================ ========= ====================================================
+
+3.6 u_update
+------------
+
+The update engine holds the asynchronous event FIFO from the cp domain to the
+core (gray pointers, depth 8, each entry holding the opcode, the subscriber
+and the TEID), drives ``cp_ready``, and applies the events one at a time. An
+event reads both buckets, searches them and the stash for its TEID, and then
+writes one way or one stash entry. The search serves as the duplicate check of
+a create, which overwrites an existing entry in place. ``cp_ready`` is 0 while
+either half of the FIFO is in reset, while the FIFO is full, and until the
+sweep after a core reset has ended.
+
+When no event is waiting and the stash is not empty, the engine tries to move
+stash entries into their buckets, one at a time. An entry moves into a free
+slot of either of its buckets (write the slot, then clear the stash entry), or
+a resident entry of one of those buckets moves to a free slot of its own other
+bucket first (copy it, then overwrite its old slot with the stash entry, then
+clear the stash entry). The bucket and the quotient give back the resident
+entry's TEID, because both hash functions are invertible. An arriving event
+waits at most until the current move step ends.
+
+The engine sends the pulses ``st_create_ok``, ``st_create_rejected``,
+``st_modify_miss``, ``st_delete_miss`` and ``st_event_bad``, and reports
+``stash_count`` and ``stash_peak``.
+
+3.7 u_egress
+------------
+
+The egress holds the output port registers and assembles TUSER. It counts the
+bytes of each packet (the sum of ``keep`` over its beats) and, at ``eop`` of a
+packet with HIT and without MAC error, sends a record update to u_record
+(``rec_upd``, ``rec_upd_sub[9:0]``, ``rec_upd_bytes[15:0]``), at most one per
+two cycles. The flag ``out_pkt`` is set while a packet is open at the port and
+is reset only by ``core_por``. If it is set when a core reset begins, the
+egress closes the open packet after the reset with one TRUNCATED beat before
+any other beat. The unit reports ``egress_busy`` and sends ``st_tx_packet``.
+
+3.8 u_record
+------------
+
+The record updater keeps the 1,024 subscriber records in two banks and adds
+each update by read-modify-write (section 4.4). Register reads arrive as
+``rec_rd_req`` with ``rec_rd_idx[9:0]`` and are answered by ``rec_rd_ack``
+with ``rec_rd_data[63:0]`` = {packets[23:0], bytes[39:0]}. The unit sweeps its
+macros after a core reset and reports ``rec_sweep_done``.
+
+3.9 u_regs
+----------
+
+The register unit has a reg half on ``reg_clk_t`` and a core half on
+``core_clk``. The reg half runs the four-phase port, answers ID and RATE_SEL
+itself, and passes every other access to the core half through a toggle
+handshake. The core half holds TIMEOUT, the counters, the record read proxy
+with its 64-bit holding register, and the rate-switch sequencer (section 5.5).
+It drives ``rate_sel`` to u_clkctl (reset only by ``core_por``),
+``rate_hold`` to u_ingress, ``replay_block`` to u_reasm and
+``timeout_units``.
+
+The counters are 32 bits wide, wrap, and are cleared by a core reset. Each is
+fed by one-cycle pulses from one unit, as listed below.
+
+================== ======================== ===============
+Register           Pulse                    Unit
+================== ======================== ===============
+RX_PACKETS         st_rx_packet             u_ingress
+TX_PACKETS         st_tx_packet             u_egress
+GPDU_HIT           st_gpdu_hit              u_teid
+TEID_MISS          st_teid_miss             u_teid
+NOT_GTP            st_not_gtp               u_parser
+MAC_ERROR          st_rx_mac_error          u_ingress
+REASM_DONE         st_reasm_done            u_reasm
+PIECES_REPLAYED    st_piece_replayed        u_reasm
+FRAG_PASSED        st_frag_passed           u_reasm
+CREATE_OK          st_create_ok             u_update
+CREATE_REJECTED    st_create_rejected       u_update
+MODIFY_MISS        st_modify_miss           u_update
+DELETE_MISS        st_delete_miss           u_update
+EVENT_BAD          st_event_bad             u_update
+DISCARDED_BEATS    st_discarded_beat        u_ingress
+================== ======================== ===============
+
+3.10 u_clkctl
+-------------
+
+The clock and reset unit contains the rate switch, the three scan clock muxes
+and the reset synchronizers (sections 5 and 6). It takes ``rate_sel`` as a
+core-domain level and synchronizes it into both PLL domains. It reports the
+raw leg enables ``rate_leg_a_on`` and ``rate_leg_b_on``, which their users
+synchronize. Kit cells are used only through the wrappers in the following
+table.
+
+================== ========================================= =================
+Wrapper            Cell                                      Use
+================== ========================================= =================
+gfr_clk_gate       ICGx2_ASAP7_75t_SL (SE tied 0)            Leg gate of the rate switch
+gfr_clk_or         OR2x2_ASAP7_75t_SL                        Joins the two legs
+gfr_clk_mux        AO22x2_ASAP7_75t_SL with INVx2 on select  Scan clock mux
+gfr_sync           two flops, parameter WIDTH                Level synchronizer
+gfr_rst_sync       two flops                                 Reset synchronizer
+gfr_sram_256x128   fakeram_256x128 (instance ``u_macro``)    Every SRAM
+================== ========================================= =================
+
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+Every memory is a ``fakeram_256x128`` behind ``gfr_sram_256x128``. The macro
+is 16.72 x 84 um, single-ported, with its signal pins along one long edge on
+M4 and the clock and control pins at the top. Its read data is valid only in
+the cycle after the read, so it is always registered in that cycle. It has no
+write mask, so every partial update is a read-modify-write of the whole word.
+The macro has a typical timing view only, so it carries a 10% derate, and
+every figure that depends on it is an estimate. The eight macros are used as
+follows.
+
+================= ================== ============================================
+Memory            Instances          Word
+================= ================== ============================================
+Fragment buffer   u_reasm.u_buf0..3  128-bit lane of a beat (buf0 bits 127:0 to buf3 bits 511:384)
+TEID buckets      u_teid.u_bucket0/1 Three 35-bit entries, one macro per hash way
+Records           u_record.u_bank0/1 Two 64-bit records, bank = subscriber bit 0
+================= ================== ============================================
+
+4.2 Fragment buffer
+-------------------
+
+The four buffer macros share one address and act as one memory of 256 beats.
+The buffer is divided into 128 chunks of two beats (128 bytes), 16 KB in all.
+Each cycle the buffer performs one access. A store write always wins, and the
+replay reads in the cycles that stores leave free, so a replayed packet can
+contain idle cycles. The buffer is not swept after a reset, because a chunk is
+read only after it has been written.
+
+4.3 TEID buckets and stash
+--------------------------
+
+Each way hashes the 32-bit TEID T with its own invertible function, as given
+below. All shifts are logical and truncate to 32 bits.
+
+===== ======================================================================
+Way   Function
+===== ======================================================================
+0     x = T, x ^= x << 13, x ^= x >> 17, x ^= x << 5, h0 = x ^ 0x9E3779B9
+1     x = T ^ 0x7F4A7C15, x ^= x >> 16, x ^= x << 9, x ^= x >> 11, x ^= x << 3, h1 = x
+===== ======================================================================
+
+Bits 7:0 of the hash select the bucket and bits 31:8 (the quotient) are
+stored, so the bucket and the quotient give back the TEID. A bucket word holds
+three entries, entry k in bits 35k+34 to 35k as {valid, sub[9:0],
+quotient[23:0]}, with bits 127:105 at 0. The two ways hold 1,536 slots for
+1,024 tunnels (67% load), and a 16-entry stash of {valid, sub[9:0], teid[31:0]}
+in flops takes what the buckets cannot. A lookup hits when a valid entry of
+bucket h0 in way 0 or bucket h1 in way 1 holds the quotient, or a valid stash
+entry holds the TEID. The subscriber is the OR of the matching entries'
+subscriber fields, and at most one entry matches.
+
+A create goes into the bucket with fewer valid entries (way 0 on a tie, lowest
+free slot), else into the lowest free stash entry, and is rejected only when
+both buckets and the stash are full. The design review (DR-2) filled two ways
+of two-entry buckets with random TEIDs and saw the first rejection at a median
+of about 440 tunnels. With three entries per bucket and the stash, its fills
+of 1,024 tunnels rejected none and the stash peaked at 13.
+
+Lookups use at most every second cycle of each bucket macro, because packets
+start at most every second cycle. u_teid announces each lookup one cycle ahead
+with ``lookup_next``, and the update engine issues its reads and writes in the
+other cycles, and does not delay a lookup. A lookup whose bucket read came
+before an update write, but whose compare comes after it, takes the written
+word when its bucket index in that way matches. This hazard compare makes
+every event visible to a lookup whose compare stage is seven or more core
+cycles after the event leaves the FIFO.
+
+4.4 Subscriber records
+----------------------
+
+Subscriber s is kept in bank s[0], word s[9:2], half s[1] (bits 63:0 for half
+0, bits 127:64 for half 1). A record holds the byte count in bits 39:0 and the
+packet count in bits 63:40. Both counts wrap.
+
+Each bank has a fixed slot pattern, given in the following table.
+
+============ ===========================================================
+Cycle        Bank access
+============ ===========================================================
+Even         Read for the oldest queued update, or for a register read
+Odd          Write of the update read three cycles earlier
+============ ===========================================================
+
+Writing three cycles after the read keeps every write on the odd cycles, so
+back-to-back packets of one subscriber at cycles 0 and 2 both get their read
+slots. The word in flight is forwarded to a later read of the same word, so
+the select between the macro output and the in-flight register and the 40-bit
+add close in one cycle. A queue of four entries aligns each update to the read
+slot of its bank. A register read takes the next read slot of its bank and
+pushes the update it displaces into the queue. It waits only when the queue is
+full.
+
+4.5 Sweep
+---------
+
+After a core reset, u_teid and u_record write zero to every word of their two
+macros in parallel, which takes 256 core cycles (218.5 ns in R400 and 436.9 ns
+in R200). ``sweep_done`` is the AND of ``teid_sweep_done`` and
+``rec_sweep_done``. Until it is set, no port accepts a transfer and core
+register accesses wait.
+
+4.6 Macro port bandwidth
+------------------------
+
+The demand on each macro port at the highest traffic the line can offer is
+compared below with what the port gives.
+
+=============== ====================== =========================================================
+Macros          Port gives             Worst demand
+=============== ====================== =========================================================
+Buffer (4)      1 access per cycle     Store plus replay read, 1 beat per stored beat each, 0.83 at the 130-byte mix of section 7.2
+Buckets (2)     1 access per cycle     Lookups 0.5, and 2 accesses per event (one read of both, one write) in the other cycles
+Records (2)     0.5 read, 0.5 write    Updates at most 0.5 per cycle in all, so one bank can take every update
+=============== ====================== =========================================================
+
+The update engine has at least every second cycle of the bucket macros, which
+allows one event every four cycles at full lookup load. The event rate is set
+by the sequencer's own latency, and ``cp_ready`` paces the control plane.
+
+At the packet rate of the line (one packet every 2.2 cycles, section 7.1) a
+bank that takes every update still has one free read slot every 22 cycles,
+while register reads of records come at most once per register access, which
+takes several ``reg_clk`` cycles. The queue therefore drains between register
+reads.
+
+
+5 Clocks and modes
+==================
+
+5.1 Clocks
+----------
+
+The SDC clocks are defined on the ports of the same name, as listed below. No
+generated clock is created on the switch output.
+
+========= ============ ============ =========================================
+Clock     Frequency    Period (ns)  Reaches
+========= ============ ============ =========================================
+pll_a     1.171875 GHz 0.853333     Core tree in R400, its own leg in every mode
+pll_b     585.9375 MHz 1.706667     Core tree in R200, its own leg in every mode
+cp_clk    500 MHz      2.0          Write half of the event FIFO
+reg_clk   100 MHz      10.0         Reg half of u_regs
+scan_clk  100 MHz      10.0         Every scan flop in shift
+========= ============ ============ =========================================
+
+The setup uncertainty is 3% of the period (25.6 ps for pll_a, 51.2 ps for
+pll_b, 60 ps for cp_clk and 300 ps for reg_clk and scan_clk), and the hold
+uncertainty is 10 ps. The MAC and analytics neighbours run on the same PLL
+output as the core, so the wide buses have no crossing.
+
+5.2 Rate switch
+---------------
+
+``core_clk`` is ``scan_mode ? scan_clk : switch_out``, where ``switch_out`` is
+``pll_a_clk`` gated by enable ``en_a`` ORed with ``pll_b_clk`` gated by
+``en_b``. The select is synchronized into each PLL's domain by two flops on
+that PLL's clock. A leg is turned off on its own clock, and the other leg is
+enabled only after it has seen the first leg's enable off through two flops of
+its own. The ICG latches change the enable only while their clock is low, so
+the last pulse of the old leg and the first pulse of the new leg are whole.
+``core_clk`` stays low in between, and no pulse is shorter than half a pll_a
+period (427 ps). The gap lasts two to three cycles of each PLL, at most about
+8 ns.
+
+The switch's flops and the select are reset asynchronously to the pll_a leg
+(``en_a`` = 1, ``en_b`` = 0) only by the power-on reset, when ``core_rst_n``
+and ``reg_rst_n`` are low together. Both PLLs must run then. Because the
+forced change does not wait for either clock, a pulse of any width can appear
+on ``core_clk`` at that moment. Every flop is in reset then, and the reset
+that follows gives more than 100 clean pll_a edges.
+
+The ICGs, the OR and the scan mux are SLVT cells placed at the south end of
+the central gap next to the clock pins, with equal legs (section 9.6).
+
+5.3 Scan
+--------
+
+The three trees each have a scan mux at the root: ``core_clk`` after the rate
+switch, ``cp_clk_t = scan_mode ? scan_clk : cp_clk`` and ``reg_clk_t =
+scan_mode ? scan_clk : reg_clk``. Sixteen chains run from ``scan_in[15:0]`` to
+``scan_out[15:0]``. They are stitched in the layout, and ``scan_out`` is tied
+to 0 in the RTL. A chain never mixes flops of two trees. Synchronizers, reset
+synchronizers and the switch's own flops are not scanned. The chains are
+ordered by placement, because hold at the fast corner in shift rests on the
+same core tree. With about 10,000 flops a chain holds about 650, and one load
+takes about 6.5 us at 100 MHz.
+
+5.4 Modes
+---------
+
+The three SDC modes share one database and one clock tree. Each mode blocks
+the unused leg by case analysis on that leg's enable, and no mode sets an ICG
+enable to 1, so the clock-gating check of the leg in use stays timed. The
+modes are set as follows.
+
+====== ================================================= ==========
+Mode   Case analysis                                     Core clock
+====== ================================================= ==========
+R400   scan_mode = 0, scan_en = 0, en_b = 0              pll_a
+R200   scan_mode = 0, scan_en = 0, en_a = 0              pll_b
+shift  scan_mode = 1, scan_en = 1                        scan_clk
+====== ================================================= ==========
+
+5.5 Rate-switch sequence
+------------------------
+
+A write of RATE_SEL reaches the core half of u_regs as a level. When the
+requested leg differs from ``rate_sel``, the core half raises ``rate_hold``
+and ``replay_block``. u_ingress lowers ``s_axis_tready`` at the next packet
+boundary, and no new replay starts. When u_ingress, u_parser, u_aligner,
+u_reasm, u_teid and u_egress report empty (``pipe_busy`` = 0), u_regs changes
+``rate_sel`` and u_clkctl switches. The update engine need not be idle,
+because a stopped ``core_clk`` only pauses it. The hold stays until software
+writes RESUME, after the neighbours have switched. Stored fragments keep their
+contexts through the switch, and a context that times out meanwhile is
+replayed after RESUME. The order of the steps as seen from the ports and
+registers is given in the interface specification, section 8.
+
+
+6 Resets
+========
+
+6.1 Structure
+-------------
+
+The three reset inputs are asynchronous and active low. Each is synchronized
+into its domain by ``gfr_rst_sync`` (asynchronous assertion, release after two
+edges of the domain's clock). Functional flops use a synchronous, active-high
+reset, because no ASAP7 scan flop has an asynchronous one. Only the reset
+synchronizers and the switch's own flops are reset asynchronously.
+
+u_clkctl produces the resets in the following table.
+
+============= ========== ======================================================
+Output        Domain     Asserted by
+============= ========== ======================================================
+core_rst      core       core_rst_n
+core_por      core       core_rst_n and reg_rst_n low together (power-on)
+cp_rst        cp_clk_t   cp_rst_n
+reg_rst       reg_clk_t  reg_rst_n
+cp_rst_core   core       cp_rst_n
+core_rst_cp   cp_clk_t   core_rst_n
+reg_rst_core  core       reg_rst_n
+core_rst_reg  reg_clk_t  core_rst_n
+============= ========== ======================================================
+
+A reset on either side of a crossing resets both halves of it. The core half
+of the event FIFO is reset by ``core_rst`` or ``cp_rst_core``, and its cp half
+by ``cp_rst`` or ``core_rst_cp``. The core half of the register handshake is
+reset by ``core_rst`` or ``reg_rst_core``, and its reg half by ``reg_rst`` or
+``core_rst_reg``. The port behind a crossing stays not-ready until both halves
+are out of reset.
+
+6.2 What each reset clears
+--------------------------
+
+A reset of one domain alone leaves the rate unchanged, so the core clock keeps
+running on its leg during a core reset. What each reset clears and keeps is
+listed below.
+
+================ =================================================== ==================================================
+Reset            Clears                                              Keeps
+================ =================================================== ==================================================
+core_rst_n       All core state: pipeline, contexts and stored       rate_sel, the switch, in_pkt, out_pkt, the rate
+                 fragments (dropped, not replayed), stash, both      hold, the reg-domain registers
+                 table macros (swept), counters, TIMEOUT, the
+                 holding register, both halves of both crossings
+cp_rst_n         Both halves of the event FIFO (events not yet       TEID table, stash, the event being applied, all
+                 applied are lost)                                   core state
+reg_rst_n        Reg half of u_regs, both halves of the handshake    Core registers, counters, records, the rate
+                 (an access in progress is abandoned)
+Power-on         Everything above, the switch (to pll_a),
+                 rate_sel, RATE_SEL, in_pkt, out_pkt, the rate hold
+================ =================================================== ==================================================
+
+6.3 Minimum length
+------------------
+
+Every reset, alone or with others, must be held for at least 100 ns with all
+clocks running. The length must cover three things.
+
+The synchronous reset of a domain needs at least one edge of its clock while
+asserted. In 100 ns pll_a gives 117 edges, pll_b 58, cp_clk 50 and reg_clk
+10. A core reset that begins during a rate switch loses at most the 8 ns gap
+of section 5.2.
+
+The pipelines need one edge, because every valid flag and state flop is reset
+in parallel and datapath flops without reset are qualified by those flags.
+
+The crossings need the longest time. Each half resets at its first edge, and
+then the 2-flop synchronizers in the other half must flush the reset value of
+the sending half before that half leaves reset. The slowest case is a
+handshake toggle that flushes into the reg domain, which takes one core
+period for the sending half to reset plus three ``reg_clk`` periods for two
+edges and the phase, about 32 ns. The receiving half is in reset meanwhile,
+because its crossing reset was asserted asynchronously together with the
+sending half. A reset of 100 ns covers this three times over. The power-on
+reset also needs both PLLs running, because the switch is forced to pll_a
+(section 5.2).
+
+6.4 After a reset
+-----------------
+
+The core sweeps its table macros for 256 cycles after ``core_rst`` is
+released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
+``cp_ready`` are 0 and core register accesses wait.
+
+After a core reset in the middle of a packet, the input discards the rest of
+the packet up to its ``tlast`` and the output closes its open packet with a
+TRUNCATED beat, because ``in_pkt`` and ``out_pkt`` are reset only on power-on.
+Without this, the tail of a packet would be taken for a new packet and the
+analytics neighbour would see a packet without an end.
+
+
+7 Throughput
+============
+
+7.1 Packet and beat rate
+------------------------
+
+Frame lengths are counted without the FCS, which the MAC removes. On the wire
+each frame also takes 4 bytes of FCS, 8 bytes of preamble and 12 bytes of
+inter-frame gap. The smallest G-PDU is 70 bytes (Ethernet 14, IPv4 20, UDP 8,
+GTP-U 8 and an inner IPv4 header of 20), which is 94 bytes or 752 bits on the
+wire. At 400 Gb/s that is 531.9 million packets per second, one every 2.20
+core cycles in R400. One packet every two cycles gives 585.9 million packets
+per second, 10% more. In R200 both rates are halved.
+
+The following table gives the rates of single frame sizes at full 400GbE line
+rate.
+
+========== ============ ============== =============== ================
+Frame (B)  Beats        Mpackets/s     Cycles/packet   Beats/cycle
+========== ============ ============== =============== ================
+60         1            595.2          1.97            0.51
+65         2            561.8          2.09            0.96
+70         2            531.9          2.20            0.91
+130        3            324.7          3.61            0.83
+1514       24           32.5           36.0            0.67
+========== ============ ============== =============== ================
+
+The beat rate is highest at 65 bytes (0.96 beats per cycle), so one beat per
+cycle covers every frame size. Back-to-back minimum Ethernet frames (60 bytes)
+exceed one packet every two cycles by 1.6%. They are not GTP-U, and the
+ingress lowers ``s_axis_tready`` while such a run lasts. The bench measures
+the sustained beat and packet rates in the workload run (test=workload). The
+measured figure is given in the README.
+
+7.2 Reassembly rate
+-------------------
+
+Stored fragments leave the main stream at the store point and come back only
+as replay below it, so each fragment beat crosses the merge at most once. The
+buffer takes a write for each stored beat and a read for each replayed beat,
+which is the bound on fragment traffic. Stores and replays together need at
+most one access per cycle, so stored beats may fill at most half of the
+cycles. That allows at least 208.6 Gb/s of fragments at any frame size (the
+worst is 65 bytes, two beats each), 240.6 Gb/s of 130-byte fragments and
+300.4 Gb/s of 1,514-byte fragments. Half line rate is therefore covered at
+every size.
+
+The following table gives the beats per core cycle in R400 for two mixes. In
+each, half the line carries outer fragments of one size and the other half
+70-byte G-PDUs, whose inner packet is 20 bytes and takes one beat after the
+aligner. The old arrangement, with the replay entering at the ingress, is
+shown for comparison.
+
+=============================== =============== ===============
+Point                           1,514-byte mix  130-byte mix
+=============================== =============== ===============
+Ingress (all frames)            0.79            0.87
+Store point (after aligner)     0.56            0.64
+Buffer (store and replay)       0.67            0.83
+Merge point (G-PDUs and replay) 0.55            0.44
+Packets per cycle at ingress    0.24            0.37
+Merge with replay at ingress    1.12            1.28
+=============================== =============== ===============
+
+A 1,514-byte piece takes 12 chunks, so the buffer holds 10 such pieces, about
+615 ns of fragment traffic at 200 Gb/s. A 130-byte piece takes 2 chunks, and
+64 fit. The mixes are reassembled in full as long as the pieces of a datagram
+arrive within that time and no more than ``REASM_CONTEXTS`` datagrams are
+open. The testbench offers fragments at half line rate with small G-PDUs
+filling the rest (test=mixed) and reports the reassembly rate. The measured
+figure is given in the README.
+
+7.3 Control-plane visibility
+----------------------------
+
+An event accepted at time t is visible to every G-PDU whose first beat is
+accepted 30 ns or more later (interface specification, section 6.3). In the
+worst case the event takes one ``cp_clk`` cycle into the FIFO and one more for
+the write pointer, three core cycles through the pointer synchronizer, one
+cycle to leave the FIFO, at most one relocation step of S cycles, and the
+seven cycles to the compare stage. The G-PDU still needs L core cycles from
+``s_axis`` to its compare stage. The rule holds when
+
+  30 ns + L T >= 4 ns + (11 + S) T,
+
+where T is the core period. R200 is the binding case (T = 1.707 ns), which
+gives L >= S - 4. The path from the port to the compare stage must therefore
+be no shorter than the longest relocation step less four cycles.
+
+Events are applied one at a time. For the bound to carry over to an event that
+waits behind others, the sequencer must finish each event within 17 core
+cycles (30 ns in R200), including its waits for free bucket cycles. A
+relocation step adds its delay only to an event that arrives while the stash
+is being relocated, because relocation does not start while an event waits.
+
+7.4 Record reads during traffic
+-------------------------------
+
+An update waits in the queue for at most four read slots of its bank, which is
+eight cycles, and is forwarded to any later read from its own read slot on.
+The register read reaches its read slot after the request has crossed from
+the reg domain. A packet whose ``tlast`` left the output 50 ns (29 cycles in
+R200) before ``reg_req`` rose is therefore always included. A packet whose
+update was issued after the read slot is never included, and its ``tlast``
+leaves the output before the read data has crossed back and ``reg_ack``
+rises. The rule for the bench is given in the interface specification,
+section 10.
+
+
+8 Timing budgets
+================
+
+8.1 Port budgets
+----------------
+
+Each interface is given a share of its clock's period for the delay outside
+the block. The budgets count from the mean clock arrival at the block's
+registers, because the neighbours' trees are matched to the same insertion
+delay. The time left for the block's own path is the period less the external
+delay and the setup uncertainty, as given in the following table.
+
+========= ===== ============== ======== ========== ============ ===========
+Interface Edge  Clock          Budget   External   Uncertainty  Left (ps)
+========= ===== ============== ======== ========== ============ ===========
+s_axis    west  pll_a, R400    40%      341.3      25.6         486.4
+s_axis    west  pll_b, R200    40%      682.7      51.2         972.8
+m_axis    east  pll_a, R400    45%      384.0      25.6         443.7
+m_axis    east  pll_b, R200    45%      768.0      51.2         887.5
+cp        north cp_clk         50%      1000.0     60.0         940.0
+reg       north reg_clk        55%      5500.0     300.0        4200.0
+all       all   scan_clk shift 40%      4000.0     300.0        5700.0
+========= ===== ============== ======== ========== ============ ===========
+
+At R400 the MAC inputs leave 486 ps for the first stage (853.3 - 341.3 - 25.6)
+and the analytics outputs leave 444 ps after the clock. Both edges are
+therefore registered at the port, with no logic between a pin and its first or
+last flop. The neighbours are modelled by a BUFx4_ASAP7_75t_L driver and a
+5 fF load on every port.
+
+8.2 Clock insertion delay
+-------------------------
+
+The core tree must reach every flop and macro within 350 ps of the clock pin,
+through the switch and the scan mux, in both rate modes, with at most 80 ps of
+skew. The 350 ps are shared out as follows.
+
+================================================= ===========
+Part                                              Delay (ps)
+================================================= ===========
+Rate switch and scan mux (ICG, OR, AO22, SLVT)    75
+Tree from the root to the sinks                   240
+Late derate, 5% of the total                      17
+Margin                                            18
+Total                                             350
+================================================= ===========
+
+The design review (DR-6) estimated the three switch cells at 81 ps in SLVT at
+SS, 6 ps above their share, which would leave a margin of 12 ps. The
+clock-tree trial on the placed database confirms the split before RTL freeze,
+and the final layout is reported per mode at SS and FF. The measured figure is
+given in the README.
+
+8.3 Paths inside the core period
+--------------------------------
+
+At 853 ps and the SS corner a stage holds about 12 to 14 levels of simple LVT
+gates, or a 40-bit add and a 2:1 select. The following paths are arranged to
+fit.
+
+* The record loop (macro output or in-flight word, select, 40-bit add, write
+  register) closes in one cycle (section 4.4).
+* The TEID compare (six 24-bit and sixteen 32-bit equalities and a one-hot
+  select) and the hazard compare on each way's bucket index take their own
+  stages.
+* The shift selects of the aligner and the replay engine fan out to 512 bits,
+  so they are registered and replicated for each 64-bit lane.
+* ``head_hold`` is a register that drives the stage clock-gate enables.
+
+LVT is the main threshold flavour, and SLVT is limited to 32% of the
+instances.
+
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline follows from the area estimate at a starting utilization of 54%
+and an aspect ratio of 1.3:1, with the short edges west and east. The scan
+flop is SDFHx1 at 0.3645 um2, and the other cells average about 0.095 um2.
+The estimate is as follows.
+
+======================== ============ ============
+Item                     Count        Area (um2)
+======================== ============ ============
+Flops (scan)             10,000       3,700
+Other standard cells     40,000       3,800
+Macros                   8            11,236
+Core at 54%                           34,700
+======================== ============ ============
+
+This gives a core of 212.4 x 163.4 um. The die adds a margin of 2.16 um on
+every side. The floorplan script derives the outline from the synthesized
+cell area in the same way, and the outline is fixed at RTL freeze. The
+measured figure is given in the README.
+
+9.2 Macro row
+-------------
+
+The macros stand in one row along the south edge, in data-flow order from
+west to east. Each pair faces its pins into a shared channel (MY then R0), and
+the backs of neighbouring pairs abut. A channel must be at least 14 um wide,
+because narrower rows beside a macro get no tap cells. The row needs
+8 x 16.72 + 4 x 15 + 14 = 207.8 um, and the central gap takes whatever width
+is left over. For the estimated core the positions are as follows.
+
+============== ====== ============= ======================================
+Macro          Orient x (um, core)  Beside it to the east
+============== ====== ============= ======================================
+u_buf0         MY     0.00          Channel, 15 um
+u_buf1         R0     31.72
+u_buf2         MY     48.44         Channel, 15 um
+u_buf3         R0     80.16         Central gap, 18.64 um
+u_bucket0      MY     115.52        Channel, 15 um
+u_bucket1      R0     147.24
+u_bank0        MY     163.96        Channel, 15 um
+u_bank1        R0     195.68
+============== ====== ============= ======================================
+
+A channel of 15 um gives about 960 vertical tracks on M3, M5 and M7 for the
+534 signal pins of a pair. If the frozen core is narrower than 207.8 um, the
+central gap falls to 14 um and the channels share the rest, down to 14 um at a
+row of 203.8 um. Below that the row sets the width and the utilization falls
+under 54%. With 54% this happens when the standard cells take less than about
+6,000 um2.
+
+9.3 Logic placement
+-------------------
+
+The logic fills the band above the macros, 79.4 um high, with the datapath
+running west to east. The ingress and the parser sit at the west edge, the
+aligner and the reassembler above the fragment buffer, the lookup and the
+update engine in the middle under the control-plane pins, the record updater
+above its macros, and the egress at the east edge. The record read-modify-write
+logic sits in its macros' pin channel. A keep-out of 1.08 um surrounds every
+macro.
+
+9.4 Pins
+--------
+
+The pins are grouped by interface and edge, as follows.
+
+========================== ======= ===== ============= =====================
+Group                      Edge    Pins  Layers        Region
+========================== ======= ===== ============= =====================
+``s_axis_*``               west    580   M4, M6        Beside the logic band
+``m_axis_*``               east    642   M4, M6        Beside the logic band
+``cp_*``, ``reg_*``        north   213   M5            Middle 40% of the edge
+Clocks, resets, scan       south   42    M5            Central gap
+========================== ======= ===== ============= =====================
+
+On the east edge the pins stand 124 nm apart, which is 247 nm on each layer
+when they alternate, about five M4 tracks or four M6 tracks. The west edge is
+a little looser at 137 nm. Signals route up to M7, and M8 and M9 carry only
+power.
+
+9.5 Power grid and static IR drop
+---------------------------------
+
+The grid is built from the layers in the following table. The pitch is that
+of one net, and VDD and VSS straps alternate.
+
+===== =========== =========== =========== ===================================
+Layer Direction   Width (um)  Pitch (um)  Use
+===== =========== =========== =========== ===================================
+M1    horizontal  0.018       0.54        Cell rails
+M2    horizontal  0.018       0.54        Over the M1 rails
+M5    vertical    0.12        5.4         Straps, also onto the macros' M4 rails
+M6    horizontal  0.288       5.4         Straps
+M8    horizontal  1.0         10.8        Mesh
+M9    vertical    1.0         10.8        Mesh and the block's supply pins
+===== =========== =========== =========== ===================================
+
+The M9 straps run across the die and are the supply pins, so the supply
+enters along their whole length. The limit is a static drop of 3% per rail,
+which is 21 mV at the typical supply of 0.70 V, with 5 mW added to each macro.
+The standard cells are budgeted at 60 mW (an estimate, in which the clock
+pins and tree of 10,000 flops at about 2 fJ per flop and cycle take about
+23 mW). With the macros the block takes about 100 mW, or 143 mA in each rail.
+The standard cells draw about 3.7 uA/um2 and a macro 7.1 mA. With the kit's
+resistances (via arrays of four cuts from M5 to M8 and from M8 to M9), the
+drop is estimated as follows.
+
+=========================================== =============== ===============
+Part                                        Cells (mV)      Macro (mV)
+=========================================== =============== ===============
+M1 and M2 rails between M5 straps           0.20
+Vias M2 to M5 (one cut per level)           0.49
+Vias M4 to M5 on the macro rails                            0.26
+M5 straps between M8 straps                 1.09            1.57
+Vias M5 to M8                               1.50            2.10
+M8 straps between M9 straps                 0.19            0.27
+Vias M8 to M9                               0.67            0.93
+Total                                       4.2 (0.6%)      5.1 (0.7%)
+=========================================== =============== ===============
+
+The estimate leaves a factor of four against the limit, so the grid still
+holds if the power is well above the budget. The drop scales with the power,
+and the via stacks between M5 and M8 carry most of it. The measured figure is
+given in the README.
+
+9.6 Clock entry and tree root
+-----------------------------
+
+The clock pins enter mid-south in the central gap. The rate switch and the
+scan mux stand at the south end of the gap, next to the pins and with equal
+legs, and the root of the core tree stands at its north end (y about 84 um),
+beside the macros' clock pins at the top of the row. The farthest sink, in a
+corner of the logic band, is then about 270 um of wire from the pins.
