@@ -156,13 +156,12 @@ see the ``tlast`` of a one-beat frame in time to stop the next frame, so the
 spacing rule is applied at the skid output, which inserts one idle cycle after
 a one-beat packet. ``s_axis_tready`` falls whenever the skid buffer holds a
 beat that it cannot pass on, and also while the core is in reset or its sweep
-is running, while ``rate_hold`` is set (applied at a packet boundary), and
-while the ingress is discarding.
+is running, and while ``rate_hold`` is set (applied at a packet boundary).
 
 The flag ``in_pkt`` is set by an accepted beat without ``tlast`` and cleared
 by ``tlast``. It is reset only by ``core_por``. If it is set when a core reset
-begins, the ingress discards the accepted beats up to and including the next
-``tlast`` after the reset, and counts them. The unit sends the pulses
+begins, the ingress accepts and discards the beats up to and including the
+next ``tlast`` after the reset, and counts them. The unit sends the pulses
 ``st_rx_packet``, ``st_rx_mac_error`` and ``st_discarded_beat`` to u_regs and
 reports ``ingress_busy`` while it holds a beat.
 

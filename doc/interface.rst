@@ -1,0 +1,529 @@
+..
+   ===========================================================================
+   interface.rst : Coshocton-GFR ports, registers and port behaviour
+   ===========================================================================
+
+=====================================
+Coshocton-GFR interface specification
+=====================================
+
+
+1 Ports
+=======
+
+The block ``gfr`` takes the MAC's tap stream on ``s_axis``, emits inner
+packets with their subscriber on ``m_axis``, takes session events on the
+control-plane port and is configured through the register port. Its ports are
+listed below.
+
+================ ==== ===== ========== ===========================================
+Port             Dir  Width Clock      Description
+================ ==== ===== ========== ===========================================
+pll_a_clk        in   1                1.171875 GHz, core clock in R400
+pll_b_clk        in   1                585.9375 MHz, core clock in R200
+cp_clk           in   1                500 MHz, control-plane port
+reg_clk          in   1                100 MHz, register port
+scan_clk         in   1                100 MHz, scan shift only
+core_rst_n       in   1     async      Core reset, active low
+cp_rst_n         in   1     async      Control-plane reset, active low
+reg_rst_n        in   1     async      Register-port reset, active low
+scan_mode        in   1     static     0 in R400 and R200
+scan_en          in   1     scan_clk   0 in R400 and R200
+scan_in          in   16    scan_clk   Scan chain inputs
+scan_out         out  16    scan_clk   Scan chain outputs
+s_axis_tdata     in   512   core       MAC data
+s_axis_tkeep     in   64    core       Byte enables
+s_axis_tuser     in   1     core       MAC error, valid with tlast
+s_axis_tlast     in   1     core       Last beat of a frame
+s_axis_tvalid    in   1     core       Beat valid
+s_axis_tready    out  1     core       Beat accepted when high with tvalid
+m_axis_tdata     out  512   core       Output data
+m_axis_tkeep     out  64    core       Byte enables
+m_axis_tuser     out  64    core       Subscriber, QFI, TEID and flags (section 4.2)
+m_axis_tlast     out  1     core       Last beat of a packet
+m_axis_tvalid    out  1     core       Beat valid (no TREADY)
+cp_data          in   128   cp_clk     Event (section 6)
+cp_valid         in   1     cp_clk     Event valid
+cp_ready         out  1     cp_clk     Event accepted when high with cp_valid
+reg_req          in   1     reg_clk    Access request (section 7)
+reg_we           in   1     reg_clk    1 for a write
+reg_addr         in   16    reg_clk    Byte address, bits 1:0 ignored
+reg_wdata        in   32    reg_clk    Write data
+reg_rdata        out  32    reg_clk    Read data, valid while reg_ack is 1
+reg_ack          out  1     reg_clk    Access done
+================ ==== ===== ========== ===========================================
+
+"Core" is the clock selected by RATE_SEL, pll_a in R400 and pll_b in R200.
+Byte 0 of a beat is ``tdata[7:0]`` and is the first byte on the wire. A
+network field at byte offset k has its most significant byte at byte k.
+The MAC and the analytics neighbour run on the same PLL output. Every output
+except ``scan_out`` comes directly from a flop, and every data input goes
+directly into a flop or a synchronizer. The port timing budgets are derived in
+the specification, section 8.1.
+
+
+2 Clocks and resets
+===================
+
+Both PLL clocks must run whenever the rate is switched and during the
+power-on reset. ``cp_clk`` and ``reg_clk`` are asynchronous to the core clock
+and to each other. In scan shift (``scan_mode`` = 1, ``scan_en`` = 1)
+``scan_clk`` clocks every scan flop, and the function is not defined.
+
+The three resets are asynchronous and active low. Each must be held low for
+at least 100 ns with all clocks running, whether it is applied alone or with
+others. Holding ``core_rst_n`` and ``reg_rst_n`` low together is the power-on
+reset, which also returns the block to R400. A reset of one domain alone keeps
+the rate. What each reset does at the ports is given in section 9.
+
+
+3 MAC input
+===========
+
+3.1 Transfers
+-------------
+
+A beat is transferred on a rising edge of the core clock when
+``s_axis_tvalid`` and ``s_axis_tready`` are both 1. The MAC must follow these
+rules:
+
+* ``s_axis_tkeep`` is contiguous from byte 0 and is never 0.
+* Only the last beat of a frame may be partial.
+* ``s_axis_tuser`` is 1 on the ``tlast`` beat of a frame with a MAC error.
+  It is ignored on other beats.
+* A beat that is offered while ``s_axis_tready`` is 0 stays on the bus until
+  it is accepted.
+
+Frames carry no FCS.
+
+3.2 Ready
+---------
+
+``s_axis_tready`` comes from a flop and may fall in any cycle. The block
+accepts one beat per cycle and starts at most one frame every two cycles.
+Ready falls whenever the skid buffer behind the port holds a beat that it
+cannot pass on, which happens when frames start less than two cycles apart
+and while a replay holds the head of the pipeline. Ready is also 0 in these
+cases:
+
+* during a core reset and the 256-cycle table sweep after it,
+* while a rate switch is pending or held (section 8), from the next frame
+  boundary on.
+
+While the tail of a frame cut by a core reset is discarded (section 9), ready
+follows the skid buffer as usual.
+
+At full 400GbE line rate the smallest G-PDU (70 bytes) arrives every 2.2 core
+cycles, so ready stays high for GTP-U traffic of any size. Back-to-back
+60-byte frames arrive every 1.97 cycles, and ready then falls for a few
+percent of the cycles.
+
+
+4 Analytics output
+==================
+
+4.1 Beats
+---------
+
+A beat is transferred in every cycle with ``m_axis_tvalid`` = 1. The
+neighbour accepts every beat. ``m_axis_tvalid`` may be 0 between beats of one
+packet. ``m_axis_tkeep`` is contiguous from byte 0 and never 0, and only the
+last beat of a packet is partial. The first beats of two packets are at least
+two cycles apart.
+
+4.2 TUSER
+---------
+
+``m_axis_tuser`` is the same on every beat of a packet, except bit 56, which
+is valid on the ``tlast`` beat only. Its fields are as follows.
+
+======== ========== ===========================================================
+Bits     Field      Value
+======== ========== ===========================================================
+9:0      subscriber Subscriber index when HIT, else 0
+15:10    qfi        QFI of the packet (section 5.2), else 0
+47:16    teid       TEID of the packet (section 5.2), else 0
+63:48    flags      See below
+======== ========== ===========================================================
+
+The flag bits are defined in the following table. Bits 63:58 are 0.
+
+==== ============ =============================================================
+Bit  Flag         Set when
+==== ============ =============================================================
+48   HIT          The TEID was looked up and found
+49   MISS         The TEID was looked up and not found
+50   NOT_GTP      The frame is class PASS and left unchanged
+51   REASSEMBLED  The packet is a reassembled datagram
+52   FRAG_PASS    The fragment passed through without being stored
+53   FRAG_REPLAY  The piece was stored and is replayed on its own
+54   INNER_FRAG   The packet is an inner IPv4 fragment
+55   OUTER_FRAG   The packet is a whole outer IPv4 fragment
+56   MAC_ERROR    The MAC reported an error (tlast beat only)
+57   TRUNCATED    The packet was cut by a core reset
+==== ============ =============================================================
+
+
+5 Packet processing
+===================
+
+5.1 Classification
+------------------
+
+Each frame is classified from its first 128 bytes. A G-PDU is recognized
+when all of these hold:
+
+* Ethernet with 0, 1 or 2 VLAN tags (TPID 0x8100 or 0x88A8),
+* ethertype 0x0800 with IPv4 IHL 5 to 15, or ethertype 0x86DD with IPv6 next
+  header 17 and no extension headers,
+* UDP destination port 2152,
+* GTP-U version 1, PT 1 and message type 255.
+
+The 4 optional GTP-U bytes are present when any of E, S and PN is set. The
+extension headers follow while the next-type byte is not 0, and each gives its
+length in 4-byte units in its first byte. The QFI is bits 5:0 of byte 1 of a
+PDU session container (type 0x85), and 0 when there is none.
+
+An outer IPv4 packet with MF = 1 or a non-zero offset is an outer fragment.
+At offset 0 it is OFRAG_FIRST if it is a G-PDU with all its headers inside
+the fragment, and PASS otherwise. At a non-zero offset it is OFRAG_NEXT,
+whatever it carries. An outer IPv6 packet is never treated as a fragment. A
+G-PDU whose inner packet is IPv4 (version 4) with MF = 1 or a non-zero offset
+is GPDU_IFRAG, and any other G-PDU is GPDU. A frame that fits none of these,
+whose headers end beyond byte 127, or that is shorter than its headers, is
+PASS. Checksums are not checked.
+
+Note that a non-first fragment of a datagram that is not GTP-U is stored like
+any other OFRAG_NEXT, and leaves when its context times out.
+
+5.2 Output of each class
+------------------------
+
+Each class leaves the block as follows. TEID and QFI are those of the frame,
+and for an outer datagram those of its first fragment.
+
+=============================== ====================================== ====== ============ ===================================
+Case                            Packet on m_axis                       Lookup TEID, QFI    Flags
+=============================== ====================================== ====== ============ ===================================
+PASS                            The frame unchanged                    no     0, 0         NOT_GTP
+GPDU                            The inner packet                       yes    set          HIT or MISS
+GPDU_IFRAG, completed           The reassembled inner datagram         yes    set          REASSEMBLED, HIT or MISS
+OFRAG_*, completed              The inner packet of the datagram       yes    set          REASSEMBLED, HIT or MISS, INNER_FRAG if it is a fragment
+GPDU_IFRAG, passed through      The inner fragment                     yes    set          FRAG_PASS, INNER_FRAG, HIT or MISS
+OFRAG_*, passed through         The fragment unchanged                 no     0, 0         FRAG_PASS, OUTER_FRAG
+GPDU_IFRAG piece, replayed      The inner fragment as stored           yes    set          FRAG_REPLAY, INNER_FRAG, HIT or MISS
+OFRAG_* piece, replayed         The fragment unchanged                 no     0, 0         FRAG_REPLAY, OUTER_FRAG
+=============================== ====================================== ====== ============ ===================================
+
+A reassembled inner datagram carries the header of its first piece with
+total length = IHL x 4 + payload, MF = 0, offset = 0 and a corrected header
+checksum. Its QFI is that of the first piece to arrive. A reassembled outer
+datagram is emitted as its inner packet, without any outer header.
+
+5.3 Fragments
+-------------
+
+A fragment belongs to the context with the key {level, TEID for an inner
+fragment, source, destination, identification, protocol}. The block has 16
+contexts (the parameter ``REASM_CONTEXTS``) and 128 chunks of 128 bytes. A
+piece takes one chunk for every 128 bytes it stores, rounded up. An inner
+fragment stores its inner IPv4 packet, and an outer fragment stores the whole
+frame. A fragment that needs a new context when all are in use, or that finds
+too few free chunks, passes through at once.
+
+A context completes when its last piece (MF = 0) has arrived and the pieces
+cover the datagram from offset 0 to its end without gap or overlap. Its
+pieces are then emitted as one datagram in offset order.
+
+A context is instead replayed piece by piece, in arrival order, in these
+cases:
+
+* its age reaches TIMEOUT (it times out between TIMEOUT and TIMEOUT + 1 units
+  after its first piece was stored),
+* a piece with a MAC error arrives (that piece carries MAC_ERROR on its tlast
+  beat),
+* a piece overlaps a stored piece (the new piece is replayed with the others,
+  last),
+* a ninth piece arrives (the ninth piece itself passes through).
+
+5.4 MAC errors
+--------------
+
+A packet that is not stored and has a MAC error leaves normally with
+MAC_ERROR on its ``tlast`` beat. A reassembled datagram never carries
+MAC_ERROR, because an errored piece causes a replay.
+
+5.5 Subscriber records
+----------------------
+
+For every packet that leaves with HIT and without MAC_ERROR, the record of
+its subscriber counts one packet and the number of bytes emitted on
+``m_axis`` for it. The packet count is 24 bits and the byte count 40 bits,
+and both wrap. PASS packets, packets without a lookup and TRUNCATED beats are
+not counted.
+
+5.6 Order
+---------
+
+Packets that are not stored, including fragments that pass through, leave in
+arrival order. A reassembled datagram or a replayed piece may leave before or
+after packets that arrived after the piece that completed it or made it time
+out (order free).
+
+
+6 Control-plane port
+====================
+
+6.1 Transfers
+-------------
+
+An event is transferred on a rising edge of ``cp_clk`` when ``cp_valid`` and
+``cp_ready`` are both 1. ``cp_ready`` comes from a flop. It is 0 while the
+control-plane or the core side is in reset, until the table sweep after a
+core reset has ended, and while the 8-entry event FIFO is full. The event
+fields are as follows.
+
+============ ============== ===================================================
+Bits         Field          Meaning
+============ ============== ===================================================
+31:0         teid           Tunnel endpoint identifier
+41:32        sub            Subscriber index
+123:42                      Ignored
+127:124      opcode         1 create, 2 modify, 3 delete
+============ ============== ===================================================
+
+6.2 Events
+----------
+
+The events act on the TEID table as follows.
+
+============================ ====================================================== ===============
+Event and case               Outcome                                                Counted in
+============================ ====================================================== ===============
+create, TEID present         Its subscriber is replaced in place                    CREATE_OK
+create, TEID absent          Stored in the bucket of the two with fewer valid       CREATE_OK
+                             entries (way 0 on a tie, lowest free slot), or in the
+                             lowest free stash entry when both buckets are full
+create, no room              Rejected, the table is unchanged                       CREATE_REJECTED
+modify, TEID present         Its subscriber is replaced
+modify, TEID absent          Nothing changes                                        MODIFY_MISS
+delete, TEID present         The entry is removed
+delete, TEID absent          Nothing changes                                        DELETE_MISS
+opcode 0 or 4 to 15          Ignored                                                EVENT_BAD
+============================ ====================================================== ===============
+
+The table holds 1,536 bucket slots and 16 stash entries. STATUS reports the
+entries in the stash, which the block moves back into the buckets when the
+port is quiet. A TEID is present at most once.
+
+6.3 Order and visibility
+------------------------
+
+Events are applied in the order they were accepted. An event accepted at
+time t is visible to every G-PDU whose first beat is accepted on ``s_axis``
+at t + 30 ns or later, in R400 and R200. A G-PDU that starts earlier sees the
+table either before or after the event (order free). When events follow each
+other more closely than 30 ns, each event is visible from 30 ns after the
+later of its own acceptance and the time its predecessor became visible, and
+an earlier G-PDU sees the table after some prefix of the events.
+
+
+7 Register port
+===============
+
+7.1 Handshake
+-------------
+
+Every access is a four-phase handshake on ``reg_clk``:
+
+#. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+#. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+#. The host lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The host may raise ``reg_req`` again one
+   ``reg_clk`` cycle after it sees ``reg_ack`` low.
+
+Registers below 0x0100 belong to the register domain and answer within a few
+``reg_clk`` cycles. Every address from 0x0100 up is passed to the core, and
+the access waits while the core is in reset or sweeping its tables and while
+the core clock is stopped during a switch. The time to ``reg_ack`` is not
+specified further. A read of an unmapped address returns 0, and a write to a
+read-only or unmapped address is acknowledged and ignored.
+
+7.2 Register map
+----------------
+
+The registers are listed below. Unused bits read 0.
+
+============== ================= ====== ============ ==========================================
+Address        Name              Access Reset        Contents
+============== ================= ====== ============ ==========================================
+0x0000         ID                RO     0x47465201   Block identifier
+0x0004         RATE_SEL          RW     0x0          Rate request and switch state (7.3)
+0x0008         RESUME            WO     (none)       Write 1 to bit 0 to release the hold (section 8), reads 0
+0x0100         TIMEOUT           RW     0x00001000   Bits 15:0, reassembly timeout in units of 256 core cycles, 0 counts as 1
+0x0104         STATUS            RO     0x80000000   Table and buffer occupancy (7.4)
+0x0110         RX_PACKETS        RO     0            Frames whose first beat was accepted on s_axis
+0x0114         TX_PACKETS        RO     0            Packets whose first beat left on m_axis
+0x0118         GPDU_HIT          RO     0            Lookups that hit
+0x011C         TEID_MISS         RO     0            Lookups that missed
+0x0120         NOT_GTP           RO     0            Frames of class PASS
+0x0124         MAC_ERROR         RO     0            Accepted frames with s_axis_tuser = 1 on tlast
+0x0128         REASM_DONE        RO     0            Reassembled datagrams emitted
+0x012C         PIECES_REPLAYED   RO     0            Pieces emitted with FRAG_REPLAY
+0x0130         FRAG_PASSED       RO     0            Fragments emitted with FRAG_PASS
+0x0134         CREATE_OK         RO     0            Creates applied
+0x0138         CREATE_REJECTED   RO     0            Creates rejected
+0x013C         MODIFY_MISS       RO     0            Modifies of an absent TEID
+0x0140         DELETE_MISS       RO     0            Deletes of an absent TEID
+0x0144         EVENT_BAD         RO     0            Events with an unknown opcode
+0x0148         DISCARDED_BEATS   RO     0            Beats discarded after a core reset
+0x2000 + 8n    REC_LO[n]         RO     0            Bytes 31:0 of record n, n = 0 to 1023 (7.5)
+0x2004 + 8n    REC_HI[n]         RO     0            Packets 23:0 and bytes 39:32 (7.5)
+============== ================= ====== ============ ==========================================
+
+TIMEOUT, the counters and the records are cleared by a core reset. The
+counters are 32 bits wide and wrap. RATE_SEL is cleared only by the power-on
+reset. One timeout unit is 218.5 ns in R400 and 436.9 ns in R200.
+
+7.3 RATE_SEL
+------------
+
+The bits of RATE_SEL are as follows.
+
+===== ============== ====== ===================================================
+Bit   Name           Access Meaning
+===== ============== ====== ===================================================
+0     requested      RW     Requested leg, 0 for pll_a (R400), 1 for pll_b (R200)
+1     leg_on         RO     1 while the pll_b leg is on, 0 while pll_a is on or no leg is on
+2     pending        RO     1 unless the requested leg is the one on
+3     hold           RO     1 while ready and replays are held for RESUME
+===== ============== ====== ===================================================
+
+Note that ``pending`` is 1 while neither leg is on, in both directions of a
+switch.
+
+7.4 STATUS
+----------
+
+The fields of STATUS are as follows.
+
+======= =============== =======================================================
+Bits    Field           Meaning
+======= =============== =======================================================
+4:0     stash_count     Valid stash entries
+12:8    stash_peak      Highest stash_count since the last core reset
+21:16   contexts_used   Reassembly contexts in use
+31:24   chunks_free     Free buffer chunks, 128 (0x80) when the buffer is empty
+======= =============== =======================================================
+
+7.5 Records
+-----------
+
+A read of REC_LO[n] returns bytes 31:0 of record n and captures all 64 bits
+of the record in a holding register in the same read. A read of any REC_HI
+address returns bits 63:32 of the holding register, which are the packet
+count in bits 31:8 and bytes 39:32 in bits 7:0. The holding register keeps
+the last REC_LO capture of any record, and is 0 after a core reset. Reading
+REC_LO[n] and then REC_HI[n] therefore gives one consistent 64-bit record.
+The subscriber index n is ``m_axis_tuser[9:0]`` of the counted packets.
+
+
+8 Rate switch
+=============
+
+The rate is switched with the neighbours' traffic paused. The steps seen at
+the ports and registers are these:
+
+#. Software writes the new leg to RATE_SEL bit 0. A write of the leg already
+   on, while no hold is active, changes nothing.
+#. The block sets ``hold``. ``s_axis_tready`` falls at the next frame
+   boundary, so a frame in progress is accepted up to its ``tlast``. No new
+   replay starts.
+#. Every accepted packet that is not stored leaves on ``m_axis``. Stored
+   fragments stay stored.
+#. The core clock switches. It stays low for up to about 8 ns and has no
+   pulse shorter than half a pll_a period. ``leg_on`` changes and ``pending``
+   falls.
+#. Software switches the neighbours and then writes 1 to RESUME bit 0.
+#. ``hold`` falls, ``s_axis_tready`` may rise and replays may start.
+
+A RESUME written while ``pending`` is 1, or while no hold is active, is
+ignored. A new write to RATE_SEL during a switch redirects it to the latest
+requested leg, and the hold stays until RESUME.
+
+
+9 Resets at the ports
+=====================
+
+Each reset acts at the ports as given in the following table.
+
+=========== ========================================== ==========================================================
+Reset       While asserted                             After release
+=========== ========================================== ==========================================================
+core_rst_n  ``s_axis_tready`` and ``cp_ready`` are 0,  The sweep runs for 256 core cycles, and then ready rises.
+            ``m_axis`` is idle, core register          The TEID table, stash, records, counters and TIMEOUT are
+            accesses wait, registers below 0x0100      at their reset values. Stored fragments and events not yet
+            answer                                     applied are lost. The rate and the hold are unchanged.
+cp_rst_n    ``cp_ready`` is 0                          Events accepted but not yet applied are lost. The table is
+                                                       unchanged.
+reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is abandoned, and a write in it may
+            ignored                                    or may not have taken effect. A request still raised is
+                                                       performed as a new access. No register changes, RATE_SEL
+                                                       included.
+Power-on    As for core_rst_n and reg_rst_n            The block runs in R400 with RATE_SEL = 0 and no hold.
+=========== ========================================== ==========================================================
+
+When a core reset begins in the middle of a frame at ``s_axis``, the block
+discards the rest of that frame after the sweep, up to and including its
+``tlast``, and counts the beats in DISCARDED_BEATS. When it begins while a
+packet is open on ``m_axis``, the block closes that packet after the reset,
+before any other beat, with one beat that has ``tlast`` = 1, ``tkeep`` =
+64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with all other
+TUSER bits 0. This beat is not counted in TX_PACKETS. After a power-on reset
+there is nothing to discard or close.
+
+
+10 Requests that meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource. Where the outcome depends on timing within the stated
+window, the order is free.
+
+================================== ==================================================================
+Case                               Outcome
+================================== ==================================================================
+Read of record n while packets     REC_LO[n] captures the counts after some prefix of subscriber n's
+of subscriber n leave              counted packets in output order, never a torn value. The prefix
+                                   holds every packet whose tlast left 50 ns or more before reg_req
+                                   rose, none whose tlast left after reg_ack rose, and at least the
+                                   prefix of any earlier read
+REC_HI after REC_LO                The upper bits of the same capture, whatever updates came between
+Counter read during traffic        The count at some moment during the access (order free). Counts
+                                   read after 1 us without traffic on any port are exact
+Create, modify or delete of T      G-PDUs with TEID T that start 30 ns or more after the event see
+against G-PDUs with TEID T         it, earlier ones see the table before or after it (section 6.3)
+Replay against a store in the      The store wins and the replayed packet has idle cycles between its
+fragment buffer                    beats. No data changes
+Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
+the merge                          lost. The order between them is free (section 5.6)
+Rate-switch request during         The frame in progress is accepted to its tlast, the pipeline
+traffic                            drains, and ``s_axis_tready`` stays 0 until RESUME. No accepted
+                                   packet is lost or altered
+Timeout during a rate-switch hold  The context is replayed after RESUME
+TIMEOUT write with contexts open   The new value applies to every open context from then on
+Core register access during a      The access waits and completes after the sweep. A read returns the
+core reset or sweep                value after the reset, and a write takes effect after the reset
+Core register access during a      The access waits until the core clock runs again
+clock switch
+ID or RATE_SEL access during a     Answered normally
+core reset or switch
+cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0
+reset, or during the sweep
+Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
+A piece that needs a context when  The piece passes through with FRAG_PASS
+none is free, or more chunks than
+are free
+================================== ==================================================================
