@@ -1,0 +1,151 @@
+// ============================================================================
+// gfr_clkctl.v : rate clock switch, scan muxes and resets
+// ============================================================================
+
+module gfr_clkctl (
+    input  wire pll_a_clk,
+    input  wire pll_b_clk,
+    input  wire cp_clk,
+    input  wire reg_clk,
+    input  wire scan_clk,
+    input  wire scan_mode,
+    input  wire core_rst_n,
+    input  wire cp_rst_n,
+    input  wire reg_rst_n,
+    input  wire rate_sel,
+    output wire core_clk,
+    output wire cp_clk_t,
+    output wire reg_clk_t,
+    output wire rate_leg_a_on,
+    output wire rate_leg_b_on,
+    output wire core_rst,
+    output wire core_por,
+    output wire cp_rst,
+    output wire reg_rst,
+    output wire cp_rst_core,
+    output wire core_rst_cp,
+    output wire reg_rst_core,
+    output wire core_rst_reg
+);
+
+    // Power-on is the core and register resets asserted together
+    wire por_n = core_rst_n | reg_rst_n;
+
+    // ------------------------------------------------------------------------
+    // Rate switch
+    // ------------------------------------------------------------------------
+    // Each leg turns on only after it has seen the other leg's enable low,
+    // so core_clk stays low between the last old pulse and the first new one.
+    wire gclk_a;
+    wire gclk_b;
+    wire switch_clk;
+
+    gfr_clkctl_leg #(
+        .SELECT    (1'b0),
+        .ON_AT_POR (1'b1)
+    ) u_leg_a (
+        .clk      (pll_a_clk),
+        .por_n    (por_n),
+        .rate_sel (rate_sel),
+        .other_on (rate_leg_b_on),
+        .enable   (rate_leg_a_on),
+        .gclk     (gclk_a)
+    );
+
+    gfr_clkctl_leg #(
+        .SELECT    (1'b1),
+        .ON_AT_POR (1'b0)
+    ) u_leg_b (
+        .clk      (pll_b_clk),
+        .por_n    (por_n),
+        .rate_sel (rate_sel),
+        .other_on (rate_leg_a_on),
+        .enable   (rate_leg_b_on),
+        .gclk     (gclk_b)
+    );
+
+    gfr_clk_or u_switch_or (
+        .a (gclk_a),
+        .b (gclk_b),
+        .y (switch_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Scan muxes
+    // ------------------------------------------------------------------------
+    gfr_clk_mux u_core_mux (
+        .a   (switch_clk),
+        .b   (scan_clk),
+        .sel (scan_mode),
+        .y   (core_clk)
+    );
+
+    gfr_clk_mux u_cp_mux (
+        .a   (cp_clk),
+        .b   (scan_clk),
+        .sel (scan_mode),
+        .y   (cp_clk_t)
+    );
+
+    gfr_clk_mux u_reg_mux (
+        .a   (reg_clk),
+        .b   (scan_clk),
+        .sel (scan_mode),
+        .y   (reg_clk_t)
+    );
+
+    // ------------------------------------------------------------------------
+    // Reset synchronizers
+    // ------------------------------------------------------------------------
+    gfr_rst_sync u_core_rst (
+        .clk         (core_clk),
+        .rst_n_async (core_rst_n),
+        .rst         (core_rst)
+    );
+
+    gfr_rst_sync u_core_por (
+        .clk         (core_clk),
+        .rst_n_async (por_n),
+        .rst         (core_por)
+    );
+
+    gfr_rst_sync u_cp_rst (
+        .clk         (cp_clk_t),
+        .rst_n_async (cp_rst_n),
+        .rst         (cp_rst)
+    );
+
+    gfr_rst_sync u_reg_rst (
+        .clk         (reg_clk_t),
+        .rst_n_async (reg_rst_n),
+        .rst         (reg_rst)
+    );
+
+    // ------------------------------------------------------------------------
+    // Crossing copies
+    // ------------------------------------------------------------------------
+    gfr_rst_sync u_cp_rst_core (
+        .clk         (core_clk),
+        .rst_n_async (cp_rst_n),
+        .rst         (cp_rst_core)
+    );
+
+    gfr_rst_sync u_core_rst_cp (
+        .clk         (cp_clk_t),
+        .rst_n_async (core_rst_n),
+        .rst         (core_rst_cp)
+    );
+
+    gfr_rst_sync u_reg_rst_core (
+        .clk         (core_clk),
+        .rst_n_async (reg_rst_n),
+        .rst         (reg_rst_core)
+    );
+
+    gfr_rst_sync u_core_rst_reg (
+        .clk         (reg_clk_t),
+        .rst_n_async (core_rst_n),
+        .rst         (core_rst_reg)
+    );
+
+endmodule
