@@ -217,7 +217,7 @@ OFRAG_* piece, replayed         The fragment unchanged                 no     0,
 
 A reassembled inner datagram carries the header of its first piece with
 total length = IHL x 4 + payload, MF = 0, offset = 0 and a corrected header
-checksum. Its QFI is that of the first piece to arrive. A reassembled outer
+checksum. Its QFI is that of the piece at offset 0. A reassembled outer
 datagram is emitted as its inner packet, without any outer header.
 
 5.3 Fragments
@@ -344,9 +344,9 @@ Every access is a four-phase handshake on ``reg_clk``:
 #. The block lowers ``reg_ack``. The host may raise ``reg_req`` again one
    ``reg_clk`` cycle after it sees ``reg_ack`` low.
 
-Registers below 0x0100 belong to the register domain and answer within a few
-``reg_clk`` cycles. Every address from 0x0100 up is passed to the core, and
-the access waits while the core is in reset or sweeping its tables and while
+ID and RATE_SEL belong to the register domain and answer within a few
+``reg_clk`` cycles. A write to RESUME and every access from address 0x0100 up
+are passed to the core, and the access waits while the core is in reset or sweeping its tables and while
 the core clock is stopped during a switch. The time to ``reg_ack`` is not
 specified further. A read of an unmapped address returns 0, and a write to a
 read-only or unmapped address is acknowledged and ignored.
@@ -449,7 +449,8 @@ the ports and registers are these:
 #. Software switches the neighbours and then writes 1 to RESUME bit 0.
 #. ``hold`` falls, ``s_axis_tready`` may rise and replays may start.
 
-A RESUME written while ``pending`` is 1, or while no hold is active, is
+Software must read ``pending`` = 0 before it writes RESUME. A RESUME written
+while the block still drains for the switch, or while no hold is active, is
 ignored. A new write to RATE_SEL during a switch redirects it to the latest
 requested leg, and the hold stays until RESUME.
 
@@ -464,8 +465,8 @@ Reset       While asserted                             After release
 =========== ========================================== ==========================================================
 core_rst_n  ``s_axis_tready`` and ``cp_ready`` are 0,  The sweep runs for 256 core cycles, and then ready rises.
             ``m_axis`` is idle, core register          The TEID table, stash, records, counters and TIMEOUT are
-            accesses wait, registers below 0x0100      at their reset values. Stored fragments and events not yet
-            answer                                     applied are lost. The rate and the hold are unchanged.
+            accesses wait, ID and RATE_SEL answer      at their reset values. Stored fragments and events not yet
+                                                       applied are lost. The rate and the hold are unchanged.
 cp_rst_n    ``cp_ready`` is 0                          Events accepted but not yet applied are lost. The table is
                                                        unchanged.
 reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is abandoned, and a write in it may
