@@ -163,7 +163,8 @@ by ``tlast``. It is reset only by ``core_por``. If it is set when a core reset
 begins, the ingress accepts and discards the beats up to and including the
 next ``tlast`` after the reset, and counts them. The unit sends the pulses
 ``st_rx_packet``, ``st_rx_mac_error`` and ``st_discarded_beat`` to u_regs and
-reports ``ingress_busy`` while it holds a beat.
+reports ``ingress_busy`` while it holds a beat or a packet is open at the
+port.
 
 3.2 u_parser
 ------------
@@ -171,8 +172,7 @@ reports ``ingress_busy`` while it holds a beat.
 The parser classifies each packet from its first 128 bytes, which are the
 first two beats. The classification rules are given in the interface
 specification, section 5.1. The first beat is held until the second has been
-seen, so the descriptor is complete with ``sop``. A packet whose headers end
-beyond byte 127 is PASS. Checksums are not checked. The parser sends
+seen, so the descriptor is complete with ``sop``. The parser sends
 ``st_not_gtp`` for each PASS packet and reports ``prs_busy``.
 
 3.3 u_aligner
@@ -552,8 +552,8 @@ scan_mode ? scan_clk : reg_clk``. Sixteen chains run from ``scan_in[15:0]`` to
 to 0 in the RTL. A chain never mixes flops of two trees. Synchronizers, reset
 synchronizers and the switch's own flops are not scanned. The chains are
 ordered by placement, because hold at the fast corner in shift rests on the
-same core tree. With about 10,000 flops a chain holds about 650, and one load
-takes about 6.5 us at 100 MHz.
+same core tree. With about 10,000 flops a chain holds about 630, and one load
+takes about 6.3 us at 100 MHz.
 
 5.4 Modes
 ---------
@@ -637,8 +637,8 @@ core_rst_n       All core state: pipeline, contexts and stored       rate_sel, t
                  holding register, both halves of both crossings
 cp_rst_n         Both halves of the event FIFO (events not yet       TEID table, stash, the event being applied, all
                  applied are lost)                                   core state
-reg_rst_n        Reg half of u_regs, both halves of the handshake    Core registers, counters, records, the rate
-                 (an access in progress is abandoned)
+reg_rst_n        Reg half of u_regs, both halves of the handshake    Core registers, counters, records, the rate,
+                 (an access in progress is abandoned)                RATE_SEL
 Power-on         Everything above, the switch (to pll_a),
                  rate_sel, RATE_SEL, in_pkt, out_pkt, the rate hold
 ================ =================================================== ==================================================
@@ -784,11 +784,11 @@ An update waits in the queue for at most four read slots of its bank, which is
 eight cycles, and is forwarded to any later read from its own read slot on.
 The register read reaches its read slot after the request has crossed from
 the reg domain. A packet whose ``tlast`` left the output 50 ns (29 cycles in
-R200) before ``reg_req`` rose is therefore always included. A packet whose
-update was issued after the read slot is never included, and its ``tlast``
-leaves the output before the read data has crossed back and ``reg_ack``
-rises. The rule for the bench is given in the interface specification,
-section 10.
+R200) before ``reg_req`` rose is therefore always included. The egress
+issues an update only after the ``tlast`` of its packet has left, and the read
+data crosses back to the reg domain before ``reg_ack`` rises, so a packet
+whose ``tlast`` leaves after ``reg_ack`` rises is never included. The rule for
+the bench is given in the interface specification, section 10.
 
 
 8 Timing budgets
