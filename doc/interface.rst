@@ -94,8 +94,6 @@ rules:
 * A beat that is offered while ``s_axis_tready`` is 0 stays on the bus until
   it is accepted.
 
-Frames carry no FCS.
-
 3.2 Ready
 ---------
 
@@ -113,10 +111,10 @@ cases:
 While the tail of a frame cut by a core reset is discarded (section 9), ready
 follows the skid buffer as usual.
 
-At full 400GbE line rate the smallest G-PDU (70 bytes) arrives every 2.2 core
-cycles, so ready stays high for GTP-U traffic of any size. Back-to-back
-60-byte frames arrive every 1.97 cycles, and ready then falls for a few
-percent of the cycles.
+At full 400GbE line rate the smallest G-PDU (70 bytes without FCS) arrives
+every 2.2 core cycles, so ready stays high for GTP-U traffic of any size.
+Back-to-back 60-byte frames arrive every 1.97 cycles, and ready then falls for
+a few percent of the cycles.
 
 
 4 Analytics output
@@ -174,8 +172,8 @@ Each frame is classified from its first 128 bytes. A G-PDU is recognized
 when all of these hold:
 
 * Ethernet with 0, 1 or 2 VLAN tags (TPID 0x8100 or 0x88A8),
-* ethertype 0x0800 with IPv4 IHL 5 to 15, or ethertype 0x86DD with IPv6 next
-  header 17 and no extension headers,
+* ethertype 0x0800 with IPv4 IHL 5 to 15 and protocol 17, or ethertype
+  0x86DD with IPv6 next header 17 and no extension headers,
 * UDP destination port 2152,
 * GTP-U version 1, PT 1 and message type 255.
 

@@ -52,7 +52,7 @@ u_regs      gfr_regs    reg, core       Register port, counters, record read, ra
 u_clkctl    gfr_clkctl  all             Rate switch, scan clock muxes, reset synchronizers
 =========== =========== =============== ==================================================
 
-Shared field positions and sizes are ``localparam`` values in
+Common field positions and sizes are ``localparam`` values in
 ``rtl/gfr_params.vh``, which every unit includes inside its module body.
 
 
@@ -428,7 +428,7 @@ of 1,024 tunnels rejected none and the stash peaked at 13.
 
 Lookups use at most every second cycle of each bucket macro, because packets
 start at most every second cycle. u_teid announces each lookup one cycle ahead
-with ``lookup_next``, and the update engine issues its reads and writes in the
+with ``lookup_next``, and the update engine places its reads and writes in the
 other cycles, and does not delay a lookup. A lookup whose bucket read came
 before an update write, but whose compare comes after it, takes the written
 word when its bucket index in that way matches. This hazard compare makes
@@ -785,7 +785,7 @@ eight cycles, and is forwarded to any later read from its own read slot on.
 The register read reaches its read slot after the request has crossed from
 the reg domain. A packet whose ``tlast`` left the output 50 ns (29 cycles in
 R200) before ``reg_req`` rose is therefore always included. The egress
-issues an update only after the ``tlast`` of its packet has left, and the read
+sends an update only after the ``tlast`` of its packet has left, and the read
 data crosses back to the reg domain before ``reg_ack`` rises, so a packet
 whose ``tlast`` leaves after ``reg_ack`` rises is never included. The rule for
 the bench is given in the interface specification, section 10.
@@ -826,7 +826,7 @@ last flop. The neighbours are modelled by a BUFx4_ASAP7_75t_L driver and a
 
 The core tree must reach every flop and macro within 350 ps of the clock pin,
 through the switch and the scan mux, in both rate modes, with at most 80 ps of
-skew. The 350 ps are shared out as follows.
+skew. The 350 ps are divided as follows.
 
 ================================================= ===========
 Part                                              Delay (ps)
@@ -893,7 +893,7 @@ measured figure is given in the README.
 -------------
 
 The macros stand in one row along the south edge, in data-flow order from
-west to east. Each pair faces its pins into a shared channel (MY then R0), and
+west to east. Each pair faces its pins into a common channel (MY then R0), and
 the backs of neighbouring pairs abut. A channel must be at least 14 um wide,
 because narrower rows beside a macro get no tap cells. The row needs
 8 x 16.72 + 4 x 15 + 14 = 207.8 um, and the central gap takes whatever width
