@@ -15,7 +15,9 @@ KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 IVERILOG := iverilog -g2012 -I$(RTL)
 
 RECORD_SRC := $(RTL)/gfr_record.v $(RTL)/gfr_record_bank.v $(RTL)/gfr_sram_256x128.v
-REGS_SRC   := $(RTL)/gfr_regs.v $(RTL)/gfr_regs_port.v $(RTL)/gfr_regs_core.v $(RTL)/gfr_sync.v
+REGS_SRC   := $(RTL)/gfr_regs.v $(RTL)/gfr_regs_port.v $(RTL)/gfr_regs_core.v $(RTL)/gfr_sync.v \
+              $(RTL)/gfr_clkctl.v $(RTL)/gfr_clkctl_leg.v $(RTL)/gfr_clk_gate.v $(RTL)/gfr_clk_or.v \
+              $(RTL)/gfr_clk_mux.v $(RTL)/gfr_rst_sync.v $(ROOT)/tests/clkctl/kit_cells.v
 EGRESS_SRC := $(RTL)/gfr_egress.v
 
 .PHONY: all record regs egress bad record-break record-overrun regs-break egress-break clean
