@@ -1,0 +1,37 @@
+# ============================================================================
+# Makefile : rate switch simulation of gfr_clkctl
+# ============================================================================
+
+ROOT  ?= $(abspath ../..)
+BUILD ?= $(ROOT)/build/back/clkctl
+RTL   := $(ROOT)/rtl
+SEED  ?= 1
+
+SRC := $(RTL)/gfr_clkctl.v $(RTL)/gfr_clkctl_leg.v $(RTL)/gfr_clk_gate.v $(RTL)/gfr_clk_or.v \
+       $(RTL)/gfr_clk_mux.v $(RTL)/gfr_rst_sync.v kit_cells.v
+
+.PHONY: test bad clean
+
+$(BUILD)/clkctl.vvp: clkctl_tb.v $(SRC)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $@ clkctl_tb.v $(SRC)
+
+# A run fails on a FAIL line or without a PASS line.
+define run
+	vvp -n $(BUILD)/clkctl.vvp $(1) | tee $(BUILD)/$(2).log
+	! grep -q -E '^(FAIL|ERROR)' $(BUILD)/$(2).log
+	grep -q '^PASS' $(BUILD)/$(2).log
+endef
+
+test: $(BUILD)/clkctl.vvp
+	$(call run,+seed=$(SEED),test)
+
+# Without the interlock the run must fail.
+bad: $(BUILD)/clkctl.vvp
+	! $(MAKE) --no-print-directory no-interlock
+
+no-interlock: $(BUILD)/clkctl.vvp
+	$(call run,+seed=$(SEED) +no_interlock,no_interlock)
+
+clean:
+	rm -rf $(BUILD)
