@@ -149,11 +149,9 @@ module gfr_update (
     assign fifo_pop = idle & sweep_done & event_waiting;
 
     // ------------------------------------------------------------------------
-    // Hash, shared by the pop, the stash entry and the candidate
+    // Hash of the event or stash entry, and of the relocation candidate
     // ------------------------------------------------------------------------
-    wire [31:0] hash_teid = (state == S_MV_REHASH) ? cand_teid :
-                            (state == S_MV_HASH)   ? ev_teid   :
-                                                     fifo_data[31:0];
+    wire [31:0] hash_teid = (state == S_MV_REHASH) ? cand_teid : ev_teid;
     wire [31:0] hash0;
     wire [31:0] hash1;
 
@@ -272,8 +270,10 @@ module gfr_update (
     wire mv_read     = (state == S_MV_READ) & ~lookup_now & ~event_waiting;
 
     assign upd_rd         = ev_read | mv_read;
-    assign upd_rd_bucket0 = (state == S_EV_READ) ? ev_bucket0 : mv_read0;
-    assign upd_rd_bucket1 = (state == S_EV_READ) ? ev_bucket1 : mv_read1;
+    // The event's buckets go to the macros straight from the hash, which
+    // keeps the hash out of the FIFO read path.
+    assign upd_rd_bucket0 = (state == S_EV_READ) ? hash0[7:0] : mv_read0;
+    assign upd_rd_bucket1 = (state == S_EV_READ) ? hash1[7:0] : mv_read1;
 
     assign upd_wr         = bucket_fire;
     assign upd_wr_way     = plan_way;
@@ -456,14 +456,17 @@ module gfr_update (
         case (state)
             S_IDLE: begin
                 if (fifo_pop) begin
-                    ev_op      <= fifo_data[43:42];
-                    ev_sub     <= fifo_data[41:32];
-                    ev_teid    <= fifo_data[31:0];
-                    ev_bucket0 <= hash0[7:0];
-                    ev_bucket1 <= hash1[7:0];
-                    ev_quot0   <= hash0[31:8];
-                    ev_quot1   <= hash1[31:8];
+                    ev_op   <= fifo_data[43:42];
+                    ev_sub  <= fifo_data[41:32];
+                    ev_teid <= fifo_data[31:0];
                 end
+            end
+
+            S_EV_READ: begin
+                ev_bucket0 <= hash0[7:0];
+                ev_bucket1 <= hash1[7:0];
+                ev_quot0   <= hash0[31:8];
+                ev_quot1   <= hash1[31:8];
             end
 
             S_MV_PICK: begin
@@ -578,8 +581,8 @@ module gfr_update (
             stash_peak  <= 5'd0;
         end else begin
             stash_count <= stash_used;
-            if (stash_used > stash_peak) begin
-                stash_peak <= stash_used;
+            if (stash_count > stash_peak) begin
+                stash_peak <= stash_count;
             end
         end
     end
