@@ -12,8 +12,8 @@ module gfr_record_bank (
     input  wire [7:0]  issue_word,
     input  wire        issue_half,
     input  wire [15:0] issue_bytes,
-    output reg         read_valid,
-    output reg  [63:0] read_data
+    output wire        read_valid,
+    output wire [63:0] read_data
 );
 
     // ------------------------------------------------------------------------
@@ -152,17 +152,8 @@ module gfr_record_bank (
     // ------------------------------------------------------------------------
     // Register read result
     // ------------------------------------------------------------------------
-    always @(posedge clk) begin
-        if (rst)
-            read_valid <= 1'b0;
-        else
-            read_valid <= s2_valid & ~s2_count;
-    end
-
-    always @(posedge clk) begin
-        if (s2_valid & ~s2_count)
-            read_data <= s2_half ? old_high : old_low;
-    end
+    assign read_valid = s2_valid & ~s2_count;
+    assign read_data  = s2_half ? old_high : old_low;
 
     // ------------------------------------------------------------------------
     // Checks

@@ -49,6 +49,7 @@ module record_tb;
     integer    errors;
     integer    reads_done;
     integer    read_wait_max;
+    integer    read_wait_min;
     integer    seed;
     integer    i;
 
@@ -125,6 +126,8 @@ module record_tb;
                 fail("acknowledge without a read");
             if (cycle - read_cycle > read_wait_max)
                 read_wait_max = cycle - read_cycle;
+            if (cycle - read_cycle < read_wait_min)
+                read_wait_min = cycle - read_cycle;
             prefix_bytes   = base_bytes[read_sub];
             prefix_packets = base_packets[read_sub];
             matched        = (rec_rd_data == {prefix_packets, prefix_bytes});
@@ -233,6 +236,7 @@ module record_tb;
         errors        = 0;
         reads_done    = 0;
         read_wait_max = 0;
+        read_wait_min = 1000000;
         cycle         = 0;
         log_count     = 0;
         for (i = 0; i < 1024; i = i + 1) begin
@@ -326,7 +330,7 @@ module record_tb;
         if (ref_bytes[203] != 40'h81 || ref_packets[203] != 24'd1)
             fail("wrap reference");
 
-        $display("reads: %0d, longest read %0d cycles", reads_done, read_wait_max);
+        $display("reads: %0d, request to acknowledge %0d to %0d cycles", reads_done, read_wait_min, read_wait_max);
         if (errors == 0)
             $display("PASS record_tb");
         else

@@ -313,6 +313,7 @@ module regs_tb;
         // Local registers answer during the sweep, core ones wait for it
         wait_reg(3);
         read_expect(16'h0000, 32'h47465201);
+        $display("local read: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
         if (sweep_done)
             fail("sweep already done at the first local read");
         read_expect(16'h0004, 32'h0);
@@ -333,6 +334,7 @@ module regs_tb;
         // TIMEOUT and STATUS
         write(16'h0100, 32'hABCD1234);
         read_expect(16'h0100, 32'h00001234);
+        $display("core read in R400: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
         if (timeout_units !== 16'h1234)
             fail("timeout_units");
         status_value = {chunks_free, 2'd0, contexts_used, 3'd0, stash_peak, 3'd0, stash_count};
@@ -380,6 +382,9 @@ module regs_tb;
         if (!rate_leg_b_on || rate_leg_a_on)
             fail("legs after switching to pll_b");
         read_expect(16'h0100, 32'h00001234);
+        $display("core read in R200: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
+        read_expect(16'h2000, record_of(0) & 32'hFFFFFFFF);
+        $display("record read in R200: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
         write(16'h0008, 32'h1);
         wait_reg(3);
         if (rate_hold)
