@@ -207,8 +207,10 @@ module gfr_regs_core (
             rate_sel <= request_seen;
     end
 
+    // The hold outlives a core reset, because the neighbours may still run
+    // at the old rate until software writes RESUME.
     always @(posedge clk) begin
-        if (rst)
+        if (por)
             rate_hold <= 1'b0;
         else if (switch_wanted)
             rate_hold <= 1'b1;

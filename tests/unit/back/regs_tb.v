@@ -385,6 +385,16 @@ module regs_tb;
         $display("core read in R200: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
         read_expect(16'h2000, record_of(0) & 32'hFFFFFFFF);
         $display("record read in R200: acknowledge after %0d reg_clk cycles", ack_cycles + 1);
+
+        // The hold outlives a core reset
+        core_rst_n = 1'b0;
+        #100;
+        core_rst_n = 1'b1;
+        read_expect(16'h0004, 32'b1011);
+        if (!rate_hold)
+            fail("core reset released the hold");
+        read_expect(16'h0100, 32'h00001000);
+        write(16'h0100, 32'h1234);
         write(16'h0008, 32'h1);
         wait_reg(3);
         if (rate_hold)
@@ -441,6 +451,22 @@ module regs_tb;
         if (read_data !== 32'd0 && read_data !== (record_of(1) >> 32))
             fail("holding register after a cut record read");
         read_expect(16'h0000, 32'h47465201);
+
+        // RESUME while draining is ignored, and a new request redirects
+        pipe_busy = 1'b1;
+        write(16'h0004, 32'h0);
+        write(16'h0008, 32'h1);
+        wait_reg(3);
+        if (!rate_hold)
+            fail("RESUME while draining released the hold");
+        write(16'h0004, 32'h1);
+        pipe_busy = 1'b0;
+        wait_reg(8);
+        if (rate_sel !== 1'b1 || !rate_leg_b_on)
+            fail("redirected request switched");
+        read_expect(16'h0004, 32'b1011);
+        write(16'h0008, 32'h1);
+        read_expect(16'h0004, 32'b0011);
 
         // Switch back to pll_a
         write(16'h0004, 32'h0);
