@@ -1,0 +1,911 @@
+// ============================================================================
+// gfr_reasm.v : fragment reassembler, store point and merge
+// ============================================================================
+
+module gfr_reasm #(
+    parameter REASM_CONTEXTS = 16
+) (
+    clk,
+    rst,
+    in_valid,
+    in_data,
+    in_keep,
+    in_sop,
+    in_eop,
+    in_err,
+    in_desc,
+    head_hold,
+    replay_block,
+    timeout_units,
+    out_valid,
+    out_data,
+    out_keep,
+    out_sop,
+    out_eop,
+    out_err,
+    out_lookup,
+    out_teid,
+    out_qfi,
+    out_flags,
+    reasm_busy,
+    contexts_used,
+    chunks_free,
+    st_reasm_done,
+    st_piece_replayed,
+    st_frag_passed
+);
+
+`include "gfr_params.vh"
+
+    input  wire              clk;
+    input  wire              rst;
+    input  wire              in_valid;
+    input  wire [511:0]      in_data;
+    input  wire [63:0]       in_keep;
+    input  wire              in_sop;
+    input  wire              in_eop;
+    input  wire              in_err;
+    input  wire [DESC_W-1:0] in_desc;
+    output reg               head_hold;
+    input  wire              replay_block;
+    input  wire [15:0]       timeout_units;
+    output reg               out_valid;
+    output reg  [511:0]      out_data;
+    output reg  [63:0]       out_keep;
+    output reg               out_sop;
+    output reg               out_eop;
+    output reg               out_err;
+    output reg               out_lookup;
+    output reg  [31:0]       out_teid;
+    output reg  [5:0]        out_qfi;
+    output reg  [15:0]       out_flags;
+    output wire              reasm_busy;
+    output reg  [5:0]        contexts_used;
+    output reg  [7:0]        chunks_free;
+    output reg               st_reasm_done;
+    output reg               st_piece_replayed;
+    output reg               st_frag_passed;
+
+    function integer clog2;
+        input integer value;
+        integer i;
+        begin
+            clog2 = 1;
+            for (i = 2; i < value; i = i * 2)
+                clog2 = clog2 + 1;
+        end
+    endfunction
+
+    // Number of bytes in a contiguous keep mask, by binary search
+    function [6:0] keep_count;
+        input [63:0] keep;
+        reg   [5:0]  low;
+        begin
+            low[5] = keep[31];
+            low[4] = keep[{low[5], 5'd15}];
+            low[3] = keep[{low[5:4], 4'd7}];
+            low[2] = keep[{low[5:3], 3'd3}];
+            low[1] = keep[{low[5:2], 2'd1}];
+            low[0] = keep[{low[5:1], 1'd0}];
+            keep_count = keep[63] ? 7'd64 : {1'b0, low};
+        end
+    endfunction
+
+    // One's complement sum of two 16-bit words
+    function [15:0] ones_add;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [16:0] sum;
+        begin
+            sum = {1'b0, a} + {1'b0, b};
+            ones_add = sum[15:0] + {15'd0, sum[16]};
+        end
+    endfunction
+
+    localparam NC        = REASM_CONTEXTS;
+    localparam CW        = clog2(NC);
+    localparam NP        = NC * 8;
+    localparam KW        = 121;
+    localparam PIECE_W   = 43;
+    localparam MAX_SLEN  = 16'd16384;
+
+    // ------------------------------------------------------------------------
+    // Context table
+    // ------------------------------------------------------------------------
+    reg  [NC-1:0] ctx_valid;
+    reg  [NC-1:0] ctx_open;
+    reg  [NC-1:0] ctx_broken;
+    reg  [NC-1:0] ctx_complete;
+    reg  [NC-1:0] ctx_pending;
+    reg  [NC-1:0] ctx_last;
+    reg  [NC-1:0] ctx_dup;
+    reg  [NC-1:0] ctx_ifrag;
+    reg  [KW-1:0] ctx_key   [0:NC-1];
+    reg  [31:0]   ctx_teid  [0:NC-1];
+    reg  [5:0]    ctx_qfi   [0:NC-1];
+    reg  [16:0]   ctx_sum   [0:NC-1];
+    reg  [16:0]   ctx_total [0:NC-1];
+    reg  [3:0]    ctx_count [0:NC-1];
+    reg  [15:0]   ctx_stamp [0:NC-1];
+    reg  [6:0]    ctx_rhdr  [0:NC-1];
+    reg  [15:0]   ctx_csum  [0:NC-1];
+    reg  [1:0]    ctx_flags [0:NC-1];
+
+    reg  [12:0]   pc_start  [0:NP-1];
+    reg  [14:0]   pc_len    [0:NP-1];
+    reg  [6:0]    pc_hdr    [0:NP-1];
+    reg  [6:0]    pc_chunk  [0:NP-1];
+    reg  [NP-1:0] pc_err;
+
+    wire [NC-1:0] ctx_full;
+    wire [NC-1:0] ctx_ready = ctx_valid & ~ctx_open & ~ctx_pending;
+
+    genvar gc;
+    generate
+        for (gc = 0; gc < NC; gc = gc + 1) begin : g_full
+            assign ctx_full[gc] = ctx_count[gc][3];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Chunk pool
+    // ------------------------------------------------------------------------
+    reg  [127:0] chunk_free;
+    reg  [6:0]   chunk_next [0:127];
+    reg  [6:0]   free_first;
+    reg  [7:0]   free_count;
+    reg  [7:0]   chunk_avail;
+
+    integer fi;
+    reg [6:0] free_search;
+
+    always @(*) begin
+        free_search = 7'd0;
+        for (fi = 127; fi >= 0; fi = fi - 1)
+            if (chunk_free[fi])
+                free_search = fi[6:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Input stage decision
+    // ------------------------------------------------------------------------
+    wire        accept    = in_valid & ~head_hold;
+    wire [2:0]  a_cls     = in_desc[D_CLS_LSB +: 3];
+    wire [6:0]  a_rhdr    = in_desc[D_RHDR_LSB +: 7];
+    wire [31:0] a_teid    = in_desc[D_TEID_LSB +: 32];
+    wire [5:0]  a_qfi     = in_desc[D_QFI_LSB +: 6];
+    wire [87:0] a_fkey    = in_desc[D_FKEY_LSB +: 88];
+    wire [12:0] a_foff    = in_desc[D_FOFF_LSB +: 13];
+    wire        a_fmf     = in_desc[D_FMF_LSB];
+    wire [15:0] a_flen    = in_desc[D_FLEN_LSB +: 16];
+    wire [15:0] a_slen    = in_desc[D_SLEN_LSB +: 16];
+    wire        a_ifrag   = in_desc[D_IFRAG_LSB];
+
+    wire        a_inner   = (a_cls == CLS_GPDU_IFRAG);
+    wire        a_frag    = a_inner | (a_cls == CLS_OFRAG_FIRST) | (a_cls == CLS_OFRAG_NEXT);
+    wire [KW-1:0] a_key   = {a_inner, a_inner ? a_teid : 32'd0, a_fkey};
+
+    wire [NC-1:0] a_match;
+    generate
+        for (gc = 0; gc < NC; gc = gc + 1) begin : g_match
+            assign a_match[gc] = ctx_open[gc] & (ctx_key[gc] == a_key);
+        end
+    endgenerate
+
+    wire [NC-1:0] a_unused   = ~ctx_valid;
+    wire [NC-1:0] a_free_sel = a_unused & (~a_unused + {{(NC-1){1'b0}}, 1'b1});
+    wire          a_matched  = |a_match;
+    wire          a_any_free = |a_unused;
+    wire          a_full     = |(a_match & ctx_full);
+    wire [9:0]    a_needed   = {1'b0, a_slen[15:7]} + {9'd0, |a_slen[6:0]};
+    wire          a_fits     = (a_slen != 16'd0) & (a_slen <= MAX_SLEN) & (a_needed <= {2'b0, chunk_avail});
+    wire          a_store    = a_frag & a_fits & (a_matched ? ~a_full : a_any_free);
+    wire          a_break    = a_frag & a_matched & a_full;
+    wire [NC-1:0] a_sel      = a_matched ? a_match : a_free_sel;
+
+    reg  [15:0]   a_flags;
+    reg           a_lookup;
+
+    always @(*) begin
+        a_flags  = 16'd0;
+        a_lookup = 1'b0;
+        if (a_cls == CLS_GPDU) begin
+            a_lookup = 1'b1;
+        end else if (a_inner) begin
+            a_lookup           = 1'b1;
+            a_flags[F_FRAG_PASS]  = 1'b1;
+            a_flags[F_INNER_FRAG] = 1'b1;
+        end else if (a_frag) begin
+            a_flags[F_FRAG_PASS]  = 1'b1;
+            a_flags[F_OUTER_FRAG] = 1'b1;
+        end else begin
+            a_flags[F_NOT_GTP] = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Store stage registers
+    // ------------------------------------------------------------------------
+    reg           b_valid;
+    reg  [511:0]  b_data;
+    reg  [63:0]   b_keep;
+    reg           b_sop;
+    reg           b_eop;
+    reg           b_err;
+    reg  [8:0]    b_index;
+
+    reg           p_store;
+    reg           p_frag;
+    reg           p_break;
+    reg           p_alloc;
+    reg  [NC-1:0] p_sel;
+    reg           p_inner;
+    reg  [KW-1:0] p_key;
+    reg  [31:0]   p_teid;
+    reg  [5:0]    p_qfi;
+    reg           p_ifrag;
+    reg  [12:0]   p_foff;
+    reg           p_fmf;
+    reg  [15:0]   p_flen;
+    reg  [15:0]   p_slen;
+    reg  [6:0]    p_rhdr;
+    reg  [8:0]    p_needed;
+    reg  [15:0]   p_flags;
+    reg           p_lookup;
+    reg           in_packet;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            b_valid   <= 1'b0;
+            b_sop     <= 1'b0;
+            b_eop     <= 1'b0;
+            b_err     <= 1'b0;
+            b_index   <= 9'd0;
+            p_store   <= 1'b0;
+            p_frag    <= 1'b0;
+            p_break   <= 1'b0;
+            in_packet <= 1'b0;
+        end else begin
+            b_valid <= accept;
+            if (accept) begin
+                b_sop     <= in_sop;
+                b_eop     <= in_eop;
+                b_err     <= in_err;
+                in_packet <= ~in_eop;
+                if (in_sop)
+                    b_index <= 9'd0;
+                else if (b_index != 9'h1FF)
+                    b_index <= b_index + 9'd1;
+            end
+            if (accept & in_sop) begin
+                p_store <= a_store;
+                p_frag  <= a_frag;
+                p_break <= a_break;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            b_data <= in_data;
+            b_keep <= in_keep;
+        end
+        if (accept & in_sop) begin
+            p_alloc  <= ~a_matched;
+            p_sel    <= a_sel;
+            p_inner  <= a_inner;
+            p_key    <= a_key;
+            p_teid   <= a_teid;
+            p_qfi    <= a_qfi;
+            p_ifrag  <= a_ifrag;
+            p_foff   <= a_foff;
+            p_fmf    <= a_fmf;
+            p_flen   <= a_flen;
+            p_slen   <= a_slen;
+            p_rhdr   <= a_rhdr;
+            p_needed <= a_needed[8:0];
+            p_flags  <= a_flags;
+            p_lookup <= a_lookup;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Buffer writes
+    // ------------------------------------------------------------------------
+    wire [9:0]  p_beats    = p_slen[15:6] + {9'd0, |p_slen[5:0]};
+    wire        b_commit   = b_valid & b_sop & p_store;
+    wire        b_cut      = b_valid & b_sop & p_break;
+    wire        b_write    = b_valid & p_store & ({1'b0, b_index} < p_beats);
+    wire        b_pop      = b_write & ~b_index[0];
+    reg  [6:0]  store_chunk;
+    reg  [8:0]  store_pops;
+    reg  [2:0]  store_slot;
+    wire [6:0]  b_chunk    = b_pop ? free_first : store_chunk;
+    wire [7:0]  b_addr     = {b_chunk, b_index[0]};
+    wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, keep_count(b_keep)};
+    wire        b_short    = b_received < p_slen;
+    wire [14:0] b_stored   = b_short ? b_received[14:0] : p_slen[14:0];
+    wire [8:0]  b_pops     = (b_sop ? 9'd0 : store_pops) + {8'd0, b_pop};
+    wire [8:0]  b_unused   = p_needed - b_pops;
+
+    reg  [2:0]  b_slot;
+    integer si;
+
+    always @(*) begin
+        b_slot = store_slot;
+        if (b_sop) begin
+            b_slot = 3'd0;
+            for (si = 0; si < NC; si = si + 1)
+                if (p_sel[si] & ~p_alloc)
+                    b_slot = ctx_count[si][2:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (b_pop)
+            store_chunk <= free_first;
+        if (b_valid & p_store)
+            store_pops <= b_pops;
+        if (b_commit)
+            store_slot <= b_slot;
+    end
+
+    // Piece completion, one cycle late for one-beat pieces so that the sums of
+    // the commit in the same cycle are visible
+    wire          fin_now = b_valid & b_eop & p_store & ~b_sop;
+    reg           fin_late;
+    reg  [NC-1:0] fin_late_sel;
+    reg  [2:0]    fin_late_slot;
+    reg  [14:0]   fin_late_len;
+    reg           fin_late_err;
+    reg           fin_late_short;
+    reg  [8:0]    fin_late_unused;
+
+    always @(posedge clk) begin
+        if (rst)
+            fin_late <= 1'b0;
+        else
+            fin_late <= b_valid & b_eop & p_store & b_sop;
+        fin_late_sel    <= p_sel;
+        fin_late_slot   <= b_slot;
+        fin_late_len    <= b_stored;
+        fin_late_err    <= b_err;
+        fin_late_short  <= b_short;
+        fin_late_unused <= b_unused;
+    end
+
+    wire          fin       = fin_now | fin_late;
+    wire [NC-1:0] fin_sel   = fin_late ? fin_late_sel    : p_sel;
+    wire [2:0]    fin_slot  = fin_late ? fin_late_slot   : b_slot;
+    wire [14:0]   fin_len   = fin_late ? fin_late_len    : b_stored;
+    wire          fin_bad   = fin_late ? (fin_late_err | fin_late_short) : (b_err | b_short);
+    wire [8:0]    fin_back  = fin_late ? fin_late_unused : b_unused;
+    wire          fin_err   = fin_late ? fin_late_err    : b_err;
+
+    // ------------------------------------------------------------------------
+    // Header checksum of the first inner piece
+    // ------------------------------------------------------------------------
+    reg           csum1_valid;
+    reg  [NC-1:0] csum1_sel;
+    reg  [15:0]   csum1_hc;
+    reg  [15:0]   csum1_tl;
+    reg  [15:0]   csum1_fo;
+    reg           csum2_valid;
+    reg  [NC-1:0] csum2_sel;
+    reg  [15:0]   csum2_sum;
+    reg  [15:0]   csum2_fo;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            csum1_valid <= 1'b0;
+            csum2_valid <= 1'b0;
+        end else begin
+            csum1_valid <= b_commit & p_inner & (p_foff == 13'd0);
+            csum2_valid <= csum1_valid;
+        end
+        csum1_sel <= p_sel;
+        csum1_tl  <= {b_data[23:16], b_data[31:24]};
+        csum1_fo  <= {b_data[55:48], b_data[63:56]};
+        csum1_hc  <= {b_data[87:80], b_data[95:88]};
+        csum2_sel <= csum1_sel;
+        csum2_sum <= ones_add(~csum1_hc, ~csum1_tl);
+        csum2_fo  <= csum1_fo;
+    end
+
+    // ------------------------------------------------------------------------
+    // Timeout scanner
+    // ------------------------------------------------------------------------
+    reg  [7:0]    unit_div;
+    reg  [15:0]   unit_now;
+    reg  [CW-1:0] scan_index;
+    reg  [CW-1:0] scan_hit_index;
+    reg  [15:0]   scan_stamp;
+    reg           scan_open;
+
+    wire [15:0]   scan_limit   = (timeout_units == 16'd0) ? 16'd1 : timeout_units;
+    wire [15:0]   scan_age     = unit_now - scan_stamp;
+    wire          scan_block   = accept & in_sop & a_frag;
+    wire          scan_expire  = scan_open & (scan_age > scan_limit) & ctx_open[scan_hit_index] & ~scan_block;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            unit_div   <= 8'd0;
+            unit_now   <= 16'd0;
+            scan_index <= {CW{1'b0}};
+            scan_open  <= 1'b0;
+        end else begin
+            unit_div <= unit_div + 8'd1;
+            if (unit_div == 8'hFF)
+                unit_now <= unit_now + 16'd1;
+            if (scan_index == NC - 1)
+                scan_index <= {CW{1'b0}};
+            else
+                scan_index <= scan_index + {{(CW-1){1'b0}}, 1'b1};
+            scan_open <= ctx_open[scan_index];
+        end
+        scan_hit_index <= scan_index;
+        scan_stamp     <= ctx_stamp[scan_index];
+    end
+
+    // ------------------------------------------------------------------------
+    // Replay engine
+    // ------------------------------------------------------------------------
+    wire               eng_take;
+    wire [NC-1:0]      eng_sel;
+    wire [6:0]         eng_next_addr;
+    wire               eng_free;
+    wire [6:0]         eng_free_chunk;
+    wire               eng_read;
+    wire [7:0]         eng_read_addr;
+    wire [511:0]       buf_rdata;
+    wire               eng_req;
+    wire               eng_grant;
+    wire               rp_valid;
+    wire [511:0]       rp_data;
+    wire [63:0]        rp_keep;
+    wire               rp_sop;
+    wire               rp_eop;
+    wire               rp_err;
+    wire               rp_lookup;
+    wire [31:0]        rp_teid;
+    wire [5:0]         rp_qfi;
+    wire [15:0]        rp_flags;
+    wire               eng_busy;
+    wire               read_block = accept & (in_sop ? a_frag : p_frag);
+
+    reg                rec_inner;
+    reg  [31:0]        rec_teid;
+    reg  [5:0]         rec_qfi;
+    reg                rec_ifrag;
+    reg                rec_complete;
+    reg  [3:0]         rec_count;
+    reg  [16:0]        rec_total;
+    reg  [6:0]         rec_rhdr;
+    reg  [15:0]        rec_csum;
+    reg  [1:0]         rec_flags;
+    reg  [8*PIECE_W-1:0] rec_pieces;
+    integer ri;
+    integer rs;
+
+    always @(*) begin
+        rec_inner    = 1'b0;
+        rec_teid     = 32'd0;
+        rec_qfi      = 6'd0;
+        rec_ifrag    = 1'b0;
+        rec_complete = 1'b0;
+        rec_count    = 4'd0;
+        rec_total    = 17'd0;
+        rec_rhdr     = 7'd0;
+        rec_csum     = 16'd0;
+        rec_flags    = 2'd0;
+        rec_pieces   = {8*PIECE_W{1'b0}};
+        for (ri = 0; ri < NC; ri = ri + 1) begin
+            if (eng_sel[ri]) begin
+                rec_inner    = rec_inner    | ctx_key[ri][KW-1];
+                rec_teid     = rec_teid     | ctx_teid[ri];
+                rec_qfi      = rec_qfi      | ctx_qfi[ri];
+                rec_ifrag    = rec_ifrag    | ctx_ifrag[ri];
+                rec_complete = rec_complete | ctx_complete[ri];
+                rec_count    = rec_count    | ctx_count[ri];
+                rec_total    = rec_total    | ctx_total[ri];
+                rec_rhdr     = rec_rhdr     | ctx_rhdr[ri];
+                rec_csum     = rec_csum     | ctx_csum[ri];
+                rec_flags    = rec_flags    | ctx_flags[ri];
+                for (rs = 0; rs < 8; rs = rs + 1)
+                    rec_pieces[rs*PIECE_W +: PIECE_W] = rec_pieces[rs*PIECE_W +: PIECE_W] |
+                        {pc_err[ri*8+rs], pc_chunk[ri*8+rs], pc_hdr[ri*8+rs], pc_len[ri*8+rs], pc_start[ri*8+rs]};
+            end
+        end
+    end
+
+    gfr_reasm_replay #(
+        .CONTEXTS (NC)
+    ) u_replay (
+        .clk          (clk),
+        .rst          (rst),
+        .replay_block (replay_block),
+        .ready        (ctx_ready),
+        .take         (eng_take),
+        .sel          (eng_sel),
+        .rec_inner    (rec_inner),
+        .rec_teid     (rec_teid),
+        .rec_qfi      (rec_qfi),
+        .rec_ifrag    (rec_ifrag),
+        .rec_complete (rec_complete),
+        .rec_count    (rec_count),
+        .rec_total    (rec_total),
+        .rec_rhdr     (rec_rhdr),
+        .rec_csum     (rec_csum),
+        .rec_flags    (rec_flags),
+        .rec_pieces   (rec_pieces),
+        .next_addr    (eng_next_addr),
+        .next_chunk   (chunk_next[eng_next_addr]),
+        .free         (eng_free),
+        .free_chunk   (eng_free_chunk),
+        .read_block   (read_block),
+        .read         (eng_read),
+        .read_addr    (eng_read_addr),
+        .read_data    (buf_rdata),
+        .req          (eng_req),
+        .grant        (eng_grant),
+        .rp_valid     (rp_valid),
+        .rp_data      (rp_data),
+        .rp_keep      (rp_keep),
+        .rp_sop       (rp_sop),
+        .rp_eop       (rp_eop),
+        .rp_err       (rp_err),
+        .rp_lookup    (rp_lookup),
+        .rp_teid      (rp_teid),
+        .rp_qfi       (rp_qfi),
+        .rp_flags     (rp_flags),
+        .busy         (eng_busy)
+    );
+
+    // ------------------------------------------------------------------------
+    // Fragment buffer
+    // ------------------------------------------------------------------------
+    wire       buf_ce   = b_write | eng_read;
+    wire [7:0] buf_addr = b_write ? b_addr : eng_read_addr;
+
+    gfr_sram_256x128 u_buf0 (
+        .clk   (clk),
+        .ce    (buf_ce),
+        .we    (b_write),
+        .addr  (buf_addr),
+        .wdata (b_data[127:0]),
+        .rdata (buf_rdata[127:0])
+    );
+
+    gfr_sram_256x128 u_buf1 (
+        .clk   (clk),
+        .ce    (buf_ce),
+        .we    (b_write),
+        .addr  (buf_addr),
+        .wdata (b_data[255:128]),
+        .rdata (buf_rdata[255:128])
+    );
+
+    gfr_sram_256x128 u_buf2 (
+        .clk   (clk),
+        .ce    (buf_ce),
+        .we    (b_write),
+        .addr  (buf_addr),
+        .wdata (b_data[383:256]),
+        .rdata (buf_rdata[383:256])
+    );
+
+    gfr_sram_256x128 u_buf3 (
+        .clk   (clk),
+        .ce    (buf_ce),
+        .we    (b_write),
+        .addr  (buf_addr),
+        .wdata (b_data[511:384]),
+        .rdata (buf_rdata[511:384])
+    );
+
+    // ------------------------------------------------------------------------
+    // Chunk pool update
+    // ------------------------------------------------------------------------
+    wire [8:0] avail_add = {8'd0, eng_free} + (fin ? fin_back : 9'd0);
+    wire [8:0] avail_sub = b_commit ? p_needed : 9'd0;
+    integer ci;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            chunk_free  <= {128{1'b1}};
+            free_count  <= 8'd128;
+            chunk_avail <= 8'd128;
+            free_first  <= 7'd0;
+        end else begin
+            for (ci = 0; ci < 128; ci = ci + 1) begin
+                if (b_pop && free_first == ci)
+                    chunk_free[ci] <= 1'b0;
+                if (eng_free && eng_free_chunk == ci)
+                    chunk_free[ci] <= 1'b1;
+            end
+            free_count  <= free_count + {7'd0, eng_free} - {7'd0, b_pop};
+            chunk_avail <= chunk_avail + avail_add[7:0] - avail_sub[7:0];
+            free_first  <= free_search;
+        end
+        if (b_pop && b_index != 9'd0)
+            chunk_next[store_chunk] <= free_first;
+    end
+
+    // ------------------------------------------------------------------------
+    // Context update
+    // ------------------------------------------------------------------------
+    integer c;
+    integer s;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ctx_valid    <= {NC{1'b0}};
+            ctx_open     <= {NC{1'b0}};
+            ctx_broken   <= {NC{1'b0}};
+            ctx_complete <= {NC{1'b0}};
+            ctx_pending  <= {NC{1'b0}};
+            ctx_last     <= {NC{1'b0}};
+            ctx_dup      <= {NC{1'b0}};
+        end else begin
+            for (c = 0; c < NC; c = c + 1) begin
+                // New piece
+                if (b_commit && p_sel[c]) begin
+                    ctx_pending[c] <= 1'b1;
+                    if (p_alloc) begin
+                        ctx_valid[c]    <= 1'b1;
+                        ctx_open[c]     <= 1'b1;
+                        ctx_broken[c]   <= 1'b0;
+                        ctx_complete[c] <= 1'b0;
+                        ctx_last[c]     <= ~p_fmf;
+                        ctx_dup[c]      <= 1'b0;
+                    end else if (~p_fmf) begin
+                        ctx_last[c] <= 1'b1;
+                        if (ctx_last[c])
+                            ctx_dup[c] <= 1'b1;
+                    end
+                end
+
+                // Ninth piece
+                if (b_cut && p_sel[c]) begin
+                    ctx_open[c]   <= 1'b0;
+                    ctx_broken[c] <= 1'b1;
+                end
+
+                // Piece stored
+                if (fin && fin_sel[c]) begin
+                    ctx_pending[c] <= 1'b0;
+                    if (fin_bad || ctx_dup[c] || ctx_broken[c] || (ctx_last[c] && ctx_sum[c] > ctx_total[c])) begin
+                        ctx_open[c]   <= 1'b0;
+                        ctx_broken[c] <= 1'b1;
+                    end else if (ctx_last[c] && ctx_sum[c] == ctx_total[c]) begin
+                        ctx_open[c]     <= 1'b0;
+                        ctx_complete[c] <= 1'b1;
+                    end
+                end
+
+                // Timeout
+                if (scan_expire && scan_hit_index == c) begin
+                    ctx_open[c]   <= 1'b0;
+                    ctx_broken[c] <= 1'b1;
+                end
+
+                // Taken by the replay engine
+                if (eng_take && eng_sel[c])
+                    ctx_valid[c] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (c = 0; c < NC; c = c + 1) begin
+            if (b_commit && p_sel[c]) begin
+                if (p_alloc) begin
+                    ctx_key[c]   <= p_key;
+                    ctx_teid[c]  <= p_teid;
+                    ctx_qfi[c]   <= p_qfi;
+                    ctx_ifrag[c] <= 1'b0;
+                    ctx_sum[c]   <= {1'b0, p_flen};
+                    ctx_count[c] <= 4'd1;
+                    ctx_stamp[c] <= unit_now;
+                    ctx_rhdr[c]  <= p_rhdr;
+                    ctx_csum[c]  <= 16'd0;
+                    ctx_flags[c] <= 2'd0;
+                end else begin
+                    ctx_sum[c]   <= ctx_sum[c] + {1'b0, p_flen};
+                    ctx_count[c] <= ctx_count[c] + 4'd1;
+                end
+                if (~p_fmf && ~(ctx_last[c] && ~p_alloc))
+                    ctx_total[c] <= {1'b0, p_foff, 3'd0} + {1'b0, p_flen};
+                if (p_foff == 13'd0) begin
+                    ctx_teid[c]  <= p_teid;
+                    ctx_qfi[c]   <= p_qfi;
+                    ctx_ifrag[c] <= p_ifrag;
+                    ctx_rhdr[c]  <= p_rhdr;
+                end
+                for (s = 0; s < 8; s = s + 1) begin
+                    if (b_slot == s) begin
+                        pc_start[c*8+s] <= p_foff;
+                        pc_hdr[c*8+s]   <= p_slen[6:0] - p_flen[6:0];
+                        pc_chunk[c*8+s] <= free_first;
+                    end
+                end
+            end
+            if (fin && fin_sel[c]) begin
+                for (s = 0; s < 8; s = s + 1) begin
+                    if (fin_slot == s) begin
+                        pc_len[c*8+s] <= fin_len;
+                        pc_err[c*8+s] <= fin_err;
+                    end
+                end
+            end
+            if (csum2_valid && csum2_sel[c]) begin
+                ctx_csum[c]  <= ones_add(csum2_sum, ~csum2_fo);
+                ctx_flags[c] <= csum2_fo[15:14];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Merge
+    // ------------------------------------------------------------------------
+    localparam SKID_W = 512 + 64 + 3 + 1 + 32 + 6 + 16;
+
+    wire              b_pass     = b_valid & ~p_store;
+    wire [31:0]       b_out_teid = p_lookup ? p_teid : 32'd0;
+    wire [5:0]        b_out_qfi  = p_lookup ? p_qfi : 6'd0;
+    wire [SKID_W-1:0] b_entry    = {b_data, b_keep, b_sop, b_eop, b_err, p_lookup, b_out_teid, b_out_qfi, p_flags};
+
+    reg  [SKID_W-1:0] skid0;
+    reg  [SKID_W-1:0] skid1;
+    reg  [1:0]        skid_count;
+    reg               owner_replay;
+    reg               main_open;
+    reg               fragment_end;
+    reg  [3:0]        starve;
+
+    wire              main_valid = (skid_count != 2'd0) | b_pass;
+    wire [SKID_W-1:0] main_entry = (skid_count != 2'd0) ? skid0 : b_entry;
+    wire              main_sop   = main_entry[SKID_W-577];
+    wire              main_eop   = main_entry[SKID_W-578];
+    wire              main_go    = ~owner_replay & main_valid & ~(main_sop & out_valid & out_sop);
+    assign eng_grant             = eng_req & ~owner_replay & (skid_count == 2'd0) & ~b_pass & ~main_open;
+
+    wire              skid_pop   = main_go & (skid_count != 2'd0);
+    wire              skid_push  = b_pass & ~(main_go & (skid_count == 2'd0));
+    wire [1:0]        skid_next  = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    wire              owner_next = eng_grant | (owner_replay & ~(rp_valid & rp_eop));
+    wire              hold_main  = owner_next & accept & (in_sop | ~p_store);
+    wire              frag_eop   = accept & in_eop & (in_sop ? a_frag : p_frag);
+    wire              open_next  = accept ? ~in_eop : in_packet;
+    wire              hold_next  = hold_main | (skid_next != 2'd0) | frag_eop | fragment_end |
+                                   ((starve == 4'hF) & ~open_next);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            skid_count   <= 2'd0;
+            owner_replay <= 1'b0;
+            main_open    <= 1'b0;
+            head_hold    <= 1'b0;
+            fragment_end <= 1'b0;
+            starve       <= 4'd0;
+            out_valid    <= 1'b0;
+            out_sop      <= 1'b0;
+            out_eop      <= 1'b0;
+        end else begin
+            skid_count   <= skid_next;
+            owner_replay <= owner_next;
+            head_hold    <= hold_next;
+            fragment_end <= frag_eop & in_sop;
+            if (main_go)
+                main_open <= ~main_eop;
+            if (eng_req & ~eng_grant & (starve != 4'hF))
+                starve <= starve + 4'd1;
+            else if (~eng_req)
+                starve <= 4'd0;
+            if (owner_replay) begin
+                out_valid <= rp_valid;
+                out_sop   <= rp_sop;
+                out_eop   <= rp_eop;
+            end else begin
+                out_valid <= main_go;
+                out_sop   <= main_sop;
+                out_eop   <= main_eop;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_pop) begin
+            skid0 <= (skid_count == 2'd2) ? skid1 : b_entry;
+            if (skid_count == 2'd2 && skid_push)
+                skid1 <= b_entry;
+        end else if (skid_push) begin
+            if (skid_count == 2'd0)
+                skid0 <= b_entry;
+            else
+                skid1 <= b_entry;
+        end
+        if (owner_replay) begin
+            out_data   <= rp_data;
+            out_keep   <= rp_keep;
+            out_err    <= rp_err;
+            out_lookup <= rp_lookup;
+            out_teid   <= rp_teid;
+            out_qfi    <= rp_qfi;
+            out_flags  <= rp_flags;
+        end else begin
+            out_data   <= main_entry[SKID_W-1 -: 512];
+            out_keep   <= main_entry[SKID_W-513 -: 64];
+            out_err    <= main_entry[SKID_W-579];
+            out_lookup <= main_entry[SKID_W-580];
+            out_teid   <= main_entry[53:22];
+            out_qfi    <= main_entry[21:16];
+            out_flags  <= main_entry[15:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Status and statistics
+    // ------------------------------------------------------------------------
+    reg [5:0] used_sum;
+    integer ui;
+
+    always @(*) begin
+        used_sum = 6'd0;
+        for (ui = 0; ui < NC; ui = ui + 1)
+            used_sum = used_sum + {5'd0, ctx_valid[ui]};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            contexts_used     <= 6'd0;
+            chunks_free       <= 8'd128;
+            st_reasm_done     <= 1'b0;
+            st_piece_replayed <= 1'b0;
+            st_frag_passed    <= 1'b0;
+        end else begin
+            contexts_used     <= used_sum;
+            chunks_free       <= free_count;
+            st_reasm_done     <= out_valid & out_eop & out_flags[F_REASSEMBLED];
+            st_piece_replayed <= out_valid & out_eop & out_flags[F_FRAG_REPLAY];
+            st_frag_passed    <= out_valid & out_eop & out_flags[F_FRAG_PASS];
+        end
+    end
+
+    assign reasm_busy = in_valid | b_valid | in_packet | fin_late | (skid_count != 2'd0) | out_valid |
+                        main_open | owner_replay | eng_busy;
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    reg in_sop_last;
+    reg out_sop_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_sop_last  <= 1'b0;
+            out_sop_last <= 1'b0;
+        end else begin
+            in_sop_last  <= accept & in_sop;
+            out_sop_last <= out_valid & out_sop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~rst) begin
+            assert (~(accept & in_sop & in_sop_last))
+                else $error("gfr_reasm: input packets start less than 2 cycles apart");
+            assert (~(out_valid & out_sop & out_sop_last))
+                else $error("gfr_reasm: output packets start less than 2 cycles apart");
+            assert (~(skid_push & ~skid_pop & (skid_count == 2'd2)))
+                else $error("gfr_reasm: merge skid overflow");
+            assert (~(b_write & eng_read))
+                else $error("gfr_reasm: buffer write and replay read in one cycle");
+            assert (~(b_pop & ~chunk_free[free_first]))
+                else $error("gfr_reasm: chunk taken twice");
+            assert (~(rp_valid & ~owner_replay))
+                else $error("gfr_reasm: replay beat without the merge");
+        end
+    end
+
+endmodule

@@ -1,0 +1,616 @@
+// ============================================================================
+// gfr_reasm_replay.v : replay engine and piece concatenation
+// ============================================================================
+
+module gfr_reasm_replay #(
+    parameter CONTEXTS = 16
+) (
+    input  wire                clk,
+    input  wire                rst,
+    input  wire                replay_block,
+
+    input  wire [CONTEXTS-1:0] ready,
+    output wire                take,
+    output reg  [CONTEXTS-1:0] sel,
+    input  wire                rec_inner,
+    input  wire [31:0]         rec_teid,
+    input  wire [5:0]          rec_qfi,
+    input  wire                rec_ifrag,
+    input  wire                rec_complete,
+    input  wire [3:0]          rec_count,
+    input  wire [16:0]         rec_total,
+    input  wire [6:0]          rec_rhdr,
+    input  wire [15:0]         rec_csum,
+    input  wire [1:0]          rec_flags,
+    input  wire [8*43-1:0]     rec_pieces,
+
+    output wire [6:0]          next_addr,
+    input  wire [6:0]          next_chunk,
+    output reg                 free,
+    output reg  [6:0]          free_chunk,
+
+    input  wire                read_block,
+    output reg                 read,
+    output reg  [7:0]          read_addr,
+    input  wire [511:0]        read_data,
+
+    output wire                req,
+    input  wire                grant,
+    output wire                rp_valid,
+    output wire [511:0]        rp_data,
+    output wire [63:0]         rp_keep,
+    output wire                rp_sop,
+    output wire                rp_eop,
+    output wire                rp_err,
+    output reg                 rp_lookup,
+    output reg  [31:0]         rp_teid,
+    output reg  [5:0]          rp_qfi,
+    output reg  [15:0]         rp_flags,
+    output wire                busy
+);
+
+`include "gfr_params.vh"
+
+    function [15:0] ones_add;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [16:0] sum;
+        begin
+            sum = {1'b0, a} + {1'b0, b};
+            ones_add = sum[15:0] + {15'd0, sum[16]};
+        end
+    endfunction
+
+    function [63:0] below;
+        input [6:0] count;
+        integer i;
+        begin
+            for (i = 0; i < 64; i = i + 1)
+                below[i] = (i < count);
+        end
+    endfunction
+
+    localparam S_IDLE   = 5'd0;
+    localparam S_TAKE   = 5'd1;
+    localparam S_PREP   = 5'd2;
+    localparam S_PREP2  = 5'd3;
+    localparam S_WALK   = 5'd4;
+    localparam S_CHECK  = 5'd5;
+    localparam S_PATCH1 = 5'd6;
+    localparam S_PATCH2 = 5'd7;
+    localparam S_PATCH3 = 5'd8;
+    localparam S_PIECES = 5'd9;
+    localparam S_REQ    = 5'd10;
+    localparam S_SEG    = 5'd11;
+    localparam S_SEG2   = 5'd12;
+    localparam S_BEAT   = 5'd13;
+    localparam S_FLUSH  = 5'd14;
+    localparam S_NEXT   = 5'd15;
+    localparam S_DRAIN  = 5'd16;
+
+    reg [4:0] state;
+
+    // ------------------------------------------------------------------------
+    // Context choice, round robin
+    // ------------------------------------------------------------------------
+    reg  [CONTEXTS-1:0] last_sel;
+    wire [CONTEXTS-1:0] upper   = ready & ~((last_sel << 1) - {{(CONTEXTS-1){1'b0}}, 1'b1});
+    wire [CONTEXTS-1:0] pool    = (|upper) ? upper : ready;
+    wire [CONTEXTS-1:0] pick    = pool & (~pool + {{(CONTEXTS-1){1'b0}}, 1'b1});
+
+    assign take = (state == S_TAKE);
+    assign busy = (state != S_IDLE);
+    assign req  = (state == S_REQ);
+
+    // ------------------------------------------------------------------------
+    // Context copy
+    // ------------------------------------------------------------------------
+    reg          e_inner;
+    reg  [31:0]  e_teid;
+    reg  [5:0]   e_qfi;
+    reg          e_ifrag;
+    reg          e_complete;
+    reg  [3:0]   e_count;
+    reg  [16:0]  e_total;
+    reg  [6:0]   e_rhdr;
+    reg  [15:0]  e_csum;
+    reg  [1:0]   e_flags;
+    reg  [12:0]  e_start [0:7];
+    reg  [14:0]  e_len   [0:7];
+    reg  [6:0]   e_hdr   [0:7];
+    reg  [6:0]   e_chunk [0:7];
+    reg  [7:0]   e_err;
+    reg  [14:0]  e_flen  [0:7];
+    reg  [7:0]   e_empty;
+    reg  [16:0]  e_end   [0:7];
+
+    // ------------------------------------------------------------------------
+    // Offset order
+    // ------------------------------------------------------------------------
+    reg  [2:0]   order [0:7];
+    reg  [7:0]   used;
+    reg  [3:0]   k;
+    reg  [16:0]  cursor;
+    reg  [6:0]   first_hdr;
+    reg  [15:0]  new_tl;
+    reg  [15:0]  csum_part;
+    reg  [15:0]  new_hc;
+
+    reg  [7:0]   hit;
+    reg  [2:0]   hit_index;
+    integer      j;
+
+    always @(*) begin
+        for (j = 0; j < 8; j = j + 1)
+            hit[j] = (j < e_count) & ~used[j] & ({1'b0, e_start[j], 3'd0} == cursor);
+        hit_index = 3'd0;
+        for (j = 7; j >= 0; j = j - 1)
+            if (hit[j])
+                hit_index = j[2:0];
+    end
+
+    wire walk_fail = ~(|hit) | e_empty[hit_index];
+
+    // ------------------------------------------------------------------------
+    // Segment and beat sequencing
+    // ------------------------------------------------------------------------
+    reg  [6:0]   seg_skip;
+    reg  [8:0]   seg_last_beat;
+    reg  [6:0]   seg_last_count;
+    reg          seg_err;
+    reg          seg_final;
+    reg  [6:0]   chunk;
+    reg  [6:0]   chunk_after;
+    reg  [8:0]   beat;
+    reg  [5:0]   fill;
+    reg          sop_pending;
+    reg          patch_pending;
+    reg  [2:0]   drain;
+
+    wire [2:0]   slot        = e_complete ? order[k[2:0]] : k[2:0];
+    wire [6:0]   slot_skip   = ~e_complete ? 7'd0 :
+                               (k != 4'd0) ? e_hdr[slot] :
+                               e_inner ? 7'd0 : e_rhdr;
+    wire [14:0]  slot_len_m1 = e_len[slot] - 15'd1;
+
+    wire         beat_first  = (beat == {8'd0, seg_skip[6]});
+    wire         beat_last   = (beat == seg_last_beat);
+    wire [5:0]   beat_lo     = beat_first ? seg_skip[5:0] : 6'd0;
+    wire [6:0]   beat_hi     = beat_last ? seg_last_count : 7'd64;
+    wire [6:0]   beat_count  = beat_hi - {1'b0, beat_lo};
+    wire [6:0]   beat_sum    = {1'b0, fill} + beat_count;
+    wire         beat_final  = seg_final & beat_last;
+    wire         beat_flush  = beat_final & (beat_sum > 7'd64);
+    wire         beat_full   = (beat_sum >= 7'd64);
+    wire         beat_end    = beat_final & ~beat_flush;
+    wire         beat_emit   = beat_full | beat_end;
+    wire [5:0]   beat_rot    = fill - beat_lo;
+    wire         beat_issue  = (state == S_BEAT) & ~read_block;
+
+    assign next_addr = chunk;
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+    reg          t1_valid;
+    reg          t1_read;
+    reg  [4:0]   t1_rot;
+    reg  [4:0]   t1_fill;
+    reg  [6:0]   t1_count;
+    reg  [6:0]   t1_keep;
+    reg          t1_full;
+    reg          t1_end;
+    reg          t1_sop;
+    reg          t1_err;
+    reg          t1_patch;
+
+    integer      i;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state         <= S_IDLE;
+            sel           <= {CONTEXTS{1'b0}};
+            last_sel      <= {CONTEXTS{1'b0}};
+            t1_valid      <= 1'b0;
+            read          <= 1'b0;
+            free          <= 1'b0;
+            sop_pending   <= 1'b0;
+            patch_pending <= 1'b0;
+            fill          <= 6'd0;
+            k             <= 4'd0;
+            drain         <= 3'd0;
+            rp_lookup     <= 1'b0;
+            rp_teid       <= 32'd0;
+            rp_qfi        <= 6'd0;
+            rp_flags      <= 16'd0;
+        end else begin
+            t1_valid <= 1'b0;
+            read     <= 1'b0;
+            free     <= 1'b0;
+            case (state)
+                S_IDLE: begin
+                    if ((|ready) & ~replay_block) begin
+                        sel      <= pick;
+                        last_sel <= pick;
+                        state    <= S_TAKE;
+                    end
+                end
+
+                S_TAKE: begin
+                    state <= S_PREP;
+                end
+
+                S_PREP: begin
+                    state <= S_PREP2;
+                end
+
+                S_PREP2: begin
+                    k      <= 4'd0;
+                    used   <= 8'd0;
+                    cursor <= 17'd0;
+                    state  <= e_complete ? S_WALK : S_PIECES;
+                end
+
+                S_WALK: begin
+                    if (walk_fail) begin
+                        state <= S_PIECES;
+                    end else begin
+                        order[k[2:0]]   <= hit_index;
+                        used[hit_index] <= 1'b1;
+                        cursor          <= e_end[hit_index];
+                        k               <= k + 4'd1;
+                        if (k == 4'd0)
+                            first_hdr <= e_hdr[hit_index];
+                        if (k + 4'd1 == e_count)
+                            state <= S_CHECK;
+                    end
+                end
+
+                S_CHECK: begin
+                    state <= (cursor == e_total) ? S_PATCH1 : S_PIECES;
+                end
+
+                S_PATCH1: begin
+                    new_tl <= {9'd0, first_hdr} + e_total[15:0];
+                    state  <= S_PATCH2;
+                end
+
+                S_PATCH2: begin
+                    csum_part <= ones_add(e_csum, new_tl);
+                    state     <= S_PATCH3;
+                end
+
+                S_PATCH3: begin
+                    new_hc    <= ~ones_add(csum_part, {e_flags, 14'd0});
+                    k         <= 4'd0;
+                    rp_lookup <= 1'b1;
+                    rp_teid   <= e_teid;
+                    rp_qfi    <= e_qfi;
+                    rp_flags  <= 16'd0;
+                    rp_flags[F_REASSEMBLED] <= 1'b1;
+                    rp_flags[F_INNER_FRAG]  <= ~e_inner & e_ifrag;
+                    state     <= S_REQ;
+                end
+
+                S_PIECES: begin
+                    e_complete <= 1'b0;
+                    k          <= 4'd0;
+                    rp_lookup  <= e_inner;
+                    rp_teid    <= e_inner ? e_teid : 32'd0;
+                    rp_qfi     <= e_inner ? e_qfi : 6'd0;
+                    rp_flags   <= 16'd0;
+                    rp_flags[F_FRAG_REPLAY] <= 1'b1;
+                    rp_flags[F_INNER_FRAG]  <= e_inner;
+                    rp_flags[F_OUTER_FRAG]  <= ~e_inner;
+                    state      <= S_REQ;
+                end
+
+                S_REQ: begin
+                    if (grant) begin
+                        sop_pending <= 1'b1;
+                        fill        <= 6'd0;
+                        state       <= S_SEG;
+                    end
+                end
+
+                S_SEG: begin
+                    if (slot_len_m1 < {8'd0, slot_skip}) begin
+                        // First outer piece that holds only headers
+                        free       <= 1'b1;
+                        free_chunk <= e_chunk[slot];
+                        k          <= k + 4'd1;
+                        state      <= S_SEG;
+                    end else begin
+                        state      <= S_SEG2;
+                    end
+                    seg_skip       <= slot_skip;
+                    seg_last_beat  <= slot_len_m1[14:6];
+                    seg_last_count <= {1'b0, slot_len_m1[5:0]} + 7'd1;
+                    seg_err        <= e_err[slot] & ~e_complete;
+                    seg_final      <= ~e_complete | (k + 4'd1 == e_count);
+                    patch_pending  <= e_complete & e_inner & (k == 4'd0);
+                    beat           <= {8'd0, slot_skip[6]};
+                    chunk          <= e_chunk[slot];
+                end
+
+                S_SEG2: begin
+                    state <= S_BEAT;
+                end
+
+                S_BEAT: begin
+                    if (beat_issue) begin
+                        t1_valid      <= 1'b1;
+                        t1_read       <= 1'b1;
+                        t1_rot        <= beat_rot[5:1];
+                        t1_fill       <= fill[5:1];
+                        t1_count      <= beat_count;
+                        t1_keep       <= beat_end ? beat_sum : 7'd64;
+                        t1_full       <= beat_full;
+                        t1_end        <= beat_end;
+                        t1_sop        <= sop_pending & beat_emit;
+                        t1_err        <= seg_err & beat_end;
+                        t1_patch      <= patch_pending;
+                        read          <= 1'b1;
+                        read_addr     <= {chunk, beat[0]};
+                        sop_pending   <= sop_pending & ~beat_emit;
+                        patch_pending <= 1'b0;
+                        beat          <= beat + 9'd1;
+                        if (beat[0] | beat_last) begin
+                            free       <= 1'b1;
+                            free_chunk <= chunk;
+                        end
+                        if (beat[0] & ~beat_last)
+                            chunk <= chunk_after;
+                        if (beat_flush)
+                            fill <= beat_sum[5:0];
+                        else if (beat_final)
+                            fill <= 6'd0;
+                        else
+                            fill <= beat_sum[5:0];
+                        if (beat_last) begin
+                            if (beat_flush) begin
+                                state <= S_FLUSH;
+                            end else if (beat_final) begin
+                                state <= S_NEXT;
+                            end else begin
+                                k     <= k + 4'd1;
+                                state <= S_SEG;
+                            end
+                        end
+                    end
+                end
+
+                S_FLUSH: begin
+                    t1_valid <= 1'b1;
+                    t1_read  <= 1'b0;
+                    t1_rot   <= 5'd0;
+                    t1_fill  <= 5'd0;
+                    t1_count <= 7'd0;
+                    t1_keep  <= {1'b0, fill};
+                    t1_full  <= 1'b0;
+                    t1_end   <= 1'b1;
+                    t1_sop   <= 1'b0;
+                    t1_err   <= seg_err;
+                    t1_patch <= 1'b0;
+                    fill     <= 6'd0;
+                    state    <= S_NEXT;
+                end
+
+                S_NEXT: begin
+                    if (~e_complete & (k + 4'd1 < e_count)) begin
+                        k     <= k + 4'd1;
+                        state <= S_REQ;
+                    end else begin
+                        drain <= 3'd7;
+                        state <= S_DRAIN;
+                    end
+                end
+
+                S_DRAIN: begin
+                    drain <= drain - 3'd1;
+                    if (drain == 3'd0)
+                        state <= S_IDLE;
+                end
+
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Context copy and per-piece lengths
+    always @(posedge clk) begin
+        chunk_after <= next_chunk;
+        if (state == S_TAKE) begin
+            e_inner    <= rec_inner;
+            e_teid     <= rec_teid;
+            e_qfi      <= rec_qfi;
+            e_ifrag    <= rec_ifrag;
+            e_complete <= rec_complete;
+            e_count    <= rec_count;
+            e_total    <= rec_total;
+            e_rhdr     <= rec_rhdr;
+            e_csum     <= rec_csum;
+            e_flags    <= rec_flags;
+            for (i = 0; i < 8; i = i + 1) begin
+                e_start[i] <= rec_pieces[i*43 +: 13];
+                e_len[i]   <= rec_pieces[i*43+13 +: 15];
+                e_hdr[i]   <= rec_pieces[i*43+28 +: 7];
+                e_chunk[i] <= rec_pieces[i*43+35 +: 7];
+                e_err[i]   <= rec_pieces[i*43+42];
+            end
+        end
+        if (state == S_PREP) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                e_flen[i]  <= e_len[i] - {8'd0, e_hdr[i]};
+                e_empty[i] <= (e_len[i] <= {8'd0, e_hdr[i]});
+            end
+        end
+        if (state == S_PREP2) begin
+            for (i = 0; i < 8; i = i + 1)
+                e_end[i] <= {1'b0, e_start[i], 3'd0} + {2'd0, e_flen[i]};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read pipeline
+    // ------------------------------------------------------------------------
+    reg          t2_valid;
+    reg          t2_read;
+    reg  [4:0]   t2_rot;
+    reg  [4:0]   t2_fill;
+    reg  [6:0]   t2_count;
+    reg  [6:0]   t2_keep;
+    reg          t2_full;
+    reg          t2_end;
+    reg          t2_sop;
+    reg          t2_err;
+    reg          t2_patch;
+
+    reg          t3_valid;
+    reg          t3_read;
+    reg  [4:0]   t3_fill;
+    reg  [6:0]   t3_count;
+    reg  [6:0]   t3_keep;
+    reg          t3_full;
+    reg          t3_end;
+    reg          t3_sop;
+    reg          t3_err;
+    reg          t3_patch;
+    reg  [511:0] t3_data;
+    reg  [39:0]  t3_rot_lane;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            t2_valid <= 1'b0;
+            t3_valid <= 1'b0;
+        end else begin
+            t2_valid <= t1_valid;
+            t3_valid <= t2_valid;
+        end
+        t2_read     <= t1_read;
+        t2_rot      <= t1_rot;
+        t2_fill     <= t1_fill;
+        t2_count    <= t1_count;
+        t2_keep     <= t1_keep;
+        t2_full     <= t1_full;
+        t2_end      <= t1_end;
+        t2_sop      <= t1_sop;
+        t2_err      <= t1_err;
+        t2_patch    <= t1_patch;
+        t3_read     <= t2_read;
+        t3_fill     <= t2_fill;
+        t3_count    <= t2_count;
+        t3_keep     <= t2_keep;
+        t3_full     <= t2_full;
+        t3_end      <= t2_end;
+        t3_sop      <= t2_sop;
+        t3_err      <= t2_err;
+        t3_patch    <= t2_patch;
+        t3_data     <= read_data;
+        t3_rot_lane <= {8{t2_rot}};
+    end
+
+    // Header fields of a reassembled inner datagram
+    reg [511:0] patched;
+
+    always @(*) begin
+        patched = t3_data;
+        if (t3_patch) begin
+            patched[23:16] = new_tl[15:8];
+            patched[31:24] = new_tl[7:0];
+            patched[55:48] = {e_flags, 6'd0};
+            patched[63:56] = 8'd0;
+            patched[87:80] = new_hc[15:8];
+            patched[95:88] = new_hc[7:0];
+        end
+    end
+
+    // Rotation in 2-byte steps, select copied per 64-bit lane
+    reg [511:0] rotate_step [0:5];
+    integer     st;
+    integer     b;
+
+    always @(*) begin
+        rotate_step[0] = patched;
+        for (st = 0; st < 5; st = st + 1) begin
+            for (b = 0; b < 64; b = b + 1) begin
+                if (t3_rot_lane[(b/8)*5 + st])
+                    rotate_step[st+1][b*8 +: 8] = rotate_step[st][((b - (2 << st)) & 63)*8 +: 8];
+                else
+                    rotate_step[st+1][b*8 +: 8] = rotate_step[st][b*8 +: 8];
+            end
+        end
+    end
+
+    reg [63:0] mask_step [0:5];
+
+    always @(*) begin
+        mask_step[0] = t3_read ? below(t3_count) : 64'd0;
+        for (st = 0; st < 5; st = st + 1) begin
+            for (b = 0; b < 64; b = b + 1) begin
+                if (t3_fill[st])
+                    mask_step[st+1][b] = mask_step[st][(b - (2 << st)) & 63];
+                else
+                    mask_step[st+1][b] = mask_step[st][b];
+            end
+        end
+    end
+
+    reg          t4_valid;
+    reg          t4_full;
+    reg          t4_end;
+    reg          t4_sop;
+    reg          t4_err;
+    reg  [511:0] t4_data;
+    reg  [63:0]  t4_mask;
+    reg  [63:0]  t4_keep;
+    reg  [511:0] residue;
+
+    always @(posedge clk) begin
+        if (rst)
+            t4_valid <= 1'b0;
+        else
+            t4_valid <= t3_valid;
+        t4_full <= t3_full;
+        t4_end  <= t3_end;
+        t4_sop  <= t3_sop;
+        t4_err  <= t3_err;
+        t4_data <= rotate_step[5];
+        t4_mask <= mask_step[5] & ~below({1'b0, t3_fill, 1'b0});
+        t4_keep <= below(t3_keep);
+    end
+
+    // ------------------------------------------------------------------------
+    // Concatenation with the residue of earlier beats
+    // ------------------------------------------------------------------------
+    // Bytes of a beat that wrap past the end of the output beat are left out
+    // of the mask and reach the residue through t4_data.
+    reg [511:0] joined;
+
+    always @(*) begin
+        for (b = 0; b < 64; b = b + 1)
+            joined[b*8 +: 8] = t4_mask[b] ? t4_data[b*8 +: 8] : residue[b*8 +: 8];
+    end
+
+    always @(posedge clk) begin
+        if (t4_valid)
+            residue <= (t4_full & ~t4_end) ? t4_data : joined;
+    end
+
+    assign rp_valid = t4_valid & (t4_full | t4_end);
+    assign rp_data  = joined;
+    assign rp_keep  = t4_keep;
+    assign rp_sop   = t4_sop;
+    assign rp_eop   = t4_end;
+    assign rp_err   = t4_err;
+
+    always @(posedge clk) begin
+        if (~rst) begin
+            assert (~(state == S_BEAT & beat_issue & (beat_count == 7'd0)))
+                else $error("gfr_reasm_replay: empty beat");
+        end
+    end
+
+endmodule
