@@ -190,11 +190,20 @@ module regs_tb;
         end
     endtask
 
+    // Protocol monitor: reg_ack rises only while reg_req is high and falls
+    // only after reg_req has fallen
+    reg ack_last = 1'b0;
+    reg req_last = 1'b0;
+
     always @(posedge reg_clk) begin
-        if (reg_ack && !reg_req && reg_rdata !== reg_rdata)
-            fail("reg_rdata unknown while acknowledged");
+        if (reg_ack && !ack_last && !req_last)
+            fail("reg_ack rose without a request");
+        if (!reg_ack && ack_last && req_last && reg_rst_n)
+            fail("reg_ack fell while the request was high");
         if (!reg_rst_n && reg_ack)
             fail("reg_ack while reg_rst_n is asserted");
+        ack_last <= reg_ack;
+        req_last <= reg_req;
     end
 
     reg [31:0] read_data;
