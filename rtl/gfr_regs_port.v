@@ -110,7 +110,6 @@ module gfr_regs_port (
     // ------------------------------------------------------------------------
     // A core access cut by a reset of either side is issued again once both
     // sides are out of reset, because the core side has lost it.
-
     always @(posedge clk) begin
         if (rst) begin
             state   <= S_IDLE;
