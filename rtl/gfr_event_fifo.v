@@ -76,7 +76,9 @@ module gfr_event_fifo #(
 
     wire [3:0] rd_bin_next = rd_bin + 4'd1;
 
-    assign rd_empty = (rd_gray == wr_gray_sync);
+    // The synchronized write pointer trails a reset by two cycles, so the
+    // FIFO reads as empty for the whole reset.
+    assign rd_empty = rd_rst | (rd_gray == wr_gray_sync);
     assign rd_data  = entry[rd_bin[2:0]];
 
     always @(posedge rd_clk) begin

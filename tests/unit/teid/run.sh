@@ -2,6 +2,8 @@
 # ============================================================================
 # run.sh : build and run the TEID table unit testbench
 # ============================================================================
+# Usage: run.sh [plusargs]   one run, PASS or FAIL
+#        run.sh bad          every broken variant below must fail
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,14 +16,69 @@ mkdir -p "$build"
 sed -E -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' -e '/^ *specify/,/endspecify/d' \
     "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" > "$build/fakeram_256x128.v"
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -I"$root/rtl" --top-module teid_tb -Mdir "$build/obj" -o teid_tb \
-    "$root/tests/unit/teid/teid_tb.sv" \
-    "$root/rtl/gfr_teid.v" "$root/rtl/gfr_teid_hash.v" "$root/rtl/gfr_update.v" \
-    "$root/rtl/gfr_update_unhash.v" "$root/rtl/gfr_event_fifo.v" "$root/rtl/gfr_sync.v" \
-    "$root/rtl/gfr_rst_sync.v" "$root/rtl/gfr_sram_256x128.v" "$build/fakeram_256x128.v" \
-    > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+compile() {
+    local rtl=$1
+    local obj=$2
+    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        -I"$rtl" --top-module teid_tb -Mdir "$obj" -o teid_tb \
+        "$root/tests/unit/teid/teid_tb.sv" \
+        "$rtl/gfr_teid.v" "$rtl/gfr_teid_hash.v" "$rtl/gfr_update.v" \
+        "$rtl/gfr_update_unhash.v" "$rtl/gfr_event_fifo.v" "$rtl/gfr_sync.v" \
+        "$rtl/gfr_rst_sync.v" "$rtl/gfr_sram_256x128.v" "$build/fakeram_256x128.v" \
+        > "$obj.log" 2>&1 || { tail -30 "$obj.log"; exit 1; }
+}
 
-"$build/obj/teid_tb" +seed="$seed" "$@" | tee "$build/run.log"
-! grep -q -E '^(FAIL|%Error)|Assertion failed' "$build/run.log"
-grep -q '^PASS' "$build/run.log"
+simulate() {
+    local obj=$1
+    local log=$2
+    shift 2
+    "$obj/teid_tb" +seed="$seed" "$@" > "$log" 2>&1 || true
+    ! grep -q -E '^(FAIL|%Error)|Assertion failed' "$log" && grep -q '^PASS' "$log"
+}
+
+if [ "${1:-}" != "bad" ]; then
+    compile "$root/rtl" "$build/obj"
+    status=0
+    simulate "$build/obj" "$build/run.log" "$@" || status=1
+    grep -v '^- ' "$build/run.log"
+    exit $status
+fi
+
+# ----------------------------------------------------------------------------
+# Broken variants
+# ----------------------------------------------------------------------------
+declare -A edits=(
+    [no_forward]="gfr_teid.v|s/wire forward([01]) = write[01] & .*/wire forward\1 = 1'b0;/"
+    [no_lookup_guard]="gfr_update.v|s/wire ev_read     = \(state == S_EV_READ\) & ~lookup_now;/wire ev_read = (state == S_EV_READ);/"
+    [no_resident_copy]="gfr_update.v|s/state   <= mv_home \? S_WRITE : S_WRITE_COPY;/state <= S_WRITE;/"
+    [no_stash_search]="gfr_update.v|s/wire        found      = found0 \| found1 \| stash_hit;/wire found = found0 | found1;/"
+    [spacing]="|"
+)
+
+result=0
+for name in "${!edits[@]}"; do
+    file=${edits[$name]%%|*}
+    expr=${edits[$name]#*|}
+    rtl="$build/bad_$name/rtl"
+    mkdir -p "$rtl"
+    cp "$root"/rtl/*.v "$root"/rtl/*.vh "$rtl/"
+    plusargs=()
+    if [ -n "$file" ]; then
+        sed -E -i "$expr" "$rtl/$file"
+        if cmp -s "$rtl/$file" "$root/rtl/$file"; then
+            echo "$name: edit did not apply"
+            result=1
+            continue
+        fi
+    else
+        plusargs=(+break_spacing)
+    fi
+    compile "$rtl" "$build/bad_$name/obj"
+    if simulate "$build/bad_$name/obj" "$build/bad_$name.log" +turnover=2000 "${plusargs[@]}"; then
+        echo "$name: passed, but must fail"
+        result=1
+    else
+        echo "$name: fails as it must ($(grep -m1 -E '^FAIL|Assertion failed|%Error' "$build/bad_$name.log"))"
+    fi
+done
+exit $result

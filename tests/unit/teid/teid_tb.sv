@@ -272,6 +272,7 @@ module teid_tb;
     localparam P_DELETE = 2;
     localparam P_BAD    = 3;
 
+    integer events_lost    = 0;
     integer count_ok       = 0;
     integer count_rejected = 0;
     integer count_mmiss    = 0;
@@ -332,6 +333,16 @@ module teid_tb;
                 count_bad      = count_bad + st_event_bad;
             end
 
+            // A cp reset empties the FIFO; what it held never takes effect
+            if (cp_rst_core) begin
+                while (log_popped < log_sent) begin
+                    log_op[log_popped]  = 2'd0;
+                    log_pop[log_popped] = cycle;
+                    log_popped = log_popped + 1;
+                    events_lost = events_lost + 1;
+                end
+            end
+
             if (u_update.fifo_pop) begin
                 if (log_popped >= log_sent) begin
                     fail("pop with no event sent");
@@ -385,6 +396,7 @@ module teid_tb;
     // Lookup source
     // ------------------------------------------------------------------------
     integer      lookup_mode   = 0;   // 0 off, 1 random, 2 line rate, 3 one TEID
+    reg          break_spacing = 1'b0;
     reg  [31:0]  focus_teid    = 32'd0;
     integer      beats_left    = 0;
     integer      last_sop      = -10;
@@ -416,7 +428,7 @@ module teid_tb;
             beats_left = 0;
         end else begin
             if (beats_left == 0) begin
-                if (cycle + 1 - last_sop >= 2) begin
+                if (cycle + 1 - last_sop >= (break_spacing ? 1 : 2)) begin
                     start = (lookup_mode >= 2) ? 1'b1 : (($urandom % 4) != 0);
                 end
             end
@@ -799,6 +811,10 @@ module teid_tb;
             for (index = 0; index < 7; index = index + 1) send_event(4'd1, pair[index], 10'd100 + index);
             wait_settled();
             if (stash_count != 1) fail("seventh entry of a bucket pair not in the stash");
+            send_event(4'd1, pair[6], 10'd999);
+            send_event(4'd2, pair[6], 10'd998);
+            wait_settled();
+            if (stash_count != 1) fail("duplicate create of a stash entry not applied in place");
             count_before = moves_free;
             send_event(4'd3, pair[2], 10'd0);
             wait_settled();
@@ -851,6 +867,46 @@ module teid_tb;
             core_cycles(300);
             lookup_mode = 0;
             wait_idle();
+        end
+    endtask
+
+    // Control-plane reset alone while events stream in
+    task automatic scenario_cp_reset;
+        integer index;
+        reg [31:0] teid;
+        begin
+            $display("scenario: cp reset alone with events in flight");
+            lookup_mode = 1;
+            fork
+                begin
+                    for (index = 0; index < 60; index = index + 1) begin
+                        teid = $urandom;
+                        live.push_back(teid);
+                        pool.push_back(teid);
+                        send_event(4'd1, teid, next_sub[9:0]);
+                        next_sub = next_sub % 1023 + 1;
+                    end
+                end
+                begin
+                    #(20000);
+                    cp_rst_n = 1'b0;
+                    #(100000);
+                    cp_rst_n = 1'b1;
+                end
+                begin
+                    #(20000);
+                    @(posedge cp_clk);
+                    while (cp_rst_n == 1'b0) begin
+                        @(negedge cp_clk);
+                        if (cp_ready) fail("cp_ready during cp reset");
+                    end
+                end
+            join
+            wait_idle();
+            lookup_mode = 0;
+            wait_idle();
+            $display("cp reset: %0d events lost in the FIFO", events_lost);
+            if (events_lost == 0 || events_lost > 9) fail("events lost in a cp reset out of range");
         end
     endtask
 
@@ -910,6 +966,9 @@ module teid_tb;
             lookup_mode = 1;
             for (index = 0; index < events; index = index + 1) begin
                 choice = $urandom % 100;
+                if (choice < 90) begin
+                    choice = (live.size() >= 1024) ? 0 : 50;
+                end
                 if (choice < 45 && live.size() > 0) begin
                     position = $urandom % live.size();
                     send_event(4'd3, live[position], 10'd0);
@@ -959,6 +1018,7 @@ module teid_tb;
         if (!$value$plusargs("turnover=%d", turnover_events)) turnover_events = 20000;
         if (!$value$plusargs("gap=%d", turnover_gap)) turnover_gap = 100;
         void'($urandom(seed));
+        break_spacing = $test$plusargs("break_spacing");
 
         reset_all();
         check_sweep();
@@ -975,6 +1035,8 @@ module teid_tb;
         scenario_fill();
         scenario_turnover(turnover_events, turnover_gap);
         scenario_turnover(turnover_events / 10, 0);
+        scenario_cp_reset();
+        scenario_turnover(turnover_events / 10, turnover_gap);
 
         wait_idle();
         if (pulse_queue.size() != 0) fail("stat pulses missing");
