@@ -1,0 +1,135 @@
+# ============================================================================
+# place.tcl : placement, scan chains and repair at SS and FF
+# ============================================================================
+
+source flow/setup.tcl
+load_stage 3_pdn
+
+set block [ord::get_db_block]
+set chain_count 16
+
+# ============================================================================
+# Global placement
+# ============================================================================
+set_placement_padding -global -left 1 -right 1
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Each scan flop belongs to the tree that clocks it, found by walking its
+# clock net back through buffers and clock gates to the clock mux in
+# u_clkctl.  A chain never mixes two trees.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[string match u_clkctl.* $name]} {
+            return $name
+        }
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return $name
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set trees [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set location [$inst getLocation]
+    dict lappend trees [clock_root [$inst findITerm CLK]] [list {*}$location $inst]
+}
+
+# Chains are shared out by flop count, at least one per tree
+set total 0
+dict for {root flops} $trees {
+    incr total [llength $flops]
+}
+set chains_of [dict create]
+set given 0
+dict for {root flops} $trees {
+    set count [expr {max(1, int(floor(double($chain_count) * [llength $flops] / $total)))}]
+    dict set chains_of $root $count
+    incr given $count
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $chains_of] 0]
+dict incr chains_of $largest [expr {$chain_count - $given}]
+
+# Within a tree the flops are cut into vertical stripes by x, one a chain,
+# and each stripe is walked south to north.
+set chain 0
+dict for {root flops} $trees {
+    set count [dict get $chains_of $root]
+    set flops [lsort -integer -index 0 $flops]
+    set length [expr {int(ceil(double([llength $flops]) / $count))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set stripe [lsort -integer -index 1 [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]]
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            [$block findBTerm "scan_in\[$chain\]"] connect $previous
+        }
+        foreach flop $stripe {
+            set inst [lindex $flop 2]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # The last flop drives scan_out in place of the RTL's tie
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tie_net [$port getNet]
+        $port disconnect
+        $port connect $previous
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+        puts [format "Scan chain %2d: %5d flops on %s" $chain [llength $stripe] $root]
+        incr chain
+    }
+}
+
+# ============================================================================
+# Repair at SS and FF
+# ============================================================================
+read_stage_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10000
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -scenes SS -group_path_count 10 -format end
+report_checks -path_delay min -scenes FF -group_path_count 10 -format end
+report_checks -path_delay max -scenes SS -fields {fanout capacitance slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 4_place

@@ -1,0 +1,52 @@
+# ============================================================================
+# settings.tcl : floorplan and scan targets shared by flow and check
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set target_util  [expr {[info exists ::env(GFR_UTIL)] ? $::env(GFR_UTIL) : 0.54}]
+set aspect       1.3
+set util_margin  0.01
+set row_height   0.270
+set site_width   0.054
+set die_margin   2.16
+
+# ----------------------------------------------------------------------------
+# Macro row, west to east, with each macro's orientation
+# ----------------------------------------------------------------------------
+set macro_row {
+    u_reasm.u_buf0.u_macro     MY
+    u_reasm.u_buf1.u_macro     R0
+    u_reasm.u_buf2.u_macro     MY
+    u_reasm.u_buf3.u_macro     R0
+    u_teid.u_bucket0.u_macro   MY
+    u_teid.u_bucket1.u_macro   R0
+    u_record.u_bank0.u_macro   MY
+    u_record.u_bank1.u_macro   R0
+}
+set macro_width  16.720
+set macro_height 84.000
+set channel      15.0
+set min_channel  14.0
+set macro_halo   1.08
+
+# ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+set pin_edges {
+    west  {s_axis_*}
+    east  {m_axis_*}
+    north {cp_data* cp_valid cp_ready reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack}
+    south {pll_a_clk pll_b_clk cp_clk reg_clk scan_clk core_rst_n cp_rst_n reg_rst_n
+           scan_mode scan_en scan_in* scan_out*}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers   {M5}
+
+# ----------------------------------------------------------------------------
+# Scan and layers
+# ----------------------------------------------------------------------------
+set scan_chains      16
+set top_signal_layer M7
+set supply_pin_layer M9

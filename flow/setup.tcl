@@ -1,0 +1,69 @@
+# ============================================================================
+# setup.tcl : libraries, corners and database loading for the stages
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set flow_db      $::env(FLOW_DB)
+set flow_mode    [expr {[info exists ::env(GFR_MODE)] ? $::env(GFR_MODE) : "R400"}]
+
+# ============================================================================
+# Libraries
+# ============================================================================
+# SS for setup, FF for hold.  The SRAM has one typical view, read at both.
+# The FF RVT library is of a later release than SS, and some XOR arcs of
+# one have no twin in the other.
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+define_corners SS FF
+
+foreach corner {SS FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+proc read_lefs {} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram_256x128.lef
+}
+
+proc load_stage {name} {
+    global flow_db
+    read_db $flow_db/$name.odb
+    read_stage_sdc
+}
+
+# Constraints of one mode, with the RC the flow estimates parasitics from
+proc read_stage_sdc {{mode ""}} {
+    global flow_mode platform_dir
+    if {$mode eq ""} {
+        set mode $flow_mode
+    }
+    read_sdc constraints/gfr_$mode.sdc
+
+    # Same cells that synthesis was barred from, except the scan flops
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+    source $platform_dir/setRC.tcl
+
+    # Clock nets run on M5 and above; the platform's clock figure is M2's
+    set_wire_rc -clock -layer M5
+}
+
+proc save_stage {name} {
+    global flow_db
+    write_db $flow_db/$name.odb
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# synth.tcl : gate mapping with inferred clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Generic synthesis
+synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS)
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Clock gates
+# Only enables shared by a whole stage register get a gate, so small enables
+# stay as a feedback mux.  SE is tied low here and joined to scan_en in
+# placement, or gated flops would not shift.
+clockgate -pos $::env(GFR_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
+    -min_net_size $::env(GFR_CLOCK_GATE_MIN_FLOPS)
+
+# Flops and logic
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+    -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+    -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
