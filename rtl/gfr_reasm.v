@@ -66,7 +66,7 @@ module gfr_reasm #(
     output reg               st_piece_replayed;
     output reg               st_frag_passed;
 
-    function integer clog2;
+    function automatic integer clog2;
         input integer value;
         integer i;
         begin
@@ -77,7 +77,7 @@ module gfr_reasm #(
     endfunction
 
     // Number of bytes in a contiguous keep mask, by binary search
-    function [6:0] keep_count;
+    function automatic [6:0] keep_count;
         input [63:0] keep;
         reg   [5:0]  low;
         begin
@@ -92,7 +92,7 @@ module gfr_reasm #(
     endfunction
 
     // One's complement sum of two 16-bit words
-    function [15:0] ones_add;
+    function automatic [15:0] ones_add;
         input [15:0] a;
         input [15:0] b;
         reg   [16:0] sum;
@@ -635,6 +635,7 @@ module gfr_reasm #(
     // Context update
     // ------------------------------------------------------------------------
     integer c;
+    integer cd;
     integer s;
 
     always @(posedge clk) begin
@@ -697,50 +698,50 @@ module gfr_reasm #(
     end
 
     always @(posedge clk) begin
-        for (c = 0; c < NC; c = c + 1) begin
-            if (b_commit && p_sel[c]) begin
+        for (cd = 0; cd < NC; cd = cd + 1) begin
+            if (b_commit && p_sel[cd]) begin
                 if (p_alloc) begin
-                    ctx_key[c]   <= p_key;
-                    ctx_teid[c]  <= p_teid;
-                    ctx_qfi[c]   <= p_qfi;
-                    ctx_ifrag[c] <= 1'b0;
-                    ctx_sum[c]   <= {1'b0, p_flen};
-                    ctx_count[c] <= 4'd1;
-                    ctx_stamp[c] <= unit_now;
-                    ctx_rhdr[c]  <= p_rhdr;
-                    ctx_csum[c]  <= 16'd0;
-                    ctx_flags[c] <= 2'd0;
+                    ctx_key[cd]   <= p_key;
+                    ctx_teid[cd]  <= p_teid;
+                    ctx_qfi[cd]   <= p_qfi;
+                    ctx_ifrag[cd] <= 1'b0;
+                    ctx_sum[cd]   <= {1'b0, p_flen};
+                    ctx_count[cd] <= 4'd1;
+                    ctx_stamp[cd] <= unit_now;
+                    ctx_rhdr[cd]  <= p_rhdr;
+                    ctx_csum[cd]  <= 16'd0;
+                    ctx_flags[cd] <= 2'd0;
                 end else begin
-                    ctx_sum[c]   <= ctx_sum[c] + {1'b0, p_flen};
-                    ctx_count[c] <= ctx_count[c] + 4'd1;
+                    ctx_sum[cd]   <= ctx_sum[cd] + {1'b0, p_flen};
+                    ctx_count[cd] <= ctx_count[cd] + 4'd1;
                 end
-                if (~p_fmf && ~(ctx_last[c] && ~p_alloc))
-                    ctx_total[c] <= {1'b0, p_foff, 3'd0} + {1'b0, p_flen};
+                if (~p_fmf && ~(ctx_last[cd] && ~p_alloc))
+                    ctx_total[cd] <= {1'b0, p_foff, 3'd0} + {1'b0, p_flen};
                 if (p_foff == 13'd0) begin
-                    ctx_teid[c]  <= p_teid;
-                    ctx_qfi[c]   <= p_qfi;
-                    ctx_ifrag[c] <= p_ifrag;
-                    ctx_rhdr[c]  <= p_rhdr;
+                    ctx_teid[cd]  <= p_teid;
+                    ctx_qfi[cd]   <= p_qfi;
+                    ctx_ifrag[cd] <= p_ifrag;
+                    ctx_rhdr[cd]  <= p_rhdr;
                 end
                 for (s = 0; s < 8; s = s + 1) begin
                     if (b_slot == s) begin
-                        pc_start[c*8+s] <= p_foff;
-                        pc_hdr[c*8+s]   <= p_slen[6:0] - p_flen[6:0];
-                        pc_chunk[c*8+s] <= free_first;
+                        pc_start[cd*8+s] <= p_foff;
+                        pc_hdr[cd*8+s]   <= p_slen[6:0] - p_flen[6:0];
+                        pc_chunk[cd*8+s] <= free_first;
                     end
                 end
             end
-            if (fin && fin_sel[c]) begin
+            if (fin && fin_sel[cd]) begin
                 for (s = 0; s < 8; s = s + 1) begin
                     if (fin_slot == s) begin
-                        pc_len[c*8+s] <= fin_len;
-                        pc_err[c*8+s] <= fin_err;
+                        pc_len[cd*8+s] <= fin_len;
+                        pc_err[cd*8+s] <= fin_err;
                     end
                 end
             end
-            if (csum2_valid && csum2_sel[c]) begin
-                ctx_csum[c]  <= ones_add(csum2_sum, ~csum2_fo);
-                ctx_flags[c] <= csum2_fo[15:14];
+            if (csum2_valid && csum2_sel[cd]) begin
+                ctx_csum[cd]  <= ones_add(csum2_sum, ~csum2_fo);
+                ctx_flags[cd] <= csum2_fo[15:14];
             end
         end
     end
@@ -755,34 +756,34 @@ module gfr_reasm #(
     wire [5:0]        b_out_qfi  = p_lookup ? p_qfi : 6'd0;
     wire [SKID_W-1:0] b_entry    = {b_data, b_keep, b_sop, b_eop, b_err, p_lookup, b_out_teid, b_out_qfi, p_flags};
 
-    reg  [SKID_W-1:0] skid0;
-    reg  [SKID_W-1:0] skid1;
-    reg  [1:0]        skid_count;
+    reg  [SKID_W-1:0] skid;
+    reg               skid_full;
     reg               owner_replay;
     reg               main_open;
     reg               fragment_end;
     reg  [3:0]        starve;
 
-    wire              main_valid = (skid_count != 2'd0) | b_pass;
-    wire [SKID_W-1:0] main_entry = (skid_count != 2'd0) ? skid0 : b_entry;
+    wire              main_valid = skid_full | b_pass;
+    wire [SKID_W-1:0] main_entry = skid_full ? skid : b_entry;
     wire              main_sop   = main_entry[SKID_W-577];
     wire              main_eop   = main_entry[SKID_W-578];
     wire              main_go    = ~owner_replay & main_valid & ~(main_sop & out_valid & out_sop);
-    assign eng_grant             = eng_req & ~owner_replay & (skid_count == 2'd0) & ~b_pass & ~main_open;
+    assign eng_grant             = eng_req & ~owner_replay & ~skid_full & ~b_pass & ~main_open;
 
-    wire              skid_pop   = main_go & (skid_count != 2'd0);
-    wire              skid_push  = b_pass & ~(main_go & (skid_count == 2'd0));
-    wire [1:0]        skid_next  = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    // The hold is raised from a pass-through beat accepted while the replay
+    // owns the merge, so at most that one beat reaches the skid.
+    wire              skid_pop   = main_go & skid_full;
+    wire              skid_push  = b_pass & ~(main_go & ~skid_full);
+    wire              skid_next  = (skid_full & ~skid_pop) | skid_push;
     wire              owner_next = eng_grant | (owner_replay & ~(rp_valid & rp_eop));
     wire              hold_main  = owner_next & accept & (in_sop | ~p_store);
     wire              frag_eop   = accept & in_eop & (in_sop ? a_frag : p_frag);
     wire              open_next  = accept ? ~in_eop : in_packet;
-    wire              hold_next  = hold_main | (skid_next != 2'd0) | frag_eop | fragment_end |
-                                   ((starve == 4'hF) & ~open_next);
+    wire              hold_next  = hold_main | skid_next | frag_eop | fragment_end | ((starve == 4'hF) & ~open_next);
 
     always @(posedge clk) begin
         if (rst) begin
-            skid_count   <= 2'd0;
+            skid_full    <= 1'b0;
             owner_replay <= 1'b0;
             main_open    <= 1'b0;
             head_hold    <= 1'b0;
@@ -792,7 +793,7 @@ module gfr_reasm #(
             out_sop      <= 1'b0;
             out_eop      <= 1'b0;
         end else begin
-            skid_count   <= skid_next;
+            skid_full    <= skid_next;
             owner_replay <= owner_next;
             head_hold    <= hold_next;
             fragment_end <= frag_eop & in_sop;
@@ -815,16 +816,8 @@ module gfr_reasm #(
     end
 
     always @(posedge clk) begin
-        if (skid_pop) begin
-            skid0 <= (skid_count == 2'd2) ? skid1 : b_entry;
-            if (skid_count == 2'd2 && skid_push)
-                skid1 <= b_entry;
-        end else if (skid_push) begin
-            if (skid_count == 2'd0)
-                skid0 <= b_entry;
-            else
-                skid1 <= b_entry;
-        end
+        if (skid_push)
+            skid <= b_entry;
         if (owner_replay) begin
             out_data   <= rp_data;
             out_keep   <= rp_keep;
@@ -872,7 +865,7 @@ module gfr_reasm #(
         end
     end
 
-    assign reasm_busy = in_valid | b_valid | in_packet | fin_late | (skid_count != 2'd0) | out_valid |
+    assign reasm_busy = in_valid | b_valid | in_packet | fin_late | skid_full | out_valid |
                         main_open | owner_replay | eng_busy;
 
     // ------------------------------------------------------------------------
@@ -897,7 +890,7 @@ module gfr_reasm #(
                 else $error("gfr_reasm: input packets start less than 2 cycles apart");
             assert (~(out_valid & out_sop & out_sop_last))
                 else $error("gfr_reasm: output packets start less than 2 cycles apart");
-            assert (~(skid_push & ~skid_pop & (skid_count == 2'd2)))
+            assert (~(skid_push & skid_full & ~skid_pop))
                 else $error("gfr_reasm: merge skid overflow");
             assert (~(b_write & eng_read))
                 else $error("gfr_reasm: buffer write and replay read in one cycle");

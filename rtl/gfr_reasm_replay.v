@@ -51,7 +51,7 @@ module gfr_reasm_replay #(
 
 `include "gfr_params.vh"
 
-    function [15:0] ones_add;
+    function automatic [15:0] ones_add;
         input [15:0] a;
         input [15:0] b;
         reg   [16:0] sum;
@@ -61,7 +61,7 @@ module gfr_reasm_replay #(
         end
     endfunction
 
-    function [63:0] below;
+    function automatic [63:0] below;
         input [6:0] count;
         integer i;
         begin
@@ -237,7 +237,8 @@ module gfr_reasm_replay #(
                 end
 
                 S_TAKE: begin
-                    state <= S_PREP;
+                    e_complete <= rec_complete;
+                    state      <= S_PREP;
                 end
 
                 S_PREP: begin
@@ -427,7 +428,6 @@ module gfr_reasm_replay #(
             e_teid     <= rec_teid;
             e_qfi      <= rec_qfi;
             e_ifrag    <= rec_ifrag;
-            e_complete <= rec_complete;
             e_count    <= rec_count;
             e_total    <= rec_total;
             e_rhdr     <= rec_rhdr;
@@ -529,31 +529,33 @@ module gfr_reasm_replay #(
 
     // Rotation in 2-byte steps, select copied per 64-bit lane
     reg [511:0] rotate_step [0:5];
-    integer     st;
-    integer     b;
+    integer     rotate_level;
+    integer     rotate_byte;
 
     always @(*) begin
         rotate_step[0] = patched;
-        for (st = 0; st < 5; st = st + 1) begin
-            for (b = 0; b < 64; b = b + 1) begin
-                if (t3_rot_lane[(b/8)*5 + st])
-                    rotate_step[st+1][b*8 +: 8] = rotate_step[st][((b - (2 << st)) & 63)*8 +: 8];
+        for (rotate_level = 0; rotate_level < 5; rotate_level = rotate_level + 1) begin
+            for (rotate_byte = 0; rotate_byte < 64; rotate_byte = rotate_byte + 1) begin
+                if (t3_rot_lane[(rotate_byte/8)*5 + rotate_level])
+                    rotate_step[rotate_level+1][rotate_byte*8 +: 8] = rotate_step[rotate_level][((rotate_byte - (2 << rotate_level)) & 63)*8 +: 8];
                 else
-                    rotate_step[st+1][b*8 +: 8] = rotate_step[st][b*8 +: 8];
+                    rotate_step[rotate_level+1][rotate_byte*8 +: 8] = rotate_step[rotate_level][rotate_byte*8 +: 8];
             end
         end
     end
 
     reg [63:0] mask_step [0:5];
+    integer    mask_level;
+    integer    mask_byte;
 
     always @(*) begin
         mask_step[0] = t3_read ? below(t3_count) : 64'd0;
-        for (st = 0; st < 5; st = st + 1) begin
-            for (b = 0; b < 64; b = b + 1) begin
-                if (t3_fill[st])
-                    mask_step[st+1][b] = mask_step[st][(b - (2 << st)) & 63];
+        for (mask_level = 0; mask_level < 5; mask_level = mask_level + 1) begin
+            for (mask_byte = 0; mask_byte < 64; mask_byte = mask_byte + 1) begin
+                if (t3_fill[mask_level])
+                    mask_step[mask_level+1][mask_byte] = mask_step[mask_level][(mask_byte - (2 << mask_level)) & 63];
                 else
-                    mask_step[st+1][b] = mask_step[st][b];
+                    mask_step[mask_level+1][mask_byte] = mask_step[mask_level][mask_byte];
             end
         end
     end
@@ -588,10 +590,11 @@ module gfr_reasm_replay #(
     // Bytes of a beat that wrap past the end of the output beat are left out
     // of the mask and reach the residue through t4_data.
     reg [511:0] joined;
+    integer     join_byte;
 
     always @(*) begin
-        for (b = 0; b < 64; b = b + 1)
-            joined[b*8 +: 8] = t4_mask[b] ? t4_data[b*8 +: 8] : residue[b*8 +: 8];
+        for (join_byte = 0; join_byte < 64; join_byte = join_byte + 1)
+            joined[join_byte*8 +: 8] = t4_mask[join_byte] ? t4_data[join_byte*8 +: 8] : residue[join_byte*8 +: 8];
     end
 
     always @(posedge clk) begin

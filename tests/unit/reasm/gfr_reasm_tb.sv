@@ -138,6 +138,10 @@ module gfr_reasm_tb;
     longint accept_cycle[$];
     bit     break_check      = 1'b0;
     longint block_since      = -1;
+    bit     tight_spacing    = 1'b0;
+    int     hold_cycles      = 0;
+    int     skid_peak        = 0;
+    int     held_by_replay   = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -434,7 +438,7 @@ module gfr_reasm_tb;
             end
             beat_q.push_back(x);
         end
-        if (beats == 1)
+        if (beats == 1 && !tight_spacing)
             beat_q.push_back('0);
         for (int i = 0; i < gap; i++)
             beat_q.push_back('0);
@@ -563,6 +567,13 @@ module gfr_reasm_tb;
             stat_replayed    += st_piece_replayed;
             stat_passed      += st_frag_passed;
         end
+        if (!rst && head_hold) begin
+            hold_cycles++;
+            if (dut.owner_replay)
+                held_by_replay++;
+        end
+        if (!rst && dut.skid_full)
+            skid_peak = 1;
         if (!rst && replay_block && block_since < 0)
             block_since = cycle;
         if (!replay_block)
@@ -991,6 +1002,8 @@ module gfr_reasm_tb;
         void'($urandom(seed));
         if ($test$plusargs("break"))
             break_check = 1'b1;
+        if ($test$plusargs("tight"))
+            tight_spacing = 1'b1;
         repeat (5) @(posedge clk);
         rst = 1'b0;
         wait_cycles(5);
@@ -1014,6 +1027,10 @@ module gfr_reasm_tb;
                            stat_passed, seen_reassembled, seen_replayed, seen_passed));
         $display("reassembled %0d, pieces replayed %0d, fragments passed %0d, cycles %0d", seen_reassembled,
                  seen_replayed, seen_passed, cycle);
+        $display("hold cycles %0d, held by a replay %0d, merge skid peak %0d", hold_cycles, held_by_replay,
+                 skid_peak);
+        if (held_by_replay == 0 || skid_peak == 0)
+            fail("the merge skid was not exercised");
         if (errors != 0)
             $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");
