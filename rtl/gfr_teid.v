@@ -84,8 +84,8 @@ module gfr_teid (
     reg  [15:0]  s1_flags;
     reg  [7:0]   s1_bucket0;
     reg  [7:0]   s1_bucket1;
-    reg  [23:0]  s1_quot0;
-    reg  [23:0]  s1_quot1;
+    reg  [23:0]  s1_quotient0;
+    reg  [23:0]  s1_quotient1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -104,15 +104,15 @@ module gfr_teid (
     end
 
     always @(posedge clk) begin
-        s1_data    <= in_data;
-        s1_keep    <= in_keep;
-        s1_teid    <= in_teid;
-        s1_qfi     <= in_qfi;
-        s1_flags   <= in_flags;
-        s1_bucket0 <= in_hash0[7:0];
-        s1_bucket1 <= in_hash1[7:0];
-        s1_quot0   <= in_hash0[31:8];
-        s1_quot1   <= in_hash1[31:8];
+        s1_data      <= in_data;
+        s1_keep      <= in_keep;
+        s1_teid      <= in_teid;
+        s1_qfi       <= in_qfi;
+        s1_flags     <= in_flags;
+        s1_bucket0   <= in_hash0[7:0];
+        s1_bucket1   <= in_hash1[7:0];
+        s1_quotient0 <= in_hash0[31:8];
+        s1_quotient1 <= in_hash1[31:8];
     end
 
     // ------------------------------------------------------------------------
@@ -219,8 +219,8 @@ module gfr_teid (
     reg  [15:0]  s2_flags;
     reg  [7:0]   s2_bucket0;
     reg  [7:0]   s2_bucket1;
-    reg  [23:0]  s2_quot0;
-    reg  [23:0]  s2_quot1;
+    reg  [23:0]  s2_quotient0;
+    reg  [23:0]  s2_quotient1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -239,15 +239,15 @@ module gfr_teid (
     end
 
     always @(posedge clk) begin
-        s2_data    <= s1_data;
-        s2_keep    <= s1_keep;
-        s2_teid    <= s1_teid;
-        s2_qfi     <= s1_qfi;
-        s2_flags   <= s1_flags;
-        s2_bucket0 <= s1_bucket0;
-        s2_bucket1 <= s1_bucket1;
-        s2_quot0   <= s1_quot0;
-        s2_quot1   <= s1_quot1;
+        s2_data      <= s1_data;
+        s2_keep      <= s1_keep;
+        s2_teid      <= s1_teid;
+        s2_qfi       <= s1_qfi;
+        s2_flags     <= s1_flags;
+        s2_bucket0   <= s1_bucket0;
+        s2_bucket1   <= s1_bucket1;
+        s2_quotient0 <= s1_quotient0;
+        s2_quotient1 <= s1_quotient1;
     end
 
     // A write in the cycle after the lookup's read is not in the read data,
@@ -267,8 +267,8 @@ module gfr_teid (
     reg  [31:0]          s3_teid;
     reg  [5:0]           s3_qfi;
     reg  [15:0]          s3_flags;
-    reg  [23:0]          s3_quot0;
-    reg  [23:0]          s3_quot1;
+    reg  [23:0]          s3_quotient0;
+    reg  [23:0]          s3_quotient1;
     reg  [WORD_USED-1:0] s3_word0;
     reg  [WORD_USED-1:0] s3_word1;
 
@@ -289,15 +289,15 @@ module gfr_teid (
     end
 
     always @(posedge clk) begin
-        s3_data  <= s2_data;
-        s3_keep  <= s2_keep;
-        s3_teid  <= s2_teid;
-        s3_qfi   <= s2_qfi;
-        s3_flags <= s2_flags;
-        s3_quot0 <= s2_quot0;
-        s3_quot1 <= s2_quot1;
-        s3_word0 <= forward0 ? wdata[WORD_USED-1:0] : rdata0[WORD_USED-1:0];
-        s3_word1 <= forward1 ? wdata[WORD_USED-1:0] : rdata1[WORD_USED-1:0];
+        s3_data      <= s2_data;
+        s3_keep      <= s2_keep;
+        s3_teid      <= s2_teid;
+        s3_qfi       <= s2_qfi;
+        s3_flags     <= s2_flags;
+        s3_quotient0 <= s2_quotient0;
+        s3_quotient1 <= s2_quotient1;
+        s3_word0     <= forward0 ? wdata[WORD_USED-1:0] : rdata0[WORD_USED-1:0];
+        s3_word1     <= forward1 ? wdata[WORD_USED-1:0] : rdata1[WORD_USED-1:0];
     end
 
     // ------------------------------------------------------------------------
@@ -339,8 +339,8 @@ module gfr_teid (
 
     generate
         for (index = 0; index < 3; index = index + 1) begin : g_bucket_match
-            assign bucket_match[index]   = s3_word0[35*index+34] & (s3_word0[35*index+23:35*index] == s3_quot0);
-            assign bucket_match[index+3] = s3_word1[35*index+34] & (s3_word1[35*index+23:35*index] == s3_quot1);
+            assign bucket_match[index]   = s3_word0[35*index+34] & (s3_word0[35*index+23:35*index] == s3_quotient0);
+            assign bucket_match[index+3] = s3_word1[35*index+34] & (s3_word1[35*index+23:35*index] == s3_quotient1);
             assign bucket_sub[index]     = s3_word0[35*index+33:35*index+24];
             assign bucket_sub[index+3]   = s3_word1[35*index+33:35*index+24];
         end

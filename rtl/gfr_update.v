@@ -45,21 +45,21 @@ module gfr_update (
     localparam OP_MODIFY = 2'd2;
     localparam OP_DELETE = 2'd3;
 
-    localparam S_IDLE       = 4'd0;
-    localparam S_EV_READ    = 4'd1;
-    localparam S_EV_WAIT    = 4'd2;
-    localparam S_EV_DECIDE  = 4'd3;
-    localparam S_WRITE      = 4'd4;
-    localparam S_WRITE_COPY = 4'd5;
-    localparam S_MV_PICK    = 4'd6;
-    localparam S_MV_HASH    = 4'd7;
-    localparam S_MV_READ    = 4'd8;
-    localparam S_MV_WAIT    = 4'd9;
-    localparam S_MV_DECIDE  = 4'd10;
-    localparam S_MV_SELECT  = 4'd11;
-    localparam S_MV_UNHASH1 = 4'd12;
-    localparam S_MV_UNHASH2 = 4'd13;
-    localparam S_MV_REHASH  = 4'd14;
+    localparam S_IDLE         = 4'd0;
+    localparam S_EVENT_READ   = 4'd1;
+    localparam S_EVENT_WAIT   = 4'd2;
+    localparam S_EVENT_DECIDE = 4'd3;
+    localparam S_WRITE        = 4'd4;
+    localparam S_WRITE_COPY   = 4'd5;
+    localparam S_MOVE_PICK    = 4'd6;
+    localparam S_MOVE_HASH    = 4'd7;
+    localparam S_MOVE_READ    = 4'd8;
+    localparam S_MOVE_WAIT    = 4'd9;
+    localparam S_MOVE_DECIDE  = 4'd10;
+    localparam S_MOVE_SELECT  = 4'd11;
+    localparam S_MOVE_UNHASH1 = 4'd12;
+    localparam S_MOVE_UNHASH2 = 4'd13;
+    localparam S_MOVE_REHASH  = 4'd14;
 
     // ------------------------------------------------------------------------
     // Event crossing
@@ -110,38 +110,38 @@ module gfr_update (
     reg        lookup_now;
 
     // Event or stash entry being worked on
-    reg  [1:0]  ev_op;
-    reg  [9:0]  ev_sub;
-    reg  [31:0] ev_teid;
-    reg  [7:0]  ev_bucket0;
-    reg  [7:0]  ev_bucket1;
-    reg  [23:0] ev_quot0;
-    reg  [23:0] ev_quot1;
+    reg  [1:0]  event_op;
+    reg  [9:0]  event_sub;
+    reg  [31:0] event_teid;
+    reg  [7:0]  event_bucket0;
+    reg  [7:0]  event_bucket1;
+    reg  [23:0] event_quotient0;
+    reg  [23:0] event_quotient1;
 
     // Mover
-    reg        mv_armed;
-    reg  [4:0] mv_fail;
-    reg  [3:0] mv_ptr;
-    reg  [2:0] mv_cand;
-    reg        mv_home;
-    reg  [7:0] mv_read0;
-    reg  [7:0] mv_read1;
-    reg        cand_way;
-    reg  [1:0] cand_slot;
-    reg  [9:0] cand_sub;
-    reg [31:0] cand_hash;
-    reg [23:0] cand_quot;
-    wire [31:0] cand_teid;
+    reg         mover_armed;
+    reg  [4:0]  mover_fails;
+    reg  [3:0]  mover_pointer;
+    reg  [2:0]  mover_candidate;
+    reg         mover_home;
+    reg  [7:0]  mover_read0;
+    reg  [7:0]  mover_read1;
+    reg         candidate_way;
+    reg  [1:0]  candidate_slot;
+    reg  [9:0]  candidate_sub;
+    reg  [31:0] candidate_hash;
+    reg  [23:0] candidate_quotient;
+    wire [31:0] candidate_teid;
 
     // Planned writes
-    reg        plan_bucket_wr;
-    reg        plan_way;
-    reg  [7:0] plan_bucket;
-    reg  [2:0] plan_slot;
-    reg [34:0] plan_entry;
-    reg        plan_stash_wr;
-    reg        plan_stash_set;
-    reg  [3:0] plan_stash_idx;
+    reg         plan_bucket_wr;
+    reg         plan_way;
+    reg  [7:0]  plan_bucket;
+    reg  [2:0]  plan_slot;
+    reg  [34:0] plan_entry;
+    reg         plan_stash_wr;
+    reg         plan_stash_set;
+    reg  [3:0]  plan_stash_idx;
 
     wire event_waiting = ~fifo_empty;
     wire idle          = (state == S_IDLE);
@@ -151,7 +151,7 @@ module gfr_update (
     // ------------------------------------------------------------------------
     // Hash of the event or stash entry, and of the relocation candidate
     // ------------------------------------------------------------------------
-    wire [31:0] hash_teid = (state == S_MV_REHASH) ? cand_teid : ev_teid;
+    wire [31:0] hash_teid = (state == S_MOVE_REHASH) ? candidate_teid : event_teid;
     wire [31:0] hash0;
     wire [31:0] hash1;
 
@@ -163,9 +163,9 @@ module gfr_update (
 
     gfr_update_unhash u_unhash (
         .clk  (clk),
-        .way  (cand_way),
-        .hash (cand_hash),
-        .teid (cand_teid)
+        .way  (candidate_way),
+        .hash (candidate_hash),
+        .teid (candidate_teid)
     );
 
     // ------------------------------------------------------------------------
@@ -173,8 +173,8 @@ module gfr_update (
     // ------------------------------------------------------------------------
     wire [2:0]  valid0;
     wire [2:0]  valid1;
-    wire [23:0] quot0 [0:2];
-    wire [23:0] quot1 [0:2];
+    wire [23:0] quotient0 [0:2];
+    wire [23:0] quotient1 [0:2];
     wire [9:0]  sub0  [0:2];
     wire [9:0]  sub1  [0:2];
     wire [2:0]  match0;
@@ -190,10 +190,10 @@ module gfr_update (
             assign valid1[index] = upd_rd_word1[35*index+34];
             assign sub0[index]   = upd_rd_word0[35*index+33:35*index+24];
             assign sub1[index]   = upd_rd_word1[35*index+33:35*index+24];
-            assign quot0[index]  = upd_rd_word0[35*index+23:35*index];
-            assign quot1[index]  = upd_rd_word1[35*index+23:35*index];
-            assign match0[index] = valid0[index] & (quot0[index] == ev_quot0);
-            assign match1[index] = valid1[index] & (quot1[index] == ev_quot1);
+            assign quotient0[index]  = upd_rd_word0[35*index+23:35*index];
+            assign quotient1[index]  = upd_rd_word1[35*index+23:35*index];
+            assign match0[index] = valid0[index] & (quotient0[index] == event_quotient0);
+            assign match1[index] = valid1[index] & (quotient1[index] == event_quotient1);
         end
         for (index = 0; index < 16; index = index + 1) begin : g_stash
             assign stash_valid[index] = stash_all[43*index+42];
@@ -222,7 +222,7 @@ module gfr_update (
         stash_free     <= 1'b0;
         stash_free_idx <= 4'd0;
         for (entry = 15; entry >= 0; entry = entry - 1) begin
-            if (stash_valid[entry] && stash_teid[entry] == ev_teid) begin
+            if (stash_valid[entry] && stash_teid[entry] == event_teid) begin
                 stash_hit     <= 1'b1;
                 stash_hit_idx <= entry[3:0];
             end
@@ -236,44 +236,44 @@ module gfr_update (
     // ------------------------------------------------------------------------
     // Event decision
     // ------------------------------------------------------------------------
-    wire        found0     = |match0;
-    wire        found1     = |match1;
-    wire        found      = found0 | found1 | stash_hit;
-    wire        is_create  = (ev_op == OP_CREATE);
-    wire        is_delete  = (ev_op == OP_DELETE);
-    wire        insert     = is_create & ~found & space;
-    wire        insert_st  = is_create & ~found & ~space & stash_free;
-    wire        ev_way     = found1 | (~found0 & ~stash_hit & choose1);
-    wire        ev_bucket_wr = found0 | found1 | insert;
-    wire        ev_stash_wr  = ~found0 & ~found1 & (stash_hit | insert_st);
-    wire [2:0]  ev_slot    = found0 ? match0 :
-                             found1 ? match1 :
-                             choose1 ? free1 : free0;
-    wire [34:0] ev_entry   = is_delete ? 35'd0 : {1'b1, ev_sub, ev_way ? ev_quot1 : ev_quot0};
+    wire        found0          = |match0;
+    wire        found1          = |match1;
+    wire        found           = found0 | found1 | stash_hit;
+    wire        is_create       = (event_op == OP_CREATE);
+    wire        is_delete       = (event_op == OP_DELETE);
+    wire        insert          = is_create & ~found & space;
+    wire        insert_stash    = is_create & ~found & ~space & stash_free;
+    wire        event_way       = found1 | (~found0 & ~stash_hit & choose1);
+    wire        event_bucket_wr = found0 | found1 | insert;
+    wire        event_stash_wr  = ~found0 & ~found1 & (stash_hit | insert_stash);
+    wire [2:0]  event_slot      = found0  ? match0 :
+                                  found1  ? match1 :
+                                  choose1 ? free1  : free0;
+    wire [34:0] event_entry     = is_delete ? 35'd0 : {1'b1, event_sub, event_way ? event_quotient1 : event_quotient0};
 
     // ------------------------------------------------------------------------
     // Mover decision
     // ------------------------------------------------------------------------
-    wire        other_space = cand_way ? ~(&valid0) : ~(&valid1);
-    wire [2:0]  other_free  = cand_way ? free0 : free1;
-    wire [2:0]  cand_onehot = {cand_slot == 2'd2, cand_slot == 2'd1, cand_slot == 2'd0};
-    wire        last_cand   = (mv_cand == 3'd6);
-    wire        mv_give_up  = mv_home ? 1'b0 : (~other_space & last_cand);
-    wire        mv_found    = mv_home ? space : other_space;
+    wire        other_space      = candidate_way ? ~(&valid0) : ~(&valid1);
+    wire [2:0]  other_free       = candidate_way ? free0 : free1;
+    wire [2:0]  candidate_onehot = {candidate_slot == 2'd2, candidate_slot == 2'd1, candidate_slot == 2'd0};
+    wire        last_candidate   = (mover_candidate == 3'd6);
+    wire        mover_give_up    = mover_home ? 1'b0 : (~other_space & last_candidate);
+    wire        mover_found      = mover_home ? space : other_space;
 
     // ------------------------------------------------------------------------
     // Macro and stash requests
     // ------------------------------------------------------------------------
     wire writing     = (state == S_WRITE) | (state == S_WRITE_COPY);
     wire bucket_fire = writing & plan_bucket_wr & ~lookup_now;
-    wire ev_read     = (state == S_EV_READ) & ~lookup_now;
-    wire mv_read     = (state == S_MV_READ) & ~lookup_now & ~event_waiting;
+    wire event_read  = (state == S_EVENT_READ) & ~lookup_now;
+    wire mover_read  = (state == S_MOVE_READ) & ~lookup_now & ~event_waiting;
 
-    assign upd_rd         = ev_read | mv_read;
     // The event's buckets go to the macros straight from the hash, which
     // keeps the hash out of the FIFO read path.
-    assign upd_rd_bucket0 = (state == S_EV_READ) ? hash0[7:0] : mv_read0;
-    assign upd_rd_bucket1 = (state == S_EV_READ) ? hash1[7:0] : mv_read1;
+    assign upd_rd         = event_read | mover_read;
+    assign upd_rd_bucket0 = (state == S_EVENT_READ) ? hash0[7:0] : mover_read0;
+    assign upd_rd_bucket1 = (state == S_EVENT_READ) ? hash1[7:0] : mover_read1;
 
     assign upd_wr         = bucket_fire;
     assign upd_wr_way     = plan_way;
@@ -289,16 +289,16 @@ module gfr_update (
 
     assign upd_wr_word[127:105] = 23'd0;
 
-    // A stash entry is cleared in the same cycle as its bucket write, so a
-    // lookup never sees the entry in neither place.
+    // A moved stash entry is cleared in the same cycle as its bucket write,
+    // so every lookup finds it in one place or the other.
     assign stash_wr       = (state == S_WRITE) & plan_stash_wr & (~plan_bucket_wr | ~lookup_now);
     assign stash_wr_idx   = plan_stash_idx;
-    assign stash_wr_entry = {plan_stash_set, ev_sub, ev_teid};
+    assign stash_wr_entry = {plan_stash_set, event_sub, event_teid};
 
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
-    wire [42:0] pick_entry = stash_all[43*mv_ptr +: 43];
+    wire [42:0] pick_entry = stash_all[43*mover_pointer +: 43];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -311,9 +311,9 @@ module gfr_update (
     always @(posedge clk) begin
         if (rst) begin
             state              <= S_IDLE;
-            mv_armed           <= 1'b0;
-            mv_fail            <= 5'd0;
-            mv_ptr             <= 4'd0;
+            mover_armed        <= 1'b0;
+            mover_fails        <= 5'd0;
+            mover_pointer      <= 4'd0;
             st_create_ok       <= 1'b0;
             st_create_rejected <= 1'b0;
             st_modify_miss     <= 1'b0;
@@ -332,32 +332,32 @@ module gfr_update (
                         if (fifo_data[43:42] == OP_BAD) begin
                             st_event_bad <= 1'b1;
                         end else begin
-                            state <= S_EV_READ;
+                            state <= S_EVENT_READ;
                         end
-                    end else if (mv_armed & sweep_done) begin
-                        state <= S_MV_PICK;
+                    end else if (mover_armed & sweep_done) begin
+                        state <= S_MOVE_PICK;
                     end
                 end
 
                 // Event: read both buckets, decide, then write
-                S_EV_READ: begin
-                    if (ev_read) begin
-                        state <= S_EV_WAIT;
+                S_EVENT_READ: begin
+                    if (event_read) begin
+                        state <= S_EVENT_WAIT;
                     end
                 end
 
-                S_EV_WAIT: begin
-                    state <= S_EV_DECIDE;
+                S_EVENT_WAIT: begin
+                    state <= S_EVENT_DECIDE;
                 end
 
-                S_EV_DECIDE: begin
-                    mv_armed           <= 1'b1;
-                    mv_fail            <= 5'd0;
+                S_EVENT_DECIDE: begin
+                    mover_armed        <= 1'b1;
+                    mover_fails        <= 5'd0;
                     st_create_ok       <= is_create & (found | space | stash_free);
                     st_create_rejected <= is_create & ~found & ~space & ~stash_free;
-                    st_modify_miss     <= (ev_op == OP_MODIFY) & ~found;
+                    st_modify_miss     <= (event_op == OP_MODIFY) & ~found;
                     st_delete_miss     <= is_delete & ~found;
-                    if (ev_bucket_wr | ev_stash_wr) begin
+                    if (event_bucket_wr | event_stash_wr) begin
                         state <= S_WRITE;
                     end else begin
                         state <= S_IDLE;
@@ -378,68 +378,68 @@ module gfr_update (
                 end
 
                 // Mover: take the next stash entry
-                S_MV_PICK: begin
+                S_MOVE_PICK: begin
                     if (event_waiting) begin
                         state <= S_IDLE;
                     end else if (pick_entry[42]) begin
-                        state <= S_MV_HASH;
+                        state <= S_MOVE_HASH;
                     end else begin
-                        mv_ptr   <= mv_ptr + 4'd1;
-                        mv_fail  <= mv_fail + 5'd1;
-                        mv_armed <= (mv_fail != 5'd15);
-                        state    <= S_IDLE;
+                        mover_pointer <= mover_pointer + 4'd1;
+                        mover_fails   <= mover_fails + 5'd1;
+                        mover_armed   <= (mover_fails != 5'd15);
+                        state         <= S_IDLE;
                     end
                 end
 
-                S_MV_HASH: begin
-                    state <= event_waiting ? S_IDLE : S_MV_READ;
+                S_MOVE_HASH: begin
+                    state <= event_waiting ? S_IDLE : S_MOVE_READ;
                 end
 
-                S_MV_READ: begin
+                S_MOVE_READ: begin
                     if (event_waiting) begin
                         state <= S_IDLE;
-                    end else if (mv_read) begin
-                        state <= S_MV_WAIT;
+                    end else if (mover_read) begin
+                        state <= S_MOVE_WAIT;
                     end
                 end
 
-                S_MV_WAIT: begin
-                    state <= S_MV_DECIDE;
+                S_MOVE_WAIT: begin
+                    state <= S_MOVE_DECIDE;
                 end
 
-                S_MV_DECIDE: begin
-                    if (mv_found) begin
-                        mv_ptr  <= mv_ptr + 4'd1;
-                        mv_fail <= 5'd0;
-                        state   <= mv_home ? S_WRITE : S_WRITE_COPY;
-                    end else if (mv_give_up) begin
-                        mv_ptr   <= mv_ptr + 4'd1;
-                        mv_fail  <= mv_fail + 5'd1;
-                        mv_armed <= (mv_fail != 5'd15);
-                        state    <= S_IDLE;
+                S_MOVE_DECIDE: begin
+                    if (mover_found) begin
+                        mover_pointer <= mover_pointer + 4'd1;
+                        mover_fails   <= 5'd0;
+                        state         <= mover_home ? S_WRITE : S_WRITE_COPY;
+                    end else if (mover_give_up) begin
+                        mover_pointer <= mover_pointer + 4'd1;
+                        mover_fails   <= mover_fails + 5'd1;
+                        mover_armed   <= (mover_fails != 5'd15);
+                        state         <= S_IDLE;
                     end else if (event_waiting) begin
                         state <= S_IDLE;
-                    end else if (!mv_home && mv_cand == 3'd2) begin
-                        state <= S_MV_READ;
+                    end else if (!mover_home && mover_candidate == 3'd2) begin
+                        state <= S_MOVE_READ;
                     end else begin
-                        state <= S_MV_SELECT;
+                        state <= S_MOVE_SELECT;
                     end
                 end
 
-                S_MV_SELECT: begin
-                    state <= event_waiting ? S_IDLE : S_MV_UNHASH1;
+                S_MOVE_SELECT: begin
+                    state <= event_waiting ? S_IDLE : S_MOVE_UNHASH1;
                 end
 
-                S_MV_UNHASH1: begin
-                    state <= event_waiting ? S_IDLE : S_MV_UNHASH2;
+                S_MOVE_UNHASH1: begin
+                    state <= event_waiting ? S_IDLE : S_MOVE_UNHASH2;
                 end
 
-                S_MV_UNHASH2: begin
-                    state <= event_waiting ? S_IDLE : S_MV_REHASH;
+                S_MOVE_UNHASH2: begin
+                    state <= event_waiting ? S_IDLE : S_MOVE_REHASH;
                 end
 
-                S_MV_REHASH: begin
-                    state <= event_waiting ? S_IDLE : S_MV_READ;
+                S_MOVE_REHASH: begin
+                    state <= event_waiting ? S_IDLE : S_MOVE_READ;
                 end
 
                 default: begin
@@ -456,58 +456,58 @@ module gfr_update (
         case (state)
             S_IDLE: begin
                 if (fifo_pop) begin
-                    ev_op   <= fifo_data[43:42];
-                    ev_sub  <= fifo_data[41:32];
-                    ev_teid <= fifo_data[31:0];
+                    event_op   <= fifo_data[43:42];
+                    event_sub  <= fifo_data[41:32];
+                    event_teid <= fifo_data[31:0];
                 end
             end
 
-            S_EV_READ: begin
-                ev_bucket0 <= hash0[7:0];
-                ev_bucket1 <= hash1[7:0];
-                ev_quot0   <= hash0[31:8];
-                ev_quot1   <= hash1[31:8];
+            S_EVENT_READ: begin
+                event_bucket0   <= hash0[7:0];
+                event_bucket1   <= hash1[7:0];
+                event_quotient0 <= hash0[31:8];
+                event_quotient1 <= hash1[31:8];
             end
 
-            S_MV_PICK: begin
-                ev_sub  <= pick_entry[41:32];
-                ev_teid <= pick_entry[31:0];
+            S_MOVE_PICK: begin
+                event_sub  <= pick_entry[41:32];
+                event_teid <= pick_entry[31:0];
             end
 
-            S_MV_HASH: begin
-                ev_bucket0 <= hash0[7:0];
-                ev_bucket1 <= hash1[7:0];
-                ev_quot0   <= hash0[31:8];
-                ev_quot1   <= hash1[31:8];
-                mv_read0   <= hash0[7:0];
-                mv_read1   <= hash1[7:0];
-                mv_home    <= 1'b1;
-                mv_cand    <= 3'd0;
+            S_MOVE_HASH: begin
+                event_bucket0   <= hash0[7:0];
+                event_bucket1   <= hash1[7:0];
+                event_quotient0 <= hash0[31:8];
+                event_quotient1 <= hash1[31:8];
+                mover_read0     <= hash0[7:0];
+                mover_read1     <= hash1[7:0];
+                mover_home      <= 1'b1;
+                mover_candidate <= 3'd0;
             end
 
-            S_MV_DECIDE: begin
-                if (!mv_home && mv_cand == 3'd2) begin
-                    mv_read0 <= ev_bucket0;
-                    mv_read1 <= ev_bucket1;
-                    mv_home  <= 1'b1;
-                    mv_cand  <= 3'd4;
-                end else if (!mv_home) begin
-                    mv_cand  <= mv_cand + 3'd1;
+            S_MOVE_DECIDE: begin
+                if (!mover_home && mover_candidate == 3'd2) begin
+                    mover_read0     <= event_bucket0;
+                    mover_read1     <= event_bucket1;
+                    mover_home      <= 1'b1;
+                    mover_candidate <= 3'd4;
+                end else if (!mover_home) begin
+                    mover_candidate <= mover_candidate + 3'd1;
                 end
             end
 
-            S_MV_SELECT: begin
-                cand_way  <= mv_cand[2];
-                cand_slot <= mv_cand[1:0];
-                cand_sub  <= mv_cand[2] ? sub1[mv_cand[1:0]] : sub0[mv_cand[1:0]];
-                cand_hash <= mv_cand[2] ? {quot1[mv_cand[1:0]], ev_bucket1} : {quot0[mv_cand[1:0]], ev_bucket0};
+            S_MOVE_SELECT: begin
+                candidate_way  <= mover_candidate[2];
+                candidate_slot <= mover_candidate[1:0];
+                candidate_sub  <= mover_candidate[2] ? sub1[mover_candidate[1:0]] : sub0[mover_candidate[1:0]];
+                candidate_hash <= mover_candidate[2] ? {quotient1[mover_candidate[1:0]], event_bucket1} : {quotient0[mover_candidate[1:0]], event_bucket0};
             end
 
-            S_MV_REHASH: begin
-                mv_read0  <= cand_way ? hash0[7:0] : ev_bucket0;
-                mv_read1  <= cand_way ? ev_bucket1 : hash1[7:0];
-                cand_quot <= cand_way ? hash0[31:8] : hash1[31:8];
-                mv_home   <= 1'b0;
+            S_MOVE_REHASH: begin
+                mover_read0        <= candidate_way ? hash0[7:0] : event_bucket0;
+                mover_read1        <= candidate_way ? event_bucket1 : hash1[7:0];
+                candidate_quotient <= candidate_way ? hash0[31:8] : hash1[31:8];
+                mover_home         <= 1'b0;
             end
 
             default: begin
@@ -518,42 +518,42 @@ module gfr_update (
     // Write plans
     always @(posedge clk) begin
         case (state)
-            S_EV_DECIDE: begin
-                plan_bucket_wr <= ev_bucket_wr;
-                plan_way       <= ev_way;
-                plan_bucket    <= ev_way ? ev_bucket1 : ev_bucket0;
-                plan_slot      <= ev_slot;
-                plan_entry     <= ev_entry;
-                plan_stash_wr  <= ev_stash_wr;
+            S_EVENT_DECIDE: begin
+                plan_bucket_wr <= event_bucket_wr;
+                plan_way       <= event_way;
+                plan_bucket    <= event_way ? event_bucket1 : event_bucket0;
+                plan_slot      <= event_slot;
+                plan_entry     <= event_entry;
+                plan_stash_wr  <= event_stash_wr;
                 plan_stash_set <= ~is_delete;
                 plan_stash_idx <= stash_hit ? stash_hit_idx : stash_free_idx;
             end
 
-            S_MV_DECIDE: begin
+            S_MOVE_DECIDE: begin
                 plan_bucket_wr <= 1'b1;
                 plan_stash_wr  <= 1'b1;
                 plan_stash_set <= 1'b0;
-                plan_stash_idx <= mv_ptr;
-                if (mv_home) begin
+                plan_stash_idx <= mover_pointer;
+                if (mover_home) begin
                     plan_way    <= choose1;
-                    plan_bucket <= choose1 ? ev_bucket1 : ev_bucket0;
+                    plan_bucket <= choose1 ? event_bucket1 : event_bucket0;
                     plan_slot   <= choose1 ? free1 : free0;
-                    plan_entry  <= {1'b1, ev_sub, choose1 ? ev_quot1 : ev_quot0};
+                    plan_entry  <= {1'b1, event_sub, choose1 ? event_quotient1 : event_quotient0};
                 end else begin
-                    plan_way    <= ~cand_way;
-                    plan_bucket <= cand_way ? mv_read0 : mv_read1;
+                    plan_way    <= ~candidate_way;
+                    plan_bucket <= candidate_way ? mover_read0 : mover_read1;
                     plan_slot   <= other_free;
-                    plan_entry  <= {1'b1, cand_sub, cand_quot};
+                    plan_entry  <= {1'b1, candidate_sub, candidate_quotient};
                 end
             end
 
             // The resident now has its copy; overwrite its old slot
             S_WRITE_COPY: begin
                 if (bucket_fire) begin
-                    plan_way    <= cand_way;
-                    plan_bucket <= cand_way ? ev_bucket1 : ev_bucket0;
-                    plan_slot   <= cand_onehot;
-                    plan_entry  <= {1'b1, ev_sub, cand_way ? ev_quot1 : ev_quot0};
+                    plan_way    <= candidate_way;
+                    plan_bucket <= candidate_way ? event_bucket1 : event_bucket0;
+                    plan_slot   <= candidate_onehot;
+                    plan_entry  <= {1'b1, event_sub, candidate_way ? event_quotient1 : event_quotient0};
                 end
             end
 
@@ -592,7 +592,7 @@ module gfr_update (
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
         if (!rst) begin
-            assert (!((state == S_EV_DECIDE || state == S_MV_DECIDE) && !upd_rd_valid));
+            assert (!((state == S_EVENT_DECIDE || state == S_MOVE_DECIDE) && !upd_rd_valid));
             assert (!(lookup_now & (upd_rd | upd_wr)));
         end
     end

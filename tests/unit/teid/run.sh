@@ -49,9 +49,9 @@ fi
 # ----------------------------------------------------------------------------
 declare -A edits=(
     [no_forward]="gfr_teid.v|s/wire forward([01]) = write[01] & .*/wire forward\1 = 1'b0;/"
-    [no_lookup_guard]="gfr_update.v|s/wire ev_read     = \(state == S_EV_READ\) & ~lookup_now;/wire ev_read = (state == S_EV_READ);/"
-    [no_resident_copy]="gfr_update.v|s/state   <= mv_home \? S_WRITE : S_WRITE_COPY;/state <= S_WRITE;/"
-    [no_stash_search]="gfr_update.v|s/wire        found      = found0 \| found1 \| stash_hit;/wire found = found0 | found1;/"
+    [no_lookup_guard]="gfr_update.v|s/(wire event_read +=) \(state == S_EVENT_READ\) & ~lookup_now;/\1 (state == S_EVENT_READ);/"
+    [no_resident_copy]="gfr_update.v|s/(state +<=) mover_home \? S_WRITE : S_WRITE_COPY;/\1 S_WRITE;/"
+    [no_stash_search]="gfr_update.v|s/(wire +found +=) found0 \| found1 \| stash_hit;/\1 found0 | found1;/"
     [spacing]="|"
 )
 

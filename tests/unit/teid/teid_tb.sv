@@ -638,7 +638,7 @@ module teid_tb;
     task automatic wait_settled;
         begin
             wait_idle();
-            while (u_update.mv_armed) @(posedge clk);
+            while (u_update.mover_armed) @(posedge clk);
             wait_idle();
         end
     endtask
@@ -668,13 +668,13 @@ module teid_tb;
 
     always @(posedge clk) begin
         if (!rst) begin
-            if (u_update.state == 10 && u_update.mv_found) begin
-                if (u_update.mv_home) moves_free = moves_free + 1;
+            if (u_update.state == 10 && u_update.mover_found) begin
+                if (u_update.mover_home) moves_free = moves_free + 1;
                 else moves_resident = moves_resident + 1;
-                if (!u_update.mv_home && u_update.cand_way) moves_way1 = moves_way1 + 1;
+                if (!u_update.mover_home && u_update.candidate_way) moves_way1 = moves_way1 + 1;
             end
             if (u_update.event_waiting && ((u_update.state >= 6 && u_update.state <= 8) || u_update.state >= 11 ||
-                (u_update.state == 10 && !u_update.mv_found && !u_update.mv_give_up))) begin
+                (u_update.state == 10 && !u_update.mover_found && !u_update.mover_give_up))) begin
                 mover_aborts = mover_aborts + 1;
             end
             if (u_update.fifo_pop) begin
