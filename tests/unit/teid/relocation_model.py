@@ -2,12 +2,9 @@
 # ============================================================================
 # relocation_model.py : TEID table occupancy under turnover, with relocation
 # ============================================================================
-"""Placement model of the TEID table: two ways of 256 buckets with three
-slots each, a 16-entry stash, the create rule of the update engine and its
-stash mover. It fills the table with random tunnels, keeps it at that size
-with random delete and create pairs, and reports rejections and stash
-occupancy. The mover budget is the number of stash entries it may try
-between two events."""
+"""The mover budget is the number of stash entries the mover may try
+between two events; "until idle" lets it run until a full pass moves
+nothing."""
 
 import argparse
 import random
