@@ -76,18 +76,22 @@ module gfr_reasm #(
         end
     endfunction
 
-    // Number of bytes in a contiguous keep mask, by binary search
+    // Number of bytes in a contiguous keep mask, each bit a flat OR of edges
     function automatic [6:0] keep_count;
         input [63:0] keep;
-        reg   [5:0]  low;
+        reg   [64:0] ones;
+        integer      bit_index;
+        integer      step;
         begin
-            low[5] = keep[31];
-            low[4] = keep[{low[5], 5'd15}];
-            low[3] = keep[{low[5:4], 4'd7}];
-            low[2] = keep[{low[5:3], 3'd3}];
-            low[1] = keep[{low[5:2], 2'd1}];
-            low[0] = keep[{low[5:1], 1'd0}];
-            keep_count = keep[63] ? 7'd64 : {1'b0, low};
+            ones = {1'b0, keep};
+            keep_count = 7'd0;
+            keep_count[6] = keep[63];
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                for (step = 0; step < 64; step = step + (2 << bit_index))
+                    keep_count[bit_index] = keep_count[bit_index] |
+                        (ones[step + (1 << bit_index) - 1] & ~ones[step + (2 << bit_index)]);
+            if (keep[63])
+                keep_count = 7'd64;
         end
     endfunction
 
@@ -156,14 +160,27 @@ module gfr_reasm #(
     reg  [7:0]   free_count;
     reg  [7:0]   chunk_avail;
 
-    integer fi;
-    reg [6:0] free_search;
+    // Lowest free chunk, as a tree of 16-bit groups
+    reg  [7:0]   group_any;
+    reg  [3:0]   group_low [0:7];
+    reg  [2:0]   group_first;
+    reg  [6:0]   free_search;
+    integer      gi;
+    integer      gb;
 
     always @(*) begin
-        free_search = 7'd0;
-        for (fi = 127; fi >= 0; fi = fi - 1)
-            if (chunk_free[fi])
-                free_search = fi[6:0];
+        for (gi = 0; gi < 8; gi = gi + 1) begin
+            group_any[gi] = |chunk_free[gi*16 +: 16];
+            group_low[gi] = 4'd0;
+            for (gb = 15; gb >= 0; gb = gb - 1)
+                if (chunk_free[gi*16 + gb])
+                    group_low[gi] = gb[3:0];
+        end
+        group_first = 3'd0;
+        for (gi = 7; gi >= 0; gi = gi - 1)
+            if (group_any[gi])
+                group_first = gi[2:0];
+        free_search = {group_first, group_low[group_first]};
     end
 
     // ------------------------------------------------------------------------
@@ -198,7 +215,9 @@ module gfr_reasm #(
     wire          a_any_free = |a_unused;
     wire          a_full     = |(a_match & ctx_full);
     wire [9:0]    a_needed   = {1'b0, a_slen[15:7]} + {9'd0, |a_slen[6:0]};
-    wire          a_fits     = (a_slen != 16'd0) & (a_slen <= MAX_SLEN) & (a_needed <= {2'b0, chunk_avail});
+    wire          a_room     = ({1'b0, a_slen[15:7]} < {2'b0, chunk_avail}) |
+                               (({1'b0, a_slen[15:7]} == {2'b0, chunk_avail}) & (a_slen[6:0] == 7'd0));
+    wire          a_fits     = (a_slen != 16'd0) & (a_slen <= MAX_SLEN) & a_room;
     wire          a_store    = a_frag & a_fits & (a_matched ? ~a_full : a_any_free);
     wire          a_break    = a_frag & a_matched & a_full;
     wire [NC-1:0] a_sel      = a_matched ? a_match : a_free_sel;
@@ -233,6 +252,8 @@ module gfr_reasm #(
     reg           b_eop;
     reg           b_err;
     reg  [8:0]    b_index;
+    reg  [6:0]    b_count;
+    reg  [9:0]    b_index_next;
 
     reg           p_store;
     reg           p_frag;
@@ -261,6 +282,7 @@ module gfr_reasm #(
             b_eop     <= 1'b0;
             b_err     <= 1'b0;
             b_index   <= 9'd0;
+            b_index_next <= 10'd1;
             p_store   <= 1'b0;
             p_frag    <= 1'b0;
             p_break   <= 1'b0;
@@ -272,10 +294,13 @@ module gfr_reasm #(
                 b_eop     <= in_eop;
                 b_err     <= in_err;
                 in_packet <= ~in_eop;
-                if (in_sop)
-                    b_index <= 9'd0;
-                else if (b_index != 9'h1FF)
-                    b_index <= b_index + 9'd1;
+                if (in_sop) begin
+                    b_index      <= 9'd0;
+                    b_index_next <= 10'd1;
+                end else if (b_index != 9'h1FF) begin
+                    b_index      <= b_index + 9'd1;
+                    b_index_next <= b_index_next + 10'd1;
+                end
             end
             if (accept & in_sop) begin
                 p_store <= a_store;
@@ -287,8 +312,9 @@ module gfr_reasm #(
 
     always @(posedge clk) begin
         if (accept) begin
-            b_data <= in_data;
-            b_keep <= in_keep;
+            b_data  <= in_data;
+            b_keep  <= in_keep;
+            b_count <= keep_count(in_keep);
         end
         if (accept & in_sop) begin
             p_alloc  <= ~a_matched;
@@ -322,8 +348,9 @@ module gfr_reasm #(
     reg  [2:0]  store_slot;
     wire [6:0]  b_chunk    = b_pop ? free_first : store_chunk;
     wire [7:0]  b_addr     = {b_chunk, b_index[0]};
-    wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, keep_count(b_keep)};
-    wire        b_short    = b_received < p_slen;
+    wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, b_count};
+    wire [9:0]  b_whole    = b_count[6] ? b_index_next : {1'b0, b_index};
+    wire        b_short    = (b_whole < p_slen[15:6]) | ((b_whole == p_slen[15:6]) & (b_count[5:0] < p_slen[5:0]));
     wire [14:0] b_stored   = b_short ? b_received[14:0] : p_slen[14:0];
     wire [8:0]  b_pops     = (b_sop ? 9'd0 : store_pops) + {8'd0, b_pop};
     wire [8:0]  b_unused   = p_needed - b_pops;
@@ -422,10 +449,13 @@ module gfr_reasm #(
     reg  [15:0]   scan_stamp;
     reg           scan_open;
 
+    reg  [CW-1:0] scan_old_index;
+    reg           scan_old;
+
     wire [15:0]   scan_limit   = (timeout_units == 16'd0) ? 16'd1 : timeout_units;
     wire [15:0]   scan_age     = unit_now - scan_stamp;
     wire          scan_block   = accept & in_sop & a_frag;
-    wire          scan_expire  = scan_open & (scan_age > scan_limit) & ctx_open[scan_hit_index] & ~scan_block;
+    wire          scan_expire  = scan_old & ctx_open[scan_old_index] & ~scan_block;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -433,6 +463,7 @@ module gfr_reasm #(
             unit_now   <= 16'd0;
             scan_index <= {CW{1'b0}};
             scan_open  <= 1'b0;
+            scan_old   <= 1'b0;
         end else begin
             unit_div <= unit_div + 8'd1;
             if (unit_div == 8'hFF)
@@ -442,9 +473,11 @@ module gfr_reasm #(
             else
                 scan_index <= scan_index + {{(CW-1){1'b0}}, 1'b1};
             scan_open <= ctx_open[scan_index];
+            scan_old  <= scan_open & (scan_age > scan_limit);
         end
         scan_hit_index <= scan_index;
         scan_stamp     <= ctx_stamp[scan_index];
+        scan_old_index <= scan_hit_index;
     end
 
     // ------------------------------------------------------------------------
@@ -484,38 +517,33 @@ module gfr_reasm #(
     reg  [15:0]        rec_csum;
     reg  [1:0]         rec_flags;
     reg  [8*PIECE_W-1:0] rec_pieces;
+
+    reg  [CW-1:0]      eng_index;
     integer ri;
     integer rs;
 
     always @(*) begin
-        rec_inner    = 1'b0;
-        rec_teid     = 32'd0;
-        rec_qfi      = 6'd0;
-        rec_ifrag    = 1'b0;
-        rec_complete = 1'b0;
-        rec_count    = 4'd0;
-        rec_total    = 17'd0;
-        rec_rhdr     = 7'd0;
-        rec_csum     = 16'd0;
-        rec_flags    = 2'd0;
-        rec_pieces   = {8*PIECE_W{1'b0}};
-        for (ri = 0; ri < NC; ri = ri + 1) begin
-            if (eng_sel[ri]) begin
-                rec_inner    = rec_inner    | ctx_key[ri][KW-1];
-                rec_teid     = rec_teid     | ctx_teid[ri];
-                rec_qfi      = rec_qfi      | ctx_qfi[ri];
-                rec_ifrag    = rec_ifrag    | ctx_ifrag[ri];
-                rec_complete = rec_complete | ctx_complete[ri];
-                rec_count    = rec_count    | ctx_count[ri];
-                rec_total    = rec_total    | ctx_total[ri];
-                rec_rhdr     = rec_rhdr     | ctx_rhdr[ri];
-                rec_csum     = rec_csum     | ctx_csum[ri];
-                rec_flags    = rec_flags    | ctx_flags[ri];
-                for (rs = 0; rs < 8; rs = rs + 1)
-                    rec_pieces[rs*PIECE_W +: PIECE_W] = rec_pieces[rs*PIECE_W +: PIECE_W] |
-                        {pc_err[ri*8+rs], pc_chunk[ri*8+rs], pc_hdr[ri*8+rs], pc_len[ri*8+rs], pc_start[ri*8+rs]};
-            end
-        end
+        eng_index = {CW{1'b0}};
+        for (ri = 0; ri < NC; ri = ri + 1)
+            if (eng_sel[ri])
+                eng_index = eng_index | ri[CW-1:0];
+    end
+
+    always @(*) begin
+        rec_inner    = ctx_key[eng_index][KW-1];
+        rec_teid     = ctx_teid[eng_index];
+        rec_qfi      = ctx_qfi[eng_index];
+        rec_ifrag    = ctx_ifrag[eng_index];
+        rec_complete = ctx_complete[eng_index];
+        rec_count    = ctx_count[eng_index];
+        rec_total    = ctx_total[eng_index];
+        rec_rhdr     = ctx_rhdr[eng_index];
+        rec_csum     = ctx_csum[eng_index];
+        rec_flags    = ctx_flags[eng_index];
+        for (rs = 0; rs < 8; rs = rs + 1)
+            rec_pieces[rs*PIECE_W +: PIECE_W] = {pc_err[{eng_index, rs[2:0]}], pc_chunk[{eng_index, rs[2:0]}],
+                                                  pc_hdr[{eng_index, rs[2:0]}], pc_len[{eng_index, rs[2:0]}],
+                                                  pc_start[{eng_index, rs[2:0]}]};
     end
 
     gfr_reasm_replay #(
@@ -685,7 +713,7 @@ module gfr_reasm #(
                 end
 
                 // Timeout
-                if (scan_expire && scan_hit_index == c) begin
+                if (scan_expire && scan_old_index == c) begin
                     ctx_open[c]   <= 1'b0;
                     ctx_broken[c] <= 1'b1;
                 end

@@ -173,11 +173,12 @@ module gfr_reasm_replay #(
                                e_inner ? 7'd0 : e_rhdr;
     wire [14:0]  slot_len_m1 = e_len[slot] - 15'd1;
 
-    wire         beat_first  = (beat == {8'd0, seg_skip[6]});
-    wire         beat_last   = (beat == seg_last_beat);
-    wire [5:0]   beat_lo     = beat_first ? seg_skip[5:0] : 6'd0;
-    wire [6:0]   beat_hi     = beat_last ? seg_last_count : 7'd64;
-    wire [6:0]   beat_count  = beat_hi - {1'b0, beat_lo};
+    // Byte range of the current beat, set up one beat ahead
+    reg  [5:0]   beat_lo;
+    reg  [6:0]   beat_count;
+    reg          beat_last;
+    reg  [8:0]   beats_left;
+
     wire [6:0]   beat_sum    = {1'b0, fill} + beat_count;
     wire         beat_final  = seg_final & beat_last;
     wire         beat_flush  = beat_final & (beat_sum > 7'd64);
@@ -335,7 +336,12 @@ module gfr_reasm_replay #(
                 end
 
                 S_SEG2: begin
-                    state <= S_BEAT;
+                    beat_lo    <= seg_skip[5:0];
+                    beats_left <= seg_last_beat - {8'd0, seg_skip[6]};
+                    beat_last  <= (seg_last_beat == {8'd0, seg_skip[6]});
+                    beat_count <= ((seg_last_beat == {8'd0, seg_skip[6]}) ? seg_last_count : 7'd64) -
+                                  {1'b0, seg_skip[5:0]};
+                    state      <= S_BEAT;
                 end
 
                 S_BEAT: begin
@@ -356,6 +362,10 @@ module gfr_reasm_replay #(
                         sop_pending   <= sop_pending & ~beat_emit;
                         patch_pending <= 1'b0;
                         beat          <= beat + 9'd1;
+                        beats_left    <= beats_left - 9'd1;
+                        beat_lo       <= 6'd0;
+                        beat_last     <= (beats_left == 9'd1);
+                        beat_count    <= (beats_left == 9'd1) ? seg_last_count : 7'd64;
                         if (beat[0] | beat_last) begin
                             free       <= 1'b1;
                             free_chunk <= chunk;
