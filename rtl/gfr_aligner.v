@@ -32,7 +32,7 @@ module gfr_aligner (
 
     // Byte count of a contiguous keep: bit k is set where a run of 2^k
     // bytes ends in an odd-numbered block.
-    function [6:0] keep_count;
+    function automatic [6:0] keep_count;
         input [63:0] keep;
         integer bit_index;
         integer block;
@@ -121,11 +121,14 @@ module gfr_aligner (
     reg              packet_first;
     reg              packet_done;
 
-    // Shift selects, one copy for each 64-bit lane
-    reg [3:0]        coarse_select [0:8];
-    reg [2:0]        fine_select   [0:7];
-
-    integer select_lane;
+    // Shift selects, one copy for each 64-bit lane they steer
+    reg [15:0]       select_drop;
+    reg [11:0]       select_32;
+    reg [9:0]        select_16;
+    reg [8:0]        select_8;
+    reg [8:0]        select_4;
+    reg [8:0]        select_2;
+    reg [7:0]        select_1;
 
     wire [6:0] in_strip = in_desc[D_STRIP_LSB +: 7];
 
@@ -134,8 +137,10 @@ module gfr_aligner (
             packet_desc  <= in_desc;
             packet_drop  <= in_strip[6];
             packet_shift <= in_strip[5:0];
-            for (select_lane = 0; select_lane < 9; select_lane = select_lane + 1)
-                coarse_select[select_lane] <= {in_strip[6], in_strip[5:3]};
+            select_drop  <= {16{in_strip[6]}};
+            select_32    <= {12{in_strip[5]}};
+            select_16    <= {10{in_strip[4]}};
+            select_8     <= {9{in_strip[3]}};
         end
     end
 
@@ -192,28 +197,29 @@ module gfr_aligner (
     end
 
     // ------------------------------------------------------------------------
-    // Coarse shift : 8-byte steps
+    // Coarse shift : 64, 32, 16 and 8 bytes
     // ------------------------------------------------------------------------
-    // Source lanes 0 to 15 are hold_a and hold_b, or hold_b and the input
-    // when the first beat is dropped. Nine lanes are kept for the fine step.
-    reg [63:0] source_lane [0:23];
-    reg [575:0] coarse;
-    integer     lane;
-    integer     step;
+    // The first step picks hold_a and hold_b, or hold_b and the input when
+    // the first input beat is dropped. Each step keeps only the bytes that a
+    // later step can still reach.
+    wire [1023:0] pair_kept    = {hold_b_data, hold_a_data};
+    wire [1023:0] pair_dropped = {in_data, hold_b_data};
+
+    reg [1023:0] shift_64;
+    reg [767:0]  shift_32;
+    reg [639:0]  shift_16;
+    reg [575:0]  coarse;
+    integer      lane;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            source_lane[lane]      = hold_a_data[64*lane +: 64];
-            source_lane[lane + 8]  = hold_b_data[64*lane +: 64];
-            source_lane[lane + 16] = in_data[64*lane +: 64];
-        end
-        coarse = 576'd0;
-        for (lane = 0; lane < 9; lane = lane + 1) begin
-            for (step = 0; step < 16; step = step + 1) begin
-                if (lane + step < 24)
-                    coarse[64*lane +: 64] = coarse[64*lane +: 64] | ({64{coarse_select[lane] == step}} & source_lane[lane + step]);
-            end
-        end
+        for (lane = 0; lane < 16; lane = lane + 1)
+            shift_64[64*lane +: 64] = select_drop[lane] ? pair_dropped[64*lane +: 64] : pair_kept[64*lane +: 64];
+        for (lane = 0; lane < 12; lane = lane + 1)
+            shift_32[64*lane +: 64] = select_32[lane] ? shift_64[64*lane + 256 +: 64] : shift_64[64*lane +: 64];
+        for (lane = 0; lane < 10; lane = lane + 1)
+            shift_16[64*lane +: 64] = select_16[lane] ? shift_32[64*lane + 128 +: 64] : shift_32[64*lane +: 64];
+        for (lane = 0; lane < 9; lane = lane + 1)
+            coarse[64*lane +: 64] = select_8[lane] ? shift_16[64*lane + 64 +: 64] : shift_16[64*lane +: 64];
     end
 
     reg         stage_valid;
@@ -223,7 +229,6 @@ module gfr_aligner (
     reg         stage_eop;
     reg         stage_err;
     reg [DESC_W-1:0] stage_desc;
-    integer          fine_lane;
 
     always @(posedge clk) begin
         if (rst)
@@ -239,28 +244,41 @@ module gfr_aligner (
             stage_sop   <= packet_first;
             stage_eop   <= emit_eop;
             stage_err   <= emit_err;
-            for (fine_lane = 0; fine_lane < 8; fine_lane = fine_lane + 1)
-                fine_select[fine_lane] <= packet_shift[2:0];
+            select_4    <= {9{packet_shift[2]}};
+            select_2    <= {9{packet_shift[1]}};
+            select_1    <= {8{packet_shift[0]}};
         end
         if (adv & emit & packet_first)
             stage_desc <= packet_desc;
     end
 
     // ------------------------------------------------------------------------
-    // Fine shift : byte steps
+    // Fine shift : 4, 2 and 1 bytes
     // ------------------------------------------------------------------------
+    reg [543:0] shift_4;
+    reg [527:0] shift_2;
     reg [511:0] fine;
     reg [63:0]  fine_keep;
+    integer     fine_lane;
     integer     byte_index;
-    integer     fine_step;
 
     always @(*) begin
-        fine = 512'd0;
-        for (byte_index = 0; byte_index < 64; byte_index = byte_index + 1) begin
-            for (fine_step = 0; fine_step < 8; fine_step = fine_step + 1)
-                fine[8*byte_index +: 8] = fine[8*byte_index +: 8] | ({8{fine_select[byte_index / 8] == fine_step}} & stage_data[8*(byte_index + fine_step) +: 8]);
-            fine_keep[byte_index] = (stage_count > byte_index);
+        for (fine_lane = 0; fine_lane < 9; fine_lane = fine_lane + 1) begin
+            if (fine_lane < 8)
+                shift_4[64*fine_lane +: 64] = select_4[fine_lane] ? stage_data[64*fine_lane + 32 +: 64] : stage_data[64*fine_lane +: 64];
+            else
+                shift_4[512 +: 32] = select_4[8] ? stage_data[544 +: 32] : stage_data[512 +: 32];
         end
+        for (fine_lane = 0; fine_lane < 9; fine_lane = fine_lane + 1) begin
+            if (fine_lane < 8)
+                shift_2[64*fine_lane +: 64] = select_2[fine_lane] ? shift_4[64*fine_lane + 16 +: 64] : shift_4[64*fine_lane +: 64];
+            else
+                shift_2[512 +: 16] = select_2[8] ? shift_4[528 +: 16] : shift_4[512 +: 16];
+        end
+        for (fine_lane = 0; fine_lane < 8; fine_lane = fine_lane + 1)
+            fine[64*fine_lane +: 64] = select_1[fine_lane] ? shift_2[64*fine_lane + 8 +: 64] : shift_2[64*fine_lane +: 64];
+        for (byte_index = 0; byte_index < 64; byte_index = byte_index + 1)
+            fine_keep[byte_index] = (stage_count > byte_index);
     end
 
     always @(posedge clk) begin

@@ -58,54 +58,54 @@ module gfr_parser (
     // The first two beats of a packet arrive on consecutive cycles, so while
     // the first beat is in stage n the second is in stage n - 1. Stage 0 is
     // the ingress output register.
-    reg         beat_valid [1:5];
-    reg [511:0] beat_data  [1:5];
-    reg [63:0]  beat_keep  [1:5];
-    reg         beat_sop   [1:5];
-    reg         beat_eop   [1:5];
-    reg         beat_err   [1:5];
+    localparam DEPTH = 5;
 
-    integer valid_stage;
-    integer beat_stage;
+    reg [DEPTH-1:0]     line_valid;
+    reg [DEPTH*512-1:0] line_data;
+    reg [DEPTH*64-1:0]  line_keep;
+    reg [DEPTH-1:0]     line_sop;
+    reg [DEPTH-1:0]     line_eop;
+    reg [DEPTH-1:0]     line_err;
 
     always @(posedge clk) begin
-        if (rst) begin
-            for (valid_stage = 1; valid_stage <= 5; valid_stage = valid_stage + 1)
-                beat_valid[valid_stage] <= 1'b0;
-        end else if (adv) begin
-            beat_valid[1] <= in_valid;
-            for (valid_stage = 2; valid_stage <= 5; valid_stage = valid_stage + 1)
-                beat_valid[valid_stage] <= beat_valid[valid_stage - 1];
-        end
+        if (rst)
+            line_valid <= {DEPTH{1'b0}};
+        else if (adv)
+            line_valid <= {line_valid[DEPTH-2:0], in_valid};
     end
 
     always @(posedge clk) begin
         if (adv) begin
-            beat_data[1] <= in_data;
-            beat_keep[1] <= in_keep;
-            beat_sop[1]  <= in_sop;
-            beat_eop[1]  <= in_eop;
-            beat_err[1]  <= in_err;
-            for (beat_stage = 2; beat_stage <= 5; beat_stage = beat_stage + 1) begin
-                beat_data[beat_stage] <= beat_data[beat_stage - 1];
-                beat_keep[beat_stage] <= beat_keep[beat_stage - 1];
-                beat_sop[beat_stage]  <= beat_sop[beat_stage - 1];
-                beat_eop[beat_stage]  <= beat_eop[beat_stage - 1];
-                beat_err[beat_stage]  <= beat_err[beat_stage - 1];
-            end
+            line_data <= {line_data[(DEPTH-1)*512-1:0], in_data};
+            line_keep <= {line_keep[(DEPTH-1)*64-1:0], in_keep};
+            line_sop  <= {line_sop[DEPTH-2:0], in_sop};
+            line_eop  <= {line_eop[DEPTH-2:0], in_eop};
+            line_err  <= {line_err[DEPTH-2:0], in_err};
         end
     end
 
+    // Stage n of the line is bit or word n - 1
+    wire [511:0] data1 = line_data[0 +: 512];
+    wire [511:0] data2 = line_data[512 +: 512];
+    wire [511:0] data3 = line_data[1024 +: 512];
+    wire [511:0] data4 = line_data[1536 +: 512];
+    wire [511:0] data5 = line_data[2048 +: 512];
+    wire [63:0]  keep1 = line_keep[0 +: 64];
+    wire [63:0]  keep2 = line_keep[64 +: 64];
+    wire [63:0]  keep3 = line_keep[128 +: 64];
+    wire [63:0]  keep4 = line_keep[192 +: 64];
+    wire [63:0]  keep5 = line_keep[256 +: 64];
+
     // Header windows, first beat in the low half. Bytes of a second beat
     // that belongs to another packet are marked absent.
-    wire [1023:0] win0  = {in_data, beat_data[1]};
-    wire [127:0]  pres0 = {in_keep & {64{~beat_eop[1]}}, beat_keep[1]};
-    wire [1023:0] win1  = {beat_data[1], beat_data[2]};
-    wire [127:0]  pres1 = {beat_keep[1] & {64{~beat_eop[2]}}, beat_keep[2]};
-    wire [1023:0] win2  = {beat_data[2], beat_data[3]};
-    wire [127:0]  pres2 = {beat_keep[2] & {64{~beat_eop[3]}}, beat_keep[3]};
-    wire [1023:0] win3  = {beat_data[3], beat_data[4]};
-    wire [127:0]  pres3 = {beat_keep[3] & {64{~beat_eop[4]}}, beat_keep[4]};
+    wire [1023:0] win0  = {in_data, data1};
+    wire [127:0]  pres0 = {in_keep & {64{~line_eop[0]}}, keep1};
+    wire [1023:0] win1  = {data1, data2};
+    wire [127:0]  pres1 = {keep1 & {64{~line_eop[1]}}, keep2};
+    wire [1023:0] win2  = {data2, data3};
+    wire [127:0]  pres2 = {keep2 & {64{~line_eop[2]}}, keep3};
+    wire [1023:0] win3  = {data3, data4};
+    wire [127:0]  pres3 = {keep3 & {64{~line_eop[3]}}, keep4};
 
     // ------------------------------------------------------------------------
     // Extension header chain
@@ -115,7 +115,7 @@ module gfr_parser (
     // the result of a chain entering it: {bad, qfi[5:0], end slot[4:0]}. A
     // slot is bad when its bytes are absent, its length is 0 or its header
     // runs past byte 127. The first QFI container on the chain wins.
-    function [SLOTS*LINK_W-1:0] chain_stage;
+    function automatic [SLOTS*LINK_W-1:0] chain_stage;
         input [1023:0]             win;
         input [127:0]              pres;
         input [SLOTS*LINK_W-1:0]   later;
@@ -161,7 +161,7 @@ module gfr_parser (
     // ------------------------------------------------------------------------
     // Stage P0 : Ethernet and outer IP
     // ------------------------------------------------------------------------
-    function is_tpid;
+    function automatic is_tpid;
         input [15:0] value;
         begin
             is_tpid = (value == 16'h8100) | (value == 16'h88A8);
@@ -169,7 +169,7 @@ module gfr_parser (
     endfunction
 
     // Network-order word at a byte offset
-    function [31:0] word_at;
+    function automatic [31:0] word_at;
         input [1023:0] win;
         input integer  at;
         begin
@@ -584,22 +584,22 @@ module gfr_parser (
     // ------------------------------------------------------------------------
     // Output register
     // ------------------------------------------------------------------------
-    wire head = beat_valid[5] & beat_sop[5];
+    wire head = line_valid[4] & line_sop[4];
 
     always @(posedge clk) begin
         if (rst)
             out_valid <= 1'b0;
         else if (adv)
-            out_valid <= beat_valid[5];
+            out_valid <= line_valid[4];
     end
 
     always @(posedge clk) begin
         if (adv) begin
-            out_data <= beat_data[5];
-            out_keep <= beat_keep[5];
-            out_sop  <= beat_sop[5];
-            out_eop  <= beat_eop[5];
-            out_err  <= beat_err[5];
+            out_data <= data5;
+            out_keep <= keep5;
+            out_sop  <= line_sop[4];
+            out_eop  <= line_eop[4];
+            out_err  <= line_err[4];
         end
         if (adv & head)
             out_desc <= desc;
@@ -612,7 +612,7 @@ module gfr_parser (
             st_not_gtp <= adv & head & (p4_class == CLS_PASS);
     end
 
-    assign busy = beat_valid[1] | beat_valid[2] | beat_valid[3] | beat_valid[4] | beat_valid[5] | out_valid;
+    assign busy = (|line_valid) | out_valid;
 
     // ------------------------------------------------------------------------
     // Checks

@@ -603,6 +603,10 @@ module front_tb;
 
     integer test;
     integer length;
+    integer wait_cycles;
+    integer ready_low;
+    integer start_sops;
+    integer start_discarded;
     integer count;
     integer lost_until;
     integer discard_expected;
@@ -913,6 +917,97 @@ module front_tb;
         $display("counters: rx %0d not_gtp %0d mac_error %0d", count_rx, count_not_gtp, count_mac_error);
 
         // --------------------------------------------------------------------
+        // Throughput without gaps
+        // --------------------------------------------------------------------
+        for (count = 0; count < 40; count = count + 1) begin
+            defaults;
+            b_inner = 2;
+            b_inner_len = 200 + $urandom(seed) % 800;
+            build;
+        end
+        gap_percent = 0;
+        send_limit  = packet_count;
+        wait_cycles = 0;
+        ready_low   = 0;
+        while (send_packet < send_limit) begin
+            @(posedge clk);
+            wait_cycles = wait_cycles + 1;
+            ready_low   = ready_low + (s_axis_tvalid & ~s_axis_tready);
+        end
+        run_all(20000);
+        $display("long packets: %0d cycles with tready low of %0d", ready_low, wait_cycles);
+        if (ready_low > 1)
+            fail("tready fell during long packets");
+
+        for (count = 0; count < 40; count = count + 1) begin
+            defaults;
+            b_dport = 80;
+            b_inner_len = 14;
+            b_class = CLS_PASS;
+            build;
+        end
+        start_sops  = sops_accepted;
+        send_limit  = packet_count;
+        wait_cycles = 0;
+        while (send_packet < send_limit) begin
+            @(posedge clk);
+            wait_cycles = wait_cycles + 1;
+        end
+        run_all(20000);
+        $display("one-beat packets: %0d in %0d cycles", sops_accepted - start_sops, wait_cycles);
+        if (wait_cycles > 2 * (sops_accepted - start_sops) + 4)
+            fail("one-beat packets slower than one every two cycles");
+
+        // --------------------------------------------------------------------
+        // Rate hold in mid-packet
+        // --------------------------------------------------------------------
+        // A packet whose first beat is already offered may start, and every
+        // open packet must finish.
+        for (test = 0; test < 8; test = test + 1) begin
+            for (count = 0; count < 4; count = count + 1) begin
+                defaults;
+                b_inner = 2;
+                b_inner_len = 400;
+                build;
+            end
+            send_limit = packet_count;
+            while (!(send_packet == packet_count - 3 && send_offset == 64 * test))
+                @(posedge clk);
+            @(negedge clk);
+            rate_hold  = 1'b1;
+            start_sops = sops_accepted;
+            repeat (100) @(negedge clk);
+            if (sops_accepted > start_sops + (test == 0))
+                fail("a packet started under rate hold");
+            if (send_offset != 0)
+                fail("the open packet did not finish under rate hold");
+            if (ingress_busy | prs_busy | aln_busy | s_axis_tready)
+                fail("head segment not empty under rate hold");
+            rate_hold = 1'b0;
+            run_all(20000);
+        end
+        $display("rate hold: %0d packets out, errors %0d", packets_out, errors);
+
+        // --------------------------------------------------------------------
+        // Core reset between packets
+        // --------------------------------------------------------------------
+        start_discarded = count_discarded;
+        @(negedge clk);
+        rst        = 1'b1;
+        sweep_done = 1'b0;
+        repeat (40) @(negedge clk);
+        rst = 1'b0;
+        repeat (20) @(negedge clk);
+        sweep_done = 1'b1;
+        for (count = 0; count < 3; count = count + 1) begin
+            defaults;
+            build;
+        end
+        run_all(20000);
+        if (count_discarded != start_discarded)
+            fail("beats discarded after a reset between packets");
+
+        // --------------------------------------------------------------------
         // Core reset in mid-packet
         // --------------------------------------------------------------------
         for (count = 0; count < 6; count = count + 1) begin
@@ -941,8 +1036,8 @@ module front_tb;
         check_packet = lost_until;
         check_open   = 0;
         run_all(20000);
-        $display("core reset: resumed at packet %0d, %0d beats discarded, %0d expected", lost_until, count_discarded, discard_expected);
-        if (count_discarded != discard_expected)
+        $display("core reset: resumed at packet %0d, %0d beats discarded, %0d expected", lost_until, count_discarded - start_discarded, discard_expected);
+        if (count_discarded - start_discarded != discard_expected)
             fail("discarded beat count");
 
         // --------------------------------------------------------------------
