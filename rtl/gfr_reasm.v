@@ -79,17 +79,17 @@ module gfr_reasm #(
     // Number of bytes in a contiguous keep mask, each bit a flat OR of edges
     function automatic [6:0] keep_count;
         input [63:0] keep;
-        reg   [64:0] ones;
+        reg   [63:0] ones;
         integer      bit_index;
         integer      step;
         begin
-            ones = {1'b0, keep};
+            ones = keep;
             keep_count = 7'd0;
             keep_count[6] = keep[63];
             for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
                 for (step = 0; step < 64; step = step + (2 << bit_index))
                     keep_count[bit_index] = keep_count[bit_index] |
-                        (ones[step + (1 << bit_index) - 1] & ~ones[step + (2 << bit_index)]);
+                        (ones[step + (1 << bit_index) - 1] & ~ones[step + (2 << bit_index) - 1]);
             if (keep[63])
                 keep_count = 7'd64;
         end

@@ -797,6 +797,29 @@ module gfr_reasm_tb;
         end
     endtask
 
+    // A piece shorter than its IPv4 total length breaks its datagram like an error
+    task automatic test_short_piece();
+        $display("[%0d] test: short piece", cycle);
+        for (int r = 0; r < 4; r++) begin
+            Packet  whole;
+            int     cuts[$];
+            frags_t list;
+            int     group = new_group();
+            int     cut;
+            void'(cuts_random(cuts, $urandom_range(100, 400), $urandom_range(2, 4), 8));
+            list = inner_fragments(whole, cuts[cuts.size()-1], cuts, 5, 5, $urandom, 6'd12);
+            shuffle_frags(list);
+            cut = $urandom_range(1, list[list.size()-1].slen - 1);
+            list[list.size()-1].slen = list[list.size()-1].slen - cut;
+            list[list.size()-1].data = slice(list[list.size()-1].data, 0, list[list.size()-1].slen);
+            foreach (list[i]) begin
+                expect_replay(as_replayed(list[i]), group, i);
+                send_fragment(list[i], 1);
+            end
+            settle(4000);
+        end
+    endtask
+
     // Overlaps: a duplicate before completion, and a gap hidden by an overlap
     task automatic test_overlap();
         Packet  whole;
@@ -1012,6 +1035,7 @@ module gfr_reasm_tb;
         test_outer(40);
         test_timeout();
         test_mac_error();
+        test_short_piece();
         test_overlap();
         test_ninth_piece();
         test_no_context();
