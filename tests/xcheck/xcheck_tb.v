@@ -683,8 +683,10 @@ module xcheck_tb;
             end else if (choice < 7) begin
                 reg_addr <= ADDR_REC + 4 * ($random(seed) & 16'h7ff);
             end else begin
+                // Read-only and unmapped core addresses only, because a
+                // write to RATE_SEL would start a rate switch.
                 reg_we    <= 1'b1;
-                reg_addr  <= $random(seed) & 16'h01fc;
+                reg_addr  <= 16'h0104 + 4 * (($random(seed) & 32'h7fffffff) % 63);
                 reg_wdata <= $random(seed);
             end
             host_first = 1'b0;
