@@ -1,6 +1,9 @@
 #!/bin/sh
-# Builds and runs the reassembler unit testbench with Verilator.
-# Usage: tests/unit/reasm/run.sh [contexts] [seed] [extra plusargs]
+# ============================================================================
+# run.sh : build and run the reassembler unit testbench
+# ============================================================================
+
+# Arguments: [contexts] [seed] [plusargs], for example 8 3 +break
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 contexts=${1:-16}
