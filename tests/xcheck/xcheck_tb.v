@@ -116,8 +116,8 @@ module xcheck_tb;
     // ========================================================================
     // Clocks
     // ========================================================================
-    // Each clock starts at its own random phase, so the domains drift
-    // against each other as they would on the chip.
+    // Each clock starts at its own random phase, because the five are
+    // asynchronous on the chip.
     real phase_a;
     real phase_b;
     real phase_cp;
