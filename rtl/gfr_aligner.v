@@ -57,7 +57,6 @@ module gfr_aligner (
     reg         hold_a_valid;
     reg [511:0] hold_a_data;
     reg [6:0]   hold_a_count;
-    reg         hold_a_sop;
     reg         hold_a_eop;
     reg         hold_a_err;
 
@@ -96,7 +95,6 @@ module gfr_aligner (
         if (adv & a_moves) begin
             hold_a_data  <= hold_b_data;
             hold_a_count <= hold_b_count;
-            hold_a_sop   <= hold_b_sop;
             hold_a_eop   <= hold_b_eop;
             hold_a_err   <= hold_b_err;
         end
@@ -281,20 +279,25 @@ module gfr_aligner (
             fine_keep[byte_index] = (stage_count > byte_index);
     end
 
+    // Flags are reset so that none is unknown next to a low valid
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             out_valid <= 1'b0;
-        else if (adv)
+            out_sop   <= 1'b0;
+            out_eop   <= 1'b0;
+            out_err   <= 1'b0;
+        end else if (adv) begin
             out_valid <= stage_valid;
+            out_sop   <= stage_sop;
+            out_eop   <= stage_eop;
+            out_err   <= stage_err;
+        end
     end
 
     always @(posedge clk) begin
         if (adv) begin
             out_data <= fine;
             out_keep <= fine_keep;
-            out_sop  <= stage_sop;
-            out_eop  <= stage_eop;
-            out_err  <= stage_err;
         end
     end
 

@@ -171,13 +171,23 @@ module gfr_ingress (
             out_full <= load | (out_full & ~out_release);
     end
 
+    // Flags are reset so that none is unknown next to a low valid
+    always @(posedge clk) begin
+        if (rst) begin
+            out_sop <= 1'b0;
+            out_eop <= 1'b0;
+            out_err <= 1'b0;
+        end else if (load) begin
+            out_sop <= source_sop;
+            out_eop <= source_eop;
+            out_err <= source_err;
+        end
+    end
+
     always @(posedge clk) begin
         if (load) begin
             out_data <= source_data;
             out_keep <= source_keep;
-            out_sop  <= source_sop;
-            out_eop  <= source_eop;
-            out_err  <= source_err;
         end
     end
 

@@ -301,7 +301,6 @@ module gfr_parser (
     reg                     p2_gtp;
     reg                     p2_optional;
     reg                     p2_extended;
-    reg                     p2_ip4;
     reg                     p2_outer_frag;
     reg                     p2_outer_next;
     reg                     p2_outer_ok;
@@ -320,7 +319,6 @@ module gfr_parser (
             p2_gtp          <= p1_udp & p1_gtp_hit;
             p2_optional     <= p1_optional;
             p2_extended     <= p1_extended;
-            p2_ip4          <= p1_ip4;
             p2_outer_frag   <= p1_ip4 & (p1_frag[13] | (p1_frag[12:0] != 13'd0));
             p2_outer_next   <= p1_ip4 & (p1_frag[12:0] != 13'd0);
             p2_outer_ok     <= p1_outer_present & ~p1_flen[16];
@@ -356,7 +354,6 @@ module gfr_parser (
     reg                     p3_chain_bad;
     reg [4:0]               p3_chain_end;
     reg [5:0]               p3_qfi;
-    reg                     p3_ip4;
     reg                     p3_outer_frag;
     reg                     p3_outer_next;
     reg                     p3_outer_ok;
@@ -377,7 +374,6 @@ module gfr_parser (
             p3_chain_bad    <= p2_entry[11];
             p3_chain_end    <= p2_entry[4:0];
             p3_qfi          <= p2_extended ? p2_entry[10:5] : 6'd0;
-            p3_ip4          <= p2_ip4;
             p3_outer_frag   <= p2_outer_frag;
             p3_outer_next   <= p2_outer_next;
             p3_outer_ok     <= p2_outer_ok;
@@ -586,20 +582,25 @@ module gfr_parser (
     // ------------------------------------------------------------------------
     wire head = line_valid[4] & line_sop[4];
 
+    // Flags are reset so that none is unknown next to a low valid
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             out_valid <= 1'b0;
-        else if (adv)
+            out_sop   <= 1'b0;
+            out_eop   <= 1'b0;
+            out_err   <= 1'b0;
+        end else if (adv) begin
             out_valid <= line_valid[4];
+            out_sop   <= line_sop[4];
+            out_eop   <= line_eop[4];
+            out_err   <= line_err[4];
+        end
     end
 
     always @(posedge clk) begin
         if (adv) begin
             out_data <= data5;
             out_keep <= keep5;
-            out_sop  <= line_sop[4];
-            out_eop  <= line_eop[4];
-            out_err  <= line_err[4];
         end
         if (adv & head)
             out_desc <= desc;

@@ -37,7 +37,7 @@ front-break: $(BUILD)/front.vvp
 # Generic-gate synthesis: cell count and longest path in gates
 synth:
 	mkdir -p $(BUILD)
-	for unit in gfr_ingress gfr_parser gfr_aligner; do \
+	@for unit in gfr_ingress gfr_parser gfr_aligner; do \
 	    yosys -q -l $(BUILD)/$$unit.synth.log -p "read_slang -I$(RTL) $(RTL)/$$unit.v --top $$unit; chformal -remove; synth -top $$unit; tee -o $(BUILD)/$$unit.stat.txt stat; tee -o $(BUILD)/$$unit.ltp.txt ltp -noff" ; \
 	    grep -E '^ +[0-9]+ cells$$' $(BUILD)/$$unit.stat.txt | tail -1 | sed "s/^/$$unit: /" ; \
 	    grep 'Longest topological path' $(BUILD)/$$unit.ltp.txt ; \
