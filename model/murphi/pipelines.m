@@ -3,7 +3,7 @@
 -- ============================================================================
 
 const
-  -- TEID table, as in cp_events.m
+  -- TEID table, cut down as in cp_events.m
   TEIDS       : 3;
   BUCKETS     : 2;
   SLOTS       : 1;
@@ -20,7 +20,8 @@ const
 
   -- Negative runs only: 1 drops the hazard compare, 2 drops the record
   -- forwarding, 3 lets the update engine ignore lookup_next, 4 lets a
-  -- register read take a slot whenever the queue is not full.
+  -- register read take a slot whenever the queue is not full, 5 samples
+  -- the stash with the bucket read instead of at the compare.
   BROKEN_RULE : 0;
 
 type
@@ -57,6 +58,7 @@ type
     teid        : teid_t;
     stale       : array [way_t] of boolean;
     stale_word  : array [way_t] of word_t;
+    stash_copy  : array [stash_t] of entry_t;
   end;
 
   engine_t : enum { IDLE,
@@ -94,6 +96,9 @@ var
   last_teid    : teid_t;
   last_before  : entry_t;
   last_age     : age_t;
+  prior_teid   : teid_t;
+  prior_before : entry_t;
+  prior_age    : age_t;
   engine       : engine_t;
   event        : event_t;
   read_word    : array [way_t] of word_t;
@@ -135,6 +140,8 @@ var
 -- TEID helpers
 -- ============================================================================
 
+-- TEIDs 0 and 1 share both buckets and TEID 2 shares only the way 0
+-- bucket, so a stash entry can be moved into a free slot or past a resident.
 function bucket_of(t : teid_t; w : way_t) : bucket_t;
 begin
   if t = 2 & w = 1 then
@@ -166,6 +173,7 @@ begin
     l.stale[w] := false;
     undefine l.stale_word[w];
   endfor;
+  undefine l.stash_copy;
 end;
 
 function valid_count(w : word_t) : count_t;
@@ -234,11 +242,9 @@ begin
   table[w][b] := word;
 end;
 
--- Golden table follows each applied event; the entry before the last event
--- stays allowed to lookups younger than VISIBLE_AGE cycles.
+-- Golden table, written with the event's own table write
 procedure apply_golden(t : teid_t; e : entry_t);
 begin
-  last_before := golden[t];
   golden[t] := e;
 end;
 
@@ -295,6 +301,9 @@ begin
   undefine last_teid;
   undefine last_before;
   last_age := VISIBLE_AGE;
+  undefine prior_teid;
+  undefine prior_before;
+  prior_age := VISIBLE_AGE;
   engine := IDLE;
   undefine event;
   undefine read_word;
@@ -357,6 +366,7 @@ procedure compare_lookup();
 var
   t : teid_t;
   word : word_t;
+  entry : entry_t;
   hit : boolean;
   sub : sub_t;
 begin
@@ -380,23 +390,29 @@ begin
     endfor;
   endfor;
   for i : stash_t do
-    if stash[i].valid & stash[i].teid = t then
+    if BROKEN_RULE = 5 then
+      entry := compare_stage.stash_copy[i];
+    else
+      entry := stash[i];
+    endif;
+    if entry.valid & entry.teid = t then
       if hit then
-        assert stash[i].sub = sub "lookup matches two subscribers";
+        assert entry.sub = sub "lookup matches two subscribers";
         cover "lookup matches a bucket and the stash" true;
       endif;
       hit := true;
-      sub := stash[i].sub;
+      sub := entry.sub;
     endif;
   endfor;
 
+  -- Events younger than VISIBLE_AGE cycles may be missed, newest first
   if hit != golden[t].valid | (hit & sub != golden[t].sub) then
-    -- Only the last event may be missed, and only before VISIBLE_AGE cycles
-    assert !isundefined(last_teid) & last_teid = t & last_age < VISIBLE_AGE
-           "lookup misses an event it must see";
-    assert hit = last_before.valid "lookup returns neither table state";
-    if hit then
-      assert sub = last_before.sub "lookup returns neither table state";
+    if !isundefined(last_teid) & last_teid = t & last_age < VISIBLE_AGE
+       & hit = last_before.valid & (hit -> sub = last_before.sub) then
+    elsif !isundefined(prior_teid) & prior_teid = t & prior_age < VISIBLE_AGE
+       & hit = prior_before.valid & (hit -> sub = prior_before.sub) then
+    else
+      error "lookup misses an event it must see";
     endif;
   endif;
 end;
@@ -536,6 +552,14 @@ begin
       if op != DELETE then
         event.sub := s;
       endif;
+      prior_age := last_age;
+      if last_age < VISIBLE_AGE then
+        prior_teid := last_teid;
+        prior_before := last_before;
+      else
+        undefine prior_teid;
+        undefine prior_before;
+      endif;
       last_teid := t;
       last_before := golden[t];
       last_age := 0;
@@ -660,6 +684,10 @@ begin
     compare_lookup();
   endif;
 
+  if read_stage.busy & BROKEN_RULE = 5 then
+    read_stage.stash_copy := stash;
+  endif;
+
   engine_cycle(take_event, op, t, s);
 
   compare_stage := data_stage;
@@ -676,6 +704,13 @@ begin
   if last_age = VISIBLE_AGE then
     undefine last_teid;
     undefine last_before;
+  endif;
+  if prior_age < VISIBLE_AGE then
+    prior_age := prior_age + 1;
+  endif;
+  if prior_age = VISIBLE_AGE then
+    undefine prior_teid;
+    undefine prior_before;
   endif;
   parity := 1 - parity;
 end;

@@ -92,6 +92,7 @@ check pipelines 1 'lookup misses an event it must see'
 check pipelines 2 'register read returns a wrong count|record counts equal the number of updates'
 check pipelines 3 'TEID macro used by a lookup and the engine in one cycle'
 check pipelines 4 'record queue overflow'
+check pipelines 5 'lookup misses an event it must see'
 
 echo "murphi: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
