@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The pll_b leg of the rate switch is off in R400.  Its gate enable is held
 # low so that the core tree carries pll_a alone, while the switch's own pll_b
 # flops stay timed.
-set_case_analysis 0 [get_pins u_clkctl*gate_b*/ENA]
+set_case_analysis 0 [get_pins u_clkctl.u_leg_b.u_gate.u_icg/ENA]
 
 # ============================================================================
 # Port environment
@@ -138,3 +138,8 @@ set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks pll_a]
 # Hold is meaningless across the asynchronous boundary; the setup bound stays.
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
+
+# Leg b's enable read by the register port in the reg_clk domain
+set_max_delay 1706.667 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks reg_clk]
+# Hold is meaningless across the asynchronous boundary; the setup bound stays.
+set_false_path -hold -from [get_clocks pll_b] -to [get_clocks reg_clk]

@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# slang reads the immediate assertions with their action blocks and drops them
+export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT   = $(GFR_ROOT)/flow/synth.tcl
 export SYNTH_ARGS     = -noabc
 export ADDER_MAP_FILE =

@@ -91,6 +91,11 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# One tie cell drives every constant after synthesis.  Each load gets its
+# own, or the shared net's slew runs to tens of nanoseconds.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 # ============================================================================
 # Macro row
 # ============================================================================
@@ -99,8 +104,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The central gap takes what the core width leaves over.
 set central_gap [expr {$core_width - 8 * $macro_width - 4 * $channel}]
 if {$central_gap < $min_channel} {
-    set channel     [expr {($core_width - 8 * $macro_width - $min_channel) / 4}]
-    set central_gap $min_channel
+    set channel     [expr {$site_width * floor(($core_width - 8 * $macro_width - $min_channel) / 4 / $site_width)}]
+    set central_gap [expr {$core_width - 8 * $macro_width - 4 * $channel}]
 }
 if {$channel < $min_channel} {
     error "macro row does not fit: core width $core_width um leaves channels of $channel um"
@@ -110,12 +115,10 @@ puts [format "Macro row: channels %.3f um, central gap %.3f um" $channel $centra
 set x $die_margin
 set y $die_margin
 set index 0
-foreach {name orient} $macro_row {
-    if {[llength [get_cells -quiet $name]] != 1} {
-        error "macro $name not found"
-    }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    [$block findInst $name] setPlacementStatus FIRM
+foreach {holder orient} $macro_row {
+    set macro [find_macro $holder]
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient
+    $macro setPlacementStatus FIRM
     set x [expr {$x + $macro_width}]
     if {$index % 2 == 0} {
         set x [expr {$x + $channel}]

@@ -13,23 +13,38 @@ set site_width   0.054
 set die_margin   2.16
 
 # ----------------------------------------------------------------------------
-# Macro row, west to east, with each macro's orientation
+# Macro row, west to east: the instance that holds each macro, and the
+# macro's orientation
 # ----------------------------------------------------------------------------
 set macro_row {
-    u_reasm.u_buf0.u_macro     MY
-    u_reasm.u_buf1.u_macro     R0
-    u_reasm.u_buf2.u_macro     MY
-    u_reasm.u_buf3.u_macro     R0
-    u_teid.u_bucket0.u_macro   MY
-    u_teid.u_bucket1.u_macro   R0
-    u_record.u_bank0.u_macro   MY
-    u_record.u_bank1.u_macro   R0
+    u_reasm.u_buf0       MY
+    u_reasm.u_buf1       R0
+    u_reasm.u_buf2       MY
+    u_reasm.u_buf3       R0
+    u_teid.u_bucket0     MY
+    u_teid.u_bucket1     R0
+    u_record.u_bank0     MY
+    u_record.u_bank1     R0
 }
 set macro_width  16.720
 set macro_height 84.000
 set channel      15.0
 set min_channel  14.0
 set macro_halo   1.08
+
+# The one macro below a holding instance
+proc find_macro {holder} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $holder.* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros below $holder, one expected"
+    }
+    return [lindex $found 0]
+}
 
 # ----------------------------------------------------------------------------
 # Pins by edge

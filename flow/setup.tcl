@@ -53,7 +53,21 @@ proc read_stage_sdc {{mode ""}} {
     if {$mode eq ""} {
         set mode $flow_mode
     }
+
+    # A constraint that names a missing object stops the stage
+    utl::teeStringBegin
     read_sdc constraints/gfr_$mode.sdc
+    set messages [utl::teeStringEnd]
+    if {[string match "*not found*" $messages]} {
+        error "constraints/gfr_$mode.sdc names objects that do not exist"
+    }
+
+    # The flow leaves scan_en free, so that its tree is buffered and the
+    # chains get hold repair in every mode.  Sign-off holds it by case
+    # analysis.
+    set core_clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $mode]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock $core_clock [get_ports scan_en]
 
     # Same cells that synthesis was barred from, except the scan flops
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}

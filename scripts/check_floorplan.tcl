@@ -69,13 +69,13 @@ verdict [expr {abs($ratio - $aspect) <= 0.02}] outline \
 # covered by a placement blockage.
 set expected_names {}
 set placed {}
-foreach {name orient} $macro_row {
-    lappend expected_names $name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        verdict 0 macros "$name is missing"
+foreach {holder orient} $macro_row {
+    if {[catch {find_macro $holder} inst]} {
+        verdict 0 macros $inst
         continue
     }
+    set name [$inst getName]
+    lappend expected_names $name
     set box [$inst getBBox]
     lappend placed [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] $name [$inst getOrient] $orient]
 }

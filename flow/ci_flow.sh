@@ -1,0 +1,18 @@
+#!/bin/sh
+# ============================================================================
+# ci_flow.sh : synthesis to placement, early sign-off, floorplan check
+# ============================================================================
+
+set -e
+cd "$(dirname "$0")/.."
+start=$(date +%s)
+
+# Eight threads, so that the run time compares between machines
+make -f flow/flow.mk place THREADS=8
+placed=$(date +%s)
+
+signoff run signoff/gfr.toml -j 8 --early build/flow/gfr/4_place.odb --out build/flow/signoff_early
+scripts/check_floorplan build/flow/gfr/4_place.odb
+
+end=$(date +%s)
+echo "ci_flow: placement $((placed - start)) s, total $((end - start)) s"

@@ -1,0 +1,38 @@
+# ============================================================================
+# cts.tcl : clock-tree trial on the placed database
+# ============================================================================
+
+source flow/setup.tcl
+load_stage 4_place
+
+# ============================================================================
+# Tree
+# ============================================================================
+# SLVT buffers keep the tree inside its share of the insertion limit; the
+# clock wires are estimated on M5 (see setup.tcl).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_enable \
+    -balance_levels
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_stage_sdc
+estimate_parasitics -placement
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+report_clock_latency -clocks pll_a
+report_clock_skew -setup -clocks pll_a
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+save_stage 5_cts
