@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile : gfr build, test and sign-off targets
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/gfr.toml
+BUILD   := build
+THREADS ?= 8
+
+export TMPDIR ?= /tmp
+
+.PHONY: ci bench mutants unit model clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: bench unit flow-ci
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+unit:
+	bash tests/run_unit.sh
+
+# ----------------------------------------------------------------------------
+# Model checking, outside CI
+# ----------------------------------------------------------------------------
+model:
+	bash model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Physical flow and own checks
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+include scripts/check_slvt.mk
+
+clean:
+	rm -rf $(BUILD)/*
