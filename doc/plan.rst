@@ -81,24 +81,43 @@ desc       190     Packet descriptor, valid with sop (from the parser on)
 At every boundary two beats with ``valid`` and ``sop`` are at least two cycles
 apart, so a one-beat packet is followed by an idle cycle or by a beat that
 does not start a packet. This spacing rule leaves every other cycle of the
-TEID macros to the update engine and keeps the record updater at one update
-per two cycles. Every unit checks the spacing of its input with an immediate
+TEID macros to the update engine. Record updates are sent at the end of a
+packet, and a two-beat packet followed by a one-beat packet ends in two
+consecutive cycles, so the rule allows at most two record updates in any
+three cycles. Every unit checks the spacing of its input with an immediate
 assertion.
 
 2.2 Head segment and hold
 -------------------------
 
-The ingress, the parser, the aligner and the store side of the reassembler
+The ingress, the parser, the aligner and the input stage of the reassembler
 form the head segment, which can hold. Everything below the reassembler's
-merge point (u_teid, u_record and u_egress) is a valid-qualified pipeline of
-fixed latency that never stalls, and the analytics neighbour accepts every
-beat, so the output has no TREADY.
+store point (the merge, u_teid, u_record and u_egress) is a valid-qualified
+pipeline of fixed latency that never stalls, and the analytics neighbour
+accepts every beat, so the output has no TREADY.
 
-The merge drives ``head_hold`` from a register. While it is 1, every
-head-segment stage keeps its registers through its stage clock-gate enable,
-and u_ingress keeps arriving beats in its skid buffer, which makes
-``s_axis_tready`` fall. The merge has a two-beat skid of its own that absorbs
-the beats already in flight when the hold rises.
+u_reasm drives ``head_hold`` from a register. While it is 1, every
+head-segment stage keeps its registers through its stage enable, and u_ingress
+keeps arriving beats in its skid buffer, which makes ``s_axis_tready`` fall. A
+beat crosses a head-segment boundary at a clock edge where its ``valid`` is 1
+and ``head_hold`` is 0. The hold is set for the next cycle in these cases:
+
+* a beat of a packet that is not stored is accepted at the reassembler input
+  while the replay owns the merge or is granted it in that cycle,
+* the merge skid holds a beat,
+* the last beat of a fragment is accepted, which holds the input for one
+  cycle, or two for a one-beat fragment,
+* a replay has waited 16 cycles for the merge and no packet is open at the
+  reassembler input.
+
+The hold is raised at the reassembler input, one stage above the merge, so
+only the beat accepted in the cycle that raises it can reach the merge while
+the replay owns it. A skid of one beat at the merge is therefore enough. The
+hold after a fragment lets the store decision for the next fragment see the
+context as the finished piece left it. It costs one cycle per fragment, which
+the core clock covers because it runs at 1.5 times the beat rate of the line.
+The last case keeps a replay from waiting without bound behind back-to-back
+packets that are not stored.
 
 2.3 Packet descriptor
 ---------------------
@@ -143,6 +162,34 @@ Code  Class          Packet
 4     OFRAG_NEXT     Outer IPv4 fragment at a non-zero offset
 ===== ============== =========================================================
 
+2.4 Latency
+-----------
+
+The latencies of the units are given below in core cycles. A stream latency
+runs from the first beat of a packet at the unit's input to the same beat at
+its output, with the head not held and no gap in the input beats.
+
+================== ========= =================================================
+Path               Cycles    Condition or detail
+================== ========= =================================================
+u_ingress          2         From the ``s_axis`` transfer, more after a one-beat packet or when the second beat is late
+u_parser           6
+u_aligner          4         A packet leaves in the slot of its first input beat
+u_reasm            2         Packets that are not stored
+u_teid             4         Hash, macro read, registered data, compare and select, output register
+u_egress           1         To the ``m_axis`` port registers
+``s_axis`` to      19        Sum of the above, for a packet that is not stored
+``m_axis``
+Replay start       >= 8      From the merge grant to the first replayed beat
+Replay request     up to 16  From the last stored piece to the merge request (see 3.4)
+Record update      1         From the ``eop`` beat on ``m_axis`` to ``rec_upd``
+Record read        1 to 2    From ``rec_upd`` to the bank read, with an empty queue
+Record write       5 to 6    From ``rec_upd`` to the bank write, with an empty queue
+Record register    6         From ``rec_rd_req`` to ``rec_rd_ack``, with fewer than three updates queued
+read
+Event              4 to 6    From the FIFO pop to the last table write
+================== ========= =================================================
+
 
 3 Units
 =======
@@ -151,20 +198,27 @@ Code  Class          Packet
 -------------
 
 The ingress registers the ``s_axis_*`` inputs at the port and puts the beats
-into a two-beat skid buffer. Because ``s_axis_tready`` is a flop, it cannot
-see the ``tlast`` of a one-beat frame in time to stop the next frame, so the
-spacing rule is applied at the skid output, which inserts one idle cycle after
-a one-beat packet. ``s_axis_tready`` falls whenever the skid buffer holds a
-beat that it cannot pass on, and also while the core is in reset or its sweep
-is running, and while ``rate_hold`` is set (applied at a packet boundary).
+into a two-beat skid buffer. Because ``s_axis_tready`` is a flop, a beat can
+still arrive in each of the two cycles after it is decided, so ready stays 1
+only while the skid buffer has room for two more beats. The spacing rule is
+applied at the skid output, which inserts one idle cycle after a one-beat
+packet. The first beat of a multi-beat packet leaves only when its second beat
+has arrived, so the parser sees the first two beats in consecutive cycles.
+Ready is 0 while the core is in reset or its sweep is running.
+
+While ``rate_hold`` is 1 no new packet starts. A packet already open at the
+port is let through one beat at a time, so that its ``tlast`` is seen before
+the next beat is allowed. A first beat that is already offered when the hold
+arrives may still be taken, and its packet is then finished.
 
 The flag ``in_pkt`` is set by an accepted beat without ``tlast`` and cleared
 by ``tlast``. It is reset only by ``core_por``. If it is set when a core reset
-begins, the ingress accepts and discards the beats up to and including the
-next ``tlast`` after the reset, and counts them. The unit sends the pulses
-``st_rx_packet``, ``st_rx_mac_error`` and ``st_discarded_beat`` to u_regs and
-reports ``ingress_busy`` while it holds a beat or a packet is open at the
-port.
+begins, the ingress discards the beats up to and including the next ``tlast``
+after the sweep. Ready does not fall for the skid buffer during the discard,
+because the discard ends only with an accepted ``tlast``. The discarded beats
+are counted by ``st_discarded_beat`` alone. ``st_rx_packet`` and
+``st_rx_mac_error`` count only beats that are passed on. The unit reports
+``ingress_busy`` while it holds a beat or a packet is open at the port.
 
 3.2 u_parser
 ------------
@@ -172,59 +226,118 @@ port.
 The parser classifies each packet from its first 128 bytes, which are the
 first two beats. The classification rules are given in the interface
 specification, section 5.1. The first beat is held until the second has been
-seen, so the descriptor is complete with ``sop``. The parser sends
-``st_not_gtp`` for each PASS packet and reports ``prs_busy``.
+seen, so the descriptor is complete with ``sop``. The descriptor stays on
+``prs_desc`` until the next packet starts. Fields that do not apply to the
+class are 0, and the descriptor of a PASS packet is all zero. The parser
+sends ``st_not_gtp`` for each PASS packet and reports ``prs_busy``.
 
 3.3 u_aligner
 -------------
 
-The aligner removes ``strip`` leading bytes (0 to 127) with a 1024-to-512-bit
-funnel shift in two registered stages, and packs the following beats. A beat
-that becomes empty is dropped and ``eop`` moves to the beat before it. With
-``strip`` = 0 the beats pass unchanged. The shift select fans out to 512 bits,
-so it is registered and replicated for each 64-bit lane.
+The aligner removes ``strip`` leading bytes (0 to 127) and packs the
+following beats. Output beat i of a packet is made from input beats i + d
+and i + d + 1, where d is 1 when ``strip`` is 64 or more and the first input
+beat is dropped. A beat that becomes empty is dropped and ``eop`` moves to the
+beat before it. With ``strip`` = 0 the beats pass unchanged. Each packet
+leaves in the slot of its first input beat, so the spacing of packet starts
+is kept. The shift is done in two registered stages, a coarse one of 64, 32,
+16 and 8 bytes and a fine one of 4, 2 and 1 bytes. Their selects fan out to
+512 bits, so they are registered and replicated for each 64-bit lane.
 
 3.4 u_reasm
 -----------
 
-The reassembler has a store side, a context table, a timeout scanner, a replay
-engine and a merge.
+The reassembler has an input stage, a store stage, a context table, a
+timeout scanner, a replay engine and a merge. Packets that are not stored
+pass it in two cycles.
 
-The store side matches each fragment against the contexts by the key {level,
-TEID for the inner level, source, destination, identification, protocol}. A
-new key takes a free context. A piece needs ``ceil(slen / 128)`` chunks of its
-own in the fragment buffer. A piece that finds no free context, or not enough
-free chunks, passes through at once and is flagged. Stored fragments stop at
-the store point and do not cross the merge themselves. An inner fragment is
-stored from its inner IPv4 header, after the aligner has removed the outer
-headers. An outer fragment is stored whole. The first outer fragment is parsed
-in full on arrival, and its TEID, QFI and header lengths are kept in the
-context.
+The input stage matches each fragment against the open contexts by the key
+{level, TEID for the inner level, source, destination, identification,
+protocol}. A new key takes the lowest free context. A piece is stored when
+all of these hold:
 
-A context completes when its last piece (MF = 0) has arrived and its pieces
-cover the datagram without gap or overlap. The replay engine then reads the
-pieces in offset order, removes ``rhdr`` bytes from each and concatenates
-them. Every header length that is removed is even (Ethernet with 0 to 2 tags
-is 14, 18 or 22 bytes, the others are multiples of 4), so the concatenation
-works in 2-byte units, which keeps the shifter at 32 positions. For an inner
-datagram the engine rewrites the IPv4 total length, clears MF and the offset
-and corrects the header checksum. A context that times out, takes a piece with
-a MAC error, meets an overlap or a ninth piece is replayed piece by piece in
-arrival order instead.
+* its stored length ``slen`` is 1 to 16,384 bytes,
+* ``ceil(slen / 128)`` chunks are free and not yet claimed by a piece being
+  stored,
+* it matches an open context that holds fewer than 8 pieces, or a free
+  context exists.
 
-The timeout scanner ages the contexts in units of 256 core cycles against
-``timeout_units``. No new replay starts while ``replay_block`` is set.
+A fragment that fails the first two conditions, or that needs a new context
+when none is free, passes through at once and is flagged FRAG_PASS. An open
+context that it belongs to then lacks that piece and times out. A piece
+that arrives at an open context that already holds 8 pieces also passes
+through with FRAG_PASS, and the context is replayed piece by piece. Stored
+fragments stop at the store stage and do not cross the merge themselves. An
+inner fragment is stored from its inner IPv4 header, after the aligner has
+removed the outer headers. An outer fragment is stored whole, up to ``slen``
+bytes, so Ethernet padding after the IPv4 packet is not stored. A fragment
+that passes through leaves exactly as it arrived. The first outer fragment is
+parsed in full on arrival, and its TEID, QFI and header lengths are kept in
+the context.
 
-The merge joins the replay to the main stream in the cycles that stored
-fragments leave empty. A non-fragment packet that reaches the merge while a
-replay owns it raises ``head_hold``. The spacing rule is applied again at the
-merge output, because a replayed datagram could otherwise start one cycle
-after a one-beat packet. The merge output carries the ``rsm_*`` bundle with
-``rsm_lookup``, ``rsm_teid``, ``rsm_qfi`` and ``rsm_flags`` (the TUSER flag
-bits NOT_GTP, REASSEMBLED, FRAG_PASS, FRAG_REPLAY, INNER_FRAG and OUTER_FRAG).
+The context takes its TEID, QFI and flags from its piece at offset 0 (for
+the outer level, the OFRAG_FIRST piece), and from its first piece until that
+piece arrives. It sums the payload bytes of its pieces and compares the sum
+with the total length given by the last piece (MF = 0). The context breaks,
+and is replayed piece by piece in arrival order, in these cases:
+
+* a piece ends with a MAC error,
+* a piece is short, which means that fewer bytes arrived than its IPv4
+  total length gives,
+* a second last piece arrives, or the sum exceeds the total once the last
+  piece is in,
+* a ninth piece arrives,
+* the context times out.
+
+When the sum equals the total, the replay engine walks the pieces in offset
+order and breaks the context on a gap, an overlap or an empty piece. An
+overlap that leaves the sum below the total, like a missing last piece,
+breaks the context only when it times out or takes a ninth piece. A short piece is replayed with the bytes
+that arrived, and its last beat does not carry MAC_ERROR. A context stops
+matching as soon as it completes or breaks, and a later fragment with the
+same key opens a new context.
+
+The timeout scanner visits one context per cycle. A free-running divider
+counts units of 256 core cycles, and each context keeps the unit count of its
+first piece. A context expires when its age in whole units exceeds
+``timeout_units``, where 0 counts as 1. It therefore expires between
+TIMEOUT x 256 and (TIMEOUT + 1) x 256 cycles after its first piece, plus up
+to ``REASM_CONTEXTS`` + 2 cycles for the scan. The age is a 16-bit
+difference, so TIMEOUT = 0xFFFF never expires.
+
+Contexts that have completed or broken wait for the replay engine, which
+takes them in round-robin order. The engine picks a finished context about
+two cycles after its last piece was stored. It needs two cycles to set up, up
+to eight cycles to put the pieces in offset order, one cycle for the final
+check and three cycles to patch the header before it asks for the merge. It
+reads the pieces, removes ``rhdr`` bytes from each and concatenates them. The
+first piece of an inner datagram keeps its IPv4 header, which becomes the
+header of the datagram. Every header length that is removed is even (Ethernet
+with 0 to 2 tags is 14, 18 or 22 bytes, the others are multiples of 4), so
+the concatenation works in 2-byte units, which keeps the shifter at 32
+positions. For an inner datagram the engine writes the IPv4 total length
+(IHL x 4 + payload), clears MF and the offset, keeps the reserved and DF
+bits, and updates the header checksum of the offset-0 piece incrementally
+(RFC 1624, section 3). A broken context is replayed piece by piece, and each
+piece is a merge grant of its own, so other packets can pass between the
+pieces. ``replay_block`` is tested only when the engine takes a new context,
+so a context already taken is replayed to its end.
+
+The merge joins the replay to the main stream. It grants the replay only at
+a packet boundary of the main stream, when the skid is empty and no beat of
+a packet that is not stored is in the store stage. The spacing rule is
+applied again at the merge output, because a replayed packet could otherwise
+start one cycle after a one-beat packet. The hold rules are given in section
+2.2. The merge output carries the ``rsm_*`` bundle with ``rsm_lookup``,
+``rsm_teid``, ``rsm_qfi`` and ``rsm_flags`` (the TUSER flag bits NOT_GTP,
+REASSEMBLED, FRAG_PASS, FRAG_REPLAY, INNER_FRAG and OUTER_FRAG).
+
 The unit reports ``reasm_busy`` while the merge or the replay has a packet
-open or beats in flight, ``contexts_used`` and ``chunks_free``, and sends the
-pulses ``st_reasm_done``, ``st_piece_replayed`` and ``st_frag_passed``.
+open or beats in flight, ``contexts_used`` (contexts holding pieces or
+waiting for the replay) and ``chunks_free`` (chunks not holding data). It
+sends the pulses ``st_reasm_done``, ``st_piece_replayed`` and
+``st_frag_passed`` one cycle after the last beat of the packet leaves the
+merge.
 
 3.5 u_teid
 ----------
@@ -232,13 +345,26 @@ pulses ``st_reasm_done``, ``st_piece_replayed`` and ``st_frag_passed``.
 For a packet with ``rsm_lookup`` = 1, u_teid hashes the TEID for both ways,
 reads both bucket macros in one cycle, compares the six stored quotients and
 the sixteen stash TEIDs, and selects the subscriber of the matching entry.
-Its output adds ``tid_sub``, ``tid_hit`` and the HIT or MISS flag to the
-stream. The latency from the ``rsm_*`` input to the ``tid_*`` output is fixed.
-The unit also sweeps its macros after a core reset and sends the pulses
-``st_gpdu_hit`` and ``st_teid_miss``.
+The pipeline has four stages: the hash is registered, the macros are read in
+the next cycle, the read data is registered with the hazard compare (section
+4.3), and the compare and select feed the output register. The stash is
+compared from its current contents in the compare stage, so each lookup sees
+the buckets and the stash as they stood at the end of the cycle before its
+compare. The output adds ``tid_sub``, ``tid_hit`` and the HIT or MISS flag to
+the stream. The result is valid with ``sop``, and u_egress holds it for the
+packet. The unit also sweeps its macros after a core reset and sends the
+pulses ``st_gpdu_hit`` and ``st_teid_miss``.
+
+While the update engine moves an entry to its other bucket, the entry exists
+in two places for a few cycles, and a lookup can match both. The two copies
+carry the same subscriber, so the OR of the matching subscribers is still
+correct. The one-hot assertion on the matches accepts several matches only
+when their subscribers are equal.
 
 u_teid and u_update share the bucket macros through the signals in the
-following table, all on the core clock.
+following table, all on the core clock. ``lookup_next`` is ``valid``,
+``sop`` and ``rsm_lookup`` of the input, and the lookup reads the macros in
+the next cycle.
 
 ================ ========= ====================================================
 Signal           Direction Meaning
@@ -264,38 +390,82 @@ teid_sweep_done  out       The bucket sweep after a core reset has ended
 ------------
 
 The update engine holds the asynchronous event FIFO from the cp domain to the
-core (gray pointers, depth 8, each entry holding the opcode, the subscriber
-and the TEID), drives ``cp_ready``, and applies the events one at a time. An
-event reads both buckets, searches them and the stash for its TEID, and then
-writes one way or one stash entry. The search serves as the duplicate check of
-a create, which overwrites an existing entry in place. ``cp_ready`` is 0 while
-either half of the FIFO is in reset, while the FIFO is full, and until the
-sweep after a core reset has ended.
+core (gray pointers, depth 8), drives ``cp_ready``, and applies the events one
+at a time. A FIFO entry has 44 bits, {op[1:0], sub[9:0], teid[31:0]}, where op
+0 marks an opcode other than 1 to 3. ``cp_ready`` is a flop. It is 1 when the
+core half is out of reset and its sweep has ended (both seen through a
+synchronizer in the cp domain) and the FIFO is not full. A cp reset alone does
+not reset the sequencer, so an event that has already left the FIFO is
+applied.
+
+The sequencer pops an event only when it is idle, and the event leaves the
+FIFO in that cycle. An event with op 0 is counted in EVENT_BAD at the pop.
+Any other event reads both buckets in the first cycle after the pop that no
+lookup reads, decides two cycles after the read and writes one way or one
+stash entry in the first free cycle from the third cycle after the read. The
+last write therefore comes 4 to 6 cycles after the pop. The search serves as
+the duplicate check of a create, which overwrites an existing entry in place.
+The match is taken from way 0 first, then way 1, then the stash. A delete
+writes an all-zero slot.
 
 When no event is waiting and the stash is not empty, the engine tries to move
 stash entries into their buckets, one at a time. An entry moves into a free
-slot of either of its buckets (write the slot, then clear the stash entry), or
-a resident entry of one of those buckets moves to a free slot of its own other
-bucket first (copy it, then overwrite its old slot with the stash entry, then
-clear the stash entry). The bucket and the quotient give back the resident
-entry's TEID, because both hash functions are invertible. An arriving event
-waits at most until the current move step ends.
+slot of either of its buckets, or a resident entry of one of those buckets
+moves to a free slot of its own other bucket first (copy it, then overwrite
+its old slot with the stash entry). The stash entry is cleared in the same
+cycle as its last bucket write, so every lookup finds it in one place or the
+other. Residents of way 0 are tried first, then those of way 1. The bucket
+and the quotient give back the resident entry's TEID, because both hash
+functions are invertible. The mover is armed after every event and every
+successful move. It stops after a full pass over the 16 stash entries without
+a move.
+
+A waiting event takes priority. The mover gives way to it at any step before
+its first write. Once a move has written, the event waits until the stash
+entry is cleared, because an event taken between the writes would find its
+TEID twice. A move step delays an event by at most 7 core cycles.
+
+A create is rejected when both of its buckets and the stash are full, even if
+a move could free a stash entry, so rejection depends on the timing of
+events. A model of the table with 1,024 tunnels under steady turnover (five
+seeds of 100,000 delete and create pairs each) gave these results:
+
+================================================ ============= ============
+Case                                             Rejections    Stash
+================================================ ============= ============
+No mover                                         1,230         mean 10.45
+Mover, one entry per event                       0             mean 0.04, 99th percentile 1, maximum 3
+Mover, up to 1,300 tunnels                       0
+Mover, 1,400 tunnels                             first seen
+Events back to back, 2,000 events at 1,024       56
+Mean gap of 25 core cycles or more between       0
+events, at 1,024
+================================================ ============= ============
+
+The operating condition of the table is therefore at most 1,024 tunnels and
+a mean gap of at least 25 core cycles between events. A fill of 1,024 random
+tunnels rejects none, and the stash peaks at 3 to 7 entries.
 
 The engine sends the pulses ``st_create_ok``, ``st_create_rejected``,
 ``st_modify_miss``, ``st_delete_miss`` and ``st_event_bad``, and reports
-``stash_count`` and ``stash_peak``.
+``stash_count`` (a registered count of valid stash entries) and
+``stash_peak``, which follows it one cycle later.
 
 3.7 u_egress
 ------------
 
-The egress holds the output port registers and assembles TUSER. It counts the
-bytes of each packet (the sum of ``keep`` over its beats) and, at ``eop`` of a
-packet with HIT and without MAC error, sends a record update to u_record
-(``rec_upd``, ``rec_upd_sub[9:0]``, ``rec_upd_bytes[15:0]``), at most one per
-two cycles. The flag ``out_pkt`` is set while a packet is open at the port and
-is reset only by ``core_por``. If it is set when a core reset begins, the
-egress closes the open packet after the reset with one TRUNCATED beat before
-any other beat. The unit reports ``egress_busy`` and sends ``st_tx_packet``.
+The egress holds the output port registers, one cycle after its input, and
+assembles TUSER. It keeps the subscriber, HIT, MISS, TEID, QFI and flag bits
+55:48 from the first beat of a packet, and takes MAC_ERROR from ``err`` on the
+last beat. It counts the bytes of each packet (the sum of ``keep`` over its
+beats) in 16 bits. One cycle after the ``eop`` beat of a packet with HIT and
+without MAC error is on the port, it sends a record update to u_record
+(``rec_upd``, ``rec_upd_sub[9:0]``, ``rec_upd_bytes[15:0]``). The flag
+``out_pkt`` is set while a packet is open at the port and is reset only by
+``core_por``. If it is set when a core reset begins, the egress sends one
+TRUNCATED beat in the second cycle after the reset ends, before any other
+beat. The unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
+first beat. The TRUNCATED beat is not counted.
 
 3.8 u_record
 ------------
@@ -312,11 +482,24 @@ macros after a core reset and reports ``rec_sweep_done``.
 The register unit has a reg half on ``reg_clk_t`` and a core half on
 ``core_clk``. The reg half runs the four-phase port, answers ID and RATE_SEL
 itself, and passes every other access to the core half through a toggle
-handshake. The core half holds TIMEOUT, the counters, the record read proxy
-with its 64-bit holding register, and the rate-switch sequencer (section 5.5).
-It drives ``rate_sel`` to u_clkctl (reset only by ``core_por``),
-``rate_hold`` to u_ingress, ``replay_block`` to u_reasm and
-``timeout_units``.
+handshake. Its input registers hold the access stable for the core half,
+because the host keeps it stable until ``reg_ack``. Only the handshake state
+is reset by a reset on either side. A core access cut by a reset on either
+side is issued again once both sides are out of reset, and completes after
+the sweep.
+
+The core half holds TIMEOUT, the counters, the record read proxy and the
+rate-switch sequencer (section 5.5). A REC_LO read returns bits 31:0 of the
+record directly and keeps bits 63:32 for REC_HI, which behaves at the port as
+a 64-bit holding register. The core half drives ``rate_sel`` to u_clkctl
+(reset only by ``core_por``), ``rate_hold`` to u_ingress, ``replay_block`` to
+u_reasm (the same flop as ``rate_hold``) and ``timeout_units``, which carries
+the TIMEOUT value as written.
+
+Without contention, ``reg_ack`` is first sampled high at the third
+``reg_clk`` edge after the edge that raised ``reg_req`` for ID and RATE_SEL,
+at the seventh for a core register and at the eighth for a record, in R400 and
+R200.
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset. Each is
 fed by one-cycle pulses from one unit, as listed below.
@@ -431,9 +614,13 @@ start at most every second cycle. u_teid announces each lookup one cycle ahead
 with ``lookup_next``, and the update engine places its reads and writes in the
 other cycles, and does not delay a lookup. A lookup whose bucket read came
 before an update write, but whose compare comes after it, takes the written
-word when its bucket index in that way matches. This hazard compare makes
-every event visible to a lookup whose compare stage is seven or more core
-cycles after the event leaves the FIFO.
+word when its bucket index in that way matches. A lookup reads in cycle r,
+registers the data in r + 1 and compares in r + 2, so only a write in r + 1
+has to be taken over. Writes before r are in the macro, and a write in r + 2
+is left to later lookups. Because the last write of an event comes at most 6
+cycles after its pop, every event is visible to a lookup whose compare stage
+is 7 or more core cycles after the pop. The 7-cycle figure has no slack, and
+one more register on the engine's path would break it.
 
 4.4 Subscriber records
 ----------------------
@@ -455,10 +642,27 @@ Writing three cycles after the read keeps every write on the odd cycles, so
 back-to-back packets of one subscriber at cycles 0 and 2 both get their read
 slots. The word in flight is forwarded to a later read of the same word, so
 the select between the macro output and the in-flight register and the 40-bit
-add close in one cycle. A queue of four entries aligns each update to the read
-slot of its bank. A register read takes the next read slot of its bank and
-pushes the update it displaces into the queue. It waits only when the queue is
-full.
+add close in one cycle. Forwarding applies to updates and register reads
+alike, and always to the whole 128-bit word.
+
+Both banks read on the same even cycles. The updates wait in one queue of
+four entries, which issues one update per slot to the bank of its
+subscriber. A register read takes the next slot of its bank. It shares the
+slot with the head of the queue when the two go to different banks, and
+otherwise displaces it, so the update stays in the queue. A register read
+waits while three or more updates are queued, because the update that it
+displaces and two updates arriving in consecutive cycles must still fit
+before the next slot. Waiting only for a full queue lets the queue overflow.
+
+A register read returns every update whose read slot came before its own and
+none after. Without a wait it takes 6 core cycles from ``rec_rd_req`` to
+``rec_rd_ack``. The queue issues one update every two cycles, so counted
+packets at exactly one every two cycles keep it at its level, and a queue of
+three then keeps a register read waiting for as long as that traffic lasts.
+The line carries at most one G-PDU every 2.2 cycles (section 7.1), at which
+the queue drains and the read proceeds. A burst at one counted packet every
+two cycles, which is above the line rate, delays a read for the length of
+the burst.
 
 4.5 Sweep
 ---------
@@ -487,11 +691,10 @@ The update engine has at least every second cycle of the bucket macros, which
 allows one event every four cycles at full lookup load. The event rate is set
 by the sequencer's own latency, and ``cp_ready`` paces the control plane.
 
-At the packet rate of the line (one packet every 2.2 cycles, section 7.1) a
-bank that takes every update still has one free read slot every 22 cycles,
-while register reads of records come at most once per register access, which
-takes several ``reg_clk`` cycles. The queue therefore drains between register
-reads.
+At the packet rate of the line (one packet every 2.2 cycles, section 7.1)
+the queue still has one free slot every 22 cycles, while register reads of
+records come at most once per register access, which takes several
+``reg_clk`` cycles. The queue therefore drains between register reads.
 
 
 5 Clocks and modes
@@ -575,15 +778,21 @@ shift  scan_mode = 1, scan_en = 1                        scan_clk
 ------------------------
 
 A write of RATE_SEL reaches the core half of u_regs as a level. When the
-requested leg differs from ``rate_sel``, the core half raises ``rate_hold``
-and ``replay_block``. u_ingress lowers ``s_axis_tready`` at the next packet
-boundary, and no new replay starts. When u_ingress, u_parser, u_aligner,
-u_reasm, u_teid and u_egress report empty (``pipe_busy`` = 0), u_regs changes
-``rate_sel`` and u_clkctl switches. The update engine need not be idle,
-because a stopped ``core_clk`` only pauses it. The hold stays until software
-writes RESUME, after the neighbours have switched. Stored fragments keep their
-contexts through the switch, and a context that times out meanwhile is
-replayed after RESUME. The order of the steps as seen from the ports and
+requested leg differs from ``rate_sel``, the core half raises ``rate_hold``,
+which is also ``replay_block``. u_ingress lets an open packet finish and then
+keeps ``s_axis_tready`` at 0, and no new replay starts. When u_ingress,
+u_parser, u_aligner, u_reasm, u_teid and u_egress have reported empty
+(``pipe_busy`` = 0) for 16 consecutive cycles with the hold up, u_regs changes
+``rate_sel`` and u_clkctl switches. The 16 cycles cover the beats accepted
+while ready was falling. The update engine need not be idle, because a
+stopped ``core_clk`` only pauses it.
+
+The hold stays until software writes RESUME after the neighbours have
+switched. A RESUME is ignored while the requested leg still differs from
+``rate_sel``. The hold survives a core reset and is cleared only by the
+power-on reset, because the neighbours may still run at the old rate. Stored
+fragments keep their contexts through the switch, and a context that times
+out meanwhile is replayed after RESUME. The order of the steps as seen from the ports and
 registers is given in the interface specification, section 8.
 
 
@@ -635,10 +844,10 @@ core_rst_n       All core state: pipeline, contexts and stored       rate_sel, t
                  fragments (dropped, not replayed), stash, both      hold, the reg-domain registers
                  table macros (swept), counters, TIMEOUT, the
                  holding register, both halves of both crossings
-cp_rst_n         Both halves of the event FIFO (events not yet       TEID table, stash, the event being applied, all
-                 applied are lost)                                   core state
-reg_rst_n        Reg half of u_regs, both halves of the handshake    Core registers, counters, records, the rate,
-                 (an access in progress is abandoned)                RATE_SEL
+cp_rst_n         Both halves of the event FIFO (events still in it   TEID table, stash, the sequencer and the event
+                 are lost)                                           it has popped, all other core state
+reg_rst_n        The handshake state of both halves (a core access   Core registers, counters, records, the rate,
+                 in progress is issued again after the reset)        RATE_SEL
 Power-on         Everything above, the switch (to pll_a),
                  rate_sel, RATE_SEL, in_pkt, out_pkt, the rate hold
 ================ =================================================== ==================================================
@@ -673,11 +882,17 @@ reset also needs both PLLs running, because the switch is forced to pll_a
 
 The core sweeps its table macros for 256 cycles after ``core_rst`` is
 released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
-``cp_ready`` are 0 and core register accesses wait.
+``cp_ready`` are 0 and core register accesses wait. Both ready signals are
+flops with a synchronous reset, so each falls at the first edge of its clock
+after the reset input falls. A transfer at that edge completes at the port
+and is lost with the state that the reset clears. ID and RATE_SEL answer
+throughout a core reset.
 
 After a core reset in the middle of a packet, the input discards the rest of
 the packet up to its ``tlast`` and the output closes its open packet with a
 TRUNCATED beat, because ``in_pkt`` and ``out_pkt`` are reset only on power-on.
+The TRUNCATED beat leaves in the second cycle after the reset ends, and the
+discard starts when the sweep ends, with ready held at 1.
 Without this, the tail of a packet would be taken for a new packet and the
 analytics neighbour would see a packet without an end.
 
@@ -757,38 +972,41 @@ figure is given in the README.
 7.3 Control-plane visibility
 ----------------------------
 
-An event accepted at time t is visible to every G-PDU whose first beat is
-accepted 30 ns or more later (interface specification, section 6.3). In the
-worst case the event takes one ``cp_clk`` cycle into the FIFO and one more for
-the write pointer, three core cycles through the pointer synchronizer, one
-cycle to leave the FIFO, at most one relocation step of S cycles, and the
-seven cycles to the compare stage. The G-PDU still needs L core cycles from
-``s_axis`` to its compare stage. The rule holds when
+An event that finds the FIFO empty and the engine idle is popped once its
+write pointer has crossed the synchronizer, and is seen by every lookup whose
+compare stage is 7 or more core cycles after the pop (section 4.3). From its
+acceptance on ``cp_clk`` to the first compare that sees it, such an event
+takes about 17 core cycles in R200, E = 29 ns. In R400 it takes no longer,
+because only the part in the core domain changes, and it gets shorter. Each
+event queued ahead of it adds up to 7 core cycles, and a move step of the
+stash relocation in progress up to 7 more.
 
-  30 ns + L T >= 4 ns + (11 + S) T,
+A G-PDU needs 17 core cycles from its ``s_axis`` transfer to its compare
+stage (section 2.4). With T the core period and N the number of events
+accepted before the event and not yet applied, the event is seen by a G-PDU
+that starts D after it when
 
-where T is the core period. R200 is the binding case (T = 1.707 ns), which
-gives L >= S - 4. The path from the port to the compare stage must therefore
-be no shorter than the longest relocation step less four cycles.
+  D + 17 T >= E + (7 + 14 N) T.
 
-Events are applied one at a time. For the bound to carry over to an event that
-waits behind others, the sequencer must finish each event within 17 core
-cycles (30 ns in R200), including its waits for free bucket cycles. A
-relocation step adds its delay only to an event that arrives while the stash
-is being relocated, because relocation does not start while an event waits.
+With D = 30 ns + 14 N T this needs 30 ns >= E - 10 T, which leaves 12 ns in
+R200 and 20 ns in R400. The interface specification, section 6.3, gives this
+as the rule for the bench. A G-PDU that starts earlier may see the table
+before or after the event.
 
 7.4 Record reads during traffic
 -------------------------------
 
-An update waits in the queue for at most four read slots of its bank, which is
-eight cycles, and is forwarded to any later read from its own read slot on.
-The register read reaches its read slot after the request has crossed from
-the reg domain. A packet whose ``tlast`` left the output 50 ns (29 cycles in
-R200) before ``reg_req`` rose is therefore always included. The egress
-sends an update only after the ``tlast`` of its packet has left, and the read
-data crosses back to the reg domain before ``reg_ack`` rises, so a packet
-whose ``tlast`` leaves after ``reg_ack`` rises is never included. The rule for
-the bench is given in the interface specification, section 10.
+An update reaches its read slot within five slots (10 cycles) of
+``rec_upd``, because at most three updates are ahead of it and a register read
+displaces at most one of its slots. It is forwarded to any later read from its own read slot on. The register read
+reaches its read slot after the request has crossed from the reg domain,
+which takes at least two ``reg_clk`` cycles after ``reg_req`` rises. A packet
+whose ``tlast`` left the output 50 ns (29 cycles in R200) before ``reg_req``
+rose is therefore always included. The egress sends an update only after the
+``tlast`` of its packet has left, and the read data crosses back to the reg
+domain before ``reg_ack`` rises, so a packet whose ``tlast`` leaves after
+``reg_ack`` rises is never included. The rule for the bench is given in the
+interface specification, section 10.
 
 
 8 Timing budgets
