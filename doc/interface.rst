@@ -48,7 +48,7 @@ cp_ready         out  1     cp_clk     Event accepted when high with cp_valid
 reg_req          in   1     reg_clk    Access request (section 7)
 reg_we           in   1     reg_clk    1 for a write
 reg_addr         in   16    reg_clk    Byte address, bits 1:0 ignored
-reg_wdata        in   32    reg_clk    Write data
+reg_wdata        in   32    reg_clk    Write data, bits 31:16 ignored
 reg_rdata        out  32    reg_clk    Read data, valid while reg_ack is 1
 reg_ack          out  1     reg_clk    Access done
 ================ ==== ===== ========== ===========================================
@@ -99,22 +99,26 @@ rules:
 
 ``s_axis_tready`` comes from a flop and may fall in any cycle. The block
 accepts one beat per cycle and starts at most one frame every two cycles.
-Ready falls whenever the skid buffer behind the port holds a beat that it
-cannot pass on, which happens when frames start less than two cycles apart
-and while a replay holds the head of the pipeline. Ready is also 0 in these
-cases:
+Because a beat can still arrive in each of the two cycles after ready is
+decided, ready is 1 only while the skid buffer behind the port has room for
+two more beats. It falls when frames start less than two cycles apart, when
+the second beat of a frame comes late, for one or two cycles after each
+fragment, and while a replay holds the head of the pipeline. Ready is also 0
+in these cases:
 
 * during a core reset and the 256-cycle table sweep after it,
 * while a rate switch is pending or held (section 8), from the next frame
-  boundary on.
+  boundary on. A frame already open is accepted to its ``tlast``, one beat at
+  a time.
 
 While the tail of a frame cut by a core reset is discarded (section 9), ready
-follows the skid buffer as usual.
+stays 1 after the sweep, so that the discard can end. Under a rate hold the
+discarded beats are taken one at a time.
 
 At full 400GbE line rate the smallest G-PDU (70 bytes without FCS) arrives
-every 2.2 core cycles, so ready stays high for GTP-U traffic of any size.
-Back-to-back 60-byte frames arrive every 1.97 cycles, and ready then falls for
-a few percent of the cycles.
+every 2.2 core cycles, so ready stays high for GTP-U traffic of any size that
+is not fragmented. Back-to-back 60-byte frames arrive every 1.97 cycles, and
+ready then falls for a few percent of the cycles.
 
 
 4 Analytics output
@@ -175,24 +179,40 @@ when all of these hold:
 * ethertype 0x0800 with IPv4 IHL 5 to 15 and protocol 17, or ethertype
   0x86DD with IPv6 next header 17 and no extension headers,
 * UDP destination port 2152,
-* GTP-U version 1, PT 1 and message type 255.
+* GTP-U version 1, PT 1 and message type 255,
+* at least one byte of inner packet follows the GTP-U headers.
 
-The 4 optional GTP-U bytes are present when any of E, S and PN is set. The
-extension headers follow while the next-type byte is not 0, and each gives its
-length in 4-byte units in its first byte. The QFI is bits 5:0 of byte 1 of a
-PDU session container (type 0x85), and 0 when there is none.
+The 4 optional GTP-U bytes are present when any of E, S and PN is set.
+Extension headers follow only when E is 1, and the next-type byte is ignored
+when E is 0. Each extension header gives its length in 4-byte units in its
+first byte, and the chain continues while its last byte, the next type, is
+not 0. An extension header of length 0, or a chain that runs past byte 127,
+makes the frame PASS. The QFI is bits 5:0 of byte 2 of the first PDU session
+container (type 0x85) on the chain, counting its length byte as byte 0
+(3GPP TS 38.415, PDU Session Container). It is 0 when there is no container.
 
 An outer IPv4 packet with MF = 1 or a non-zero offset is an outer fragment.
 At offset 0 it is OFRAG_FIRST if it is a G-PDU with all its headers inside
 the fragment, and PASS otherwise. At a non-zero offset it is OFRAG_NEXT,
 whatever it carries. An outer IPv6 packet is never treated as a fragment. A
 G-PDU whose inner packet is IPv4 (version 4) with MF = 1 or a non-zero offset
-is GPDU_IFRAG, and any other G-PDU is GPDU. A frame that fits none of these,
-whose headers end beyond byte 127, or that is shorter than its headers, is
-PASS. Checksums are not checked.
+is GPDU_IFRAG, and any other G-PDU is GPDU.
 
-Note that a non-first fragment of a datagram that is not GTP-U is stored like
-any other OFRAG_NEXT, and leaves when its context times out.
+A frame is PASS in these cases as well:
+
+* it has three or more VLAN tags,
+* its headers end beyond byte 127, or it is shorter than its headers,
+* its inner packet is IPv4 and the 20-byte inner IPv4 header does not lie
+  inside the first 128 bytes and inside the frame (GPDU, GPDU_IFRAG and
+  OFRAG_FIRST),
+* the fragmented IPv4 header (outer or inner) has IHL below 5 or a total
+  length below 4 x IHL,
+* it is an outer fragment whose Ethernet and IPv4 headers do not lie inside
+  the frame.
+
+Checksums are not checked. Note that a non-first fragment of a datagram that
+is not GTP-U is stored like any other OFRAG_NEXT, and leaves when its context
+times out.
 
 5.2 Output of each class
 ------------------------
@@ -213,21 +233,35 @@ GPDU_IFRAG piece, replayed      The inner fragment as stored           yes    se
 OFRAG_* piece, replayed         The fragment unchanged                 no     0, 0         FRAG_REPLAY, OUTER_FRAG
 =============================== ====================================== ====== ============ ===================================
 
-A reassembled inner datagram carries the header of its first piece with
-total length = IHL x 4 + payload, MF = 0, offset = 0 and a corrected header
-checksum. Its QFI is that of the piece at offset 0. A reassembled outer
-datagram is emitted as its inner packet, without any outer header.
+A reassembled inner datagram carries the IPv4 header of its piece at
+offset 0 with total length = IHL x 4 + payload, MF = 0 and offset = 0. The
+reserved bit, DF and all other fields are kept. The header checksum is the
+checksum of that piece updated incrementally for the changed fields (RFC 1624,
+section 3), so it is correct when the piece's checksum was. A reassembled
+outer datagram is emitted as its inner packet, without any outer header.
+
+The TEID, QFI and flags of a reassembled datagram or a replayed piece are
+those of the context. A context takes them from its piece at offset 0 (for an
+outer datagram, its OFRAG_FIRST piece), or from its first piece when the
+piece at offset 0 has not arrived.
 
 5.3 Fragments
 -------------
 
 A fragment belongs to the context with the key {level, TEID for an inner
 fragment, source, destination, identification, protocol}. The block has 16
-contexts (the parameter ``REASM_CONTEXTS``) and 128 chunks of 128 bytes. A
-piece takes one chunk for every 128 bytes it stores, rounded up. An inner
-fragment stores its inner IPv4 packet, and an outer fragment stores the whole
-frame. A fragment that needs a new context when all are in use, or that finds
-too few free chunks, passes through at once.
+contexts (the parameter ``REASM_CONTEXTS``), each of up to 8 pieces, and 128
+chunks of 128 bytes. An inner fragment stores its inner IPv4 packet, and an
+outer fragment stores its Ethernet header and IPv4 packet, without any
+Ethernet padding after it. A fragment is stored when all of these hold:
+
+* it stores 1 to 16,384 bytes,
+* one chunk for every 128 bytes that it stores, rounded up, is free,
+* its context is open with fewer than 8 pieces, or a context is free.
+
+Any other fragment passes through at once, exactly as it arrived, with
+FRAG_PASS. A fragment that arrives at an open context with 8 pieces passes
+through, and the context is then replayed piece by piece.
 
 A context completes when its last piece (MF = 0) has arrived and the pieces
 cover the datagram from offset 0 to its end without gap or overlap. Its
@@ -236,13 +270,30 @@ pieces are then emitted as one datagram in offset order.
 A context is instead replayed piece by piece, in arrival order, in these
 cases:
 
-* its age reaches TIMEOUT (it times out between TIMEOUT and TIMEOUT + 1 units
-  after its first piece was stored),
-* a piece with a MAC error arrives (that piece carries MAC_ERROR on its tlast
-  beat),
-* a piece overlaps a stored piece (the new piece is replayed with the others,
-  last),
-* a ninth piece arrives (the ninth piece itself passes through).
+* its age exceeds TIMEOUT (section 7.2),
+* a piece with a MAC error arrives (that piece carries MAC_ERROR on its
+  ``tlast`` beat),
+* a piece is short, which means that the frame ends before the piece's IPv4
+  total length (the piece is replayed with the bytes that arrived, without
+  MAC_ERROR),
+* a ninth piece arrives (the ninth piece itself passes through),
+* its pieces overlap.
+
+An overlap is found once the last piece is in and the pieces hold at least as
+many bytes as the datagram, and then the context is replayed at once. Until
+then, and in any case where the pieces hold fewer bytes, the overlapping
+context is replayed when it times out or takes a ninth piece. A context with
+an overlap is never emitted as a datagram.
+
+Contexts are aged in units of 256 core cycles from a free-running count. A
+context times out between TIMEOUT x 256 and (TIMEOUT + 1) x 256 core cycles
+after its first piece was stored, plus up to ``REASM_CONTEXTS`` + 2 cycles.
+TIMEOUT = 0 counts as 1, and TIMEOUT = 0xFFFF never times out.
+
+A context that completes or breaks stops taking fragments. A later fragment
+with the same key opens a new context. The contexts that are ready are
+replayed in round-robin order, and no new context is taken for replay while
+the rate-switch hold is set. A context already being replayed is finished.
 
 5.4 MAC errors
 --------------
@@ -266,7 +317,9 @@ not counted.
 Packets that are not stored, including fragments that pass through, leave in
 arrival order. A reassembled datagram or a replayed piece may leave before or
 after packets that arrived after the piece that completed it or made it time
-out (order free).
+out (order free). Each replayed piece of a broken context enters the output
+on its own, so other packets can leave between the pieces, whose own order
+is kept. The order between datagrams of different contexts is free.
 
 
 6 Control-plane port
@@ -277,9 +330,9 @@ out (order free).
 
 An event is transferred on a rising edge of ``cp_clk`` when ``cp_valid`` and
 ``cp_ready`` are both 1. ``cp_ready`` comes from a flop. It is 0 while the
-control-plane or the core side is in reset, until the table sweep after a
-core reset has ended, and while the 8-entry event FIFO is full. The event
-fields are as follows.
+control-plane or the core side is in reset, until the end of the table sweep
+after a core reset has been seen in the cp domain, and while the 8-entry
+event FIFO is full. The event fields are as follows.
 
 ============ ============== ===================================================
 Bits         Field          Meaning
@@ -311,19 +364,32 @@ opcode 0 or 4 to 15          Ignored                                            
 ============================ ====================================================== ===============
 
 The table holds 1,536 bucket slots and 16 stash entries. STATUS reports the
-entries in the stash, which the block moves back into the buckets when the
-port is quiet. A TEID is present at most once.
+entries in the stash, which the block moves back into the buckets when no
+event is waiting. A TEID is present at most once.
+
+The table is specified for at most 1,024 tunnels. A create is rejected when
+both of its buckets and the stash are full at the time it is applied, even
+if a stash entry could later be moved to make room, so rejection depends on
+the timing of events. With random TEIDs, at most 1,024 tunnels present and a
+mean gap of at least 25 core cycles between events, no create is rejected
+under any turnover of tunnels. Events sent back to back to a full table can
+fill the stash, and creates can then be rejected. A rejected create leaves
+the table unchanged and can be sent again.
 
 6.3 Order and visibility
 ------------------------
 
 Events are applied in the order they were accepted. An event accepted at
 time t is visible to every G-PDU whose first beat is accepted on ``s_axis``
-at t + 30 ns or later, in R400 and R200. A G-PDU that starts earlier sees the
-table either before or after the event (order free). When events follow each
-other more closely than 30 ns, each event is visible from 30 ns after the
-later of its own acceptance and the time its predecessor became visible, and
-an earlier G-PDU sees the table after some prefix of the events.
+at
+
+  t + 30 ns + 14 N T
+
+or later, in R400 and R200, where T is the core period and N is the number of
+earlier events whose own time by this rule is later than t. A G-PDU that
+starts earlier sees the table either before or after the event (order free),
+and it sees the events in the order they were accepted, up to some point.
+The derivation is given in the specification, section 7.3.
 
 
 7 Register port
@@ -342,12 +408,27 @@ Every access is a four-phase handshake on ``reg_clk``:
 #. The block lowers ``reg_ack``. The host may raise ``reg_req`` again one
    ``reg_clk`` cycle after it sees ``reg_ack`` low.
 
-ID and RATE_SEL belong to the register domain and answer within a few
-``reg_clk`` cycles. A write to RESUME and every access from address 0x0100 up
-are passed to the core, and the access waits while the core is in reset or sweeping its tables and while
-the core clock is stopped during a switch. The time to ``reg_ack`` is not
-specified further. A read of an unmapped address returns 0, and a write to a
-read-only or unmapped address is acknowledged and ignored.
+ID and RATE_SEL belong to the register domain. They answer at any time,
+also during a core reset, a sweep or a clock switch. A write to RESUME and
+every access from address 0x0100 up are passed to the core. Such an access
+waits while the core is in reset or sweeping its tables, and while the core
+clock is stopped during a switch. An access cut by a core reset is passed
+to the core again once both sides are out of reset, and completes after the
+sweep. A register-port reset is described in section 9. A read of an unmapped address returns 0, and
+a write to a read-only or unmapped address is acknowledged and ignored.
+
+Without a wait, ``reg_ack`` is first sampled high at the ``reg_clk`` edge
+given below, counted from the edge at which ``reg_req`` was raised, in R400
+and R200. A record read can wait longer (section 7.5), so the host must wait
+for ``reg_ack`` in every case.
+
+=========================== ==========
+Access                      Edge
+=========================== ==========
+ID, RATE_SEL, unmapped      3
+RESUME and core registers   7
+REC_LO                      8
+=========================== ==========
 
 7.2 Register map
 ----------------
@@ -427,6 +508,12 @@ the last REC_LO capture of any record, and is 0 after a core reset. Reading
 REC_LO[n] and then REC_HI[n] therefore gives one consistent 64-bit record.
 The subscriber index n is ``m_axis_tuser[9:0]`` of the counted packets.
 
+A REC_LO read waits for a slot of the record updater, which serves one
+packet every two core cycles. While counted packets leave at exactly one
+every two cycles, which is above the line rate, the read can wait until the
+traffic slows. At the line rate the queue drains by one update in about 22
+cycles, so the read waits at most about 50 core cycles more.
+
 
 8 Rate switch
 =============
@@ -441,16 +528,18 @@ the ports and registers are these:
    replay starts.
 #. Every accepted packet that is not stored leaves on ``m_axis``. Stored
    fragments stay stored.
-#. The core clock switches. It stays low for up to about 8 ns and has no
-   pulse shorter than half a pll_a period. ``leg_on`` changes and ``pending``
-   falls.
+#. After the pipeline has been empty for 16 core cycles, the core clock
+   switches. It stays low for up to about 8 ns and has no pulse shorter than
+   half a pll_a period. ``leg_on`` changes and ``pending`` falls.
 #. Software switches the neighbours and then writes 1 to RESUME bit 0.
 #. ``hold`` falls, ``s_axis_tready`` may rise and replays may start.
 
 Software must read ``pending`` = 0 before it writes RESUME. A RESUME written
 while the block still drains for the switch, or while no hold is active, is
 ignored. A new write to RATE_SEL during a switch redirects it to the latest
-requested leg, and the hold stays until RESUME.
+requested leg, and the hold stays until RESUME. The hold survives a core
+reset, so after a core reset during a hold ``s_axis_tready`` stays 0 until
+RESUME. Only the power-on reset clears it.
 
 
 9 Resets at the ports
@@ -464,8 +553,10 @@ Reset       While asserted                             After release
 core_rst_n  ``s_axis_tready`` and ``cp_ready`` are 0,  The sweep runs for 256 core cycles, and then ready rises.
             ``m_axis`` is idle, core register          The TEID table, stash, records, counters and TIMEOUT are
             accesses wait, ID and RATE_SEL answer      at their reset values. Stored fragments and events not yet
-                                                       applied are lost. The rate and the hold are unchanged.
-cp_rst_n    ``cp_ready`` is 0                          Events accepted but not yet applied are lost. The table is
+                                                       applied are lost. The rate and the hold are unchanged, and
+                                                       ``s_axis_tready`` stays 0 until RESUME if the hold is set.
+cp_rst_n    ``cp_ready`` is 0                          Events still in the FIFO are lost. An event that the core
+                                                       has already taken is applied. The table is otherwise
                                                        unchanged.
 reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is abandoned, and a write in it may
             ignored                                    or may not have taken effect. A request still raised is
@@ -474,13 +565,23 @@ reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is 
 Power-on    As for core_rst_n and reg_rst_n            The block runs in R400 with RATE_SEL = 0 and no hold.
 =========== ========================================== ==========================================================
 
+``s_axis_tready`` and ``cp_ready`` fall at the first edge of their clock
+after the reset input falls. A transfer at that edge completes at the port
+and is lost with the state that the reset clears. After a cp reset the host
+cannot tell which events were applied, so it sends them again. This is safe
+because a create of a TEID that is present replaces it in place, a repeated
+modify sets the same subscriber and a repeated delete only counts
+DELETE_MISS.
+
 When a core reset begins in the middle of a frame at ``s_axis``, the block
 discards the rest of that frame after the sweep, up to and including its
-``tlast``, and counts the beats in DISCARDED_BEATS. When it begins while a
+``tlast``, with ``s_axis_tready`` at 1, and counts the beats in
+DISCARDED_BEATS. They are not counted in RX_PACKETS or MAC_ERROR. When it begins while a
 packet is open on ``m_axis``, the block closes that packet after the reset,
 before any other beat, with one beat that has ``tlast`` = 1, ``tkeep`` =
 64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with all other
-TUSER bits 0. This beat is not counted in TX_PACKETS. After a power-on reset
+TUSER bits 0. It leaves in the second core cycle after the reset ends and is
+not counted in TX_PACKETS. After a power-on reset
 there is nothing to discard or close.
 
 
@@ -498,31 +599,53 @@ Read of record n while packets     REC_LO[n] captures the counts after some pref
 of subscriber n leave              counted packets in output order, never a torn value. The prefix
                                    holds every packet whose tlast left 50 ns or more before reg_req
                                    rose, none whose tlast left after reg_ack rose, and at least the
-                                   prefix of any earlier read
+                                   prefix of any earlier read. The read can wait while counted
+                                   packets leave at one every two cycles (section 7.5)
 REC_HI after REC_LO                The upper bits of the same capture, whatever updates came between
 Counter read during traffic        The count at some moment during the access (order free). Counts
                                    read after 1 us without traffic on any port are exact
-Create, modify or delete of T      G-PDUs with TEID T that start 30 ns or more after the event see
-against G-PDUs with TEID T         it, earlier ones see the table before or after it (section 6.3)
+Create, modify or delete of T      G-PDUs with TEID T that start at the time given in section 6.3 or
+against G-PDUs with TEID T         later see the event, earlier ones see the table before or after it
+Two events on one TEID             Applied in the order accepted
+Create that finds its buckets and  Rejected, even when a stash move would have made room. Whether
+the stash full                     the move or the create comes first is free (section 6.2)
+Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
+cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0, except at the first
+reset, or during the sweep         ``cp_clk`` edge of the reset, where it completes and is lost
+                                   (section 9)
 Replay against a store in the      The store wins and the replayed packet has idle cycles between its
 fragment buffer                    beats. No data changes
 Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
-the merge                          lost. The order between them is free (section 5.6)
+the merge                          lost. A replay that has waited 16 cycles gets the merge at the
+                                   next packet boundary. The order between them is free (section 5.6)
+Two contexts ready for replay      Replayed in round-robin order (order free)
+Fragment with the key of a         It opens a new context
+context that has completed or
+broken
+Overlapping pieces of one          The datagram is never emitted whole. Its pieces are replayed one
+datagram                           by one (section 5.3)
+A piece that needs a context when  The piece passes through with FRAG_PASS
+none is free, or more chunks than
+are free
 Rate-switch request during         The frame in progress is accepted to its tlast, the pipeline
 traffic                            drains, and ``s_axis_tready`` stays 0 until RESUME. No accepted
                                    packet is lost or altered
+RATE_SEL write during a switch     The switch goes to the latest requested leg, and the hold stays
+                                   until RESUME
+RESUME while the block drains for  Ignored, and the hold stays
+a switch, or with no hold
+Core reset during a rate-switch    The hold stays, and ``s_axis_tready`` stays 0 until RESUME
+hold
 Timeout during a rate-switch hold  The context is replayed after RESUME
 TIMEOUT write with contexts open   The new value applies to every open context from then on
 Core register access during a      The access waits and completes after the sweep. A read returns the
 core reset or sweep                value after the reset, and a write takes effect after the reset
+Core register access cut by a      The access is passed to the core again once both sides are out of
+core reset                         reset, and completes after the sweep
+Access cut by a register-port      The access is abandoned. A request still raised after the reset is
+reset                              performed as a new access (section 9)
 Core register access during a      The access waits until the core clock runs again
 clock switch
 ID or RATE_SEL access during a     Answered normally
 core reset or switch
-cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0
-reset, or during the sweep
-Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
-A piece that needs a context when  The piece passes through with FRAG_PASS
-none is free, or more chunks than
-are free
 ================================== ==================================================================

@@ -484,9 +484,10 @@ The register unit has a reg half on ``reg_clk_t`` and a core half on
 itself, and passes every other access to the core half through a toggle
 handshake. Its input registers hold the access stable for the core half,
 because the host keeps it stable until ``reg_ack``. Only the handshake state
-is reset by a reset on either side. A core access cut by a reset on either
-side is issued again once both sides are out of reset, and completes after
-the sweep.
+is reset by a reset on either side. A core access cut by a core reset is
+issued again once both sides are out of reset, and completes after the
+sweep. A register-port reset returns the reg half to idle, and a request
+that is still raised then starts a new access.
 
 The core half holds TIMEOUT, the counters, the record read proxy and the
 rate-switch sequencer (section 5.5). A REC_LO read returns bits 31:0 of the
