@@ -427,24 +427,27 @@ TEID twice. A move step delays an event by at most 7 core cycles.
 
 A create is rejected when both of its buckets and the stash are full, even if
 a move could free a stash entry, so rejection depends on the timing of
-events. A model of the table with 1,024 tunnels under steady turnover (five
-seeds of 100,000 delete and create pairs each) gave these results:
+events. The table was run under steady turnover of delete and create pairs,
+both in a Python model of the table and the mover (five seeds of 100,000
+pairs each) and in the unit testbench of the RTL. The results are as
+follows.
 
-================================================ ============= ============
-Case                                             Rejections    Stash
-================================================ ============= ============
-No mover                                         1,230         mean 10.45
-Mover, one entry per event                       0             mean 0.04, 99th percentile 1, maximum 3
-Mover, up to 1,300 tunnels                       0
-Mover, 1,400 tunnels                             first seen
-Events back to back, 2,000 events at 1,024       56
-Mean gap of 25 core cycles or more between       0
-events, at 1,024
-================================================ ============= ============
+=========================================== ============ ============ ==========================
+Case                                        Run          Rejections   Stash
+=========================================== ============ ============ ==========================
+1,024 tunnels, no mover                     model        1,230        mean 10.45
+1,024 tunnels, one move per event           model        0            mean 0.04, 99th percentile 1, maximum 3
+Up to 1,300 tunnels                         model        0
+1,400 tunnels                               model        first seen
+1,024 tunnels, events back to back,         RTL          56           mean 14.54, maximum 16
+2,000 events
+1,024 tunnels, mean gap of 25 core cycles   RTL          0
+or more between events
+Fill of 1,024 random tunnels                RTL          0            peak 3 to 7
+=========================================== ============ ============ ==========================
 
 The operating condition of the table is therefore at most 1,024 tunnels and
-a mean gap of at least 25 core cycles between events. A fill of 1,024 random
-tunnels rejects none, and the stash peaks at 3 to 7 entries.
+a mean gap of at least 25 core cycles between events.
 
 The engine sends the pulses ``st_create_ok``, ``st_create_rejected``,
 ``st_modify_miss``, ``st_delete_miss`` and ``st_event_bad``, and reports
