@@ -101,7 +101,7 @@ rules:
 accepts one beat per cycle and starts at most one frame every two cycles.
 Because a beat can still arrive in each of the two cycles after ready is
 decided, ready is 1 only while the skid buffer behind the port has room for
-two more beats. It falls when frames start less than two cycles apart, when
+two more beats. It can fall when frames start less than two cycles apart, when
 the second beat of a frame comes late, for one or two cycles after each
 fragment, and while a replay holds the head of the pipeline. Ready is also 0
 in these cases:
@@ -408,14 +408,15 @@ Every access is a four-phase handshake on ``reg_clk``:
 #. The block lowers ``reg_ack``. The host may raise ``reg_req`` again one
    ``reg_clk`` cycle after it sees ``reg_ack`` low.
 
-ID and RATE_SEL belong to the register domain. They answer at any time,
-also during a core reset, a sweep or a clock switch. A write to RESUME and
-every access from address 0x0100 up are passed to the core. Such an access
-waits while the core is in reset or sweeping its tables, and while the core
-clock is stopped during a switch. An access cut by a core reset is passed
-to the core again once both sides are out of reset, and completes after the
-sweep. A register-port reset is described in section 9. A read of an unmapped address returns 0, and
-a write to a read-only or unmapped address is acknowledged and ignored.
+ID and RATE_SEL belong to the register domain. They answer at any time, also
+during a core reset, a sweep or a clock switch. A write to RESUME and every
+access from address 0x0100 up are passed to the core. Such an access waits
+while the core is in reset or sweeping its tables, and while the core clock is
+stopped during a switch. An access cut by a core reset is passed to the core
+again once both sides are out of reset, and completes after the sweep. A
+register-port reset is described in section 9. A read of an unmapped address
+returns 0, and a write to a read-only or unmapped address is acknowledged and
+ignored.
 
 Without a wait, ``reg_ack`` is first sampled high at the ``reg_clk`` edge
 given below, counted from the edge at which ``reg_req`` was raised, in R400
@@ -576,13 +577,13 @@ DELETE_MISS.
 When a core reset begins in the middle of a frame at ``s_axis``, the block
 discards the rest of that frame after the sweep, up to and including its
 ``tlast``, with ``s_axis_tready`` at 1, and counts the beats in
-DISCARDED_BEATS. They are not counted in RX_PACKETS or MAC_ERROR. When it begins while a
-packet is open on ``m_axis``, the block closes that packet after the reset,
-before any other beat, with one beat that has ``tlast`` = 1, ``tkeep`` =
-64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with all other
-TUSER bits 0. It leaves in the second core cycle after the reset ends and is
-not counted in TX_PACKETS. After a power-on reset
-there is nothing to discard or close.
+DISCARDED_BEATS. They are not counted in RX_PACKETS or MAC_ERROR. When it
+begins while a packet is open on ``m_axis``, the block closes that packet
+after the reset, before any other beat, with one beat that has ``tlast`` = 1,
+``tkeep`` = 64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with
+all other TUSER bits 0. It leaves in the second core cycle after the reset
+ends and is not counted in TX_PACKETS. After a power-on reset there is nothing
+to discard or close.
 
 
 10 Requests that meet

@@ -92,9 +92,9 @@ assertion.
 
 The ingress, the parser, the aligner and the input stage of the reassembler
 form the head segment, which can hold. Everything below the reassembler's
-store point (the merge, u_teid, u_record and u_egress) is a valid-qualified
-pipeline of fixed latency that never stalls, and the analytics neighbour
-accepts every beat, so the output has no TREADY.
+merge (u_teid, u_record and u_egress) is a valid-qualified pipeline of fixed
+latency that never stalls, and the analytics neighbour accepts every beat, so
+the output has no TREADY.
 
 u_reasm drives ``head_hold`` from a register. While it is 1, every
 head-segment stage keeps its registers through its stage enable, and u_ingress
@@ -292,10 +292,10 @@ and is replayed piece by piece in arrival order, in these cases:
 When the sum equals the total, the replay engine walks the pieces in offset
 order and breaks the context on a gap, an overlap or an empty piece. An
 overlap that leaves the sum below the total, like a missing last piece,
-breaks the context only when it times out or takes a ninth piece. A short piece is replayed with the bytes
-that arrived, and its last beat does not carry MAC_ERROR. A context stops
-matching as soon as it completes or breaks, and a later fragment with the
-same key opens a new context.
+breaks the context only when it times out or takes a ninth piece. A short
+piece is replayed with the bytes that arrived, and its last beat does not
+carry MAC_ERROR. A context stops matching as soon as it completes or breaks,
+and a later fragment with the same key opens a new context.
 
 The timeout scanner visits one context per cycle. A free-running divider
 counts units of 256 core cycles, and each context keeps the unit count of its
@@ -796,8 +796,8 @@ switched. A RESUME is ignored while the requested leg still differs from
 ``rate_sel``. The hold survives a core reset and is cleared only by the
 power-on reset, because the neighbours may still run at the old rate. Stored
 fragments keep their contexts through the switch, and a context that times
-out meanwhile is replayed after RESUME. The order of the steps as seen from the ports and
-registers is given in the interface specification, section 8.
+out meanwhile is replayed after RESUME. The order of the steps as seen from
+the ports and registers is given in the interface specification, section 8.
 
 
 6 Resets
@@ -986,9 +986,9 @@ event queued ahead of it adds up to 7 core cycles, and a move step of the
 stash relocation in progress up to 7 more.
 
 A G-PDU needs 17 core cycles from its ``s_axis`` transfer to its compare
-stage (section 2.4). With T the core period and N the number of events
-accepted before the event and not yet applied, the event is seen by a G-PDU
-that starts D after it when
+stage, 14 to the input of u_teid and 3 more to its compare (section 2.4). With
+T the core period and N the number of events accepted before the event and not
+yet applied, the event is seen by a G-PDU that starts D after it when
 
   D + 17 T >= E + (7 + 14 N) T.
 
@@ -1002,9 +1002,10 @@ before or after the event.
 
 An update reaches its read slot within five slots (10 cycles) of
 ``rec_upd``, because at most three updates are ahead of it and a register read
-displaces at most one of its slots. It is forwarded to any later read from its own read slot on. The register read
-reaches its read slot after the request has crossed from the reg domain,
-which takes at least two ``reg_clk`` cycles after ``reg_req`` rises. A packet
+displaces at most one of its slots. It is forwarded to any later read from
+its own read slot on. The register read reaches its read slot after the
+request has crossed from the reg domain, which takes at least two
+``reg_clk`` cycles after ``reg_req`` rises. A packet
 whose ``tlast`` left the output 50 ns (29 cycles in R200) before ``reg_req``
 rose is therefore always included. The egress sends an update only after the
 ``tlast`` of its packet has left, and the read data crosses back to the reg
