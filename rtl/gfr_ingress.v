@@ -50,10 +50,12 @@ module gfr_ingress (
         port_user  <= s_axis_tuser;
         port_last  <= s_axis_tlast;
         port_valid <= s_axis_tvalid;
-        port_ready <= ready_q;
+        port_ready <= s_axis_tready;
     end
 
-    assign s_axis_tready = ready_q;
+    // The synchronized reset asserts at once, so no beat is taken at the
+    // first edge of a core reset.
+    assign s_axis_tready = ready_q & ~rst;
 
     wire accepted = port_valid & port_ready;
 

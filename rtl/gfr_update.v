@@ -84,6 +84,12 @@ module gfr_update (
         .q   (cp_open)
     );
 
+    // No event is taken at the first cp edge of a reset on either side,
+    // because the synchronized resets assert at once.
+    wire        fifo_ready;
+
+    assign cp_ready = fifo_ready & ~cp_side_rst;
+
     wire [1:0]  cp_op = (cp_data[127:126] == 2'd0) ? cp_data[125:124] : OP_BAD;
     wire        fifo_empty;
     wire [43:0] fifo_data;
@@ -95,7 +101,7 @@ module gfr_update (
         .wr_allow (cp_open),
         .wr_valid (cp_valid),
         .wr_data  ({cp_op, cp_data[41:0]}),
-        .wr_ready (cp_ready),
+        .wr_ready (fifo_ready),
         .rd_clk   (clk),
         .rd_rst   (core_side_rst),
         .rd_pop   (fifo_pop),
