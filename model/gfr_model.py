@@ -271,12 +271,15 @@ def _gtp_end(b, gtp, limit):
     if flags >> 5 != 1 or not (flags >> 4) & 1 or b[gtp + 1] != 255:
         return None
     teid = _u32(b, gtp + 4)
-    qfi = 0
+    qfi = None
     end = gtp + 8
     if flags & 0x07:
         end = gtp + 12
         if end > limit:
             return None
+
+    # Extension headers only with E set
+    if flags & 0x04:
         next_type = b[end - 1]
         while next_type != 0:
             if end >= limit:
@@ -284,19 +287,21 @@ def _gtp_end(b, gtp, limit):
             length = b[end] * 4
             if length == 0 or end + length > limit:
                 return None
-            if next_type == 0x85:
-                qfi = b[end + 1] & 0x3F
+            if next_type == 0x85 and qfi is None:
+                qfi = b[end + 2] & 0x3F
             next_type = b[end + length - 1]
             end += length
-    return end, teid, qfi
+    return end, teid, qfi or 0
 
 
-def _inner_fragment(b, start, limit):
-    """True when an inner IPv4 header at start is a fragment."""
-    if start + 8 > limit or b[start] >> 4 != 4:
-        return False
+def _inner_ipv4(b, start, n):
+    """How the inner packet at start reads: "other", "cut" (IPv4 header not inside), "fragment" or "whole"."""
+    if start >= n or b[start] >> 4 != 4:
+        return "other"
+    if start + 20 > min(n, HEADER_LIMIT):
+        return "cut"
     frag = _u16(b, start + 6)
-    return bool(frag & 0x2000) or (frag & 0x1FFF) != 0
+    return "fragment" if frag & 0x2000 or frag & 0x1FFF else "whole"
 
 
 def parse(frame):
@@ -318,37 +323,38 @@ def parse(frame):
         ethertype = _u16(b, l2 + 2)
         l2 += 4
 
-    # Outer IP
+    # Outer IPv4, fragments first
+    fragment = False
     if ethertype == 0x0800:
         if l2 + 20 > limit or b[l2] >> 4 != 4:
             return passed
         ihl = b[l2] & 0x0F
-        if ihl < 5:
-            return passed
-        ip_end = l2 + ihl * 4
-        if ip_end > limit or b[l2 + 9] != 17:
-            return passed
         total = _u16(b, l2 + 2)
         frag = _u16(b, l2 + 6)
         mf = (frag >> 13) & 1
         offset = frag & 0x1FFF
-        fkey = (_u32(b, l2 + 12), _u32(b, l2 + 16), _u16(b, l2 + 4), b[l2 + 9])
-        fragment = mf or offset
-        if fragment and l2 + total > n:
+        fragment = bool(mf or offset)
+        ip_end = l2 + ihl * 4
+        if ihl < 5 or ip_end > limit:
             return passed
-        if fragment and offset:
-            d = Desc(CLS_OFRAG_NEXT)
-            d.rhdr = ip_end
-            d.fkey, d.foff, d.fmf = fkey, offset, mf
-            d.flen = total - ihl * 4
-            d.slen = l2 + total
-            return d
+        fkey = (_u32(b, l2 + 12), _u32(b, l2 + 16), _u16(b, l2 + 4), b[l2 + 9])
+        if fragment:
+            if total < ihl * 4:
+                return passed
+            if offset:
+                d = Desc(CLS_OFRAG_NEXT)
+                d.rhdr = ip_end
+                d.fkey, d.foff, d.fmf = fkey, offset, mf
+                d.flen = total - ihl * 4
+                d.slen = l2 + total
+                return d
+        if b[l2 + 9] != 17:
+            return passed
         udp = ip_end
         udp_limit = min(limit, l2 + total) if fragment else limit
     elif ethertype == 0x86DD:
         if l2 + 40 > limit or b[l2 + 6] != 17:
             return passed
-        fragment = False
         udp = l2 + 40
         udp_limit = limit
     else:
@@ -361,7 +367,11 @@ def parse(frame):
     if gtp is None:
         return passed
     end, teid, qfi = gtp
-    if not fragment and end >= n:
+    inner_end = min(n, l2 + total) if fragment else n
+    if end >= inner_end:
+        return passed
+    inner = _inner_ipv4(b, end, n)
+    if inner == "cut":
         return passed
 
     if fragment:
@@ -371,12 +381,13 @@ def parse(frame):
         d.fkey, d.foff, d.fmf = fkey, offset, mf
         d.flen = total - ihl * 4
         d.slen = l2 + total
-        d.ifrag = int(_inner_fragment(b, end, min(limit, l2 + total)))
+        d.ifrag = int(inner == "fragment")
         return d
 
-    if _inner_fragment(b, end, limit):
+    if inner == "fragment":
         inner_ihl = b[end] & 0x0F
-        if end + 20 > limit or inner_ihl < 5:
+        inner_total = _u16(b, end + 2)
+        if inner_ihl < 5 or inner_total < inner_ihl * 4:
             return passed
         frag = _u16(b, end + 6)
         d = Desc(CLS_GPDU_IFRAG)
@@ -385,8 +396,8 @@ def parse(frame):
         d.teid, d.qfi = teid, qfi
         d.fkey = (_u32(b, end + 12), _u32(b, end + 16), _u16(b, end + 4), b[end + 9])
         d.foff, d.fmf = frag & 0x1FFF, (frag >> 13) & 1
-        d.flen = _u16(b, end + 2) - inner_ihl * 4
-        d.slen = _u16(b, end + 2)
+        d.flen = inner_total - inner_ihl * 4
+        d.slen = inner_total
         return d
 
     d = Desc(CLS_GPDU)
@@ -465,6 +476,7 @@ class Context:
         self.number = number
         self.pieces = []
         self.chunks = 0
+        self.first = None
 
 
 # ----------------------------------------------------------------------------
@@ -553,8 +565,8 @@ class Model:
         self.count("FRAG_PASSED")
         if d.cls == CLS_GPDU_IFRAG:
             return self.emit(piece.frame[d.strip:], FRAG_PASS | INNER_FRAG, d.teid, d.qfi, True, piece.err,
-                             free=True, src=piece.src)
-        return self.emit(piece.frame, FRAG_PASS | OUTER_FRAG, err=piece.err, free=True, src=piece.src)
+                             src=piece.src)
+        return self.emit(piece.frame, FRAG_PASS | OUTER_FRAG, err=piece.err, src=piece.src)
 
     def store(self, piece):
         d = piece.desc
@@ -564,41 +576,44 @@ class Model:
         context = next((c for c in self.contexts if c.key == key), None)
 
         # Context and chunks
+        if not 1 <= d.slen <= CHUNK_BYTES * CHUNKS or need > self.chunks_free:
+            return [self.pass_through(piece)]
         if context is None:
-            if len(self.contexts) >= self.context_limit or need > self.chunks_free:
+            if len(self.contexts) >= self.context_limit:
                 return [self.pass_through(piece)]
             self.groups += 1
             context = Context(key, self.groups)
             self.contexts.append(context)
         elif len(context.pieces) >= PIECES_MAX:
             return [self.pass_through(piece)] + self.replay(context, piece.src)
-        elif need > self.chunks_free:
-            return [self.pass_through(piece)]
 
-        overlap = any(piece.start < other.end and other.start < piece.end for other in context.pieces)
         context.pieces.append(piece)
         context.chunks += need
         self.chunks_free -= need
+        if not context.first or piece.start == 0:
+            context.first = piece
 
         # Piece by piece, or whole
-        if piece.err or overlap:
+        if piece.err or len(piece.stored()) < d.slen:
             return self.replay(context, piece.src)
-        if self.complete(context):
-            return self.reassemble(context, piece.src)
+        last = [p for p in context.pieces if not p.desc.fmf]
+        if last and sum(p.desc.flen for p in context.pieces) >= last[0].end:
+            if self.complete(context):
+                return self.reassemble(context, piece.src)
+            return self.replay(context, piece.src)
         return []
 
     @staticmethod
     def complete(context):
         last = [p for p in context.pieces if not p.desc.fmf]
-        if not last:
+        if len(last) != 1:
             return False
-        total = last[0].end
         covered = 0
         for piece in sorted(context.pieces, key=lambda p: p.start):
             if piece.start != covered:
                 return False
             covered = piece.end
-        return covered == total
+        return covered == last[0].end
 
     def release(self, context):
         self.contexts.remove(context)
@@ -631,14 +646,16 @@ class Model:
         return [self.emit(data, flags, d.teid, d.qfi, True, **place)]
 
     def replay(self, context, src):
+        """Pieces one by one in arrival order, with the TEID and QFI of the context."""
         self.release(context)
         out = []
+        teid, qfi = context.first.desc.teid, context.first.desc.qfi
         for seq, piece in enumerate(context.pieces):
             d = piece.desc
             self.count("PIECES_REPLAYED")
             place = dict(free=True, src=src, grp=context.number, seq=seq)
             if d.cls == CLS_GPDU_IFRAG:
-                out.append(self.emit(piece.stored(), FRAG_REPLAY | INNER_FRAG, d.teid, d.qfi, True, piece.err, **place))
+                out.append(self.emit(piece.stored(), FRAG_REPLAY | INNER_FRAG, teid, qfi, True, piece.err, **place))
             else:
                 out.append(self.emit(piece.stored(), FRAG_REPLAY | OUTER_FRAG, err=piece.err, **place))
         return out

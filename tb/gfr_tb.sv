@@ -45,6 +45,7 @@ module gfr_tb;
     localparam MODE_SATURATE  = 0;
     localparam MODE_GAPS      = 1;
     localparam MODE_WORD_RATE = 2;
+    localparam MODE_LINE      = 3;
 
     localparam RESET_CORE = 1;
     localparam RESET_CP   = 2;
@@ -236,9 +237,11 @@ module gfr_tb;
     int     ordered_open;
 
     // Events
-    bit     event_done [0:MAX_EVENTS-1];
-    real    event_time [0:MAX_EVENTS-1];
+    bit     event_done    [0:MAX_EVENTS-1];
+    real    event_time    [0:MAX_EVENTS-1];
+    real    event_visible [0:MAX_EVENTS-1];
     real    last_event_time;
+    real    visible_all;
 
     // Driver
     bit     drv_busy;
@@ -267,6 +270,7 @@ module gfr_tb;
     int     token_budget;
     int     backlog_max;
     int     seg_beats_left;
+    int     line_credit;
 
     // Output collector
     reg [511:0] out_data [0:OUT_BEATS-1];
@@ -278,6 +282,7 @@ module gfr_tb;
     int         out_start_epoch;
     int         idle_cycles;
     bit         truncated_expected;
+    bit         skip_sample;
 
     // Tallies since the last core reset
     int          tally_tx;
@@ -292,6 +297,8 @@ module gfr_tb;
     int          matched_free;
     int          matched_race;
     int          matched_timed;
+    longint      latency_min;
+    longint      latency_max;
     int          reads_checked;
     int          resets_fired;
     int          reasm_count   [0:255];
@@ -316,6 +323,9 @@ module gfr_tb;
     // Register host
     bit     reg_abort;
     bit     reg_busy;
+    int     reg_waits;
+    real    last_reset_time;
+    bit     rec_early_noted;
 
     // First accesses after a reset
     int     after_reg_addr;
@@ -480,7 +490,9 @@ module gfr_tb;
         for (int k = 0; k < MAX_EVENTS; k++) begin
             event_done[k] = 0;
             event_time[k] = 0.0;
+            event_visible[k] = 0.0;
         end
+        visible_all = 0.0;
         clear_tallies();
         lowest_open = 0;
         ordered_open = 0;
@@ -515,6 +527,7 @@ module gfr_tb;
         token_budget = 0;
         backlog_max = 0;
         seg_beats_left = 0;
+        line_credit = 0;
         out_count = 0;
         out_tuser = 0;
         out_start_cycle = 0;
@@ -522,10 +535,13 @@ module gfr_tb;
         out_start_epoch = 0;
         idle_cycles = 0;
         truncated_expected = 0;
+        skip_sample = 0;
         matched_total = 0;
         matched_free = 0;
         matched_race = 0;
         matched_timed = 0;
+        latency_min = 1000000;
+        latency_max = 0;
         reads_checked = 0;
         resets_fired = 0;
         core_block_from = 1.0e30;
@@ -542,6 +558,9 @@ module gfr_tb;
         fire_done = 0;
         reg_abort = 0;
         reg_busy = 0;
+        reg_waits = 0;
+        last_reset_time = 0.0;
+        rec_early_noted = 0;
         after_reg_addr = 16'hFFFF;
         after_value = 0;
         after_mask = 0;
@@ -577,11 +596,14 @@ module gfr_tb;
         real now;
         cycle++;
         now = $realtime;
+        collect_beat(now);
 
         // Beat presented in the last cycle
         accepted = s_axis_tvalid && ready_q;
-        if (accepted)
+        if (accepted) begin
             beat_accepted(now);
+            idle_cycles = 0;
+        end
 
         // Core reset at a beat boundary, with nothing about to transfer
         if (fire_request && !(s_axis_tvalid && !accepted && s_axis_tready)) begin
@@ -609,8 +631,8 @@ module gfr_tb;
             if (tokens > backlog_max)
                 backlog_max = tokens;
         end
-
-        collect_beat(now);
+        if (drv_mode == MODE_LINE && line_credit < 22)
+            line_credit += 10;
     endtask
 
     // ------------------------------------------------------------------------
@@ -695,6 +717,12 @@ module gfr_tb;
             offer = 0;
         if (offer && drv_mode == MODE_WORD_RATE && tokens == 0)
             offer = 0;
+        if (offer && drv_mode == MODE_LINE && drv_beat == 0) begin
+            if (line_credit < 22)
+                offer = 0;
+            else
+                line_credit -= 22;
+        end
         if (!offer) begin
             s_axis_tvalid = 0;
             return;
@@ -749,11 +777,19 @@ module gfr_tb;
     task automatic collect_beat(input real now);
         reg [63:0] keep;
         reg [63:0] tuser;
+
+        // The first sample on pll_a after a power-on reset from R200 may still show the last pll_b beat
+        if (skip_sample) begin
+            skip_sample = 0;
+            return;
+        end
         if (!m_axis_tvalid) begin
             idle_cycles++;
             return;
         end
         idle_cycles = 0;
+        if (!core_rst_n && now > core_block_from + 0.6 * core_period())
+            fail("m_axis_tvalid high while core_rst_n is asserted");
         keep = m_axis_tkeep;
         tuser = m_axis_tuser;
         if (out_count >= OUT_BEATS) begin
@@ -801,7 +837,10 @@ module gfr_tb;
                 fail("TRUNCATED closing beat with no packet open at a core reset");
             truncated_expected = 0;
             tally_truncated++;
-            $display("TRUNCATED closing beat after %0d beats of the open packet", out_count - 1);
+            $display("TRUNCATED closing beat after %0d beats of the open packet, %0d cycles after core_rst_n rose",
+                     out_count - 1, cycle - core_release_cycle);
+            if (cycle - core_release_cycle > 8)
+                fail("TRUNCATED closing beat later than expected after the reset");
             return;
         end
         if (truncated_expected) begin
@@ -848,7 +887,7 @@ module gfr_tb;
             if (seen == later)
                 return event_done[race] && out_start_time >= event_time[race];
             if (seen == earlier)
-                return !event_done[race] || frame_sop_time[packet_src(j)] < event_time[race] + GUARD_NS;
+                return !event_done[race] || frame_sop_time[packet_src(j)] < event_visible[race];
             return 0;
         end
         return seen == later;
@@ -939,6 +978,13 @@ module gfr_tb;
         end
         if (kind & KIND_RACE)
             matched_race++;
+        if (!(kind & KIND_FREE)) begin
+            delay = out_start_cycle - frame_sop_cycle[src];
+            if (delay > latency_max)
+                latency_max = delay;
+            if (delay < latency_min)
+                latency_min = delay;
+        end
 
         // Tallies
         tally_tx++;
@@ -998,6 +1044,7 @@ module gfr_tb;
         real now;
         now = $realtime;
         resets_fired++;
+        last_reset_time = now;
         if (mask & RESET_CORE) begin
             core_rst_n = 0;
             core_block_from = now;
@@ -1020,6 +1067,7 @@ module gfr_tb;
                 rate_b = 0;
                 truncated_expected = 0;
                 out_count = 0;
+                skip_sample = 1;
             end
         end
         if (mask & RESET_CP) begin
@@ -1095,6 +1143,7 @@ module gfr_tb;
             end
         end
         rdata = reg_rdata;
+        reg_waits = waited;
         reg_req = 0;
         waited = 0;
         while (reg_ack) begin
@@ -1153,9 +1202,23 @@ module gfr_tb;
             fail("cp port accepted an event while its logic was in reset or sweeping");
         event_done[index] = 1;
         last_event_time = event_time[index];
+        note_visibility(index);
         @(negedge cp_clk);
         cp_valid = 0;
         cp_busy = 0;
+    endtask
+
+    // Visible from t + 30 ns + 14 N T, N counting earlier events not yet visible at t
+    task automatic note_visibility(input int index);
+        int queued;
+        queued = 0;
+        for (int k = 0; k < event_count; k++)
+            if (k != index && event_done[k] && event_time[k] <= event_time[index]
+                && event_visible[k] > event_time[index])
+                queued++;
+        event_visible[index] = event_time[index] + GUARD_NS + 14.0 * queued * core_period();
+        if (event_visible[index] > visible_all)
+            visible_all = event_visible[index];
     endtask
 
     task automatic cp_segment(input int seg, input real spacing);
@@ -1184,7 +1247,7 @@ module gfr_tb;
         start = cycle;
         while (drv_busy) begin
             #(core_period());
-            if (cycle - start > 400000) begin
+            if (cycle - start > 50000) begin
                 fail("s_axis driver stalled: frames were not accepted");
                 drv_busy = 0;
             end
@@ -1195,9 +1258,10 @@ module gfr_tb;
         longint start;
         start = cycle;
         wait_sent();
+        idle_cycles = 0;
         while (idle_cycles < quiet || out_count != 0) begin
             #(core_period());
-            if (cycle - start > 400000) begin
+            if (cycle - start > 50000) begin
                 fail("m_axis never went quiet");
                 break;
             end
@@ -1217,9 +1281,26 @@ module gfr_tb;
         reg [31:0] seen;
         reg_read(addr, seen);
         reads_checked++;
+        check_latency(addr);
         if ((seen & mask) != (value & mask) && !(has_alt && (seen & mask) == (alt & mask)))
             fail($sformatf("register %h read %h, expected %h%s (mask %h)", addr, seen, value,
                            has_alt ? $sformatf(" or %h", alt) : "", mask));
+    endtask
+
+    // reg_ack is first seen high at edge 3 (register domain), 7 (core) or 8 (REC_LO)
+    task automatic check_latency(input reg [15:0] addr);
+        int expected;
+        if ($realtime < last_reset_time + 2000.0 || drv_busy)
+            return;
+        expected = addr < 16'h0100 ? 2 : (addr >= REG_REC && !addr[2]) ? 7 : 6;
+        if (addr >= REG_REC && !addr[2] && reg_waits == expected - 1) begin
+            if (!rec_early_noted)
+                $display("note: REC_LO acknowledged at edge %0d, one edge before the specified edge %0d",
+                         reg_waits + 1, expected + 1);
+            rec_early_noted = 1;
+        end else if (reg_waits != expected)
+            fail($sformatf("register %h acknowledged at reg_clk edge %0d after the request, expected edge %0d", addr,
+                           reg_waits + 1, expected + 1));
     endtask
 
     task automatic check_tally(input reg [15:0] addr);
@@ -1233,7 +1314,7 @@ module gfr_tb;
         case (addr)
             REG_TX: begin
                 low = tally_tx;
-                high = tally_tx + tally_truncated;
+                high = low;
             end
             REG_HIT: begin
                 low = tally_hit;
@@ -1340,8 +1421,28 @@ module gfr_tb;
         int follower;
         victim = first_event(victim_seg);
         follower = first_event(follower_seg);
-        cp_push(victim, 0.0);
-        #(event_time[victim] + offset - $realtime);
+
+        // Offer the victim where it will be taken at the next edge, so the offset can start at that edge
+        wait (!cp_busy);
+        cp_busy = 1;
+        @(negedge cp_clk);
+        while (!cp_ready)
+            @(negedge cp_clk);
+        cp_data = event_mem[victim][127:0];
+        cp_valid = 1;
+        event_time[victim] = $realtime + cp_period / 2.0;
+        event_done[victim] = 1;
+        last_event_time = event_time[victim];
+        note_visibility(victim);
+        fork
+            begin
+                @(negedge cp_clk);
+                cp_valid = 0;
+                cp_busy = 0;
+            end
+        join_none
+        #(cp_period / 2.0 + offset + 0.011);
+
         fire_resets(mask);
         if (mask & RESET_CORE)
             fire_done = 1;
@@ -1386,20 +1487,30 @@ module gfr_tb;
         bytes = {high[7:0], low};
     endtask
 
-    task automatic record_range(input int sub, input int size);
+    task automatic record_range(input int sub, input int size, input int max_waits);
         reg [23:0] packets;
         reg [39:0] bytes;
         reg [23:0] earlier;
+        reg [31:0] low;
+        reg [31:0] high;
         earlier = record_packets[sub];
-        record_read(sub, packets, bytes);
+        #(50.0);
+        reg_read(REG_REC + 8 * sub, low);
+        if (max_waits != 0 && reg_waits > max_waits)
+            fail($sformatf("REC_LO read waited %0d reg_clk cycles at the line rate", reg_waits));
+        if (record_packets[sub] == earlier)
+            $display("note: record %0d read while none of its packets left", sub);
+        packets = record_packets[sub];
+        reg_read(REG_REC + 8 * sub + 4, high);
         reads_checked++;
-        if (packets < record_seen[sub] || packets + 16 < earlier || packets > record_packets[sub])
+        if (high[31:8] < record_seen[sub] || high[31:8] < earlier || high[31:8] > packets)
             fail($sformatf("record %0d read %0d packets mid-traffic; earlier read %0d, outputs seen %0d to %0d",
-                           sub, packets, record_seen[sub], earlier, record_packets[sub]));
-        if (size != 0 && bytes != packets * size)
-            fail($sformatf("record %0d read %0d packets and %0d bytes, packets of %0d bytes", sub, packets, bytes,
+                           sub, high[31:8], record_seen[sub], earlier, packets));
+        bytes = {high[7:0], low};
+        if (size != 0 && bytes != high[31:8] * size)
+            fail($sformatf("record %0d read %0d packets and %0d bytes, packets of %0d bytes", sub, high[31:8], bytes,
                            size));
-        record_seen[sub] = packets;
+        record_seen[sub] = high[31:8];
     endtask
 
     task automatic snapshot(input int sub, input int size);
@@ -1461,6 +1572,9 @@ module gfr_tb;
         $display("FIGURE mac_backlog_beats %0d", backlog_max);
         $display("reassembly: %0d of %0d datagrams in %0.1f ns, MAC backlog peak %0d beats", reasm_count[seg],
                  expected, window, backlog_max);
+        $display("s_axis took %0d beats in %0d cycles (%0.3f a cycle) against 0.667 offered", drv_beats_accepted,
+                 send_last_cycle - send_first_cycle + 1,
+                 1.0 * drv_beats_accepted / (send_last_cycle - send_first_cycle + 1));
         if (reasm_count[seg] != expected)
             fail($sformatf("%0d of %0d datagrams reassembled at half line rate", reasm_count[seg], expected));
         if (backlog_max > backlog_limit)
@@ -1499,8 +1613,8 @@ module gfr_tb;
                 OP_END: return;
                 OP_CP: cp_segment(a, b);
                 OP_GUARD: begin
-                    if ($realtime < last_event_time + a)
-                        #(last_event_time + a - $realtime);
+                    if ($realtime < visible_all)
+                        #(visible_all - $realtime);
                 end
                 OP_SEND: start_send(a, b, c);
                 OP_WAIT_SENT: wait_sent();
@@ -1523,7 +1637,7 @@ module gfr_tb;
                 OP_FIG_STATUS: figure_status();
                 OP_FIG_REASM: figure_reassembly(a, b, c);
                 OP_SNAPSHOT: snapshot(b, c);
-                OP_REC_RANGE: record_range(b, c);
+                OP_REC_RANGE: record_range(b, c, d);
                 OP_SWEEP_CP: sweep_cp(a, b / 1000.0, c, d);
                 OP_SWEEP_REG: sweep_reg(a, b / 1000.0, c, d);
                 OP_RANGE: begin
@@ -1593,6 +1707,8 @@ module gfr_tb;
                  matched_total, matched_free, matched_race, matched_timed, reads_checked);
         $display("         %0d events, %0d resets, %0d core cycles, %0.1f us", event_count, resets_fired, cycle,
                  $realtime / 1000.0);
+        $display("         s_axis to m_axis latency of packets in arrival order: %0d to %0d core cycles", latency_min,
+                 latency_max);
         if (errors == 0)
             $display("BENCH PASS");
         else

@@ -110,9 +110,9 @@ def extension(kind, body):
     return [kind, bytes([(len(body) + 2) // 4]) + bytes(body)]
 
 
-def pdu_session(qfi, spare_bits=0, other=0):
-    """PDU session container whose byte 1 carries the QFI in its low six bits."""
-    return extension(0x85, bytes([(spare_bits << 6) | qfi, other]))
+def pdu_session(qfi, pdu_type=0, flags=0, spare=0):
+    """PDU session container (3GPP TS 38.415): type and flags in byte 1, QFI in bits 5:0 of byte 2."""
+    return extension(0x85, bytes([(pdu_type << 4) | flags, (spare << 6) | qfi]))
 
 
 def gtpu(inner, teid, seq=None, npdu=None, exts=(), message=255, version=1, pt=1, next_type=None):

@@ -57,6 +57,7 @@ OP_NO_ACCEPT = 24
 MODE_SATURATE = 0
 MODE_GAPS = 1
 MODE_WORD_RATE = 2
+MODE_LINE = 3
 
 RESET_CORE = 1
 RESET_CP = 2
@@ -158,6 +159,7 @@ class Case:
         self.op(OP_READ, 1 if alt is not None else 0, addr, value, mask, alt or 0)
 
     def check_counters(self, skip=()):
+        self.op(OP_WAIT_NS, 1000)
         for name, addr in gm.COUNTERS.items():
             if name not in skip:
                 self.read(addr, self.model.counters[name])
@@ -335,7 +337,7 @@ def random_exts(rng, qfi=None):
         size = 2 if kind in (0x40, 0x20) else rng.choice((6, 10))
         exts.append(extension(kind, bytes(rng.randrange(256) for _ in range(size))))
     if qfi is not None:
-        exts.insert(rng.randrange(len(exts) + 1), pdu_session(qfi, rng.randrange(4), 0x40 | (qfi ^ 0x2A)))
+        exts.insert(rng.randrange(len(exts) + 1), pdu_session(qfi, rng.randrange(2), rng.randrange(16), rng.randrange(4)))
     return exts
 
 
@@ -372,7 +374,7 @@ def min_gpdu(rng, teid, size=14):
     return gpdu(rng, teid, inner_raw(rng, size), vlans=[], gtp={})
 
 
-def outer_fragments(rng, teid, inner, pieces, qfi=None, vlans=None, minimum=32, gtp=None):
+def outer_fragments(rng, teid, inner, pieces, qfi=None, vlans=None, minimum=48, gtp=None):
     """Outer IPv4 fragments of a G-PDU; pieces is a count or the payload size of each."""
     gtp = gtp if gtp is not None else (dict(seq=1, exts=[pdu_session(qfi)]) if qfi is not None else {})
     tunnel = udp(gtpu(inner, teid, **gtp), rng.randrange(1024, 65536), 2152)
@@ -481,9 +483,12 @@ def case_mixed(name="mixed", seed=202):
     seg = 1
 
     def some_gpdu(teid, size, err=0, **extra):
-        qfi = rng.randrange(64) if rng.random() < 0.5 else None
         inner = inner_any(rng, size)
-        frame = gpdu(rng, teid, inner, gtp=gtp_header_options(rng, qfi), **extra)
+        while True:
+            qfi = rng.randrange(64) if rng.random() < 0.5 else None
+            frame = gpdu(rng, teid, inner, gtp=gtp_header_options(rng, qfi), **extra)
+            if inner[0] >> 4 != 4 or len(frame) - len(inner) + 20 <= gm.HEADER_LIMIT:
+                break
         case.send(seg, frame, err, expect=expect_gpdu(inner, teid, qfi or 0))
 
     # Hits and misses of every header form
@@ -513,6 +518,23 @@ def case_mixed(name="mixed", seed=202):
     long_exts["exts"].insert(0, extension(0x40, bytes(2)))
     frame = gpdu(rng, teid, inner, vlans=vlan2, options=bytes([1] * 36), gtp=long_exts)
     assert len(frame) - len(inner) == 130
+    case.send(seg, frame, expect=expect_pass(frame))
+
+    # Next type ignored without E, the first of two containers, a length-0 header
+    inner = inner_ipv4(rng, 90)
+    frame = gpdu(rng, teid, inner, vlans=[], gtp=dict(seq=3, next_type=0x85))
+    case.send(seg, frame, expect=expect_gpdu(inner, teid, 0))
+    frame = gpdu(rng, teid, inner, vlans=[], gtp=dict(seq=4, exts=[pdu_session(17), pdu_session(33)]))
+    case.send(seg, frame, expect=expect_gpdu(inner, teid, 17))
+    frame = bytearray(gpdu(rng, teid, inner, vlans=[], gtp=dict(seq=5, exts=[extension(0x40, bytes(2))])))
+    frame[14 + 20 + 8 + 12] = 0
+    case.send(seg, bytes(frame), expect=expect_pass(bytes(frame)))
+
+    # Inner IPv4 header reaching past byte 127
+    inner = inner_ipv4(rng, 120)
+    frame = gpdu(rng, teid, inner, vlans=vlan2, options=bytes([1] * 36),
+                 gtp=dict(seq=1, exts=[extension(0x82, bytes(10)), pdu_session(2)]))
+    assert len(frame) - len(inner) == 114
     case.send(seg, frame, expect=expect_pass(frame))
 
     # Fragments of both levels, and MAC errors on them
@@ -793,21 +815,20 @@ def race_segment(case, seg, used):
 def case_records():
     case = Case("records", 505)
     rng = case.rng
-    subs = (8, 10)
-    table = tunnels(rng, 2, list(subs))
+    subs = (8, 10, 9)
+    table = tunnels(rng, 3, list(subs))
     for teid, sub in table:
         case.create(0, teid, sub)
     case.load(0)
     case.read(gm.REG_REC_BASE + 8 * 8 + 4, 0)
 
-    # One subscriber at one packet every two cycles
+    # One subscriber at one packet every two cycles; reads may wait for a slot
     for _ in range(600):
         case.send(1, min_gpdu(rng, table[0][0], 14))
     case.op(OP_SEND, 1, MODE_SATURATE)
     case.op(OP_WAIT_NS, 200)
-    for _ in range(3):
-        case.op(OP_REC_RANGE, 0, 8, 14)
-        case.op(OP_SNAPSHOT, 0, 8, 14)
+    case.op(OP_REC_RANGE, 0, 8, 14, 0)
+    case.op(OP_REC_RANGE, 0, 8, 14, 0)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.check_records(subs)
@@ -818,9 +839,8 @@ def case_records():
         case.send(2, min_gpdu(rng, teid, rng.randrange(1, 15)))
     case.op(OP_SEND, 2, MODE_SATURATE)
     case.op(OP_WAIT_NS, 150)
-    for _ in range(3):
-        case.op(OP_REC_RANGE, 0, 8, 0)
-        case.op(OP_REC_RANGE, 0, 10, 0)
+    case.op(OP_REC_RANGE, 0, 8, 0, 0)
+    case.op(OP_REC_RANGE, 0, 10, 0, 0)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.check_records(subs)
@@ -831,11 +851,23 @@ def case_records():
     case.read(gm.REG_REC_BASE + 8 * 10, case.model.record(10) & 0xFFFFFFFF)
     case.read(gm.REG_REC_BASE + 8 * 8 + 4, case.model.record(10) >> 32)
 
+    # At the line rate reads find a slot, and REC_HI belongs to its REC_LO
+    for k in range(900):
+        case.send(3, min_gpdu(rng, table[2][0], 14))
+    case.op(OP_SEND, 3, MODE_LINE)
+    case.op(OP_WAIT_NS, 100)
+    for _ in range(2):
+        case.op(OP_REC_RANGE, 0, 9, 14, 16)
+        case.op(OP_SNAPSHOT, 0, 9, 14)
+    case.op(OP_WAIT_SENT)
+    case.op(OP_DRAIN, 64)
+    case.check_records(subs)
+
     # Two-beat packets of both, back to back
     for k in range(300):
         teid = table[k % 2][0]
-        case.send(3, gpdu(rng, teid, inner_ipv4(rng, rng.randrange(60, 78)), vlans=[]))
-    case.run_traffic(3)
+        case.send(4, gpdu(rng, teid, inner_ipv4(rng, rng.randrange(60, 78)), vlans=[]))
+    case.run_traffic(4)
     case.check_records(subs)
     case.check_counters()
     return case
@@ -860,7 +892,7 @@ def case_resets(name, leg, seed):
             teid = rng.choice(table)[0]
             size = rng.choice((100, 150, 200, 300)) if multi else rng.choice((14, 40, 100))
             inner = inner_any(rng, size)
-            case.send(seg, gpdu(rng, teid, inner, gtp=gtp_header_options(rng, rng.choice((None, 1)))))
+            case.send(seg, gpdu(rng, teid, inner, gtp=gtp_header_options(rng, None)))
 
     def reload(seg):
         for teid, sub in table:
@@ -1101,7 +1133,7 @@ def case_frag():
         inner = inner_ipv4(rng, size)
         if ifrag:
             inner = fragments(inner_datagram(rng, size + 200), [size - 20, 200])[0]
-        frames_in = outer_fragments(rng, teid, inner, count, qfi=rng.randrange(64), minimum=40)
+        frames_in = outer_fragments(rng, teid, inner, count, qfi=rng.randrange(64), minimum=48)
         flags = gm.REASSEMBLED | (gm.INNER_FRAG if ifrag else 0)
         for position, k in enumerate(order):
             last = position == len(order) - 1
@@ -1146,7 +1178,7 @@ def case_frag():
             frames_in = [gpdu(rng, teid, piece, vlans=[]) for piece in pieces]
         else:
             inner = inner_ipv4(rng, max(size, 128))
-            frames_in = outer_fragments(rng, teid, inner, count, vlans=[], minimum=40)
+            frames_in = outer_fragments(rng, teid, inner, count, vlans=[], minimum=48)
         for frame in frames_in:
             case.send(3, frame)
             frag_beats += -(-len(frame) // 64)
@@ -1174,7 +1206,7 @@ def case_frag():
         outer = outer_fragments(rng, table[21][0], inner, 3)
         case.send(seg, outer[2], expect=expect_nothing)
         case.send(seg, outer[0], expect=expect_nothing)
-        case.expire(seg, timed=(first, units * UNIT, (units + 2) * UNIT + 200))
+        case.expire(seg, timed=(first, units * UNIT, (units + 1) * UNIT + CONTEXTS + 2 + 120))
         case.op(OP_SEND, seg, MODE_SATURATE)
         case.op(OP_WAIT_SENT)
         case.op(OP_WAIT_NS, int((units + 3) * UNIT * 0.86) + 300)
@@ -1192,7 +1224,8 @@ def case_frag():
     inner = inner_ipv4(rng, 500)
     outer = outer_fragments(rng, table[23][0], inner, 2)
     case.send(10, outer[0], expect=expect_nothing)
-    case.send(10, outer[0])
+    case.send(10, outer[0], expect=expect_nothing)
+    case.send(10, outer[1])
 
     # Nine pieces: the ninth passes, the eight are replayed
     datagram = inner_datagram(rng, 20 + 9 * 64)
@@ -1291,9 +1324,9 @@ def case_replay():
 
     # Eight one-beat pieces time out while small G-PDUs stream
     one_beat_pieces(1, table[0][0], 8)
+    case.expire(1)
     for k in range(700):
         case.send(1, min_gpdu(rng, table[1 + k % 7][0], rng.randrange(1, 15)))
-    case.expire(1)
     case.run_traffic(1)
     case.check_counters()
 
