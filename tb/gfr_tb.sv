@@ -283,6 +283,8 @@ module gfr_tb;
     int         idle_cycles;
     bit         truncated_expected;
     bit         skip_sample;
+    bit         monitor_on;
+    longint     last_sop_cycle;
 
     // Tallies since the last core reset
     int          tally_tx;
@@ -465,7 +467,7 @@ module gfr_tb;
         event_count = 0;
         while (event_count < MAX_EVENTS && event_mem[event_count][159:144] !== 16'hFFFF)
             event_count++;
-        $display("case %s: %0d frames, %0d expected packets, %0d events", test_name, frame_count, packet_count,
+        $display("case %s: %0d frames in, %0d packets out, %0d events", test_name, frame_count, packet_count,
                  event_count);
         if (frame_count == MAX_FRAMES || packet_count == MAX_PACKETS || event_count == MAX_EVENTS)
             fail("case files are missing or have no end marker");
@@ -536,6 +538,8 @@ module gfr_tb;
         idle_cycles = 0;
         truncated_expected = 0;
         skip_sample = 0;
+        monitor_on = 0;
+        last_sop_cycle = -10;
         matched_total = 0;
         matched_free = 0;
         matched_race = 0;
@@ -778,6 +782,10 @@ module gfr_tb;
         reg [63:0] keep;
         reg [63:0] tuser;
 
+        // Outputs are judged once the first reset has acted
+        if (!monitor_on)
+            return;
+
         // The first sample on pll_a after a power-on reset from R200 may still show the last pll_b beat
         if (skip_sample) begin
             skip_sample = 0;
@@ -797,6 +805,9 @@ module gfr_tb;
             out_count = 0;
         end
         if (out_count == 0) begin
+            if (cycle - last_sop_cycle < 2)
+                fail("m_axis packets start less than two cycles apart");
+            last_sop_cycle = cycle;
             out_start_cycle = cycle;
             out_start_time = now;
             out_start_epoch = epoch;
@@ -1554,11 +1565,11 @@ module gfr_tb;
             fail($sformatf("throughput below one packet every two cycles: %0.1f cycles per 100 packets", per_packets));
     endtask
 
-    task automatic figure_status();
+    task automatic figure_status(input string name);
         reg [31:0] status;
         reg_read(REG_STATUS, status);
         reads_checked++;
-        $display("FIGURE stash_peak %0d", status[12:8]);
+        $display("FIGURE %s %0d", name, status[12:8]);
         $display("STATUS %h: stash %0d, peak %0d, contexts %0d, free chunks %0d", status, status[4:0], status[12:8],
                  status[21:16], status[31:24]);
         if (status[4:0] > status[12:8] || status[12:8] > 16)
@@ -1634,7 +1645,7 @@ module gfr_tb;
                 OP_RESET: reset_operation(a, b, c, d);
                 OP_DUE: released[a] = 1;
                 OP_FIG_RATE: figure_rate(b, c);
-                OP_FIG_STATUS: figure_status();
+                OP_FIG_STATUS: figure_status(a == 0 ? "stash_peak" : "stash_peak_turnover");
                 OP_FIG_REASM: figure_reassembly(a, b, c);
                 OP_SNAPSHOT: snapshot(b, c);
                 OP_REC_RANGE: record_range(b, c, d);
@@ -1695,7 +1706,9 @@ module gfr_tb;
         load_case();
 
         // Power-on reset, both PLLs running
-        #(120.0);
+        #(60.0);
+        monitor_on = 1;
+        #(60.0);
         core_rst_n = 1;
         cp_rst_n = 1;
         reg_rst_n = 1;

@@ -73,6 +73,9 @@ KIND_DEFERRED = 32
 NONE16 = 0xFFFF
 UNIT = 256
 
+# Mean event gap under which the specification rules out rejections (25 core cycles in R400)
+EVENT_GAP_NS = 22
+
 
 def contexts_of_top():
     """REASM_CONTEXTS as the top level sets it."""
@@ -143,9 +146,9 @@ class Case:
     def op(self, code, a=0, b=0, c=0, d=0, e=0):
         self.ops.append((code, a, b, c, d, e))
 
-    def load(self, seg, counter="CREATE_OK"):
+    def load(self, seg, counter="CREATE_OK", gap=0):
         """Send the events of seg and wait until the engine has applied them."""
-        self.op(OP_CP, seg)
+        self.op(OP_CP, seg, gap)
         self.op(OP_GUARD, 30)
         self.op(OP_POLL, 0, gm.COUNTERS[counter], self.model.counters[counter], 0xFFFFFFFF, 2000)
         self.model.table.relocate()
@@ -645,14 +648,29 @@ def case_rate():
     traffic(1, 150)
     case.run_traffic(1, MODE_GAPS)
 
-    # R400 to R200: frames offered during the hold must wait for RESUME
+    # Requests that change nothing: the leg already on, RESUME with no hold
+    case.op(OP_WRITE, 0, gm.REG_RATE_SEL, 0)
+    case.read(gm.REG_RATE_SEL, 0, 0xF)
+    case.op(OP_WRITE, 0, gm.REG_RESUME, 1)
+    case.read(gm.REG_RATE_SEL, 0, 0xF)
+
+    # R400 to R200, and a core reset during the hold, which the hold survives
     case.op(OP_WRITE, 0, gm.REG_RATE_SEL, 1)
     case.op(OP_POLL, 0, gm.REG_RATE_SEL, 0xB, 0xF, 400)
     case.op(OP_RATE, 1)
+    case.model.core_reset()
+    case.op(OP_AFTER, 0, gm.REG_RATE_SEL, 0xB, 0xF, NONE16)
+    case.op(OP_RESET, RESET_CORE, 100, 0)
+    for teid, sub in table:
+        case.create(4, teid, sub)
+    case.load(4)
+
+    # Frames offered during the hold must wait for RESUME
     traffic(2, 150)
     case.op(OP_SEND, 2, MODE_GAPS)
-    case.op(OP_WAIT_NS, 300)
+    case.op(OP_WAIT_NS, 400)
     case.op(OP_NO_ACCEPT)
+    case.read(gm.REG_RATE_SEL, 0xB, 0xF)
     case.op(OP_WRITE, 0, gm.REG_RESUME, 1)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
@@ -671,9 +689,50 @@ def case_rate():
 # ----------------------------------------------------------------------------
 # Run: control plane
 # ----------------------------------------------------------------------------
+def colliding_teids(rng, count):
+    """TEIDs that share one bucket in way 0 and one in way 1."""
+    bucket0, bucket1 = rng.randrange(256), rng.randrange(256)
+    found = []
+    while len(found) < count:
+        teid = gm.TeidTable.teid_of(0, bucket0, rng.getrandbits(24))
+        if gm.bucket_of(teid, 1)[0] == bucket1 and teid not in found and teid:
+            found.append(teid)
+    return found
+
+
 def case_cp():
     case = Case("cp", 404)
     rng = case.rng
+
+    # Seven TEIDs on one pair of buckets: the seventh stays in the stash
+    crowd = colliding_teids(rng, 7)
+    for k, teid in enumerate(crowd):
+        case.create(30, teid, 40 + k)
+    case.load(30)
+    case.read(gm.REG_STATUS, 1, 0x1F)
+    case.create(31, crowd[6], 50)
+    case.create(31, crowd[0], 51)
+    case.load(31)
+    case.read(gm.REG_STATUS, 1, 0x1F)
+    for teid in crowd:
+        case.send(32, min_gpdu(rng, teid, 9))
+    case.run_traffic(32)
+    case.event(33, gm.OP_DELETE, crowd[1], 0)
+    case.load(33, "DELETE_MISS")
+    case.model.table.relocate()
+    assert case.model.table.stash_count() == 0
+    case.op(OP_POLL, 0, gm.REG_STATUS, 0, 0x1F, 50)
+    for teid in crowd:
+        case.send(34, min_gpdu(rng, teid, 9))
+    case.run_traffic(34)
+    for teid in crowd:
+        case.event(35, gm.OP_DELETE, teid, 0)
+    case.load(35, "DELETE_MISS")
+    for teid in crowd:
+        case.send(36, min_gpdu(rng, teid, 9))
+    case.run_traffic(36)
+    case.read(gm.REG_STATUS, 0x00000100, 0x0000FF1F)
+    case.check_counters()
 
     # 1,024 random tunnels, none rejected in the model
     while True:
@@ -684,8 +743,8 @@ def case_cp():
     used = {teid for teid, _ in table}
     for teid, sub in table:
         case.create(0, teid, sub)
-    case.op(OP_CP, 0)
-    case.op(OP_POLL, 0, gm.COUNTERS["CREATE_OK"], 1024, 0xFFFFFFFF, 4000)
+    case.op(OP_CP, 0, EVENT_GAP_NS)
+    case.op(OP_POLL, 0, gm.COUNTERS["CREATE_OK"], case.model.counters["CREATE_OK"], 0xFFFFFFFF, 4000)
     print(f"cp: model stash peak {case.model.table.stash_peak} after 1,024 creates")
     case.op(OP_FIG_STATUS, 0, 0, 0, 0)
     case.read(gm.COUNTERS["CREATE_REJECTED"], 0)
@@ -705,7 +764,7 @@ def case_cp():
                                         fresh[64 * round_index:64 * round_index + 64]):
             case.event(seg, gm.OP_DELETE, old, 0)
             case.create(seg, new, sub)
-        case.load(seg)
+        case.load(seg, gap=EVENT_GAP_NS)
     assert case.model.counters["CREATE_REJECTED"] == 0
     case.read(gm.COUNTERS["CREATE_REJECTED"], 0)
     live = [entry for entry in table if entry not in gone] + fresh
@@ -749,7 +808,7 @@ def case_cp():
     case.check_counters(skip=("GPDU_HIT", "TEID_MISS"))
     case.op(OP_TALLY, 0, gm.COUNTERS["GPDU_HIT"])
     case.op(OP_TALLY, 0, gm.COUNTERS["TEID_MISS"])
-    case.op(OP_FIG_STATUS, 0, 0, 0, 0)
+    case.op(OP_FIG_STATUS, 1)
     assert case.model.counters["CREATE_REJECTED"] == 0
     return case
 
