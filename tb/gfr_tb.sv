@@ -41,11 +41,14 @@ module gfr_tb;
     localparam OP_RANGE      = 22;
     localparam OP_THROUGHPUT = 23;
     localparam OP_NO_ACCEPT  = 24;
+    localparam OP_BACKLOG    = 25;
 
     localparam MODE_SATURATE  = 0;
     localparam MODE_GAPS      = 1;
     localparam MODE_WORD_RATE = 2;
     localparam MODE_LINE      = 3;
+    localparam MODE_WIRE      = 4;
+    localparam WIRE_EXTRA     = 24;
 
     localparam RESET_CORE = 1;
     localparam RESET_CP   = 2;
@@ -209,6 +212,7 @@ module gfr_tb;
     reg [159:0] op_mem     [0:MAX_OPS-1];
 
     string test_name;
+    string figure_name;
     string case_dir;
     int    frame_count;
     int    packet_count;
@@ -271,6 +275,10 @@ module gfr_tb;
     int     backlog_max;
     int     seg_beats_left;
     int     line_credit;
+    real    wire_credit;
+    real    wire_budget;
+    real    wire_next;
+    real    backlog_bytes;
 
     // Output collector
     reg [511:0] out_data [0:OUT_BEATS-1];
@@ -430,6 +438,11 @@ module gfr_tb;
         return rate_b ? pll_b_period : pll_a_period;
     endfunction
 
+    function automatic int frame_bytes(input int index);
+        return 64 * (frame_beats(index) - 1)
+               + popcount64(in_mem[frame_first(index) + frame_beats(index) - 1][575:512]);
+    endfunction
+
     function automatic int popcount64(input reg [63:0] value);
         int total;
         total = 0;
@@ -530,6 +543,10 @@ module gfr_tb;
         backlog_max = 0;
         seg_beats_left = 0;
         line_credit = 0;
+        wire_credit = 0.0;
+        wire_budget = 0.0;
+        wire_next = 0.0;
+        backlog_bytes = 0.0;
         out_count = 0;
         out_tuser = 0;
         out_start_cycle = 0;
@@ -637,6 +654,16 @@ module gfr_tb;
         end
         if (drv_mode == MODE_LINE && line_credit < 22)
             line_credit += 10;
+
+        // 400GbE wire: 50 bytes a ns, each frame with preamble, gap and FCS
+        if (drv_mode == MODE_WIRE && drv_busy) begin
+            if (wire_budget > 0.0) begin
+                wire_credit += 50.0 * core_period();
+                wire_budget -= 50.0 * core_period();
+            end
+            if (wire_credit - wire_next > backlog_bytes)
+                backlog_bytes = wire_credit - wire_next;
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -721,6 +748,13 @@ module gfr_tb;
             offer = 0;
         if (offer && drv_mode == MODE_WORD_RATE && tokens == 0)
             offer = 0;
+        if (offer && drv_mode == MODE_WIRE && drv_beat == 0) begin
+            wire_next = frame_bytes(drv_frame) + WIRE_EXTRA;
+            if (wire_credit < wire_next)
+                offer = 0;
+            else
+                wire_credit -= wire_next;
+        end
         if (offer && drv_mode == MODE_LINE && drv_beat == 0) begin
             if (line_credit < 22)
                 offer = 0;
@@ -745,12 +779,14 @@ module gfr_tb;
         first = -1;
         last = -1;
         seg_beats_left = 0;
+        wire_budget = 0.0;
         for (int f = 0; f < frame_count; f++) begin
             if (frame_seg(f) == seg) begin
                 if (first < 0)
                     first = f;
                 last = f;
                 seg_beats_left += frame_beats(f);
+                wire_budget += frame_bytes(f) + WIRE_EXTRA;
             end
         end
         if (first < 0) begin
@@ -772,6 +808,8 @@ module gfr_tb;
         token_phase = 0;
         token_budget = seg_beats_left;
         backlog_max = 0;
+        wire_credit = 0.0;
+        backlog_bytes = 0.0;
         drv_busy = 1;
     endtask
 
@@ -1578,18 +1616,22 @@ module gfr_tb;
 
     task automatic figure_reassembly(input int seg, input int expected, input int backlog_limit);
         real window;
+        real rate;
+        int backlog;
         window = reasm_last[seg] - send_first_time;
-        $display("FIGURE reassembly_datagrams_per_us %0.2f", window > 0.0 ? reasm_count[seg] * 1000.0 / window : 0.0);
-        $display("FIGURE mac_backlog_beats %0d", backlog_max);
-        $display("reassembly: %0d of %0d datagrams in %0.1f ns, MAC backlog peak %0d beats", reasm_count[seg],
-                 expected, window, backlog_max);
-        $display("s_axis took %0d beats in %0d cycles (%0.3f a cycle) against 0.667 offered", drv_beats_accepted,
+        rate = window > 0.0 ? reasm_count[seg] * 1000.0 / window : 0.0;
+        backlog = drv_mode == MODE_WIRE ? (backlog_bytes + 63.0) / 64.0 : backlog_max;
+        if (figure_name != "")
+            $display("FIGURE %s %0.2f", figure_name, rate);
+        $display("reassembly: %0d of %0d datagrams in %0.1f ns (%0.2f per us), MAC backlog peak %0d beats",
+                 reasm_count[seg], expected, window, rate, backlog);
+        $display("s_axis took %0d beats in %0d cycles (%0.3f a cycle)", drv_beats_accepted,
                  send_last_cycle - send_first_cycle + 1,
                  1.0 * drv_beats_accepted / (send_last_cycle - send_first_cycle + 1));
         if (reasm_count[seg] != expected)
             fail($sformatf("%0d of %0d datagrams reassembled at half line rate", reasm_count[seg], expected));
-        if (backlog_max > backlog_limit)
-            fail($sformatf("the MAC had to hold %0d beats at its word rate", backlog_max));
+        if (backlog > backlog_limit)
+            fail($sformatf("the MAC had to hold %0d beats at half line rate of fragments", backlog));
     endtask
 
     task automatic throughput(input int ideal, input int slack);
@@ -1646,7 +1688,10 @@ module gfr_tb;
                 OP_DUE: released[a] = 1;
                 OP_FIG_RATE: figure_rate(b, c);
                 OP_FIG_STATUS: figure_status(a == 0 ? "stash_peak" : "stash_peak_turnover");
-                OP_FIG_REASM: figure_reassembly(a, b, c);
+                OP_FIG_REASM: begin
+                    figure_name = d == 1 ? "reassembly_datagrams_per_us" : "";
+                    figure_reassembly(a, b, c);
+                end
                 OP_SNAPSHOT: snapshot(b, c);
                 OP_REC_RANGE: record_range(b, c, d);
                 OP_SWEEP_CP: sweep_cp(a, b / 1000.0, c, d);
@@ -1663,6 +1708,12 @@ module gfr_tb;
                     if (drv_beats_accepted != 0)
                         fail($sformatf("s_axis accepted %0d beats while the rate-switch hold was on",
                                        drv_beats_accepted));
+                end
+                OP_BACKLOG: begin
+                    $display("wire-rate segment: MAC backlog peak %0.0f bytes, s_axis took %0d beats in %0d cycles",
+                             backlog_bytes, drv_beats_accepted, send_last_cycle - send_first_cycle + 1);
+                    if (backlog_bytes > b)
+                        fail($sformatf("the MAC had to hold %0.0f bytes at the 400GbE wire rate", backlog_bytes));
                 end
                 default: fail($sformatf("unknown script operation %0d", code));
             endcase

@@ -53,11 +53,13 @@ OP_SWEEP_REG = 21
 OP_RANGE = 22
 OP_THROUGHPUT = 23
 OP_NO_ACCEPT = 24
+OP_BACKLOG = 25
 
 MODE_SATURATE = 0
 MODE_GAPS = 1
 MODE_WORD_RATE = 2
 MODE_LINE = 3
+MODE_WIRE = 4
 
 RESET_CORE = 1
 RESET_CP = 2
@@ -1223,40 +1225,45 @@ def case_frag():
     case.check_counters()
     case.check_status()
 
-    # Half line rate of fragments, the rest small G-PDUs, at the word rate
-    datagrams = 0
-    fill_beats = 0
-    frag_beats = 0
-    for k in range(36):
-        teid = table[k % 16][0]
-        count = rng.choice((2, 2, 3, 4))
-        size = rng.choice((130, 400, 1000, 1480)) * count // 2
-        if k % 2:
-            datagram = inner_datagram(rng, max(size, 128))
-            pieces = fragments(datagram, split(len(datagram) - 20, count, rng))
-            frames_in = [gpdu(rng, teid, piece, vlans=[]) for piece in pieces]
-        else:
-            inner = inner_ipv4(rng, max(size, 128))
-            frames_in = outer_fragments(rng, teid, inner, count, vlans=[], minimum=48)
-        for frame in frames_in:
-            case.send(3, frame)
-            frag_beats += -(-len(frame) // 64)
-            while fill_beats < frag_beats:
-                small = gpdu(rng, rng.choice(table)[0], inner_any(rng, rng.randrange(20, 78)), vlans=[])
-                case.send(3, small)
-                fill_beats += -(-len(small) // 64)
-        datagrams += 1
-    case.op(OP_SEND, 3, MODE_WORD_RATE)
-    case.op(OP_WAIT_SENT)
-    case.op(OP_DRAIN, 64)
-    case.op(OP_FIG_REASM, 3, datagrams, 64)
+    # Half line rate of fragments, the rest 70-byte G-PDUs, at the 400GbE wire rate
+    def half_line(seg, frame_size, datagrams, inner_level=False):
+        wire_fragments = 0
+        wire_fill = 0
+        for k in range(datagrams):
+            teid = table[k % 16][0]
+            payload = frame_size - 14 - 20
+            if inner_level:
+                piece = (payload - 36) // 8 * 8
+                datagram = inner_datagram(rng, 20 + 2 * piece)
+                pieces = fragments(datagram, [piece, piece])
+                frames_in = [gpdu(rng, teid, piece, vlans=[]) for piece in pieces]
+            else:
+                inner = inner_ipv4(rng, 2 * payload - 16)
+                frames_in = outer_fragments(rng, teid, inner, [payload, payload], vlans=[])
+            for frame in frames_in:
+                assert frame_size - 8 <= len(frame) <= frame_size, len(frame)
+                case.send(seg, frame)
+                wire_fragments += len(frame) + 24
+                while wire_fill < wire_fragments:
+                    small = gpdu(rng, rng.choice(table)[0], inner_ipv4(rng, 20), vlans=[])
+                    assert len(small) == 70
+                    case.send(seg, small)
+                    wire_fill += len(small) + 24
+        case.op(OP_SEND, seg, MODE_WIRE)
+        case.op(OP_WAIT_SENT)
+        case.op(OP_DRAIN, 64)
+        case.op(OP_FIG_REASM, seg, datagrams, 64, 1 if frame_size == 1514 and not inner_level else 0)
+
+    half_line(3, 1514, 12)
+    half_line(4, 130, 24)
+    half_line(5, 1514, 12, inner_level=True)
     case.check_status()
 
     # Timeout, with TIMEOUT 3 and then 0 (one unit)
     for units, written in ((3, 3), (1, 0)):
         case.op(OP_WRITE, 0, gm.REG_TIMEOUT, written)
         case.read(gm.REG_TIMEOUT, written)
-        seg = 5 + units
+        seg = 20 + units
         datagram = inner_datagram(rng, 500)
         pieces = fragments(datagram, split(480, 3, rng))
         first, _ = case.send(seg, gpdu(rng, table[20][0], pieces[0], vlans=[]), expect=expect_nothing)
@@ -1356,6 +1363,16 @@ def case_spacing():
     case.op(OP_SEND, 1, MODE_SATURATE, 0)
     case.op(OP_WAIT_SENT)
     case.op(OP_THROUGHPUT, 0, ideal, 4)
+    case.op(OP_DRAIN, 64)
+
+    # Smallest G-PDUs at the 400GbE wire rate, one every 2.2 cycles: ready stays high
+    for k in range(500):
+        small = gpdu(rng, table[k % 8][0], inner_ipv4(rng, 20), vlans=[])
+        assert len(small) == 70
+        case.send(2, small)
+    case.op(OP_SEND, 2, MODE_WIRE)
+    case.op(OP_WAIT_SENT)
+    case.op(OP_BACKLOG, 0, 2 * 94)
     case.op(OP_DRAIN, 64)
     case.check_counters()
     case.check_records([sub for _, sub in table])
