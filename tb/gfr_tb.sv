@@ -328,6 +328,7 @@ module gfr_tb;
     bit     fire_request;
     int     fire_mask;
     bit     fire_mid_packet;
+    bit     fire_open_output;
     bit     fire_done;
 
     // Register host
@@ -576,6 +577,7 @@ module gfr_tb;
         fire_request = 0;
         fire_mask = 0;
         fire_mid_packet = 0;
+        fire_open_output = 0;
         fire_done = 0;
         reg_abort = 0;
         reg_busy = 0;
@@ -628,7 +630,7 @@ module gfr_tb;
 
         // Core reset at a beat boundary, with nothing about to transfer
         if (fire_request && !(s_axis_tvalid && !accepted && s_axis_tready)) begin
-            if (!fire_mid_packet || (drv_busy && drv_beat > 0)) begin
+            if (!fire_mid_packet || (drv_busy && drv_beat > 0 && (!fire_open_output || out_count > 0))) begin
                 fire_resets(fire_mask);
                 fire_request = 0;
                 fire_done = 1;
@@ -1074,6 +1076,8 @@ module gfr_tb;
         lost = 0;
         if (out_count != 0)
             fail($sformatf("m_axis stopped inside a packet after %0d beats", out_count));
+        if (truncated_expected)
+            fail("a packet open on m_axis at a core reset was never closed by a TRUNCATED beat");
         for (int j = 0; j < packet_count; j++) begin
             if (matched[j] == 0 && packet_due(j) && frame_state[packet_src(j)] == 2 && !packet_lossable(j)) begin
                 lost++;
@@ -1415,7 +1419,8 @@ module gfr_tb;
         // Assert
         if (mask & RESET_CORE) begin
             fire_mask = mask;
-            fire_mid_packet = mode == 1;
+            fire_mid_packet = mode == 1 || mode == 3;
+            fire_open_output = mode == 3;
             fire_done = 0;
             fire_request = 1;
             wait (fire_done);
