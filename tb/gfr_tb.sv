@@ -1726,6 +1726,23 @@ module gfr_tb;
         fail("script has no end");
     endtask
 
+    function automatic string purpose(input string name);
+        case (name)
+            "workload":    return "one-beat G-PDUs back to back, beat and packet rate, output in order";
+            "mixed":       return "every class and header form, MAC errors, exact counters and records";
+            "rate":        return "R400 to R200 and back with traffic paused, hold until RESUME, core reset in the hold";
+            "cp":          return "1,024 tunnels, turnover, duplicates, stash, events racing lookups in R400 and R200";
+            "records":     return "one subscriber and a shared record word at one packet every two cycles, reads mid-traffic";
+            "resets_r400": return "each reset alone in mid-traffic in R400, first accesses after release";
+            "resets_r200": return "each reset alone in mid-traffic in R200, first accesses after release";
+            "reset_len":   return "100 ns resets from random states, power-on from R200, reset edges across crossings";
+            "frag":        return "reassembly in and out of order, half line rate, timeout, overlap, nine pieces, no context";
+            "spacing":     return "one-beat frames back to back and before G-PDUs, smallest G-PDUs at wire rate";
+            "replay":      return "one-beat pieces replayed between G-PDUs, rate switch with a replay pending";
+            default:       return "case files given by +test";
+        endcase
+    endfunction
+
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
@@ -1772,6 +1789,7 @@ module gfr_tb;
         run_script();
         drain(16);
 
+        $display("run %s: %s", test_name, purpose(test_name));
         $display("checked: %0d packets matched (%0d free order, %0d racing events, %0d timed), %0d register reads,",
                  matched_total, matched_free, matched_race, matched_timed, reads_checked);
         $display("         %0d events, %0d resets, %0d core cycles, %0.1f us", event_count, resets_fired, cycle,

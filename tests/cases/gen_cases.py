@@ -1335,6 +1335,12 @@ def case_frag():
     case.send(13, outer[0], expect=expect_nothing)
     case.send(13, outer[2], expect=expect_nothing)
     case.send(13, outer[1], 1)
+
+    # Short piece: the frame ends before the inner total length
+    datagram = inner_datagram(rng, 400)
+    pieces = fragments(datagram, [200, 180])
+    case.send(13, gpdu(rng, table[27][0], pieces[0], vlans=[]), expect=expect_nothing)
+    case.send(13, gpdu(rng, table[27][0], pieces[1], vlans=[])[:-16])
     case.run_traffic(13)
     case.check_counters()
     case.check_status()
