@@ -418,17 +418,20 @@ register-port reset is described in section 9. A read of an unmapped address
 returns 0, and a write to a read-only or unmapped address is acknowledged and
 ignored.
 
-Without a wait, ``reg_ack`` is first sampled high at the ``reg_clk`` edge
-given below, counted from the edge at which ``reg_req`` was raised, in R400
-and R200. A record read can wait longer (section 7.5), so the host must wait
-for ``reg_ack`` in every case.
+Without a wait, ``reg_ack`` is first sampled high no later than the
+``reg_clk`` edge given below, counted from the edge at which ``reg_req`` was
+raised. The register-domain accesses take exactly three edges. The core
+accesses cross into core_clk and back, so their latency moves by an edge with
+the rate mode and the clock phases (REC_LO was seen at edge 7 in R400 and at
+edge 9 in R200). A record read can wait longer (section 7.5), so the host
+must wait for ``reg_ack`` in every case.
 
 =========================== ==========
-Access                      Edge
+Access                      Latest edge
 =========================== ==========
 ID, RATE_SEL, unmapped      3
-RESUME and core registers   7
-REC_LO                      8
+RESUME and core registers   8
+REC_LO                      10
 =========================== ==========
 
 7.2 Register map

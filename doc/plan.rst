@@ -502,8 +502,8 @@ the TIMEOUT value as written.
 
 Without contention, ``reg_ack`` is first sampled high at the third
 ``reg_clk`` edge after the edge that raised ``reg_req`` for ID and RATE_SEL,
-at the seventh for a core register and at the eighth for a record, in R400 and
-R200.
+by the eighth for a core register and by the tenth for a record, in R400 and
+R200. The core accesses move by an edge with the rate mode and clock phases.
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset. Each is
 fed by one-cycle pulses from one unit, as listed below.

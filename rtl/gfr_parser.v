@@ -44,7 +44,7 @@ module gfr_parser (
     localparam LINK_W        = 12;
 
     // The QFI is the low six bits of this byte of the QFI container
-    localparam QFI_BYTE      = 1;
+    localparam QFI_BYTE      = 2;
 
     // Slots resolved in each of the three chain stages
     localparam CHAIN_A_LOW  = 13;

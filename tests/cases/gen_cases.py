@@ -458,14 +458,16 @@ def case_workload():
         case.create(0, teid, sub)
     case.load(0)
 
+    # Smallest G-PDU with an inner IPv4/UDP packet: 78 bytes, two beats, so
+    # one beat a cycle is one packet every two cycles.
     for index in range(3000):
         teid = table[index % len(table)][0]
-        frame = min_gpdu(rng, teid, 14)
-        assert len(frame) == 64
+        frame = gpdu(rng, teid, inner_ipv4(rng, 28, proto=17), vlans=[], gtp={})
+        assert len(frame) == 78
         case.send(1, frame)
     case.op(OP_SEND, 1, MODE_SATURATE, 200)
     case.op(OP_WAIT_SENT)
-    case.op(OP_FIG_RATE, 0, 200, 200)
+    case.op(OP_FIG_RATE, 0, 200, 100)
     case.op(OP_DRAIN, 64)
     case.check_counters()
     case.check_records(sorted({sub for _, sub in table})[:16])

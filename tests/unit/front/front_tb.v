@@ -347,8 +347,9 @@ module front_tb;
                 if (b_gtp_flags[2]) begin
                     for (index = 0; index < b_ext_count; index = index + 1) begin
                         put8(b_ext_len[index]);
+                        put8(8'hEE);
                         put8(b_ext_type[index] == 8'h85 ? b_ext_qfi[index] : 8'hEE);
-                        for (fill = 2; fill < 4 * b_ext_len[index] - 1; fill = fill + 1)
+                        for (fill = 3; fill < 4 * b_ext_len[index] - 1; fill = fill + 1)
                             put8(8'hA0 + fill);
                         put8(index + 1 < b_ext_count ? b_ext_type[index + 1] : 0);
                     end
