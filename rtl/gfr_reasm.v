@@ -106,12 +106,14 @@ module gfr_reasm #(
         end
     endfunction
 
-    localparam NC        = REASM_CONTEXTS;
-    localparam CW        = clog2(NC);
-    localparam NP        = NC * 8;
-    localparam KW        = 121;
-    localparam PIECE_W   = 43;
-    localparam MAX_SLEN  = 16'd16384;
+    localparam NC           = REASM_CONTEXTS;
+    localparam CW           = clog2(NC);
+    localparam NP           = NC * 8;
+    localparam KW           = 121;
+    localparam PIECE_W      = 43;
+    localparam MAX_SLEN     = 16'd16384;
+    localparam REPLAY_DEPTH = 24;
+    localparam STARVE_PART  = 6'd63;
 
     // ------------------------------------------------------------------------
     // Context table
@@ -493,6 +495,8 @@ module gfr_reasm #(
     wire [511:0]       buf_rdata;
     wire               eng_req;
     wire               eng_grant;
+    wire               rp_pop;
+    wire               eng_part;
     wire               rp_valid;
     wire [511:0]       rp_data;
     wire [63:0]        rp_keep;
@@ -547,7 +551,8 @@ module gfr_reasm #(
     end
 
     gfr_reasm_replay #(
-        .CONTEXTS (NC)
+        .CONTEXTS (NC),
+        .DEPTH    (REPLAY_DEPTH)
     ) u_replay (
         .clk          (clk),
         .rst          (rst),
@@ -575,7 +580,8 @@ module gfr_reasm #(
         .read_addr    (eng_read_addr),
         .read_data    (buf_rdata),
         .req          (eng_req),
-        .grant        (eng_grant),
+        .req_part     (eng_part),
+        .pop          (rp_pop),
         .rp_valid     (rp_valid),
         .rp_data      (rp_data),
         .rp_keep      (rp_keep),
@@ -785,54 +791,68 @@ module gfr_reasm #(
     wire [SKID_W-1:0] b_entry    = {b_data, b_keep, b_sop, b_eop, b_err, p_lookup, b_out_teid, b_out_qfi, p_flags};
 
     reg  [SKID_W-1:0] skid;
+    reg  [SKID_W-1:0] skid_second;
     reg               skid_full;
+    reg               skid_both;
     reg               owner_replay;
     reg               main_open;
     reg               fragment_end;
-    reg  [3:0]        starve;
+    reg  [5:0]        starve;
 
     wire              main_valid = skid_full | b_pass;
     wire [SKID_W-1:0] main_entry = skid_full ? skid : b_entry;
     wire              main_sop   = main_entry[SKID_W-577];
     wire              main_eop   = main_entry[SKID_W-578];
     wire              main_go    = ~owner_replay & main_valid & ~(main_sop & out_valid & out_sop);
-    assign eng_grant             = eng_req & ~owner_replay & ~skid_full & ~b_pass & ~main_open;
 
-    // The hold is raised from a pass-through beat accepted while the replay
-    // owns the merge, so at most that one beat reaches the skid.
+    // A packet longer than the replay queue gets the merge while a fragment
+    // is being stored or the input is idle, so that its beats leave during
+    // stores rather than in front of pass-through packets. After STARVE_PART
+    // cycles it takes the next packet boundary.
+    wire              eng_want   = eng_req | eng_part;
+    wire              starved    = eng_req ? (starve >= 6'd15) : (starve == STARVE_PART);
+    assign eng_grant             = eng_want & (eng_req | (b_valid & p_store) | ~(b_valid | in_valid) | starved) &
+                                   ~owner_replay & ~skid_full & ~b_pass & ~main_open;
+
+    // The hold rises in the cycle after a beat enters the skid, so one more
+    // beat can follow it there. Stored fragments keep moving while the replay
+    // owns the merge.
     wire              skid_pop   = main_go & skid_full;
     wire              skid_push  = b_pass & ~(main_go & ~skid_full);
-    wire              skid_next  = (skid_full & ~skid_pop) | skid_push;
-    wire              owner_next = eng_grant | (owner_replay & ~(rp_valid & rp_eop));
-    wire              hold_main  = owner_next & accept & (in_sop | ~p_store);
+    wire              skid_next  = skid_both | (skid_full & ~skid_pop) | skid_push;
+    wire              both_next  = skid_both ? ~skid_pop | skid_push : skid_full & ~skid_pop & skid_push;
+    assign rp_pop                = owner_replay & rp_valid & ~(rp_sop & out_valid & out_sop);
+    wire              owner_next = eng_grant | (owner_replay & ~(rp_pop & rp_eop));
     wire              frag_eop   = accept & in_eop & (in_sop ? a_frag : p_frag);
     wire              open_next  = accept ? ~in_eop : in_packet;
-    wire              hold_next  = hold_main | skid_next | frag_eop | fragment_end | ((starve == 4'hF) & ~open_next);
+    wire              hold_next  = skid_next | frag_eop | fragment_end | (starved & ~open_next);
 
     always @(posedge clk) begin
         if (rst) begin
             skid_full    <= 1'b0;
+            skid_both    <= 1'b0;
             owner_replay <= 1'b0;
             main_open    <= 1'b0;
             head_hold    <= 1'b0;
             fragment_end <= 1'b0;
-            starve       <= 4'd0;
+            starve       <= 6'd0;
             out_valid    <= 1'b0;
             out_sop      <= 1'b0;
             out_eop      <= 1'b0;
         end else begin
             skid_full    <= skid_next;
+            skid_both    <= both_next;
             owner_replay <= owner_next;
             head_hold    <= hold_next;
             fragment_end <= frag_eop & in_sop;
             if (main_go)
                 main_open <= ~main_eop;
-            if (eng_req & ~eng_grant & (starve != 4'hF))
-                starve <= starve + 4'd1;
-            else if (~eng_req)
-                starve <= 4'd0;
+            if (eng_want & ~eng_grant & (starve != 6'h3F))
+                starve <= starve + 6'd1;
+            else if (~eng_want)
+                starve <= 6'd0;
             if (owner_replay) begin
-                out_valid <= rp_valid;
+                out_valid <= rp_pop;
                 out_sop   <= rp_sop;
                 out_eop   <= rp_eop;
             end else begin
@@ -844,8 +864,12 @@ module gfr_reasm #(
     end
 
     always @(posedge clk) begin
-        if (skid_push)
+        if (skid_pop)
+            skid <= skid_both ? skid_second : b_entry;
+        else if (skid_push & ~skid_full)
             skid <= b_entry;
+        if (skid_push & (skid_both | (skid_full & ~skid_pop)))
+            skid_second <= b_entry;
         if (owner_replay) begin
             out_data   <= rp_data;
             out_keep   <= rp_keep;
@@ -918,14 +942,12 @@ module gfr_reasm #(
                 else $error("gfr_reasm: input packets start less than 2 cycles apart");
             assert (~(out_valid & out_sop & out_sop_last))
                 else $error("gfr_reasm: output packets start less than 2 cycles apart");
-            assert (~(skid_push & skid_full & ~skid_pop))
+            assert (~(skid_push & skid_both & ~skid_pop))
                 else $error("gfr_reasm: merge skid overflow");
             assert (~(b_write & eng_read))
                 else $error("gfr_reasm: buffer write and replay read in one cycle");
             assert (~(b_pop & ~chunk_free[free_first]))
                 else $error("gfr_reasm: chunk taken twice");
-            assert (~(rp_valid & ~owner_replay))
-                else $error("gfr_reasm: replay beat without the merge");
         end
     end
 

@@ -1,9 +1,10 @@
 // ============================================================================
-// gfr_reasm_replay.v : replay engine and piece concatenation
+// gfr_reasm_replay.v : replay engine, piece concatenation, output queue
 // ============================================================================
 
 module gfr_reasm_replay #(
-    parameter CONTEXTS = 16
+    parameter CONTEXTS = 16,
+    parameter DEPTH    = 16
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -35,17 +36,18 @@ module gfr_reasm_replay #(
     input  wire [511:0]        read_data,
 
     output wire                req,
-    input  wire                grant,
+    output wire                req_part,
+    input  wire                pop,
     output wire                rp_valid,
     output wire [511:0]        rp_data,
     output wire [63:0]         rp_keep,
     output wire                rp_sop,
     output wire                rp_eop,
     output wire                rp_err,
-    output reg                 rp_lookup,
-    output reg  [31:0]         rp_teid,
-    output reg  [5:0]          rp_qfi,
-    output reg  [15:0]         rp_flags,
+    output wire                rp_lookup,
+    output wire [31:0]         rp_teid,
+    output wire [5:0]          rp_qfi,
+    output wire [15:0]         rp_flags,
     output wire                busy
 );
 
@@ -70,25 +72,41 @@ module gfr_reasm_replay #(
         end
     endfunction
 
-    localparam S_IDLE   = 5'd0;
-    localparam S_TAKE   = 5'd1;
-    localparam S_PREP   = 5'd2;
-    localparam S_PREP2  = 5'd3;
-    localparam S_WALK   = 5'd4;
-    localparam S_CHECK  = 5'd5;
-    localparam S_PATCH1 = 5'd6;
-    localparam S_PATCH2 = 5'd7;
-    localparam S_PATCH3 = 5'd8;
-    localparam S_PIECES = 5'd9;
-    localparam S_REQ    = 5'd10;
-    localparam S_SEG    = 5'd11;
-    localparam S_SEG2   = 5'd12;
-    localparam S_BEAT   = 5'd13;
-    localparam S_FLUSH  = 5'd14;
-    localparam S_NEXT   = 5'd15;
-    localparam S_DRAIN  = 5'd16;
+    function automatic integer clog2;
+        input integer value;
+        integer n;
+        begin
+            clog2 = 1;
+            for (n = 2; n < value; n = n * 2)
+                clog2 = clog2 + 1;
+        end
+    endfunction
 
-    reg [4:0] state;
+    localparam AW      = clog2(DEPTH);
+    localparam META_W  = 43;
+    localparam ENTRY_W = 512 + 7 + 1 + META_W;
+
+    localparam S_IDLE   = 4'd0;
+    localparam S_TAKE   = 4'd1;
+    localparam S_PREP   = 4'd2;
+    localparam S_PREP2  = 4'd3;
+    localparam S_WALK   = 4'd4;
+    localparam S_CHECK  = 4'd5;
+    localparam S_PATCH1 = 4'd6;
+    localparam S_PATCH2 = 4'd7;
+    localparam S_PATCH3 = 4'd8;
+    localparam S_PIECES = 4'd9;
+    localparam S_HAND   = 4'd10;
+
+    localparam T_IDLE   = 3'd0;
+    localparam T_SEG    = 3'd1;
+    localparam T_SEG2   = 3'd2;
+    localparam T_BEAT   = 3'd3;
+    localparam T_FLUSH  = 3'd4;
+    localparam T_NEXT   = 3'd5;
+
+    reg [3:0] state;
+    reg [2:0] beat_state;
 
     // ------------------------------------------------------------------------
     // Context choice, round robin
@@ -99,11 +117,9 @@ module gfr_reasm_replay #(
     wire [CONTEXTS-1:0] pick    = pool & (~pool + {{(CONTEXTS-1){1'b0}}, 1'b1});
 
     assign take = (state == S_TAKE);
-    assign busy = (state != S_IDLE);
-    assign req  = (state == S_REQ);
 
     // ------------------------------------------------------------------------
-    // Context copy
+    // Context copy for the order check
     // ------------------------------------------------------------------------
     reg          e_inner;
     reg  [31:0]  e_teid;
@@ -123,13 +139,14 @@ module gfr_reasm_replay #(
     reg  [14:0]  e_flen  [0:7];
     reg  [7:0]   e_empty;
     reg  [16:0]  e_end   [0:7];
+    reg  [META_W-1:0] e_meta;
 
     // ------------------------------------------------------------------------
     // Offset order
     // ------------------------------------------------------------------------
     reg  [2:0]   order [0:7];
     reg  [7:0]   used;
-    reg  [3:0]   k;
+    reg  [3:0]   step;
     reg  [16:0]  cursor;
     reg  [6:0]   first_hdr;
     reg  [15:0]  new_tl;
@@ -152,6 +169,27 @@ module gfr_reasm_replay #(
     wire walk_fail = ~(|hit) | e_empty[hit_index];
 
     // ------------------------------------------------------------------------
+    // Context copy for the beat sequencer
+    // ------------------------------------------------------------------------
+    reg          s_inner;
+    reg          s_complete;
+    reg  [3:0]   s_count;
+    reg  [6:0]   s_rhdr;
+    reg  [15:0]  s_tl;
+    reg  [15:0]  s_hc;
+    reg  [1:0]   s_flags;
+    reg  [2:0]   s_order [0:7];
+    reg  [14:0]  s_len   [0:7];
+    reg  [6:0]   s_hdr   [0:7];
+    reg  [6:0]   s_chunk [0:7];
+    reg  [7:0]   s_err;
+    reg  [META_W-1:0] s_meta;
+
+    // Output queue space, counting beats still in the read pipeline
+    reg  [AW:0]  level;
+    wire         room = (level < DEPTH);
+
+    // ------------------------------------------------------------------------
     // Segment and beat sequencing
     // ------------------------------------------------------------------------
     reg  [6:0]   seg_skip;
@@ -165,13 +203,13 @@ module gfr_reasm_replay #(
     reg  [5:0]   fill;
     reg          sop_pending;
     reg          patch_pending;
-    reg  [2:0]   drain;
+    reg  [3:0]   k;
 
-    wire [2:0]   slot        = e_complete ? order[k[2:0]] : k[2:0];
-    wire [6:0]   slot_skip   = ~e_complete ? 7'd0 :
-                               (k != 4'd0) ? e_hdr[slot] :
-                               e_inner ? 7'd0 : e_rhdr;
-    wire [14:0]  slot_len_m1 = e_len[slot] - 15'd1;
+    wire [2:0]   slot        = s_complete ? s_order[k[2:0]] : k[2:0];
+    wire [6:0]   slot_skip   = ~s_complete ? 7'd0 :
+                               (k != 4'd0) ? s_hdr[slot] :
+                               s_inner ? 7'd0 : s_rhdr;
+    wire [14:0]  slot_len_m1 = s_len[slot] - 15'd1;
 
     // Byte range of the current beat, set up one beat ahead
     reg  [5:0]   beat_lo;
@@ -186,48 +224,25 @@ module gfr_reasm_replay #(
     wire         beat_end    = beat_final & ~beat_flush;
     wire         beat_emit   = beat_full | beat_end;
     wire [5:0]   beat_rot    = fill - beat_lo;
-    wire         beat_issue  = (state == S_BEAT) & ~read_block;
+    wire         beat_issue  = (beat_state == T_BEAT) & ~read_block & room;
+    wire         flush_issue = (beat_state == T_FLUSH) & room;
+    wire         more_pieces = ~s_complete & (k + 4'd1 < s_count);
+    wire         stream_free = (beat_state == T_IDLE) | ((beat_state == T_NEXT) & ~more_pieces);
+    wire         handover    = (state == S_HAND) & stream_free;
 
     assign next_addr = chunk;
 
     // ------------------------------------------------------------------------
-    // Sequencer
+    // Order check and header patch
     // ------------------------------------------------------------------------
-    reg          t1_valid;
-    reg          t1_read;
-    reg  [4:0]   t1_rot;
-    reg  [4:0]   t1_fill;
-    reg  [6:0]   t1_count;
-    reg  [6:0]   t1_keep;
-    reg          t1_full;
-    reg          t1_end;
-    reg          t1_sop;
-    reg          t1_err;
-    reg          t1_patch;
-
     integer      i;
 
     always @(posedge clk) begin
         if (rst) begin
-            state         <= S_IDLE;
-            sel           <= {CONTEXTS{1'b0}};
-            last_sel      <= {CONTEXTS{1'b0}};
-            t1_valid      <= 1'b0;
-            read          <= 1'b0;
-            free          <= 1'b0;
-            sop_pending   <= 1'b0;
-            patch_pending <= 1'b0;
-            fill          <= 6'd0;
-            k             <= 4'd0;
-            drain         <= 3'd0;
-            rp_lookup     <= 1'b0;
-            rp_teid       <= 32'd0;
-            rp_qfi        <= 6'd0;
-            rp_flags      <= 16'd0;
+            state    <= S_IDLE;
+            sel      <= {CONTEXTS{1'b0}};
+            last_sel <= {CONTEXTS{1'b0}};
         end else begin
-            t1_valid <= 1'b0;
-            read     <= 1'b0;
-            free     <= 1'b0;
             case (state)
                 S_IDLE: begin
                     if ((|ready) & ~replay_block) begin
@@ -247,7 +262,7 @@ module gfr_reasm_replay #(
                 end
 
                 S_PREP2: begin
-                    k      <= 4'd0;
+                    step   <= 4'd0;
                     used   <= 8'd0;
                     cursor <= 17'd0;
                     state  <= e_complete ? S_WALK : S_PIECES;
@@ -257,13 +272,13 @@ module gfr_reasm_replay #(
                     if (walk_fail) begin
                         state <= S_PIECES;
                     end else begin
-                        order[k[2:0]]   <= hit_index;
-                        used[hit_index] <= 1'b1;
-                        cursor          <= e_end[hit_index];
-                        k               <= k + 4'd1;
-                        if (k == 4'd0)
+                        order[step[2:0]] <= hit_index;
+                        used[hit_index]  <= 1'b1;
+                        cursor           <= e_end[hit_index];
+                        step             <= step + 4'd1;
+                        if (step == 4'd0)
                             first_hdr <= e_hdr[hit_index];
-                        if (k + 4'd1 == e_count)
+                        if (step + 4'd1 == e_count)
                             state <= S_CHECK;
                     end
                 end
@@ -283,68 +298,140 @@ module gfr_reasm_replay #(
                 end
 
                 S_PATCH3: begin
-                    new_hc    <= ~ones_add(csum_part, {e_flags, 14'd0});
-                    k         <= 4'd0;
-                    rp_lookup <= 1'b1;
-                    rp_teid   <= e_teid;
-                    rp_qfi    <= e_qfi;
-                    rp_flags  <= 16'd0;
-                    rp_flags[F_REASSEMBLED] <= 1'b1;
-                    rp_flags[F_INNER_FRAG]  <= ~e_inner & e_ifrag;
-                    state     <= S_REQ;
+                    new_hc <= ~ones_add(csum_part, {e_flags, 14'd0});
+                    e_meta <= {1'b1, e_teid, e_qfi, 1'b1, 1'b0, ~e_inner & e_ifrag, 1'b0};
+                    state  <= S_HAND;
                 end
 
                 S_PIECES: begin
                     e_complete <= 1'b0;
-                    k          <= 4'd0;
-                    rp_lookup  <= e_inner;
-                    rp_teid    <= e_inner ? e_teid : 32'd0;
-                    rp_qfi     <= e_inner ? e_qfi : 6'd0;
-                    rp_flags   <= 16'd0;
-                    rp_flags[F_FRAG_REPLAY] <= 1'b1;
-                    rp_flags[F_INNER_FRAG]  <= e_inner;
-                    rp_flags[F_OUTER_FRAG]  <= ~e_inner;
-                    state      <= S_REQ;
+                    e_meta     <= {e_inner, e_inner ? e_teid : 32'd0, e_inner ? e_qfi : 6'd0,
+                                   1'b0, 1'b1, e_inner, ~e_inner};
+                    state      <= S_HAND;
                 end
 
-                S_REQ: begin
-                    if (grant) begin
-                        sop_pending <= 1'b1;
-                        fill        <= 6'd0;
-                        state       <= S_SEG;
-                    end
+                S_HAND: begin
+                    if (stream_free)
+                        state <= S_IDLE;
                 end
 
-                S_SEG: begin
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == S_TAKE) begin
+            e_inner    <= rec_inner;
+            e_teid     <= rec_teid;
+            e_qfi      <= rec_qfi;
+            e_ifrag    <= rec_ifrag;
+            e_count    <= rec_count;
+            e_total    <= rec_total;
+            e_rhdr     <= rec_rhdr;
+            e_csum     <= rec_csum;
+            e_flags    <= rec_flags;
+            for (i = 0; i < 8; i = i + 1) begin
+                e_start[i] <= rec_pieces[i*43 +: 13];
+                e_len[i]   <= rec_pieces[i*43+13 +: 15];
+                e_hdr[i]   <= rec_pieces[i*43+28 +: 7];
+                e_chunk[i] <= rec_pieces[i*43+35 +: 7];
+                e_err[i]   <= rec_pieces[i*43+42];
+            end
+        end
+        if (state == S_PREP) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                e_flen[i]  <= e_len[i] - {8'd0, e_hdr[i]};
+                e_empty[i] <= (e_len[i] <= {8'd0, e_hdr[i]});
+            end
+        end
+        if (state == S_PREP2) begin
+            for (i = 0; i < 8; i = i + 1)
+                e_end[i] <= {1'b0, e_start[i], 3'd0} + {2'd0, e_flen[i]};
+        end
+        if (handover) begin
+            s_inner    <= e_inner;
+            s_complete <= e_complete;
+            s_count    <= e_count;
+            s_rhdr     <= e_rhdr;
+            s_tl       <= new_tl;
+            s_hc       <= new_hc;
+            s_flags    <= e_flags;
+            s_err      <= e_err;
+            s_meta     <= e_meta;
+            for (i = 0; i < 8; i = i + 1) begin
+                s_order[i] <= order[i];
+                s_len[i]   <= e_len[i];
+                s_hdr[i]   <= e_hdr[i];
+                s_chunk[i] <= e_chunk[i];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat sequencer
+    // ------------------------------------------------------------------------
+    reg          t1_valid;
+    reg          t1_read;
+    reg  [4:0]   t1_rot;
+    reg  [4:0]   t1_fill;
+    reg  [6:0]   t1_count;
+    reg  [6:0]   t1_keep;
+    reg          t1_full;
+    reg          t1_end;
+    reg          t1_sop;
+    reg          t1_err;
+    reg          t1_patch;
+    reg  [33:0]  t1_header;
+    reg  [META_W-1:0] t1_meta;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beat_state       <= T_IDLE;
+            t1_valid      <= 1'b0;
+            read          <= 1'b0;
+            free          <= 1'b0;
+            sop_pending   <= 1'b0;
+            patch_pending <= 1'b0;
+            fill          <= 6'd0;
+            k             <= 4'd0;
+        end else begin
+            t1_valid <= 1'b0;
+            read     <= 1'b0;
+            free     <= 1'b0;
+            case (beat_state)
+                T_SEG: begin
                     if (slot_len_m1 < {8'd0, slot_skip}) begin
                         // First outer piece that holds only headers
                         free       <= 1'b1;
-                        free_chunk <= e_chunk[slot];
+                        free_chunk <= s_chunk[slot];
                         k          <= k + 4'd1;
-                        state      <= S_SEG;
+                        beat_state    <= T_SEG;
                     end else begin
-                        state      <= S_SEG2;
+                        beat_state    <= T_SEG2;
                     end
                     seg_skip       <= slot_skip;
                     seg_last_beat  <= slot_len_m1[14:6];
                     seg_last_count <= {1'b0, slot_len_m1[5:0]} + 7'd1;
-                    seg_err        <= e_err[slot] & ~e_complete;
-                    seg_final      <= ~e_complete | (k + 4'd1 == e_count);
-                    patch_pending  <= e_complete & e_inner & (k == 4'd0);
+                    seg_err        <= s_err[slot] & ~s_complete;
+                    seg_final      <= ~s_complete | (k + 4'd1 == s_count);
+                    patch_pending  <= s_complete & s_inner & (k == 4'd0);
                     beat           <= {8'd0, slot_skip[6]};
-                    chunk          <= e_chunk[slot];
+                    chunk          <= s_chunk[slot];
                 end
 
-                S_SEG2: begin
+                T_SEG2: begin
                     beat_lo    <= seg_skip[5:0];
                     beats_left <= seg_last_beat - {8'd0, seg_skip[6]};
                     beat_last  <= (seg_last_beat == {8'd0, seg_skip[6]});
                     beat_count <= ((seg_last_beat == {8'd0, seg_skip[6]}) ? seg_last_count : 7'd64) -
                                   {1'b0, seg_skip[5:0]};
-                    state      <= S_BEAT;
+                    beat_state    <= T_BEAT;
                 end
 
-                S_BEAT: begin
+                T_BEAT: begin
                     if (beat_issue) begin
                         t1_valid      <= 1'b1;
                         t1_read       <= 1'b1;
@@ -380,86 +467,66 @@ module gfr_reasm_replay #(
                             fill <= beat_sum[5:0];
                         if (beat_last) begin
                             if (beat_flush) begin
-                                state <= S_FLUSH;
+                                beat_state <= T_FLUSH;
                             end else if (beat_final) begin
-                                state <= S_NEXT;
+                                beat_state <= T_NEXT;
                             end else begin
-                                k     <= k + 4'd1;
-                                state <= S_SEG;
+                                k       <= k + 4'd1;
+                                beat_state <= T_SEG;
                             end
                         end
                     end
                 end
 
-                S_FLUSH: begin
-                    t1_valid <= 1'b1;
-                    t1_read  <= 1'b0;
-                    t1_rot   <= 5'd0;
-                    t1_fill  <= 5'd0;
-                    t1_count <= 7'd0;
-                    t1_keep  <= {1'b0, fill};
-                    t1_full  <= 1'b0;
-                    t1_end   <= 1'b1;
-                    t1_sop   <= 1'b0;
-                    t1_err   <= seg_err;
-                    t1_patch <= 1'b0;
-                    fill     <= 6'd0;
-                    state    <= S_NEXT;
-                end
-
-                S_NEXT: begin
-                    if (~e_complete & (k + 4'd1 < e_count)) begin
-                        k     <= k + 4'd1;
-                        state <= S_REQ;
-                    end else begin
-                        drain <= 3'd7;
-                        state <= S_DRAIN;
+                T_FLUSH: begin
+                    if (flush_issue) begin
+                        t1_valid <= 1'b1;
+                        t1_read  <= 1'b0;
+                        t1_rot   <= 5'd0;
+                        t1_fill  <= 5'd0;
+                        t1_count <= 7'd0;
+                        t1_keep  <= {1'b0, fill};
+                        t1_full  <= 1'b0;
+                        t1_end   <= 1'b1;
+                        t1_sop   <= 1'b0;
+                        t1_err   <= seg_err;
+                        t1_patch <= 1'b0;
+                        fill     <= 6'd0;
+                        beat_state  <= T_NEXT;
                     end
                 end
 
-                S_DRAIN: begin
-                    drain <= drain - 3'd1;
-                    if (drain == 3'd0)
-                        state <= S_IDLE;
+                T_NEXT: begin
+                    if (more_pieces) begin
+                        k           <= k + 4'd1;
+                        sop_pending <= 1'b1;
+                        fill        <= 6'd0;
+                        beat_state     <= T_SEG;
+                    end else begin
+                        beat_state     <= T_IDLE;
+                    end
                 end
 
                 default: begin
-                    state <= S_IDLE;
+                    beat_state <= T_IDLE;
                 end
             endcase
+
+            // Next context, as the last one leaves the sequencer
+            if (handover) begin
+                k           <= 4'd0;
+                sop_pending <= 1'b1;
+                fill        <= 6'd0;
+                beat_state     <= T_SEG;
+            end
         end
     end
 
-    // Context copy and per-piece lengths
     always @(posedge clk) begin
         chunk_after <= next_chunk;
-        if (state == S_TAKE) begin
-            e_inner    <= rec_inner;
-            e_teid     <= rec_teid;
-            e_qfi      <= rec_qfi;
-            e_ifrag    <= rec_ifrag;
-            e_count    <= rec_count;
-            e_total    <= rec_total;
-            e_rhdr     <= rec_rhdr;
-            e_csum     <= rec_csum;
-            e_flags    <= rec_flags;
-            for (i = 0; i < 8; i = i + 1) begin
-                e_start[i] <= rec_pieces[i*43 +: 13];
-                e_len[i]   <= rec_pieces[i*43+13 +: 15];
-                e_hdr[i]   <= rec_pieces[i*43+28 +: 7];
-                e_chunk[i] <= rec_pieces[i*43+35 +: 7];
-                e_err[i]   <= rec_pieces[i*43+42];
-            end
-        end
-        if (state == S_PREP) begin
-            for (i = 0; i < 8; i = i + 1) begin
-                e_flen[i]  <= e_len[i] - {8'd0, e_hdr[i]};
-                e_empty[i] <= (e_len[i] <= {8'd0, e_hdr[i]});
-            end
-        end
-        if (state == S_PREP2) begin
-            for (i = 0; i < 8; i = i + 1)
-                e_end[i] <= {1'b0, e_start[i], 3'd0} + {2'd0, e_flen[i]};
+        if (beat_issue | flush_issue) begin
+            t1_header <= {s_flags, s_hc, s_tl};
+            t1_meta   <= s_meta;
         end
     end
 
@@ -477,6 +544,8 @@ module gfr_reasm_replay #(
     reg          t2_sop;
     reg          t2_err;
     reg          t2_patch;
+    reg  [33:0]  t2_header;
+    reg  [META_W-1:0] t2_meta;
 
     reg          t3_valid;
     reg          t3_read;
@@ -488,6 +557,8 @@ module gfr_reasm_replay #(
     reg          t3_sop;
     reg          t3_err;
     reg          t3_patch;
+    reg  [33:0]  t3_header;
+    reg  [META_W-1:0] t3_meta;
     reg  [511:0] t3_data;
     reg  [39:0]  t3_rot_lane;
 
@@ -509,6 +580,8 @@ module gfr_reasm_replay #(
         t2_sop      <= t1_sop;
         t2_err      <= t1_err;
         t2_patch    <= t1_patch;
+        t2_header   <= t1_header;
+        t2_meta     <= t1_meta;
         t3_read     <= t2_read;
         t3_fill     <= t2_fill;
         t3_count    <= t2_count;
@@ -518,6 +591,8 @@ module gfr_reasm_replay #(
         t3_sop      <= t2_sop;
         t3_err      <= t2_err;
         t3_patch    <= t2_patch;
+        t3_header   <= t2_header;
+        t3_meta     <= t2_meta;
         t3_data     <= read_data;
         t3_rot_lane <= {8{t2_rot}};
     end
@@ -528,12 +603,12 @@ module gfr_reasm_replay #(
     always @(*) begin
         patched = t3_data;
         if (t3_patch) begin
-            patched[23:16] = new_tl[15:8];
-            patched[31:24] = new_tl[7:0];
-            patched[55:48] = {e_flags, 6'd0};
+            patched[23:16] = t3_header[15:8];
+            patched[31:24] = t3_header[7:0];
+            patched[55:48] = {t3_header[33:32], 6'd0};
             patched[63:56] = 8'd0;
-            patched[87:80] = new_hc[15:8];
-            patched[95:88] = new_hc[7:0];
+            patched[87:80] = t3_header[31:24];
+            patched[95:88] = t3_header[23:16];
         end
     end
 
@@ -577,7 +652,8 @@ module gfr_reasm_replay #(
     reg          t4_err;
     reg  [511:0] t4_data;
     reg  [63:0]  t4_mask;
-    reg  [63:0]  t4_keep;
+    reg  [6:0]   t4_keep;
+    reg  [META_W-1:0] t4_meta;
     reg  [511:0] residue;
 
     always @(posedge clk) begin
@@ -591,7 +667,8 @@ module gfr_reasm_replay #(
         t4_err  <= t3_err;
         t4_data <= rotate_step[5];
         t4_mask <= mask_step[5] & ~below({1'b0, t3_fill, 1'b0});
-        t4_keep <= below(t3_keep);
+        t4_keep <= t3_keep;
+        t4_meta <= t3_meta;
     end
 
     // ------------------------------------------------------------------------
@@ -612,17 +689,108 @@ module gfr_reasm_replay #(
             residue <= (t4_full & ~t4_end) ? t4_data : joined;
     end
 
-    assign rp_valid = t4_valid & (t4_full | t4_end);
-    assign rp_data  = joined;
-    assign rp_keep  = t4_keep;
-    assign rp_sop   = t4_sop;
-    assign rp_eop   = t4_end;
-    assign rp_err   = t4_err;
+    wire t4_emit = t4_valid & (t4_full | t4_end);
+    wire t4_drop = t4_valid & ~(t4_full | t4_end);
+
+    // ------------------------------------------------------------------------
+    // Output queue
+    // ------------------------------------------------------------------------
+    reg  [511:0]       queue_data [0:DEPTH-1];
+    reg  [ENTRY_W-513:0] queue_side [0:DEPTH-1];
+    reg  [DEPTH-1:0]   queue_sop;
+    reg  [DEPTH-1:0]   queue_eop;
+    reg  [AW-1:0]      queue_write;
+    reg  [AW-1:0]      queue_read;
+    reg  [8*AW-1:0]    queue_read_lane;
+    reg  [AW:0]        queue_count;
+    reg  [AW:0]        queue_ends;
+
+    wire               queue_any  = (queue_count != {(AW+1){1'b0}});
+    wire               head_sop   = queue_sop[queue_read];
+    wire               head_eop   = queue_eop[queue_read];
+    wire [ENTRY_W-513:0] head_side = queue_side[queue_read];
+    wire               queue_pop  = pop & queue_any;
+    wire [AW-1:0]      write_step = (queue_write == DEPTH - 1) ? {AW{1'b0}} : queue_write + {{(AW-1){1'b0}}, 1'b1};
+    wire [AW-1:0]      read_step  = (queue_read == DEPTH - 1) ? {AW{1'b0}} : queue_read + {{(AW-1){1'b0}}, 1'b1};
+
+    always @(posedge clk) begin
+        if (t4_emit) begin
+            queue_data[queue_write]  <= joined;
+            queue_side[queue_write]  <= {t4_keep, t4_err, t4_meta};
+            queue_sop[queue_write]   <= t4_sop;
+            queue_eop[queue_write]   <= t4_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_write     <= {AW{1'b0}};
+            queue_read      <= {AW{1'b0}};
+            queue_read_lane <= {(8*AW){1'b0}};
+            queue_count     <= {(AW+1){1'b0}};
+            queue_ends      <= {(AW+1){1'b0}};
+            level           <= {(AW+1){1'b0}};
+        end else begin
+            if (t4_emit)
+                queue_write <= write_step;
+            if (queue_pop) begin
+                queue_read      <= read_step;
+                queue_read_lane <= {8{read_step}};
+            end
+            queue_count <= queue_count + {{AW{1'b0}}, t4_emit} - {{AW{1'b0}}, queue_pop};
+            queue_ends  <= queue_ends + {{AW{1'b0}}, t4_emit & t4_end} - {{AW{1'b0}}, queue_pop & head_eop};
+            level       <= level + {{AW{1'b0}}, beat_issue | flush_issue} - {{AW{1'b0}}, queue_pop} -
+                           {{AW{1'b0}}, t4_drop};
+        end
+    end
+
+    // Head data read per 64-bit lane, each lane with its own pointer copy
+    reg [511:0] head_data;
+    integer     lane;
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1)
+            head_data[lane*64 +: 64] = queue_data[queue_read_lane[lane*AW +: AW]][lane*64 +: 64];
+    end
+
+    // A packet may start at the merge once it is queued whole, or once the
+    // queue is nearly full for a packet longer than the queue.
+    assign req       = (queue_ends != {(AW+1){1'b0}});
+    assign req_part  = (queue_count >= DEPTH - 4);
+
+    assign rp_valid  = queue_any;
+    assign rp_data   = head_data;
+    assign rp_keep   = below(head_side[META_W+1 +: 7]);
+    assign rp_sop    = head_sop;
+    assign rp_eop    = head_eop;
+    assign rp_err    = head_side[META_W];
+    assign rp_lookup = head_side[42];
+    assign rp_teid   = head_side[41:10];
+    assign rp_qfi    = head_side[9:4];
+
+    reg [15:0] head_flags;
+
+    always @(*) begin
+        head_flags                = 16'd0;
+        head_flags[F_REASSEMBLED] = head_side[3];
+        head_flags[F_FRAG_REPLAY] = head_side[2];
+        head_flags[F_INNER_FRAG]  = head_side[1];
+        head_flags[F_OUTER_FRAG]  = head_side[0];
+    end
+
+    assign rp_flags  = head_flags;
+
+    assign busy = (state != S_IDLE) | (beat_state != T_IDLE) | t1_valid | t2_valid | t3_valid | t4_valid |
+                  queue_any;
 
     always @(posedge clk) begin
         if (~rst) begin
-            assert (~(state == S_BEAT & beat_issue & (beat_count == 7'd0)))
+            assert (~(beat_state == T_BEAT & beat_issue & (beat_count == 7'd0)))
                 else $error("gfr_reasm_replay: empty beat");
+            assert (~(t4_emit & (queue_count == DEPTH)))
+                else $error("gfr_reasm_replay: output queue overflow");
+            assert (~(pop & ~rp_valid))
+                else $error("gfr_reasm_replay: pop of an empty queue");
         end
     end
 

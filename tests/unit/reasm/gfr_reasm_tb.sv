@@ -142,6 +142,7 @@ module gfr_reasm_tb;
     int     hold_cycles      = 0;
     int     skid_peak        = 0;
     int     held_by_replay   = 0;
+    int     long_grants      = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -572,8 +573,12 @@ module gfr_reasm_tb;
             if (dut.owner_replay)
                 held_by_replay++;
         end
-        if (!rst && dut.skid_full)
+        if (!rst && dut.skid_full && skid_peak < 1)
             skid_peak = 1;
+        if (!rst && dut.skid_both)
+            skid_peak = 2;
+        if (!rst && dut.eng_grant && !dut.eng_req)
+            long_grants++;
         if (!rst && replay_block && block_since < 0)
             block_since = cycle;
         if (!replay_block)
@@ -711,6 +716,28 @@ module gfr_reasm_tb;
             end
             shuffle_frags(all);
             send_mixed(all, 40, 2);
+            settle(20000);
+        end
+    endtask
+
+    // Datagrams longer than the replay queue, between plain packets
+    task automatic test_long(input int rounds);
+        $display("[%0d] test: long datagrams", cycle);
+        for (int r = 0; r < rounds; r++) begin
+            frags_t all;
+            int     count = $urandom_range(1, 3);
+            for (int d = 0; d < count; d++) begin
+                Packet  whole;
+                int     cuts[$];
+                int     payload = $urandom_range(1600, 4000);
+                frags_t list;
+                void'(cuts_random(cuts, payload, $urandom_range(2, 4), 8));
+                list = inner_fragments(whole, payload, cuts, 5, 5, $urandom, $urandom_range(0, 63));
+                expect_replay(whole, new_group(), 0);
+                append_frags(all, list);
+            end
+            shuffle_frags(all);
+            send_mixed(all, 80, 1);
             settle(20000);
         end
     endtask
@@ -1033,6 +1060,7 @@ module gfr_reasm_tb;
         test_plain();
         test_inner(40);
         test_outer(40);
+        test_long(12);
         test_timeout();
         test_mac_error();
         test_short_piece();
@@ -1051,10 +1079,12 @@ module gfr_reasm_tb;
                            stat_passed, seen_reassembled, seen_replayed, seen_passed));
         $display("reassembled %0d, pieces replayed %0d, fragments passed %0d, cycles %0d", seen_reassembled,
                  seen_replayed, seen_passed, cycle);
-        $display("hold cycles %0d, held by a replay %0d, merge skid peak %0d", hold_cycles, held_by_replay,
-                 skid_peak);
-        if (held_by_replay == 0 || skid_peak == 0)
-            fail("the merge skid was not exercised");
+        $display("hold cycles %0d, held by a replay %0d, merge skid peak %0d, grants before the end %0d",
+                 hold_cycles, held_by_replay, skid_peak, long_grants);
+        if (held_by_replay == 0 || skid_peak < 2)
+            fail("the merge skid was not filled");
+        if (long_grants == 0)
+            fail("no replay started before its packet was queued whole");
         if (errors != 0)
             $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");

@@ -4,12 +4,13 @@
 # ============================================================================
 
 # Arguments: [contexts] [seed] [plusargs], for example 8 3 +break
+# REASM_BUILD names another build folder
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 contexts=${1:-16}
 seed=${2:-1}
 shift 2 2>/dev/null || shift $#
-work=$root/build/reasm/sim_$contexts
+work=${REASM_BUILD:-$root/build/reasm}/sim_$contexts
 mkdir -p "$work"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN --assert \
     -GCONTEXTS="$contexts" -I"$root/rtl" --top-module gfr_reasm_tb -Mdir "$work" \
