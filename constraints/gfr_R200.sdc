@@ -85,8 +85,10 @@ set_output_delay {*}$reg_arrival -min 0 $reg_outputs
 # ----------------------------------------------------------------------------
 # The resets are asynchronous.  They are timed against the core clock, the
 # fastest that they reach, and bounded into the other domains by the
-# crossing limits below.
-set_input_delay {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports {core_rst_n cp_rst_n reg_rst_n}]
+# crossing limits below.  Each takes the budget of its interface.
+set_input_delay {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -max [expr {0.50 * $core_period}] [get_ports cp_rst_n]
+set_input_delay {*}$core_arrival -max [expr {0.55 * $core_period}] [get_ports reg_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports {core_rst_n cp_rst_n reg_rst_n}]
 
 set_input_delay  {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports {scan_in[*]}]

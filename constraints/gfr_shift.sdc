@@ -42,9 +42,8 @@ set scan_period  10000.0
 set scan_arrival [at_mean_arrival scan_clk]
 
 # Every port is timed against scan_clk while the chains shift
-set clock_ports [get_ports {pll_a_clk pll_b_clk cp_clk reg_clk scan_clk}]
-set held_ports  [get_ports {scan_mode scan_en core_rst_n cp_rst_n reg_rst_n}]
-set data_inputs [remove_from_collection [all_inputs] [add_to_collection $clock_ports $held_ports]]
+set data_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid
+                            cp_data[*] cp_valid reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
 set_input_delay  {*}$scan_arrival -max [expr {0.40 * $scan_period}] $data_inputs
 set_input_delay  {*}$scan_arrival -min 0 $data_inputs
 set_output_delay {*}$scan_arrival -max [expr {0.40 * $scan_period}] [all_outputs]

@@ -7,12 +7,13 @@ set -e
 cd "$(dirname "$0")/.."
 start=$(date +%s)
 
-# Eight threads, so that the run time compares between machines
-make -f flow/flow.mk place THREADS=8
+# Eight threads, so that the run time compares between machines.  The quick
+# placement skips timing repair, which the early checks do not judge.
+make -f flow/flow.mk place THREADS=8 GFR_QUICK=1 FLOW_DB=build/flow/ci
 placed=$(date +%s)
 
-signoff run signoff/gfr.toml -j 8 --early build/flow/gfr/4_place.odb --out build/flow/signoff_early
-scripts/check_floorplan build/flow/gfr/4_place.odb
+signoff run signoff/gfr.toml -j 8 --early build/flow/ci/4_place.odb --out build/flow/signoff_early
+scripts/check_floorplan build/flow/ci/4_place.odb
 
 end=$(date +%s)
 echo "ci_flow: placement $((placed - start)) s, total $((end - start)) s"

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/settings.tcl
 
 read_lefs
-read_verilog $flow_db/1_synth.v
+read_verilog $::env(GFR_NETLIST)
 link_design gfr
 read_stage_sdc
 
@@ -93,8 +93,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # One tie cell drives every constant after synthesis.  Each load gets its
 # own, or the shared net's slew runs to tens of nanoseconds.
+# The new ties stand at their loads, which are not placed yet, so they are
+# left to global placement.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
 
 # ============================================================================
 # Macro row

@@ -6,6 +6,8 @@
 GFR_ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD  ?= $(GFR_ROOT)/build/flow
 FLOW_DB     ?= $(FLOW_BUILD)/gfr
+NETLIST     := $(FLOW_BUILD)/gfr/1_synth.v
+GFR_QUICK   ?= 0
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 8
 OPENROAD    ?= openroad
@@ -20,21 +22,21 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 STAGE = cd $(GFR_ROOT) && \
-	FLOW_DB=$(FLOW_DB) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
-.PHONY: synth floorplan pdn place cts flow-check flow-ci
+.PHONY: synth floorplan pdn place cts clock-report picture flow-check flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
 # ----------------------------------------------------------------------------
-synth: $(FLOW_DB)/1_synth.v
+synth: $(NETLIST)
 
-$(FLOW_DB)/1_synth.v: $(wildcard $(GFR_ROOT)/rtl/*) $(GFR_ROOT)/flow/config.mk $(GFR_ROOT)/flow/synth.tcl
+$(NETLIST): $(wildcard $(GFR_ROOT)/rtl/*) $(GFR_ROOT)/flow/config.mk $(GFR_ROOT)/flow/synth.tcl
 	$(ORFS) synth
-	mkdir -p $(FLOW_DB)
+	mkdir -p $(dir $@)
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/gfr/base/synth_stat.txt $(FLOW_DB)/synth_stat.txt
+	cp $(ORFS_WORK)/reports/asap7/gfr/base/synth_stat.txt $(dir $@)/synth_stat.txt
 
 # ----------------------------------------------------------------------------
 # Own stages, one database each
@@ -44,7 +46,8 @@ pdn:       $(FLOW_DB)/3_pdn.odb
 place:     $(FLOW_DB)/4_place.odb
 cts:       $(FLOW_DB)/5_cts.odb
 
-$(FLOW_DB)/2_floorplan.odb: $(FLOW_DB)/1_synth.v $(GFR_ROOT)/flow/floorplan.tcl $(GFR_ROOT)/flow/setup.tcl
+$(FLOW_DB)/2_floorplan.odb: $(NETLIST) $(GFR_ROOT)/flow/floorplan.tcl $(GFR_ROOT)/flow/setup.tcl $(GFR_ROOT)/flow/settings.tcl
+	mkdir -p $(FLOW_DB)
 	$(STAGE) -log $(FLOW_DB)/2_floorplan.log flow/floorplan.tcl
 
 $(FLOW_DB)/3_pdn.odb: $(FLOW_DB)/2_floorplan.odb $(GFR_ROOT)/flow/pdn.tcl
@@ -55,6 +58,19 @@ $(FLOW_DB)/4_place.odb: $(FLOW_DB)/3_pdn.odb $(GFR_ROOT)/flow/place.tcl $(wildca
 
 $(FLOW_DB)/5_cts.odb: $(FLOW_DB)/4_place.odb $(GFR_ROOT)/flow/cts.tcl
 	$(STAGE) -log $(FLOW_DB)/5_cts.log flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Clock-tree figures in every mode, and the layout picture
+# ----------------------------------------------------------------------------
+clock-report: $(FLOW_DB)/5_cts.odb
+	for mode in R400 R200 shift; do \
+		export GFR_MODE=$$mode; $(STAGE) -log $(FLOW_DB)/5_clock_$$mode.log flow/clock_report.tcl || exit 1; \
+	done
+
+picture: $(FLOW_DB)/4_place.odb
+	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/placed.bmp \
+		$(OPENROAD) -no_splash -gui flow/picture.tcl
+	convert $(FLOW_DB)/placed.bmp -resize 900x $(GFR_ROOT)/runs/placed.png
 
 # ----------------------------------------------------------------------------
 # Checks

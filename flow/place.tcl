@@ -11,8 +11,12 @@ set chain_count 16
 # ============================================================================
 # Global placement
 # ============================================================================
+# Placement is for wire length: at 138,000 cells each timing-driven pass
+# of the placer took about 15 minutes of buffering.  The quick variant
+# for CI also skips the repair below.
+set quick [expr {[info exists ::env(GFR_QUICK)] && $::env(GFR_QUICK)}]
 set_placement_padding -global -left 1 -right 1
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 # ============================================================================
 # Scan chains
@@ -112,12 +116,48 @@ dict for {root flops} $trees {
 # ============================================================================
 read_stage_sdc
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10000
+if {!$quick} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -max_passes 10000
+}
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ============================================================================
+# Supplies and macros
+# ============================================================================
+# Repair buffers join the supplies here; a cell or macro left without one,
+# or a macro outside the core or on another, stops the flow.
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] is not placed inside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+}
 
 # ============================================================================
 # Reports
@@ -131,5 +171,16 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -format end
 report_checks -path_delay min -scenes FF -group_path_count 10 -format end
 report_checks -path_delay max -scenes SS -fields {fanout capacitance slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_paths_by_unit
+
+# Every endpoint must be constrained
+check_setup -verbose -unconstrained_endpoints > $flow_db/4_place_unconstrained.txt
+set report [open $flow_db/4_place_unconstrained.txt]
+set unconstrained [read $report]
+close $report
+if {[string match "*nconstrained*" $unconstrained]} {
+    puts $unconstrained
+    error "unconstrained endpoints after placement"
+}
 
 save_stage 4_place

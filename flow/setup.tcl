@@ -81,3 +81,34 @@ proc save_stage {name} {
     global flow_db
     write_db $flow_db/$name.odb
 }
+
+# Worst setup paths at SS counted by the units at their two ends, because
+# synthesis flattens the logic and only the flops keep their unit name
+proc report_paths_by_unit {{slack_limit 50.0} {count 5000}} {
+    set table [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count $count \
+        -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack]
+    foreach path $paths {
+        set ends {}
+        foreach side {startpoint endpoint} {
+            set name [get_full_name [get_property $path $side]]
+            if {[string first . $name] < 0} {
+                lappend ends port
+            } else {
+                lappend ends [lindex [split $name .] 0]
+            }
+        }
+        set key [join $ends " -> "]
+        set slack [get_property $path slack]
+        if {![dict exists $table $key]} {
+            dict set table $key [list 0 $slack [get_full_name [get_property $path endpoint]]]
+        }
+        lassign [dict get $table $key] number worst example
+        dict set table $key [list [incr number] [expr {min($worst, $slack)}] $example]
+    }
+    puts [format "%-28s %6s %9s  %s" "units (start -> end)" paths "worst ps" "example endpoint"]
+    foreach {key value} [lsort -stride 2 -index {1 1} -real $table] {
+        lassign $value number worst example
+        puts [format "%-28s %6d %9.1f  %s" $key $number $worst $example]
+    }
+}
