@@ -132,11 +132,14 @@ set_max_delay 1706.667 -ignore_clock_latency -from [get_clocks pll_b] -to [get_c
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks reg_clk]
 
 # Rate switch: the select and each leg's enable are synchronized into the
-# other PLL's domain.  One pll_a period bounds them.
-set_max_delay 853.333 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks pll_a]
+# other PLL's domain.  The power-on reset into the pll_a leg also starts on
+# pll_b, at up to 55% of its period, so this direction gets a whole pll_b
+# period.
+set_max_delay 1706.667 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks pll_a]
 # Hold is meaningless across the asynchronous boundary; the setup bound stays.
 set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
-# Leg a's enable seen back in the pll_b domain and by the register file
+# Leg a's enable seen back in the pll_b domain and by the register file,
+# within one pll_a period
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks pll_a] -to [get_clocks pll_b]
 # Hold is meaningless across the asynchronous boundary; the setup bound stays.
 set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
