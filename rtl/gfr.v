@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gfr #(
-    parameter REASM_CONTEXTS = 16
+    parameter REASM_CONTEXTS = 8
 ) (
     input  wire         pll_a_clk,
     input  wire         pll_b_clk,
