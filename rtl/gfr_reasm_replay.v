@@ -4,7 +4,8 @@
 
 module gfr_reasm_replay #(
     parameter CONTEXTS = 16,
-    parameter DEPTH    = 16
+    parameter DEPTH    = 16,
+    parameter HEADS    = 4
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -83,8 +84,8 @@ module gfr_reasm_replay #(
     endfunction
 
     localparam AW      = clog2(DEPTH);
+    localparam HW      = clog2(HEADS);
     localparam META_W  = 43;
-    localparam ENTRY_W = 512 + 7 + 1 + META_W;
 
     localparam S_IDLE   = 4'd0;
     localparam S_TAKE   = 4'd1;
@@ -183,11 +184,15 @@ module gfr_reasm_replay #(
     reg  [6:0]   s_hdr   [0:7];
     reg  [6:0]   s_chunk [0:7];
     reg  [7:0]   s_err;
-    reg  [META_W-1:0] s_meta;
 
     // Output queue space, counting beats still in the read pipeline
     reg  [AW:0]  level;
     wire         room = (level < DEPTH);
+
+    // Context fields for the merge, one entry per context from handover
+    // until its last beat leaves the queue
+    reg  [HW:0]  meta_count;
+    wire         meta_room = (meta_count < HEADS);
 
     // ------------------------------------------------------------------------
     // Segment and beat sequencing
@@ -228,7 +233,7 @@ module gfr_reasm_replay #(
     wire         flush_issue = (beat_state == T_FLUSH) & room;
     wire         more_pieces = ~s_complete & (k + 4'd1 < s_count);
     wire         stream_free = (beat_state == T_IDLE) | ((beat_state == T_NEXT) & ~more_pieces);
-    wire         handover    = (state == S_HAND) & stream_free;
+    wire         handover    = (state == S_HAND) & stream_free & meta_room;
 
     assign next_addr = chunk;
 
@@ -311,7 +316,7 @@ module gfr_reasm_replay #(
                 end
 
                 S_HAND: begin
-                    if (stream_free)
+                    if (handover)
                         state <= S_IDLE;
                 end
 
@@ -360,7 +365,6 @@ module gfr_reasm_replay #(
             s_hc       <= new_hc;
             s_flags    <= e_flags;
             s_err      <= e_err;
-            s_meta     <= e_meta;
             for (i = 0; i < 8; i = i + 1) begin
                 s_order[i] <= order[i];
                 s_len[i]   <= e_len[i];
@@ -384,8 +388,8 @@ module gfr_reasm_replay #(
     reg          t1_sop;
     reg          t1_err;
     reg          t1_patch;
+    reg          t1_last;
     reg  [33:0]  t1_header;
-    reg  [META_W-1:0] t1_meta;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -444,6 +448,7 @@ module gfr_reasm_replay #(
                         t1_sop        <= sop_pending & beat_emit;
                         t1_err        <= seg_err & beat_end;
                         t1_patch      <= patch_pending;
+                        t1_last       <= beat_end & (k + 4'd1 == s_count);
                         read          <= 1'b1;
                         read_addr     <= {chunk, beat[0]};
                         sop_pending   <= sop_pending & ~beat_emit;
@@ -491,6 +496,7 @@ module gfr_reasm_replay #(
                         t1_sop   <= 1'b0;
                         t1_err   <= seg_err;
                         t1_patch <= 1'b0;
+                        t1_last  <= (k + 4'd1 == s_count);
                         fill     <= 6'd0;
                         beat_state  <= T_NEXT;
                     end
@@ -524,10 +530,8 @@ module gfr_reasm_replay #(
 
     always @(posedge clk) begin
         chunk_after <= next_chunk;
-        if (beat_issue | flush_issue) begin
+        if (beat_issue | flush_issue)
             t1_header <= {s_flags, s_hc, s_tl};
-            t1_meta   <= s_meta;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -544,8 +548,8 @@ module gfr_reasm_replay #(
     reg          t2_sop;
     reg          t2_err;
     reg          t2_patch;
+    reg          t2_last;
     reg  [33:0]  t2_header;
-    reg  [META_W-1:0] t2_meta;
 
     reg          t3_valid;
     reg          t3_read;
@@ -557,8 +561,8 @@ module gfr_reasm_replay #(
     reg          t3_sop;
     reg          t3_err;
     reg          t3_patch;
+    reg          t3_last;
     reg  [33:0]  t3_header;
-    reg  [META_W-1:0] t3_meta;
     reg  [511:0] t3_data;
     reg  [39:0]  t3_rot_lane;
 
@@ -580,8 +584,8 @@ module gfr_reasm_replay #(
         t2_sop      <= t1_sop;
         t2_err      <= t1_err;
         t2_patch    <= t1_patch;
+        t2_last     <= t1_last;
         t2_header   <= t1_header;
-        t2_meta     <= t1_meta;
         t3_read     <= t2_read;
         t3_fill     <= t2_fill;
         t3_count    <= t2_count;
@@ -591,8 +595,8 @@ module gfr_reasm_replay #(
         t3_sop      <= t2_sop;
         t3_err      <= t2_err;
         t3_patch    <= t2_patch;
+        t3_last     <= t2_last;
         t3_header   <= t2_header;
-        t3_meta     <= t2_meta;
         t3_data     <= read_data;
         t3_rot_lane <= {8{t2_rot}};
     end
@@ -652,8 +656,8 @@ module gfr_reasm_replay #(
     reg          t4_err;
     reg  [511:0] t4_data;
     reg  [63:0]  t4_mask;
-    reg  [6:0]   t4_keep;
-    reg  [META_W-1:0] t4_meta;
+    reg  [5:0]   t4_keep;
+    reg          t4_last;
     reg  [511:0] residue;
 
     always @(posedge clk) begin
@@ -667,8 +671,8 @@ module gfr_reasm_replay #(
         t4_err  <= t3_err;
         t4_data <= rotate_step[5];
         t4_mask <= mask_step[5] & ~below({1'b0, t3_fill, 1'b0});
-        t4_keep <= t3_keep;
-        t4_meta <= t3_meta;
+        t4_keep <= t3_keep[5:0];
+        t4_last <= t3_last;
     end
 
     // ------------------------------------------------------------------------
@@ -695,10 +699,13 @@ module gfr_reasm_replay #(
     // ------------------------------------------------------------------------
     // Output queue
     // ------------------------------------------------------------------------
+    // Only the last beat of a packet can be partial, so a beat carries its
+    // byte count modulo 64 and 0 stands for a full beat.
     reg  [511:0]       queue_data [0:DEPTH-1];
-    reg  [ENTRY_W-513:0] queue_side [0:DEPTH-1];
+    reg  [6:0]         queue_side [0:DEPTH-1];
     reg  [DEPTH-1:0]   queue_sop;
     reg  [DEPTH-1:0]   queue_eop;
+    reg  [DEPTH-1:0]   queue_last;
     reg  [AW-1:0]      queue_write;
     reg  [AW-1:0]      queue_read;
     reg  [8*AW-1:0]    queue_read_lane;
@@ -708,17 +715,19 @@ module gfr_reasm_replay #(
     wire               queue_any  = (queue_count != {(AW+1){1'b0}});
     wire               head_sop   = queue_sop[queue_read];
     wire               head_eop   = queue_eop[queue_read];
-    wire [ENTRY_W-513:0] head_side = queue_side[queue_read];
+    wire               head_last  = queue_last[queue_read];
+    wire [6:0]         head_side  = queue_side[queue_read];
     wire               queue_pop  = pop & queue_any;
     wire [AW-1:0]      write_step = (queue_write == DEPTH - 1) ? {AW{1'b0}} : queue_write + {{(AW-1){1'b0}}, 1'b1};
     wire [AW-1:0]      read_step  = (queue_read == DEPTH - 1) ? {AW{1'b0}} : queue_read + {{(AW-1){1'b0}}, 1'b1};
 
     always @(posedge clk) begin
         if (t4_emit) begin
-            queue_data[queue_write]  <= joined;
-            queue_side[queue_write]  <= {t4_keep, t4_err, t4_meta};
-            queue_sop[queue_write]   <= t4_sop;
-            queue_eop[queue_write]   <= t4_end;
+            queue_data[queue_write] <= joined;
+            queue_side[queue_write] <= {t4_keep, t4_err};
+            queue_sop[queue_write]  <= t4_sop;
+            queue_eop[queue_write]  <= t4_end;
+            queue_last[queue_write] <= t4_last;
         end
     end
 
@@ -753,6 +762,35 @@ module gfr_reasm_replay #(
             head_data[lane*64 +: 64] = queue_data[queue_read_lane[lane*AW +: AW]][lane*64 +: 64];
     end
 
+    // ------------------------------------------------------------------------
+    // Context fields queue
+    // ------------------------------------------------------------------------
+    reg  [META_W-1:0]  meta_data [0:HEADS-1];
+    reg  [HW-1:0]      meta_write;
+    reg  [HW-1:0]      meta_read;
+
+    wire               meta_pop  = queue_pop & head_last;
+    wire [META_W-1:0]  head_meta = meta_data[meta_read];
+
+    always @(posedge clk) begin
+        if (handover)
+            meta_data[meta_write] <= e_meta;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            meta_write <= {HW{1'b0}};
+            meta_read  <= {HW{1'b0}};
+            meta_count <= {(HW+1){1'b0}};
+        end else begin
+            if (handover)
+                meta_write <= meta_write + {{(HW-1){1'b0}}, 1'b1};
+            if (meta_pop)
+                meta_read <= meta_read + {{(HW-1){1'b0}}, 1'b1};
+            meta_count <= meta_count + {{HW{1'b0}}, handover} - {{HW{1'b0}}, meta_pop};
+        end
+    end
+
     // A packet may start at the merge once it is queued whole, or once the
     // queue is nearly full for a packet longer than the queue.
     assign req       = (queue_ends != {(AW+1){1'b0}});
@@ -760,22 +798,22 @@ module gfr_reasm_replay #(
 
     assign rp_valid  = queue_any;
     assign rp_data   = head_data;
-    assign rp_keep   = below(head_side[META_W+1 +: 7]);
+    assign rp_keep   = below({head_side[6:1] == 6'd0, head_side[6:1]});
     assign rp_sop    = head_sop;
     assign rp_eop    = head_eop;
-    assign rp_err    = head_side[META_W];
-    assign rp_lookup = head_side[42];
-    assign rp_teid   = head_side[41:10];
-    assign rp_qfi    = head_side[9:4];
+    assign rp_err    = head_side[0];
+    assign rp_lookup = head_meta[42];
+    assign rp_teid   = head_meta[41:10];
+    assign rp_qfi    = head_meta[9:4];
 
     reg [15:0] head_flags;
 
     always @(*) begin
         head_flags                = 16'd0;
-        head_flags[F_REASSEMBLED] = head_side[3];
-        head_flags[F_FRAG_REPLAY] = head_side[2];
-        head_flags[F_INNER_FRAG]  = head_side[1];
-        head_flags[F_OUTER_FRAG]  = head_side[0];
+        head_flags[F_REASSEMBLED] = head_meta[3];
+        head_flags[F_FRAG_REPLAY] = head_meta[2];
+        head_flags[F_INNER_FRAG]  = head_meta[1];
+        head_flags[F_OUTER_FRAG]  = head_meta[0];
     end
 
     assign rp_flags  = head_flags;
@@ -791,6 +829,8 @@ module gfr_reasm_replay #(
                 else $error("gfr_reasm_replay: output queue overflow");
             assert (~(pop & ~rp_valid))
                 else $error("gfr_reasm_replay: pop of an empty queue");
+            assert (~(meta_pop & (meta_count == {(HW+1){1'b0}})))
+                else $error("gfr_reasm_replay: context end without context fields");
         end
     end
 
