@@ -95,6 +95,15 @@ module gfr_reasm #(
         end
     endfunction
 
+    function automatic [63:0] below;
+        input [6:0] count;
+        integer i;
+        begin
+            for (i = 0; i < 64; i = i + 1)
+                below[i] = (i < count);
+        end
+    endfunction
+
     // One's complement sum of two 16-bit words
     function automatic [15:0] ones_add;
         input [15:0] a;
@@ -249,7 +258,6 @@ module gfr_reasm #(
     // ------------------------------------------------------------------------
     reg           b_valid;
     reg  [511:0]  b_data;
-    reg  [63:0]   b_keep;
     reg           b_sop;
     reg           b_eop;
     reg           b_err;
@@ -315,7 +323,6 @@ module gfr_reasm #(
     always @(posedge clk) begin
         if (accept) begin
             b_data  <= in_data;
-            b_keep  <= in_keep;
             b_count <= keep_count(in_keep);
         end
         if (accept & in_sop) begin
@@ -499,7 +506,7 @@ module gfr_reasm #(
     wire               eng_part;
     wire               rp_valid;
     wire [511:0]       rp_data;
-    wire [63:0]        rp_keep;
+    wire [6:0]         rp_count;
     wire               rp_sop;
     wire               rp_eop;
     wire               rp_err;
@@ -584,7 +591,7 @@ module gfr_reasm #(
         .pop          (rp_pop),
         .rp_valid     (rp_valid),
         .rp_data      (rp_data),
-        .rp_keep      (rp_keep),
+        .rp_count     (rp_count),
         .rp_sop       (rp_sop),
         .rp_eop       (rp_eop),
         .rp_err       (rp_err),
@@ -783,12 +790,12 @@ module gfr_reasm #(
     // ------------------------------------------------------------------------
     // Merge
     // ------------------------------------------------------------------------
-    localparam SKID_W = 512 + 64 + 3 + 1 + 32 + 6 + 16;
+    localparam SKID_W = 512 + 7 + 3 + 1 + 32 + 6 + 16;
 
     wire              b_pass     = b_valid & ~p_store;
     wire [31:0]       b_out_teid = p_lookup ? p_teid : 32'd0;
     wire [5:0]        b_out_qfi  = p_lookup ? p_qfi : 6'd0;
-    wire [SKID_W-1:0] b_entry    = {b_data, b_keep, b_sop, b_eop, b_err, p_lookup, b_out_teid, b_out_qfi, p_flags};
+    wire [SKID_W-1:0] b_entry    = {b_data, b_count, b_sop, b_eop, b_err, p_lookup, b_out_teid, b_out_qfi, p_flags};
 
     reg  [SKID_W-1:0] skid;
     reg  [SKID_W-1:0] skid_second;
@@ -801,8 +808,9 @@ module gfr_reasm #(
 
     wire              main_valid = skid_full | b_pass;
     wire [SKID_W-1:0] main_entry = skid_full ? skid : b_entry;
-    wire              main_sop   = main_entry[SKID_W-577];
-    wire              main_eop   = main_entry[SKID_W-578];
+    wire              main_sop   = main_entry[57];
+    wire              main_eop   = main_entry[56];
+    wire [6:0]        out_count  = owner_replay ? rp_count : main_entry[64:58];
     wire              main_go    = ~owner_replay & main_valid & ~(main_sop & out_valid & out_sop);
 
     // A packet longer than the replay queue gets the merge while a fragment
@@ -864,6 +872,7 @@ module gfr_reasm #(
     end
 
     always @(posedge clk) begin
+        out_keep <= below(out_count);
         if (skid_pop)
             skid <= skid_both ? skid_second : b_entry;
         else if (skid_push & ~skid_full)
@@ -872,7 +881,6 @@ module gfr_reasm #(
             skid_second <= b_entry;
         if (owner_replay) begin
             out_data   <= rp_data;
-            out_keep   <= rp_keep;
             out_err    <= rp_err;
             out_lookup <= rp_lookup;
             out_teid   <= rp_teid;
@@ -880,9 +888,8 @@ module gfr_reasm #(
             out_flags  <= rp_flags;
         end else begin
             out_data   <= main_entry[SKID_W-1 -: 512];
-            out_keep   <= main_entry[SKID_W-513 -: 64];
-            out_err    <= main_entry[SKID_W-579];
-            out_lookup <= main_entry[SKID_W-580];
+            out_err    <= main_entry[55];
+            out_lookup <= main_entry[54];
             out_teid   <= main_entry[53:22];
             out_qfi    <= main_entry[21:16];
             out_flags  <= main_entry[15:0];

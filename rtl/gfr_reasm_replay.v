@@ -41,7 +41,7 @@ module gfr_reasm_replay #(
     input  wire                pop,
     output wire                rp_valid,
     output wire [511:0]        rp_data,
-    output wire [63:0]         rp_keep,
+    output wire [6:0]          rp_count,
     output wire                rp_sop,
     output wire                rp_eop,
     output wire                rp_err,
@@ -798,7 +798,7 @@ module gfr_reasm_replay #(
 
     assign rp_valid  = queue_any;
     assign rp_data   = head_data;
-    assign rp_keep   = below({head_side[6:1] == 6'd0, head_side[6:1]});
+    assign rp_count  = {head_side[6:1] == 6'd0, head_side[6:1]};
     assign rp_sop    = head_sop;
     assign rp_eop    = head_eop;
     assign rp_err    = head_side[0];
