@@ -118,7 +118,7 @@ module gfr_reasm #(
     localparam NC           = REASM_CONTEXTS;
     localparam CW           = clog2(NC);
     localparam NP           = NC * 8;
-    localparam KW           = 121;
+    localparam KW           = 89;
     localparam PIECE_W      = 43;
     localparam MAX_SLEN     = 16'd16384;
     localparam REPLAY_DEPTH = 24;
@@ -211,12 +211,14 @@ module gfr_reasm #(
 
     wire        a_inner   = (a_cls == CLS_GPDU_IFRAG);
     wire        a_frag    = a_inner | (a_cls == CLS_OFRAG_FIRST) | (a_cls == CLS_OFRAG_NEXT);
-    wire [KW-1:0] a_key   = {a_inner, a_inner ? a_teid : 32'd0, a_fkey};
+    wire [KW-1:0] a_key   = {a_inner, a_fkey};
 
+    // The TEID of an inner context is part of its key and is kept only in
+    // ctx_teid, which every piece of that context writes with the same value.
     wire [NC-1:0] a_match;
     generate
         for (gc = 0; gc < NC; gc = gc + 1) begin : g_match
-            assign a_match[gc] = ctx_open[gc] & (ctx_key[gc] == a_key);
+            assign a_match[gc] = ctx_open[gc] & (ctx_key[gc] == a_key) & (~a_inner | (ctx_teid[gc] == a_teid));
         end
     endgenerate
 

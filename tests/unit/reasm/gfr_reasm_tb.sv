@@ -878,6 +878,31 @@ module gfr_reasm_tb;
         settle(4000);
     endtask
 
+    // Inner datagrams whose IPv4 keys are equal and whose TEIDs differ
+    // belong to separate contexts
+    task automatic test_same_key();
+        Packet     first_whole;
+        Packet     second_whole;
+        int        cuts[$];
+        frags_t    first_list;
+        frags_t    second_list;
+        bit [87:0] key;
+        $display("[%0d] test: one inner key under two TEIDs", cycle);
+        cuts = '{0, 96, 200};
+        first_list = inner_fragments(first_whole, 200, cuts, 5, 5, 32'h55556666, 6'd9);
+        second_list = inner_fragments(second_whole, 200, cuts, 5, 5, 32'h77778888, 6'd10);
+        key = first_list[0].desc[D_FKEY_LSB +: 88];
+        foreach (second_list[i])
+            second_list[i].desc[D_FKEY_LSB +: 88] = key;
+        expect_replay(first_whole, new_group(), 0);
+        expect_replay(second_whole, new_group(), 0);
+        send_fragment(first_list[0], 1);
+        send_fragment(second_list[0], 1);
+        send_fragment(second_list[1], 1);
+        send_fragment(first_list[1], 1);
+        settle(4000);
+    endtask
+
     // A ninth piece passes and the eight stored ones are replayed
     task automatic test_ninth_piece();
         Packet  whole;
@@ -1065,6 +1090,7 @@ module gfr_reasm_tb;
         test_mac_error();
         test_short_piece();
         test_overlap();
+        test_same_key();
         test_ninth_piece();
         test_no_context();
         test_no_chunks();
