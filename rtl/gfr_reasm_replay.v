@@ -137,7 +137,6 @@ module gfr_reasm_replay #(
     reg  [6:0]   e_hdr   [0:7];
     reg  [6:0]   e_chunk [0:7];
     reg  [7:0]   e_err;
-    reg  [14:0]  e_flen  [0:7];
     reg  [7:0]   e_empty;
     reg  [16:0]  e_end   [0:7];
     reg  [META_W-1:0] e_meta;
@@ -348,13 +347,13 @@ module gfr_reasm_replay #(
         end
         if (state == S_PREP) begin
             for (i = 0; i < 8; i = i + 1) begin
-                e_flen[i]  <= e_len[i] - {8'd0, e_hdr[i]};
+                e_end[i]   <= {1'b0, e_start[i], 3'd0} + {2'd0, e_len[i]};
                 e_empty[i] <= (e_len[i] <= {8'd0, e_hdr[i]});
             end
         end
         if (state == S_PREP2) begin
             for (i = 0; i < 8; i = i + 1)
-                e_end[i] <= {1'b0, e_start[i], 3'd0} + {2'd0, e_flen[i]};
+                e_end[i] <= e_end[i] - {10'd0, e_hdr[i]};
         end
         if (handover) begin
             s_inner    <= e_inner;
