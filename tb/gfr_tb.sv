@@ -42,12 +42,14 @@ module gfr_tb;
     localparam OP_THROUGHPUT = 23;
     localparam OP_NO_ACCEPT  = 24;
     localparam OP_BACKLOG    = 25;
+    localparam OP_SCAN       = 26;
 
     localparam MODE_SATURATE  = 0;
     localparam MODE_GAPS      = 1;
     localparam MODE_WORD_RATE = 2;
     localparam MODE_LINE      = 3;
     localparam MODE_WIRE      = 4;
+    localparam MODE_LATE      = 5;
     localparam WIRE_EXTRA     = 24;
 
     localparam RESET_CORE = 1;
@@ -225,6 +227,7 @@ module gfr_tb;
     int     errors;
     longint cycle;
     bit     rate_b;
+    bit     scan_on;
     int     epoch;
 
     // Input frames
@@ -436,6 +439,8 @@ module gfr_tb;
     endfunction
 
     function automatic real core_period();
+        if (scan_on)
+            return scan_period;
         return rate_b ? pll_b_period : pll_a_period;
     endfunction
 
@@ -516,6 +521,7 @@ module gfr_tb;
         errors = 0;
         cycle = 0;
         rate_b = 0;
+        scan_on = 0;
         epoch = 0;
         drv_busy = 0;
         drv_seg = 0;
@@ -607,11 +613,15 @@ module gfr_tb;
     // MAC clock: every core cycle, on the falling edge of the leg in use
     // ------------------------------------------------------------------------
     always @(negedge pll_a_clk)
-        if (!rate_b)
+        if (!rate_b && !scan_on)
             mac_step();
 
     always @(negedge pll_b_clk)
-        if (rate_b)
+        if (rate_b && !scan_on)
+            mac_step();
+
+    always @(negedge scan_clk)
+        if (scan_on)
             mac_step();
 
     task automatic mac_step();
@@ -749,6 +759,8 @@ module gfr_tb;
         if (offer && drv_mode == MODE_GAPS && drv_beat == 0 && next_random() % 4 == 0)
             offer = 0;
         if (offer && drv_mode == MODE_WORD_RATE && tokens == 0)
+            offer = 0;
+        if (offer && drv_mode == MODE_LATE && next_random() % 3 == 0)
             offer = 0;
         if (offer && drv_mode == MODE_WIRE && drv_beat == 0) begin
             wire_next = frame_bytes(drv_frame) + WIRE_EXTRA;
@@ -1344,7 +1356,7 @@ module gfr_tb;
     // or by edge 10 (REC_LO) in both rate modes
     task automatic check_latency(input reg [15:0] addr);
         int limit;
-        if ($realtime < last_reset_time + 2000.0 || drv_busy)
+        if ($realtime < last_reset_time + 2000.0 || drv_busy || scan_on)
             return;
         limit = addr < 16'h0100 ? 2 : (addr >= REG_REC && !addr[2]) ? 9 : 7;
         if (addr < 16'h0100 && reg_waits != limit)
@@ -1467,6 +1479,46 @@ module gfr_tb;
         end
         after_reg_addr = 16'hFFFF;
         after_cp_seg = 16'hFFFF;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scan mode entered or left under a power-on reset
+    // ------------------------------------------------------------------------
+    // scan_mode is static, so it changes only while every domain is in reset.
+    // With scan_en at 0 the core then runs on scan_clk, and the frames of seg
+    // are offered from the release on, so the sweep is timed in scan_clk
+    // cycles.
+    task automatic scan_reset(input bit on, input real length, input int seg);
+        fire_mask = RESET_CORE | RESET_CP | RESET_REG;
+        fire_mid_packet = 0;
+        fire_open_output = 0;
+        fire_done = 0;
+        fire_request = 1;
+        wait (fire_done);
+        #(0.013);
+        scan_mode = on;
+        scan_en = 0;
+        scan_on = on;
+        skip_sample = 1;
+        $display("power-on reset at %0.3f ns, scan_mode %0d, %0.0f ns long", $realtime, on, length);
+
+        #(length);
+        if (seg != 16'hFFFF)
+            start_send(seg, MODE_SATURATE, 0);
+        release_resets(RESET_CORE | RESET_CP | RESET_REG);
+        if (seg == 16'hFFFF)
+            return;
+
+        // s_axis_tready must rise when the sweep ends, counted in cycles of the clock in use
+        while (!core_release_seen && cycle - core_release_cycle <= SWEEP_CYCLES + 144)
+            #(core_period());
+        // Without a core clock the rest of the script can only time out, so the run stops here
+        if (!core_release_seen) begin
+            fail($sformatf("s_axis took no beat within %0d cycles of core_rst_n rising with scan_mode %0d",
+                           SWEEP_CYCLES + 144, on));
+            $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+            $finish;
+        end
     endtask
 
     task automatic sweep_cp(input int mask, input real offset, input int victim_seg, input int follower_seg);
@@ -1708,6 +1760,7 @@ module gfr_tb;
                         fail($sformatf("register %h read %h, expected %h to %h", b, seen, c, d));
                 end
                 OP_THROUGHPUT: throughput(b, c);
+                OP_SCAN: scan_reset(a[0], b, c);
                 OP_NO_ACCEPT: begin
                     if (drv_beats_accepted != 0)
                         fail($sformatf("s_axis accepted %0d beats while the rate-switch hold was on",
@@ -1728,14 +1781,14 @@ module gfr_tb;
     function automatic string purpose(input string name);
         case (name)
             "workload":    return "one-beat G-PDUs back to back, beat and packet rate, output in order";
-            "mixed":       return "every class and header form, MAC errors, exact counters and records";
+            "mixed":       return "every class and header form, late second beats, MAC errors, exact counters and records";
             "rate":        return "R400 to R200 and back with traffic paused, hold until RESUME, core reset in the hold";
             "cp":          return "1,024 tunnels, turnover, duplicates, stash, events racing lookups in R400 and R200";
             "records":     return "one subscriber and a shared record word at one packet every two cycles, reads mid-traffic";
             "resets_r400": return "each reset alone in mid-traffic in R400, first accesses after release";
             "resets_r200": return "each reset alone in mid-traffic in R200, first accesses after release";
-            "reset_len":   return "100 ns resets from random states, power-on from R200, reset edges across crossings";
-            "frag":        return "reassembly in and out of order, half line rate, timeout, overlap, nine pieces, no context";
+            "reset_len":   return "100 ns resets from random states, power-on from R200, reset edges across crossings, scan mode";
+            "frag":        return "reassembly in any order, half line rate, timeout, overlap, nine pieces, full contexts, replay under load";
             "spacing":     return "one-beat frames back to back and before G-PDUs, smallest G-PDUs at wire rate";
             "replay":      return "one-beat pieces replayed between G-PDUs, rate switch with a replay pending";
             default:       return "case files given by +test";

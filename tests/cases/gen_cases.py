@@ -23,7 +23,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, HERE)
 
 import gfr_model as gm  # noqa: E402
-from frames import ethernet, ipv4, ipv6, fragments, udp, gtpu, extension, pdu_session  # noqa: E402
+from frames import ethernet, ipv4, ipv6, fragments, udp, gtpu, extension, pdu_session, with_checksum  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Script operations (decoded by tb/gfr_tb.sv)
@@ -54,12 +54,14 @@ OP_RANGE = 22
 OP_THROUGHPUT = 23
 OP_NO_ACCEPT = 24
 OP_BACKLOG = 25
+OP_SCAN = 26
 
 MODE_SATURATE = 0
 MODE_GAPS = 1
 MODE_WORD_RATE = 2
 MODE_LINE = 3
 MODE_WIRE = 4
+MODE_LATE = 5
 
 RESET_CORE = 1
 RESET_CP = 2
@@ -379,12 +381,12 @@ def min_gpdu(rng, teid, size=14):
     return gpdu(rng, teid, inner_raw(rng, size), vlans=[], gtp={})
 
 
-def outer_fragments(rng, teid, inner, pieces, qfi=None, vlans=None, minimum=48, gtp=None):
+def outer_fragments(rng, teid, inner, pieces, qfi=None, vlans=None, minimum=48, gtp=None, options=b""):
     """Outer IPv4 fragments of a G-PDU; pieces is a count or the payload size of each."""
     gtp = gtp if gtp is not None else (dict(seq=1, exts=[pdu_session(qfi)]) if qfi is not None else {})
     tunnel = udp(gtpu(inner, teid, **gtp), rng.randrange(1024, 65536), 2152)
     sizes = split(len(tunnel), pieces, rng, minimum) if isinstance(pieces, int) else pieces
-    datagram = ipv4(tunnel, addr4(rng), addr4(rng), 17, rng.randrange(65536))
+    datagram = ipv4(tunnel, addr4(rng), addr4(rng), 17, rng.randrange(65536), options=options)
     vlans = random_vlans(rng) if vlans is None else vlans
     return [ethernet(piece, 0x0800, vlans) for piece in fragments(datagram, sizes)]
 
@@ -548,6 +550,24 @@ def case_mixed(name="mixed", seed=202):
     fragment_mix(case, seg, table, used)
     case.run_traffic(seg, MODE_GAPS)
 
+    # Idle cycles between the beats of a frame, headers past the first beat
+    seg = 2
+    for index in range(60):
+        teid = rng.choice(table)[0]
+        size = rng.choice((30, 64, 100, 200, 400)) + rng.randrange(8)
+        extra = {"vlans": random_vlans(rng, 2)} if index % 3 == 0 else {}
+        if index % 5 == 2:
+            extra["options"] = bytes([1, 1, 1, 0] * rng.randrange(1, 6))
+        some_gpdu(teid, size, **extra)
+        if index % 6 == 0:
+            frame = not_gtp(rng, index // 6)
+            case.send(seg, frame, expect=expect_pass(frame))
+
+    # Outer fragments whose IPv4 header is cut or longer than the total length
+    for frame in broken_fragments(rng, teid):
+        case.send(seg, frame, expect=expect_pass(frame))
+    case.run_traffic(seg, MODE_LATE)
+
     case.check_counters()
     case.check_records(sorted({sub for _, sub in table}) + [0, 1, 99, 140, 1023])
     case.check_status()
@@ -590,6 +610,22 @@ def not_gtp(rng, which):
         s6, d6 = addr6(rng), addr6(rng)
         return ethernet(ipv6(filler, s6, d6, 6), 0x86DD)
     return ethernet(ipv4(filler, src, dst, 47), 0x0800)
+
+
+def broken_fragments(rng, teid):
+    """Outer IPv4 fragments that are PASS because their IPv4 header does not hold together."""
+    frames = []
+    tunnel = udp(gtpu(inner_ipv4(rng, 100), teid), rng.randrange(1024, 65536), 2152)
+    options = bytes([1] * 40)
+    for offset, mf in ((64, 1), (0, 1), (200, 0)):
+        packet = bytearray(ipv4(tunnel, addr4(rng), addr4(rng), 17, rng.randrange(65536), mf=mf, offset=offset))
+        packet[2:4] = struct.pack(">H", 16)
+        frames.append(ethernet(with_checksum(packet[:20]) + packet[20:], 0x0800, random_vlans(rng)))
+    for offset, cut in ((8, 70), (16, 81), (0, 81)):
+        packet = ipv4(tunnel, addr4(rng), addr4(rng), 17, rng.randrange(65536), mf=1, offset=offset,
+                      options=options)
+        frames.append(ethernet(packet, 0x0800, random_vlans(rng, 2))[:cut])
+    return frames
 
 
 def fragment_mix(case, seg, table, used):
@@ -1171,6 +1207,27 @@ def case_reset_len():
             if mask == RESET_CORE:
                 reload()
                 check_port_traffic()
+
+    # Scan mode with scan_en at 0: every domain runs on scan_clk
+    case.model.core_reset()
+    s = next_seg()
+    for teid, _ in table[:4]:
+        case.send(s, gpdu(rng, teid, inner_ipv4(rng, 80)))
+        case.send(s, not_gtp(rng, 1))
+    case.op(OP_SCAN, 1, 100, s)
+    case.op(OP_WAIT_SENT)
+    case.op(OP_DRAIN, 16)
+    case.read(gm.REG_ID, gm.ID_VALUE)
+    case.read(gm.REG_RATE_SEL, 0, 0xF)
+    case.check_counters()
+
+    # Back to the PLLs under another power-on reset
+    case.model.core_reset()
+    case.op(OP_SCAN, 0, 100, NONE16)
+    case.read(gm.REG_RATE_SEL, 0, 0xF)
+    reload()
+    check_port_traffic()
+    case.check_counters()
     return case
 
 
@@ -1344,6 +1401,52 @@ def case_frag():
     case.send(13, gpdu(rng, table[27][0], pieces[0], vlans=[]), expect=expect_nothing)
     case.send(13, gpdu(rng, table[27][0], pieces[1], vlans=[])[:-16])
     case.run_traffic(13)
+
+    # Outer headers of 64 bytes or more, in the first piece and in the others
+    for vlans, options, qfi, size, order in ((2, 40, 9, 700, [1, 2, 0]), (2, 12, 33, 400, [0, 1]),
+                                             (1, 28, None, 500, [1, 0]), (2, 40, None, 300, [0, 1])):
+        inner = inner_ipv4(rng, size)
+        frames_in = outer_fragments(rng, table[28][0], inner, len(order), qfi=qfi, vlans=random_vlans(rng, vlans),
+                                    options=bytes([1] * options))
+        assert gm.parse(frames_in[1]).rhdr >= 64 or gm.parse(frames_in[0]).rhdr >= 64
+        for position, k in enumerate(order):
+            last = position == len(order) - 1
+            case.send(14, frames_in[k], expect=expect_whole(inner, gm.REASSEMBLED) if last else expect_nothing)
+    case.run_traffic(14)
+
+    # Every context with eight pieces at once, both levels, pieces out of order
+    datagrams = []
+    for k in range(CONTEXTS):
+        teid = table[k][0]
+        if k % 2:
+            datagram = inner_datagram(rng, 20 + 8 * 56)
+            frames_in = [gpdu(rng, teid, piece, vlans=[]) for piece in fragments(datagram, [56] * 8)]
+        else:
+            datagram = inner_ipv4(rng, 400)
+            frames_in = outer_fragments(rng, teid, datagram, 8, vlans=[], minimum=48)
+        order = list(range(8))
+        rng.shuffle(order)
+        datagrams.append((datagram, [frames_in[index] for index in order]))
+    for position in range(8):
+        for datagram, frames_in in datagrams:
+            last = position == 7
+            case.send(15, frames_in[position], expect=expect_whole(datagram, gm.REASSEMBLED) if last
+                      else expect_nothing)
+    case.run_traffic(15)
+    case.check_status()
+
+    # A datagram completed ahead of back-to-back two-beat frames: the replay
+    # gets the merge after waiting 16 cycles, so the datagram leaves while
+    # they still stream
+    datagram = inner_datagram(rng, 300)
+    pieces = fragments(datagram, [144, 136])
+    case.send(16, gpdu(rng, table[29][0], pieces[0], vlans=[]), expect=expect_nothing)
+    last = len(case.frames)
+    case.send(16, gpdu(rng, table[29][0], pieces[1], vlans=[]), timed=(last, 0, 150))
+    for _ in range(800):
+        frame = ethernet(bytes(rng.randrange(256) for _ in range(rng.randrange(60, 100))), 0x88B5)
+        case.send(16, frame)
+    case.run_traffic(16)
     case.check_counters()
     case.check_status()
     case.check_records([sub for _, sub in table])
