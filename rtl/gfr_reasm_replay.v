@@ -388,7 +388,7 @@ module gfr_reasm_replay #(
     reg          t1_err;
     reg          t1_patch;
     reg          t1_last;
-    reg  [33:0]  t1_header;
+    reg  [33:0]  patch_header;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -529,8 +529,11 @@ module gfr_reasm_replay #(
 
     always @(posedge clk) begin
         chunk_after <= next_chunk;
-        if (beat_issue | flush_issue)
-            t1_header <= {s_flags, s_hc, s_tl};
+        // Only the first beat of a context is patched, and the next context's
+        // first beat issues at least four cycles later, so one copy taken at
+        // issue lasts until the beat reaches the patch stage.
+        if (beat_issue & patch_pending)
+            patch_header <= {s_flags, s_hc, s_tl};
     end
 
     // ------------------------------------------------------------------------
@@ -548,7 +551,6 @@ module gfr_reasm_replay #(
     reg          t2_err;
     reg          t2_patch;
     reg          t2_last;
-    reg  [33:0]  t2_header;
 
     reg          t3_valid;
     reg          t3_read;
@@ -561,7 +563,6 @@ module gfr_reasm_replay #(
     reg          t3_err;
     reg          t3_patch;
     reg          t3_last;
-    reg  [33:0]  t3_header;
     reg  [511:0] t3_data;
     reg  [39:0]  t3_rot_lane;
 
@@ -584,7 +585,6 @@ module gfr_reasm_replay #(
         t2_err      <= t1_err;
         t2_patch    <= t1_patch;
         t2_last     <= t1_last;
-        t2_header   <= t1_header;
         t3_read     <= t2_read;
         t3_fill     <= t2_fill;
         t3_count    <= t2_count;
@@ -595,7 +595,6 @@ module gfr_reasm_replay #(
         t3_err      <= t2_err;
         t3_patch    <= t2_patch;
         t3_last     <= t2_last;
-        t3_header   <= t2_header;
         t3_data     <= read_data;
         t3_rot_lane <= {8{t2_rot}};
     end
@@ -606,12 +605,12 @@ module gfr_reasm_replay #(
     always @(*) begin
         patched = t3_data;
         if (t3_patch) begin
-            patched[23:16] = t3_header[15:8];
-            patched[31:24] = t3_header[7:0];
-            patched[55:48] = {t3_header[33:32], 6'd0};
+            patched[23:16] = patch_header[15:8];
+            patched[31:24] = patch_header[7:0];
+            patched[55:48] = {patch_header[33:32], 6'd0};
             patched[63:56] = 8'd0;
-            patched[87:80] = t3_header[31:24];
-            patched[95:88] = t3_header[23:16];
+            patched[87:80] = patch_header[31:24];
+            patched[95:88] = patch_header[23:16];
         end
     end
 
@@ -826,6 +825,8 @@ module gfr_reasm_replay #(
                 else $error("gfr_reasm_replay: empty beat");
             assert (~(t4_emit & (queue_count == DEPTH)))
                 else $error("gfr_reasm_replay: output queue overflow");
+            assert (~(beat_issue & patch_pending & (t1_patch | t2_patch | t3_patch)))
+                else $error("gfr_reasm_replay: patch header replaced while in use");
             assert (~(pop & ~rp_valid))
                 else $error("gfr_reasm_replay: pop of an empty queue");
             assert (~(meta_pop & (meta_count == {(HW+1){1'b0}})))
