@@ -380,7 +380,7 @@ module gfr_reasm_replay #(
     reg          t1_read;
     reg  [4:0]   t1_rot;
     reg  [4:0]   t1_fill;
-    reg  [6:0]   t1_count;
+    reg  [6:0]   t1_stop;
     reg  [6:0]   t1_keep;
     reg          t1_full;
     reg          t1_end;
@@ -440,7 +440,7 @@ module gfr_reasm_replay #(
                         t1_read       <= 1'b1;
                         t1_rot        <= beat_rot[5:1];
                         t1_fill       <= fill[5:1];
-                        t1_count      <= beat_count;
+                        t1_stop       <= beat_sum;
                         t1_keep       <= beat_end ? beat_sum : 7'd64;
                         t1_full       <= beat_full;
                         t1_end        <= beat_end;
@@ -488,7 +488,7 @@ module gfr_reasm_replay #(
                         t1_read  <= 1'b0;
                         t1_rot   <= 5'd0;
                         t1_fill  <= 5'd0;
-                        t1_count <= 7'd0;
+                        t1_stop  <= 7'd0;
                         t1_keep  <= {1'b0, fill};
                         t1_full  <= 1'b0;
                         t1_end   <= 1'b1;
@@ -543,7 +543,7 @@ module gfr_reasm_replay #(
     reg          t2_read;
     reg  [4:0]   t2_rot;
     reg  [4:0]   t2_fill;
-    reg  [6:0]   t2_count;
+    reg  [6:0]   t2_stop;
     reg  [6:0]   t2_keep;
     reg          t2_full;
     reg          t2_end;
@@ -555,7 +555,7 @@ module gfr_reasm_replay #(
     reg          t3_valid;
     reg          t3_read;
     reg  [4:0]   t3_fill;
-    reg  [6:0]   t3_count;
+    reg  [6:0]   t3_stop;
     reg  [6:0]   t3_keep;
     reg          t3_full;
     reg          t3_end;
@@ -577,7 +577,7 @@ module gfr_reasm_replay #(
         t2_read     <= t1_read;
         t2_rot      <= t1_rot;
         t2_fill     <= t1_fill;
-        t2_count    <= t1_count;
+        t2_stop     <= t1_stop;
         t2_keep     <= t1_keep;
         t2_full     <= t1_full;
         t2_end      <= t1_end;
@@ -587,7 +587,7 @@ module gfr_reasm_replay #(
         t2_last     <= t1_last;
         t3_read     <= t2_read;
         t3_fill     <= t2_fill;
-        t3_count    <= t2_count;
+        t3_stop     <= t2_stop;
         t3_keep     <= t2_keep;
         t3_full     <= t2_full;
         t3_end      <= t2_end;
@@ -631,22 +631,6 @@ module gfr_reasm_replay #(
         end
     end
 
-    reg [63:0] mask_step [0:5];
-    integer    mask_level;
-    integer    mask_byte;
-
-    always @(*) begin
-        mask_step[0] = t3_read ? below(t3_count) : 64'd0;
-        for (mask_level = 0; mask_level < 5; mask_level = mask_level + 1) begin
-            for (mask_byte = 0; mask_byte < 64; mask_byte = mask_byte + 1) begin
-                if (t3_fill[mask_level])
-                    mask_step[mask_level+1][mask_byte] = mask_step[mask_level][(mask_byte - (2 << mask_level)) & 63];
-                else
-                    mask_step[mask_level+1][mask_byte] = mask_step[mask_level][mask_byte];
-            end
-        end
-    end
-
     reg          t4_valid;
     reg          t4_full;
     reg          t4_end;
@@ -668,7 +652,7 @@ module gfr_reasm_replay #(
         t4_sop  <= t3_sop;
         t4_err  <= t3_err;
         t4_data <= rotate_step[5];
-        t4_mask <= mask_step[5] & ~below({1'b0, t3_fill, 1'b0});
+        t4_mask <= below(t3_read ? t3_stop : 7'd0) & ~below({1'b0, t3_fill, 1'b0});
         t4_keep <= t3_keep[5:0];
         t4_last <= t3_last;
     end
@@ -825,6 +809,8 @@ module gfr_reasm_replay #(
                 else $error("gfr_reasm_replay: empty beat");
             assert (~(t4_emit & (queue_count == DEPTH)))
                 else $error("gfr_reasm_replay: output queue overflow");
+            assert (~(beat_issue & fill[0]))
+                else $error("gfr_reasm_replay: read beat placed at an odd byte");
             assert (~(beat_issue & patch_pending & (t1_patch | t2_patch | t3_patch)))
                 else $error("gfr_reasm_replay: patch header replaced while in use");
             assert (~(pop & ~rp_valid))
