@@ -8,8 +8,7 @@ load_stage 4_place
 # ============================================================================
 # Tree
 # ============================================================================
-# SLVT buffers keep the tree inside its share of the insertion limit; the
-# clock wires are estimated on M5 (see setup.tcl).
+# SLVT buffers keep the tree inside its share of the insertion limit
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
     -buf_list $clock_buffers \
@@ -17,9 +16,10 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels
 
-set_propagated_clock [all_clocks]
+# Port budgets move to the built tree's mean arrival
 set ::clock_tree_built 1
 read_stage_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 detailed_placement
@@ -34,5 +34,6 @@ report_clock_skew -setup -clocks pll_a
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_paths_by_unit
 
 save_stage 5_cts

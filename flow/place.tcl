@@ -6,7 +6,9 @@ source flow/setup.tcl
 load_stage 3_pdn
 
 set block [ord::get_db_block]
-set chain_count 16
+set db    [ord::get_db]
+set chain_count   16
+set scan_en_group 48
 
 # ============================================================================
 # Global placement
@@ -74,6 +76,7 @@ dict incr chains_of $largest [expr {$chain_count - $given}]
 
 # Within a tree the flops are cut into vertical stripes by x, one a chain,
 # and each stripe is walked south to north.
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set chain 0
 dict for {root flops} $trees {
     set count [dict get $chains_of $root]
@@ -106,7 +109,44 @@ dict for {root flops} $trees {
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $tie_net
         }
-        puts [format "Scan chain %2d: %5d flops on %s" $chain [llength $stripe] $root]
+        # Scan enable: one buffer for each run of flops along the chain, so
+        # that each drives a local cluster, and one buffer for the chain.
+        # The resizer took over 15 minutes on the bare 42,000-load net.
+        set chain_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_chain$chain]
+        [$chain_buffer findITerm A] connect $scan_en_net
+        set chain_net [odb::dbNet_create $block scan_en_chain${chain}_y]
+        [$chain_buffer findITerm Y] connect $chain_net
+        set chain_x 0
+        set chain_y 0
+        set group 0
+        for {set first 0} {$first < [llength $stripe]} {incr first $scan_en_group} {
+            set members [lrange $stripe $first [expr {$first + $scan_en_group - 1}]]
+            set group_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_en_chain${chain}_$group]
+            [$group_buffer findITerm A] connect $chain_net
+            set group_net [odb::dbNet_create $block scan_en_chain${chain}_${group}_y]
+            [$group_buffer findITerm Y] connect $group_net
+            set sum_x 0
+            set sum_y 0
+            foreach flop $members {
+                lassign $flop x y inst
+                set se [$inst findITerm SE]
+                $se disconnect
+                $se connect $group_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set group_x [expr {$sum_x / [llength $members]}]
+            set group_y [expr {$sum_y / [llength $members]}]
+            $group_buffer setLocation $group_x $group_y
+            $group_buffer setPlacementStatus PLACED
+            incr chain_x $group_x
+            incr chain_y $group_y
+            incr group
+        }
+        $chain_buffer setLocation [expr {$chain_x / $group}] [expr {$chain_y / $group}]
+        $chain_buffer setPlacementStatus PLACED
+
+        puts [format "Scan chain %2d: %5d flops on %s, %d enable buffers" $chain [llength $stripe] $root $group]
         incr chain
     }
 }

@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+This folder keeps the table of flow runs and a short record of each run
+that decided something.  Runs use 8 threads.  Timing before the clock tree
+is with ideal clocks, estimated parasitics, 5% OCV and the SRAM derate, in
+R400 at SS for setup and FF for hold.  Figures that rest on the SRAM's
+typical-only view are estimates.
+
+The table below lists every run, failed ones too.  An empty cell was not
+measured in that run.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records:
+
+* ``synth_first.rst``: front end, clock-gate inference, netlist sizes
+* ``place_first.rst``: first placement, crossing bound, scan-enable and tie nets
+* ``pdn_m7.rst``: grid stack up to M9
+* ``place_aborted.rst``: two placements of larger netlists that gave no database
+* ``early_pdn.rst``: ``signoff run --early`` on the grid database
+* ``check_floorplan_fail.rst``: the floorplan check on bad inputs
