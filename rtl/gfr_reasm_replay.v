@@ -5,7 +5,7 @@
 module gfr_reasm_replay #(
     parameter CONTEXTS = 16,
     parameter DEPTH    = 16,
-    parameter HEADS    = 4
+    parameter HEADS    = 2
 ) (
     input  wire                clk,
     input  wire                rst,
