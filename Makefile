@@ -9,7 +9,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: ci bench mutants unit model clean
+.PHONY: ci bench unit model clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -17,10 +17,7 @@ export TMPDIR ?= /tmp
 ci: bench unit flow-ci
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
-
-mutants:
-	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 unit:
 	bash tests/run_unit.sh
