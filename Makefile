@@ -17,7 +17,7 @@ export TMPDIR ?= /tmp
 ci: bench unit flow-ci
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 unit:
 	bash tests/run_unit.sh

@@ -57,8 +57,8 @@ also needs Debian's `rumur` (`apt-get install rumur`).
 
 The test command is `make ci`. It runs, in order:
 
-1. `signoff run signoff/gfr.toml --only lock,design,bench,mutants`
-   (the testbench's runs on the RTL and the mutant bars);
+1. `signoff run signoff/gfr.toml --only lock,design,bench,coverage,mutants`
+   (the testbench's runs on the RTL, line and branch coverage, and the mutant bars);
 2. `bash tests/run_unit.sh` (unit testbenches with their failing variants,
    the rate-switch pulse-width check and the four-state reset check);
 3. `flow/ci_flow.sh`: synthesis, floorplan, power grid and placement on eight
