@@ -356,7 +356,6 @@ module gfr_reasm #(
     wire        b_pop      = b_write & ~b_index[0];
     reg  [6:0]  store_chunk;
     reg  [8:0]  store_pops;
-    reg  [2:0]  store_slot;
     wire [6:0]  b_chunk    = b_pop ? free_first : store_chunk;
     wire [7:0]  b_addr     = {b_chunk, b_index[0]};
     wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, b_count};
@@ -366,26 +365,11 @@ module gfr_reasm #(
     wire [8:0]  b_pops     = (b_sop ? 9'd0 : store_pops) + {8'd0, b_pop};
     wire [8:0]  b_unused   = p_needed - b_pops;
 
-    reg  [2:0]  b_slot;
-    integer si;
-
-    always @(*) begin
-        b_slot = store_slot;
-        if (b_sop) begin
-            b_slot = 3'd0;
-            for (si = 0; si < NC; si = si + 1)
-                if (p_sel[si] & ~p_alloc)
-                    b_slot = ctx_count[si][2:0];
-        end
-    end
-
     always @(posedge clk) begin
         if (b_pop)
             store_chunk <= free_first;
         if (b_valid & p_store)
             store_pops <= b_pops;
-        if (b_commit)
-            store_slot <= b_slot;
     end
 
     // Piece completion, one cycle late for one-beat pieces so that the sums of
@@ -393,7 +377,6 @@ module gfr_reasm #(
     wire          fin_now = b_valid & b_eop & p_store & ~b_sop;
     reg           fin_late;
     reg  [NC-1:0] fin_late_sel;
-    reg  [2:0]    fin_late_slot;
     reg  [14:0]   fin_late_len;
     reg           fin_late_err;
     reg           fin_late_short;
@@ -405,7 +388,6 @@ module gfr_reasm #(
         else
             fin_late <= b_valid & b_eop & p_store & b_sop;
         fin_late_sel    <= p_sel;
-        fin_late_slot   <= b_slot;
         fin_late_len    <= b_stored;
         fin_late_err    <= b_err;
         fin_late_short  <= b_short;
@@ -414,7 +396,6 @@ module gfr_reasm #(
 
     wire          fin       = fin_now | fin_late;
     wire [NC-1:0] fin_sel   = fin_late ? fin_late_sel    : p_sel;
-    wire [2:0]    fin_slot  = fin_late ? fin_late_slot   : b_slot;
     wire [14:0]   fin_len   = fin_late ? fin_late_len    : b_stored;
     wire          fin_bad   = fin_late ? (fin_late_err | fin_late_short) : (b_err | b_short);
     wire [8:0]    fin_back  = fin_late ? fin_late_unused : b_unused;
@@ -766,21 +747,25 @@ module gfr_reasm #(
                     ctx_ifrag[cd] <= p_ifrag;
                     ctx_rhdr[cd]  <= p_rhdr;
                 end
-                for (s = 0; s < 8; s = s + 1) begin
-                    if (b_slot == s) begin
-                        pc_start[cd*8+s] <= p_foff;
-                        pc_hdr[cd*8+s]   <= p_slen[6:0] - p_flen[6:0];
-                        pc_chunk[cd*8+s] <= free_first;
-                    end
+
+                // Pieces shift one slot per commit, so slot 0 is the newest
+                // and one enable loads the whole context row
+                pc_start[cd*8] <= p_foff;
+                pc_hdr[cd*8]   <= p_slen[6:0] - p_flen[6:0];
+                pc_chunk[cd*8] <= free_first;
+                for (s = 1; s < 8; s = s + 1) begin
+                    pc_start[cd*8+s] <= pc_start[cd*8+s-1];
+                    pc_hdr[cd*8+s]   <= pc_hdr[cd*8+s-1];
+                    pc_chunk[cd*8+s] <= pc_chunk[cd*8+s-1];
+                    pc_len[cd*8+s]   <= pc_len[cd*8+s-1];
+                    pc_err[cd*8+s]   <= pc_err[cd*8+s-1];
                 end
             end
+
+            // A piece ends before the next piece of its context commits
             if (fin && fin_sel[cd]) begin
-                for (s = 0; s < 8; s = s + 1) begin
-                    if (fin_slot == s) begin
-                        pc_len[cd*8+s] <= fin_len;
-                        pc_err[cd*8+s] <= fin_err;
-                    end
-                end
+                pc_len[cd*8] <= fin_len;
+                pc_err[cd*8] <= fin_err;
             end
             if (csum2_valid && csum2_sel[cd]) begin
                 ctx_csum[cd]  <= ones_add(csum2_sum, ~csum2_fo);

@@ -209,7 +209,7 @@ module gfr_reasm_replay #(
     reg          patch_pending;
     reg  [3:0]   k;
 
-    wire [2:0]   slot        = s_complete ? s_order[k[2:0]] : k[2:0];
+    wire [2:0]   slot        = s_order[k[2:0]];
     wire [6:0]   slot_skip   = ~s_complete ? 7'd0 :
                                (k != 4'd0) ? s_hdr[slot] :
                                s_inner ? 7'd0 : s_rhdr;
@@ -365,7 +365,7 @@ module gfr_reasm_replay #(
             s_flags    <= e_flags;
             s_err      <= e_err;
             for (i = 0; i < 8; i = i + 1) begin
-                s_order[i] <= order[i];
+                s_order[i] <= e_complete ? order[i] : e_count[2:0] - 3'd1 - i[2:0];
                 s_len[i]   <= e_len[i];
                 s_hdr[i]   <= e_hdr[i];
                 s_chunk[i] <= e_chunk[i];
