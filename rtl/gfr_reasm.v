@@ -724,15 +724,20 @@ module gfr_reasm #(
     always @(posedge clk) begin
         for (cd = 0; cd < NC; cd = cd + 1) begin
             if (b_commit && p_sel[cd]) begin
-                if (p_alloc) begin
+                // A matched piece at offset 0 rewrites the key with the equal
+                // value it matched, so that the key and the first piece's
+                // fields share one enable.
+                if (p_alloc || p_foff == 13'd0) begin
                     ctx_key[cd]   <= p_key;
                     ctx_teid[cd]  <= p_teid;
                     ctx_qfi[cd]   <= p_qfi;
-                    ctx_ifrag[cd] <= 1'b0;
+                    ctx_ifrag[cd] <= p_ifrag & (p_foff == 13'd0);
+                    ctx_rhdr[cd]  <= p_rhdr;
+                end
+                if (p_alloc) begin
                     ctx_sum[cd]   <= {1'b0, p_flen};
                     ctx_count[cd] <= 4'd1;
                     ctx_stamp[cd] <= unit_now;
-                    ctx_rhdr[cd]  <= p_rhdr;
                     ctx_csum[cd]  <= 16'd0;
                     ctx_flags[cd] <= 2'd0;
                 end else begin
@@ -741,12 +746,6 @@ module gfr_reasm #(
                 end
                 if (~p_fmf && ~(ctx_last[cd] && ~p_alloc))
                     ctx_total[cd] <= {1'b0, p_foff, 3'd0} + {1'b0, p_flen};
-                if (p_foff == 13'd0) begin
-                    ctx_teid[cd]  <= p_teid;
-                    ctx_qfi[cd]   <= p_qfi;
-                    ctx_ifrag[cd] <= p_ifrag;
-                    ctx_rhdr[cd]  <= p_rhdr;
-                end
 
                 // Pieces shift one slot per commit, so slot 0 is the newest
                 // and one enable loads the whole context row
