@@ -8,6 +8,7 @@ FLOW_BUILD  ?= $(GFR_ROOT)/build/flow
 FLOW_DB     ?= $(FLOW_BUILD)/gfr
 NETLIST     := $(FLOW_BUILD)/gfr/1_synth.v
 GFR_QUICK   ?= 0
+GFR_SETUP_REPAIR ?= 1
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 8
 OPENROAD    ?= openroad
@@ -22,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 STAGE = cd $(GFR_ROOT) && \
-	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) FLOW_HOME=$(FLOW_HOME) \
+	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
 .PHONY: synth floorplan pdn place cts clock-report picture flow-check flow-ci

@@ -155,10 +155,15 @@ dict for {root flops} $trees {
 # Repair at SS and FF
 # ============================================================================
 read_stage_sdc
+# Setup repair can be left out (GFR_SETUP_REPAIR=0): on 156,000 cells
+# and 6,349 failing endpoints its first pass had not ended after 9 minutes.
+set setup_repair [expr {![info exists ::env(GFR_SETUP_REPAIR)] || $::env(GFR_SETUP_REPAIR)}]
 estimate_parasitics -placement
 if {!$quick} {
     repair_design
-    repair_timing -setup -repair_tns 100 -max_passes 10000
+    if {$setup_repair} {
+        repair_timing -setup -repair_tns 100 -max_passes 10000
+    }
 }
 
 detailed_placement
