@@ -25,11 +25,12 @@ reached through a request/acknowledge register port. What is seen at the ports
 and registers is specified in the Coshocton-GFR interface specification.
 
 The block is one flat level, top module ``gfr``, implemented in ASAP7 with
-about 50,000 instances and eight ``fakeram_256x128`` macros. The core clock
+eight ``fakeram_256x128`` macros. The instance count was estimated at
+about 50,000, and section 9.1 gives the size as built. The core clock
 runs at 1.171875 GHz in R400 mode, which is 1.5 times the 781.25 MHz word rate
 of 400GbE on 512 bits, and at 585.9375 MHz in R200 mode. The pipeline takes
 one beat per cycle and one packet every two cycles. The number of reassembly
-contexts is the parameter ``REASM_CONTEXTS`` of ``gfr``. It is 16, values from
+contexts is the parameter ``REASM_CONTEXTS`` of ``gfr``. It is 8, values from
 8 to 32 are accepted, and the line rate does not depend on it. It moves the
 area more than any other choice.
 
@@ -102,22 +103,25 @@ keeps arriving beats in its skid buffer, which makes ``s_axis_tready`` fall. A
 beat crosses a head-segment boundary at a clock edge where its ``valid`` is 1
 and ``head_hold`` is 0. The hold is set for the next cycle in these cases:
 
-* a beat of a packet that is not stored is accepted at the reassembler input
-  while the replay owns the merge or is granted it in that cycle,
-* the merge skid holds a beat,
-* the last beat of a fragment is accepted, which holds the input for one
-  cycle, or two for a one-beat fragment,
-* a replay has waited 16 cycles for the merge and no packet is open at the
-  reassembler input.
+* the merge skid holds a beat after this edge,
+* the last beat of a fragment is accepted at the reassembler input, which
+  holds the input for one cycle, or two for a one-beat fragment,
+* a replay has waited long enough for the merge (section 3.4) and no packet
+  is open at the reassembler input.
 
-The hold is raised at the reassembler input, one stage above the merge, so
-only the beat accepted in the cycle that raises it can reach the merge while
-the replay owns it. A skid of one beat at the merge is therefore enough. The
-hold after a fragment lets the store decision for the next fragment see the
-context as the finished piece left it. It costs one cycle per fragment, which
-the core clock covers because it runs at 1.5 times the beat rate of the line.
-The last case keeps a replay from waiting without bound behind back-to-back
-packets that are not stored.
+The merge has a skid of two beats. A beat of a packet that is not stored
+enters it when the replay owns the merge, and the hold rises in the next
+cycle. The hold is not raised ahead of need, so one more beat, accepted at
+the reassembler input in the cycle in which the first beat entered the skid,
+can still follow it. Stored fragments never enter the skid, so fragments
+keep moving into the buffer while a replay owns the merge.
+
+The hold after a fragment lets the store decision for the next fragment see
+the context as the finished piece left it. It costs one cycle per fragment,
+which the core clock covers because it runs at 1.5 times the beat rate of the
+line. The last case keeps a replay from waiting without bound behind
+back-to-back packets that are not stored.
+
 
 2.3 Packet descriptor
 ---------------------
@@ -180,8 +184,12 @@ u_teid             4         Hash, macro read, registered data, compare and sele
 u_egress           1         To the ``m_axis`` port registers
 ``s_axis`` to      19        Sum of the above, for a packet that is not stored
 ``m_axis``
-Replay start       >= 8      From the merge grant to the first replayed beat
-Replay request     up to 16  From the last stored piece to the merge request (see 3.4)
+Replay take        about 2   From the last beat of the completing piece to the take of its context
+Replay set-up      7 + n     From the take to the hand-over, for a datagram of n pieces (4 for a piece-by-piece replay)
+Queue fill         about 8   From the hand-over to the first beat in the output queue
+Replay request     0         When the packet is in the queue whole, or 20 beats of a longer packet
+Merge wait         up to 16  From the request to the grant, plus the end of the packet at the merge (section 3.4)
+Replay start       2         From the merge grant to the first replayed beat at the u_reasm output
 Record update      1         From the ``eop`` beat on ``m_axis`` to ``rec_upd``
 Record read        1 to 2    From ``rec_upd`` to the bank read, with an empty queue
 Record write       5 to 6    From ``rec_upd`` to the bank write, with an empty queue
@@ -189,6 +197,15 @@ Record register    6         From ``rec_rd_req`` to ``rec_rd_ack``, with fewer t
 read
 Event              4 to 6    From the FIFO pop to the last table write
 ================== ========= =================================================
+
+The replay rows add up to the bound that the interface specification,
+section 5.3, gives for a datagram of up to 24 beats behind back-to-back
+frames. The last piece takes at most 14 + 24 cycles from its first beat at
+``s_axis`` to its end at the store, the set-up takes 2 + 15 cycles, the
+queue fills in 8 + 24 cycles, the merge waits 16 cycles and the end of a
+packet, and the replayed packet reaches ``m_axis`` 7 cycles after the grant.
+With two-beat frames in the main stream this is 112 cycles, against the
+bound of 150.
 
 
 3 Units
@@ -198,9 +215,9 @@ Event              4 to 6    From the FIFO pop to the last table write
 -------------
 
 The ingress registers the ``s_axis_*`` inputs at the port and puts the beats
-into a two-beat skid buffer. Because ``s_axis_tready`` is a flop, a beat can
-still arrive in each of the two cycles after it is decided, so ready stays 1
-only while the skid buffer has room for two more beats. The spacing rule is
+into a two-beat skid buffer. Because ``s_axis_tready`` comes from a flop, a
+beat can still arrive in each of the two cycles after it is decided, so ready
+stays 1 only while the skid buffer has room for two more beats. The spacing rule is
 applied at the skid output, which inserts one idle cycle after a one-beat
 packet. The first beat of a multi-beat packet leaves only when its second beat
 has arrived, so the parser sees the first two beats in consecutive cycles.
@@ -305,39 +322,76 @@ TIMEOUT x 256 and (TIMEOUT + 1) x 256 cycles after its first piece, plus up
 to ``REASM_CONTEXTS`` + 2 cycles for the scan. The age is a 16-bit
 difference, so TIMEOUT = 0xFFFF never expires.
 
-Contexts that have completed or broken wait for the replay engine, which
-takes them in round-robin order. The engine picks a finished context about
-two cycles after its last piece was stored. It needs two cycles to set up, up
-to eight cycles to put the pieces in offset order, one cycle for the final
-check and three cycles to patch the header before it asks for the merge. It
-reads the pieces, removes ``rhdr`` bytes from each and concatenates them. The
-first piece of an inner datagram keeps its IPv4 header, which becomes the
-header of the datagram. Every header length that is removed is even (Ethernet
-with 0 to 2 tags is 14, 18 or 22 bytes, the others are multiples of 4), so
-the concatenation works in 2-byte units, which keeps the shifter at 32
-positions. For an inner datagram the engine writes the IPv4 total length
-(IHL x 4 + payload), clears MF and the offset, keeps the reserved and DF
-bits, and updates the header checksum of the offset-0 piece incrementally
-(RFC 1624, section 3). A broken context is replayed piece by piece, and each
-piece is a merge grant of its own, so other packets can pass between the
-pieces. ``replay_block`` is tested only when the engine takes a new context,
-so a context already taken is replayed to its end.
+The context table holds, for each context, the 89-bit key, the TEID, QFI,
+header lengths and flags of its first piece, and a piece table of up to 8
+pieces. The key holds no TEID of its own. An inner fragment matches only a
+context whose TEID field equals its TEID, so one inner IPv4 key under two
+TEIDs opens two contexts. A piece at offset 0 rewrites the key with the equal
+key, so that the key and the first-piece fields load under one enable. Slot 0
+of the piece table holds the newest piece, and every commit shifts the pieces
+of that context by one slot, so one enable loads a whole row.
 
-The merge joins the replay to the main stream. It grants the replay only at
-a packet boundary of the main stream, when the skid is empty and no beat of
-a packet that is not stored is in the store stage. The spacing rule is
-applied again at the merge output, because a replayed packet could otherwise
-start one cycle after a one-beat packet. The hold rules are given in section
-2.2. The merge output carries the ``rsm_*`` bundle with ``rsm_lookup``,
-``rsm_teid``, ``rsm_qfi`` and ``rsm_flags`` (the TUSER flag bits NOT_GTP,
-REASSEMBLED, FRAG_PASS, FRAG_REPLAY, INNER_FRAG and OUTER_FRAG).
+Contexts that have completed or broken wait for the replay engine, which
+takes them in round-robin order about two cycles after the last piece was
+stored. The set-up of a context works on a copy of its fields and overlaps
+the replay of the context before it. It takes one cycle to take the context,
+two to prepare, one per piece to put the pieces in offset order, one for the
+final check and three to patch the header. The context is handed over to the
+beat sequencer as soon as the sequencer has issued the last beat of the
+context before it and the field queue below has a free entry. A piece-by-piece replay skips the order check and reads the piece
+table in reverse, which is arrival order.
+
+The beat sequencer reads the pieces, removes ``rhdr`` bytes from each and
+concatenates them. The first piece of an inner datagram keeps its IPv4
+header, which becomes the header of the datagram. Every header length that is
+removed is even (Ethernet with 0 to 2 tags is 14, 18 or 22 bytes, the others
+are multiples of 4), so the concatenation works in 2-byte units, which keeps
+the shifter at 32 positions. For an inner datagram the engine writes the IPv4
+total length (IHL x 4 + payload), clears MF and the offset, keeps the reserved
+and DF bits, and updates the header checksum of the offset-0 piece
+incrementally (RFC 1624, section 3). ``replay_block`` is tested only when the
+engine takes a new context, so a context already taken is replayed to its
+end.
+
+The sequencer reads ahead into an output queue of 24 beats. It reads
+whenever the buffer has no store in that cycle and the queue, counting the
+beats still in the read pipeline, has room. A queued beat carries its byte
+count modulo 64 and its error bit, and ``keep`` is rebuilt from the count at
+the output register, so the output keep is always contiguous. The TEID, QFI,
+lookup and flag fields are held once per context in a queue of two entries
+beside the beat queue, from the hand-over until the last beat of the context
+leaves. The depth of 24 beats is derived in section 7.2.
+
+The merge joins the replay to the main stream. The replay asks for the merge
+once a packet is in the queue whole, and a packet longer than the queue asks
+once 20 beats are queued. The merge grants the replay only at a packet
+boundary of the main stream, when the skid is empty and no beat of a packet
+that is not stored is in the store stage. The grant rules are these:
+
+* A packet queued whole is granted at the first such boundary. After it has
+  waited 16 cycles the hold is raised (section 2.2), so it gets the next
+  boundary.
+* A packet longer than the queue is granted while a fragment is being stored
+  or the reassembler input is idle, so that its beats leave while the head
+  has no packet for the merge. After 63 cycles it gets the next boundary in
+  the same way.
+
+The replay keeps the merge until the last beat of its packet, and gaps are
+allowed inside the packet when the queue runs empty. A broken context is
+replayed piece by piece, and each piece is a merge grant of its own, so other
+packets can pass between the pieces. The spacing rule is applied again at the
+merge output, because a replayed packet could otherwise start one cycle after
+a one-beat packet. The merge output carries the ``rsm_*`` bundle with
+``rsm_lookup``, ``rsm_teid``, ``rsm_qfi`` and ``rsm_flags`` (the TUSER flag
+bits NOT_GTP, REASSEMBLED, FRAG_PASS, FRAG_REPLAY, INNER_FRAG and
+OUTER_FRAG).
 
 The unit reports ``reasm_busy`` while the merge or the replay has a packet
-open or beats in flight, ``contexts_used`` (contexts holding pieces or
-waiting for the replay) and ``chunks_free`` (chunks not holding data). It
-sends the pulses ``st_reasm_done``, ``st_piece_replayed`` and
-``st_frag_passed`` one cycle after the last beat of the packet leaves the
-merge.
+open, beats in flight or beats in the output queue. It also reports
+``contexts_used`` (contexts holding pieces or waiting for the replay) and
+``chunks_free`` (chunks not holding data). It sends the pulses
+``st_reasm_done``, ``st_piece_replayed`` and ``st_frag_passed`` one cycle
+after the last beat of the packet leaves the merge.
 
 3.5 u_teid
 ----------
@@ -392,9 +446,10 @@ teid_sweep_done  out       The bucket sweep after a core reset has ended
 The update engine holds the asynchronous event FIFO from the cp domain to the
 core (gray pointers, depth 8), drives ``cp_ready``, and applies the events one
 at a time. A FIFO entry has 44 bits, {op[1:0], sub[9:0], teid[31:0]}, where op
-0 marks an opcode other than 1 to 3. ``cp_ready`` is a flop. It is 1 when the
-core half is out of reset and its sweep has ended (both seen through a
-synchronizer in the cp domain) and the FIFO is not full. A cp reset alone does
+0 marks an opcode other than 1 to 3. ``cp_ready`` comes from a flop, gated
+by the port reset copy of section 6.4. It is 1 when the core half is out of
+reset and its sweep has ended (both seen through a synchronizer in the cp
+domain) and the FIFO is not full. A cp reset alone does
 not reset the sequencer, so an event that has already left the FIFO is
 applied.
 
@@ -759,8 +814,9 @@ scan_mode ? scan_clk : reg_clk``. Sixteen chains run from ``scan_in[15:0]`` to
 to 0 in the RTL. A chain never mixes flops of two trees. Synchronizers, reset
 synchronizers and the switch's own flops are not scanned. The chains are
 ordered by placement, because hold at the fast corner in shift rests on the
-same core tree. With about 10,000 flops a chain holds about 630, and one load
-takes about 6.3 us at 100 MHz.
+same core tree. A chain holds one sixteenth of the scan flops, about 2,600
+with the 42,000 flops of the first synthesis at 8 contexts, and one load
+then takes about 26 us at 100 MHz.
 
 5.4 Modes
 ---------
@@ -825,6 +881,8 @@ cp_rst_core   core       cp_rst_n
 core_rst_cp   cp_clk_t   core_rst_n
 reg_rst_core  core       reg_rst_n
 core_rst_reg  reg_clk_t  core_rst_n
+core_rst_port core       core_rst_n, gates ``s_axis_tready`` only
+cp_rst_port   cp_clk_t   cp_rst_n or core_rst_n, gates ``cp_ready`` only
 ============= ========== ======================================================
 
 A reset on either side of a crossing resets both halves of it. The core half
@@ -886,11 +944,18 @@ reset also needs both PLLs running, because the switch is forced to pll_a
 
 The core sweeps its table macros for 256 cycles after ``core_rst`` is
 released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
-``cp_ready`` are 0 and core register accesses wait. Both ready signals are
-flops with a synchronous reset, so each falls at the first edge of its clock
-after the reset input falls. A transfer at that edge completes at the port
-and is lost with the state that the reset clears. ID and RATE_SEL answer
+``cp_ready`` are 0 and core register accesses wait. ID and RATE_SEL answer
 throughout a core reset.
+
+Each ready output is its ready flop ANDed with the inverted output of a
+reset synchronizer of its own. ``core_rst_port`` follows ``core_rst_n`` on
+``core_clk``, and ``cp_rst_port`` follows ``cp_rst_n`` or ``core_rst_n`` on
+``cp_clk_t``. These copies drive only the ready gate, so they assert
+asynchronously at once when a reset input falls, without waiting for the
+reset trees. Ready is therefore 0 at the first clock edge of a reset, and no
+transfer is taken then. The ready flops alone would fall only at that edge,
+and a transfer taken at it would be lost with the state that the reset
+clears.
 
 After a core reset in the middle of a packet, the input discards the rest of
 the packet up to its ``tlast`` and the output closes its open packet with a
@@ -965,13 +1030,63 @@ Packets per cycle at ingress    0.24            0.37
 Merge with replay at ingress    1.12            1.28
 =============================== =============== ===============
 
+Each point in the table is below one beat per cycle, but the loads do not
+simply share the cycles, because a replayed packet leaves the merge whole and
+packets that are not stored wait behind it. In the 1,514-byte mix a datagram
+arrives as two fragments every 144 core cycles. The head spends 48 cycles on
+the fragments and about 66 on the G-PDUs in between, which leaves 30 cycles
+of slack. The reassembled packet is 46 beats long. If the head is held for
+the whole replay, the work per datagram is 66 + 48 + 46 = 160 cycles, and the
+MAC backlog grows without bound.
+
+The output queue of depth D removes most of that term. A packet longer than
+the queue gets the merge while a fragment is being stored, and the store
+keeps the buffer busy, so the first D beats come from the queue while the
+head still takes fragments. The other 46 - D beats are read after the store,
+while packets that are not stored wait, and the read pipeline and the
+hand-back of the merge add about 6 cycles. The head therefore stalls for
+about
+
+  46 - D + 6
+
+cycles per datagram, which must stay below the slack of 30 cycles. D = 24
+gives 28 cycles. In the 130-byte mix a datagram arrives every 14.4 cycles,
+and the replay engine needed about 31 cycles per datagram while its set-up
+ran between the replays. With the set-up overlapped on a copy of the context
+the engine keeps up.
+
+The top-level testbench offers both mixes at half the 400GbE wire rate, with
+70-byte G-PDUs in the rest (test=frag). It fails when the MAC would have to
+hold more than 64 beats. The following table gives the measured figures
+before the output queue and with it. The offered rate at ``s_axis`` is 0.78
+beats per cycle in the 1,514-byte outer mix and 0.87 in the 130-byte mix.
+
+=================== ================= ================= ================= =================
+Mix                 s_axis before     s_axis with queue MAC backlog       MAC backlog with
+                    (beats/cycle)     (beats/cycle)     before (beats)    queue (beats)
+=================== ================= ================= ================= =================
+1,514-byte, outer   0.654             0.785             203               37
+130-byte, outer     0.510             0.812             92                17
+1,514-byte, inner   0.657             0.786             199               36
+=================== ================= ================= ================= =================
+
+The depth was chosen by running the same test at three depths. The peak
+backlog in the two 1,514-byte mixes (outer and inner) is given below.
+
+======= =============== ==================================
+Depth   Backlog (beats) Result
+======= =============== ==================================
+16      76 and 71       Fails the 64-beat limit
+20      60 and 47       Passes with 4 beats to spare
+24      37 and 36       Passes, chosen
+======= =============== ==================================
+
 A 1,514-byte piece takes 12 chunks, so the buffer holds 10 such pieces, about
 615 ns of fragment traffic at 200 Gb/s. A 130-byte piece takes 2 chunks, and
 64 fit. The mixes are reassembled in full as long as the pieces of a datagram
 arrive within that time and no more than ``REASM_CONTEXTS`` datagrams are
-open. The testbench offers fragments at half line rate with small G-PDUs
-filling the rest (test=mixed) and reports the reassembly rate. The measured
-figure is given in the README.
+open. The reassembly rate of the 1,514-byte outer mix in test=frag is given
+in the README.
 
 7.3 Control-plane visibility
 ----------------------------
@@ -1112,6 +1227,30 @@ every side. The floorplan script derives the outline from the synthesized
 cell area in the same way, and the outline is fixed at RTL freeze. The
 measured figure is given in the README.
 
+The instance count is the number of standard-cell instances in the
+synthesized netlist (the ORFS ``1_synth`` netlist, every cell including
+buffers, tie cells and clock gates, without the macros). The design exceeds
+the estimate of 50,000 by a wide margin. The first synthesis of the complete
+RTL with 16 contexts and the 24-beat replay queue gave about 183,000 cells
+(46,900 flops), and the same RTL with 8 contexts gave 160,309 cells (42,142
+flops). Most of the difference lies in two places:
+
+* About 25 pipeline stages carry a 512-bit beat with its side bits, about
+  580 flops each. The ingress has 4, the parser 6, the aligner 4 and the TEID
+  delay line 4, and the reassembler store stage, merge skid, replay read
+  pipeline and the egress add the rest.
+* The replay output queue holds 24 beats, which is 12,288 flops of data
+  and a 24-to-1 read multiplexer on 512 bits.
+
+``REASM_CONTEXTS`` is therefore set to 8, the lowest accepted value and the
+one nearest the estimate. The context table and the replay were then
+reduced at 8 contexts without a change of behaviour, as follows. The context
+fields for the merge are held once per context beside the beat queue, a
+queued beat carries a 6-bit byte count instead of its keep mask, the context
+key shrank from 121 to 89 bits, and the piece table loads a whole row under
+one enable. These changes took the reassembler from 25,587 to 23,770 flops.
+The size as built is given in the README.
+
 9.2 Macro row
 -------------
 
@@ -1225,3 +1364,143 @@ scan mux stand at the south end of the gap, next to the pins and with equal
 legs, and the root of the core tree stands at its north end (y about 84 um),
 beside the macros' clock pins at the top of the row. The farthest sink, in a
 corner of the logic band, is then about 270 um of wire from the pins.
+
+
+10 Model checking
+=================
+
+10.1 Models
+-----------
+
+Two Murphi models check the control-plane events and the pipelines that read
+and write the TEID table and the subscriber records. They are run by ``make
+model`` with rumur on four threads, outside CI, and each must finish within
+300 s. The models, their results and the decisions they forced are recorded
+in Murphi model findings. ``cp_events`` holds the control-plane port, the
+event FIFO with its two reset halves, the TEID table, the stash and the
+update engine, and lets every part take its steps in any order.
+``pipelines`` is clocked, one rule firing per core cycle. It runs the lookup
+pipeline against the update engine and its stash moves, and the record
+read-modify-write with its queue, slots, forwarding and register reads.
+
+Both models are cut to the smallest size at which requests collide, as given
+in the following table.
+
+======================= =================== ==============================
+Item                    Design              Models
+======================= =================== ==============================
+Entries per bucket      3                   1
+Buckets per way         256                 2
+Stash entries           16                  1
+TEIDs                   1,024               4 (cp_events), 3 (pipelines)
+Event FIFO depth        8                   1
+Record banks            2                   1
+Records                 1,024               3, two of them in one word
+Record counts           40 + 24 bits        Packet count modulo 2
+Record queue            4                   4
+======================= =================== ==============================
+
+10.2 Properties and results
+---------------------------
+
+The models check that a lookup returns the last applied event, that a
+lookup 7 or more cycles after an event sees it, that an event's last write
+comes within 6 cycles of its pop, that a TEID has one entry with the engine
+idle and at most two equal copies during a move, that a create is rejected
+only with both buckets and the stash full, that each macro cycle has one
+user, that record counts and register reads are exact, that the record queue
+never overflows, and that events and the record queue always drain. Each
+model also has covers that must be hit. Every run with a rule broken on
+purpose must fail with the expected message. The runs are listed in the
+following table.
+
+=============== ============================================ ================ ===========
+Run             Rule broken                                  Result           States
+=============== ============================================ ================ ===========
+cp_events 0     None                                         Passes in 16 s   592,481
+cp_events 1     No duplicate check in create                 Fails (C1)
+cp_events 2     Event taken between the writes of a move     Fails (C2)
+cp_events 3     No rejection while a move could make room    Fails (C3)
+pipelines 0     None                                         Passes in 53 s   774,504
+pipelines 1     No hazard compare                            Fails (C4)
+pipelines 2     No record forwarding                         Fails (C6)
+pipelines 3     Engine ignores ``lookup_next``               Fails (C8)
+pipelines 4     Register read waits only for a full queue    Fails (C7)
+pipelines 5     Stash sampled with the bucket read           Fails (C5)
+=============== ============================================ ================ ===========
+
+All ten runs gave the required result. Run 3 of ``cp_events`` is a stricter
+rule rather than a fault. The design keeps the behaviour that it shows, and
+the interface specification, section 6.2, states it.
+
+10.3 Decisions
+--------------
+
+The models fixed these points, which are stated in this specification:
+
+* An event waits until a stash move that has made its first write has
+  cleared its stash entry (section 3.6).
+* An event leaves the FIFO in the cycle in which the idle engine pops it,
+  and the 7-cycle visibility count starts there (sections 3.6 and 4.3).
+* A lookup takes a write only in the cycle between its read and its compare,
+  and compares the stash from its current contents (sections 3.5 and 4.3).
+* Two matches of equal subscriber are legal while a move is in progress
+  (section 3.5).
+* A register read takes its record slot only while at most two updates are
+  queued, and the queue takes an update in every cycle (sections 2.1 and
+  4.4).
+* A register read includes every update whose read slot came first
+  (section 4.4).
+* A cp reset loses the events in the FIFO and applies the one already
+  popped, and every event is idempotent (interface specification, section 9).
+* A create is rejected when its buckets and the stash are full, even if a
+  move is pending (section 3.6).
+
+10.4 Counterexamples and their tests
+------------------------------------
+
+Each counterexample of the findings is covered as given in the following
+table. Unit runs are those of ``tests/run_unit.sh``, and test=NAME is a run
+of the top-level testbench.
+
+==== ================================ ===============================================================
+Case Fault found                      Covered by
+==== ================================ ===============================================================
+C1   Re-sent create leaves two        test=cp, duplicate creates then deletes, after which every
+     entries                          such TEID must miss. Unit teid, duplicate create, and its
+                                      variant without the stash search (teid_bad), which fails.
+C2   Event inside a stash move finds  Not yet a bench test. Moves and events meet only at random
+     its TEID twice                   in unit teid (turnover) and in test=cp (turnover).
+C3   Create rejected with a move      Not yet a bench test. Unit teid checks one rejection with the
+     pending                          stash full, but not the case with a move pending.
+C4   Lookup misses a write between    Unit teid, lookups of one TEID every second cycle around 40
+     its read and compare             events, and its variant without the hazard compare
+                                      (teid_bad), which fails. test=cp, events racing lookups in
+                                      R400 and R200.
+C5   Stash write in the read cycle    Not yet a bench test. Unit teid writes the stash with lookups
+     missed                           at line rate, but aims no lookup at the write.
+C6   Register read behind an update   test=records, reads of one record and of the record sharing
+     of its word                      its word during traffic. Unit back (record testbench, also
+                                      seen to fail with forwarding turned off).
+C7   Record queue overflow            Unit back, packets of 1 to 4 beats of one subscriber with
+                                      reads between them and the queue overflow assertion. The
+                                      exact sequence is not yet a bench test.
+C8   Lookup and engine on one macro   Assertions on the bucket macro ports in gfr_teid and
+     cycle                            gfr_update, in unit teid. Its variant in which the engine
+                                      ignores the lookup (teid_bad) fails. Not yet a bench test.
+==== ================================ ===============================================================
+
+10.5 What the models leave out
+------------------------------
+
+The models do not check the full sizes of section 4, a FIFO deeper than one
+entry (two entries gave more than 17 million states and did not finish in
+300 s), bank 1 of the records, the byte counts, resets in ``pipelines``, the
+core reset's sweep (one step in ``cp_events``), the minimum reset length,
+opcodes other than 1 to 3, the abandoning of a move when an event arrives,
+and the delays through the FIFO crossing and from the MAC port to the
+compare stage. The 30 ns visibility rule of section 7.3 therefore rests on
+the bench. Starvation is not checked either. A register read can wait
+without bound while packets of one bank end every second cycle, and the
+drain at the line's rate of one packet every 2.2 cycles is shown only by
+section 4.4 and the bench.
