@@ -57,8 +57,10 @@ reg_ack          out  1     reg_clk    Access done
 Byte 0 of a beat is ``tdata[7:0]`` and is the first byte on the wire. A
 network field at byte offset k has its most significant byte at byte k.
 The MAC and the analytics neighbour run on the same PLL output. Every output
-except ``scan_out`` comes directly from a flop, and every data input goes
-directly into a flop or a synchronizer. The port timing budgets are derived in
+except ``scan_out``, ``s_axis_tready`` and ``cp_ready`` comes directly from a
+flop, and every data input goes directly into a flop or a synchronizer. The
+two ready outputs are a flop ANDed with the inverted output of a reset
+synchronizer (section 9). The port timing budgets are derived in
 the specification, section 8.1.
 
 
@@ -75,6 +77,15 @@ at least 100 ns with all clocks running, whether it is applied alone or with
 others. Holding ``core_rst_n`` and ``reg_rst_n`` low together is the power-on
 reset, which also returns the block to R400. A reset of one domain alone keeps
 the rate. What each reset does at the ports is given in section 9.
+
+``scan_mode`` is static. It may change only while all three resets are
+asserted, with ``scan_en`` at 0, and the resets must then stay asserted for
+at least 100 ns after the change. With ``scan_mode`` = 1 and ``scan_en`` = 0
+every domain runs on ``scan_clk``, and the block behaves as in R400 at the
+speed of ``scan_clk``. The table sweep then takes 256 ``scan_clk`` cycles. In
+every mode the first beat is accepted on ``s_axis`` between 256 and 400
+cycles of the core clock in use after ``core_rst_n`` rises, when a frame is
+offered from the release on.
 
 
 3 MAC input
@@ -93,6 +104,8 @@ rules:
   It is ignored on other beats.
 * A beat that is offered while ``s_axis_tready`` is 0 stays on the bus until
   it is accepted.
+* ``s_axis_tvalid`` may be 0 for any number of cycles between the beats of a
+  frame.
 
 3.2 Ready
 ---------
@@ -130,8 +143,9 @@ ready then falls for a few percent of the cycles.
 A beat is transferred in every cycle with ``m_axis_tvalid`` = 1. The
 neighbour accepts every beat. ``m_axis_tvalid`` may be 0 between beats of one
 packet. ``m_axis_tkeep`` is contiguous from byte 0 and never 0, and only the
-last beat of a packet is partial. The first beats of two packets are at least
-two cycles apart.
+last beat of a packet is partial. This holds for reassembled datagrams and
+replayed pieces too, because the block rebuilds their keep from a byte
+count. The first beats of two packets are at least two cycles apart.
 
 4.2 TUSER
 ---------
@@ -249,7 +263,7 @@ piece at offset 0 has not arrived.
 -------------
 
 A fragment belongs to the context with the key {level, TEID for an inner
-fragment, source, destination, identification, protocol}. The block has 16
+fragment, source, destination, identification, protocol}. The block has 8
 contexts (the parameter ``REASM_CONTEXTS``), each of up to 8 pieces, and 128
 chunks of 128 bytes. An inner fragment stores its inner IPv4 packet, and an
 outer fragment stores its Ethernet header and IPv4 packet, without any
@@ -266,6 +280,14 @@ through, and the context is then replayed piece by piece.
 A context completes when its last piece (MF = 0) has arrived and the pieces
 cover the datagram from offset 0 to its end without gap or overlap. Its
 pieces are then emitted as one datagram in offset order.
+
+A completed datagram of up to 24 beats (1,536 bytes on ``m_axis``) starts on
+``m_axis`` within 150 core cycles after the first beat of its last piece was
+accepted on ``s_axis``, when no other context is waiting for replay and no
+fragment of another datagram arrives meanwhile. The bound holds while frames that are not
+stored keep arriving back to back, and it is derived in the specification,
+section 2.4. A longer datagram, or one queued behind other replays or
+stores, has no bound beyond the timeout.
 
 A context is instead replayed piece by piece, in arrival order, in these
 cases:
@@ -569,9 +591,11 @@ reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is 
 Power-on    As for core_rst_n and reg_rst_n            The block runs in R400 with RATE_SEL = 0 and no hold.
 =========== ========================================== ==========================================================
 
-``s_axis_tready`` and ``cp_ready`` fall at the first edge of their clock
-after the reset input falls. A transfer at that edge completes at the port
-and is lost with the state that the reset clears. After a cp reset the host
+``s_axis_tready`` falls as soon as ``core_rst_n`` falls, and ``cp_ready`` as
+soon as ``cp_rst_n`` or ``core_rst_n`` falls, through a reset synchronizer
+that asserts without waiting for a clock edge. No transfer takes place at the
+first clock edge of a reset, or at any later edge until ready rises again.
+After a cp reset the host
 cannot tell which events were applied, so it sends them again. This is safe
 because a create of a TEID that is present replaces it in place, a repeated
 modify sets the same subscriber and a repeated delete only counts
@@ -614,14 +638,16 @@ Two events on one TEID             Applied in the order accepted
 Create that finds its buckets and  Rejected, even when a stash move would have made room. Whether
 the stash full                     the move or the create comes first is free (section 6.2)
 Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
-cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0, except at the first
-reset, or during the sweep         ``cp_clk`` edge of the reset, where it completes and is lost
-                                   (section 9)
-Replay against a store in the      The store wins and the replayed packet has idle cycles between its
-fragment buffer                    beats. No data changes
+cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0 from the moment the
+reset, or during the sweep         reset input falls, also at the first ``cp_clk`` edge (section 9)
+Replay against a store in the      The store wins. The replayed packet can have idle cycles between
+fragment buffer                    its beats when the block's read-ahead runs out. No data changes
 Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
-the merge                          lost. A replay that has waited 16 cycles gets the merge at the
-                                   next packet boundary. The order between them is free (section 5.6)
+the merge                          lost. A replayed packet of up to 24 beats that has waited 16
+                                   cycles gets the merge at the next packet boundary. A longer one
+                                   gets it while a fragment is stored or the input is idle, or at
+                                   the next packet boundary after 63 cycles. The order between them
+                                   is free (section 5.6)
 Two contexts ready for replay      Replayed in round-robin order (order free)
 Fragment with the key of a         It opens a new context
 context that has completed or
