@@ -62,6 +62,8 @@ module gfr #(
     wire core_rst_cp;
     wire reg_rst_core;
     wire core_rst_reg;
+    wire core_rst_port;
+    wire cp_rst_port;
     wire rate_sel;
     wire rate_leg_a_on;
     wire rate_leg_b_on;
@@ -89,7 +91,9 @@ module gfr #(
         .cp_rst_core   (cp_rst_core),
         .core_rst_cp   (core_rst_cp),
         .reg_rst_core  (reg_rst_core),
-        .core_rst_reg  (core_rst_reg)
+        .core_rst_reg  (core_rst_reg),
+        .core_rst_port (core_rst_port),
+        .cp_rst_port   (cp_rst_port)
     );
 
     // ------------------------------------------------------------------------
@@ -122,6 +126,7 @@ module gfr #(
     gfr_ingress u_ingress (
         .clk              (core_clk),
         .rst              (core_rst),
+        .rst_port         (core_rst_port),
         .por              (core_por),
         .sweep_done       (sweep_done),
         .rate_hold        (rate_hold),
@@ -356,6 +361,7 @@ module gfr #(
         .cp_rst             (cp_rst),
         .cp_rst_core        (cp_rst_core),
         .core_rst_cp        (core_rst_cp),
+        .cp_rst_port        (cp_rst_port),
         .sweep_done         (sweep_done),
         .cp_data            (cp_data),
         .cp_valid           (cp_valid),

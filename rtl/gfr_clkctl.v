@@ -25,7 +25,9 @@ module gfr_clkctl (
     output wire cp_rst_core,
     output wire core_rst_cp,
     output wire reg_rst_core,
-    output wire core_rst_reg
+    output wire core_rst_reg,
+    output wire core_rst_port,
+    output wire cp_rst_port
 );
 
     // Power-on is the core and register resets asserted together
@@ -146,6 +148,25 @@ module gfr_clkctl (
         .clk         (reg_clk_t),
         .rst_n_async (core_rst_n),
         .rst         (core_rst_reg)
+    );
+
+    // ------------------------------------------------------------------------
+    // Port ready gates
+    // ------------------------------------------------------------------------
+    // Copies with a single load each, so the ready outputs fall at once when
+    // a reset asserts without waiting on the reset trees.
+    gfr_rst_sync u_core_rst_port (
+        .clk         (core_clk),
+        .rst_n_async (core_rst_n),
+        .rst         (core_rst_port)
+    );
+
+    wire cp_port_rst_n = cp_rst_n & core_rst_n;
+
+    gfr_rst_sync u_cp_rst_port (
+        .clk         (cp_clk_t),
+        .rst_n_async (cp_port_rst_n),
+        .rst         (cp_rst_port)
     );
 
 endmodule

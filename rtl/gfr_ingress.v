@@ -5,6 +5,7 @@
 module gfr_ingress (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_port,
     input  wire         por,
     input  wire         sweep_done,
     input  wire         rate_hold,
@@ -53,9 +54,9 @@ module gfr_ingress (
         port_ready <= s_axis_tready;
     end
 
-    // The synchronized reset asserts at once, so no beat is taken at the
+    // The port's own reset copy asserts at once, so no beat is taken at the
     // first edge of a core reset.
-    assign s_axis_tready = ready_q & ~rst;
+    assign s_axis_tready = ready_q & ~rst_port;
 
     wire accepted = port_valid & port_ready;
 

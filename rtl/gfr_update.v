@@ -9,6 +9,7 @@ module gfr_update (
     input  wire               cp_rst,
     input  wire               cp_rst_core,
     input  wire               core_rst_cp,
+    input  wire               cp_rst_port,
     input  wire               sweep_done,
 
     input  wire [127:0]       cp_data,
@@ -88,7 +89,7 @@ module gfr_update (
     // because the synchronized resets assert at once.
     wire        fifo_ready;
 
-    assign cp_ready = fifo_ready & ~cp_side_rst;
+    assign cp_ready = fifo_ready & ~cp_rst_port;
 
     wire [1:0]  cp_op = (cp_data[127:126] == 2'd0) ? cp_data[125:124] : OP_BAD;
     wire        fifo_empty;

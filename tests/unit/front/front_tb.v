@@ -57,6 +57,7 @@ module front_tb;
     gfr_ingress u_ingress (
         .clk               (clk),
         .rst               (rst),
+        .rst_port          (rst),
         .por               (por),
         .sweep_done        (sweep_done),
         .rate_hold         (rate_hold),
