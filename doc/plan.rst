@@ -110,8 +110,8 @@ and ``head_hold`` is 0. The hold is set for the next cycle in these cases:
   is open at the reassembler input.
 
 The merge has a skid of two beats. A beat of a packet that is not stored
-enters it when the replay owns the merge, and the hold rises in the next
-cycle. The hold is not raised ahead of need, so one more beat, accepted at
+enters it when the beat cannot pass the merge, mostly because the replay owns
+the merge, and the hold rises in the next cycle. The hold is not raised ahead of need, so one more beat, accepted at
 the reassembler input in the cycle in which the first beat entered the skid,
 can still follow it. Stored fragments never enter the skid, so fragments
 keep moving into the buffer while a replay owns the merge.
