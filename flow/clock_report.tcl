@@ -14,7 +14,7 @@ puts "Mode $flow_mode, core clock $core_clock"
 
 foreach scene {SS FF} {
     report_clock_latency -clocks $core_clock -scenes $scene
-    report_clock_skew -setup -clocks $core_clock -scenes $scene
+    report_clock_skew -setup -scenes $scene
 }
 
 # ============================================================================

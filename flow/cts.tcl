@@ -13,8 +13,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf BUFx12f_ASAP7_75t_SL \
-    -sink_clustering_enable \
-    -balance_levels
+    -sink_clustering_enable
 
 # Port budgets move to the built tree's mean arrival
 set ::clock_tree_built 1
@@ -24,16 +23,15 @@ estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose
+save_stage 5_cts
 
 # ============================================================================
 # Reports
 # ============================================================================
 estimate_parasitics -placement
 report_clock_latency -clocks pll_a
-report_clock_skew -setup -clocks pll_a
+report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_paths_by_unit
-
-save_stage 5_cts

@@ -92,10 +92,12 @@ proc report_paths_by_unit {{slack_limit 50.0} {count 5000}} {
         set ends {}
         foreach side {startpoint endpoint} {
             set name [get_full_name [get_property $path $side]]
-            if {[string first . $name] < 0} {
+            if {[string first . $name] >= 0} {
+                lappend ends [lindex [split $name .] 0]
+            } elseif {[llength [get_ports -quiet $name]]} {
                 lappend ends port
             } else {
-                lappend ends [lindex [split $name .] 0]
+                lappend ends (unnamed)
             }
         }
         set key [join $ends " -> "]
