@@ -841,10 +841,12 @@ module gfr_reasm #(
             fragment_end <= frag_eop & in_sop;
             if (main_go)
                 main_open <= ~main_eop;
-            if (eng_want & ~eng_grant & (starve != 6'h3F))
-                starve <= starve + 6'd1;
-            else if (~eng_want)
+            // The packet that owns the merge keeps eng_req up until its
+            // last beat leaves, so the wait count restarts at the grant.
+            if (~eng_want | eng_grant | owner_replay)
                 starve <= 6'd0;
+            else if (starve != 6'h3F)
+                starve <= starve + 6'd1;
             if (owner_replay) begin
                 out_valid <= rp_pop;
                 out_sop   <= rp_sop;
@@ -941,6 +943,8 @@ module gfr_reasm #(
                 else $error("gfr_reasm: buffer write and replay read in one cycle");
             assert (~(b_pop & ~chunk_free[free_first]))
                 else $error("gfr_reasm: chunk taken twice");
+            assert (~(owner_replay & hold_next & ~skid_next & ~frag_eop & ~fragment_end))
+                else $error("gfr_reasm: head held for a replay that owns the merge");
         end
     end
 
