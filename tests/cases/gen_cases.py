@@ -1548,6 +1548,49 @@ def case_replay():
 
 
 # ----------------------------------------------------------------------------
+# Runs: half line rate of fragments held for many datagrams
+# ----------------------------------------------------------------------------
+def case_sustained(name, frame_size, pieces, counts, inner_level=False):
+    """Two half-line segments of counts[0] and counts[1] datagrams, each held to the 64-beat backlog of test=frag."""
+    case = Case(name, 808)
+    rng = case.rng
+    table = tunnels(rng, 32, list(range(600, 632)))
+    for teid, sub in table:
+        case.create(0, teid, sub)
+    case.load(0)
+    payload = (frame_size - 14 - 20) // 8 * 8
+
+    for seg, datagrams in enumerate(counts, 1):
+        wire_fragments = 0
+        wire_fill = 0
+        for k in range(datagrams):
+            teid = table[k % 16][0]
+            if inner_level:
+                piece = (payload - 36) // 8 * 8
+                datagram = inner_datagram(rng, 20 + pieces * piece)
+                frames_in = [gpdu(rng, teid, part, vlans=[]) for part in fragments(datagram, [piece] * pieces)]
+            else:
+                inner = inner_ipv4(rng, pieces * payload - 16)
+                frames_in = outer_fragments(rng, teid, inner, [payload] * pieces, vlans=[])
+            for frame in frames_in:
+                assert frame_size - 8 <= len(frame) <= frame_size, len(frame)
+                case.send(seg, frame)
+                wire_fragments += len(frame) + 24
+                while wire_fill < wire_fragments:
+                    small = gpdu(rng, rng.choice(table)[0], inner_ipv4(rng, 20), vlans=[])
+                    case.send(seg, small)
+                    wire_fill += len(small) + 24
+        case.op(OP_SEND, seg, MODE_WIRE)
+        case.op(OP_WAIT_SENT)
+        case.op(OP_DRAIN, 64)
+        case.op(OP_FIG_REASM, seg, datagrams, 64, 0)
+
+    case.check_counters()
+    case.check_status()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 CASES = {
@@ -1562,6 +1605,10 @@ CASES = {
     "frag": case_frag,
     "spacing": case_spacing,
     "replay": case_replay,
+    "sustained_2x1514": lambda: case_sustained("sustained_2x1514", 1514, 2, (12, 48)),
+    "sustained_3x1514": lambda: case_sustained("sustained_3x1514", 1514, 3, (12, 48)),
+    "sustained_2x130": lambda: case_sustained("sustained_2x130", 130, 2, (24, 192)),
+    "sustained_2x1514_inner": lambda: case_sustained("sustained_2x1514_inner", 1514, 2, (12, 48), inner_level=True),
 }
 
 
@@ -1569,7 +1616,7 @@ def main(names):
     for name in names or CASES:
         case = CASES[name]()
         counts = case.write(HERE)
-        print(f"{name:12s} frames {counts[0]:5d}  beats {counts[1]:6d}  packets {counts[2]:5d}  "
+        print(f"{name:22s} frames {counts[0]:5d}  beats {counts[1]:6d}  packets {counts[2]:5d}  "
               f"events {counts[3]:5d}  ops {counts[4]:4d}")
 
 
