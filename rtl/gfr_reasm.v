@@ -95,6 +95,21 @@ module gfr_reasm #(
         end
     endfunction
 
+    // Position of the last byte of a contiguous keep mask
+    function automatic [5:0] top_byte;
+        input [63:0] keep;
+        integer      bit_index;
+        integer      position;
+        begin
+            top_byte = 6'd0;
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                for (position = 0; position < 64; position = position + 1)
+                    if (position[bit_index])
+                        top_byte[bit_index] = top_byte[bit_index] |
+                            (keep[position] & ((position == 63) | ~keep[(position + 1) & 63]));
+        end
+    endfunction
+
     function automatic [63:0] below;
         input [6:0] count;
         integer i;
@@ -168,31 +183,41 @@ module gfr_reasm #(
     reg  [127:0] chunk_free;
     reg  [6:0]   chunk_next [0:127];
     reg  [6:0]   free_first;
+    reg  [6:0]   free_other;
+    reg          pop_last;
     reg  [7:0]   free_count;
     reg  [7:0]   chunk_avail;
 
-    // Lowest free chunk, as a tree of 16-bit groups
-    reg  [7:0]   group_any;
-    reg  [3:0]   group_low [0:7];
-    reg  [2:0]   group_first;
-    reg  [6:0]   free_search;
-    integer      gi;
-    integer      gb;
-
-    always @(*) begin
-        for (gi = 0; gi < 8; gi = gi + 1) begin
-            group_any[gi] = |chunk_free[gi*16 +: 16];
-            group_low[gi] = 4'd0;
-            for (gb = 15; gb >= 0; gb = gb - 1)
-                if (chunk_free[gi*16 + gb])
-                    group_low[gi] = gb[3:0];
+    // Lowest set bit, as a tree of 16-bit groups
+    function automatic [6:0] lowest;
+        input [127:0] vector;
+        reg   [7:0]   group_any;
+        reg   [3:0]   group_low [0:7];
+        reg   [2:0]   group_first;
+        integer       gi;
+        integer       gb;
+        begin
+            for (gi = 0; gi < 8; gi = gi + 1) begin
+                group_any[gi] = |vector[gi*16 +: 16];
+                group_low[gi] = 4'd0;
+                for (gb = 15; gb >= 0; gb = gb - 1)
+                    if (vector[gi*16 + gb])
+                        group_low[gi] = gb[3:0];
+            end
+            group_first = 3'd0;
+            for (gi = 7; gi >= 0; gi = gi - 1)
+                if (group_any[gi])
+                    group_first = gi[2:0];
+            lowest = {group_first, group_low[group_first]};
         end
-        group_first = 3'd0;
-        for (gi = 7; gi >= 0; gi = gi - 1)
-            if (group_any[gi])
-                group_first = gi[2:0];
-        free_search = {group_first, group_low[group_first]};
-    end
+    endfunction
+
+    // The search runs one cycle behind the pool, so a chunk taken in the
+    // previous cycle can still be free_first. free_other leaves it out and is
+    // used after a take, because a piece can now start in the cycle after the
+    // last beat of the piece before it.
+    wire [127:0] free_others = chunk_free & ~({127'd0, 1'b1} << free_first);
+    wire [6:0]   chunk_pick  = pop_last ? free_other : free_first;
 
     // ------------------------------------------------------------------------
     // Input stage decision
@@ -216,9 +241,12 @@ module gfr_reasm #(
     // The TEID of an inner context is part of its key and is kept only in
     // ctx_teid, which every piece of that context writes with the same value.
     wire [NC-1:0] a_match;
+    reg           end_closes_q;
+    reg  [NC-1:0] p_sel;
     generate
         for (gc = 0; gc < NC; gc = gc + 1) begin : g_match
-            assign a_match[gc] = ctx_open[gc] & (ctx_key[gc] == a_key) & (~a_inner | (ctx_teid[gc] == a_teid));
+            assign a_match[gc] = ctx_open[gc] & ~(end_closes_q & p_sel[gc]) & (ctx_key[gc] == a_key) &
+                                 (~a_inner | (ctx_teid[gc] == a_teid));
         end
     endgenerate
 
@@ -271,7 +299,6 @@ module gfr_reasm #(
     reg           p_frag;
     reg           p_break;
     reg           p_alloc;
-    reg  [NC-1:0] p_sel;
     reg           p_inner;
     reg  [KW-1:0] p_key;
     reg  [31:0]   p_teid;
@@ -281,6 +308,7 @@ module gfr_reasm #(
     reg           p_fmf;
     reg  [15:0]   p_flen;
     reg  [15:0]   p_slen;
+    reg  [15:0]   p_slen_m1;
     reg  [6:0]    p_rhdr;
     reg  [8:0]    p_needed;
     reg  [15:0]   p_flags;
@@ -339,6 +367,7 @@ module gfr_reasm #(
             p_fmf    <= a_fmf;
             p_flen   <= a_flen;
             p_slen   <= a_slen;
+            p_slen_m1 <= a_slen - 16'd1;
             p_rhdr   <= a_rhdr;
             p_needed <= a_needed[8:0];
             p_flags  <= a_flags;
@@ -356,7 +385,7 @@ module gfr_reasm #(
     wire        b_pop      = b_write & ~b_index[0];
     reg  [6:0]  store_chunk;
     reg  [8:0]  store_pops;
-    wire [6:0]  b_chunk    = b_pop ? free_first : store_chunk;
+    wire [6:0]  b_chunk    = b_pop ? chunk_pick : store_chunk;
     wire [7:0]  b_addr     = {b_chunk, b_index[0]};
     wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, b_count};
     wire [9:0]  b_whole    = b_count[6] ? b_index_next : {1'b0, b_index};
@@ -367,7 +396,7 @@ module gfr_reasm #(
 
     always @(posedge clk) begin
         if (b_pop)
-            store_chunk <= free_first;
+            store_chunk <= chunk_pick;
         if (b_valid & p_store)
             store_pops <= b_pops;
     end
@@ -400,6 +429,34 @@ module gfr_reasm #(
     wire          fin_bad   = fin_late ? (fin_late_err | fin_late_short) : (b_err | b_short);
     wire [8:0]    fin_back  = fin_late ? fin_late_unused : b_unused;
     wire          fin_err   = fin_late ? fin_late_err    : b_err;
+
+    // ------------------------------------------------------------------------
+    // Piece end seen one cycle ahead
+    // ------------------------------------------------------------------------
+    // A stored piece of two or more beats finishes in the cycle after its last
+    // beat is accepted, while the next packet can already be at the input. If
+    // the finish will close the context, that packet must not match it, so
+    // the outcome is worked out from the last input beat and the context as
+    // the piece's commit left it. A piece that commits in the same cycle, or
+    // that comes up short and returns chunks, holds the input instead.
+    wire [NC-1:0] ctx_closing;
+
+    generate
+        for (gc = 0; gc < NC; gc = gc + 1) begin : g_closing
+            assign ctx_closing[gc] = ctx_dup[gc] | ctx_broken[gc] | (ctx_last[gc] & (ctx_sum[gc] >= ctx_total[gc]));
+        end
+    endgenerate
+
+    wire          piece_end  = accept & in_eop & ~in_sop & p_store;
+    wire          end_short  = ({b_index_next, top_byte(in_keep)} < p_slen_m1);
+    wire          end_closes = in_err | (|(p_sel & ctx_closing));
+
+    always @(posedge clk) begin
+        if (rst)
+            end_closes_q <= 1'b0;
+        else
+            end_closes_q <= piece_end & end_closes;
+    end
 
     // ------------------------------------------------------------------------
     // Header checksum of the first inner piece
@@ -640,19 +697,23 @@ module gfr_reasm #(
             free_count  <= 8'd128;
             chunk_avail <= 8'd128;
             free_first  <= 7'd0;
+            free_other  <= 7'd1;
+            pop_last    <= 1'b0;
         end else begin
             for (ci = 0; ci < 128; ci = ci + 1) begin
-                if (b_pop && free_first == ci)
+                if (b_pop && chunk_pick == ci)
                     chunk_free[ci] <= 1'b0;
                 if (eng_free && eng_free_chunk == ci)
                     chunk_free[ci] <= 1'b1;
             end
             free_count  <= free_count + {7'd0, eng_free} - {7'd0, b_pop};
             chunk_avail <= chunk_avail + avail_add[7:0] - avail_sub[7:0];
-            free_first  <= free_search;
+            free_first  <= lowest(chunk_free);
+            free_other  <= lowest(free_others);
+            pop_last    <= b_pop;
         end
         if (b_pop && b_index != 9'd0)
-            chunk_next[store_chunk] <= free_first;
+            chunk_next[store_chunk] <= chunk_pick;
     end
 
     // ------------------------------------------------------------------------
@@ -751,7 +812,7 @@ module gfr_reasm #(
                 // and one enable loads the whole context row
                 pc_start[cd*8] <= p_foff;
                 pc_hdr[cd*8]   <= p_slen[6:0] - p_flen[6:0];
-                pc_chunk[cd*8] <= free_first;
+                pc_chunk[cd*8] <= chunk_pick;
                 for (s = 1; s < 8; s = s + 1) begin
                     pc_start[cd*8+s] <= pc_start[cd*8+s-1];
                     pc_hdr[cd*8+s]   <= pc_hdr[cd*8+s-1];
@@ -799,13 +860,13 @@ module gfr_reasm #(
     wire [6:0]        out_count  = owner_replay ? rp_count : main_entry[64:58];
     wire              main_go    = ~owner_replay & main_valid & ~(main_sop & out_valid & out_sop);
 
-    // A packet longer than the replay queue gets the merge while a fragment
-    // is being stored or the input is idle, so that its beats leave during
-    // stores rather than in front of pass-through packets. After STARVE_PART
-    // cycles it takes the next packet boundary.
+    // A replayed packet gets the merge while a fragment is being stored or
+    // the input is idle, so that its beats leave during stores rather than in
+    // front of pass-through packets. A packet queued whole takes the next
+    // packet boundary after 15 cycles, a longer one after STARVE_PART.
     wire              eng_want   = eng_req | eng_part;
     wire              starved    = eng_req ? (starve >= 6'd15) : (starve == STARVE_PART);
-    assign eng_grant             = eng_want & (eng_req | (b_valid & p_store) | ~(b_valid | in_valid) | starved) &
+    assign eng_grant             = eng_want & ((b_valid & p_store) | ~(b_valid | in_valid) | starved) &
                                    ~owner_replay & ~skid_full & ~b_pass & ~main_open;
 
     // The hold rises in the cycle after a beat enters the skid, so one more
@@ -817,7 +878,7 @@ module gfr_reasm #(
     wire              both_next  = skid_both ? ~skid_pop | skid_push : skid_full & ~skid_pop & skid_push;
     assign rp_pop                = owner_replay & rp_valid & ~(rp_sop & out_valid & out_sop);
     wire              owner_next = eng_grant | (owner_replay & ~(rp_pop & rp_eop));
-    wire              frag_eop   = accept & in_eop & (in_sop ? a_frag : p_frag);
+    wire              frag_eop   = accept & in_eop & (in_sop ? a_frag : p_store & (b_commit | end_short));
     wire              open_next  = accept ? ~in_eop : in_packet;
     wire              hold_next  = skid_next | frag_eop | fragment_end | (starved & ~open_next);
 
@@ -941,8 +1002,10 @@ module gfr_reasm #(
                 else $error("gfr_reasm: merge skid overflow");
             assert (~(b_write & eng_read))
                 else $error("gfr_reasm: buffer write and replay read in one cycle");
-            assert (~(b_pop & ~chunk_free[free_first]))
+            assert (~(b_pop & ~chunk_free[chunk_pick]))
                 else $error("gfr_reasm: chunk taken twice");
+            assert (~(b_commit & ~p_alloc & ~(|(p_sel & ctx_open))))
+                else $error("gfr_reasm: piece added to a closed context");
             assert (~(owner_replay & hold_next & ~skid_next & ~frag_eop & ~fragment_end))
                 else $error("gfr_reasm: head held for a replay that owns the merge");
         end

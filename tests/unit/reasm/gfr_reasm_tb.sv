@@ -824,6 +824,38 @@ module gfr_reasm_tb;
         end
     endtask
 
+    // A piece right behind the piece that broke its datagram opens a new context
+    task automatic test_error_follower();
+        $display("[%0d] test: piece right after a breaking piece", cycle);
+        timeout_units = 16'd2;
+        for (int r = 0; r < 6; r++) begin
+            Packet  whole;
+            int     cuts[$];
+            frags_t list;
+            int     broken = new_group();
+            int     reopened = new_group();
+            int     bad;
+            if (r % 2 == 0) begin
+                void'(cuts_random(cuts, $urandom_range(300, 500), $urandom_range(3, 5), 8));
+                list = inner_fragments(whole, cuts[cuts.size()-1], cuts, 5, 5, $urandom, 6'd21);
+            end else begin
+                list = outer_fragments(whole, $urandom_range(300, 500), $urandom_range(3, 5), 1'b1, 1'b0, 1'b0,
+                                       $urandom, 6'd22);
+            end
+            bad = $urandom_range(0, list.size() - 2);
+            list[bad].err = 1'b1;
+            foreach (list[i]) begin
+                if (i <= bad)
+                    expect_replay(as_replayed(list[i]), broken, i);
+                else
+                    expect_replay(as_replayed(list[i]), reopened, i - bad - 1);
+                send_fragment(list[i], 0);
+            end
+            settle(4000);
+        end
+        timeout_units = 16'h1000;
+    endtask
+
     // A piece shorter than its IPv4 total length breaks its datagram like an error
     task automatic test_short_piece();
         $display("[%0d] test: short piece", cycle);
@@ -1088,6 +1120,7 @@ module gfr_reasm_tb;
         test_long(12);
         test_timeout();
         test_mac_error();
+        test_error_follower();
         test_short_piece();
         test_overlap();
         test_same_key();
