@@ -21,14 +21,22 @@ foreach scene {SS FF} {
 # Insertion delay at flops and SRAMs
 # ============================================================================
 # Mean of early and late arrival at each register clock pin, as the port
-# budgets count it, split into flops and SRAMs.
+# budgets count it, split into flops, SRAMs and the switch's own flops on
+# the PLL port.
 set latencies [::clock_arrival::latencies]
 if {![dict exists $latencies $core_clock]} {
     error "$core_clock reaches no register in $flow_mode"
 }
 set figures [dict create]
 dict for {pin corners} [dict get $latencies $core_clock] {
-    set kind [expr {[[[$pin instance] cell] name] eq "fakeram_256x128" ? "sram" : "flop"}]
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq "fakeram_256x128"} {
+        set kind sram
+    } elseif {[string match u_clkctl.u_leg_* [get_full_name $inst]]} {
+        set kind switch
+    } else {
+        set kind flop
+    }
     dict for {corner seconds} $corners {
         dict lappend figures "$corner $kind" [expr {$seconds * 1e12}]
     }
