@@ -1607,7 +1607,7 @@ CASES = {
     "replay": case_replay,
     "sustained_2x1514": lambda: case_sustained("sustained_2x1514", 1514, 2, (12, 48)),
     "sustained_3x1514": lambda: case_sustained("sustained_3x1514", 1514, 3, (12, 48)),
-    "sustained_2x130": lambda: case_sustained("sustained_2x130", 130, 2, (24, 192)),
+    "sustained_2x130": lambda: case_sustained("sustained_2x130", 130, 2, (24, 480)),
     "sustained_2x1514_inner": lambda: case_sustained("sustained_2x1514_inner", 1514, 2, (12, 48), inner_level=True),
 }
 
