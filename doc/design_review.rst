@@ -60,10 +60,10 @@ specification unless the interface specification is named.
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-5 | serious  | With the replay merged at the      | Fragments stop at the store    | Unit reasm (mixed traffic,     | Unit and bench |
 |      |          | ingress every fragment crossed the | point, and the replay          | datagrams longer than the      | pass. Backlog  |
-|      |          | merge twice. Half line rate of     | re-enters below it with its    | queue). Bench test=frag, half  | 37, 17 and 36  |
-|      |          | 1,514-byte fragments with 70-byte  | own concatenation. The first   | line rate of both mixes at     | beats.         |
-|      |          | frames in the other half needed    | outer fragment is parsed in    | both levels, MAC backlog at    |                |
-|      |          | 1.12 beats per cycle there, and    | full on arrival (specification | most 64 beats.                 |                |
+|      |          | merge twice. Half line rate of     | re-enters below it with its    | queue). Bench test=frag, half  | 37, 7 and 36   |
+|      |          | 1,514-byte fragments with 70-byte  | own concatenation. The first   | line rate of both mixes at     | beats. Longer  |
+|      |          | frames in the other half needed    | outer fragment is parsed in    | both levels, MAC backlog at    | runs fail      |
+|      |          | 1.12 beats per cycle there, and    | full on arrival (specification | most 64 beats.                 | (RQ-1, RQ-2).  |
 |      |          | 130-byte fragments 1.28.           | 3.4 and 7.2). The bench later  |                                |                |
 |      |          |                                    | showed the head still held for |                                |                |
 |      |          |                                    | the whole replay, so the       |                                |                |
@@ -156,18 +156,17 @@ is given with the rule that the specifications now state.
 Unit names a run of ``tests/run_unit.sh``, model a run of ``make model``
 and test=NAME a run of the top-level testbench. The status column gives the
 runs on the current RTL. All eleven testbench runs pass in the sign-off bench
-check, which also gives line and branch coverage above the 90% bars and
-kills 28 of 30 mutants over all modules and 19 of 20 in the control logic
-(bars 26 and 14). The three surviving mutants cannot change anything at the
-ports, as follows:
+check, which also gives line and branch coverage above the 90% bars. After
+the changes of section 3 it kills 27 of 30 mutants over all modules and 20
+of 20 in the control logic (bars 26 and 14). The surviving mutants are these:
 
-* bit 2 of a replay keep register during a reset, a beat that is never
-  emitted,
+* the reset of a replay keep register, whose value is never emitted,
 * leg a of the rate switch enabled without waiting for leg b to turn off,
   which shows only on the ``core_clk`` waveform and is caught by the
   rate-switch simulation in ``tests/clkctl``,
-* the chunk compare of piece slot 7, which is written last and never
-  committed again.
+* the TEID compare in the context match of an inner fragment. It would merge
+  the pieces of one inner IPv4 key sent under two TEIDs, a case that the
+  top-level testbench does not offer.
 
 Every run of ``make model`` passes, and each broken variant fails as
 required. The counterexamples of the models and the tests that cover them
@@ -175,6 +174,84 @@ are listed in the specification, section 10.4. Row DR-6 waits for the
 clock-tree trial, which has no run record yet, and row DR-8 for the frozen
 outline.
 
-The replay output queue that completed the fix of DR-5 changed the
-reassembler's architecture after both reviews, and it has not had a review
-of its own.
+
+3 Review of the replay queue
+============================
+
+The replay output queue, the overlapped context set-up and the merge grant
+rules changed the reassembler after both reviews, and they were reviewed in
+the same way. The review worked from the specification, the interface
+specification and the RTL of u_reasm. It ran the top-level testbench on a
+copy of the half-line case of test=frag with the datagram count, the pieces
+per datagram and the interleaving as parameters, and held the MAC to the
+64-beat limit of test=frag. The repository was not changed for the review.
+Its findings are listed in the following table.
+
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| ID   | Severity | Failing case                       | Fix                            | Covered by                     | Status         |
++======+==========+====================================+================================+================================+================+
+| RQ-1 | serious  | Half line rate of outer datagrams  | None. The four buffer macros   | Unit sustained_3x1514 (12 and  | Open. Backlog  |
+|      |          | of three 1,514-byte pieces, which  | share one port and every       | 48 datagrams).                 | 79 and 240     |
+|      |          | are replayed as 70-beat packets.   | stored beat uses all four, so  |                                | beats. Listed  |
+|      |          | The MAC had to hold 91 beats after | only the 24 queued beats can   |                                | miss.          |
+|      |          | 12 datagrams, 162 after 24 and 299 | leave during a store. A deeper |                                |                |
+|      |          | after 48. The replay stalls the    | queue covers one length only   |                                |                |
+|      |          | head for about 52 cycles per       | (about 30 beats for 3 pieces,  |                                |                |
+|      |          | datagram against 46 cycles of      | 75 for 8). The limit is stated |                                |                |
+|      |          | slack (specification 7.2), and     | instead (specification 7.2,    |                                |                |
+|      |          | every datagram of more than two    | interface specification 5.3).  |                                |                |
+|      |          | full-size pieces fails.            | A second buffer bank would     |                                |                |
+|      |          |                                    | remove it.                     |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RQ-2 | serious  | The mixes that passed test=frag    | The holds after fragments and  | Unit sustained_2x1514_inner    | Partly fixed.  |
+|      |          | grew in longer runs. Two outer     | from the merge skid took more  | (12 and 48 datagrams) and      | The inner      |
+|      |          | pieces of 130 bytes reached 17     | cycles than the 130-byte mix   | sustained_2x130 (24 and 480).  | 1,514-byte mix |
+|      |          | beats after 24 datagrams, 33 after | leaves (about 1.84 per         | Unit reasm                     | is bounded at  |
+|      |          | 48 and 132 after 192. Two inner    | datagram, 3 were used). A      | (test_error_follower, a piece  | 36 and 37      |
+|      |          | pieces of 1,514 bytes reached 36   | stored piece of two or more    | right behind the piece that    | beats and      |
+|      |          | after 12, 51 after 24 and 138      | beats no longer holds the      | broke its datagram). Bench     | passes. The    |
+|      |          | after 96. test=frag ran too few    | input, a second chunk search   | test=frag.                     | 130-byte mix   |
+|      |          | datagrams to show the growth.      | serves a piece that starts     |                                | grows by about |
+|      |          |                                    | right after a take, and a      |                                | 0.19 beats a   |
+|      |          |                                    | packet queued whole waits for  |                                | datagram, 7    |
+|      |          |                                    | a fragment store or an idle    |                                | beats after 24 |
+|      |          |                                    | input (specification 2.2, 3.4  |                                | and 91 after   |
+|      |          |                                    | and 4.2).                      |                                | 480. Listed    |
+|      |          |                                    |                                |                                | miss.          |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RQ-3 | moderate | Eight outer datagrams of two       | None. The limit is stated in   | No repository test yet.        | Open. 78 beats |
+|      |          | 1,514-byte pieces interleaved, the | the interface specification,   |                                | for 1,514-byte |
+|      |          | first pieces of all eight before   | section 5.3. With the changes  |                                | pieces. The    |
+|      |          | the second pieces. Eight 46-beat   | of RQ-2 the 130-byte           |                                | 130-byte       |
+|      |          | replays complete back to back, and | interleave runs out of         |                                | interleave     |
+|      |          | the MAC holds 78 beats, bounded at | contexts and passes fragments  |                                | ends in        |
+|      |          | 48 and 96 datagrams. The same      | with FRAG_PASS instead.        |                                | FRAG_PASS.     |
+|      |          | interleave of 130-byte pieces grew |                                |                                |                |
+|      |          | to 142 beats after 192 datagrams.  |                                |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RQ-4 | minor    | The replay wait count went on      | The count restarts at the      | The assertion in u_reasm that  | Fixed. The     |
+|      |          | counting while the replay owned    | grant and stays 0 while the    | the replay's ownership holds   | backlog        |
+|      |          | the merge, because the request     | replay owns the merge          | the head only for the skid or  | figures did    |
+|      |          | stays up until the packet's last   | (specification 3.4).           | a fragment end. It fails on    | not change.    |
+|      |          | beat. After 15 cycles it raised    |                                | the old RTL at 2,457 ns in the |                |
+|      |          | ``head_hold`` with the skid empty  |                                | case of two 1,514-byte pieces. |                |
+|      |          | and stopped the stores.            |                                | Unit reasm.                    |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+
+Unit sustained_NAME is the half-line case of that name in
+``tests/sustained``, run by ``tests/run_unit.sh``. The failing cases of RQ-1
+to RQ-3 give the figures of the review, and the status column gives those of
+the current RTL. The open parts of RQ-1 and RQ-2 stand in
+``signoff/pending`` as ``reassembly_sustained_3x1514`` and
+``reassembly_sustained_2x130``.
+
+The review found these parts sound: the depth of the merge skid, the absence
+of interleaved packets and the spacing rule at the merge output, the queue
+against overflow and underflow, and the merge against deadlock with
+back-to-back one-beat frames. The rate switch and a core reset in the middle
+of a replay were checked by reading the RTL only. The 150-cycle replay bound
+holds, but its sum left out up to 21 cycles for a datagram of 8 pieces, and
+the specification, section 2.4, now includes them. The 24-to-1 queue read
+was estimated at about 10 gate levels, and no synthesis or timing run covers
+it yet. The review did not run test=rate, the reset tests, the unit
+testbenches or R200.
