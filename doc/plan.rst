@@ -104,8 +104,11 @@ beat crosses a head-segment boundary at a clock edge where its ``valid`` is 1
 and ``head_hold`` is 0. The hold is set for the next cycle in these cases:
 
 * the merge skid holds a beat after this edge,
-* the last beat of a fragment is accepted at the reassembler input, which
-  holds the input for one cycle, or two for a one-beat fragment,
+* a one-beat fragment is accepted at the reassembler input, which holds the
+  input for two cycles,
+* the last beat of a stored piece is accepted in the cycle in which the
+  piece commits (two beats without a gap), or the piece comes up short,
+  which holds the input for one cycle,
 * a replay has waited long enough for the merge (section 3.4) and no packet
   is open at the reassembler input.
 
@@ -116,11 +119,18 @@ the reassembler input in the cycle in which the first beat entered the skid,
 can still follow it. Stored fragments never enter the skid, so fragments
 keep moving into the buffer while a replay owns the merge.
 
-The hold after a fragment lets the store decision for the next fragment see
-the context as the finished piece left it. It costs one cycle per fragment,
-which the core clock covers because it runs at 1.5 times the beat rate of the
-line. The last case keeps a replay from waiting without bound behind
-back-to-back packets that are not stored.
+A stored piece of two or more beats finishes in the cycle after its last
+beat, when the next packet can already be at the input. The input stage
+therefore works out from the last input beat, and from the context as the
+piece's commit left it, whether the finish will close the context. It
+registers the result, and a packet in the next cycle does not match a
+context that the finish closes. The holds after
+a fragment cover the cases that cannot be worked out a cycle ahead. A
+one-beat piece finishes one cycle late, so that the sums of its own commit
+are visible. A piece that commits in the cycle of its last beat has not yet
+updated its context, and a short piece returns chunks. The last case of the
+list keeps a replay from waiting without bound behind back-to-back packets
+that are not stored.
 
 
 2.3 Packet descriptor
@@ -204,8 +214,12 @@ frames. The last piece takes at most 14 + 24 cycles from its first beat at
 ``s_axis`` to its end at the store, the set-up takes 2 + 15 cycles, the
 queue fills in 8 + 24 cycles, the merge waits 16 cycles and the end of a
 packet, and the replayed packet reaches ``m_axis`` 7 cycles after the grant.
-With two-beat frames in the main stream this is 112 cycles, against the
-bound of 150.
+With two-beat frames in the main stream this is 112 cycles. Each piece after
+the first adds 2 cycles of segment set-up to the sequencer, and each piece
+boundary can add one partial read beat, which is up to 21 cycles for 8
+pieces. The sum is at most 133 cycles, against the bound of 150. In this
+case no fragment is stored and the input is never idle, so the merge wait
+takes its full length.
 
 
 3 Units
@@ -366,15 +380,20 @@ The merge joins the replay to the main stream. The replay asks for the merge
 once a packet is in the queue whole, and a packet longer than the queue asks
 once 20 beats are queued. The merge grants the replay only at a packet
 boundary of the main stream, when the skid is empty and no beat of a packet
-that is not stored is in the store stage. The grant rules are these:
+that is not stored is in the store stage. At such a boundary the replay is
+granted while a fragment is being stored or the reassembler input is idle,
+so that its beats leave while the head has no packet for the merge. A wait
+counter limits the time spent waiting for such a cycle:
 
-* A packet queued whole is granted at the first such boundary. After it has
-  waited 16 cycles the hold is raised (section 2.2), so it gets the next
-  boundary.
-* A packet longer than the queue is granted while a fragment is being stored
-  or the reassembler input is idle, so that its beats leave while the head
-  has no packet for the merge. After 63 cycles it gets the next boundary in
-  the same way.
+* A packet queued whole raises the hold (section 2.2) once it has waited 15
+  cycles, and is granted at the next boundary.
+* A packet longer than the queue does the same after 63 cycles.
+
+The counter restarts at the grant and stays 0 while the replay owns the
+merge. The request of the packet that owns the merge stays up until its last
+beat leaves, and a counter that kept running would raise the hold with the
+skid empty and stop the stores. An assertion in u_reasm checks that the
+replay's ownership holds the head only for the skid or a fragment end.
 
 The replay keeps the merge until the last beat of its packet, and gaps are
 allowed inside the packet when the queue runs empty. A broken context is
@@ -637,6 +656,13 @@ Each cycle the buffer performs one access. A store write always wins, and the
 replay reads in the cycles that stores leave free, so a replayed packet can
 contain idle cycles. The buffer is not swept after a reset, because a chunk is
 read only after it has been written.
+
+A store takes the lowest free chunk. The search over the 128-bit free map is
+registered, so it runs one cycle behind the pool, and a chunk taken in one
+cycle can still be the result of the search in the next. Because a piece can
+start in the cycle after the last beat of the piece before it, a second
+search that leaves out that result is registered beside it and is used in
+the cycle after a take.
 
 4.3 TEID buckets and stash
 --------------------------
@@ -1005,19 +1031,20 @@ measured figure is given in the README.
 
 Stored fragments leave the main stream at the store point and come back only
 as replay below it, so each fragment beat crosses the merge at most once. The
-buffer takes a write for each stored beat and a read for each replayed beat,
-which is the bound on fragment traffic. Stores and replays together need at
-most one access per cycle, so stored beats may fill at most half of the
-cycles. That allows at least 208.6 Gb/s of fragments at any frame size (the
-worst is 65 bytes, two beats each), 240.6 Gb/s of 130-byte fragments and
-300.4 Gb/s of 1,514-byte fragments. Half line rate is therefore covered at
-every size.
+buffer takes a write for each stored beat and a read for each replayed beat.
+Stores and replays together need at most one access per cycle, so stored
+beats may fill at most half of the cycles. That allows at least 208.6 Gb/s of
+fragments at any frame size (the worst is 65 bytes, two beats each), 240.6
+Gb/s of 130-byte fragments and 300.4 Gb/s of 1,514-byte fragments. This
+bound is needed but it is not enough, because a replayed packet leaves the
+merge whole and the buffer has a single port. Half line rate is sustained
+only for the datagram sizes given below.
 
 The following table gives the beats per core cycle in R400 for two mixes. In
-each, half the line carries outer fragments of one size and the other half
-70-byte G-PDUs, whose inner packet is 20 bytes and takes one beat after the
-aligner. The old arrangement, with the replay entering at the ingress, is
-shown for comparison.
+each, half the line carries outer fragments of one size, two per datagram,
+and the other half 70-byte G-PDUs, whose inner packet is 20 bytes and takes
+one beat after the aligner. The old arrangement, with the replay entering at
+the ingress, is shown for comparison.
 
 =============================== =============== ===============
 Point                           1,514-byte mix  130-byte mix
@@ -1031,47 +1058,77 @@ Merge with replay at ingress    1.12            1.28
 =============================== =============== ===============
 
 Each point in the table is below one beat per cycle, but the loads do not
-simply share the cycles, because a replayed packet leaves the merge whole and
-packets that are not stored wait behind it. In the 1,514-byte mix a datagram
-arrives as two fragments every 144 core cycles. The head spends 48 cycles on
-the fragments and about 66 on the G-PDUs in between, which leaves 30 cycles
-of slack. The reassembled packet is 46 beats long. If the head is held for
-the whole replay, the work per datagram is 66 + 48 + 46 = 160 cycles, and the
-MAC backlog grows without bound.
+simply share the cycles, because packets that are not stored wait behind a
+replayed packet at the merge. In the 1,514-byte mix a datagram of n pieces
+arrives every 72.1 n core cycles. The head spends 24 n cycles on the
+fragments and about 32.7 n on the G-PDUs between them, which leaves about
+15.4 n cycles of slack. The reassembled packet has 1,480 n - 16 bytes, which
+is 46 beats for two pieces and 70 for three. If the head were held for the
+whole replay, two pieces would need 48 + 66 + 46 = 160 of the 144 cycles.
 
-The output queue of depth D removes most of that term. A packet longer than
-the queue gets the merge while a fragment is being stored, and the store
-keeps the buffer busy, so the first D beats come from the queue while the
-head still takes fragments. The other 46 - D beats are read after the store,
-while packets that are not stored wait, and the read pipeline and the
-hand-back of the merge add about 6 cycles. The head therefore stalls for
-about
+The output queue of depth D removes most of the replay term. A replayed
+packet gets the merge while a fragment is being stored, so its first D beats
+come from the queue while the head still takes fragments. The four buffer
+macros share one port, and a store uses it in every cycle of a fragment, so
+the other L - D beats of a packet of L beats are read after the store while
+packets that are not stored wait. The read pipeline and the hand-back of the
+merge add about 6 cycles. The head therefore stalls for about
 
-  46 - D + 6
+  L - D + 6
 
-cycles per datagram, which must stay below the slack of 30 cycles. D = 24
-gives 28 cycles. In the 130-byte mix a datagram arrives every 14.4 cycles,
-and the replay engine needed about 31 cycles per datagram while its set-up
-ran between the replays. With the set-up overlapped on a copy of the context
-the engine keeps up.
+cycles per datagram, which must stay below the slack. The terms for D = 24
+are given in the following table.
 
-The top-level testbench offers both mixes at half the 400GbE wire rate, with
-70-byte G-PDUs in the rest (test=frag). It fails when the MAC would have to
-hold more than 64 beats. The following table gives the measured figures
-before the output queue and with it. The offered rate at ``s_axis`` is 0.78
-beats per cycle in the 1,514-byte outer mix and 0.87 in the 130-byte mix.
+====== ============== ============= ========== ============ ==============
+Pieces Period         Slack         L (beats)  Stall        Result
+       (cycles)       (cycles)                 (cycles)
+====== ============== ============= ========== ============ ==============
+2      144            30            46         28           Bounded
+3      216            46            70         52           Grows
+====== ============== ============= ========== ============ ==============
 
-=================== ================= ================= ================= =================
-Mix                 s_axis before     s_axis with queue MAC backlog       MAC backlog with
-                    (beats/cycle)     (beats/cycle)     before (beats)    queue (beats)
-=================== ================= ================= ================= =================
-1,514-byte, outer   0.654             0.785             203               37
-130-byte, outer     0.510             0.812             92                17
-1,514-byte, inner   0.657             0.786             199               36
-=================== ================= ================= ================= =================
+The stall grows by about 23 cycles for each full-size piece and the slack by
+about 15, so no datagram of more than two 1,514-byte pieces is sustained
+at half line rate. A deeper queue covers one length only, because
+D must be at least L minus the slack plus 6, which is about 30 beats for
+three pieces and about 70 for eight. A second buffer bank, which would let
+the replay read during stores, would cover every length. Neither is in the
+design.
 
-The depth was chosen by running the same test at three depths. The peak
-backlog in the two 1,514-byte mixes (outer and inner) is given below.
+In the 130-byte mix a datagram of two pieces arrives every 14.4 cycles, and
+its reassembled packet (176 bytes, 3 beats) is queued whole, so the buffer
+port does not limit it. The replay engine must take a context every 14.4
+cycles. With the set-up overlapped on a copy of the context it comes close
+to that rate but stays below it. The backlog grows slowly, as measured
+below, and a trial with a faster head ran out of contexts and passed
+fragments with FRAG_PASS. The take rate of the replay engine is therefore
+the limit of this mix.
+
+The top-level testbench offers the mixes at half the 400GbE wire rate, with
+70-byte G-PDUs in the rest, and fails when the MAC would have to hold more
+than 64 beats. The offered rate at ``s_axis`` is 0.787 beats per cycle with
+1,514-byte fragments and 0.87 with 130-byte fragments. The sustained test
+(``tests/sustained``, run by ``tests/run_unit.sh``) runs each case in two
+segments, a short one and a long one. test=frag runs the short segments of
+the two-piece cases and gives the same figures. The following table gives
+the measured figures in R400.
+
+============================ =========== ================ ============== =========================
+Case                         Datagrams   ``s_axis``       MAC backlog    Result
+                                         (beats/cycle)    peak (beats)
+============================ =========== ================ ============== =========================
+2 outer pieces of 1,514 B    12 and 48   0.787 and 0.787  37 and 37      Bounded, passes
+2 inner pieces of 1,514 B    12 and 48   0.787 and 0.788  36 and 37      Bounded, passes
+3 outer pieces of 1,514 B    12 and 48   0.766 and 0.763  79 and 240     Grows 4.5 beats a datagram
+2 outer pieces of 130 B      24 and 480  0.856 and 0.852  7 and 91       Grows 0.19 beats a datagram
+============================ =========== ================ ============== =========================
+
+Before the output queue the short segments of the three two-piece cases took
+0.654, 0.510 and 0.657 beats per cycle and needed 203, 92 and 199 beats of
+backlog. The depth was chosen by running test=frag at three depths, before
+the hold after a stored piece of two or more beats was removed (section
+2.2). The peak backlog in the two 1,514-byte mixes (outer and inner) is given
+below.
 
 ======= =============== ==================================
 Depth   Backlog (beats) Result
@@ -1081,12 +1138,31 @@ Depth   Backlog (beats) Result
 24      37 and 36       Passes, chosen
 ======= =============== ==================================
 
+Every rule above is counted in core cycles, and the core clock runs at 1.5
+times the beat rate of the line in both modes, so the figures apply in R200.
+R200 was not run with this traffic.
+
+The following limits of the reassembly rate are open. The first two stand
+as listed misses in ``signoff/pending``.
+
+=============================== ======================================== ============================== ================================
+Limit                           Case                                     Figure                         Listed miss or test
+=============================== ======================================== ============================== ================================
+Single buffer port              Outer datagrams of three or more         79 beats after 12 datagrams,   ``reassembly_sustained_3x1514``
+                                1,514-byte pieces                        240 after 48
+Replay engine take rate         Two outer pieces of 130 bytes            91 beats after 480 datagrams   ``reassembly_sustained_2x130``
+Completed datagrams waiting     Eight datagrams of two 1,514-byte        78 beats, bounded              No repository test
+                                pieces, interleaved
+Contexts                        Eight datagrams of two 130-byte pieces,  Fragments pass with FRAG_PASS  No repository test
+                                interleaved
+=============================== ======================================== ============================== ================================
+
 A 1,514-byte piece takes 12 chunks, so the buffer holds 10 such pieces, about
 615 ns of fragment traffic at 200 Gb/s. A 130-byte piece takes 2 chunks, and
-64 fit. The mixes are reassembled in full as long as the pieces of a datagram
-arrive within that time and no more than ``REASM_CONTEXTS`` datagrams are
-open. The reassembly rate of the 1,514-byte outer mix in test=frag is given
-in the README.
+64 fit. Within the limits above, the mixes are reassembled in full as long as
+the pieces of a datagram arrive within that time and no more than
+``REASM_CONTEXTS`` datagrams are open. The reassembly rate of the 1,514-byte
+outer mix in test=frag is given in the README.
 
 7.3 Control-plane visibility
 ----------------------------
