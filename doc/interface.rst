@@ -115,9 +115,10 @@ accepts one beat per cycle and starts at most one frame every two cycles.
 Because a beat can still arrive in each of the two cycles after ready is
 decided, ready is 1 only while the skid buffer behind the port has room for
 two more beats. It can fall when frames start less than two cycles apart, when
-the second beat of a frame comes late, for one or two cycles after each
-fragment, and while a replay holds the head of the pipeline. Ready is also 0
-in these cases:
+the second beat of a frame comes late, for two cycles after a one-beat
+fragment, for one cycle after a stored two-beat fragment whose beats arrive in
+consecutive cycles or a fragment that ends short, and while a replay holds the
+head of the pipeline. Ready is also 0 in these cases:
 
 * during a core reset and the 256-cycle table sweep after it,
 * while a rate switch is pending or held (section 8), from the next frame
@@ -316,6 +317,33 @@ A context that completes or breaks stops taking fragments. A later fragment
 with the same key opens a new context. The contexts that are ready are
 replayed in round-robin order, and no new context is taken for replay while
 the rate-switch hold is set. A context already being replayed is finished.
+
+The block sustains half the 400GbE line rate in fragments only for short
+datagrams, and the MAC must hold the beats that ``s_axis_tready`` keeps back.
+The testbench allows it 64 beats. The following table gives the measured peaks
+in R400 with fragments in half of the line and 70-byte G-PDUs in the other
+half. Each case was run twice, over the shorter and the longer number of
+datagrams given. The same results are expected in R200, which was not run with
+this traffic, because every rule is counted in core cycles.
+
+=================================== ============ ================ ==================================
+Each datagram                       Datagrams    MAC holds        Sustained
+                                                 (beats)
+=================================== ============ ================ ==================================
+Two outer pieces of 1,514 bytes     12 and 48    37 and 37        Yes
+Two inner pieces of 1,514 bytes     12 and 48    36 and 37        Yes
+Three outer pieces of 1,514 bytes   12 and 48    79 and 240       No, grows 4.5 beats a datagram
+Two outer pieces of 130 bytes       24 and 480   7 and 91         No, grows 0.19 beats a datagram
+Two outer pieces of 1,514 bytes,    48 and 96    78 and 78        Bounded, above 64 beats
+eight datagrams interleaved
+=================================== ============ ================ ==================================
+
+A datagram of more than two 1,514-byte pieces is not sustained, and the
+beats that the MAC must hold grow with the run. At the measured growth a
+steady run of two-piece 130-byte datagrams passes 64 beats after about 330
+datagrams (4.2 us). When eight datagrams of 130-byte pieces are
+interleaved, the contexts run out and the fragments that find none pass
+through with FRAG_PASS.
 
 5.4 MAC errors
 --------------
@@ -643,11 +671,11 @@ reset, or during the sweep         reset input falls, also at the first ``cp_clk
 Replay against a store in the      The store wins. The replayed packet can have idle cycles between
 fragment buffer                    its beats when the block's read-ahead runs out. No data changes
 Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
-the merge                          lost. A replayed packet of up to 24 beats that has waited 16
-                                   cycles gets the merge at the next packet boundary. A longer one
-                                   gets it while a fragment is stored or the input is idle, or at
-                                   the next packet boundary after 63 cycles. The order between them
-                                   is free (section 5.6)
+the merge                          lost. A replayed packet gets the merge at a packet boundary
+                                   while a fragment is stored or the input is idle. Otherwise a
+                                   packet of up to 24 beats gets the next packet boundary after 15
+                                   cycles of waiting, and a longer one after 63 cycles. The order
+                                   between them is free (section 5.6)
 Two contexts ready for replay      Replayed in round-robin order (order free)
 Fragment with the key of a         It opens a new context
 context that has completed or
