@@ -21,11 +21,72 @@ in [doc/interface.rst](doc/interface.rst) and the design review record in
 
 ## Status
 
-FIGURES_AND_STATUS
+The design is not signed off. The RTL of every unit is written at full size
+and passes its testbench; the block has been placed on its floorplan at
+1.171875 GHz but does not meet timing there yet, and it has not been routed.
+No run of the full `signoff run signoff/gfr.toml` has been made.
+
+Closed:
+
+- Every unit of the plan in RTL at full size (REASM_CONTEXTS = 8), with the
+  SRAMs, clock gates, the rate switch and the synchronizers behind wrappers
+  and the scan ports declared.
+- Specification, interface specification and design review record in doc/,
+  with the reference model (model/) and two Murphi models (`make model`,
+  10 of 10 runs pass, broken variants included).
+- The self-checking testbench: all eleven runs pass on the RTL in
+  `signoff run --only lock,design,bench,coverage,mutants`, with line and
+  branch coverage and the mutant bars met. Every finding DR-1 to DR-7 and
+  the six cases of the second review have a passing run.
+- Constraints for R400, R200 and shift; the flow through placement with the
+  scan flops swapped and stitched into 16 chains; `signoff run --early` on
+  the placed database passes (placement, sdc, constrained, exceptions).
+- CI (`.ci/run`, about 22 minutes) with the floorplan and scan check.
+
+Open:
+
+- Timing. The placed design (before setup repair, ideal clocks) misses the
+  period at SS in R400 by 469 ps against the allowed 43 ps (run
+  `place_156k`). The worst groups are the reassembler's store decision and
+  output queue, the record read path and the core reset fanout.
+- Size. The synthesized netlist holds about 156,000 cells at 8 contexts,
+  about three times the 50,000-instance estimate and above the 100,000-cell
+  planned size of the locked limits; the 512-bit pipeline stages and the
+  reassembler's 24-beat replay queue account for most of it. The sign-off
+  size check (at most 150,000 logic cells) has not been run.
+- Clock tree (DR-6). The first trial gives 588 ps mean and 663 ps maximum
+  insertion at SS in R400 against the 350 ps limit (run `cts_trial`).
+- Sustained reassembly rate. Half line rate of fragments holds for 2-piece
+  1,514-byte datagrams, but 3-piece 1,514-byte datagrams and 130-byte
+  fragments make the MAC backlog grow (listed misses in signoff/pending,
+  design review RQ-1 and RQ-2).
+- Routing, GDS, the full sign-off run in every mode, scan shift simulation
+  and the RTL freeze are not started.
 
 ## Targets and results
 
-RESULTS_TABLE
+The table lists the specification's targets against what has been
+measured. Each figure names the run that made it; the runs are recorded in
+[runs/](runs/README.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, beats | 100 cycles per 100 beats | 100 | bench test=workload |
+| Throughput, packets | 200 cycles per 100 packets | 200 | bench test=workload |
+| TEID table fill | 1,024 tunnels, no rejection | no rejection, stash peak 1 (13 under turnover) | bench test=cp |
+| Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | met | signoff coverage |
+| Setup slack, SS, R400, placed | at least -43 ps | -469 ps (ideal clocks, no setup repair) | place_156k |
+| Hold slack, FF, placed | report | -12 ps (ideal clocks) | place_156k |
+| Insertion delay, SS | 350 ps | 663 ps maximum | cts_trial |
+| Skew within core_clk | 80 ps | not measured for the core flops alone | cts_trial |
+| SLVT share | 32% of instances | 6.7% | place_156k |
+| Utilization at the start | 54% | 55% | place_156k |
+| Synthesized cells | 100,000 planned, 150,000 allowed | 155,890 | place_156k |
+| Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
+
+The bench, coverage and mutant figures are from commit 373e766; the placement and clock-tree figures are from the runs named, on the netlist of commit 073b8ee.
 
 ## Layout of the repository
 
