@@ -247,10 +247,14 @@ module record_tb;
         // Bad-input option: no forwarding, so a read one slot before the
         // previous write of its word takes the stale macro word
         if (break_forward) begin
-            force u_dut.u_bank0.s2_forward_low  = 1'b0;
-            force u_dut.u_bank0.s2_forward_high = 1'b0;
-            force u_dut.u_bank1.s2_forward_low  = 1'b0;
-            force u_dut.u_bank1.s2_forward_high = 1'b0;
+            force u_dut.u_bank0.s2_newest_low  = 1'b0;
+            force u_dut.u_bank0.s2_newest_high = 1'b0;
+            force u_dut.u_bank0.s2_older_low   = 1'b0;
+            force u_dut.u_bank0.s2_older_high  = 1'b0;
+            force u_dut.u_bank1.s2_newest_low  = 1'b0;
+            force u_dut.u_bank1.s2_newest_high = 1'b0;
+            force u_dut.u_bank1.s2_older_low   = 1'b0;
+            force u_dut.u_bank1.s2_older_high  = 1'b0;
         end
 
         // Reset and sweep
