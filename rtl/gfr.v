@@ -54,8 +54,20 @@ module gfr #(
     wire core_clk;
     wire cp_clk_t;
     wire reg_clk_t;
-    wire core_rst;
-    wire core_por;
+    // One core reset copy per unit
+    localparam RST_INGRESS = 0;
+    localparam RST_PARSER  = 1;
+    localparam RST_ALIGNER = 2;
+    localparam RST_REASM   = 3;
+    localparam RST_TEID    = 4;
+    localparam RST_UPDATE  = 5;
+    localparam RST_EGRESS  = 6;
+    localparam RST_RECORD  = 7;
+    localparam RST_REGS    = 8;
+    localparam RST_UNITS   = 9;
+
+    wire [RST_UNITS-1:0] core_rst;
+    wire                 core_por;
     wire cp_rst;
     wire reg_rst;
     wire cp_rst_core;
@@ -68,7 +80,9 @@ module gfr #(
     wire rate_leg_a_on;
     wire rate_leg_b_on;
 
-    gfr_clkctl u_clkctl (
+    gfr_clkctl #(
+        .UNITS (RST_UNITS)
+    ) u_clkctl (
         .pll_a_clk     (pll_a_clk),
         .pll_b_clk     (pll_b_clk),
         .cp_clk        (cp_clk),
@@ -84,8 +98,8 @@ module gfr #(
         .reg_clk_t     (reg_clk_t),
         .rate_leg_a_on (rate_leg_a_on),
         .rate_leg_b_on (rate_leg_b_on),
-        .core_rst      (core_rst),
-        .core_por      (core_por),
+        .core_rst      (),
+        .core_por      (),
         .cp_rst        (cp_rst),
         .reg_rst       (reg_rst),
         .cp_rst_core   (cp_rst_core),
@@ -93,7 +107,9 @@ module gfr #(
         .reg_rst_core  (reg_rst_core),
         .core_rst_reg  (core_rst_reg),
         .core_rst_port (core_rst_port),
-        .cp_rst_port   (cp_rst_port)
+        .cp_rst_port   (cp_rst_port),
+        .core_rst_unit (core_rst),
+        .core_por_unit (core_por)
     );
 
     // ------------------------------------------------------------------------
@@ -125,7 +141,7 @@ module gfr #(
 
     gfr_ingress u_ingress (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (core_rst[RST_INGRESS]),
         .rst_port         (core_rst_port),
         .por              (core_por),
         .sweep_done       (sweep_done),
@@ -164,7 +180,7 @@ module gfr #(
 
     gfr_parser u_parser (
         .clk        (core_clk),
-        .rst        (core_rst),
+        .rst        (core_rst[RST_PARSER]),
         .head_hold  (head_hold),
         .in_valid   (ing_valid),
         .in_data    (ing_data),
@@ -197,7 +213,7 @@ module gfr #(
 
     gfr_aligner u_aligner (
         .clk       (core_clk),
-        .rst       (core_rst),
+        .rst       (core_rst[RST_ALIGNER]),
         .head_hold (head_hold),
         .in_valid  (prs_valid),
         .in_data   (prs_data),
@@ -239,7 +255,7 @@ module gfr #(
         .REASM_CONTEXTS (REASM_CONTEXTS)
     ) u_reasm (
         .clk               (core_clk),
-        .rst               (core_rst),
+        .rst               (core_rst[RST_REASM]),
         .in_valid          (aln_valid),
         .in_data           (aln_data),
         .in_keep           (aln_keep),
@@ -303,7 +319,7 @@ module gfr #(
 
     gfr_teid u_teid (
         .clk             (core_clk),
-        .rst             (core_rst),
+        .rst             (core_rst[RST_TEID]),
         .in_valid        (rsm_valid),
         .in_data         (rsm_data),
         .in_keep         (rsm_keep),
@@ -356,7 +372,7 @@ module gfr #(
 
     gfr_update u_update (
         .clk                (core_clk),
-        .rst                (core_rst),
+        .rst                (core_rst[RST_UPDATE]),
         .cp_clk             (cp_clk_t),
         .cp_rst             (cp_rst),
         .cp_rst_core        (cp_rst_core),
@@ -400,7 +416,8 @@ module gfr #(
 
     gfr_egress u_egress (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (core_rst[RST_EGRESS]),
+        .rst_port      (core_rst_port),
         .por           (core_por),
         .in_valid      (tid_valid),
         .in_data       (tid_data),
@@ -432,7 +449,7 @@ module gfr #(
 
     gfr_record u_record (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (core_rst[RST_RECORD]),
         .rec_upd       (rec_upd),
         .rec_upd_sub   (rec_upd_sub),
         .rec_upd_bytes (rec_upd_bytes),
@@ -450,7 +467,7 @@ module gfr #(
 
     gfr_regs u_regs (
         .clk                (core_clk),
-        .rst                (core_rst),
+        .rst                (core_rst[RST_REGS]),
         .por                (core_por),
         .reg_clk            (reg_clk_t),
         .reg_rst            (reg_rst),

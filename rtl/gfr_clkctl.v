@@ -2,7 +2,9 @@
 // gfr_clkctl.v : rate clock switch, scan muxes and resets
 // ============================================================================
 
-module gfr_clkctl (
+module gfr_clkctl #(
+    parameter UNITS = 9
+) (
     input  wire pll_a_clk,
     input  wire pll_b_clk,
     input  wire cp_clk,
@@ -27,7 +29,9 @@ module gfr_clkctl (
     output wire reg_rst_core,
     output wire core_rst_reg,
     output wire core_rst_port,
-    output wire cp_rst_port
+    output wire cp_rst_port,
+    output wire [UNITS-1:0] core_rst_unit,
+    output wire core_por_unit
 );
 
     // Power-on is the core and register resets asserted together
@@ -122,6 +126,31 @@ module gfr_clkctl (
         .rst_n_async (reg_rst_n),
         .rst         (reg_rst)
     );
+
+    // ------------------------------------------------------------------------
+    // Unit reset copies
+    // ------------------------------------------------------------------------
+    // Every unit takes its own copy of core_rst one cycle late, so each reset
+    // tree starts at a flop placed for that unit. The keep attribute stops
+    // synthesis from merging the copies back into one flop. core_por is
+    // delayed by the same cycle to stay aligned with them.
+    reg [UNITS-1:0] rst_copy;
+    reg             por_copy;
+
+    genvar unit;
+    generate
+        for (unit = 0; unit < UNITS; unit = unit + 1) begin : g_rst_copy
+            (* keep *)
+            always @(posedge core_clk)
+                rst_copy[unit] <= core_rst;
+        end
+    endgenerate
+
+    always @(posedge core_clk)
+        por_copy <= core_por;
+
+    assign core_rst_unit = rst_copy;
+    assign core_por_unit = por_copy;
 
     // ------------------------------------------------------------------------
     // Crossing copies

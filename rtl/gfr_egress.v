@@ -5,6 +5,7 @@
 module gfr_egress (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_port,
     input  wire         por,
     input  wire         in_valid,
     input  wire [511:0] in_data,
@@ -86,12 +87,16 @@ module gfr_egress (
             truncate_lane <= {8{truncate_pending}};
     end
 
+    // rst_port stops the port one cycle before rst arrives, and a beat held
+    // back by it must not change out_pkt.
+    wire port_running = ~rst & ~rst_port;
+
     always @(posedge clk) begin
         if (por)
             out_pkt <= 1'b0;
-        else if (!rst && truncate_lane[0])
+        else if (port_running && truncate_lane[0])
             out_pkt <= 1'b0;
-        else if (!rst && in_valid)
+        else if (port_running && in_valid)
             out_pkt <= ~in_eop;
     end
 
@@ -104,7 +109,7 @@ module gfr_egress (
     integer lane;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst | rst_port)
             m_axis_tvalid <= 1'b0;
         else
             m_axis_tvalid <= in_valid | truncate_lane[0];

@@ -7,10 +7,18 @@
 module egress_tb;
 
     reg clk = 1'b0;
-    reg rst = 1'b1;
-    reg por = 1'b1;
+    reg rst_port = 1'b1;
+    reg rst      = 1'b1;
+    reg por_in   = 1'b1;
+    reg por      = 1'b1;
 
     always #0.5 clk = ~clk;
+
+    // Unit resets arrive one cycle after the port copy, as at the top level
+    always @(posedge clk) begin
+        rst <= rst_port;
+        por <= por_in;
+    end
 
     reg          in_valid = 1'b0;
     reg  [511:0] in_data  = 512'd0;
@@ -38,6 +46,7 @@ module egress_tb;
     gfr_egress u_dut (
         .clk           (clk),
         .rst           (rst),
+        .rst_port      (rst_port),
         .por           (por),
         .in_valid      (in_valid),
         .in_data       (in_data),
@@ -222,9 +231,9 @@ module egress_tb;
     task core_reset;
         input integer cycles;
         begin
-            rst <= 1'b1;
+            rst_port <= 1'b1;
             repeat (cycles) @(posedge clk);
-            rst <= 1'b0;
+            rst_port <= 1'b0;
         end
     endtask
 
@@ -275,8 +284,8 @@ module egress_tb;
         tx_pulses    = 0;
 
         idle(4);
-        por <= 1'b0;
-        rst <= 1'b0;
+        por_in <= 1'b0;
+        rst_port <= 1'b0;
         idle(4);
         if (egress_busy)
             fail("busy after power-on");
@@ -305,15 +314,35 @@ module egress_tb;
                 fail("no truncated beat after the reset");
         end
 
+        // Core reset whose first edge holds back the last beat of an open
+        // packet, so the packet is still open at the port
+        for (i = 0; i < 4; i = i + 1) begin
+            send_open_beat;
+            in_valid <= 1'b1;
+            in_sop   <= 1'b0;
+            in_eop   <= 1'b1;
+            in_keep  <= 64'h1;
+            in_data  <= {16{$random(seed)}};
+            rst_port <= 1'b1;
+            @(posedge clk);
+            in_valid <= 1'b0;
+            repeat (1 + i) @(posedge clk);
+            rst_port <= 1'b0;
+            expect_beat(512'd0, 64'h1, TRUNCATED_USER, 1'b1);
+            idle(4);
+            if (beat_out != beat_in)
+                fail("no truncated beat after a reset on the last beat");
+        end
+
         // Core reset between packets: nothing is sent
         core_reset(3);
         idle(4);
 
         // Power-on with a packet open: nothing is sent
         send_open_beat;
-        por <= 1'b1;
+        por_in <= 1'b1;
         core_reset(4);
-        por <= 1'b0;
+        por_in <= 1'b0;
         idle(6);
 
         for (i = 0; i < 500; i = i + 1)
