@@ -71,7 +71,7 @@ clock-report: $(FLOW_DB)/5_cts.odb
 picture: $(FLOW_DB)/4_place.odb
 	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/placed.bmp \
 		$(OPENROAD) -no_splash -gui flow/picture.tcl
-	convert $(FLOW_DB)/placed.bmp -resize 900x $(GFR_ROOT)/runs/placed.png
+	convert $(FLOW_DB)/placed.bmp -resize 640x -colors 32 PNG8:$(GFR_ROOT)/runs/placed.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -22,4 +22,7 @@ Records:
 * ``pdn_m7.rst``: grid stack up to M9
 * ``place_aborted.rst``: two placements of larger netlists that gave no database
 * ``early_pdn.rst``: ``signoff run --early`` on the grid database
+* ``place_156k.rst``: placement of the netlist with 8 reassembly contexts
+* ``cts_trial.rst``: first clock-tree trial, insertion delay per mode
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
+* ``ci_flow.rst``: the CI flow and its run time

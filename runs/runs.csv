@@ -6,3 +6,7 @@ synth_138k,"138,480",synthesis,,,,,,"18,674",3.5,synth_first.rst
 early_pdn,"138,480",early sign-off (sdc failed),,,,,,,11,early_pdn.rst
 place_138k,"138,480",global placement (aborted),,,,,,,35,place_aborted.rst
 place_183k,"183,560",repair (stopped),,,,,,,12,place_aborted.rst
+place_156k,"155,890",placement (no setup repair),-468.8,"-766,412",-12.4,,,"36,650",5.2,place_156k.rst
+cts_trial_1,"155,890",clock tree (all clock nets),-526.0,"-1,168,514",-498.7,,,,3.2,cts_trial.rst
+cts_trial_2,"155,890",clock tree (listed nets),-494.0,"-1,121,328",-487.9,,,,3.4,cts_trial.rst
+ci_flow,"151,848",quick placement + early sign-off (passed),,,,,,,12.9,ci_flow.rst
