@@ -13,7 +13,7 @@ register port. The block is one flat level (`gfr`) in ASAP7 at 1.171875 GHz,
 with eight `fakeram_256x128` macros, in three modes: R400, R200 and scan
 shift.
 
-![Placed gfr](runs/gfr_placed.png)
+![Placed gfr](runs/placed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst) and the design review record in
