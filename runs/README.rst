@@ -26,3 +26,4 @@ Records:
 * ``cts_trial.rst``: first clock-tree trial, insertion delay per mode
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
+* ``placed.png``: the placed design of ``place_156k``

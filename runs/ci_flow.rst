@@ -43,8 +43,16 @@ and the floorplan check found nothing wrong::
 The flow fails on its own when a constraint names a missing object, an
 endpoint is unconstrained, a cell or macro has no supply, a macro lies
 outside the core or on another, or ``check_power_grid`` finds an open.
-The first and the supply check were each seen to fail once (on an earlier
-database with other instance names, and with ``PSM-0069`` in
-``pdn_m7.rst``); the unconstrained-endpoint and macro checks have not yet
-met a bad input.  The picture ``placed.png`` is of the full-flow
-placement of ``place_156k``.
+The missing-object check stopped a stage on a database with other
+instance names (``constraints/gfr_R400.sdc names objects that do not
+exist``), and the grid check stopped one with ``PSM-0069`` (``pdn_m7.rst``).
+The unconstrained-endpoint check did not trip on two broken inputs
+(``s_axis_tdata[0]`` without input delay, ``m_axis_tvalid`` without output
+delay): ``check_setup -unconstrained_endpoints`` reported nothing for
+either, so that check is not shown to work, and the ``constrained`` check
+of the early sign-off stands in for it.  The macro checks have not met a
+bad input.
+
+The picture ``placed.png`` is of the full-flow placement of ``place_156k``:
+the eight SRAMs along the south edge, the logic band above them and in
+the central gap.
