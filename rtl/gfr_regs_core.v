@@ -87,6 +87,7 @@ module gfr_regs_core (
     reg [14:0]     stat_q;
     reg [15*32-1:0] counters;
     integer         index;
+    integer         slot;
 
     always @(posedge clk) begin
         if (rst)
@@ -117,8 +118,8 @@ module gfr_regs_core (
         read_value = read_value | ({32{cap_addr == A_TIMEOUT}} & {16'd0, timeout_units});
         read_value = read_value | ({32{cap_addr == A_STATUS}} & status);
         read_value = read_value | ({32{record_window & cap_addr[0]}} & record_high);
-        for (index = 0; index < 15; index = index + 1)
-            read_value = read_value | ({32{cap_addr == A_COUNTER + index[13:0]}} & counters[32*index +: 32]);
+        for (slot = 0; slot < 15; slot = slot + 1)
+            read_value = read_value | ({32{cap_addr == A_COUNTER + slot[13:0]}} & counters[32*slot +: 32]);
     end
 
     // ------------------------------------------------------------------------
