@@ -119,14 +119,17 @@ module gfr_reasm #(
         end
     endfunction
 
-    // One's complement sum of two 16-bit words
+    // One's complement sum of two 16-bit words. The end-around carry picks
+    // one of two sums formed side by side instead of rippling a second adder.
     function automatic [15:0] ones_add;
         input [15:0] a;
         input [15:0] b;
         reg   [16:0] sum;
+        reg   [15:0] sum_plus;
         begin
-            sum = {1'b0, a} + {1'b0, b};
-            ones_add = sum[15:0] + {15'd0, sum[16]};
+            sum      = {1'b0, a} + {1'b0, b};
+            sum_plus = a + b + 16'd1;
+            ones_add = sum[16] ? sum_plus : sum[15:0];
         end
     endfunction
 
@@ -292,6 +295,7 @@ module gfr_reasm #(
     reg           b_eop;
     reg           b_err;
     reg  [8:0]    b_index;
+    reg           b_in_range;
     reg  [6:0]    b_count;
     reg  [9:0]    b_index_next;
 
@@ -311,6 +315,7 @@ module gfr_reasm #(
     reg  [15:0]   p_slen_m1;
     reg  [6:0]    p_rhdr;
     reg  [8:0]    p_needed;
+    reg  [9:0]    p_beats;
     reg  [15:0]   p_flags;
     reg           p_lookup;
     reg           in_packet;
@@ -323,6 +328,7 @@ module gfr_reasm #(
             b_err     <= 1'b0;
             b_index   <= 9'd0;
             b_index_next <= 10'd1;
+            b_in_range <= 1'b0;
             p_store   <= 1'b0;
             p_frag    <= 1'b0;
             p_break   <= 1'b0;
@@ -337,9 +343,11 @@ module gfr_reasm #(
                 if (in_sop) begin
                     b_index      <= 9'd0;
                     b_index_next <= 10'd1;
+                    b_in_range   <= 1'b1;
                 end else if (b_index != 9'h1FF) begin
                     b_index      <= b_index + 9'd1;
                     b_index_next <= b_index_next + 10'd1;
+                    b_in_range   <= (b_index_next < p_beats);
                 end
             end
             if (accept & in_sop) begin
@@ -370,6 +378,7 @@ module gfr_reasm #(
             p_slen_m1 <= a_slen - 16'd1;
             p_rhdr   <= a_rhdr;
             p_needed <= a_needed[8:0];
+            p_beats  <= a_slen[15:6] + {9'd0, |a_slen[5:0]};
             p_flags  <= a_flags;
             p_lookup <= a_lookup;
         end
@@ -378,27 +387,27 @@ module gfr_reasm #(
     // ------------------------------------------------------------------------
     // Buffer writes
     // ------------------------------------------------------------------------
-    wire [9:0]  p_beats    = p_slen[15:6] + {9'd0, |p_slen[5:0]};
     wire        b_commit   = b_valid & b_sop & p_store;
     wire        b_cut      = b_valid & b_sop & p_break;
-    wire        b_write    = b_valid & p_store & ({1'b0, b_index} < p_beats);
+    // b_in_range is worked out as the beat is accepted, so the write strobe
+    // and the buffer address come from flops
+    wire        b_write    = b_valid & p_store & b_in_range;
     wire        b_pop      = b_write & ~b_index[0];
     reg  [6:0]  store_chunk;
-    reg  [8:0]  store_pops;
+    reg  [8:0]  store_unused;
     wire [6:0]  b_chunk    = b_pop ? chunk_pick : store_chunk;
     wire [7:0]  b_addr     = {b_chunk, b_index[0]};
     wire [15:0] b_received = {1'b0, b_index, 6'd0} + {9'd0, b_count};
     wire [9:0]  b_whole    = b_count[6] ? b_index_next : {1'b0, b_index};
     wire        b_short    = (b_whole < p_slen[15:6]) | ((b_whole == p_slen[15:6]) & (b_count[5:0] < p_slen[5:0]));
     wire [14:0] b_stored   = b_short ? b_received[14:0] : p_slen[14:0];
-    wire [8:0]  b_pops     = (b_sop ? 9'd0 : store_pops) + {8'd0, b_pop};
-    wire [8:0]  b_unused   = p_needed - b_pops;
+    wire [8:0]  b_unused   = (b_sop ? p_needed : store_unused) - {8'd0, b_pop};
 
     always @(posedge clk) begin
         if (b_pop)
             store_chunk <= chunk_pick;
         if (b_valid & p_store)
-            store_pops <= b_pops;
+            store_unused <= b_unused;
     end
 
     // Piece completion, one cycle late for one-beat pieces so that the sums of

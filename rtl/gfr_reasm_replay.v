@@ -54,13 +54,17 @@ module gfr_reasm_replay #(
 
 `include "gfr_params.vh"
 
+    // The end-around carry selects between two sums formed side by side, so
+    // the carry does not ripple through a second adder.
     function automatic [15:0] ones_add;
         input [15:0] a;
         input [15:0] b;
         reg   [16:0] sum;
+        reg   [15:0] sum_plus;
         begin
-            sum = {1'b0, a} + {1'b0, b};
-            ones_add = sum[15:0] + {15'd0, sum[16]};
+            sum      = {1'b0, a} + {1'b0, b};
+            sum_plus = a + b + 16'd1;
+            ones_add = sum[16] ? sum_plus : sum[15:0];
         end
     endfunction
 
@@ -154,19 +158,31 @@ module gfr_reasm_replay #(
     reg  [15:0]  new_hc;
 
     reg  [7:0]   hit;
+    reg  [7:0]   hit_first;
+    reg          hit_seen;
     reg  [2:0]   hit_index;
+    reg  [16:0]  hit_end;
     integer      j;
 
+    // Lowest hit as a one-hot vector, and its fields by AND-OR, to keep the
+    // walk step within one cycle
     always @(*) begin
         for (j = 0; j < 8; j = j + 1)
             hit[j] = (j < e_count) & ~used[j] & ({1'b0, e_start[j], 3'd0} == cursor);
+        hit_seen = 1'b0;
+        for (j = 0; j < 8; j = j + 1) begin
+            hit_first[j] = hit[j] & ~hit_seen;
+            hit_seen     = hit_seen | hit[j];
+        end
         hit_index = 3'd0;
-        for (j = 7; j >= 0; j = j - 1)
-            if (hit[j])
-                hit_index = j[2:0];
+        hit_end   = 17'd0;
+        for (j = 0; j < 8; j = j + 1) begin
+            hit_index = hit_index | ({3{hit_first[j]}} & j[2:0]);
+            hit_end   = hit_end | ({17{hit_first[j]}} & e_end[j]);
+        end
     end
 
-    wire walk_fail = ~(|hit) | e_empty[hit_index];
+    wire walk_fail = ~(|hit) | (|(hit_first & e_empty));
 
     // ------------------------------------------------------------------------
     // Context copy for the beat sequencer
@@ -277,17 +293,16 @@ module gfr_reasm_replay #(
                         state <= S_PIECES;
                     end else begin
                         order[step[2:0]] <= hit_index;
-                        used[hit_index]  <= 1'b1;
-                        cursor           <= e_end[hit_index];
+                        used             <= used | hit_first;
+                        cursor           <= hit_end;
                         step             <= step + 4'd1;
-                        if (step == 4'd0)
-                            first_hdr <= e_hdr[hit_index];
                         if (step + 4'd1 == e_count)
                             state <= S_CHECK;
                     end
                 end
 
                 S_CHECK: begin
+                    first_hdr <= e_hdr[order[0]];
                     state <= (cursor == e_total) ? S_PATCH1 : S_PIECES;
                 end
 
@@ -690,18 +705,20 @@ module gfr_reasm_replay #(
     reg  [DEPTH-1:0]   queue_last;
     reg  [AW-1:0]      queue_write;
     reg  [AW-1:0]      queue_read;
-    reg  [8*AW-1:0]    queue_read_lane;
+    reg  [8*AW-1:0]    queue_step_lane;
     reg  [AW:0]        queue_count;
     reg  [AW:0]        queue_ends;
+    reg  [511:0]       head_data;
+    reg                head_sop;
+    reg                head_eop;
+    reg                head_last;
+    reg  [6:0]         head_side;
 
     wire               queue_any  = (queue_count != {(AW+1){1'b0}});
-    wire               head_sop   = queue_sop[queue_read];
-    wire               head_eop   = queue_eop[queue_read];
-    wire               head_last  = queue_last[queue_read];
-    wire [6:0]         head_side  = queue_side[queue_read];
     wire               queue_pop  = pop & queue_any;
     wire [AW-1:0]      write_step = (queue_write == DEPTH - 1) ? {AW{1'b0}} : queue_write + {{(AW-1){1'b0}}, 1'b1};
     wire [AW-1:0]      read_step  = (queue_read == DEPTH - 1) ? {AW{1'b0}} : queue_read + {{(AW-1){1'b0}}, 1'b1};
+    wire [AW-1:0]      read_after = (read_step == DEPTH - 1) ? {AW{1'b0}} : read_step + {{(AW-1){1'b0}}, 1'b1};
 
     always @(posedge clk) begin
         if (t4_emit) begin
@@ -717,7 +734,7 @@ module gfr_reasm_replay #(
         if (rst) begin
             queue_write     <= {AW{1'b0}};
             queue_read      <= {AW{1'b0}};
-            queue_read_lane <= {(8*AW){1'b0}};
+            queue_step_lane <= {8{{{(AW-1){1'b0}}, 1'b1}}};
             queue_count     <= {(AW+1){1'b0}};
             queue_ends      <= {(AW+1){1'b0}};
             level           <= {(AW+1){1'b0}};
@@ -726,7 +743,7 @@ module gfr_reasm_replay #(
                 queue_write <= write_step;
             if (queue_pop) begin
                 queue_read      <= read_step;
-                queue_read_lane <= {8{read_step}};
+                queue_step_lane <= {8{read_after}};
             end
             queue_count <= queue_count + {{AW{1'b0}}, t4_emit} - {{AW{1'b0}}, queue_pop};
             queue_ends  <= queue_ends + {{AW{1'b0}}, t4_emit & t4_end} - {{AW{1'b0}}, queue_pop & head_eop};
@@ -735,13 +752,31 @@ module gfr_reasm_replay #(
         end
     end
 
-    // Head data read per 64-bit lane, each lane with its own pointer copy
-    reg [511:0] head_data;
-    integer     lane;
+    // Queue head in flops
+    // The head is loaded one cycle ahead from the entry behind it, read per
+    // 64-bit lane with its own pointer copy, or from the beat being written.
+    // The merge then takes the head without a queue read in its path.
+    integer      lane;
 
-    always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1)
-            head_data[lane*64 +: 64] = queue_data[queue_read_lane[lane*AW +: AW]][lane*64 +: 64];
+    wire         write_at_read = t4_emit & (queue_write == queue_read);
+    wire         write_at_step = t4_emit & (queue_write == read_step);
+    wire         head_joined   = queue_pop ? write_at_step : write_at_read;
+
+    always @(posedge clk) begin
+        if (head_joined) begin
+            head_data <= joined;
+            head_sop  <= t4_sop;
+            head_eop  <= t4_end;
+            head_last <= t4_last;
+            head_side <= {t4_keep, t4_err};
+        end else if (queue_pop) begin
+            for (lane = 0; lane < 8; lane = lane + 1)
+                head_data[lane*64 +: 64] <= queue_data[queue_step_lane[lane*AW +: AW]][lane*64 +: 64];
+            head_sop  <= queue_sop[read_step];
+            head_eop  <= queue_eop[read_step];
+            head_last <= queue_last[read_step];
+            head_side <= queue_side[read_step];
+        end
     end
 
     // ------------------------------------------------------------------------
