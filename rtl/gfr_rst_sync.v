@@ -11,6 +11,8 @@ module gfr_rst_sync (
     reg stage1;
     reg stage2;
 
+    // Kept apart from equal synchronizers, so each copy has its own loads
+    (* keep *)
     always @(posedge clk or negedge rst_n_async) begin
         if (!rst_n_async) begin
             stage1 <= 1'b1;
