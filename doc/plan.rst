@@ -202,8 +202,8 @@ Merge wait         up to 16  From the request to the grant, plus the end of the 
 Replay start       2         From the merge grant to the first replayed beat at the u_reasm output
 Record update      1         From the ``eop`` beat on ``m_axis`` to ``rec_upd``
 Record read        1 to 2    From ``rec_upd`` to the bank read, with an empty queue
-Record write       5 to 6    From ``rec_upd`` to the bank write, with an empty queue
-Record register    6         From ``rec_rd_req`` to ``rec_rd_ack``, with fewer than three updates queued
+Record write       7 to 8    From ``rec_upd`` to the bank write, with an empty queue
+Record register    6 to 7    From ``rec_rd_req`` to ``rec_rd_ack``, with fewer than three updates queued
 read
 Event              4 to 6    From the FIFO pop to the last table write
 ================== ========= =================================================
@@ -235,7 +235,9 @@ stays 1 only while the skid buffer has room for two more beats. The spacing rule
 applied at the skid output, which inserts one idle cycle after a one-beat
 packet. The first beat of a multi-beat packet leaves only when its second beat
 has arrived, so the parser sees the first two beats in consecutive cycles.
-Ready is 0 while the core is in reset or its sweep is running.
+Ready is 0 while the core is in reset or its sweep is running. The unit has
+a second reset input, ``rst_port``, which takes the port copy
+``core_rst_port`` and gates the ready flop at the pin (section 6.4).
 
 While ``rate_hold`` is 1 no new packet starts. A packet already open at the
 port is let through one beat at a time, so that its ``tlast`` is seen before
@@ -350,7 +352,11 @@ takes them in round-robin order about two cycles after the last piece was
 stored. The set-up of a context works on a copy of its fields and overlaps
 the replay of the context before it. It takes one cycle to take the context,
 two to prepare, one per piece to put the pieces in offset order, one for the
-final check and three to patch the header. The context is handed over to the
+final check and three to patch the header. Each step of the order walk
+takes exactly one cycle. The lowest remaining offset is found as a one-hot
+vector and its piece fields are taken by AND-OR, which keeps the step inside
+the period. A walk of two cycles per step was tried and took a replay to 171
+cycles in test=frag, over the bound of section 2.4. The context is handed over to the
 beat sequencer as soon as the sequencer has issued the last beat of the
 context before it and the field queue below has a free entry. A piece-by-piece replay skips the order check and reads the piece
 table in reverse, which is arrival order.
@@ -540,8 +546,10 @@ without MAC error is on the port, it sends a record update to u_record
 (``rec_upd``, ``rec_upd_sub[9:0]``, ``rec_upd_bytes[15:0]``). The flag
 ``out_pkt`` is set while a packet is open at the port and is reset only by
 ``core_por``. If it is set when a core reset begins, the egress sends one
-TRUNCATED beat in the second cycle after the reset ends, before any other
-beat. The unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
+TRUNCATED beat in the second cycle after its own reset copy is released,
+before any other beat. A second reset input, ``rst_port``, takes the port
+copy ``core_rst_port`` and clears ``m_axis_tvalid`` at the first edge of a
+core reset, one cycle before the unit's own copy arrives (section 6.4). The unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
 first beat. The TRUNCATED beat is not counted.
 
 3.8 u_record
@@ -609,7 +617,10 @@ The clock and reset unit contains the rate switch, the three scan clock muxes
 and the reset synchronizers (sections 5 and 6). It takes ``rate_sel`` as a
 core-domain level and synchronizes it into both PLL domains. It reports the
 raw leg enables ``rate_leg_a_on`` and ``rate_leg_b_on``, which their users
-synchronize. Kit cells are used only through the wrappers in the following
+synchronize. Its reset outputs are listed in section 6.1. The units take
+their core reset from ``core_rst_unit[8:0]`` and ``core_por_unit``, and the
+synchronizer outputs ``core_rst`` and ``core_por`` are left unconnected at
+the top level. Kit cells are used only through the wrappers in the following
 table.
 
 ================== ========================================= =================
@@ -720,15 +731,34 @@ Each bank has a fixed slot pattern, given in the following table.
 Cycle        Bank access
 ============ ===========================================================
 Even         Read for the oldest queued update, or for a register read
-Odd          Write of the update read three cycles earlier
+Odd          Write of the update read five cycles earlier
 ============ ===========================================================
 
-Writing three cycles after the read keeps every write on the odd cycles, so
-back-to-back packets of one subscriber at cycles 0 and 2 both get their read
-slots. The word in flight is forwarded to a later read of the same word, so
-the select between the macro output and the in-flight register and the 40-bit
-add close in one cycle. Forwarding applies to updates and register reads
-alike, and always to the whole 128-bit word.
+An update read in even cycle t has its macro word registered in t + 1. In
+t + 2 the bank selects the newest copy of the word and adds the low 16 bits
+of the byte count. In t + 3 it adds the carry into bytes 39:16 and the packet
+into the packet count, and loads the result into a forwarding register at
+the end of the cycle. The result is ready in t + 4, so the first odd cycle
+that can write it is t + 5.
+
+The add was split because the select and the full 40-bit add in one cycle
+missed the 853 ps period at SS by 75 ps in a unit-level analysis with ideal
+clocks and no wires. Split over two cycles, the loop has 199 ps of slack. The
+loop from a result to the select of the next update of the same word is now
+two cycles long, which is the spacing of the read slots, so back-to-back
+packets of one subscriber at cycles 0 and 2 need no stall.
+
+A read misses the macro writes of the two results before it. The bank
+therefore keeps two forwarding registers, the newest result and the one
+before it, each with its word index. The update read in t + 2 takes the
+result of t from the newest register, and the update read in t + 4 takes it
+from the older one when another result has followed it. A read in t + 6 finds it in the macro. The newest
+matching copy wins over the older one, and both win over the macro word.
+Forwarding applies to updates and register reads alike, and always to the
+whole 128-bit word, because the macro has no write mask. A register read
+result is registered once more in the bank before the unit's output
+register, which moves its path from 214 ps to 561 ps of unit-level slack
+and adds one cycle to a register read.
 
 Both banks read on the same even cycles. The updates wait in one queue of
 four entries, which issues one update per slot to the bank of its
@@ -740,8 +770,8 @@ displaces and two updates arriving in consecutive cycles must still fit
 before the next slot. Waiting only for a full queue lets the queue overflow.
 
 A register read returns every update whose read slot came before its own and
-none after. Without a wait it takes 6 core cycles from ``rec_rd_req`` to
-``rec_rd_ack``. The queue issues one update every two cycles, so counted
+none after. Without a wait it takes 6 or 7 core cycles from ``rec_rd_req``
+to ``rec_rd_ack``, depending on the parity of the request cycle. The queue issues one update every two cycles, so counted
 packets at exactly one every two cycles keep it at its level, and a queue of
 three then keeps a register read waiting for as long as that traffic lasts.
 The line carries at most one G-PDU every 2.2 cycles (section 7.1), at which
@@ -907,9 +937,24 @@ cp_rst_core   core       cp_rst_n
 core_rst_cp   cp_clk_t   core_rst_n
 reg_rst_core  core       reg_rst_n
 core_rst_reg  reg_clk_t  core_rst_n
-core_rst_port core       core_rst_n, gates ``s_axis_tready`` only
+core_rst_port core       core_rst_n, gates ``s_axis_tready`` and ``m_axis_tvalid``
 cp_rst_port   cp_clk_t   cp_rst_n or core_rst_n, gates ``cp_ready`` only
+core_rst_unit core       core_rst one cycle later, one copy per unit (9 bits)
+core_por_unit core       core_por one cycle later
 ============= ========== ======================================================
+
+The units do not take ``core_rst`` and ``core_por`` directly. u_clkctl
+registers one copy of ``core_rst`` for each of the nine core units and one
+copy of ``core_por``, so every unit's reset asserts and releases one core
+cycle after the synchronizer. The copies are carried at the top level on
+``core_rst[8:0]`` in the order ingress, parser, aligner, reasm, teid,
+update, egress, record and regs. Each copy is placed with its unit and starts
+that unit's reset tree, so the synchronizer drives only the nine copies and
+the two port gates instead of reset trees that span the die. Every copy and
+every reset synchronizer is an always block with a keep attribute, because
+synthesis otherwise merges equal flops back into one. ``core_rst_port`` had
+been merged into ``core_rst`` in this way, which put the ready gate behind
+the shared reset tree.
 
 A reset on either side of a crossing resets both halves of it. The core half
 of the event FIFO is reset by ``core_rst`` or ``cp_rst_core``, and its cp half
@@ -951,8 +996,9 @@ asserted. In 100 ns pll_a gives 117 edges, pll_b 58, cp_clk 50 and reg_clk
 10. A core reset that begins during a rate switch loses at most the 8 ns gap
 of section 5.2.
 
-The pipelines need one edge, because every valid flag and state flop is reset
-in parallel and datapath flops without reset are qualified by those flags.
+The pipelines need two edges, one to load the unit's reset copy and one for
+the unit's own flops. Every valid flag and state flop is reset in parallel,
+and datapath flops without reset are qualified by those flags.
 
 The crossings need the longest time. Each half resets at its first edge, and
 then the 2-flop synchronizers in the other half must flush the reset value of
@@ -968,8 +1014,8 @@ reset also needs both PLLs running, because the switch is forced to pll_a
 6.4 After a reset
 -----------------
 
-The core sweeps its table macros for 256 cycles after ``core_rst`` is
-released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
+The core sweeps its table macros for 256 cycles after the unit copies of
+``core_rst`` are released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
 ``cp_ready`` are 0 and core register accesses wait. ID and RATE_SEL answer
 throughout a core reset.
 
@@ -983,11 +1029,19 @@ transfer is taken then. The ready flops alone would fall only at that edge,
 and a transfer taken at it would be lost with the state that the reset
 clears.
 
+u_egress clears ``m_axis_tvalid`` with ``core_rst_port`` as well, so the
+output falls at the first edge of a core reset although the unit's own
+reset copy arrives one cycle later. A beat that the port copy holds back in
+that cycle is not sent and does not change ``out_pkt``. A packet whose last
+beat meets the first edge of the reset therefore stays open and is closed
+by the TRUNCATED beat below.
+
 After a core reset in the middle of a packet, the input discards the rest of
 the packet up to its ``tlast`` and the output closes its open packet with a
 TRUNCATED beat, because ``in_pkt`` and ``out_pkt`` are reset only on power-on.
-The TRUNCATED beat leaves in the second cycle after the reset ends, and the
-discard starts when the sweep ends, with ready held at 1.
+The TRUNCATED beat leaves in the second cycle after the egress copy of the
+reset is released, which is five or six core cycles after ``core_rst_n``
+rises, and the discard starts when the sweep ends, with ready held at 1.
 Without this, the tail of a packet would be taken for a new packet and the
 analytics neighbour would see a packet without an end.
 
@@ -1265,8 +1319,9 @@ At 853 ps and the SS corner a stage holds about 12 to 14 levels of simple LVT
 gates, or a 40-bit add and a 2:1 select. The following paths are arranged to
 fit.
 
-* The record loop (macro output or in-flight word, select, 40-bit add, write
-  register) closes in one cycle (section 4.4).
+* The record loop is split over two cycles (section 4.4). The first holds
+  the three-way select of the macro word and the two forwarding registers
+  with a 16-bit add, and the second the 24-bit carry and packet adds.
 * The TEID compare (six 24-bit and sixteen 32-bit equalities and a one-hot
   select) and the hazard compare on each way's bucket index take their own
   stages.
@@ -1509,6 +1564,11 @@ All ten runs gave the required result. Run 3 of ``cp_events`` is a stricter
 rule rather than a fault. The design keeps the behaviour that it shows, and
 the interface specification, section 6.2, states it.
 
+The record runs above were made with the earlier record schedule, which wrote
+three cycles after the read and had one forwarding register. The record part
+of ``pipelines`` is being brought to the schedule of section 4.4, with the
+write five cycles after the read and two forwarding registers.
+
 10.3 Decisions
 --------------
 
@@ -1557,7 +1617,8 @@ C5   Stash write in the read cycle    Not yet a bench test. Unit teid writes the
      missed                           at line rate, but aims no lookup at the write.
 C6   Register read behind an update   test=records, reads of one record and of the record sharing
      of its word                      its word during traffic. Unit back (record testbench, also
-                                      seen to fail with forwarding turned off).
+                                      seen to fail with either forwarding register
+                                      turned off).
 C7   Record queue overflow            Unit back, packets of 1 to 4 beats of one subscriber with
                                       reads between them and the queue overflow assertion. The
                                       exact sequence is not yet a bench test.
