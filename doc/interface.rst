@@ -473,8 +473,8 @@ Without a wait, ``reg_ack`` is first sampled high no later than the
 raised. The register-domain accesses take exactly three edges. The core
 accesses cross into core_clk and back, so their latency moves by an edge with
 the rate mode and the clock phases (REC_LO was seen at edges 7 and 8 in R400
-and at edges 8 and 9 in R200). A record read can wait longer (section 7.5), so the host
-must wait for ``reg_ack`` in every case.
+and at edges 8 and 9 in R200). A record read can wait longer (section 7.5),
+so the host must wait for ``reg_ack`` in every case.
 
 =========================== ==========
 Access                      Latest edge
@@ -626,8 +626,10 @@ first clock edge of a reset, or at any later edge until ready rises again.
 In the same way ``m_axis_tvalid`` is 0 from the first core clock edge of a
 core reset on, and a beat that would have left at that edge is not sent.
 If it is the last beat of a packet that has already begun on ``m_axis``,
-that packet is closed as described below. After a cp reset the host
-cannot tell which events were applied, so it sends them again. This is safe
+that packet is closed as described below.
+
+After a cp reset the host cannot tell which events were applied, so it
+sends them again. This is safe
 because a create of a TEID that is present replaces it in place, a repeated
 modify sets the same subscriber and a repeated delete only counts
 DELETE_MISS.
@@ -640,8 +642,8 @@ begins while a packet is open on ``m_axis``, the block closes that packet
 after the reset, before any other beat, with one beat that has ``tlast`` = 1,
 ``tkeep`` = 64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with
 all other TUSER bits 0. It leaves five or six core cycles after
-``core_rst_n`` rises and is not counted in TX_PACKETS. After a power-on reset there is nothing
-to discard or close.
+``core_rst_n`` rises and is not counted in TX_PACKETS. After a power-on reset
+there is nothing to discard or close.
 
 
 10 Requests that meet
