@@ -356,7 +356,8 @@ final check and three to patch the header. Each step of the order walk
 takes exactly one cycle. The lowest remaining offset is found as a one-hot
 vector and its piece fields are taken by AND-OR, which keeps the step inside
 the period. A walk of two cycles per step was tried and took a replay to 171
-cycles in test=frag, over the bound of section 2.4. The context is handed over to the
+cycles in test=frag, over the bound of section 2.4. The context is handed
+over to the
 beat sequencer as soon as the sequencer has issued the last beat of the
 context before it and the field queue below has a free entry. A piece-by-piece replay skips the order check and reads the piece
 table in reverse, which is arrival order.
@@ -549,7 +550,8 @@ without MAC error is on the port, it sends a record update to u_record
 TRUNCATED beat in the second cycle after its own reset copy is released,
 before any other beat. A second reset input, ``rst_port``, takes the port
 copy ``core_rst_port`` and clears ``m_axis_tvalid`` at the first edge of a
-core reset, one cycle before the unit's own copy arrives (section 6.4). The unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
+core reset, one cycle before the unit's own copy arrives (section 6.4). The
+unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
 first beat. The TRUNCATED beat is not counted.
 
 3.8 u_record
@@ -618,9 +620,9 @@ and the reset synchronizers (sections 5 and 6). It takes ``rate_sel`` as a
 core-domain level and synchronizes it into both PLL domains. It reports the
 raw leg enables ``rate_leg_a_on`` and ``rate_leg_b_on``, which their users
 synchronize. Its reset outputs are listed in section 6.1. The units take
-their core reset from ``core_rst_unit[8:0]`` and ``core_por_unit``, and the
-synchronizer outputs ``core_rst`` and ``core_por`` are left unconnected at
-the top level. Kit cells are used only through the wrappers in the following
+their core reset from the per-unit copies ``core_rst_unit[8:0]`` and
+``core_por_unit``, not from the synchronizer outputs. Kit cells are used
+only through the wrappers in the following
 table.
 
 ================== ========================================= =================
@@ -752,8 +754,9 @@ A read misses the macro writes of the two results before it. The bank
 therefore keeps two forwarding registers, the newest result and the one
 before it, each with its word index. The update read in t + 2 takes the
 result of t from the newest register, and the update read in t + 4 takes it
-from the older one when another result has followed it. A read in t + 6 finds it in the macro. The newest
-matching copy wins over the older one, and both win over the macro word.
+from the older one when another result has followed it. A read in t + 6
+finds it in the macro. The newest matching copy wins over the older one,
+and both win over the macro word.
 Forwarding applies to updates and register reads alike, and always to the
 whole 128-bit word, because the macro has no write mask. A register read
 result is registered once more in the bank before the unit's output
@@ -771,7 +774,8 @@ before the next slot. Waiting only for a full queue lets the queue overflow.
 
 A register read returns every update whose read slot came before its own and
 none after. Without a wait it takes 6 or 7 core cycles from ``rec_rd_req``
-to ``rec_rd_ack``, depending on the parity of the request cycle. The queue issues one update every two cycles, so counted
+to ``rec_rd_ack``, depending on the parity of the request cycle. The queue
+issues one update every two cycles, so counted
 packets at exactly one every two cycles keep it at its level, and a queue of
 three then keeps a register read waiting for as long as that traffic lasts.
 The line carries at most one G-PDU every 2.2 cycles (section 7.1), at which
@@ -948,7 +952,8 @@ registers one copy of ``core_rst`` for each of the nine core units and one
 copy of ``core_por``, so every unit's reset asserts and releases one core
 cycle after the synchronizer. The copies are carried at the top level on
 ``core_rst[8:0]`` in the order ingress, parser, aligner, reasm, teid,
-update, egress, record and regs. Each copy is placed with its unit and starts
+update, egress, record and regs, while the synchronizer outputs of the same
+names stay unconnected. Each copy is placed with its unit and starts
 that unit's reset tree, so the synchronizer drives only the nine copies and
 the two port gates instead of reset trees that span the die. Every copy and
 every reset synchronizer is an always block with a keep attribute, because
@@ -1015,9 +1020,9 @@ reset also needs both PLLs running, because the switch is forced to pll_a
 -----------------
 
 The core sweeps its table macros for 256 cycles after the unit copies of
-``core_rst`` are released (section 4.5). Until the sweep ends, ``s_axis_tready`` and
-``cp_ready`` are 0 and core register accesses wait. ID and RATE_SEL answer
-throughout a core reset.
+``core_rst`` are released (section 4.5). Until the sweep ends,
+``s_axis_tready`` and ``cp_ready`` are 0 and core register accesses wait.
+ID and RATE_SEL answer throughout a core reset.
 
 Each ready output is its ready flop ANDed with the inverted output of a
 reset synchronizer of its own. ``core_rst_port`` follows ``core_rst_n`` on
