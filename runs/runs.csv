@@ -10,3 +10,4 @@ place_156k,"155,890",placement (no setup repair),-468.8,"-766,412",-12.4,,,"36,6
 cts_trial_1,"155,890",clock tree (all clock nets),-526.0,"-1,168,514",-498.7,,,,3.2,cts_trial.rst
 cts_trial_2,"155,890",clock tree (listed nets),-494.0,"-1,121,328",-487.9,,,,3.4,cts_trial.rst
 ci_flow,"151,848",quick placement + early sign-off (passed),,,,,,,12.9,ci_flow.rst
+place_154k,"154,125",placement (no setup repair),-507.7,"-492,807",-11.7,,,"36,392",11.1,place_154k.rst
