@@ -19,9 +19,11 @@ const
   READ_GAP    : 4;
 
   -- Negative runs only: 1 drops the hazard compare, 2 drops the record
-  -- forwarding, 3 lets the update engine ignore lookup_next, 4 lets a
-  -- register read take a slot whenever the queue is not full, 5 samples
-  -- the stash with the bucket read instead of at the compare.
+  -- forward of the newest result, 3 lets the update engine ignore
+  -- lookup_next, 4 lets a register read take a slot whenever the queue is
+  -- not full, 5 samples the stash with the bucket read instead of at the
+  -- compare, 6 drops the record forward of the older result, 7 takes the
+  -- record forward select from the holding registers of the current cycle.
   BROKEN_RULE : 0;
 
 type
@@ -73,7 +75,7 @@ type
   half_t   : 0 .. 1;
   value_t  : 0 .. COUNT_MOD - 1;
   queue_t  : 0 .. QUEUE_DEPTH;
-  gap_t    : 0 .. READ_GAP;
+  gap_t    : 0 .. READ_GAP + 1;
   rec_data_t : array [half_t] of value_t;
 
   rec_op_t : enum { NONE, UPDATE, READ };
@@ -83,6 +85,8 @@ type
     rec      : record_t;
     expected : value_t;
     data     : rec_data_t;
+    newest   : boolean;
+    older    : boolean;
   end;
 
 var
@@ -126,9 +130,19 @@ var
   read_slot    : rec_stage_t;
   macro_out    : rec_stage_t;
   add_stage    : rec_stage_t;
-  in_flight    : boolean;
-  in_flight_word : rec_word_t;
-  in_flight_data : rec_data_t;
+  carry_valid  : boolean;
+  carry_rec    : record_t;
+  carry_data   : rec_data_t;
+  write_wait   : boolean;
+  write_now    : boolean;
+
+  -- Holding registers of the last two results
+  newest_known : boolean;
+  newest_word  : rec_word_t;
+  newest_data  : rec_data_t;
+  older_known  : boolean;
+  older_word   : rec_word_t;
+  older_data   : rec_data_t;
   reg_read     : boolean;
   reg_read_rec : record_t;
   reg_gap      : gap_t;
@@ -276,6 +290,8 @@ begin
   undefine s.rec;
   undefine s.expected;
   undefine s.data;
+  undefine s.newest;
+  undefine s.older;
 end;
 
 -- ============================================================================
@@ -334,9 +350,19 @@ begin
   clear_stage(read_slot);
   clear_stage(macro_out);
   clear_stage(add_stage);
-  in_flight := false;
-  undefine in_flight_word;
-  undefine in_flight_data;
+  carry_valid := false;
+  undefine carry_rec;
+  undefine carry_data;
+  write_wait := false;
+  write_now := false;
+  newest_known := false;
+  undefine newest_word;
+  newest_data[0] := 0;
+  newest_data[1] := 0;
+  older_known := false;
+  undefine older_word;
+  older_data[0] := 0;
+  older_data[1] := 0;
   reg_read := false;
   undefine reg_read_rec;
   reg_gap := 0;
@@ -756,59 +782,122 @@ end;
 procedure record_cycle(sop : boolean; two_beats : boolean; r : record_t;
                        read_request : boolean; read_rec : record_t);
 var
-  data : rec_data_t;
+  word : rec_word_t;
+  take_newest : boolean;
+  take_older : boolean;
+  old : rec_data_t;
+  h : half_t;
+  result : rec_data_t;
+  load : boolean;
+  load_rec : record_t;
+  load_data : rec_data_t;
   eop : boolean;
   eop_rec : record_t;
 begin
-  -- Write of the word added in the last cycle (odd cycles only)
-  if add_stage.op = UPDATE then
+  -- Macro write from the newest holding register
+  if write_now then
     assert parity = 1 "record write on an even cycle";
+    assert read_slot.op = NONE "record macro read and written in one cycle";
+    memory[newest_word] := newest_data;
   endif;
 
-  -- Add stage: the in-flight word replaces a stale read of the same word
-  if add_stage.op != NONE then
-    data := add_stage.data;
-    cover "in-flight word forwarded to the other half" in_flight & in_flight_word = word_of(add_stage.rec)
-          & in_flight_data[half_of(add_stage.rec)] = add_stage.data[half_of(add_stage.rec)]
-          & in_flight_data != add_stage.data;
-    if in_flight & in_flight_word = word_of(add_stage.rec) & BROKEN_RULE != 2 then
-      data := in_flight_data;
-    endif;
-    if add_stage.op = UPDATE then
-      data[half_of(add_stage.rec)] := (data[half_of(add_stage.rec)] + 1) % COUNT_MOD;
-      in_flight := true;
-      in_flight_word := word_of(add_stage.rec);
-      in_flight_data := data;
+  -- Stage 1 forward select
+  -- The select is taken a cycle ahead from the holding registers as they
+  -- will be in stage 2, so a result loaded in this cycle counts as newest.
+  if macro_out.op != NONE then
+    word := word_of(macro_out.rec);
+    if carry_valid & BROKEN_RULE != 7 then
+      take_newest := word_of(carry_rec) = word;
+      take_older := !take_newest & newest_known & newest_word = word;
     else
-      assert data[half_of(add_stage.rec)] = add_stage.expected "register read returns a wrong count";
-      reg_gap := READ_GAP;
+      take_newest := newest_known & newest_word = word;
+      take_older := !take_newest & older_known & older_word = word;
+    endif;
+    if BROKEN_RULE = 2 then
+      take_newest := false;
+    endif;
+    if BROKEN_RULE = 6 then
+      take_older := false;
+    endif;
+    macro_out.newest := take_newest;
+    macro_out.older := take_older;
+  endif;
+
+  -- Stage 2 newest copy and low byte add
+  load := false;
+  if add_stage.op != NONE then
+    h := half_of(add_stage.rec);
+    if add_stage.newest then
+      old := newest_data;
+    elsif add_stage.older then
+      old := older_data;
+    else
+      old := add_stage.data;
+    endif;
+    cover "newest result forwarded to the other half" add_stage.newest
+          & newest_data[h] = add_stage.data[h] & newest_data != add_stage.data;
+    cover "older result forwarded" add_stage.older & older_data != add_stage.data;
+    cover "register read takes the older result" add_stage.op = READ
+          & add_stage.older & older_data[h] != add_stage.data[h];
+    if add_stage.op = UPDATE then
+      load := true;
+      load_rec := add_stage.rec;
+      load_data := old;
+    else
+      assert old[h] = add_stage.expected "register read returns a wrong count";
+      -- rec_rd_ack follows two cycles after this stage
+      reg_gap := READ_GAP + 1;
     endif;
   endif;
 
-  -- Commit of the in-flight word, three cycles after its read
-  if add_stage.op = UPDATE then
-    memory[in_flight_word] := in_flight_data;
+  -- Stage 3 carry and packet count into the holding registers
+  if carry_valid then
+    result := carry_data;
+    h := half_of(carry_rec);
+    result[h] := (result[h] + 1) % COUNT_MOD;
+    older_known := newest_known;
+    if newest_known then
+      older_word := newest_word;
+    else
+      undefine older_word;
+    endif;
+    older_data := newest_data;
+    newest_known := true;
+    newest_word := word_of(carry_rec);
+    newest_data := result;
   endif;
 
+  -- Shift
+  write_now := write_wait;
+  write_wait := carry_valid;
+  carry_valid := load;
+  if load then
+    carry_rec := load_rec;
+    carry_data := load_data;
+  else
+    undefine carry_rec;
+    undefine carry_data;
+  endif;
   add_stage := macro_out;
   macro_out := read_slot;
+  if read_slot.op != NONE then
+    macro_out.data := memory[word_of(read_slot.rec)];
+  endif;
   clear_stage(read_slot);
 
-  -- Read slot on even cycles: a register read first unless the queue is full
-  if parity = 0 then
+  -- Slot assignment on odd cycles for the read of the next cycle
+  if parity = 1 then
     cover "register read waits for the queue" reg_read & !read_fits();
     if reg_read & read_fits() then
       cover "register read displaces an update" queue_count > 0;
       read_slot.op := READ;
       read_slot.rec := reg_read_rec;
       read_slot.expected := ghost[reg_read_rec];
-      read_slot.data := memory[word_of(reg_read_rec)];
       reg_read := false;
       undefine reg_read_rec;
     elsif queue_count > 0 then
       read_slot.op := UPDATE;
       read_slot.rec := dequeue();
-      read_slot.data := memory[word_of(read_slot.rec)];
       ghost[read_slot.rec] := (ghost[read_slot.rec] + 1) % COUNT_MOD;
     endif;
   endif;
@@ -854,7 +943,8 @@ end;
 
 function record_idle() : boolean;
 begin
-  return read_slot.op = NONE & macro_out.op = NONE & add_stage.op = NONE;
+  return read_slot.op = NONE & macro_out.op = NONE & add_stage.op = NONE
+         & !carry_valid & !write_wait & !write_now;
 end;
 
 function read_allowed() : boolean;

@@ -93,6 +93,8 @@ check pipelines 2 'register read returns a wrong count|record counts equal the n
 check pipelines 3 'TEID macro used by a lookup and the engine in one cycle'
 check pipelines 4 'record queue overflow'
 check pipelines 5 'lookup misses an event it must see'
+check pipelines 6 'register read returns a wrong count|record counts equal the number of updates'
+check pipelines 7 'register read returns a wrong count|record counts equal the number of updates'
 
 echo "murphi: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
