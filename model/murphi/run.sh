@@ -82,7 +82,8 @@ check() {
 
 # Control-plane events
 check cp_events 0 pass
-check cp_events 1 'one entry per TEID at rest'
+# A missing duplicate check breaks both invariants; which one the threads meet first varies
+check cp_events 1 'one entry per TEID at rest|lookup returns the last applied event'
 check cp_events 2 'event finds its TEID twice'
 check cp_events 3 'create rejected while a stash move is pending'
 
