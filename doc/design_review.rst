@@ -40,17 +40,17 @@ specification unless the interface specification is named.
 |      |          |                                    | with a stash peak of 13        |                                |                |
 |      |          |                                    | (specification 4.3).           |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
-| DR-3 | serious  | The record write came two cycles   | Reads on even cycles and       | Unit back (record testbench,   | Unit and bench |
-|      |          | after its read, on a read slot, so | writes on odd cycles, five     | one subscriber at one packet   | pass. Model    |
-|      |          | back-to-back packets of one        | cycles after the read. The     | every two cycles, two          | runs passed on |
-|      |          | subscriber at cycles 0 and 2       | select of the newest copy and  | subscribers of one word, reads | the            |
-|      |          | collided and the update rate       | the add are split over two     | in between, seen to fail with  | three-cycle    |
-|      |          | halved.                            | cycles, and two forwarding     | either forwarding register     | write.         |
+| DR-3 | serious  | The record write came two cycles   | Reads on even cycles and       | Unit back (record testbench,   | Unit, bench    |
+|      |          | after its read, on a read slot, so | writes on odd cycles, five     | one subscriber at one packet   | and model      |
+|      |          | back-to-back packets of one        | cycles after the read. The     | every two cycles, two          | pass.          |
+|      |          | subscriber at cycles 0 and 2       | select of the newest copy and  | subscribers of one word, reads |                |
+|      |          | collided and the update rate       | the add are split over two     | in between, seen to fail with  |                |
+|      |          | halved.                            | cycles, and two forwarding     | either forwarding register     |                |
 |      |          |                                    | registers hold the results in  | turned off). Model runs        |                |
-|      |          |                                    | flight. Register reads         | pipelines 0, 2 and 4, whose    |                |
-|      |          |                                    | displace an update and wait    | record part is being updated   |                |
-|      |          |                                    | while three updates are queued | to this schedule. Bench        |                |
-|      |          |                                    | (specification 4.4). The write | test=records.                  |                |
+|      |          |                                    | flight. Register reads         | pipelines 0, 2, 6 and 7 on the |                |
+|      |          |                                    | displace an update and wait    | five-cycle schedule. Bench     |                |
+|      |          |                                    | while three updates are queued | test=records.                  |                |
+|      |          |                                    | (specification 4.4). The write |                                |                |
 |      |          |                                    | first came three cycles after  |                                |                |
 |      |          |                                    | the read, with the select and  |                                |                |
 |      |          |                                    | the 40-bit add in one cycle,   |                                |                |

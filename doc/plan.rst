@@ -1569,10 +1569,12 @@ All ten runs gave the required result. Run 3 of ``cp_events`` is a stricter
 rule rather than a fault. The design keeps the behaviour that it shows, and
 the interface specification, section 6.2, states it.
 
-The record runs above were made with the earlier record schedule, which wrote
-three cycles after the read and had one forwarding register. The record part
-of ``pipelines`` is being brought to the schedule of section 4.4, with the
-write five cycles after the read and two forwarding registers.
+The record part of ``pipelines`` follows the schedule of section 4.4, with the
+write five cycles after the read and two forwarding registers. Runs 6 and 7
+drop the older forward and take the select from the holding registers of the
+wrong cycle, and both fail with a wrong count (counterexample C9 in the
+Murphi model findings). The whole script now takes about four and a half
+minutes.
 
 10.3 Decisions
 --------------
