@@ -23,8 +23,9 @@ Records:
 * ``place_aborted.rst``: two placements of larger netlists that gave no database
 * ``early_pdn.rst``: ``signoff run --early`` on the grid database
 * ``place_156k.rst``: placement of the netlist with 8 reassembly contexts
+* ``place_setup_repair.rst``: placement with setup repair, within the target
 * ``place_154k.rst``: placement after the reset, port and record fixes in the RTL
 * ``cts_trial.rst``: first clock-tree trial, insertion delay per mode
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
-* ``placed.png``: the placed design of ``place_156k``
+* ``placed.png``: the placed design of ``place_setup_repair``

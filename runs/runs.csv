@@ -11,3 +11,4 @@ cts_trial_1,"155,890",clock tree (all clock nets),-526.0,"-1,168,514",-498.7,,,,
 cts_trial_2,"155,890",clock tree (listed nets),-494.0,"-1,121,328",-487.9,,,,3.4,cts_trial.rst
 ci_flow,"151,848",quick placement + early sign-off (passed),,,,,,,12.9,ci_flow.rst
 place_154k,"154,125",placement (no setup repair),-507.7,"-492,807",-11.7,,,"36,392",11.1,place_154k.rst
+place_setup_repair,"155,572",placement with setup repair,-10.1,-52.7,-12.7,,,"36,679",18.2,place_setup_repair.rst
