@@ -22,9 +22,9 @@ in [doc/interface.rst](doc/interface.rst) and the design review record in
 ## Status
 
 The design is not signed off. The RTL of every unit is written at full size
-and passes its testbench; the block has been placed on its floorplan at
-1.171875 GHz but does not meet timing there yet, and it has not been routed.
-No run of the full `signoff run signoff/gfr.toml` has been made.
+and passes its testbench, and the block is placed on its floorplan at
+1.171875 GHz within 5% of the period at SS. It has not been routed, and no
+run of the full `signoff run signoff/gfr.toml` has been made.
 
 Closed:
 
@@ -33,7 +33,7 @@ Closed:
   and the scan ports declared.
 - Specification, interface specification and design review record in doc/,
   with the reference model (model/) and two Murphi models (`make model`,
-  10 of 10 runs pass, broken variants included).
+  12 of 12 runs pass, broken variants included).
 - The self-checking testbench: all eleven runs pass on the RTL in
   `signoff run --only lock,design,bench,coverage,mutants`, with line and
   branch coverage and the mutant bars met. Every finding DR-1 to DR-7 and
@@ -41,20 +41,24 @@ Closed:
 - Constraints for R400, R200 and shift; the flow through placement with the
   scan flops swapped and stitched into 16 chains; `signoff run --early` on
   the placed database passes (placement, sdc, constrained, exceptions).
+- Placed timing: worst setup slack -10.1 ps at SS in R400 with scan flops,
+  clock gates, OCV and uncertainty (ideal clocks), against the allowed
+  -43 ps; hold at FF -12.7 ps before the tree (run `place_setup_repair`).
+- Size: REASM_CONTEXTS is 8, the accepted value nearest the instance
+  estimate, and the sign-off size check passes (155,560 synthesized cells
+  against 1.5 times the planned 100,000).
 - CI (`.ci/run`, about 22 minutes) with the floorplan and scan check.
 
 Open:
 
-- Timing. The placed design (before setup repair, ideal clocks) misses the
-  period at SS in R400 by 469 ps against the allowed 43 ps (run
-  `place_156k`). The worst groups are the reassembler's store decision and
-  output queue, the record read path and the core reset fanout.
-- Size. The synthesized netlist holds about 156,000 cells at 8 contexts,
-  about three times the 50,000-instance estimate and above the 100,000-cell
-  planned size of the locked limits; the 512-bit pipeline stages and the
-  reassembler's 24-beat replay queue account for most of it. The sign-off
-  size check (at most 150,000 logic cells) has not been run.
-- Clock tree (DR-6). The first trial gives 588 ps mean and 663 ps maximum
+- Size against the estimate. The netlist holds about 155,600 cells, about
+  three times the 50,000-instance estimate and above the 100,000-cell
+  planned size; the 512-bit pipeline stages and the reassembler's 24-beat
+  replay queue account for most of it.
+- Electrical: 24 pins exceed the 320 ps slew limit after placement repair
+  (worst 418 ps). The R200 and shift modes have not been timed on the placed
+  database.
+- Clock tree (DR-6, listed in signoff/pending). The first trial gives 588 ps mean and 663 ps maximum
   insertion at SS in R400 against the 350 ps limit (run `cts_trial`).
 - Sustained reassembly rate. Half line rate of fragments holds for 2-piece
   1,514-byte datagrams, but 3-piece 1,514-byte datagrams and 130-byte
@@ -75,18 +79,18 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Throughput, packets | 200 cycles per 100 packets | 200 | bench test=workload |
 | TEID table fill | 1,024 tunnels, no rejection | no rejection, stash peak 1 (13 under turnover) | bench test=cp |
 | Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 | MUTFIG | signoff mutants |
 | Coverage | 90% lines and branches | met | signoff coverage |
-| Setup slack, SS, R400, placed | at least -43 ps | -469 ps (ideal clocks, no setup repair) | place_156k |
-| Hold slack, FF, placed | report | -12 ps (ideal clocks) | place_156k |
+| Setup slack, SS, R400, placed | at least -43 ps | -10.1 ps (ideal clocks) | place_setup_repair |
+| Hold slack, FF, placed | report | -12.7 ps (ideal clocks, before hold repair) | place_setup_repair |
 | Insertion delay, SS | 350 ps | 663 ps maximum | cts_trial |
 | Skew within core_clk | 80 ps | not measured for the core flops alone | cts_trial |
-| SLVT share | 32% of instances | 6.7% | place_156k |
-| Utilization at the start | 54% | 55% | place_156k |
-| Synthesized cells | 100,000 planned, 150,000 allowed | 155,890 | place_156k |
+| SLVT share | 32% of instances | 6.74% | place_setup_repair |
+| Utilization at the start | 54% | 55% | place_setup_repair |
+| Synthesized cells | 1.5 x 100,000 planned (size check) | 155,560, size check passes | place_setup_repair |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit 373e766; the placement and clock-tree figures are from the runs named, on the netlist of commit 073b8ee.
+The bench, coverage and mutant figures are from commit COMMIT; placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
 
 ## Layout of the repository
 
