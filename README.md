@@ -47,7 +47,7 @@ Closed:
 - Size: REASM_CONTEXTS is 8, the accepted value nearest the instance
   estimate, and the sign-off size check passes (155,560 synthesized cells
   against 1.5 times the planned 100,000).
-- CI (`.ci/run`, about 22 minutes) with the floorplan and scan check.
+- CI (`.ci/run`, about 22 minutes in a clean clone) with the floorplan and scan check.
 
 Open:
 
@@ -79,7 +79,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Throughput, packets | 200 cycles per 100 packets | 200 | bench test=workload |
 | TEID table fill | 1,024 tunnels, no rejection | no rejection, stash peak 1 (13 under turnover) | bench test=cp |
 | Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
-| Mutants | 26 of 30, 14 of 20 | MUTFIG | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.1 ps (ideal clocks) | place_setup_repair |
 | Hold slack, FF, placed | report | -12.7 ps (ideal clocks, before hold repair) | place_setup_repair |
@@ -90,7 +90,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,560, size check passes | place_setup_repair |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit COMMIT; placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
+The bench, coverage and mutant figures are from commit 57046a9 (clean-clone CI run); placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
 
 ## Layout of the repository
 
