@@ -418,6 +418,18 @@ def inner_datagram(rng, size, options=b""):
             return datagram
 
 
+def twin_datagram(rng, datagram):
+    """Other bytes under the src, dst, identification and protocol of datagram."""
+    size = len(datagram)
+    src, dst = datagram[12:16], datagram[16:20]
+    ident = struct.unpack(">H", datagram[4:6])[0]
+    while True:
+        body = bytes(rng.randrange(256) for _ in range(size - 20))
+        twin = ipv4(body, src, dst, datagram[9], ident)
+        if struct.unpack(">H", twin[10:12])[0] not in (0x0000, 0xFFFF):
+            return twin
+
+
 # ----------------------------------------------------------------------------
 # Cross-checks of the model against what was built
 # ----------------------------------------------------------------------------
@@ -441,11 +453,12 @@ def expect_nothing(out):
     assert out == [], "a stored fragment left early"
 
 
-def expect_whole(datagram, flags):
+def expect_whole(datagram, flags, teid=None):
     def check(out):
         assert len(out) == 1, out
         assert out[0].data == datagram, "reassembled datagram differs from the original"
         assert out[0].flags & flags == flags
+        assert teid is None or out[0].teid == teid and out[0].flags & gm.HIT, hex(out[0].teid)
     return check
 
 
@@ -1447,6 +1460,48 @@ def case_frag():
         frame = ethernet(bytes(rng.randrange(256) for _ in range(rng.randrange(60, 100))), 0x88B5)
         case.send(16, frame)
     case.run_traffic(16)
+
+    # One inner key under two TEIDs, in every context: the pieces of each pair
+    # arrive so that each of its two contexts is open when a piece of the
+    # other TEID comes in
+    def twin_pairs():
+        pairs = []
+        for k in range(CONTEXTS // 2):
+            datagram = inner_datagram(rng, 420)
+            twin = twin_datagram(rng, datagram)
+            first_teid, second_teid = table[2 * k][0], table[2 * k + 1][0]
+            first = [gpdu(rng, first_teid, piece, vlans=[]) for piece in fragments(datagram, [200, 200])]
+            second = [gpdu(rng, second_teid, piece, vlans=[]) for piece in fragments(twin, [200, 200])]
+            pairs.append((datagram, first_teid, first, twin, second_teid, second))
+        return pairs
+
+    pairs = twin_pairs()
+    for datagram, first_teid, first, twin, second_teid, second in pairs:
+        case.send(17, first[0], expect=expect_nothing)
+        case.send(17, second[1], expect=expect_nothing)
+    for datagram, first_teid, first, twin, second_teid, second in pairs:
+        case.send(17, first[1], expect=expect_whole(datagram, gm.REASSEMBLED, first_teid))
+    for datagram, first_teid, first, twin, second_teid, second in pairs:
+        case.send(17, second[0], expect=expect_whole(twin, gm.REASSEMBLED, second_teid))
+    case.run_traffic(17)
+
+    # The same with the second datagram left open until it times out
+    case.op(OP_WRITE, 0, gm.REG_TIMEOUT, 1)
+    case.model.timeout = 1
+    pairs = twin_pairs()
+    opened = len(case.frames)
+    for datagram, first_teid, first, twin, second_teid, second in pairs:
+        case.send(18, first[1], expect=expect_nothing)
+        case.send(18, second[0], expect=expect_nothing)
+    for datagram, first_teid, first, twin, second_teid, second in pairs:
+        case.send(18, first[0], expect=expect_whole(datagram, gm.REASSEMBLED, first_teid))
+    case.expire(18, timed=(opened, UNIT, 2 * UNIT + CONTEXTS + 2 + 120))
+    case.op(OP_SEND, 18, MODE_SATURATE)
+    case.op(OP_WAIT_SENT)
+    case.op(OP_WAIT_NS, int(4 * UNIT * 0.86) + 300)
+    case.op(OP_DRAIN, 64)
+    case.op(OP_WRITE, 0, gm.REG_TIMEOUT, gm.TIMEOUT_DEFAULT)
+    case.model.timeout = gm.TIMEOUT_DEFAULT
     case.check_counters()
     case.check_status()
     case.check_records([sub for _, sub in table])
