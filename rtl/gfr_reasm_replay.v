@@ -846,7 +846,7 @@ module gfr_reasm_replay #(
                 else $error("gfr_reasm_replay: output queue overflow");
             assert (~(beat_issue & fill[0]))
                 else $error("gfr_reasm_replay: read beat placed at an odd byte");
-            assert (~(beat_issue & patch_pending & (t1_patch | t2_patch | t3_patch)))
+            assert (~(beat_issue & patch_pending & ((t1_valid & t1_patch) | (t2_valid & t2_patch) | (t3_valid & t3_patch))))
                 else $error("gfr_reasm_replay: patch header replaced while in use");
             assert (~(pop & ~rp_valid))
                 else $error("gfr_reasm_replay: pop of an empty queue");
