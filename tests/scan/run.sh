@@ -16,6 +16,7 @@ database=$(realpath "$1")
 build=$root/build/scan/${break_kind:-chains}
 mkdir -p "$build"
 cd "$build"
+rm -f sim.log
 SECONDS=0
 
 # Chains and netlist
