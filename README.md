@@ -64,8 +64,10 @@ Open:
   1,514-byte datagrams, but 3-piece 1,514-byte datagrams and 130-byte
   fragments make the MAC backlog grow (listed misses in signoff/pending,
   design review RQ-1 and RQ-2).
-- Routing, GDS, the full sign-off run in every mode, scan shift simulation
-  and the RTL freeze are not started.
+- Routing, GDS, the full sign-off run in every mode, `make signoff` and the
+  RTL freeze are not started. The scan shift simulation (`tests/scan`) passes
+  on all 16 chains of the placed database and fails on a cut or swapped
+  chain, but has not been run on a clock-tree or routed database.
 
 ## Targets and results
 
@@ -79,7 +81,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Throughput, packets | 200 cycles per 100 packets | 200 | bench test=workload |
 | TEID table fill | 1,024 tunnels, no rejection | no rejection, stash peak 1 (13 under turnover) | bench test=cp |
 | Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.1 ps (ideal clocks) | place_setup_repair |
 | Hold slack, FF, placed | report | -12.7 ps (ideal clocks, before hold repair) | place_setup_repair |
@@ -90,7 +92,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,560, size check passes | place_setup_repair |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit 57046a9 (clean-clone CI run); placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run); placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
 
 ## Layout of the repository
 
@@ -102,6 +104,8 @@ The bench, coverage and mutant figures are from commit 57046a9 (clean-clone CI r
 | tests/unit/ | Unit testbenches of the front end, reassembler, TEID table and back end |
 | tests/clkctl/ | Rate-switch pulse-width simulation of the clock control |
 | tests/xcheck/ | Four-state reset simulation of the whole block |
+| tests/scan/ | Scan shift simulation through every chain of a placed database (`make -f tests/scan/Makefile scan`) |
+| tests/sustained/ | Half-line-rate reassembly over long runs (two listed misses) |
 | model/ | Python reference model, and the Murphi models (`make model`) |
 | constraints/ | SDC for R400, R200 and shift |
 | flow/ | ORFS synthesis settings and the own Tcl stages (floorplan, grid, placement, clock tree trial) |
