@@ -196,12 +196,98 @@ foreach net [$block getNets] {
 verdict [expr {$high_nets == 0}] signal_wires "$high_nets nets with wires above $top_signal_layer"
 
 # ============================================================================
+# Plain flops
+# ============================================================================
+# Only the flops of the synchronizers, the reset synchronizers and the two
+# legs of the rate switch may stay plain.  Their instance paths are taken
+# from the RTL rather than from name patterns, so that a flop outside them
+# is found whatever it is called.
+set instances_of [dict create]
+foreach file [glob rtl/*.v] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\mmodule\s+(\w+)} $text -> module]} {
+        continue
+    }
+    set pattern {\m(gfr_\w+)(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s+(\w+)\s*\(}
+    foreach {-> type name} [regexp -all -inline $pattern $text] {
+        dict lappend instances_of $module $type $name
+    }
+}
+
+set plain_groups {gfr_sync synchronizer gfr_rst_sync reset_synchronizer gfr_clkctl_leg switch}
+set plain_paths {}
+set pending [list gfr ""]
+while {[llength $pending]} {
+    set pending [lassign $pending module prefix]
+    if {![dict exists $instances_of $module]} {
+        continue
+    }
+    foreach {type name} [dict get $instances_of $module] {
+        if {[dict exists $plain_groups $type]} {
+            lappend plain_paths $prefix$name [dict get $plain_groups $type]
+        } else {
+            lappend pending $type $prefix$name.
+        }
+    }
+}
+
+# Group of a flop, and whether it is a synchronizer's first stage
+proc plain_group {name} {
+    global plain_paths
+    foreach {path group} $plain_paths {
+        if {[string first $path. $name] == 0} {
+            if {$group ne "switch" && [string match $path.stage1* $name]} {
+                return [list $group first]
+            }
+            return [list $group later]
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+set stitched   0
+set scanned_plain {}
+set plain_count [dict create synchronizer 0 reset_synchronizer 0 switch 0 other 0]
+set plain_other {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* $master_name]} {
+        continue
+    }
+    set group [plain_group [$inst getName]]
+    if {[string match SDFH* $master_name]} {
+        incr scan_flops
+        if {[[$inst findITerm SI] getNet] ne "NULL"} {
+            incr stitched
+        }
+        if {[llength $group]} {
+            lappend scanned_plain "[$inst getName] ([lindex $group 0])"
+        }
+    } elseif {[llength $group]} {
+        dict incr plain_count [lindex $group 0]
+    } else {
+        dict incr plain_count other
+        lappend plain_other "[$inst getName] ($master_name)"
+    }
+}
+verdict [expr {[llength $plain_paths] > 0}] plain_groups \
+    "[expr {[llength $plain_paths] / 2}] synchronizer, reset synchronizer and switch instances in the RTL"
+verdict [expr {[llength $scanned_plain] == 0}] scan_sync \
+    "[llength $scanned_plain] synchronizer, reset synchronizer or switch flops are scan flops [lrange $scanned_plain 0 9]"
+verdict [expr {[llength $plain_other] == 0}] plain_flops \
+    "plain flops by group: $plain_count [lrange $plain_other 0 19]"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 # A chain runs from scan_in[k] through SI and QN of each scan flop to a
-# scan_out port.  Repair buffers may stand between two flops, beside the
-# functional loads of the same QN, so the next link is searched through
-# buffers.
+# scan_out port.  Repair buffers and inverters may stand between two flops,
+# beside the functional loads of the same QN, so the next link is searched
+# through them.
 proc next_link {net} {
     set found {}
     set nets [list $net]
@@ -220,7 +306,7 @@ proc next_link {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|HB)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
@@ -231,15 +317,47 @@ proc next_link {net} {
     return $found
 }
 
-set scan_flops 0
-set stitched   0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
-        if {[[$inst findITerm SI] getNet] ne "NULL"} {
-            incr stitched
+# Tree of a clock pin, walked back through tree buffers and stage clock
+# gates to one of the three scan muxes
+set tree_of_net [dict create]
+proc clock_tree {iterm} {
+    global tree_of_net
+    set net [$iterm getNet]
+    set walked {}
+    while {1} {
+        if {$net eq "NULL"} {
+            set tree "unclocked"
+            break
+        }
+        if {[dict exists $tree_of_net $net]} {
+            set tree [dict get $tree_of_net $net]
+            break
+        }
+        lappend walked $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set tree "[$net getName] (no cell driver)"
+            break
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^u_clkctl\.u_(core|cp|reg)_mux\.u_ao$} $name -> tree]} {
+            break
+        }
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set tree "$name ($master)"
+            break
         }
     }
+    foreach net $walked {
+        dict set tree_of_net $net $tree
+    }
+    return $tree
 }
 
 if {$stitched == 0} {
@@ -248,12 +366,15 @@ if {$stitched == 0} {
     set complete 0
     set in_chains 0
     set lengths {}
+    set mixed {}
+    set tree_list {}
     for {set index 0} {$index < $scan_chains} {incr index} {
         set bterm [$block findBTerm "scan_in\[$index\]"]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         set length 0
         set reached 0
         set steps 0
+        set trees [dict create]
         while {$net ne "NULL" && $steps < 100000} {
             incr steps
             set links [next_link $net]
@@ -262,10 +383,11 @@ if {$stitched == 0} {
             }
             lassign [lindex $links 0] kind object
             if {$kind eq "port"} {
-                set reached 1
+                set reached [expr {[$object getName] eq "scan_out\[$index\]"}]
                 break
             }
             incr length
+            dict incr trees [clock_tree [$object findITerm CLK]]
             set net [[$object findITerm QN] getNet]
         }
         if {$reached} {
@@ -273,12 +395,39 @@ if {$stitched == 0} {
             incr in_chains $length
         }
         lappend lengths $length
+        lappend tree_list [join [dict keys $trees] +]
+        if {[dict size $trees] > 1 || ([dict size $trees] == 1 && [dict keys $trees] ni {core cp reg})} {
+            lappend mixed "chain $index: $trees"
+        }
     }
     verdict [expr {$complete == $scan_chains}] scan_chains \
-        "$complete of $scan_chains chains run from scan_in to scan_out, lengths $lengths"
+        "$complete of $scan_chains chains run from scan_in\[k\] to scan_out\[k\], lengths $lengths"
     verdict [expr {$in_chains == $scan_flops}] scan_flops \
         "$in_chains of $scan_flops scan flops are on a chain"
+    verdict [expr {[llength $mixed] == 0}] scan_trees \
+        "[llength $mixed] chains leave one clock tree, trees by chain: $tree_list [lrange $mixed 0 3]"
 }
+
+# The cell that drives each scan_out, through buffers and inverters
+set sync_ends {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set group [plain_group [[$driver getInst] getName]]
+    if {[llength $group]} {
+        lappend sync_ends "scan_out\[$index\] from [[$driver getInst] getName] ([join $group {, }] stage)"
+    }
+}
+verdict [expr {[llength $sync_ends] == 0}] chain_ends \
+    "[llength $sync_ends] chains end on a synchronizer, reset synchronizer or switch flop [lrange $sync_ends 0 3]"
 
 puts "check_floorplan: $failures failed"
 if {$failures} {
