@@ -204,6 +204,16 @@ foreach corner {SS FF} {
     lappend results $corner $count $high $skew
 }
 
+# Root of the core tree, the scan mux output
+set root [sta::find_pin [get_full_name [get_pins u_clkctl.u_core_mux.u_ao/Y]]]
+foreach {key late} [::clock_arrival::edges [lindex [$root vertices] 0] rise max] {
+    lassign $key clock corner
+    if {$clock eq $core_clock} {
+        puts [format "%-6s %-6s %-8s %-3s %-5s %6s %8s %8s %8.1f" \
+            $mode root $clock $corner rise "" "" "" [expr {$late * 1e12}]]
+    }
+}
+
 puts ""
 puts "Core tree sinks by connectivity: [llength [lsearch -all [dict values $tree_of] core]]"
 if {[dict size $other_cells]} {
