@@ -40,9 +40,10 @@ synchronizers, reset synchronizers and rate-switch legs are found as
 (17 of them). None of their flops may be a scan flop or drive a
 ``scan_out``, and every other flop must be a scan flop.
 
-The bad copies were written from ``run2/db/4_place.odb`` by a short OpenROAD
-script that edits the connections and saves the database. Each was changed
-as follows:
+The bad copies were written from the placed database (``4_place.odb``) by a
+short OpenROAD script that edits the connections and saves the database,
+and ``trees`` also from the clock-tree database (``5_cts.odb``), where the
+clock walk passes the tree buffers. Each copy was changed as follows:
 
 * ``trees``: the last flop of chain 14 (reg tree) moved to the end of chain 13
   (core tree)
@@ -64,7 +65,9 @@ The results are given in the following table. Every input fails
      - exit 1, only ``plain_flops`` fails
    * - ``5_1_tree.odb`` (trees built, before repair)
      - exit 1, only ``plain_flops`` fails
-   * - ``trees``
+   * - ``5_cts.odb`` (trees built, setup and hold repaired)
+     - exit 1, only ``plain_flops`` fails, 16 chains each on one tree through the hold buffers
+   * - ``trees``, from either database
      - ``FAIL scan_trees 1 chains leave one clock tree ... {chain 13: core 2926 reg 1}``
    * - ``sync``
      - ``FAIL scan_sync 1 ... {u_regs.u_core.u_sync.stage1\[0\]$_DFF_P_ (synchronizer)}``

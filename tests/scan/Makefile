@@ -3,7 +3,8 @@
 # ============================================================================
 GFR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_DB  ?= $(GFR_ROOT)/build/flow/gfr/4_place.odb
-SCAN_BUILD := $(GFR_ROOT)/build/scan
+SCAN_BUILD ?= $(GFR_ROOT)/build/scan
+export SCAN_BUILD
 
 .PHONY: scan scan-broken
 

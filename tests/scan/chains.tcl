@@ -32,6 +32,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set flops {}
     set inversions 0
+    set buffers 0
     set error ""
     while {$net ne $start} {
         if {$net eq "NULL"} {
@@ -57,9 +58,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             incr inversions
             set net [[$inst findITerm SI] getNet]
         } elseif {[regexp {^(BUF|HB)} $master]} {
+            incr buffers
             set net [[$inst findITerm A] getNet]
         } elseif {[string match INV* $master]} {
             incr inversions
+            incr buffers
             set net [[$inst findITerm A] getNet]
         } else {
             set error "passes [$inst getName] ($master/$pin)"
@@ -71,10 +74,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr failures
         continue
     }
+    set chain_flops($chain) [lreverse $flops]
     set length [llength $flops]
     set parity [expr {$inversions % 2}]
     lappend chains [list $chain $length $parity $inversions]
-    puts [format "Chain %2d: %5d flops, %5d inversions, parity %d" $chain $length $inversions $parity]
+    puts [format "Chain %2d: %5d flops, %5d inversions, parity %d, %5d buffers and inverters" \
+        $chain $length $inversions $parity $buffers]
 }
 
 set unchained {}
@@ -103,32 +108,14 @@ close $file
 # Broken copy
 # ============================================================================
 # Only the database in memory is changed, after tracing, so the expected
-# lengths and parities stay those of the stitched chains.
+# lengths and parities stay those of the stitched chains.  Flops are counted
+# from scan_in, and a hold buffer before a scan input stays with the flop.
 set break_kind [expr {[info exists ::env(SCAN_BREAK)] ? $::env(SCAN_BREAK) : ""}]
-proc chain_flop {chain index} {
-    global block
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    for {set step 0} {$step <= $index} {incr step} {
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set inst [$iterm getInst]
-                break
-            }
-        }
-        if {$inst eq ""} {
-            error "chain $chain has no scan flop directly on [$net getName]"
-        }
-        set net [[$inst findITerm QN] getNet]
-    }
-    return $inst
-}
-
 switch -- $break_kind {
     "" {}
     cut {
         # The middle flop of chain 3 loses its scan input
-        set inst [chain_flop 3 1000]
+        set inst [lindex $chain_flops(3) 1000]
         set si [$inst findITerm SI]
         puts "Break: SI of [$inst getName] in chain 3 cut from [[$si getNet] getName]"
         $si disconnect
@@ -136,8 +123,8 @@ switch -- $break_kind {
     swap {
         # Crossing chains 4 and 5 at the same position keeps their lengths,
         # so only the chain's own pattern shows the fault.
-        set flop_a [chain_flop 4 1000]
-        set flop_b [chain_flop 5 1000]
+        set flop_a [lindex $chain_flops(4) 1000]
+        set flop_b [lindex $chain_flops(5) 1000]
         set si_a [$flop_a findITerm SI]
         set si_b [$flop_b findITerm SI]
         set net_a [$si_a getNet]

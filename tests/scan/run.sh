@@ -13,7 +13,7 @@ if [ $# -eq 2 ]; then
     shift
 fi
 database=$(realpath "$1")
-build=$root/build/scan/${break_kind:-chains}
+build=${SCAN_BUILD:-$root/build/scan}/${break_kind:-chains}
 mkdir -p "$build"
 cd "$build"
 rm -f sim.log
@@ -21,7 +21,7 @@ SECONDS=0
 
 # Chains and netlist
 SCAN_DB=$database SCAN_OUT=$build SCAN_BREAK=$break_kind \
-    openroad -no_init -exit "$root/tests/scan/chains.tcl" > chains.log 2>&1 \
+    openroad -threads 4 -no_init -exit "$root/tests/scan/chains.tcl" > chains.log 2>&1 \
     || { cat chains.log; echo "scan: FAIL, chains do not trace"; exit 1; }
 grep -E '^(Chain|Scan flops|Break)' chains.log
 
