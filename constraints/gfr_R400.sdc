@@ -96,6 +96,17 @@ set_input_delay  {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 
+# Resets into the asynchronous pins of the synchronizers and the switch.
+# Assertion is asynchronous and every release is synchronized again in its
+# own domain (the switch's flops see D equal to their reset value), so these
+# paths are bounded instead of timed against the core tree.  The bound counts
+# from the port's budgeted arrival and gives one more core period, far inside
+# the 100 ns minimum reset length.
+set reset_ports [get_ports {core_rst_n cp_rst_n reg_rst_n}]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $reset_ports -to [all_registers -async_pins]
+# Hold is meaningless for an asynchronous assertion; the setup bound stays.
+set_false_path -hold -from $reset_ports -to [all_registers -async_pins]
+
 # ============================================================================
 # Derates
 # ============================================================================
