@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : gfr physical flow through placement
+# flow.mk : gfr physical flow from synthesis to GDS
 # ============================================================================
 # Include from the repository root, or run: make -f flow/flow.mk TARGET
 
@@ -26,7 +26,7 @@ STAGE = cd $(GFR_ROOT) && \
 	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
-.PHONY: synth floorplan pdn place cts clock-report picture flow-check flow-ci
+.PHONY: synth floorplan pdn place cts grt route final gds picture flow-check flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -46,6 +46,10 @@ floorplan: $(FLOW_DB)/2_floorplan.odb
 pdn:       $(FLOW_DB)/3_pdn.odb
 place:     $(FLOW_DB)/4_place.odb
 cts:       $(FLOW_DB)/5_cts.odb
+grt:       $(FLOW_DB)/5_2_grt.odb
+route:     $(FLOW_DB)/6_route.odb
+final:     $(FLOW_DB)/final.odb
+gds:       $(FLOW_DB)/final.gds
 
 $(FLOW_DB)/2_floorplan.odb: $(NETLIST) $(GFR_ROOT)/flow/floorplan.tcl $(GFR_ROOT)/flow/setup.tcl $(GFR_ROOT)/flow/settings.tcl
 	mkdir -p $(FLOW_DB)
@@ -57,17 +61,27 @@ $(FLOW_DB)/3_pdn.odb: $(FLOW_DB)/2_floorplan.odb $(GFR_ROOT)/flow/pdn.tcl
 $(FLOW_DB)/4_place.odb: $(FLOW_DB)/3_pdn.odb $(GFR_ROOT)/flow/place.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/4_place.log flow/place.tcl
 
-$(FLOW_DB)/5_cts.odb: $(FLOW_DB)/4_place.odb $(GFR_ROOT)/flow/cts.tcl
-	$(STAGE) -log $(FLOW_DB)/5_cts.log flow/cts.tcl
+$(FLOW_DB)/5_1_tree.odb: $(FLOW_DB)/4_place.odb $(GFR_ROOT)/flow/cts.tcl
+	$(STAGE) -log $(FLOW_DB)/5_1_tree.log flow/cts.tcl
+
+$(FLOW_DB)/5_cts.odb: $(FLOW_DB)/5_1_tree.odb $(GFR_ROOT)/flow/cts_repair.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
+	$(STAGE) -log $(FLOW_DB)/5_cts.log flow/cts_repair.tcl
+
+$(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
+	$(STAGE) -log $(FLOW_DB)/5_2_grt.log flow/route.tcl
+
+$(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
+	$(STAGE) -log $(FLOW_DB)/6_route.log flow/droute.tcl
+
+$(FLOW_DB)/final.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/finish.tcl
+	$(STAGE) -log $(FLOW_DB)/final.log flow/finish.tcl
+
+$(FLOW_DB)/final.gds: $(FLOW_DB)/final.odb $(GFR_ROOT)/flow/gds.sh
+	cd $(GFR_ROOT) && FLOW_HOME=$(FLOW_HOME) flow/gds.sh $(FLOW_DB)
 
 # ----------------------------------------------------------------------------
-# Clock-tree figures in every mode, and the layout picture
+# Layout picture
 # ----------------------------------------------------------------------------
-clock-report: $(FLOW_DB)/5_cts.odb
-	for mode in R400 R200 shift; do \
-		export GFR_MODE=$$mode; $(STAGE) -log $(FLOW_DB)/5_clock_$$mode.log flow/clock_report.tcl || exit 1; \
-	done
-
 picture: $(FLOW_DB)/4_place.odb
 	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/placed.bmp \
 		$(OPENROAD) -no_splash -gui flow/picture.tcl
