@@ -1,0 +1,62 @@
+# ============================================================================
+# route.tcl : global routing, repair on its parasitics, antenna check
+# ============================================================================
+
+source flow/setup.tcl
+source flow/settings.tcl
+load_stage 5_cts
+set ::clock_tree_built 1
+read_stage_sdc
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Layers
+# ============================================================================
+# Signals and clocks stay at or below M7; M8 and M9 carry the grid only.
+# Clocks start on M4.  The platform's adjustment of 0.25 on every layer.
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+pin_access
+global_route -congestion_iterations 100 \
+    -congestion_report_file $flow_db/5_2_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "Global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+set quick [expr {[info exists ::env(GFR_QUICK)] && $::env(GFR_QUICK)}]
+if {!$quick} {
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_design.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100 -max_passes 1000
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
+}
+global_connect
+check_placement -verbose
+save_stage 5_2_grt
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -scenes SS -group_path_count 10 -format end
+report_checks -path_delay min -scenes FF -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_paths_by_unit
+check_antennas -report_file $flow_db/5_2_antennas.rpt
