@@ -18,7 +18,9 @@ set db    [ord::get_db]
 # ============================================================================
 # Every functional flop becomes its scan twin of the same drive and Vt.
 # Synchronizer stages, reset synchronizers and the rate switch's own flops
-# stay plain, because a chain must never start or end on them.
+# (every flop below an instance of u_clkctl) stay plain, because a chain
+# must never start or end on them.  The units' reset copies in u_clkctl
+# itself are scanned.
 set scan_swapped 0
 set scan_kept    0
 foreach inst [$block getInsts] {
@@ -27,7 +29,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match u_clkctl.* $name] || [regexp {(^|\.)u_[^.]*sync[^.]*\.} $name]} {
+    if {[regexp {^u_clkctl\.u_[^.]+\.} $name] || [regexp {(^|\.)u_[^.]*sync[^.]*\.} $name]} {
         incr scan_kept
         continue
     }
