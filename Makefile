@@ -9,7 +9,7 @@ THREADS ?= 8
 
 export TMPDIR ?= /tmp
 
-.PHONY: ci bench unit model clean
+.PHONY: ci bench unit model signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -33,6 +33,14 @@ model:
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 include scripts/check_slvt.mk
+include scripts/check_clock.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off: the block from the checkout to GDS, then the command and the
+# project's own checks on the final layout
+# ----------------------------------------------------------------------------
+signoff: gds
+	THREADS=$(THREADS) scripts/signoff_checks
 
 clean:
 	rm -rf $(BUILD)/*
