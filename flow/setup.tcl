@@ -69,10 +69,11 @@ proc read_stage_sdc {{mode ""}} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 -clock $core_clock [get_ports scan_en]
 
-    # The enable itself is never timed: it is constant in every sign-off
-    # mode, and as a free input its hold at 41,000 SE pins after the tree
-    # asked for about 64,000 repair buffers.
-    set_false_path -from [get_ports scan_en]
+    # The enable's hold is not repaired: it is constant in every sign-off
+    # mode, and its hold at 41,000 SE pins after the tree asked for about
+    # 64,000 repair buffers.  Its setup stays timed, so no pin is left
+    # unconstrained.
+    set_false_path -hold -from [get_ports scan_en]
 
     # Same cells that synthesis was barred from, except the scan flops
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
