@@ -1312,10 +1312,27 @@ Total                                             350
 ================================================= ===========
 
 The design review (DR-6) estimated the three switch cells at 81 ps in SLVT at
-SS, 6 ps above their share, which would leave a margin of 12 ps. The
-clock-tree trial on the placed database confirms the split before RTL freeze,
-and the final layout is reported per mode at SS and FF. The measured figure is
-given in the README.
+SS, 6 ps above their share, which would leave a margin of 12 ps. The clock
+trees on the placed database do not confirm the split. At SS in R400 the
+late arrival at the tree root (the scan mux output) is 212 ps, because the
+port wiring to the switch and the leg's gate, the OR and the mux take more
+than the three cells alone. The tree below the root then needs about 300 ps
+to reach 41,000 flops and eight macros, and the latest flop stands at about
+510 ps. The corrected split, as measured, is as follows.
+
+================================================= =========== ===========
+Part                                              Budget (ps) Measured (ps)
+================================================= =========== ===========
+Clock pin to the tree root, switch and scan mux   75          212
+Tree from the root to the latest sink             240         about 300
+Total, with the 5% late derate                    350         about 510
+================================================= =========== ===========
+
+The 350 ps limit is therefore missed by about 160 ps and stands as an open
+item. Meeting it needs the switch placed beside the clock pins and a
+shallower register tree, not an RTL change. The final layout is reported per
+mode at SS and FF by the project's clock-tree check, and the measured figure
+is given in the README.
 
 8.3 Paths inside the core period
 --------------------------------
@@ -1360,8 +1377,29 @@ Core at 54%                           34,700
 
 This gives a core of 212.4 x 163.4 um. The die adds a margin of 2.16 um on
 every side. The floorplan script derives the outline from the synthesized
-cell area in the same way, and the outline is fixed at RTL freeze. The
-measured figure is given in the README.
+cell area in the same way.
+
+The outline is frozen with the RTL (section 9.7). It was derived from the
+frozen netlist as follows, and the floorplan script now holds it as fixed
+values.
+
+================================= ==================
+Item                              Value
+================================= ==================
+Standard cells, scan flops in     24,942 um2
+Macros                            11,236 um2
+Core at 54%                       66,996 um2
+Core width, sqrt(area x 1.3)      295.110 um (5,465 sites)
+Core height, area / width         227.070 um (841 rows)
+Core as built                     67,011 um2
+Die, 2.16 um margin on each side  299.430 x 231.390 um
+Die area                          69,285 um2
+================================= ==================
+
+The width is rounded to the 0.054 um site and the height to the 0.270 um
+row, which gives 1.300:1 with the short edges west and east. The floorplan
+check holds every later netlist to a starting utilization of 54% within one
+point on this outline.
 
 The instance count is the number of standard-cell instances in the
 synthesized netlist (the ORFS ``1_synth`` netlist, every cell including
@@ -1500,6 +1538,17 @@ scan mux stand at the south end of the gap, next to the pins and with equal
 legs, and the root of the core tree stands at its north end (y about 84 um),
 beside the macros' clock pins at the top of the row. The farthest sink, in a
 corner of the logic band, is then about 270 um of wire from the pins.
+
+9.7 RTL freeze
+--------------
+
+The RTL is frozen as of the first routed pass of the full-size block, with
+the outline of section 9.1. The frozen RTL is that of commit 0eb9180, to
+which only an assertion of the replay engine has changed since. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and that reason is given in its commit and in the design
+review record. Constraint, flow and test changes are not bound by the
+freeze.
 
 
 10 Model checking

@@ -84,6 +84,10 @@ set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_wi
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {100.0 * $target_util}]]
+if {![info exists ::env(GFR_UTIL)]} {
+    lassign $frozen_core core_width core_height
+    puts [format "Outline: frozen core %.3f x %.3f um" $core_width $core_height]
+}
 
 # The area that sized the outline stays with the database for the check
 odb::dbDoubleProperty_create $block outline_cell_area $cell_area

@@ -12,6 +12,11 @@ set row_height   0.270
 set site_width   0.054
 set die_margin   2.16
 
+# Frozen at RTL freeze: the outline that 54% and 1.3:1 give for the frozen
+# netlist (24,942 um2 of cells with scan flops, 11,236 um2 of macros).  An
+# experiment that sets GFR_UTIL derives its own.
+set frozen_core  {295.110 227.070}
+
 # ----------------------------------------------------------------------------
 # Macro row, west to east: the instance that holds each macro, and the
 # macro's orientation
