@@ -1316,19 +1316,19 @@ SS, 6 ps above their share, which would leave a margin of 12 ps. The clock
 trees on the placed database do not confirm the split. At SS in R400 the
 late arrival at the tree root (the scan mux output) is 212 ps, because the
 port wiring to the switch and the leg's gate, the OR and the mux take more
-than the three cells alone. The tree below the root then needs about 300 ps
+than the three cells alone. The tree below the root then needs about 330 ps
 to reach 41,000 flops and eight macros, and the latest flop stands at about
-510 ps. The corrected split, as measured, is as follows.
+542 ps after repair. The corrected split, as measured, is as follows.
 
 ================================================= =========== ===========
 Part                                              Budget (ps) Measured (ps)
 ================================================= =========== ===========
 Clock pin to the tree root, switch and scan mux   75          212
-Tree from the root to the latest sink             240         about 300
-Total, with the 5% late derate                    350         about 510
+Tree from the root to the latest sink             240         about 330
+Total, with the 5% late derate                    350         542
 ================================================= =========== ===========
 
-The 350 ps limit is therefore missed by about 160 ps and stands as an open
+The 350 ps limit is therefore missed (542 ps by the clock-tree check after repair) and stands as an open
 item. Meeting it needs the switch placed beside the clock pins and a
 shallower register tree, not an RTL change. The final layout is reported per
 mode at SS and FF by the project's clock-tree check, and the measured figure

@@ -26,6 +26,8 @@ Records:
 * ``place_setup_repair.rst``: placement with setup repair, within the target
 * ``place_154k.rst``: placement after the reset, port and record fixes in the RTL
 * ``cts_trial.rst``: first clock-tree trial, insertion delay per mode
+* ``cts_split.rst``: clock trees with their clocks at the mux outputs and split stage gates, and repair
+* ``grt_split.rst``: global route of the split tree
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``

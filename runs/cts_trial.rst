@@ -5,7 +5,7 @@ Run cts_trial: first clock-tree trial
 The trial built the clock trees on the placed database of the
 155,890-cell netlist (``place_156k``), with SLVT buffers (BUFx4, BUFx8,
 BUFx12f), clock wires estimated on M5 and sink clustering.  Each attempt
-took 3.2 to 3.4 minutes on 8 threads.  ``flow/clock_report.tcl`` then read
+took 3.2 to 3.4 minutes on 8 threads.  ``flow/clock_report.tcl`` (since replaced by ``scripts/check_clock``) then read
 the tree in each mode at SS and FF.
 
 In the first attempt the builder also took the PLL port nets, and it

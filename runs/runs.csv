@@ -12,3 +12,8 @@ cts_trial_2,"155,890",clock tree (listed nets),-494.0,"-1,121,328",-487.9,,,,3.4
 ci_flow,"151,848",quick placement + early sign-off (passed),,,,,,,12.9,ci_flow.rst
 place_154k,"154,125",placement (no setup repair),-507.7,"-492,807",-11.7,,,"36,392",11.1,place_154k.rst
 place_setup_repair,"155,572",placement with setup repair,-10.1,-52.7,-12.7,,,"36,679",18.2,place_setup_repair.rst
+cts_listed,"155,572",clock tree and repair (listed nets; clocks on the ports),-258.3,-583,-138.1,,,"40,557",23,cts_split.rst
+cts_root,"155,572",clock tree (clocks at the mux outputs),-404.8,,-165.5,,,,3.0,cts_split.rst
+cts_split,"155,572",clock tree (clocks at the mux outputs; gates split),"-1,048.2",,-107.2,,,,3.1,cts_split.rst
+cts_split_repair,"155,572",repair on the split tree,-227.1,-501,-81.5,,,"39,826",11,cts_split.rst
+grt_split,"155,572",global route (hold repair not ended at landing),-185.2,-348,-87.4,0,,,,grt_split.rst

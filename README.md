@@ -21,53 +21,69 @@ in [doc/interface.rst](doc/interface.rst) and the design review record in
 
 ## Status
 
-The design is not signed off. The RTL of every unit is written at full size
-and passes its testbench, and the block is placed on its floorplan at
-1.171875 GHz within 5% of the period at SS. It has not been routed, and no
-run of the full `signoff run signoff/gfr.toml` has been made.
+The design is not signed off. The RTL is frozen (doc/plan.rst, section 9.7)
+with its outline fixed at a 295.110 x 227.070 um core and a die of
+69,285 um2. The full-size block has been placed, given its clock trees and
+repaired, and global routing of it ends with no overflow. Detailed routing,
+fill, the GDS and the full `signoff run signoff/gfr.toml` in every mode
+have not been reached, so no sign-off check of the layout has run yet. The
+block is flat, so flat timing across a hierarchy does not apply.
 
 Closed:
 
 - Every unit of the plan in RTL at full size (REASM_CONTEXTS = 8), with the
   SRAMs, clock gates, the rate switch and the synchronizers behind wrappers
-  and the scan ports declared.
+  and the scan ports declared. RTL freeze is declared, with the outline
+  derived from 54% at 1.3:1 and fixed in the floorplan script.
 - Specification, interface specification and design review record in doc/,
   with the reference model (model/) and two Murphi models (`make model`,
   12 of 12 runs pass, broken variants included).
 - The self-checking testbench: all eleven runs pass on the RTL in
   `signoff run --only lock,design,bench,coverage,mutants`, with line and
-  branch coverage and the mutant bars met. Every finding DR-1 to DR-7 and
-  the six cases of the second review have a passing run.
-- Constraints for R400, R200 and shift; the flow through placement with the
-  scan flops swapped and stitched into 16 chains; `signoff run --early` on
+  branch coverage (90%) and the mutant bars met, in CI.
+- Constraints for R400, R200 and shift, with the resets into the
+  synchronizers bounded as asynchronous inputs; `signoff run --early` on
   the placed database passes (placement, sdc, constrained, exceptions).
-- Placed timing: worst setup slack -10.1 ps at SS in R400 with scan flops,
-  clock gates, OCV and uncertainty (ideal clocks), against the allowed
-  -43 ps; hold at FF -12.7 ps before the tree (run `place_setup_repair`).
-- Size: REASM_CONTEXTS is 8, the accepted value nearest the instance
-  estimate, and the sign-off size check passes (155,560 synthesized cells
-  against 1.5 times the planned 100,000).
-- CI (`.ci/run`, about 22 minutes in a clean clone) with the floorplan and scan check.
+- The flow from synthesis through placement, scan (16 chains by placement
+  order, one clock tree each), clock trees, repair, global and detailed
+  routing, fill and the KLayout GDS (`flow/`), and `make signoff`, which
+  rebuilds the block and runs the sign-off command and the own checks.
+- Own checks, each seen to fail on a bad input: the scan shift simulation
+  (`tests/scan`, all 16 chains pass on the clock-tree database), the scan
+  rules in the floorplan check, the four-state reset simulation, the SLVT
+  share, and the clock-tree insertion and skew check (`scripts/check_clock`).
+- Clock trees that the builder balances (run `cts_split`): the trees are
+  built with their clocks at the scan mux outputs and the large stage gates
+  are split. After repair, `scripts/check_clock` reads 542 ps of insertion
+  and 149 ps of skew at SS in R400, against 630 ps and 239 ps on the first
+  tree (estimated parasitics).
 
 Open:
 
+- Detailed routing, antenna check, fill, GDS and the full sign-off run in
+  R400, R200 and shift (run `grt_split` was stopped in its hold repair on
+  global-route parasitics when the work was landed). No sign-off figure of
+  the layout exists yet.
+- Clock tree (DR-6, listed in signoff/pending): 542 ps insertion at SS
+  against 350 ps, of which about 212 ps lie ahead of the tree root against
+  the plan's 75 ps, and 149 ps of skew at SS (99.5 ps at FF) against 80 ps,
+  by `scripts/check_clock` on the repaired tree database. The plan's split is
+  corrected with the measured figures (section 8.2).
+- Hold after the tree: -81.5 ps at FF after 17,548 repair buffers, mostly
+  scan shift paths between gated branches and the MAC inputs into the
+  ingress registers, which sit about 55 ps after the tree's mean arrival.
+- The routed pass was built with the earlier floorplan script, in which the
+  ten unit reset copies in u_clkctl were left out of the chains, so the
+  floorplan check's plain_flops line fails on those databases. The
+  committed script scans them; the CI placement shows the fixed result.
 - Size against the estimate. The netlist holds about 155,600 cells, about
   three times the 50,000-instance estimate and above the 100,000-cell
-  planned size; the 512-bit pipeline stages and the reassembler's 24-beat
-  replay queue account for most of it.
-- Electrical: 24 pins exceed the 320 ps slew limit after placement repair
-  (worst 418 ps). The R200 and shift modes have not been timed on the placed
-  database.
-- Clock tree (DR-6, listed in signoff/pending). The first trial gives 588 ps mean and 663 ps maximum
-  insertion at SS in R400 against the 350 ps limit (run `cts_trial`).
-- Sustained reassembly rate. Half line rate of fragments holds for 2-piece
-  1,514-byte datagrams, but 3-piece 1,514-byte datagrams and 130-byte
+  planned size; the sign-off size check (1.5 times) passes.
+- Sustained reassembly rate. 3-piece 1,514-byte datagrams and 130-byte
   fragments make the MAC backlog grow (listed misses in signoff/pending,
   design review RQ-1 and RQ-2).
-- Routing, GDS, the full sign-off run in every mode, `make signoff` and the
-  RTL freeze are not started. The scan shift simulation (`tests/scan`) passes
-  on all 16 chains of the placed database and fails on a cut or swapped
-  chain, but has not been run on a clock-tree or routed database.
+- Not yet measured on the layout: R200 and shift timing, slew, power and IR
+  drop, and the rate-switch simulation on the routed database.
 
 ## Targets and results
 
@@ -85,14 +101,16 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.1 ps (ideal clocks) | place_setup_repair |
 | Hold slack, FF, placed | report | -12.7 ps (ideal clocks, before hold repair) | place_setup_repair |
-| Insertion delay, SS | 350 ps | 663 ps maximum | cts_trial |
-| Skew within core_clk | 80 ps | not measured for the core flops alone | cts_trial |
+| Insertion delay, SS, R400 | 350 ps | 542.1 ps (late arrival, estimated parasitics; 363.5 ps at FF) | cts_split, scripts/check_clock |
+| Skew within core_clk, R400 | 80 ps | 149.2 ps at SS, 99.5 ps at FF | cts_split, scripts/check_clock |
+| Hold slack, FF, after the tree | report | -81.5 ps after 17,548 repair buffers | cts_split |
+| Global-route overflow | none | 0, 31.6% of resources used | grt_split |
 | SLVT share | 32% of instances | 6.74% | place_setup_repair |
 | Utilization at the start | 54% | 55% | place_setup_repair |
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,560, size check passes | place_setup_repair |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run); placement figures are from run place_setup_repair on commit 0eb9180, and the clock-tree figures from run cts_trial on an earlier netlist.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run); placement, clock-tree and global-route figures are from runs place_setup_repair, cts_split and grt_split on the netlist of commit 0eb9180, built with the flow scripts of this commit except that placement kept the reset copies plain.
 
 ## Layout of the repository
 
@@ -108,8 +126,8 @@ The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI r
 | tests/sustained/ | Half-line-rate reassembly over long runs (two listed misses) |
 | model/ | Python reference model, and the Murphi models (`make model`) |
 | constraints/ | SDC for R400, R200 and shift |
-| flow/ | ORFS synthesis settings and the own Tcl stages (floorplan, grid, placement, clock tree trial) |
-| scripts/ | Floorplan and scan target check, SLVT share, cell count |
+| flow/ | ORFS synthesis settings and the own Tcl stages (floorplan, grid, placement, clock trees, repair, routing, fill) and the GDS script |
+| scripts/ | Floorplan and scan check, SLVT share, clock-tree check, cell count, `signoff_checks` |
 | signoff/ | Sign-off configuration and the specification's locked limits |
 | runs/ | Table of runs, run records and the layout picture |
 | doc/ | Specification, interface specification, design review record |
@@ -134,6 +152,14 @@ The test command is `make ci`. It runs, in order:
    threads, then `signoff run --early` on the placed database and the
    floorplan and scan target check.
 
+`make signoff` builds the block from the checkout to GDS (`make gds`) and
+then runs `scripts/signoff_checks`: the full `signoff run signoff/gfr.toml`,
+the floorplan and scan check, the SLVT share, the clock-tree check on the
+sign-off parasitics, the scan shift simulation with its broken copies, and
+the four-state reset simulation. It fails on any check that fails and is
+not listed in signoff/pending.
+
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts` (one database each under `build/flow/gfr/`), `make model`
-(Murphi models, outside CI), `make check-slvt`.
+`make cts`, `make grt`, `make route`, `make final`, `make gds` (one
+database each under `build/flow/gfr/`), `make model` (Murphi models,
+outside CI), `make check-slvt`, `make check-clock`.
