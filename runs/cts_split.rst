@@ -95,14 +95,15 @@ the scan inputs and the MAC inputs into the ingress registers, which sit
 about 55 ps after the core tree's mean arrival at FF.
 
 ``scripts/check_clock`` on the repaired database, with the latest arrival
-at each core sink and estimated parasitics, gives the following (shift had
-not ended when the work was landed).
+at each core sink and estimated parasitics, gives the following.  In shift
+the insertion limit does not apply, and only the skew is judged.
 
 ====== ======================= =======================
 Mode   SS insertion / skew     FF insertion / skew
 ====== ======================= =======================
 R400   542.1 / 149.2 ps        363.5 / 99.5 ps
 R200   540.3 / 149.2 ps        362.2 / 99.5 ps
+shift  476.3 / 149.2 ps        317.7 / 99.5 ps
 ====== ======================= =======================
 
 Open
