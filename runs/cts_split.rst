@@ -115,5 +115,8 @@ Open
   deep against two or three below a gate, which leaves 100 ps of spread at
   SS.
 * Hold repair stopped with misses left (RSZ-0064) before its buffer cap.
+* These runs left ``scan_en`` fully untimed in the flow.  The committed
+  flow times its setup and leaves only its hold out, so that its SE pins
+  stay constrained; the repair has not been run again with that change.
 * Not tried: splitting the ungated register tree, useful skew for the port
   registers, or moving the switch nearer the clock pins.
