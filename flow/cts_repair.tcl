@@ -21,6 +21,11 @@ set quick [expr {[info exists ::env(GFR_QUICK)] && $::env(GFR_QUICK)}]
 if {!$quick} {
     repair_design
     repair_timing -setup -repair_tns 100 -max_passes 2000
+
+    # The platform's dont-use list (*xp*) bars the hold cells HB1xp67 to
+    # HB4xp67.  With BUFx2 alone the repair stopped at -81 ps (RSZ-0064)
+    # after 17,548 buffers; with them it closed (run cts_split).
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
     if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
         puts "Hold repair stopped: $message"
     }

@@ -38,7 +38,12 @@ if {!$quick} {
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_design.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100 -max_passes 1000
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    # Hold is repaired after the tree (cts_repair.tcl).  Here it runs only
+    # when GFR_GRT_HOLD is 1: on global-route parasitics it had not ended
+    # after 15 minutes (run grt_split), against 11 for the whole tree stage.
+    if {[info exists ::env(GFR_GRT_HOLD)] && $::env(GFR_GRT_HOLD)} {
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
