@@ -26,7 +26,7 @@ STAGE = cd $(GFR_ROOT) && \
 	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
-.PHONY: synth floorplan pdn place cts grt route final gds picture flow-check flow-ci
+.PHONY: synth floorplan pdn place cts grt route final gds picture picture-routed flow-check flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -86,6 +86,11 @@ picture: $(FLOW_DB)/4_place.odb
 	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/placed.bmp \
 		$(OPENROAD) -no_splash -gui flow/picture.tcl
 	convert $(FLOW_DB)/placed.bmp -resize 640x -colors 32 PNG8:$(GFR_ROOT)/runs/placed.png
+
+picture-routed: $(FLOW_DB)/final.odb
+	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/routed.bmp PICTURE_STAGE=final \
+		$(OPENROAD) -no_splash -gui flow/picture.tcl
+	convert $(FLOW_DB)/routed.bmp -resize 800x -colors 64 PNG8:$(GFR_ROOT)/runs/routed.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -5,6 +5,9 @@
 include = "signoff/gfr.limits.toml"
 design  = "design.json"
 
+# A flat block of about 185,000 cells after repair and eight macros
+patience = 4
+
 [files]
 synth = "build/flow/gfr/1_synth.v"
 odb   = "build/flow/gfr/final.odb"
