@@ -8,14 +8,13 @@ load_stage 5_2_grt
 set ::clock_tree_built 1
 read_stage_sdc
 set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 if {![grt::have_routes]} {
     error "5_2_grt holds no global route"
 }
 
 detailed_route \
     -output_drc $flow_db/6_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_signal_layer \
     -drc_report_iter_step 5 \
     -verbose 1
 
