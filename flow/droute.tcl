@@ -14,20 +14,26 @@ if {![grt::have_routes]} {
 }
 
 # ============================================================================
-# Detailed route, one iteration at a time
+# Detailed route, one pass at a time
 # ============================================================================
-# The router holds every worker of a batch in memory until the batch ends.  With its 7-gcell clips for the rip-up-all passes it
-# grew by about 17 GB for each tenth of the die and passed 40 GB at 20% of
-# the first pass, so those passes run on 4-gcell clips here.  Otherwise the
-# steps are the router's own schedule (sizes, offsets, costs in units of its
-# route-shape cost 8 and marker cost 32), except that its third rip-up-all
-# pass is left out, and the search stops once no violation is left.
-set clip  4
-set shape 8
-set mark  32
+# The router holds every worker of a batch in memory until the batch ends,
+# each with a grid of every track coordinate of every layer over its clip
+# and 2 um around it.  With the schedule's 7-gcell clips it passed 40 GB at
+# a fifth of its first pass, and with 4-gcell clips it was killed for want
+# of memory (49 GB) at 60%.  So the clips are cut to 3 gcells, and the
+# track grids of M8, M9 and Pad, where no signal is routed, are taken out
+# for the route and put back after it.  Otherwise the steps are the router's
+# own schedule (costs in units of its route-shape cost 8 and marker cost 32)
+# without its second and third rip-up-all passes.  The route stops after
+# GFR_DRT_STEPS steps (2 by default, the first pass and one repair pass) or
+# once no violation is left.
+set clip_all   3
+set clip_other 3
+set shape      8
+set mark       32
+set max_steps  [expr {[info exists ::env(GFR_DRT_STEPS)] ? $::env(GFR_DRT_STEPS) : 2}]
 set schedule {
     {7  0  3   1  0    1 0.950 ALL     1}
-    {7 -2  3   1  0.25 1 0.950 ALL     1}
     {7  0  8   1  1    2 0.950 DRC     0}
     {7 -1  8   1  1    2 0.950 DRC     0}
     {7 -2  8   1  1    2 0.950 DRC     0}
@@ -42,25 +48,23 @@ set schedule {
     {7 -4  8   2  1    3 0.950 DRC     0}
     {7 -5  8   2  1    4 0.950 DRC     0}
     {7 -6  8   2  1    4 0.950 DRC     0}
-    {7 -3  8   1  1    4 0.950 ALL     0}
-    {7  0  8   4  1    4 0.950 DRC     0}
-    {7 -1  8   4  1    4 0.950 DRC     0}
-    {7 -2  8   4  1   10 0.950 DRC     0}
-    {7 -3  8   4  1   10 0.950 DRC     0}
-    {7 -4  8   4  1   10 0.950 DRC     0}
-    {7 -5  8   1  1   10 0.950 NEARDRC 0}
-    {7 -6  8   4  1   10 0.950 DRC     0}
-    {5 -2  8   1  1   10 0.950 ALL     0}
-    {7  0  8   8  2   10 0.950 DRC     0}
-    {7 -1  8   8  2   10 0.950 DRC     0}
-    {7 -2  8   8  2   10 0.950 DRC     0}
-    {7 -3  8   8  2   10 0.950 DRC     0}
-    {7 -4  8   1  1   50 0.950 NEARDRC 0}
-    {7 -5  8   8  2   50 0.950 DRC     0}
-    {7 -6  8   8  2   50 0.950 DRC     0}
-    {3 -1  8   1  1   50 0.950 ALL     0}
 }
 set modes {DRC 0 ALL 1 NEARDRC 2}
+
+# Track grids above the top signal layer, kept to be made again
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set saved_tracks {}
+foreach name {M8 M9 Pad} {
+    set grid [$block findTrackGrid [[$block getTech] findLayer $name]]
+    if {$grid eq "NULL"} {
+        continue
+    }
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    lappend saved_tracks [list $name $x_origin $x_step $y_origin $y_step]
+    odb::dbTrackGrid_destroy $grid
+}
 
 detailed_route -single_step_dr \
     -output_drc $flow_db/6_route_drc.rpt \
@@ -68,20 +72,26 @@ detailed_route -single_step_dr \
 set step 0
 foreach row $schedule {
     lassign $row size offset maze drc marker fixed decay mode guide
-    if {$mode eq "ALL"} {
-        set size [expr {min($size, $clip)}]
-        set offset [expr {max($offset, 1 - $size)}]
-    }
+    set clip [expr {$mode eq "ALL" ? $clip_all : $clip_other}]
+    set size [expr {min($size, $clip)}]
+    set offset [expr {max($offset, 1 - $size)}]
     drt::step_dr $size $offset $maze [expr {$drc * $shape}] [expr {int($marker * $mark)}] \
         [expr {$fixed * $shape}] $decay [dict get $modes $mode] $guide
     set violations [drt::detailed_route_num_drvs]
     puts "Step $step: $violations violations"
     incr step
-    if {$step >= 2 && $violations == 0} {
+    if {$violations == 0 || $step >= $max_steps} {
         break
     }
 }
 drt::step_end
+
+foreach saved $saved_tracks {
+    lassign $saved name x_origin x_step y_origin y_step
+    make_tracks $name \
+        -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
+        -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
+}
 
 # The platform has no antenna rules; the check runs and must find nothing
 check_antennas -report_file $flow_db/6_route_antennas.rpt
