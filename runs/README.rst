@@ -28,6 +28,7 @@ Records:
 * ``cts_trial.rst``: first clock-tree trial, insertion delay per mode
 * ``cts_split.rst``: clock trees with their clocks at the mux outputs and split stage gates, and repair
 * ``grt_split.rst``: global route of the split tree
+* ``full_first.rst``: the committed flow to detailed route, hold with the hold cells, and the router's memory
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``

@@ -17,3 +17,12 @@ cts_root,"155,572",clock tree (clocks at the mux outputs),-404.8,,-165.5,,,,3.0,
 cts_split,"155,572",clock tree (clocks at the mux outputs; gates split),"-1,048.2",,-107.2,,,,3.1,cts_split.rst
 cts_split_repair,"155,572",repair on the split tree,-227.1,-501,-81.5,,,"39,826",11,cts_split.rst
 grt_split,"155,572",global route (hold repair not ended at landing),-185.2,-348,-87.4,0,,,,grt_split.rst
+hold_cells,"155,572",second repair of cts_split_repair with the hold cells,-227.1,-432,3.6,,,"40,377",6.4,full_first.rst
+grt_hold_cells,"155,572",global route of hold_cells (no hold repair),-170.2,"-1,170",-35.7,0,,,24.5,full_first.rst
+route_clip7,"155,572",detailed route of grt_hold_cells (7-gcell clips; stopped at 40 GB),,,,,,,30,full_first.rst
+full_first_place,"155,572",synthesis to placement (committed flow),-10.4,-88,-15.0,,,"36,683",24,full_first.rst
+full_first_cts,"155,572",clock tree and repair with the hold cells,-240.1,"-10,903",-4.7,,,"40,392",16,full_first.rst
+full_first_grt,"155,572",global route,-197.8,-414,-25.8,0,,"40,472",29,full_first.rst
+route_clip4,"155,572",detailed route (4-gcell clips; out of memory at 60%),,,,,,,31,full_first.rst
+route_clip2,"155,572",detailed route (2-gcell clips; stopped at 30%),,,,,,,26,full_first.rst
+route_clip3,"155,572",detailed route (3-gcell clips; out of memory after 80%),,,,,,,50,full_first.rst

@@ -23,11 +23,16 @@ in [doc/interface.rst](doc/interface.rst) and the design review record in
 
 The design is not signed off. The RTL is frozen (doc/plan.rst, section 9.7)
 with its outline fixed at a 295.110 x 227.070 um core and a die of
-69,285 um2. The full-size block has been placed, given its clock trees and
-repaired, and global routing of it ends with no overflow. Detailed routing,
-fill, the GDS and the full `signoff run signoff/gfr.toml` in every mode
-have not been reached, so no sign-off check of the layout has run yet. The
-block is flat, so flat timing across a hierarchy does not apply.
+69,285 um2. The block is flat, so flat timing across a hierarchy does not
+apply.
+
+The full-size block has been built from the checkout through placement,
+clock trees, repair and global routing with no overflow (run
+`full_first`). Detailed routing did not finish: the router ran out of the
+machine's 47 GB of memory on this die in every attempt (runs/full_first.rst).
+So fill, the GDS and the full `signoff run signoff/gfr.toml` of the layout
+in R400, R200 and shift have not been reached, and no sign-off figure of
+the layout exists.
 
 Closed:
 
@@ -45,45 +50,64 @@ Closed:
   synchronizers bounded as asynchronous inputs; `signoff run --early` on
   the placed database passes (placement, sdc, constrained, exceptions).
 - The flow from synthesis through placement, scan (16 chains by placement
-  order, one clock tree each), clock trees, repair, global and detailed
-  routing, fill and the KLayout GDS (`flow/`), and `make signoff`, which
-  rebuilds the block and runs the sign-off command and the own checks.
+  order, one clock tree each, the unit reset copies included), clock trees,
+  repair, global and detailed routing, fill and the KLayout GDS (`flow/`),
+  and `make signoff`, which rebuilds the block and runs the sign-off command
+  and the own checks. Detailed routing has not finished on this machine
+  (see Open), so fill, GDS and `make signoff` have not run end to end.
+- Hold after the tree (run `full_first`): with the platform's hold cells
+  HB1xp67 to HB4xp67 allowed and the repair called again while it gains,
+  hold at FF closes (+5.0 ps after repair, -4.7 ps after legalization),
+  where BUFx2 alone had stopped at -81.5 ps.
+- Global route with no overflow (31.8% of resources) on the committed flow.
+- The sign-off command's structure and crossings checks pass on the
+  netlist: the reserved TUSER bits and the ignored control-plane and
+  register bits are listed, and every crossing has its scheme (reset
+  synchronizers, level synchronizers, Gray pointers, held data qualified by
+  a synchronized toggle). gatesim passes all 22 runs on the synthesized and
+  the clock-tree netlist; size, equiv, placement, macros and grid pass on the
+  clock-tree database (runs named in runs/full_first.rst).
 - Own checks, each seen to fail on a bad input: the scan shift simulation
-  (`tests/scan`, all 16 chains pass on the clock-tree database), the scan
-  rules in the floorplan check, the four-state reset simulation, the SLVT
-  share, and the clock-tree insertion and skew check (`scripts/check_clock`).
-- Clock trees that the builder balances (run `cts_split`): the trees are
-  built with their clocks at the scan mux outputs and the large stage gates
-  are split. After repair, `scripts/check_clock` reads 542 ps of insertion
-  and 149 ps of skew at SS in R400, against 630 ps and 239 ps on the first
-  tree (estimated parasitics).
+  (`tests/scan`), the scan rules in the floorplan check, the four-state
+  reset simulation, the SLVT share, and the clock-tree insertion and skew
+  check (`scripts/check_clock`).
 
 Open:
 
-- Detailed routing, antenna check, fill, GDS and the full sign-off run in
-  R400, R200 and shift (run `grt_split` was stopped in its hold repair on
-  global-route parasitics when the work was landed). No sign-off figure of
-  the layout exists yet.
+- Detailed routing, fill, GDS and the full sign-off run of the layout. The
+  router holds a whole batch of workers in memory, each with a grid of every
+  track of every layer over its clip and 2 um around it; on this die its
+  first pass passed 49 GB with 4-gcell and with 3-gcell clips. The route
+  script keeps the last attempt (3-gcell clips, the M8, M9 and Pad track
+  grids left out).
+- rtl (sign-off): the final netlist does not match the RTL in the proof.
+  3,765 of 40,229 registers' next states differ, and 1,550 registers of the
+  netlist have no partner (the reassembler's context arrays pc_start,
+  pc_hdr and ctx_sum, the replay entry fields, and 11 flops that synthesis
+  left unnamed). equiv (final against synthesized netlist) passes, and
+  gatesim passes every bench run on both netlists. The cause is not found.
 - Clock tree (DR-6, listed in signoff/pending): 542 ps insertion at SS
   against 350 ps, of which about 212 ps lie ahead of the tree root against
   the plan's 75 ps, and 149 ps of skew at SS (99.5 ps at FF) against 80 ps,
-  by `scripts/check_clock` on the repaired tree database. The plan's split is
-  corrected with the measured figures (section 8.2).
-- Hold after the tree: -81.5 ps at FF after 17,548 repair buffers, mostly
-  scan shift paths between gated branches and the MAC inputs into the
-  ingress registers, which sit about 55 ps after the tree's mean arrival.
-- The routed pass was built with the earlier floorplan script, in which the
-  ten unit reset copies in u_clkctl were left out of the chains, so the
-  floorplan check's plain_flops line fails on those databases. The
-  committed script scans them; the CI placement shows the fixed result.
+  by `scripts/check_clock` on the repaired tree of `cts_split`. The plan's
+  split is corrected with the measured figures (section 8.2).
+- Setup after hold repair: 578 endpoints of `u_ingress.skid_data` read
+  -74 ps at SS after the tree, because hold buffers for the MAC inputs sit on
+  a D pin that the internal path shares.
+- The clock ports reach the scan muxes in u_clkctl unbuffered: up to 793 ps
+  of slew at `u_clkctl.u_cp_mux.u_ao/A2` against 320 ps.
 - Size against the estimate. The netlist holds about 155,600 cells, about
   three times the 50,000-instance estimate and above the 100,000-cell
   planned size; the sign-off size check (1.5 times) passes.
 - Sustained reassembly rate. 3-piece 1,514-byte datagrams and 130-byte
   fragments make the MAC backlog grow (listed misses in signoff/pending,
   design review RQ-1 and RQ-2).
-- Not yet measured on the layout: R200 and shift timing, slew, power and IR
-  drop, and the rate-switch simulation on the routed database.
+- The power-on reset of the rate switch is the OR of two reset ports in a
+  plain gate. Resets that change in opposite directions at once could give
+  a short low pulse; the specification defines power-on as both low
+  together, and no test makes the two resets cross.
+- Not yet measured on the layout: the rate-switch simulation on the routed
+  database.
 
 ## Targets and results
 
@@ -99,18 +123,20 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | met | signoff coverage |
-| Setup slack, SS, R400, placed | at least -43 ps | -10.1 ps (ideal clocks) | place_setup_repair |
-| Hold slack, FF, placed | report | -12.7 ps (ideal clocks, before hold repair) | place_setup_repair |
-| Insertion delay, SS, R400 | 350 ps | 542.1 ps (late arrival, estimated parasitics; 363.5 ps at FF) | cts_split, scripts/check_clock |
-| Skew within core_clk, R400 | 80 ps | 149.2 ps at SS, 99.5 ps at FF | cts_split, scripts/check_clock |
-| Hold slack, FF, after the tree | report | -81.5 ps after 17,548 repair buffers | cts_split |
-| Global-route overflow | none | 0, 31.6% of resources used | grt_split |
-| SLVT share | 32% of instances | 6.74% | place_setup_repair |
-| Utilization at the start | 54% | 55% | place_setup_repair |
-| Synthesized cells | 1.5 x 100,000 planned (size check) | 155,560, size check passes | place_setup_repair |
+| Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
+| Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
+| Insertion delay, SS, R400 | 350 ps | 564.9 ps (late arrival, estimated parasitics; 386.3 ps at FF; R200 563.0, shift 490.9) | full_first_cts, scripts/check_clock |
+| Skew within core_clk, every mode | 80 ps | 166.0 ps at SS, 117.6 ps at FF | full_first_cts, scripts/check_clock |
+| Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it) | full_first_cts |
+| Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
+| Global-route overflow | none | 0, 31.8% of resources used | full_first_grt |
+| Detailed route | no violation | not finished (out of memory in the first pass) | route_clip3 |
+| SLVT share | 32% of instances | 10.79% of 186,062 cells (global route) | full_first_grt, scripts/check_slvt |
+| Utilization at the start | 54% | 55% | full_first_place |
+| Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes | full_first_place, signoff size |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run); placement, clock-tree and global-route figures are from runs place_setup_repair, cts_split and grt_split on the netlist of commit 0eb9180, built with the flow scripts of this commit except that placement kept the reset copies plain.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), and the earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
@@ -161,5 +187,9 @@ not listed in signoff/pending.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make route`, `make final`, `make gds` (one
-database each under `build/flow/gfr/`), `make model` (Murphi models,
-outside CI), `make check-slvt`, `make check-clock`.
+database each under `build/flow/gfr/`), `make picture` and
+`make picture-routed` (layout pictures), `make model` (Murphi models,
+outside CI), `make check-slvt`, `make check-clock`. `make route` takes
+`GFR_DRT_STEPS` (detailed-route steps, 2 by default); global-route hold
+repair runs only with `GFR_GRT_HOLD=1`. `SIGNOFF_ARGS=--record make
+signoff` renews runs/signoff.csv.
