@@ -3,7 +3,8 @@ Runs
 ====
 
 This folder keeps the table of flow runs and a short record of each run
-that decided something.  Runs use 8 threads.  Timing before the clock tree
+that decided something.  Runs use 8 threads unless their record says
+otherwise.  Timing before the clock tree
 is with ideal clocks, estimated parasitics, 5% OCV and the SRAM derate, in
 R400 at SS for setup and FF for hold.  Figures that rest on the SRAM's
 typical-only view are estimates.
