@@ -109,6 +109,11 @@ router's first pass (rip-up of all nets) and nothing after it:
      - 14
      - 29 / 36 / 45 GB
      - killed for memory (49 GB) after 80%, 40 minutes in
+   * - route_clip2_full, one step, as route_clip2
+     - 2
+     - 14
+     - 29 / 32 / 41 GB
+     - at 70% after 61 minutes (111,882 violations) when the work was landed
 
 The first pass left 83,141 violations at 80% on 3-gcell clips, against
 7,001 at 10% on 4-gcell clips, since small clips cut more nets at their
