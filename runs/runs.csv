@@ -26,4 +26,4 @@ full_first_grt,"155,572",global route,-197.8,-414,-25.8,0,,"40,472",29,full_firs
 route_clip4,"155,572",detailed route (4-gcell clips; out of memory at 60%),,,,,,,31,full_first.rst
 route_clip2,"155,572",detailed route (2-gcell clips; stopped at 30%),,,,,,,26,full_first.rst
 route_clip3,"155,572",detailed route (3-gcell clips; out of memory after 80%),,,,,,,50,full_first.rst
-route_clip2_full,"155,572",detailed route (2-gcell clips; first pass at 70
+route_clip2_full,"155,572",detailed route (2-gcell clips; first pass at 70 percent when landed),,,,,,,70,full_first.rst
