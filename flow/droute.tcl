@@ -4,6 +4,24 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+
+# Memory and swap
+# The route of run route_full held 47 GB of memory and 27 GB of swap at
+# its peak, so it refuses to start with less than GFR_DRT_MEMORY_GB (90 GB
+# by default) of memory and swap together.
+set memory_kb 0
+set meminfo [open /proc/meminfo]
+foreach line [split [read $meminfo] "\n"] {
+    if {[regexp {^(MemTotal|SwapTotal):\s+(\d+) kB} $line -> field kb]} {
+        incr memory_kb $kb
+    }
+}
+close $meminfo
+set memory_needed [expr {[info exists ::env(GFR_DRT_MEMORY_GB)] ? $::env(GFR_DRT_MEMORY_GB) : 90}]
+if {$memory_kb < $memory_needed * 1024 * 1024} {
+    error "detailed route needs $memory_needed GB of memory and swap, the machine has [expr {$memory_kb / 1048576}] GB"
+}
+
 load_stage 5_2_grt
 set ::clock_tree_built 1
 read_stage_sdc
@@ -16,22 +34,25 @@ if {![grt::have_routes]} {
 # ============================================================================
 # Detailed route, one pass at a time
 # ============================================================================
-# The router holds every worker of a batch in memory until the batch ends,
-# each with a grid of every track coordinate of every layer over its clip
-# and 2 um around it.  With the schedule's 7-gcell clips it passed 40 GB at
-# a fifth of its first pass, and with 4-gcell clips it was killed for want
-# of memory (49 GB) at 60%.  So the clips are cut to 3 gcells, and the
-# track grids of M8, M9 and Pad, where no signal is routed, are taken out
-# for the route and put back after it.  Otherwise the steps are the router's
-# own schedule (costs in units of its route-shape cost 8 and marker cost 32)
-# without its second and third rip-up-all passes.  The route stops after
-# GFR_DRT_STEPS steps (2 by default, the first pass and one repair pass) or
-# once no violation is left.
-set clip_all   3
-set clip_other 3
+# The router holds every worker of a batch (up to 1,024 clips) in memory
+# until the batch ends.  On this die that passed 40 GB at a fifth of the
+# first pass with the schedule's 7-gcell clips, and 49 GB with 4-gcell
+# clips; with 2-gcell clips a pass took 85 minutes.  The route therefore
+# runs with swap behind memory (see the check above).  The track grids of M8, M9 and Pad, where no signal
+# is routed, are taken out of the router's grid for the route and put back
+# after it.  The steps are the router's own schedule (costs in units of its
+# route-shape cost 8 and marker cost 32) without its second and third
+# rip-up-all passes.  GFR_DRT_CLIP caps the clip size (7 by default).  The
+# route stops once no violation is left, after GFR_DRT_STEPS steps (29 by
+# default), or, with GFR_DRT_MINUTES set, before a step that would end past
+# that many minutes if it took as long as the step before it; the database
+# is saved in every case, and the violations left are reported.
+set clip_all   [expr {[info exists ::env(GFR_DRT_CLIP)] ? $::env(GFR_DRT_CLIP) : 7}]
+set clip_other $clip_all
 set shape      8
 set mark       32
-set max_steps  [expr {[info exists ::env(GFR_DRT_STEPS)] ? $::env(GFR_DRT_STEPS) : 2}]
+set max_steps  [expr {[info exists ::env(GFR_DRT_STEPS)] ? $::env(GFR_DRT_STEPS) : 29}]
+set budget     [expr {[info exists ::env(GFR_DRT_MINUTES)] ? 60.0 * $::env(GFR_DRT_MINUTES) : 0}]
 set schedule {
     {7  0  3   1  0    1 0.950 ALL     1}
     {7  0  8   1  1    2 0.950 DRC     0}
@@ -48,6 +69,20 @@ set schedule {
     {7 -4  8   2  1    3 0.950 DRC     0}
     {7 -5  8   2  1    4 0.950 DRC     0}
     {7 -6  8   2  1    4 0.950 DRC     0}
+    {7 -3  8   1  1    4 0.950 ALL     0}
+    {7  0  8   4  1    4 0.950 DRC     0}
+    {7 -1  8   4  1    4 0.950 DRC     0}
+    {7 -2  8   4  1   10 0.950 DRC     0}
+    {7 -3  8   4  1   10 0.950 DRC     0}
+    {7 -4  8   4  1   10 0.950 DRC     0}
+    {7 -5  8   1  1   10 0.950 NEARDRC 0}
+    {7 -6  8   4  1   10 0.950 DRC     0}
+    {5 -2  8   1  1   10 0.950 ALL     0}
+    {7  0  8   8  2   10 0.950 DRC     0}
+    {7 -1  8   8  2   10 0.950 DRC     0}
+    {7 -2  8   8  2   10 0.950 DRC     0}
+    {7 -3  8   8  2   10 0.950 DRC     0}
+    {7 -4  8   8  2   10 0.950 DRC     0}
 }
 set modes {DRC 0 ALL 1 NEARDRC 2}
 
@@ -70,15 +105,24 @@ detailed_route -single_step_dr \
     -output_drc $flow_db/6_route_drc.rpt \
     -verbose 1
 set step 0
+set started [clock seconds]
+set last 0
 foreach row $schedule {
+    set elapsed [expr {[clock seconds] - $started}]
+    if {$budget > 0 && $step > 0 && $elapsed + $last > $budget} {
+        puts "Route stopped before step $step: $elapsed s spent, the last step took $last s, budget [expr {int($budget)}] s"
+        break
+    }
     lassign $row size offset maze drc marker fixed decay mode guide
     set clip [expr {$mode eq "ALL" ? $clip_all : $clip_other}]
     set size [expr {min($size, $clip)}]
     set offset [expr {max($offset, 1 - $size)}]
+    set t0 [clock seconds]
     drt::step_dr $size $offset $maze [expr {$drc * $shape}] [expr {int($marker * $mark)}] \
         [expr {$fixed * $shape}] $decay [dict get $modes $mode] $guide
+    set last [expr {[clock seconds] - $t0}]
     set violations [drt::detailed_route_num_drvs]
-    puts "Step $step: $violations violations"
+    puts "Step $step: $violations violations, $last s"
     incr step
     if {$violations == 0 || $step >= $max_steps} {
         break
@@ -93,10 +137,10 @@ foreach saved $saved_tracks {
         -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
 }
 
+save_stage 6_route
+report_design_area
 # The platform has no antenna rules; the check runs and must find nothing
 check_antennas -report_file $flow_db/6_route_antennas.rpt
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
-save_stage 6_route
-report_design_area
