@@ -26,7 +26,7 @@ STAGE = cd $(GFR_ROOT) && \
 	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
-.PHONY: synth floorplan pdn place cts grt route final gds picture picture-routed flow-check flow-ci
+.PHONY: synth floorplan pdn place cts grt route repair final gds picture picture-routed flow-check flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -48,6 +48,7 @@ place:     $(FLOW_DB)/4_place.odb
 cts:       $(FLOW_DB)/5_cts.odb
 grt:       $(FLOW_DB)/5_2_grt.odb
 route:     $(FLOW_DB)/6_route.odb
+repair:    $(FLOW_DB)/6_1_repair.odb
 final:     $(FLOW_DB)/final.odb
 gds:       $(FLOW_DB)/final.gds
 
@@ -73,6 +74,10 @@ $(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
 $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
 	$(STAGE) -log $(FLOW_DB)/6_route.log flow/droute.tcl
 
+# Further repair passes on the routed database, not yet part of the chain
+$(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tcl
+	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
+
 $(FLOW_DB)/final.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/finish.tcl
 	$(STAGE) -log $(FLOW_DB)/final.log flow/finish.tcl
 
@@ -87,7 +92,9 @@ picture: $(FLOW_DB)/4_place.odb
 		$(OPENROAD) -no_splash -gui flow/picture.tcl
 	convert $(FLOW_DB)/placed.bmp -resize 640x -colors 32 PNG8:$(GFR_ROOT)/runs/placed.png
 
-picture-routed: $(FLOW_DB)/final.odb
+# The picture only reads the final database: it is never rebuilt for one
+picture-routed:
+	test -s $(FLOW_DB)/final.odb
 	cd $(GFR_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_DB=$(FLOW_DB) PICTURE=$(FLOW_DB)/routed.bmp PICTURE_STAGE=final \
 		$(OPENROAD) -no_splash -gui flow/picture.tcl
 	convert $(FLOW_DB)/routed.bmp -resize 800x -colors 64 PNG8:$(GFR_ROOT)/runs/routed.png
