@@ -120,9 +120,9 @@ reason = "The Gray-coded pointers of the event FIFO and the core-open level behi
 # Scan chain tails
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.u_port.access_wdata", "u_update.u_fifo.entry"]
+from   = ["u_regs.u_port.*", "u_update.u_fifo.*"]
 to     = ["scan_out"]
-reason = "These flops end the reg_clk and cp_clk scan chains at scan_out[14] and scan_out[15]. The scan outputs are read only in shift, where every chain runs on scan_clk, and nothing samples them in R400 or R200 (specification, section 5.3)."
+reason = "Flops of the register port and the event FIFO end the reg_clk and cp_clk scan chains at scan_out[14] and scan_out[15]; which flop is last follows the placement order. The scan outputs are read only in shift, where every chain runs on scan_clk, and nothing samples them in R400 or R200 (specification, section 5.3)."
 
 # Register access held by the reg half
 [[crossing]]
