@@ -94,3 +94,19 @@ floorplan script keeps every flop below ``u_clkctl`` plain. Either the copies
 become scan flops on the core chains, or the specification lists them among
 the flops that are not scanned, with the reason. The check fails until one
 of the two is done.
+
+Routed wires above M7
+---------------------
+
+On the first routed database (run ``route_full``) the ``signal_wires``
+step stopped the check with a Tcl error, because ``dbWire`` offers no
+``getShapes`` in Tcl.  The step now reads each wire path by path.  On the
+final database of ``route_full`` it passes (0 of the signal nets reach
+above M7, and the whole check ends with 0 failed).  On a copy of that
+database in which a path on M8 was added to net ``_000000_`` by a
+``dbWireEncoder`` it fails:
+
+.. code-block:: text
+
+   FAIL  signal_wires 1 nets with wires above M7
+   check_floorplan: 1 failed

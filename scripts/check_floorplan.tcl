@@ -183,14 +183,20 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
+    # The wire is read path by path, since dbWire lists no shapes in Tcl
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    set levels {}
+    while {[$paths getNextPath $path]} {
+        lappend levels [[odb::dbWirePath_layer_get $path] getRoutingLevel]
+        while {[$paths getNextShape $piece]} {
+            lappend levels [[odb::dbWirePathShape_layer_get $piece] getRoutingLevel]
         }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_nets
-            break
-        }
+    }
+    if {[tcl::mathfunc::max 0 {*}$levels] > $top_level} {
+        incr high_nets
     }
 }
 verdict [expr {$high_nets == 0}] signal_wires "$high_nets nets with wires above $top_signal_layer"
