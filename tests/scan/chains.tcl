@@ -143,4 +143,4 @@ switch -- $break_kind {
 # ============================================================================
 # Netlist
 # ============================================================================
-write_verilog -remove_cells {TAPCELL*} $out_dir/gfr_scan.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/gfr_scan.v
