@@ -11,19 +11,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
 # Track grids above the top signal layer, kept to be made again
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set saved_tracks {}
-foreach name {M8 M9 Pad} {
-    set grid [$block findTrackGrid [[$block getTech] findLayer $name]]
-    if {$grid eq "NULL"} {
-        continue
-    }
-    lassign [$grid getGridPatternX 0] x_origin x_count x_step
-    lassign [$grid getGridPatternY 0] y_origin y_count y_step
-    lappend saved_tracks [list $name $x_origin $x_step $y_origin $y_step]
-    odb::dbTrackGrid_destroy $grid
-}
+set saved_tracks [remove_upper_tracks]
 
 # Repair passes
 # The first pass keeps every routed net (incremental mode, 3) and only
@@ -72,12 +60,7 @@ foreach row $schedule {
 }
 drt::step_end
 
-foreach saved $saved_tracks {
-    lassign $saved name x_origin x_step y_origin y_step
-    make_tracks $name \
-        -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
-        -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
-}
+restore_tracks $saved_tracks
 
 save_stage 6_1_repair
 check_antennas -report_file $flow_db/6_1_repair_antennas.rpt

@@ -87,19 +87,7 @@ set schedule {
 set modes {DRC 0 ALL 1 NEARDRC 2}
 
 # Track grids above the top signal layer, kept to be made again
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set saved_tracks {}
-foreach name {M8 M9 Pad} {
-    set grid [$block findTrackGrid [[$block getTech] findLayer $name]]
-    if {$grid eq "NULL"} {
-        continue
-    }
-    lassign [$grid getGridPatternX 0] x_origin x_count x_step
-    lassign [$grid getGridPatternY 0] y_origin y_count y_step
-    lappend saved_tracks [list $name $x_origin $x_step $y_origin $y_step]
-    odb::dbTrackGrid_destroy $grid
-}
+set saved_tracks [remove_upper_tracks]
 
 detailed_route -single_step_dr \
     -output_drc $flow_db/6_route_drc.rpt \
@@ -130,12 +118,7 @@ foreach row $schedule {
 }
 drt::step_end
 
-foreach saved $saved_tracks {
-    lassign $saved name x_origin x_step y_origin y_step
-    make_tracks $name \
-        -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
-        -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
-}
+restore_tracks $saved_tracks
 
 save_stage 6_route
 report_design_area

@@ -120,3 +120,31 @@ proc report_paths_by_unit {{slack_limit 50.0} {count 5000}} {
         puts [format "%-28s %6d %9.1f  %s" $key $number $worst $example]
     }
 }
+
+# Track grids above the top signal layer, taken out of the detailed
+# router's grid and made again after it
+proc remove_upper_tracks {} {
+    set block [ord::get_db_block]
+    set saved {}
+    foreach name {M8 M9 Pad} {
+        set grid [$block findTrackGrid [[$block getTech] findLayer $name]]
+        if {$grid eq "NULL"} {
+            continue
+        }
+        lassign [$grid getGridPatternX 0] x_origin x_count x_step
+        lassign [$grid getGridPatternY 0] y_origin y_count y_step
+        lappend saved [list $name $x_origin $x_step $y_origin $y_step]
+        odb::dbTrackGrid_destroy $grid
+    }
+    return $saved
+}
+
+proc restore_tracks {saved} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach track $saved {
+        lassign $track name x_origin x_step y_origin y_step
+        make_tracks $name \
+            -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
+            -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
+    }
+}

@@ -30,6 +30,8 @@ Records:
 * ``cts_split.rst``: clock trees with their clocks at the mux outputs and split stage gates, and repair
 * ``grt_split.rst``: global route of the split tree
 * ``full_first.rst``: the committed flow to detailed route, hold with the hold cells, and the router's memory
+* ``route_full.rst``: detailed route with swap, fill, GDS and the full sign-off run of the layout
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``
+* ``routed.png``: the routed design of ``route_full``

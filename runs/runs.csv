@@ -27,3 +27,5 @@ route_clip4,"155,572",detailed route (4-gcell clips; out of memory at 60%),,,,,,
 route_clip2,"155,572",detailed route (2-gcell clips; stopped at 30%),,,,,,,26,full_first.rst
 route_clip3,"155,572",detailed route (3-gcell clips; out of memory after 80%),,,,,,,50,full_first.rst
 route_clip2_full,"155,572",detailed route (2-gcell clips; first pass at 70 percent when landed),,,,,,,70,full_first.rst
+route_full,"155,572","detailed route, fill, GDS (7-gcell clips, swap; stopped by its time budget after three steps)",,,,,700,"40,472",146,route_full.rst
+route_repair,"155,572",repair passes on the routed database (stopped at 40% of the first pass),,,,,668,,31,route_full.rst
