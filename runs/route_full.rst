@@ -66,7 +66,8 @@ Sign-off
 
 ``scripts/signoff_checks`` ran the whole command on the final database,
 the GDS and the synthesized netlist (6 threads, patience 4), with
-``--record``.  The run is named ``signoff_full``.  Its results by check:
+``--record``, which wrote ``signoff.csv``.  The run is named
+``signoff_full``; it took 158 minutes, and its verdict is SIGNOFF FAIL.  Its results by check:
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +112,18 @@ the GDS and the synthesized netlist (6 threads, patience 4), with
      - listed (gfr:lvs)
      - 37 shorts
    * - routing
-     - ROUTING_RESULT
-     -
+     - listed (gfr:routing)
+     - 229 rule violations, 53 shorts
+   * - goals
+     - pass
+     - 3 of 3
+   * - frozen, antenna, rebuilt, levels, faults
+     - not applicable
+     - nothing listed, or no antenna rules in the kit
 
-The worst setup and hold paths as the command reports them::
+Its recorded figures include 137.5 mW of power on the simulated workload,
+29,015 um2 of standard-cell area, 1.648 m of wire and 255,230 timed
+endpoints.  The worst setup and hold paths as the command reports them::
 
    fail setup/R400/SS: -0.14893 ns, scan_in[15] to u_update.u_fifo.wr_gray[0]$_SDFF_PP0_/SI; 152 of 84370 endpoints miss
    fail hold/R400/FF: -0.024652 ns, u_reasm.u_replay.queue_data[3][127]$_DFFE_PP_/QN to u_reasm.u_replay.queue_data[11][128]$_DFFE_PP_/SI; 258 of 84350 endpoints miss
@@ -129,7 +138,7 @@ The own checks on the layout: the floorplan and scan check passes (0
 failed) once its routed-wire step was mended (``check_floorplan_fail.rst``);
 the SLVT share is 10.79% of 186,062 cells against 32%; ``scripts/check_clock``
 on the sign-off parasitics reads 533.2 ps of insertion and 164.8 ps of skew
-at SS in R400 (365.5 and 120.3 at FF) and fails, as listed.  The scan shift simulation first stopped on the fill cells, which have no model; with them left out of its netlist it passes all 16 chains on the final database (3,192 shift cycles, 566 s). SCAN_BROKEN
+at SS in R400 (365.5 and 120.3 at FF) and fails, as listed.  The scan shift simulation first stopped on the fill cells, which have no model; with them left out of its netlist it passes all 16 chains on the final database (3,192 shift cycles, 566 s), and its cut and swapped copies of the final database fail on exactly the chains that were broken (chain 3, and chains 4 and 5).
 
 Not run or not finished
 -----------------------

@@ -29,3 +29,4 @@ route_clip3,"155,572",detailed route (3-gcell clips; out of memory after 80%),,,
 route_clip2_full,"155,572",detailed route (2-gcell clips; first pass at 70 percent when landed),,,,,,,70,full_first.rst
 route_full,"155,572","detailed route, fill, GDS (7-gcell clips, swap; stopped by its time budget after three steps)",,,,,700,"40,472",146,route_full.rst
 route_repair,"155,572",repair passes on the routed database (stopped at 40% of the first pass),,,,,668,,31,route_full.rst
+signoff_full,"155,572",full sign-off run of the layout of route_full (SIGNOFF FAIL),-148.9,"-1,500",-74.6,,229,"40,472",158,route_full.rst

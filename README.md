@@ -30,7 +30,8 @@ The full-size block has been built from the checkout to a routed GDS (runs
 `full_first` and `route_full`), and the full `signoff run signoff/gfr.toml`
 has been run on that layout in R400, R200 and shift at SS, TT and FF. Its
 verdict is SIGNOFF FAIL, because crossings failed on a scan chain tail that
-its entry did not name (mended after the run). Detailed routing was
+its entry did not name (mended after the run); routing, drc, lvs, slack,
+clocks, electrical and rtl fail and are listed. Detailed routing was
 stopped by its time budget with 700 violations left, and the misses listed
 below stand in signoff/pending with their figures.
 
@@ -46,7 +47,7 @@ of commit 0660055 on the final database of `route_full`):
 | rtl | listed miss (gfr:rtl) |
 | slack, electrical, clocks | listed misses (gfr:slack, gfr:electrical, gfr:clocks) |
 | drc, lvs | listed misses (gfr:drc, gfr:lvs) |
-| routing | ROUTING_README |
+| routing | listed miss (gfr:routing): 229 rule violations and 53 shorts on the routed wires |
 | antenna | not applicable: the kit has no antenna rules |
 
 Closed:
@@ -93,8 +94,9 @@ Closed:
 
 Open:
 
-- Routing (gfr:drc, gfr:lvs, and the routing check below): the detailed
-  route left 700 violations (57 shorts). The sign-off deck finds 4 via
+- Routing (gfr:routing, gfr:drc, gfr:lvs): the detailed route left 700
+  violations of its own check (57 shorts); the sign-off routing check finds
+  229 rule violations and 53 shorts on the routed wires. The sign-off deck finds 4 via
   spacing markers in the 144 of 720 windows it ran on, and the LVS trace
   finds 37 shorts, VDD and VSS to signal nets among them. The repair stage
   (`make repair`) found 668 violations at 30% of its first pass and was
