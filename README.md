@@ -96,9 +96,9 @@ Open:
 
 - Routing (gfr:routing, gfr:drc, gfr:lvs): the detailed route left 700
   violations of its own check (57 shorts); the sign-off routing check finds
-  229 rule violations and 53 shorts on the routed wires. The sign-off deck finds 4 via
-  spacing markers in the 144 of 720 windows it ran on, and the LVS trace
-  finds 37 shorts, VDD and VSS to signal nets among them. The repair stage
+  229 rule violations and 53 shorts on the routed wires. The sign-off deck
+  finds 4 via spacing markers in the 144 of 720 windows it ran on, and the
+  LVS trace finds 37 shorts, VDD and VSS to signal nets among them. The repair stage
   (`make repair`) found 668 violations at 30% of its first pass and was
   stopped at 40% to leave memory to the sign-off run; it has not finished.
 - Slack (gfr:slack): setup -148.9 ps in R400 at SS (152 endpoints, the
@@ -139,6 +139,12 @@ Open:
   together, and no test makes the two resets cross.
 - Not yet measured on the layout: the rate-switch simulation on the routed
   database.
+- `make signoff` has not run as one command from a clean checkout. The
+  stages ran one by one on the saved databases, and the own checks of
+  `scripts/signoff_checks` on the layout (floorplan and scan, SLVT, clock
+  tree, scan shift with its broken copies) were run on their own after the
+  floorplan check and the scan simulation had been mended for the routed
+  database (runs/route_full.rst).
 
 ## Targets and results
 
