@@ -91,10 +91,47 @@ set_input_delay {*}$core_arrival -max [expr {0.50 * $core_period}] [get_ports cp
 set_input_delay {*}$core_arrival -max [expr {0.55 * $core_period}] [get_ports reg_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports {core_rst_n cp_rst_n reg_rst_n}]
 
-set_input_delay  {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+# Each scan chain links the flops of one tree (core, cp or reg), so its
+# scan_in and scan_out take 40% of the period of the clock that the tree
+# carries in this mode.  The clock is found by walking from the port
+# through buffers to the chain's first or last flop.  In the synthesis
+# netlist, before the chains are stitched, a port reaches no flop and
+# takes the core clock.
+proc scan_chain_clock {port fallback} {
+    set output [expr {[get_property $port direction] eq "output"}]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]
+    for {set depth 0} {$depth < 16 && [llength $pins]} {incr depth} {
+        set next {}
+        foreach pin $pins {
+            if {[get_property $pin direction] ne [expr {$output ? "output" : "input"}]} {
+                continue
+            }
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[get_property $pin lib_pin_name] in [expr {$output ? {Q QN} : {SI}}]} {
+                set clocks [get_property [get_pins $cell/CLK] clocks]
+                return [expr {[llength $clocks] ? [get_full_name [lindex $clocks 0]] : $fallback}]
+            }
+            lappend next {*}[get_pins -quiet $cell/[expr {$output ? "A" : "Y"}]]
+        }
+        set pins {}
+        foreach pin $next {
+            lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]
+        }
+    }
+    return $fallback
+}
+set scan_budgets [dict create pll_a [list $core_arrival $core_period] \
+    cp_clk [list $cp_arrival $cp_period] reg_clk [list $reg_arrival $reg_period]]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    lassign [dict get $scan_budgets [scan_chain_clock $port pll_a]] arrival period
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay  {*}$arrival -max [expr {0.40 * $period}] $port
+        set_input_delay  {*}$arrival -min 0 $port
+    } else {
+        set_output_delay {*}$arrival -max [expr {0.40 * $period}] $port
+        set_output_delay {*}$arrival -min 0 $port
+    }
+}
 
 # Resets into the asynchronous pins of the synchronizers and the switch.
 # Assertion is asynchronous and every release is synchronized again in its

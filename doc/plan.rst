@@ -874,7 +874,11 @@ scan_mode ? scan_clk : reg_clk``. Sixteen chains run from ``scan_in[15:0]`` to
 to 0 in the RTL. A chain never mixes flops of two trees. Synchronizers, reset
 synchronizers and the switch's own flops are not scanned. The chains are
 ordered by placement, because hold at the fast corner in shift rests on the
-same core tree. A chain holds one sixteenth of the scan flops, about 2,600
+same core tree. In R400 and R200 a chain's ``scan_in`` and ``scan_out`` are
+budgeted against the clock that its tree carries in that mode (40% of its
+period), which the SDC finds by walking from the port to the chain's first or
+last flop; in shift every port is timed against ``scan_clk``. A chain holds
+one sixteenth of the scan flops, about 2,600
 with the 42,000 flops of the first synthesis at 8 contexts, and one load
 then takes about 26 us at 100 MHz.
 

@@ -148,3 +148,64 @@ proc restore_tracks {saved} {
             -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
     }
 }
+
+# Repair passes on a routed database, shared by the repair and ECO stages.
+# The first pass keeps every routed net (incremental mode, 3): it routes
+# only nets that have no wires and finds the violations left by the route.
+# The passes after it are the router's own repair steps from its fourth
+# onward.  PREFIX_STEPS (20) caps the passes; with PREFIX_MINUTES set, no
+# pass is started that would end past that many minutes if it took as long
+# as the pass before it.  The caller saves the database whatever the count.
+proc repair_route_steps {drc_report prefix} {
+    set shape 8
+    set mark  32
+    set max_steps [expr {[info exists ::env(${prefix}_STEPS)] ? $::env(${prefix}_STEPS) : 20}]
+    set budget [expr {[info exists ::env(${prefix}_MINUTES)] ? 60.0 * $::env(${prefix}_MINUTES) : 0}]
+    set schedule {
+        {7  0  3   1  0    1 0.950 3 0}
+        {7  0  8   1  1    2 0.950 0 0}
+        {7 -1  8   1  1    2 0.950 0 0}
+        {7 -2  8   1  1    2 0.950 0 0}
+        {7 -3  8   1  1    2 0.950 0 0}
+        {7 -4  8   1  1    2 0.950 0 0}
+        {7 -5  8   1  1    2 0.950 0 0}
+        {7 -6  8   1  1    2 0.950 0 0}
+        {7  0  8   2  1    3 0.950 0 0}
+        {7 -1  8   2  1    3 0.950 0 0}
+        {7 -2  8   2  1    3 0.950 0 0}
+        {7 -3  8   2  1    3 0.950 0 0}
+        {7 -4  8   2  1    3 0.950 0 0}
+        {7 -5  8   2  1    4 0.950 0 0}
+        {7 -6  8   2  1    4 0.950 0 0}
+        {7  0  8   4  1    4 0.950 0 0}
+        {7 -1  8   4  1    4 0.950 0 0}
+        {7 -2  8   4  1   10 0.950 0 0}
+        {7 -3  8   4  1   10 0.950 0 0}
+        {7 -5  8   1  1   10 0.950 2 0}
+    }
+    detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+    set step 0
+    set started [clock seconds]
+    set last 0
+    set violations -1
+    foreach row $schedule {
+        set elapsed [expr {[clock seconds] - $started}]
+        if {$budget > 0 && $step > 0 && $elapsed + $last > $budget} {
+            puts "Repair stopped before step $step: $elapsed s spent, the last step took $last s, budget [expr {int($budget)}] s"
+            break
+        }
+        lassign $row size offset maze drc marker fixed decay mode guide
+        set t0 [clock seconds]
+        drt::step_dr $size $offset $maze [expr {$drc * $shape}] [expr {int($marker * $mark)}] \
+            [expr {$fixed * $shape}] $decay $mode $guide
+        set last [expr {[clock seconds] - $t0}]
+        set violations [drt::detailed_route_num_drvs]
+        puts "Step $step: $violations violations, $last s"
+        incr step
+        if {$violations == 0 || $step >= $max_steps} {
+            break
+        }
+    }
+    drt::step_end
+    return $violations
+}
