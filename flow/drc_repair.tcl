@@ -1,10 +1,15 @@
 # ============================================================================
 # drc_repair.tcl : further repair passes on the routed database
 # ============================================================================
+# GFR_REPAIR_FROM and GFR_REPAIR_TO name the stages read and written
+# (6_route and 6_1_repair; the ECO's routing reads 6_2_eco_edit and writes
+# 6_2_eco).
 
 source flow/setup.tcl
 source flow/settings.tcl
-load_stage 6_route
+set from [expr {[info exists ::env(GFR_REPAIR_FROM)] ? $::env(GFR_REPAIR_FROM) : "6_route"}]
+set to   [expr {[info exists ::env(GFR_REPAIR_TO)] ? $::env(GFR_REPAIR_TO) : "6_1_repair"}]
+load_stage $from
 set ::clock_tree_built 1
 read_stage_sdc
 set_propagated_clock [all_clocks]
@@ -14,12 +19,12 @@ set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set saved_tracks [remove_upper_tracks]
 
 # Repair passes (repair_route_steps in setup.tcl)
-repair_route_steps $flow_db/6_1_repair_drc.rpt GFR_REPAIR
+repair_route_steps $flow_db/${to}_drc.rpt GFR_REPAIR
 
 restore_tracks $saved_tracks
 
-save_stage 6_1_repair
-check_antennas -report_file $flow_db/6_1_repair_antennas.rpt
+save_stage $to
+check_antennas -report_file $flow_db/${to}_antennas.rpt
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }

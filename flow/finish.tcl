@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-load_stage 6_route
+load_stage 6_1_repair
 
 # Fillers and decaps of the three flavours, as the platform lists them
 set fill_cells {}

@@ -22,11 +22,11 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	WORK_HOME=$(ORFS_WORK) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-STAGE = cd $(GFR_ROOT) && \
+STAGE = cd $(GFR_ROOT) && $(STAGE_ENV) \
 	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
-.PHONY: synth floorplan pdn place cts grt route repair final gds picture picture-routed flow-check flow-ci
+.PHONY: synth floorplan pdn place cts grt route repair eco final gds picture picture-routed flow-check flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -49,6 +49,7 @@ cts:       $(FLOW_DB)/5_cts.odb
 grt:       $(FLOW_DB)/5_2_grt.odb
 route:     $(FLOW_DB)/6_route.odb
 repair:    $(FLOW_DB)/6_1_repair.odb
+eco:       $(FLOW_DB)/6_2_eco.odb
 final:     $(FLOW_DB)/final.odb
 gds:       $(FLOW_DB)/final.gds
 
@@ -74,11 +75,22 @@ $(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
 $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
 	$(STAGE) -log $(FLOW_DB)/6_route.log flow/droute.tcl
 
-# Further repair passes on the routed database, not yet part of the chain
+# Further repair passes on the routed database
 $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tcl
 	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
 
-$(FLOW_DB)/final.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/finish.tcl
+# Timing and electrical ECO on extracted parasitics, then its nets routed
+# by the repair passes in a process of their own.  Not yet in the chain:
+# the routing of its first result found 3.3 million violations (run
+# eco_first).
+$(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
+	$(STAGE) -log $(FLOW_DB)/6_2_eco_edit.log flow/eco.tcl
+
+$(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_REPAIR_FROM=6_2_eco_edit GFR_REPAIR_TO=6_2_eco
+$(FLOW_DB)/6_2_eco.odb: $(FLOW_DB)/6_2_eco_edit.odb $(GFR_ROOT)/flow/drc_repair.tcl
+	$(STAGE) -log $(FLOW_DB)/6_2_eco.log flow/drc_repair.tcl
+
+$(FLOW_DB)/final.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/finish.tcl
 	$(STAGE) -log $(FLOW_DB)/final.log flow/finish.tcl
 
 $(FLOW_DB)/final.gds: $(FLOW_DB)/final.odb $(GFR_ROOT)/flow/gds.sh

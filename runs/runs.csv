@@ -30,3 +30,7 @@ route_clip2_full,"155,572",detailed route (2-gcell clips; first pass at 70 perce
 route_full,"155,572","detailed route, fill, GDS (7-gcell clips, swap; stopped by its time budget after three steps)",,,,,700,"40,472",146,route_full.rst
 route_repair,"155,572",repair passes on the routed database (stopped at 40% of the first pass),,,,,668,,31,route_full.rst
 signoff_full,"155,572",full sign-off run of the layout of route_full (SIGNOFF FAIL),-148.9,"-1,500",-74.6,,229,"40,472",158,route_full.rst
+route_repair2,"155,572","repair passes on the route of route_full, fill, GDS (12 threads; stopped by its time budget after two passes)",,,,,142,"40,472",114,route_repair2.rst
+signoff_repair2,"155,572","sign-off checks on the layout of route_repair2 (14 checks by --only; crossings and drc mended after it)",-30.5,"-1,191",-74.6,,,"40,472",35,route_repair2.rst
+eco_trial,"155,572","ECO edits with clock leaf nets split (hold -79.5 ps after repair; stopped before routing)",,,-79.5,,,,10,eco_first.rst
+eco_first,"155,572","ECO edits on the route of route_repair2 (own extraction, before routing); its routing stopped at 30% of the first pass with 3,287,743 violations",5.0,0,5.0,,,,14,eco_first.rst

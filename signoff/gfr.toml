@@ -117,13 +117,6 @@ scheme = "synchroniser"
 from   = ["u_update.u_fifo.wr_gray", "u_update.u_fifo.rd_gray", "u_update.core_open"]
 reason = "The Gray-coded pointers of the event FIFO and the core-open level behind cp_ready each pass a two-flop gfr_sync into the other domain (specification, section 3.6)."
 
-# Scan chain tails
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.u_port.*", "u_update.u_fifo.*"]
-to     = ["scan_out"]
-reason = "Flops of the register port and the event FIFO end the reg_clk and cp_clk scan chains at scan_out[14] and scan_out[15]; which flop is last follows the placement order. The scan outputs are read only in shift, where every chain runs on scan_clk, and nothing samples them in R400 or R200 (specification, section 5.3)."
-
 # Register access held by the reg half
 [[crossing]]
 scheme = "qualified"

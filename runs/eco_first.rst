@@ -1,0 +1,66 @@
+==============================================================
+Runs eco_trial and eco_first: timing and electrical ECO, edits
+==============================================================
+
+Both runs started from the repaired route of ``route_repair2``
+(``6_1_repair.odb``) with ``flow/eco.tcl`` in R400, 12 threads.  The stage
+extracts the routed wires with the platform's OpenRCX rules, reads the
+result at SS and FF, and then edits the netlist.  On the same database its
+figures before any edit agree with those of the sign-off command on the
+same layout (run ``signoff_repair2``): worst setup -30.47 ps against
+-30.471, hold at FF -24.61 ps against -24.609, and 300 slew violations at
+SS in both.
+
+Edits
+-----
+
+``eco_trial`` was two attempts with earlier versions of the stage.  The
+first estimated the changed nets from the incremental global route and
+counted a port as unbuffered when a load was not a BUF cell: it put 1,325
+port buffers in (hold buffers and the output inverters taken for logic),
+and repair_design then stopped with RSZ-0074 on a net whose old guides no
+longer reached its pins.  The second estimated changed nets from the
+placement, as the stage now does, buffered the 50 ports, and split the 13
+clock leaf nets that had a sink over 70 ps at SS; hold then read -210.9 ps
+at SRAM inputs (u_record.u_bank1 wd_in[1]) and its repair stopped at
+-79.5 ps (RSZ-0064).  The split was taken out.  ``eco_first`` is the stage
+as committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - eco_first
+   * - Port buffers (ports that meet a cell other than a buffer or an
+       inverter)
+     - 50, the ports that the sign-off command names: cp_valid, 46
+       cp_data bits, cp_ready, s_axis_tvalid and scan_in[12]
+   * - repair_design
+     - 178 buffers in 135 nets, 30 resized
+   * - Setup repair (margin 5 ps)
+     - 212 endpoints, to +5.0 ps: 196 resized (138 of them by threshold
+       voltage), 3 buffers
+   * - Hold repair (margin 5 ps, HB1xp67 to HB4xp67 freed)
+     - 1,337 endpoints, to +5.0 ps with 169 hold buffers
+   * - After the edits (changed nets estimated from placement)
+     - setup +5.03 ps, hold +5.00 ps, 0 TNS, 18 slew violations (the four
+       select inputs of the u_clkctl clock muxes, which repair_design
+       leaves, and 14 pins within 26 ps of the limit)
+
+The legalizer then moved only the new and resized cells (1,793 cells, at
+most 12 um), and the wires of every net on them were removed (2,114 nets).
+The incremental global route gave them guides (1,925,030 guides against
+1,916,161), and ``6_2_eco_edit.odb`` was saved.
+
+Routing
+-------
+
+The first routing pass, in the router's incremental mode, found 3,287,743
+violations at 30% of the die, both when it ran in the edit session and
+when ``drc_repair.tcl`` ran it in a process of its own on the saved
+database (the same pass on the route of ``route_full`` gave 668 at that
+point).  Both runs were stopped there, so no database of the ECO was
+routed.  162 of the 3,938 unrouted nets of the edited database have no
+guide, as many as have no wire in the repaired route.  The cause is not
+yet found; the chain therefore still ends ``6_1_repair`` -> ``final``,
+and ``make eco`` stands outside it.

@@ -13,7 +13,7 @@ register port. The block is one flat level (`gfr`) in ASAP7 at 1.171875 GHz,
 with eight `fakeram_256x128` macros, in three modes: R400, R200 and scan
 shift.
 
-![Routed gfr, run route_full](runs/routed.png)
+![Routed gfr, run route_repair2](runs/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst) and the design review record in
@@ -32,23 +32,38 @@ has been run on that layout in R400, R200 and shift at SS, TT and FF. Its
 verdict is SIGNOFF FAIL, because crossings failed on a scan chain tail that
 its entry did not name (mended after the run); routing, drc, lvs, slack,
 clocks, electrical and rtl fail and are listed. Detailed routing was
-stopped by its time budget with 700 violations left, and the misses listed
-below stand in signoff/pending with their figures.
+stopped by its time budget with 700 violations left.
 
-Sign-off run of the layout (run `signoff_full`, the sign-off configuration
-of commit 0660055 on the final database of `route_full`):
+The repair stage then took the route to 142 violations of the router's own
+check (run `route_repair2`), and 14 of the sign-off checks were run on that
+layout (run `signoff_repair2`, `--only`): drc now finds nothing in its
+windows, LVS finds 17 shorts, and the scan port budgets of the constraints
+take the worst setup at SS from -148.9 ps to -30.5 ps. The misses listed
+below stand in signoff/pending with their figures. The full command has not
+been run on the repaired layout.
 
-| Check | Result in `signoff_full` |
-|---|---|
-| lock, design, bench, coverage, mutants, gatesim | pass |
-| size, equiv, structure, placement, macros, grid | pass |
-| power, ir, corners, parasitics, sdc, constrained, exceptions | pass |
-| crossings | fail: one scan chain tail unnamed by its entry; passes with the entry widened (`--only crossings`, after the run) |
-| rtl | listed miss (gfr:rtl) |
-| slack, electrical, clocks | listed misses (gfr:slack, gfr:electrical, gfr:clocks) |
-| drc, lvs | listed misses (gfr:drc, gfr:lvs) |
-| routing | listed miss (gfr:routing): 229 rule violations and 53 shorts on the routed wires |
-| antenna | not applicable: the kit has no antenna rules |
+Sign-off runs of the layout: `signoff_full` is the whole command (the
+sign-off configuration of commit 0660055 on the final database of
+`route_full`); `signoff_repair2` ran 14 checks by `--only` on the final
+database of `route_repair2`, with the constraints and configuration of
+commit f7872bb; crossings ran again after it with the scan tail entry
+removed from signoff/gfr.toml (runs/route_repair2.rst):
+
+| Check | `signoff_full` (route_full) | `signoff_repair2` (route_repair2) |
+|---|---|---|
+| lock, design, bench, coverage, mutants, gatesim, equiv | pass | not run (same netlist) |
+| size, structure, placement, macros, grid | pass | pass |
+| power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) |
+| sdc, constrained, exceptions | pass | not run (the placed database passes them in CI's `--early` run) |
+| crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | fail: that entry matched nothing once scan_out was timed against its own tree's clock; passes with the entry removed (`--only crossings`) |
+| rtl | listed miss (gfr:rtl) | not run |
+| slack | listed: setup -148.9 ps R400 SS | listed: setup -30.5 ps R400 SS; hold -24.6 ps FF, -74.6 ps SS in shift |
+| electrical | listed: 296 pins over the slew limit, 50 ports unbuffered | listed: 300 pins, 50 ports |
+| clocks | listed: 51 clock pins over 60 ps at TT | not run (same tree) |
+| drc | listed: 4 via spacing markers | the deck finds nothing in its 144 windows; the row is removed |
+| lvs | listed: 37 shorts | listed: 17 shorts |
+| routing | listed: 229 rule violations and 53 shorts | not run (158 minutes in `signoff_full`); the router counts 142 violations, 27 shorts |
+| antenna | not applicable: the kit has no antenna rules | not run |
 
 Closed:
 
@@ -70,12 +85,21 @@ Closed:
   repair, global and detailed routing, fill and the KLayout GDS (`flow/`),
   and `make signoff`, which rebuilds the block and runs the sign-off command
   and the own checks. Each stage has run on the full block (runs
-  `full_first` and `route_full`), but `make signoff` has not run as one
-  command from a clean checkout.
+  `full_first`, `route_full` and `route_repair2`), but `make signoff` has
+  not run as one command from a clean checkout.
 - Detailed route to a saved database (run `route_full`): the router's own
   7-gcell schedule with swap behind memory, stopped by its time budget
   after three steps with 700 violations of its own check left. Signals use
-  M2 to M7 only, M8 and M9 carry power only.
+  M2 to M7 only, M8 and M9 carry power only. The repair stage
+  (`flow/drc_repair.tcl`, now in the chain before fill) took it to 142
+  violations in two passes (run `route_repair2`, 107 minutes on 12
+  threads).
+- Scan port budgets: in R400 and R200 each chain's scan_in and scan_out are
+  timed against the clock of the tree that the chain links (the SDC walks
+  from the port to the chain's end flop), so the cp and reg chains are no
+  longer timed as core paths (-148.9 ps before, on scan_in[15]).
+- Sign-off drc on the repaired layout finds nothing in its 144 windows
+  (run `signoff_repair2`); the gfr:drc row is removed.
 - Hold after the tree (run `full_first`): with the platform's hold cells
   HB1xp67 to HB4xp67 allowed and the repair called again while it gains,
   hold at FF closes (+5.0 ps after repair, -4.7 ps after legalization),
@@ -94,22 +118,32 @@ Closed:
 
 Open:
 
-- Routing (gfr:routing, gfr:drc, gfr:lvs): the detailed route left 700
-  violations of its own check (57 shorts); the sign-off routing check finds
-  229 rule violations and 53 shorts on the routed wires. The sign-off deck
-  finds 4 via spacing markers in the 144 of 720 windows it ran on, and the
-  LVS trace finds 37 shorts, VDD and VSS to signal nets among them. The repair stage
-  (`make repair`) found 668 violations at 30% of its first pass and was
-  stopped at 40% to leave memory to the sign-off run; it has not finished.
-- Slack (gfr:slack): setup -148.9 ps in R400 at SS (152 endpoints, the
-  worst from scan_in[15]) and -24.6 ps at TT; R200 setup meets. Hold
-  -21.3 ps at SS in the rate modes, -24.7 ps at FF (258 endpoints), and
-  -74.6 ps at SS in shift. No repair has run on extracted parasitics.
-- Electrical (gfr:electrical): 296 pins over the 320 ps slew limit at SS
-  (31 at FF), worst at the clock muxes of u_clkctl, which the clock ports
-  reach unbuffered (490.5 ps); 50 input ports meet logic with no buffer.
+- Routing (gfr:routing, gfr:lvs): the repaired route has 142 violations of
+  the router's own check (27 shorts), and the LVS trace finds 17 shorts,
+  VDD and VSS to clock nets among them (run `signoff_repair2`). The
+  sign-off routing check has not run on it (229 rule violations and 53
+  shorts on the route of `route_full`).
+- Slack (gfr:slack): setup -30.5 ps in R400 at SS (142 endpoints); R400 at
+  TT and R200 meet. Hold -21.0 ps at SS, -19.1 ps at TT and -24.6 ps at FF
+  (262 endpoints) in the rate modes, and -74.6 ps at SS in shift, where the
+  cp tree's FIFO pointer meets its synchronizer on the core tree (run
+  `signoff_repair2`).
+- Electrical (gfr:electrical): 300 pins over the 320 ps slew limit at SS
+  (31 at FF), worst at the select inputs of the u_clkctl clock muxes
+  (490.4 ps from the scan_mode port, and the select inverters at the south
+  edge); 50 ports meet a cell other than a buffer or an inverter.
+- The ECO stage (`flow/eco.tcl`, `make eco`, outside the chain): on its own
+  extraction of the repaired route it buffers those 50 ports, repairs all
+  but 18 slew pins, and reaches +5.0 ps setup and hold in R400 with 196
+  resized cells and 169 hold buffers (run `eco_first`). Routing its 3,938
+  cleared and new nets, the router's first pass found 3,287,743 violations
+  at 30% of the die, in the edit session and in a process of its own; the
+  cause is not found, and no ECO database has been routed. Shift hold is
+  not part of it.
 - Clocks (gfr:clocks): 51 clock pins over the 60 ps clock slew at TT, worst
-  115.0 ps.
+  115.0 ps (run `signoff_full`, same tree). Splitting the leaf nets in the
+  ECO moved SRAM clock pins late and took hold to -210 ps (run
+  `eco_trial`).
 - rtl (gfr:rtl): 3,758 of 40,225 registers' next states differ from the
   RTL in the proof. Synthesis reshapes the reassembler's arrays (pc_start,
   pc_hdr, ctx_sum, the replay entry fields) into wide rows inside `synth`,
@@ -144,7 +178,12 @@ Open:
   `scripts/signoff_checks` on the layout (floorplan and scan, SLVT, clock
   tree, scan shift with its broken copies) were run on their own after the
   floorplan check and the scan simulation had been mended for the routed
-  database (runs/route_full.rst).
+  database (runs/route_full.rst); on the layout of `route_repair2` the
+  floorplan and scan check, the SLVT share and the scan shift simulation
+  with its broken copies ran again and pass, and the clock-tree check did
+  not run (runs/route_repair2.rst). By the stage times of runs `full_first`,
+  `route_full` and `route_repair2`, the chain to the GDS takes more than
+  six hours here and the full sign-off run took 158 minutes.
 
 ## Targets and results
 
@@ -167,15 +206,16 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it) | full_first_cts |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used | full_first_grt |
-| Detailed route | no violation | 700 violations of the router's check (57 shorts); 4 deck markers, 37 LVS shorts | route_full, signoff_full |
-| Setup slack on the layout | 0 | -148.9 ps R400 SS (152 endpoints), R200 met | signoff_full |
-| Hold slack on the layout | 0 | -21.3 ps SS and -24.7 ps FF in R400 and R200, -74.6 ps SS in shift | signoff_full |
-| SLVT share | 32% of instances | 10.79% of 186,062 cells (final database, fill excluded) | route_full, scripts/check_slvt |
+| Detailed route | no violation | 142 violations of the router's check (27 shorts); no deck marker in 144 windows, 17 LVS shorts | route_repair2, signoff_repair2 |
+| Setup slack on the layout | 0 | -30.5 ps R400 SS (142 endpoints), R400 TT and R200 met | signoff_repair2 |
+| Hold slack on the layout | 0 | -21.0 ps SS and -24.6 ps FF in R400 and R200, -74.6 ps SS in shift | signoff_repair2 |
+| Setup and hold after the ECO edits | 0 | +5.0 ps and +5.0 ps in R400 on the flow's extraction, before the ECO's nets were routed | eco_first |
+| SLVT share | 32% of instances | 10.79% of 186,062 cells (final database, fill excluded) | route_repair2, scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes | full_first_place, signoff size |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst); the earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are the ECO stage as committed with them (runs/eco_first.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
@@ -233,7 +273,7 @@ the four-state reset simulation. It fails on any check that fails and is
 not listed in signoff/pending.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make grt`, `make route`, `make final`, `make gds` (one
+`make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` (one
 database each under `build/flow/gfr/`), `make picture` and
 `make picture-routed` (layout pictures), `make model` (Murphi models,
 outside CI), `make check-slvt`, `make check-clock`. `make route` takes
@@ -241,6 +281,9 @@ outside CI), `make check-slvt`, `make check-clock`. `make route` takes
 size in gcells, 7), `GFR_DRT_MINUTES` (no step is started that would end
 past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); global-route
 hold repair runs only with `GFR_GRT_HOLD=1`. `make repair` runs further
-repair passes on the routed database into `6_1_repair.odb`; it is not part of
-the chain to the GDS and has not finished once. `SIGNOFF_ARGS=--record make
+repair passes on the routed database into `6_1_repair.odb`, which the fill
+stage reads; `GFR_REPAIR_STEPS` (20) and `GFR_REPAIR_MINUTES` (none) bound
+it. `make eco` runs the timing and electrical ECO into `6_2_eco_edit.odb`
+and routes its nets into `6_2_eco.odb`; it is outside the chain, since its
+routing has not completed (runs/eco_first.rst). `SIGNOFF_ARGS=--record make
 signoff` renews runs/signoff.csv.
