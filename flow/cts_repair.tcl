@@ -26,23 +26,10 @@ if {!$quick} {
     # HB4xp67.  With BUFx2 alone the repair stopped at -81 ps (RSZ-0064)
     # after 17,548 buffers; a repair with them then closed it (run
     # hold_cells).
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-
     # One call stops with RSZ-0064 once a pass leaves misses (-40 ps after
     # 17,238 buffers); a second call went on from there and closed.  Up to
-    # three calls, while each gains.
-    set hold_worst [worst_slack -min]
-    for {set round 1} {$round <= 3 && $hold_worst < 0} {incr round} {
-        if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
-            puts "Hold repair stopped: $message"
-        }
-        set previous $hold_worst
-        set hold_worst [worst_slack -min]
-        puts [format "Hold repair round %d: worst hold slack %.1f ps" $round $hold_worst]
-        if {$hold_worst <= $previous} {
-            break
-        }
-    }
+    # three calls, while each gains (repair_hold_rounds in setup.tcl).
+    repair_hold_rounds 20 0
 }
 detailed_placement
 optimize_mirroring

@@ -123,19 +123,7 @@ repair_design
 # Setup, then hold
 # ============================================================================
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 500
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-set hold_worst [worst_slack -min]
-for {set round 1} {$round <= 3 && $hold_worst < 5.0} {incr round} {
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
-        puts "Hold repair stopped: $message"
-    }
-    set previous $hold_worst
-    set hold_worst [worst_slack -min]
-    puts [format "Hold repair round %d: worst hold slack %.1f ps" $round $hold_worst]
-    if {$hold_worst <= $previous} {
-        break
-    }
-}
+repair_hold_rounds 2 5.0
 report_state "after the edits, routed parasitics where wires stand"
 
 # ============================================================================

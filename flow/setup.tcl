@@ -149,6 +149,26 @@ proc restore_tracks {saved} {
     }
 }
 
+# Hold repair with the platform's hold cells HB1xp67 to HB4xp67, which its
+# dont-use list (*xp*) bars, and a 5 ps margin: up to three calls while the
+# worst hold slack is below the given value (ps) and each call gains.  A
+# call that stops (RSZ-0064) leaves its figures to the reports.
+proc repair_hold_rounds {max_buffer_percent below} {
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+    set hold_worst [worst_slack -min]
+    for {set round 1} {$round <= 3 && $hold_worst < $below} {incr round} {
+        if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $max_buffer_percent} message]} {
+            puts "Hold repair stopped: $message"
+        }
+        set previous $hold_worst
+        set hold_worst [worst_slack -min]
+        puts [format "Hold repair round %d: worst hold slack %.1f ps" $round $hold_worst]
+        if {$hold_worst <= $previous} {
+            break
+        }
+    }
+}
+
 # Repair passes on a routed database, shared by the repair and ECO stages.
 # The first pass keeps every routed net (incremental mode, 3): it routes
 # only nets that have no wires and finds the violations left by the route.
