@@ -9,9 +9,12 @@
 # inputs (run eco_trial).  Unchanged cells stay where they are;
 # every net on a new, moved or resized cell loses its wires and the global
 # route gives it new guides (6_2_eco_edit).  The repair stage then routes
-# those nets in a process of its own (drc_repair.tcl into 6_2_eco): routed
-# in the same session as the edits, the first repair pass found 3.3 million
-# violations at 30% of the die (run eco_trial).  R200 runs on the same trees, so its hold paths are those
+# those nets (drc_repair.tcl into 6_2_eco).  In run eco_first the
+# extraction ran in this session, and the saved database carried wires that
+# extract_parasitics had changed: the first repair pass found 3.3 million
+# violations at 30% of the die.  The extraction now runs in a process of its
+# own; with it the edits ran in run eco_second, whose nets are not yet
+# routed.  R200 runs on the same trees, so its hold paths are those
 # of R400; shift is not repaired here.
 
 source flow/setup.tcl
@@ -25,12 +28,15 @@ set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Extracted parasitics of the routed nets, one rule set for both corners
-define_process_corner -ext_model_index 0 X
+# Extracted parasitics of the routed nets, one rule set for both corners.
+# The extraction runs in a process of its own (extract.tcl), since a
+# database written after extract_parasitics carried changed wires.
 proc read_extracted {name} {
-    global flow_db platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_db/$name.spef
+    global flow_db
+    set threads [expr {[info exists ::env(GFR_EXTRACT_THREADS)] ? $::env(GFR_EXTRACT_THREADS) : 8}]
+    exec env GFR_EXTRACT_FROM=$name GFR_EXTRACT_SPEF=$flow_db/$name.spef \
+        openroad -exit -no_init -threads $threads -no_splash flow/extract.tcl \
+        >& $flow_db/${name}_extract.log
     foreach corner {SS FF} {
         read_spef -corner $corner $flow_db/$name.spef
     }

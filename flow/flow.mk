@@ -80,9 +80,10 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
 
 # Timing and electrical ECO on extracted parasitics, then its nets routed
-# by the repair passes in a process of their own.  Not yet in the chain:
-# the routing of its first result found 3.3 million violations (run
-# eco_first).
+# by the repair passes.  Not yet in the chain: the routing of its first
+# result found 3.3 million violations, from wires that the extraction in the
+# edit session had changed (run eco_first); the extraction now runs in a
+# process of its own, and no ECO has been routed since.
 $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_edit.log flow/eco.tcl
 

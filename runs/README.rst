@@ -32,7 +32,7 @@ Records:
 * ``full_first.rst``: the committed flow to detailed route, hold with the hold cells, and the router's memory
 * ``route_full.rst``: detailed route with swap, fill, GDS and the full sign-off run of the layout
 * ``route_repair2.rst``: repair passes on the route, fill, GDS and 14 sign-off checks of that layout
-* ``eco_first.rst``: the timing and electrical ECO on extracted parasitics, and its routing
+* ``eco_first.rst``: the timing and electrical ECO on extracted parasitics, its routing, and why that failed
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``

@@ -1,6 +1,6 @@
-==============================================================
-Runs eco_trial and eco_first: timing and electrical ECO, edits
-==============================================================
+================================================================
+Runs eco_trial, eco_first, eco_second: timing and electrical ECO
+================================================================
 
 Both runs started from the repaired route of ``route_repair2``
 (``6_1_repair.odb``) with ``flow/eco.tcl`` in R400, 12 threads.  The stage
@@ -61,6 +61,28 @@ when ``drc_repair.tcl`` ran it in a process of its own on the saved
 database (the same pass on the route of ``route_full`` gave 668 at that
 point).  Both runs were stopped there, so no database of the ECO was
 routed.  162 of the 3,938 unrouted nets of the edited database have no
-guide, as many as have no wire in the repaired route.  The cause is not
-yet found; the chain therefore still ends ``6_1_repair`` -> ``final``,
-and ``make eco`` stands outside it.
+guide, as many as have no wire in the repaired route.
+
+Cause
+-----
+
+``flow/drc_window.tcl`` (the router's ``drt::check_drc``) over one window
+(``GFR_DRC_BOX="60000 0 90000 231390"``, x from 60 to 90 um, the whole height)
+found 633 rule markers on the repaired route and more than 73,938 on the
+edited database (the report stops at 10,000 a rule), most of them shorts
+along long M3 and M4 runs of nets that the ECO never touched.  The same
+window of the repaired route read, extracted with ``extract_parasitics``
+and written again, with no edit at all, gave 75,116: the database written
+in a session that ran the extraction carries changed wires.  The stage
+therefore extracts in a process of its own (``flow/extract.tcl``, which
+writes the SPEF and never the database), and the edit session only reads
+that SPEF (run ``eco_second``).
+
+Run eco_second repeated the edits with the committed stage (extraction in
+its own process, 83 seconds for the SPEF) on 12 threads.  The edits came
+out the same: 50 port buffers, 178 repair_design buffers, 196 resized
+cells and 3 buffers for setup, 169 hold buffers, setup +5.03 ps and hold
++5.00 ps, 18 slew pins, 1,793 cells changed and 2,114 nets cleared.  The
+same window of its ``6_2_eco_edit.odb`` holds 594 rule markers (633 on the
+repaired route, whose cleared nets still had their wires).  Its nets have
+not been routed yet.

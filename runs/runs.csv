@@ -33,4 +33,5 @@ signoff_full,"155,572",full sign-off run of the layout of route_full (SIGNOFF FA
 route_repair2,"155,572","repair passes on the route of route_full, fill, GDS (12 threads; stopped by its time budget after two passes)",,,,,142,"40,472",114,route_repair2.rst
 signoff_repair2,"155,572","sign-off checks on the layout of route_repair2 (14 checks by --only; crossings and drc mended after it)",-30.5,"-1,191",-74.6,,,"40,472",35,route_repair2.rst
 eco_trial,"155,572","ECO edits with clock leaf nets split (hold -79.5 ps after repair; stopped before routing)",,,-79.5,,,,10,eco_first.rst
-eco_first,"155,572","ECO edits on the route of route_repair2 (own extraction, before routing); its routing stopped at 30% of the first pass with 3,287,743 violations",5.0,0,5.0,,,,14,eco_first.rst
+eco_first,"155,572","ECO edits on the route of route_repair2 (own extraction, before routing); its routing stopped at 30% of the first pass with 3,287,743 violations, from wires changed by the extraction in the edit session",5.0,0,5.0,,,,14,eco_first.rst
+eco_second,"155,572","ECO edits as committed, extraction in its own process (before routing; a 30 um window of the edited database holds 594 rule markers, against 633 on the repaired route)",5.0,0,5.0,,,,15,eco_first.rst

@@ -137,9 +137,13 @@ Open:
   but 18 slew pins, and reaches +5.0 ps setup and hold in R400 with 196
   resized cells and 169 hold buffers (run `eco_first`). Routing its 3,938
   cleared and new nets, the router's first pass found 3,287,743 violations
-  at 30% of the die, in the edit session and in a process of its own; the
-  cause is not found, and no ECO database has been routed. Shift hold is
-  not part of it.
+  at 30% of the die. The cause: a database written in a session that ran
+  `extract_parasitics` carries changed wires (the repaired route, only
+  extracted and written again, shows 75,116 rule markers in a window that
+  has 633). The extraction now runs in a process of its own
+  (`flow/extract.tcl`); with it the same edits leave the window at 594
+  markers (run `eco_second`), but no ECO database has been routed yet. Shift hold is
+  not part of the ECO.
 - Clocks (gfr:clocks): 51 clock pins over the 60 ps clock slew at TT, worst
   115.0 ps (run `signoff_full`, same tree). Splitting the leaf nets in the
   ECO moved SRAM clock pins late and took hold to -210 ps (run
@@ -215,7 +219,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes | full_first_place, signoff size |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are the ECO stage as committed with them (runs/eco_first.rst). The earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage as committed (runs/eco_first.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
