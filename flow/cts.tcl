@@ -118,19 +118,172 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 puts "Clock trees on [llength $tree_nets] nets"
 
+# The builder moves the driver of each net it builds.  It took split stage
+# gates up to 36 um away from their flops, whose branches then came 50 ps
+# late, and the scan muxes away from the clock pins: the gates are fixed
+# while it runs (the switch cells are fixed from placement on).
+set held_gates {}
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]] && [$gate getPlacementStatus] eq "PLACED"} {
+        $gate setPlacementStatus FIRM
+        lappend held_gates $gate
+    }
+}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
     -clk_nets $tree_nets
+foreach gate $held_gates {
+    $gate setPlacementStatus PLACED
+}
 
-# Port budgets move to the built tree's mean arrival
+# Port budgets move to the built tree's mean arrival.  The tree clocks are
+# deleted first: the constraints find each scan port's clock on its chain's
+# flop, and would otherwise meet the tree clock there.
+delete_clock [get_clocks {core_clk cp_clk_t reg_clk_t}]
 set ::clock_tree_built 1
 read_stage_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Long wires of the trees are buffered before the arrivals are balanced:
+# the cp tree's flops read 373 ps before this and 259 ps after it.
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# The builder puts the SRAMs on the tree of the stage gates, four levels
+# deep, where they were clocked 68 ps ahead of the flops' mean at SS
+# (run clock_probe).  Buffers ahead of each SRAM's clock pin bring it to
+# that mean, within one buffer.
+proc core_arrival {pin} {
+    global core_clock
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set late ""
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+        lassign $key clock corner
+        if {$clock eq $core_clock && $corner eq "SS"} {
+            set late [expr {$time * 1e12}]
+        }
+    }
+    if {$late eq ""} {
+        error "$pin has no arrival of $core_clock at SS"
+    }
+    return $late
+}
+# Mean late arrival of a clock's active edge at the flops, at SS
+proc flop_mean {clock} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+            lassign $key name corner
+            if {$name eq $clock && $corner eq "SS"} {
+                set sum [expr {$sum + $time * 1e12}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no flop has an arrival of $clock at SS"
+    }
+    return [expr {$sum / $count}]
+}
+set core_clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
+set flop_mean [flop_mean $core_clock]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set delay_cells 0
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+# One buffer for each SRAM still early, then one timing update, per round
+for {set round 0} {$round < 8} {incr round} {
+    sta::worst_slack_cmd max
+    set early {}
+    foreach inst $srams {
+        if {[core_arrival [$inst getName]/clk] < $flop_mean - 6.0} {
+            lappend early $inst
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    foreach inst $early {
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/clk] \
+            -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_clk_delay_$delay_cells
+        incr delay_cells
+    }
+    estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+foreach inst $srams {
+    puts [format "%s/clk: %.1f ps against the flops' mean of %.1f ps at SS" \
+        [$inst getName] [core_arrival [$inst getName]/clk] $flop_mean]
+}
+puts "SRAM clock delay buffers: $delay_cells"
+
+# ============================================================================
+# cp and reg tree roots
+# ============================================================================
+# In shift all three trees carry scan_clk, and the cp and reg trees, a few
+# hundred flops each, reached their flops about 165 and 210 ps before the
+# core tree: hold in shift then missed by 75 ps from the cp tree's FIFO
+# pointers into their synchronizers on the core tree (run signoff_repair2).
+# Buffers after each of their scan muxes bring their flops' mean to the
+# core tree's, within one buffer.
+proc delay_tree_root {mux first count} {
+    global block dbu
+    set mux_inst [$block findInst u_clkctl.$mux.u_ao]
+    lassign [[$mux_inst findITerm Y] getAvgXY] found x y
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set root_net [[$mux_inst findITerm Y] getNet]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$root_net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
+            -buffer_name ${mux}_delay_$index
+    }
+    estimate_parasitics -placement
+}
+foreach {mux clock} {u_cp_mux cp_clk u_reg_mux reg_clk} {
+    set before [flop_mean $clock]
+    set mean $before
+    set added 0
+    set step 0.0
+    for {set round 0} {$round < 8 && $added < 24 && $mean < $flop_mean - 10.0} {incr round} {
+        # The first buffer can also speed the mux's own wire, so the count
+        # follows the delay that the last batch gave, one while unknown
+        set count [expr {$step > 1.0 ? max(1, min(24 - $added, int(floor(($flop_mean - $mean) / $step)))) : 1}]
+        if {$count <= 0} {
+            break
+        }
+        delay_tree_root $mux $added $count
+        incr added $count
+        set previous $mean
+        set mean [flop_mean $clock]
+        set step [expr {($mean - $previous) / $count}]
+    }
+    puts [format "%s tree: %d buffers, flops' mean %.1f ps (%.1f before) against the core tree's %.1f ps at SS" \
+        $clock $added $mean $before $flop_mean]
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -9,6 +9,7 @@ FLOW_DB     ?= $(FLOW_BUILD)/gfr
 NETLIST     := $(FLOW_BUILD)/gfr/1_synth.v
 GFR_QUICK   ?= 0
 GFR_SETUP_REPAIR ?= 1
+GFR_REPAIR_STEPS ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 8
 OPENROAD    ?= openroad
@@ -23,7 +24,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 STAGE = cd $(GFR_ROOT) && $(STAGE_ENV) \
-	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) FLOW_HOME=$(FLOW_HOME) \
+	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) GFR_REPAIR_STEPS=$(GFR_REPAIR_STEPS) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
 .PHONY: synth floorplan pdn place cts grt route repair eco final gds picture picture-routed flow-check flow-ci
@@ -79,11 +80,10 @@ $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
 $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tcl
 	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
 
-# Timing and electrical ECO on extracted parasitics, then its nets routed
-# by the repair passes.  Not yet in the chain: the routing of its first
-# result found 3.3 million violations, from wires that the extraction in the
-# edit session had changed (run eco_first); the extraction now runs in a
-# process of its own, and no ECO has been routed since.
+# Timing and electrical ECO on extracted parasitics (the extraction runs in
+# a process of its own, flow/extract.tcl), then its nets routed by the
+# repair passes.  Outside the chain: its routing left 5,164 violations
+# after two passes, against 142 on the repaired route (run eco_route).
 $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_edit.log flow/eco.tcl
 

@@ -21,6 +21,73 @@ set_placement_padding -global -left 1 -right 1
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 # ============================================================================
+# Rate switch and scan muxes beside the clock pins
+# ============================================================================
+# Plan 5.2 and 9.6: the legs' clock gates, the OR and the three scan muxes
+# stand at the south end of the central gap, next to the clock pins.  Left
+# to the placer, the legs' gates and the OR sat beside their enable flops
+# 166 um north, and the path from the pins to the tree root took 221 ps at
+# SS (108 ps with the cells here, run clock_probe).  They are put on the two
+# lowest rows under the pins, legalized and fixed, since the tree builder
+# also moves the driver of a tree it builds.  The legs' flops are moved
+# beside them.
+set switch_cells {
+    u_clkctl.u_leg_a.u_gate.u_icg u_clkctl.u_leg_b.u_gate.u_icg u_clkctl.u_switch_or.u_or
+    u_clkctl.u_core_mux.u_inv u_clkctl.u_core_mux.u_ao u_clkctl.u_cp_mux.u_inv
+    u_clkctl.u_cp_mux.u_ao u_clkctl.u_reg_mux.u_inv u_clkctl.u_reg_mux.u_ao
+}
+set pin_xs {}
+foreach port {pll_a_clk pll_b_clk cp_clk reg_clk scan_clk scan_mode} {
+    set box [[$block findBTerm $port] getBBox]
+    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pin_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set pin_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $pin_x - 10000 && [$box xMax] >= $pin_x + 10000} {
+        lappend pin_rows [list [$box yMin] $row]
+    }
+}
+set pin_rows [lsort -integer -index 0 $pin_rows]
+if {[llength $pin_rows] < 4} {
+    error "no rows under the clock pins"
+}
+set per_row [expr {int(ceil([llength $switch_cells] / 2.0))}]
+foreach index {0 1} {
+    lassign [lindex $pin_rows $index] y row
+    set site   [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set members [lrange $switch_cells [expr {$index * $per_row}] [expr {($index + 1) * $per_row - 1}]]
+    set width 0
+    foreach name $members {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no cell $name in the netlist"
+        }
+        incr width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+    }
+    set x [expr {$origin + (($pin_x - $width / 2 - $origin) / $site) * $site + $site}]
+    foreach name $members {
+        set inst [$block findInst $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        incr x [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+    }
+}
+set switch_insts [lmap name $switch_cells {$block findInst $name}]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clkctl\.u_leg_[ab]\.} [$inst getName]] && $inst ni $switch_insts} {
+        $inst setLocation $pin_x [lindex $pin_rows 3 0]
+    }
+}
+# Legalized among the tap cells, then fixed
+detailed_placement
+foreach inst $switch_insts {
+    $inst setPlacementStatus FIRM
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 # Each scan flop belongs to the tree that clocks it, found by walking its
@@ -155,6 +222,16 @@ dict for {root flops} $trees {
 # Repair at SS and FF
 # ============================================================================
 read_stage_sdc
+
+# Every switching port meets a buffer of its own next to its pin: sign-off's
+# electrical check wants a port to meet only buffers or inverters (50 ports
+# met logic or a flop directly in run signoff_repair2).  buffer_ports leaves
+# out the PLL, cp and reg clock ports and scan_mode and scan_en, which the
+# constraints hold; scan_clk, a clock only in shift, is held apart by hand.
+set_dont_touch [get_nets scan_clk]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+unset_dont_touch [get_nets scan_clk]
+
 # Setup repair can be left out (GFR_SETUP_REPAIR=0): on 156,000 cells
 # and 6,349 failing endpoints its first pass had not ended after 9 minutes.
 set setup_repair [expr {![info exists ::env(GFR_SETUP_REPAIR)] || $::env(GFR_SETUP_REPAIR)}]

@@ -6,6 +6,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Arrays become flops here, one row for each element, so that each flop keeps
+# its element's name.  Inside synth, memory_share and opt_mem_widen packed
+# neighbouring elements into wide rows (pc_hdr from 64 x 7 to 8 x 56 bits),
+# whose flops the sign-off rtl check could not pair with the RTL's, and
+# memory_map added unnamed copies of read-address registers.
+memory -nowiden -nordff
+
 # Generic synthesis
 synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS)
 chformal -remove

@@ -86,3 +86,49 @@ cells and 3 buffers for setup, 169 hold buffers, setup +5.03 ps and hold
 same window of its ``6_2_eco_edit.odb`` holds 594 rule markers (633 on the
 repaired route, whose cleared nets still had their wires).  Its nets have
 not been routed yet.
+
+Routing of eco_second (run eco_route)
+-------------------------------------
+
+Run eco_route routed the edited database of ``eco_second`` with
+``flow/drc_repair.tcl`` (``GFR_REPAIR_FROM=6_2_eco_edit``,
+``GFR_REPAIR_TO=6_2_eco``, ``GFR_REPAIR_STEPS=2``) on 12 threads, alone on
+the machine at first; later in the run, clock-tree trials of 2 to 3
+threads ran beside it.  The router's memory peaked at 46.8 GB by its own
+count.  Both passes ran, every net was routed, and the antenna check found
+no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Mode
+     - Minutes
+     - Violations after it
+   * - 0
+     - incremental (routes the 2,114 cleared nets and the new cells' nets)
+     - 53.4
+     - 11,958
+   * - 1
+     - repair (DRC), offset 0
+     - 65.4
+     - 5,164
+
+The violations left, by the router's own check::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    166      0    128      0     72      0     52      0
+   EOL                  0     25      0     19      0     37      0      6      0      4      0      0
+   Metal Spacing        3     71      0     76      0     47      0     18      0     25      0      0
+   Recheck              1    427      0    297      0     79      0      5      0      5      0      0
+   Short                0    905     42    529      2    647      2    224      3    368      0     54
+   eolKeepOut           0    147      0    149      0    369      0     63      0     96      0      0
+
+That is 5,164 against 142 on the repaired route, 2,776 of them shorts.
+The new and moved cells (1,793) stand under wires of nets that the ECO
+did not touch, and the incremental pass routes the cleared nets around
+wires it keeps, so both passes work on a route that was full where the
+cells went in.  The ECO therefore stays outside the chain: fill reads
+the repaired route (``6_1_repair``), and the port buffers that the ECO
+brought are put in at placement for the next pass of the block.

@@ -35,3 +35,4 @@ signoff_repair2,"155,572","sign-off checks on the layout of route_repair2 (14 ch
 eco_trial,"155,572","ECO edits with clock leaf nets split (hold -79.5 ps after repair; stopped before routing)",,,-79.5,,,,10,eco_first.rst
 eco_first,"155,572","ECO edits on the route of route_repair2 (own extraction, before routing); its routing stopped at 30% of the first pass with 3,287,743 violations, from wires changed by the extraction in the edit session",5.0,0,5.0,,,,14,eco_first.rst
 eco_second,"155,572","ECO edits as committed, extraction in its own process (before routing; a 30 um window of the edited database holds 594 rule markers, against 633 on the repaired route)",5.0,0,5.0,,,,15,eco_first.rst
+eco_route,"155,572","routing of the ECO edits of eco_second (two repair passes, 12 threads; 2,776 shorts; not in the chain)",,,,,"5,164",,119,eco_first.rst
