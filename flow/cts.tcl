@@ -205,8 +205,142 @@ proc flop_mean {clock} {
     return [expr {$sum / $count}]
 }
 set core_clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
-set flop_mean [flop_mean $core_clock]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ============================================================================
+# Stage gate branches
+# ============================================================================
+# The builder balances the gated branches against each other only coarsely:
+# the flops of the earliest gates were clocked 110 ps before the latest
+# ones at SS (run clock_probe).  Each gate whose flops come early gets
+# buffers ahead of its clock pin, enough to bring its earliest flop to
+# within 72 ps of the latest flop of the tree, as long as its own latest
+# flop stays 2 ps inside that.  The count rounds up from 70% of a buffer.
+proc gate_sinks {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+proc flop_arrival {pin} {
+    global core_clock
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set late ""
+    if {$edge ne ""} {
+        dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+            lassign $key clock corner
+            if {$clock eq $core_clock && $corner eq "SS"} {
+                set late [expr {$time * 1e12}]
+            }
+        }
+    }
+    return $late
+}
+set gates {}
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]] && ![string match u_clkctl.* [$gate getName]]} {
+        lappend gates [list $gate [gate_sinks $gate]]
+    }
+}
+set gate_step 12.0
+set gate_buffers 0
+for {set round 0} {$round < 5} {incr round} {
+    sta::worst_slack_cmd max
+    set latest 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set late [flop_arrival [get_full_name $pin]]
+        if {$late ne ""} {
+            set latest [expr {max($latest, $late)}]
+        }
+    }
+    set floor [expr {$latest - 72.0}]
+    set added_ps 0.0
+    set added 0
+    set plan {}
+    foreach entry $gates {
+        lassign $entry gate sinks
+        set arrivals {}
+        foreach pin $sinks {
+            set late [flop_arrival $pin]
+            if {$late ne ""} {
+                lappend arrivals $late
+            }
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late  [tcl::mathfunc::max {*}$arrivals]
+        set want [expr {min($floor - $early, $latest - 2.0 - $late)}]
+        set count [expr {min(4, int(floor($want / $gate_step + 0.3)))}]
+        if {$count > 0} {
+            lappend plan [list $gate $count $early]
+        }
+    }
+    if {![llength $plan]} {
+        break
+    }
+    foreach item $plan {
+        lassign $item gate count early
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+                -buffer_name gate_clk_delay_$gate_buffers
+            incr gate_buffers
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    # The delay of one buffer, from what this round's buffers gave
+    set gained 0.0
+    set count_all 0
+    foreach item $plan {
+        lassign $item gate count early
+        foreach entry $gates {
+            if {[lindex $entry 0] eq $gate} {
+                set arrivals {}
+                foreach pin [lindex $entry 1] {
+                    set late [flop_arrival $pin]
+                    if {$late ne ""} {
+                        lappend arrivals $late
+                    }
+                }
+                set gained [expr {$gained + [tcl::mathfunc::min {*}$arrivals] - $early}]
+                incr count_all $count
+                break
+            }
+        }
+    }
+    if {$count_all > 0 && $gained > 0} {
+        set gate_step [expr {$gained / $count_all}]
+    }
+    puts [format "Gate round %d: %d gates, %d buffers, %.1f ps a buffer, latest flop %.1f ps" \
+        $round [llength $plan] $count_all $gate_step $latest]
+}
+puts "Stage gate delay buffers: $gate_buffers"
+set flop_mean [flop_mean $core_clock]
 set delay_cells 0
 set srams {}
 foreach inst [$block getInsts] {
@@ -268,10 +402,12 @@ foreach {mux clock} {u_cp_mux cp_clk u_reg_mux reg_clk} {
     set mean $before
     set added 0
     set step 0.0
-    for {set round 0} {$round < 8 && $added < 24 && $mean < $flop_mean - 10.0} {incr round} {
-        # The first buffer can also speed the mux's own wire, so the count
-        # follows the delay that the last batch gave, one while unknown
-        set count [expr {$step > 1.0 ? max(1, min(24 - $added, int(floor(($flop_mean - $mean) / $step)))) : 1}]
+    for {set round 0} {$round < 10 && $added < 24 && $mean < $flop_mean - 10.0} {incr round} {
+        # The first buffer also speeds the mux's own wire, so its delay
+        # understates the rest: each batch covers at most 80% of the gap by
+        # the last batch's delay, and six buffers (15 went in for a 160 ps
+        # gap without the cap, and overshot by 146 ps in run clock_probe)
+        set count [expr {$step > 1.0 ? max(1, min(6, 24 - $added, int(floor(0.8 * ($flop_mean - $mean) / $step)))) : 1}]
         if {$count <= 0} {
             break
         }
