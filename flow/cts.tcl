@@ -207,6 +207,16 @@ proc flop_mean {clock} {
 set core_clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# One clock buffer ahead of a clock pin, 1 um west of it
+proc delay_clock_pin {iterm name} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL \
+        -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name
+}
+
 # ============================================================================
 # Stage gate branches
 # ============================================================================
@@ -303,11 +313,8 @@ for {set round 0} {$round < 5} {incr round} {
     }
     foreach item $plan {
         lassign $item gate count early
-        lassign [[$gate findITerm CLK] getAvgXY] found x y
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$gate getName]/CLK] \
-                -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
-                -buffer_name gate_clk_delay_$gate_buffers
+            delay_clock_pin [$gate findITerm CLK] gate_clk_delay_$gate_buffers
             incr gate_buffers
         }
     }
@@ -361,10 +368,7 @@ for {set round 0} {$round < 8} {incr round} {
         break
     }
     foreach inst $early {
-        lassign [[$inst findITerm clk] getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/clk] \
-            -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
-            -buffer_name sram_clk_delay_$delay_cells
+        delay_clock_pin [$inst findITerm clk] sram_clk_delay_$delay_cells
         incr delay_cells
     }
     estimate_parasitics -placement
