@@ -79,15 +79,15 @@ specification unless the interface specification is named.
 |      |          |                                    | 24-beat output queue           |                                |                |
 |      |          |                                    | (specification 3.4 and 7.2).   |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
-| DR-6 | serious  | The switch and scan mux had 70 ps, | SLVT switch and scan mux at    | The CTS trial before RTL       | Not run.       |
-|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    |                |
-|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF |                |
-|      |          | SS. With 260 to 300 ps for the     | split of 75 + 240 + 17 + 18 ps | on the final layout.           |                |
-|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                |                |
-|      |          | size, insertion came to 335 to 392 |                                |                                |                |
-|      |          | ps against 350. A root above the   |                                |                                |                |
-|      |          | logic band put the farthest sink   |                                |                                |                |
-|      |          | 328 um from the pins.              |                                |                                |                |
+| DR-6 | serious  | The switch and scan mux had 70 ps, | SLVT switch and scan mux at    | The CTS trial before RTL       | Missed and     |
+|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    | listed: 533 ps |
+|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF | and 165 ps of  |
+|      |          | SS. With 260 to 300 ps for the     | split of 75 + 240 + 17 + 18 ps | on the final layout.           | skew at SS on  |
+|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                | the routed     |
+|      |          | size, insertion came to 335 to 392 |                                |                                | layout;        |
+|      |          | ps against 350. A root above the   |                                |                                | 486 and 97 ps  |
+|      |          | logic band put the farthest sink   |                                |                                | on a later     |
+|      |          | 328 um from the pins.              |                                |                                | placement.     |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-7 | minor    | The MAC flags an error on the      | MAC_ERROR is valid on tlast    | Unit reasm (MAC error, short   | Unit and bench |
 |      |          | tlast beat, after the first beats  | only, errored packets are not  | piece) and back (egress        | pass.          |
@@ -98,13 +98,13 @@ specification unless the interface specification is named.
 |      |          | good.                              | and 5.4).                      |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-8 | minor    | The macro row (207.8 um) fits the  | The channels and the central   | The floorplan check in CI      | Passes on the  |
-|      |          | 212.4 um core by 4.6 um, and an    | gap shrink to the 14 um        | (scripts/check_floorplan), run | grid database  |
-|      |          | outline frozen from less than      | minimum, a row of 203.8 um     | record "Run                    | of the         |
-|      |          | 6,690 um2 of standard cells is     | (specification 9.2).           | check_floorplan_fail: the      | 138,480-cell   |
-|      |          | narrower than the row.             |                                | check on a bad database".      | netlist. Not   |
-|      |          |                                    |                                |                                | run on a       |
-|      |          |                                    |                                |                                | frozen         |
-|      |          |                                    |                                |                                | outline.       |
+|      |          | 212.4 um core by 4.6 um, and an    | gap shrink to the 14 um        | (scripts/check_floorplan), run | frozen outline |
+|      |          | outline frozen from less than      | minimum, a row of 203.8 um     | record "Run                    | (final         |
+|      |          | 6,690 um2 of standard cells is     | (specification 9.2).           | check_floorplan_fail: the      | database of    |
+|      |          | narrower than the row.             |                                | check on a bad database".      | run            |
+|      |          |                                    |                                |                                | route_repair2) |
+|      |          |                                    |                                |                                |                |
+|      |          |                                    |                                |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 
 
@@ -178,9 +178,10 @@ of 20 in the control logic (bars 26 and 14). The surviving mutants are these:
 
 Every run of ``make model`` passes, and each broken variant fails as
 required. The counterexamples of the models and the tests that cover them
-are listed in the specification, section 10.4. Row DR-6 waits for the
-clock-tree trial, which has no run record yet, and row DR-8 for the frozen
-outline.
+are listed in the specification, section 10.4. Row DR-6 was measured by
+the clock-tree check on the routed layout of run route_full and on the
+placement of run clock_probe (runs/clock_probe.rst); the limit is missed
+and listed.
 
 
 3 Review of the replay queue

@@ -1338,6 +1338,15 @@ shallower register tree, not an RTL change. The final layout is reported per
 mode at SS and FF by the project's clock-tree check, and the measured figure
 is given in the README.
 
+The clock-tree trials of run clock_probe found why the root arrives so
+late: the legs' clock gates and the OR were placed next to their enable
+flops, 166 um north of the pins, and the tree builder moved each scan mux
+to the middle of the tree it drives. Placement now legalizes and fixes
+these cells on the two rows under the clock pins, as section 9.6 asks, and
+the root arrival at SS falls to about 107 ps. The tree below the root still
+takes about 380 ps to its latest flop, so the split of this section is not
+met by the tree either, and the 350 ps limit stays open.
+
 8.3 Paths inside the core period
 --------------------------------
 

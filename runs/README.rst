@@ -32,7 +32,9 @@ Records:
 * ``full_first.rst``: the committed flow to detailed route, hold with the hold cells, and the router's memory
 * ``route_full.rst``: detailed route with swap, fill, GDS and the full sign-off run of the layout
 * ``route_repair2.rst``: repair passes on the route, fill, GDS and 14 sign-off checks of that layout
-* ``eco_first.rst``: the timing and electrical ECO on extracted parasitics, its routing, and why that failed
+* ``eco_first.rst``: the timing and electrical ECO on extracted parasitics, its routing, why the first routing failed, and the routing of the second (run ``eco_route``)
+* ``clock_probe.rst``: clock-tree trials on the placed database: switch cells at the pins, fixed gates, SRAM, gate and tree-root balancing
+* ``reflow_clock.rst``: a new pass from synthesis to global route with the clock and port changes
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``

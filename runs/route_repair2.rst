@@ -103,3 +103,63 @@ SLVT share is 10.79% of 186,062 cells; the scan shift simulation passes all
 broken chains (chains 3, then 4 and 5).  ``scripts/check_clock`` was not
 run, since the sign-off parasitics of this run were written for timing
 only and the tree is that of ``route_full``.
+
+Run signoff_repair2_full: the whole command and the own checks
+--------------------------------------------------------------
+
+``scripts/signoff_checks`` (10 threads) ran the whole ``signoff run
+signoff/gfr.toml`` on the final database of this run, with the
+configuration and constraints of commit 7cdabc7, and then the own checks.
+The command took 139 minutes (the routing check alone 138), beside other
+runs.  Its verdict is SIGNOFF FAIL, with 22 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv,
+       structure, placement, macros, grid, power, ir, corners, parasitics,
+       sdc, constrained, exceptions, goals
+     - pass
+     - 137.6 mW, 1.62% drop, 22 of 22 gate-level runs
+   * - crossings
+     - pass
+     - 14 of 14
+   * - drc
+     - pass
+     - no marker in its 144 windows
+   * - rtl
+     - listed (gfr:rtl)
+     - 3,758 of 40,225 registers differ (the netlist of ``route_full``)
+   * - routing
+     - listed (gfr:routing)
+     - 46 violations of the technology LEF's rules (25 shorts, 11 metal
+       spacing, 9 cut spacing, 1 end-of-line keep-out) and 24 shorts
+       between nets
+   * - lvs
+     - listed (gfr:lvs)
+     - 17 shorts
+   * - slack
+     - listed (gfr:slack)
+     - as in ``signoff_repair2``
+   * - clocks
+     - listed (gfr:clocks)
+     - 51 clock pins over 60 ps at TT, worst 115.0 ps
+   * - electrical
+     - listed (gfr:electrical)
+     - as in ``signoff_repair2``
+   * - record
+     - fail, listed after the run (gfr:record)
+     - setup slack -30.5 ps against -148.9 ps in runs/signoff.csv, and
+       704 excepted endpoints against 720
+
+The own checks after it: the floorplan and scan check and the SLVT share
+pass; ``scripts/check_clock`` on the run's sign-off parasitics misses as
+listed (534.2 ps insertion and 165.7 ps skew at SS in R400, 366.7 and
+121.4 ps at FF, 193.5 ps at the tree root); the scan shift simulation
+passes all 16 chains and its cut and swapped copies fail on the broken
+chains; the four-state reset simulation passes and its bad copy fails.
+``scripts/signoff_checks`` took 175 minutes and reported 6 passed, 1
+failed (the command's verdict) and 1 listed miss (the clock tree).

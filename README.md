@@ -26,44 +26,43 @@ with its outline fixed at a 295.110 x 227.070 um core and a die of
 69,285 um2. The block is flat, so flat timing across a hierarchy does not
 apply.
 
-The full-size block has been built from the checkout to a routed GDS (runs
-`full_first` and `route_full`), and the full `signoff run signoff/gfr.toml`
-has been run on that layout in R400, R200 and shift at SS, TT and FF. Its
-verdict is SIGNOFF FAIL, because crossings failed on a scan chain tail that
-its entry did not name (mended after the run); routing, drc, lvs, slack,
-clocks, electrical and rtl fail and are listed. Detailed routing was
-stopped by its time budget with 700 violations left.
+The full-size block has been built from the checkout to a routed GDS, and
+the full `signoff run signoff/gfr.toml` has run on its layout twice in
+R400, R200 and shift at SS, TT and FF. The latest run, `signoff_repair2_full`
+(139 minutes, the configuration and constraints of commit 7cdabc7), judged
+the layout of run `route_repair2`, the route of `route_full` after the
+repair stage. Its verdict is SIGNOFF FAIL: 22 checks pass; the record check
+fails because runs/signoff.csv still holds the figures of the first run
+(now listed as gfr:record); rtl, routing, lvs, slack, clocks and electrical
+fail and are listed in signoff/pending with their figures. The own checks
+of `scripts/signoff_checks` ran after it on the same layout (below).
 
-The repair stage then took the route to 142 violations of the router's own
-check (run `route_repair2`), and 14 of the sign-off checks were run on that
-layout (run `signoff_repair2`, `--only`): drc now finds nothing in its
-windows, LVS finds 17 shorts, and the scan port budgets of the constraints
-take the worst setup at SS from -148.9 ps to -30.5 ps. The misses listed
-below stand in signoff/pending with their figures. The full command has not
-been run on the repaired layout.
+Since that layout, the flow has changed at synthesis, placement and the
+clock-tree stage (commits 0125a69 and 1cddf4b), from the reports of these
+runs; a new pass with it (run `reflow_clock`) has reached global route with
+no overflow, and has not been routed in detail.
 
-Sign-off runs of the layout: `signoff_full` is the whole command (the
-sign-off configuration of commit 0660055 on the final database of
-`route_full`); `signoff_repair2` ran 14 checks by `--only` on the final
-database of `route_repair2`, with the constraints and configuration of
-commit f7872bb; crossings ran again after it with the scan tail entry
-removed from signoff/gfr.toml (runs/route_repair2.rst):
+Sign-off runs of the layout: `signoff_full` is the whole command on the
+final database of `route_full` (configuration of commit 0660055);
+`signoff_repair2_full` the whole command on the final database of
+`route_repair2` (runs/route_repair2.rst):
 
-| Check | `signoff_full` (route_full) | `signoff_repair2` (route_repair2) |
+| Check | `signoff_full` (route_full) | `signoff_repair2_full` (route_repair2) |
 |---|---|---|
-| lock, design, bench, coverage, mutants, gatesim, equiv | pass | not run (same netlist) |
+| lock, design, bench, coverage, mutants, gatesim, equiv | pass | pass |
 | size, structure, placement, macros, grid | pass | pass |
 | power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) |
-| sdc, constrained, exceptions | pass | not run (the placed database passes them in CI's `--early` run) |
-| crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | fail: that entry matched nothing once scan_out was timed against its own tree's clock; passes with the entry removed (`--only crossings`) |
-| rtl | listed miss (gfr:rtl) | not run |
+| sdc, constrained, exceptions, goals | pass | pass |
+| crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | pass (14 of 14) |
+| drc | listed: 4 via spacing markers | pass: no marker in its 144 windows |
+| rtl | listed miss (gfr:rtl) | listed: 3,758 of 40,225 registers (same netlist) |
 | slack | listed: setup -148.9 ps R400 SS | listed: setup -30.5 ps R400 SS; hold -24.6 ps FF, -74.6 ps SS in shift |
 | electrical | listed: 296 pins over the slew limit, 50 ports unbuffered | listed: 300 pins, 50 ports |
-| clocks | listed: 51 clock pins over 60 ps at TT | not run (same tree) |
-| drc | listed: 4 via spacing markers | the deck finds nothing in its 144 windows; the row is removed |
+| clocks | listed: 51 clock pins over 60 ps at TT | listed: the same 51 pins, 115.0 ps (same tree) |
 | lvs | listed: 37 shorts | listed: 17 shorts |
-| routing | listed: 229 rule violations and 53 shorts | not run (158 minutes in `signoff_full`); the router counts 142 violations, 27 shorts |
-| antenna | not applicable: the kit has no antenna rules | not run |
+| routing | listed: 229 rule violations and 53 shorts | listed: 46 rule violations and 24 shorts |
+| record | pass (it wrote runs/signoff.csv) | fail: setup slack and excepted endpoints moved from the recorded figures; listed as gfr:record after the run |
+| antenna | not applicable: the kit has no antenna rules | not applicable |
 
 Closed:
 
@@ -99,18 +98,19 @@ Closed:
   from the port to the chain's end flop), so the cp and reg chains are no
   longer timed as core paths (-148.9 ps before, on scan_in[15]).
 - Sign-off drc on the repaired layout finds nothing in its 144 windows
-  (run `signoff_repair2`); the gfr:drc row is removed.
+  (runs `signoff_repair2` and `signoff_repair2_full`); the gfr:drc row is
+  removed.
 - Hold after the tree (run `full_first`): with the platform's hold cells
   HB1xp67 to HB4xp67 allowed and the repair called again while it gains,
   hold at FF closes (+5.0 ps after repair, -4.7 ps after legalization),
   where BUFx2 alone had stopped at -81.5 ps.
-- Global route with no overflow (31.8% of resources) on the committed flow.
-- Sign-off checks that pass on the layout in run `signoff_full`: lock,
-  design, bench, coverage, mutants, gatesim (22 of 22 runs on both
+- Global route with no overflow (31.8% of resources in `full_first`, 31.0%
+  in `reflow_clock`).
+- Sign-off checks that pass on the layout in run `signoff_repair2_full`:
+  lock, design, bench, coverage, mutants, gatesim (22 of 22 runs on both
   netlists), size, equiv, structure, placement, macros, grid, power, ir,
-  corners, parasitics, sdc, constrained and exceptions. crossings failed in
-  that run on one scan chain tail that its entry did not name; with the
-  entry widened, `signoff run --only crossings` passes on the same layout.
+  corners, parasitics, sdc, constrained, exceptions, crossings (14 of 14),
+  drc and goals.
 - Own checks, each seen to fail on a bad input: the scan shift simulation
   (`tests/scan`), the scan rules in the floorplan check, the four-state
   reset simulation, the SLVT share, and the clock-tree insertion and skew
@@ -118,34 +118,42 @@ Closed:
 
 Open:
 
-- Routing (gfr:routing, gfr:lvs): the repaired route has 142 violations of
-  the router's own check (27 shorts), and the LVS trace finds 17 shorts,
-  VDD and VSS to clock nets among them (run `signoff_repair2`). The
-  sign-off routing check has not run on it (229 rule violations and 53
-  shorts on the route of `route_full`).
+- Routing (gfr:routing, gfr:lvs): on the repaired route the sign-off
+  routing check finds 46 violations of the technology LEF's rules and 24
+  shorts between nets (229 and 53 on the route of `route_full`), and the
+  LVS trace 17 shorts, VDD and VSS to clock nets among them (run
+  `signoff_repair2_full`); the router's own check counted 142.
 - Slack (gfr:slack): setup -30.5 ps in R400 at SS (142 endpoints); R400 at
-  TT and R200 meet. Hold -21.0 ps at SS, -19.1 ps at TT and -24.6 ps at FF
-  (262 endpoints) in the rate modes, and -74.6 ps at SS in shift, where the
-  cp tree's FIFO pointer meets its synchronizer on the core tree (run
-  `signoff_repair2`).
-- Electrical (gfr:electrical): 300 pins over the 320 ps slew limit at SS
-  (31 at FF), worst at the select inputs of the u_clkctl clock muxes
+  TT and FF and R200 meet. Hold -21.0 ps at SS, -19.1 ps at TT and -24.6 ps
+  at FF (262 endpoints) in the rate modes, and -74.6 ps at SS in shift,
+  where the cp tree's FIFO pointer meets its synchronizer on the core tree
+  (run `signoff_repair2_full`). From commit 0125a69 the tree stage delays
+  the cp and reg trees to the core tree's mean (run `reflow_clock`: 422.5
+  and 429.2 ps against 428.5 ps at SS), for shift hold; not yet routed.
+- Record (gfr:record): runs/signoff.csv holds the figures of `signoff_full`;
+  in `signoff_repair2_full` setup slack (-30.5 against -148.9 ps) and the
+  excepted endpoints (704 against 720) moved beyond the check's bounds.
+  `signoff run --only slack,exceptions --record` on this layout renews
+  them; it has not run.
+- Electrical (gfr:electrical, run `signoff_repair2_full`): 300 pins over
+  the 320 ps slew limit at SS (31 at FF), worst at the select inputs of the u_clkctl clock muxes
   (490.4 ps from the scan_mode port, and the select inverters at the south
-  edge); 50 ports meet a cell other than a buffer or an inverter.
+  edge); 50 ports meet a cell other than a buffer or an inverter. From
+  commit 0125a69 placement buffers every switching port and puts the muxes
+  and their select inverters beside the pins, which should end both; no
+  layout has been made with it yet.
 - The ECO stage (`flow/eco.tcl`, `make eco`, outside the chain): on its own
-  extraction of the repaired route it buffers those 50 ports, repairs all
-  but 18 slew pins, and reaches +5.0 ps setup and hold in R400 with 196
-  resized cells and 169 hold buffers (run `eco_first`). Routing its 3,938
-  cleared and new nets, the router's first pass found 3,287,743 violations
-  at 30% of the die. The cause: a database written in a session that ran
-  `extract_parasitics` carries changed wires (the repaired route, only
-  extracted and written again, shows 75,116 rule markers in a window that
-  has 633). The extraction now runs in a process of its own
-  (`flow/extract.tcl`); with it the same edits leave the window at 594
-  markers (run `eco_second`), but no ECO database has been routed yet. Shift hold is
-  not part of the ECO.
+  extraction of the repaired route it buffers the 50 unbuffered ports,
+  repairs all but 18 slew pins, and reaches +5.0 ps setup and hold in R400
+  with 196 resized cells and 169 hold buffers (runs `eco_first`,
+  `eco_second`). Its routing (run `eco_route`, two repair passes, 119
+  minutes on 12 threads) left 5,164 violations of the router's check, 2,776
+  of them shorts, against 142 on the repaired route: the 1,793 new and
+  moved cells stand under wires of nets that the ECO did not touch. The
+  ECO therefore stays outside the chain, and the port buffers move into
+  placement for the next pass (below). Shift hold is not part of the ECO.
 - Clocks (gfr:clocks): 51 clock pins over the 60 ps clock slew at TT, worst
-  115.0 ps (run `signoff_full`, same tree). Splitting the leaf nets in the
+  115.0 ps (runs `signoff_full` and `signoff_repair2_full`, same tree). Splitting the leaf nets in the
   ECO moved SRAM clock pins late and took hold to -210 ps (run
   `eco_trial`).
 - rtl (gfr:rtl): 3,758 of 40,225 registers' next states differ from the
@@ -154,14 +162,27 @@ Open:
   so those flops are named after rows that do not pair with the RTL's, and
   adds 11 unnamed copies of read-address registers. On the reassembler
   alone, `memory -nowiden -nordff` ahead of `synth` gave every array flop
-  its RTL name; the full netlist has not been rebuilt with it. equiv and
-  gatesim pass.
-- Clock tree (DR-6, listed in signoff/pending): on the routed layout with
-  the sign-off parasitics, 533.2 ps insertion at SS in R400 against 350 ps,
-  of which 193.5 ps lie ahead of the tree root against the plan's 75 ps,
-  and 164.8 ps of skew at SS (120.3 ps at FF) against 80 ps, by
-  `scripts/check_clock`. The SRAMs are clocked about 70 ps ahead of the mean
-  flop.
+  its RTL name. flow/synth.tcl now does that (commit 0125a69); the full
+  netlist made with it (run `reflow_clock`, 155,872 cells against 155,572)
+  has not yet been through the check, which reads the final netlist.
+  equiv and gatesim pass.
+- Clock tree (DR-6, listed in signoff/pending): on the layout of
+  `route_repair2` with the parasitics of `signoff_repair2_full`, 534.2 ps
+  insertion at SS in R400 against 350 ps (366.7 ps at FF), of which 193.5
+  ps lie ahead of the tree root against the plan's 75 ps, and 165.7 ps of
+  skew at SS (121.4 ps at FF) against 80 ps, by `scripts/check_clock`. The
+  SRAMs are clocked about 70 ps ahead of the mean flop.
+  Tree-stage trials on the placed database of that pass (run
+  `clock_probe`, estimated parasitics) found the cause of the long root
+  path: the legs' clock gates and the OR were placed 166 um north, and the
+  tree builder moved each scan mux to the middle of its tree. With those
+  cells legalized and fixed beside the clock pins, the stage gates fixed
+  while the builder runs, and buffers ahead of the SRAM clocks, the early
+  stage gates and the cp and reg tree roots, the root arrival fell from
+  220.6 to 107.6 ps and the latest sink from 568.1 to 486.4 ps at SS; skew
+  fell from 167.8 to 96.7 ps at SS and from 115.7 to 79.6 ps at FF. The
+  350 ps limit stays missed: the tree below the root takes about 379 ps. These changes are in the flow from commits 0125a69 and 1cddf4b and
+  have not yet reached a routed layout.
 - Synthesis merges the per-lane select copies that the plan keeps for the
   512-bit fan-out (u_aligner.select_*, u_egress.truncate_lane,
   u_replay.t3_rot_lane, queue_step_lane), so one flop drives each group.
@@ -177,17 +198,17 @@ Open:
   together, and no test makes the two resets cross.
 - Not yet measured on the layout: the rate-switch simulation on the routed
   database.
-- `make signoff` has not run as one command from a clean checkout. The
-  stages ran one by one on the saved databases, and the own checks of
-  `scripts/signoff_checks` on the layout (floorplan and scan, SLVT, clock
-  tree, scan shift with its broken copies) were run on their own after the
-  floorplan check and the scan simulation had been mended for the routed
-  database (runs/route_full.rst); on the layout of `route_repair2` the
-  floorplan and scan check, the SLVT share and the scan shift simulation
-  with its broken copies ran again and pass, and the clock-tree check did
-  not run (runs/route_repair2.rst). By the stage times of runs `full_first`,
-  `route_full` and `route_repair2`, the chain to the GDS takes more than
-  six hours here and the full sign-off run took 158 minutes.
+- `make signoff` has not run as one command from a clean checkout: the
+  chain to the GDS takes more than six hours here (runs `full_first`,
+  `route_full`, `route_repair2`), and the stages ran one by one on saved
+  databases. Its second half, `scripts/signoff_checks`, ran as one command
+  on the layout of `route_repair2` (run `signoff_repair2_full`, 175
+  minutes): the sign-off command gave SIGNOFF FAIL on the record check
+  (listed after the run); the floorplan and scan check, the SLVT share, the
+  scan shift simulation with its broken copies failing as they should, and
+  the four-state reset simulation with its bad copy pass; the clock-tree
+  check misses as listed. It therefore reported 6 passed, 1 failed and 1
+  listed miss.
 
 ## Targets and results
 
@@ -205,21 +226,21 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 533.2 ps on the layout (365.5 ps at FF; R200 527.7, shift 460.0) | route_full, signoff_full parasitics, scripts/check_clock |
-| Skew within core_clk, every mode | 80 ps | 164.8 ps at SS, 120.3 ps at FF on the layout | route_full, signoff_full parasitics, scripts/check_clock |
-| Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it) | full_first_cts |
+| Insertion delay, SS, R400 | 350 ps | 534.2 ps on the layout (366.7 ps at FF; R200 528.7, shift 461.0); 487.6 ps on the tree of the new pass (estimated parasitics) | route_repair2 with the signoff_repair2_full parasitics, reflow_clock; scripts/check_clock |
+| Skew within core_clk, every mode | 80 ps | 165.7 ps at SS, 121.4 ps at FF on the layout; 94.1 ps at SS, 63.6 ps at FF on the tree of the new pass | route_repair2 with the signoff_repair2_full parasitics, reflow_clock; scripts/check_clock |
+| Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the new pass | full_first_cts, reflow_clock |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
-| Global-route overflow | none | 0, 31.8% of resources used | full_first_grt |
-| Detailed route | no violation | 142 violations of the router's check (27 shorts); no deck marker in 144 windows, 17 LVS shorts | route_repair2, signoff_repair2 |
-| Setup slack on the layout | 0 | -30.5 ps R400 SS (142 endpoints), R400 TT and R200 met | signoff_repair2 |
-| Hold slack on the layout | 0 | -21.0 ps SS and -24.6 ps FF in R400 and R200, -74.6 ps SS in shift | signoff_repair2 |
-| Setup and hold after the ECO edits | 0 | +5.0 ps and +5.0 ps in R400 on the flow's extraction, before the ECO's nets were routed | eco_first |
+| Global-route overflow | none | 0, 31.8% of resources used (31.0% in the new pass) | full_first_grt, reflow_clock |
+| Detailed route | no violation | 142 violations of the router's check (27 shorts); sign-off routing check 46 rule violations and 24 shorts; no deck marker in 144 windows; 17 LVS shorts | route_repair2, signoff_repair2_full |
+| Setup slack on the layout | 0 | -30.5 ps R400 SS (142 endpoints), R400 TT and FF and R200 met | signoff_repair2_full |
+| Hold slack on the layout | 0 | -21.0 ps SS and -24.6 ps FF in R400 and R200, -74.6 ps SS in shift | signoff_repair2_full |
+| Setup and hold after the ECO edits | 0 | +5.0 ps and +5.0 ps in R400 on the flow's extraction, before routing; routed, 5,164 router violations (ECO left outside the chain) | eco_first, eco_route |
 | SLVT share | 32% of instances | 10.79% of 186,062 cells (final database, fill excluded) | route_repair2, scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
-| Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes | full_first_place, signoff size |
+| Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element | full_first_place, signoff size, reflow_clock |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage as committed (runs/eco_first.rst). The earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
@@ -286,8 +307,9 @@ size in gcells, 7), `GFR_DRT_MINUTES` (no step is started that would end
 past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); global-route
 hold repair runs only with `GFR_GRT_HOLD=1`. `make repair` runs further
 repair passes on the routed database into `6_1_repair.odb`, which the fill
-stage reads; `GFR_REPAIR_STEPS` (20) and `GFR_REPAIR_MINUTES` (none) bound
-it. `make eco` runs the timing and electrical ECO into `6_2_eco_edit.odb`
-and routes its nets into `6_2_eco.odb`; it is outside the chain, since its
-routing has not completed (runs/eco_first.rst). `SIGNOFF_ARGS=--record make
+stage reads; `GFR_REPAIR_STEPS` (2, as in run `route_repair2`) and
+`GFR_REPAIR_MINUTES` (none) bound it. `make eco` runs the timing and
+electrical ECO into `6_2_eco_edit.odb` and routes its nets into
+`6_2_eco.odb`; it is outside the chain, since its routing left 5,164
+violations (run `eco_route`, runs/eco_first.rst). `SIGNOFF_ARGS=--record make
 signoff` renews runs/signoff.csv.
