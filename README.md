@@ -61,7 +61,7 @@ final database of `route_full` (configuration of commit 0660055);
 | clocks | listed: 51 clock pins over 60 ps at TT | listed: the same 51 pins, 115.0 ps (same tree) |
 | lvs | listed: 37 shorts | listed: 17 shorts |
 | routing | listed: 229 rule violations and 53 shorts | listed: 46 rule violations and 24 shorts |
-| record | pass (it wrote runs/signoff.csv) | fail: setup slack and excepted endpoints moved from the recorded figures; listed as gfr:record after the run |
+| record | the run wrote runs/signoff.csv (`--record`) | fail: setup slack and excepted endpoints moved from the recorded figures; listed as gfr:record after the run |
 | antenna | not applicable: the kit has no antenna rules | not applicable |
 
 Closed:
