@@ -38,12 +38,21 @@ if {!$quick} {
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_design.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100 -max_passes 1000
-    # Hold is repaired after the tree (cts_repair.tcl).  Here it runs only
-    # when GFR_GRT_HOLD is 1: on global-route parasitics it had not ended
-    # after 15 minutes (run grt_split), against 11 for the whole tree stage.
-    if {[info exists ::env(GFR_GRT_HOLD)] && $::env(GFR_GRT_HOLD)} {
-        repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+    # Hold is repaired after the tree (cts_repair.tcl) and again here, on
+    # global-route parasitics, unless GFR_GRT_HOLD is 0.  Run reflow_clock
+    # read -52.8 ps at FF here without it (replay queue scan inputs and the
+    # u_buf3 SRAM inputs), -7.6 ps after the tree stage; with it (run
+    # grt_hold) 1,491 buffers took it to -6.0 ps, and the stage 67 minutes
+    # instead of 23.  On the earlier tree, which needed 18,074 hold buffers,
+    # this call had not ended after 15 minutes (run grt_split).
+    if {![info exists ::env(GFR_GRT_HOLD)] || $::env(GFR_GRT_HOLD)} {
+        repair_hold_rounds 5 0
     }
+    # In run reflow_clock the setup repair removed 11 buffers and the stage
+    # ended with 17 pins over the slew limit (up to 403.5 ps at SS, on the
+    # nets from the cp_data port buffers to the lanes), where the tree stage
+    # had none.  A second repair_design runs after the timing repairs.
+    repair_design
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt

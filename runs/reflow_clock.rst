@@ -52,5 +52,32 @@ Results
        inputs of u_buf3), which the stage does not repair by default
 
 The tree and its clock check meet neither 350 ps of insertion nor 80 ps of
-skew at SS; at FF both are met.  Detailed routing of this pass has not
-started.
+skew at SS; at FF both are met.
+
+Run grt_hold: global route with hold repair
+-------------------------------------------
+
+The global-route stage of this commit's ``flow/route.tcl`` ran again on
+the tree-repair database of ``reflow_clock`` (4 threads, beside the sign-off
+record run), with two changes that the results above called for: hold is
+repaired on global-route parasitics by default (``repair_hold_rounds`` with
+a 5% buffer cap), and a second ``repair_design`` follows the timing
+repairs.
+
+* Hold: 3,608 endpoints at -52.8 ps before; one round inserted 1,491 hold
+  buffers (+5.0 ps); after legalization and the incremental route the
+  worst is -6.0 ps at FF (u_ingress.port_data[429] SI).
+* Slew: the second ``repair_design`` found 19 nets over the limit and
+  inserted 33 buffers; one pin is left over, hold23245/Y at 417.6 ps.
+* Setup +0.14 ps at SS; no overflow (31.0%); 41,072 um2, 61% utilization.
+* The stage took 67 minutes, against 23 without the hold repair.  A stack
+  sample of the running stage found it in the resizer's incremental global
+  route, which reroutes the nets of each new hold buffer.
+
+A probe in the same session (``grt_clock_spef``, not in the flow) took the
+global-route parasitics of the 6,477 clock nets only, with placement
+estimates for every other net: it read -91.0 ps of hold at FF and 13,428
+failing endpoints, against -52.7 ps and 3,909 with global-route parasitics
+on every net, so it would have over-repaired and was not used.
+
+Its detailed route (run ``route_reflow``) is recorded below once it ends.

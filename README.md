@@ -304,8 +304,8 @@ database each under `build/flow/gfr/`), `make picture` and
 outside CI), `make check-slvt`, `make check-clock`. `make route` takes
 `GFR_DRT_STEPS` (detailed-route steps, 29 by default), `GFR_DRT_CLIP` (clip
 size in gcells, 7), `GFR_DRT_MINUTES` (no step is started that would end
-past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); global-route
-hold repair runs only with `GFR_GRT_HOLD=1`. `make repair` runs further
+past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); `make grt`
+repairs hold on global-route parasitics unless `GFR_GRT_HOLD=0`. `make repair` runs further
 repair passes on the routed database into `6_1_repair.odb`, which the fill
 stage reads; `GFR_REPAIR_STEPS` (2, as in run `route_repair2`) and
 `GFR_REPAIR_MINUTES` (none) bound it. `make eco` runs the timing and
