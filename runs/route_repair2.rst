@@ -163,3 +163,21 @@ passes all 16 chains and its cut and swapped copies fail on the broken
 chains; the four-state reset simulation passes and its bad copy fails.
 ``scripts/signoff_checks`` took 175 minutes and reported 6 passed, 1
 failed (the command's verdict) and 1 listed miss (the clock tree).
+
+Run record_repair2: the record renewed
+--------------------------------------
+
+``signoff run signoff/gfr.toml --only slack,exceptions --record`` (10
+threads, commit d00cfc1, beside the global-route run ``grt_hold``) ran on
+the same layout and wrote its figures to runs/signoff.csv: setup slack
+-30.5 ps (-148.9 ps before), hold slack -74.6 ps, 704 excepted endpoints
+(720), 53 exceptions, period and max-delay figures unchanged.  It took 91
+minutes (slack 24, the exception audit 91 in parallel with it).  slack
+gave the same figures as ``signoff_repair2_full`` and exceptions passed
+(3 of 3).  Its record check reported that nothing failed under the
+pending row gfr:record any more, and the row is removed.  The other
+figures in the file (cell area, power, wire length, cell count) are those
+of ``signoff_full``; in ``signoff_repair2_full`` only the setup slack and
+the excepted endpoints were outside the check's bounds.  The whole command
+has not run again since, so its verdict with the renewed file is not
+measured.

@@ -7,13 +7,13 @@ gfr,bench_stash_peak_turnover,13
 gfr,cell_area_um2,29014.7
 gfr,core_area_um2,67010.6
 gfr,die_area_um2,69285.1
-gfr,excepted_endpoints,720
+gfr,excepted_endpoints,704
 gfr,exceptions,53
-gfr,hold_slack_ns,-0.074649
+gfr,hold_slack_ns,-0.074563
 gfr,max_delays_ns,17.68
 gfr,period_ns,0.853333
 gfr,power_mw,137.539
-gfr,setup_slack_ns,-0.148928
+gfr,setup_slack_ns,-0.030471
 gfr,synth_cells,155564
 gfr,timed_endpoints,255232
 gfr,wire_length_um,1.64779e+06

@@ -32,10 +32,14 @@ R400, R200 and shift at SS, TT and FF. The latest run, `signoff_repair2_full`
 (139 minutes, the configuration and constraints of commit 7cdabc7), judged
 the layout of run `route_repair2`, the route of `route_full` after the
 repair stage. Its verdict is SIGNOFF FAIL: 22 checks pass; the record check
-fails because runs/signoff.csv still holds the figures of the first run
-(now listed as gfr:record); rtl, routing, lvs, slack, clocks and electrical
-fail and are listed in signoff/pending with their figures. The own checks
-of `scripts/signoff_checks` ran after it on the same layout (below).
+failed because runs/signoff.csv still held the figures of the first run;
+rtl, routing, lvs, slack, clocks and electrical fail and are listed in
+signoff/pending with their figures. The own checks of
+`scripts/signoff_checks` ran after it on the same layout (below). Run
+`record_repair2` then renewed the recorded slack and exception figures on
+that layout (`--only slack,exceptions --record`), and the record row is
+gone from signoff/pending; the whole command has not run again since, so
+its verdict with the renewed file is not measured.
 
 Since that layout, the flow has changed at synthesis, placement and the
 clock-tree stage (commits 0125a69 and 1cddf4b), from the reports of these
@@ -61,7 +65,7 @@ final database of `route_full` (configuration of commit 0660055);
 | clocks | listed: 51 clock pins over 60 ps at TT | listed: the same 51 pins, 115.0 ps (same tree) |
 | lvs | listed: 37 shorts | listed: 17 shorts |
 | routing | listed: 229 rule violations and 53 shorts | listed: 46 rule violations and 24 shorts |
-| record | the run wrote runs/signoff.csv (`--record`) | fail: setup slack and excepted endpoints moved from the recorded figures; listed as gfr:record after the run |
+| record | the run wrote runs/signoff.csv (`--record`) | fail: setup slack and excepted endpoints moved from the recorded figures; renewed by run `record_repair2` |
 | antenna | not applicable: the kit has no antenna rules | not applicable |
 
 Closed:
@@ -130,11 +134,6 @@ Open:
   (run `signoff_repair2_full`). From commit 0125a69 the tree stage delays
   the cp and reg trees to the core tree's mean (run `reflow_clock`: 422.5
   and 429.2 ps against 428.5 ps at SS), for shift hold; not yet routed.
-- Record (gfr:record): runs/signoff.csv holds the figures of `signoff_full`;
-  in `signoff_repair2_full` setup slack (-30.5 against -148.9 ps) and the
-  excepted endpoints (704 against 720) moved beyond the check's bounds.
-  `signoff run --only slack,exceptions --record` on this layout renews
-  them; it has not run.
 - Electrical (gfr:electrical, run `signoff_repair2_full`): 300 pins over
   the 320 ps slew limit at SS (31 at FF), worst at the select inputs of the u_clkctl clock muxes
   (490.4 ps from the scan_mode port, and the select inverters at the south
@@ -204,7 +203,7 @@ Open:
   databases. Its second half, `scripts/signoff_checks`, ran as one command
   on the layout of `route_repair2` (run `signoff_repair2_full`, 175
   minutes): the sign-off command gave SIGNOFF FAIL on the record check
-  (listed after the run); the floorplan and scan check, the SLVT share, the
+  (renewed since by run `record_repair2`); the floorplan and scan check, the SLVT share, the
   scan shift simulation with its broken copies failing as they should, and
   the four-state reset simulation with its bad copy pass; the clock-tree
   check misses as listed. It therefore reported 6 passed, 1 failed and 1
@@ -240,7 +239,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element | full_first_place, signoff size, reflow_clock |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst). The earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst); `grt_hold` is the global-route stage of commit 1688aea on its tree-repair database (runs/reflow_clock.rst). `record_repair2` renewed the recorded slack and exception figures on the layout of `route_repair2` with the configuration of commit d00cfc1 (runs/route_repair2.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
