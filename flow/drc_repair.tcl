@@ -15,13 +15,19 @@ read_stage_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
-# Track grids above the top signal layer, kept to be made again
-set saved_tracks [remove_upper_tracks]
-
-# Repair passes (repair_route_steps in setup.tcl)
-repair_route_steps $flow_db/${to}_drc.rpt GFR_REPAIR
-
-restore_tracks $saved_tracks
+# A route whose last step left no violation of the router's own check
+# writes its report empty; such a route is saved unchanged (run
+# route_reflow ended so).  Any other route gets the repair passes
+# (repair_route_steps in setup.tcl), on the track grids up to the top
+# signal layer.
+set route_report $flow_db/${from}_drc.rpt
+if {[file exists $route_report] && [file size $route_report] == 0} {
+    puts "$route_report is empty: the route left no violation, no repair pass"
+} else {
+    set saved_tracks [remove_upper_tracks]
+    repair_route_steps $flow_db/${to}_drc.rpt GFR_REPAIR
+    restore_tracks $saved_tracks
+}
 
 save_stage $to
 check_antennas -report_file $flow_db/${to}_antennas.rpt
