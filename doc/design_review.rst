@@ -80,14 +80,14 @@ specification unless the interface specification is named.
 |      |          |                                    | (specification 3.4 and 7.2).   |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-6 | serious  | The switch and scan mux had 70 ps, | SLVT switch and scan mux at    | The CTS trial before RTL       | Missed and     |
-|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    | listed: 533 ps |
-|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF | and 165 ps of  |
+|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    | listed: 484 ps |
+|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF | and 115 ps of  |
 |      |          | SS. With 260 to 300 ps for the     | split of 75 + 240 + 17 + 18 ps | on the final layout.           | skew at SS on  |
-|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                | the routed     |
-|      |          | size, insertion came to 335 to 392 |                                |                                | layout;        |
-|      |          | ps against 350. A root above the   |                                |                                | 486 and 97 ps  |
-|      |          | logic band put the farthest sink   |                                |                                | on a later     |
-|      |          | 328 um from the pins.              |                                |                                | placement.     |
+|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                | the second     |
+|      |          | size, insertion came to 335 to 392 |                                |                                | routed layout  |
+|      |          | ps against 350. A root above the   |                                |                                | (route_reflow; |
+|      |          | logic band put the farthest sink   |                                |                                | 533 and 165 ps |
+|      |          | 328 um from the pins.              |                                |                                | on the first). |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-7 | minor    | The MAC flags an error on the      | MAC_ERROR is valid on tlast    | Unit reasm (MAC error, short   | Unit and bench |
 |      |          | tlast beat, after the first beats  | only, errored packets are not  | piece) and back (egress        | pass.          |
@@ -102,7 +102,7 @@ specification unless the interface specification is named.
 |      |          | outline frozen from less than      | minimum, a row of 203.8 um     | record "Run                    | (final         |
 |      |          | 6,690 um2 of standard cells is     | (specification 9.2).           | check_floorplan_fail: the      | database of    |
 |      |          | narrower than the row.             |                                | check on a bad database".      | run            |
-|      |          |                                    |                                |                                | route_repair2) |
+|      |          |                                    |                                |                                | route_reflow)  |
 |      |          |                                    |                                |                                |                |
 |      |          |                                    |                                |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+

@@ -34,8 +34,9 @@ Records:
 * ``route_repair2.rst``: repair passes on the route, fill, GDS and 14 sign-off checks of that layout
 * ``eco_first.rst``: the timing and electrical ECO on extracted parasitics, its routing, why the first routing failed, and the routing of the second (run ``eco_route``)
 * ``clock_probe.rst``: clock-tree trials on the placed database: switch cells at the pins, fixed gates, SRAM, gate and tree-root balancing
-* ``reflow_clock.rst``: a new pass from synthesis to global route with the clock and port changes
+* ``reflow_clock.rst``: a new pass from synthesis to global route with the clock and port changes, and its global route with hold repair (``grt_hold``)
+* ``route_reflow.rst``: detailed route of that pass with no router violation, fill, GDS, the clock check and 17 sign-off checks (``signoff_reflow``)
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs
 * ``ci_flow.rst``: the CI flow and its run time
 * ``placed.png``: the placed design of ``place_setup_repair``
-* ``routed.png``: the routed design of ``route_repair2``
+* ``routed.png``: the routed design of ``route_reflow``

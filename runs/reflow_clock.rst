@@ -80,4 +80,4 @@ estimates for every other net: it read -91.0 ps of hold at FF and 13,428
 failing endpoints, against -52.7 ps and 3,909 with global-route parasitics
 on every net, so it would have over-repaired and was not used.
 
-Its detailed route (run ``route_reflow``) is recorded below once it ends.
+Its detailed route is run ``route_reflow`` (route_reflow.rst).

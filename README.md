@@ -13,7 +13,7 @@ register port. The block is one flat level (`gfr`) in ASAP7 at 1.171875 GHz,
 with eight `fakeram_256x128` macros, in three modes: R400, R200 and scan
 shift.
 
-![Routed gfr, run route_repair2](runs/routed.png)
+![Routed gfr, run route_reflow](runs/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst) and the design review record in
@@ -28,45 +28,50 @@ apply.
 
 The full-size block has been built from the checkout to a routed GDS, and
 the full `signoff run signoff/gfr.toml` has run on its layout twice in
-R400, R200 and shift at SS, TT and FF. The latest run, `signoff_repair2_full`
-(139 minutes, the configuration and constraints of commit 7cdabc7), judged
-the layout of run `route_repair2`, the route of `route_full` after the
-repair stage. Its verdict is SIGNOFF FAIL: 22 checks pass; the record check
-failed because runs/signoff.csv still held the figures of the first run;
-rtl, routing, lvs, slack, clocks and electrical fail and are listed in
-signoff/pending with their figures. The own checks of
-`scripts/signoff_checks` ran after it on the same layout (below). Run
+R400, R200 and shift at SS, TT and FF. The latest whole run,
+`signoff_repair2_full` (139 minutes, the configuration and constraints of
+commit 7cdabc7), judged the layout of run `route_repair2`, the route of
+`route_full` after the repair stage. Its verdict is SIGNOFF FAIL: 22 checks
+pass; the record check failed because runs/signoff.csv still held the
+figures of the first run; rtl, routing, lvs, slack, clocks and electrical
+fail and are listed in signoff/pending with their figures. Run
 `record_repair2` then renewed the recorded slack and exception figures on
-that layout (`--only slack,exceptions --record`), and the record row is
-gone from signoff/pending; the whole command has not run again since, so
-its verdict with the renewed file is not measured.
+that layout (`--only slack,exceptions --record`).
 
-Since that layout, the flow has changed at synthesis, placement and the
-clock-tree stage (commits 0125a69 and 1cddf4b), from the reports of these
-runs; a new pass with it (run `reflow_clock`) has reached global route with
-no overflow, and has not been routed in detail.
+A second pass with the flow of commits 0125a69 to 0c8a2cd (arrays kept by
+element in synthesis, the rate switch beside the clock pins, port buffers,
+a rebalanced tree, hold repair at global route) is the current layout:
+run `route_reflow` routed it with no violation of the router's check, and
+17 sign-off checks ran on it (run `signoff_reflow`, 28 minutes). LVS, drc,
+crossings, equiv and gatesim pass there; setup is -52.5 ps, hold -8.4 ps
+at FF and -50.4 ps in shift, and rtl and electrical stay listed. The
+routing check, ir and the clock and constraint audits have not run on it,
+nor has the whole command, whose record check will need `--record` on this
+layout. The figures of both layouts are in the table below and in
+runs/route_reflow.rst.
 
-Sign-off runs of the layout: `signoff_full` is the whole command on the
+Sign-off runs of the layouts: `signoff_full` is the whole command on the
 final database of `route_full` (configuration of commit 0660055);
 `signoff_repair2_full` the whole command on the final database of
-`route_repair2` (runs/route_repair2.rst):
+`route_repair2` (runs/route_repair2.rst); `signoff_reflow` 17 checks on the
+final database of `route_reflow` (configuration of commit 1390d42):
 
-| Check | `signoff_full` (route_full) | `signoff_repair2_full` (route_repair2) |
-|---|---|---|
-| lock, design, bench, coverage, mutants, gatesim, equiv | pass | pass |
-| size, structure, placement, macros, grid | pass | pass |
-| power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) |
-| sdc, constrained, exceptions, goals | pass | pass |
-| crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | pass (14 of 14) |
-| drc | listed: 4 via spacing markers | pass: no marker in its 144 windows |
-| rtl | listed miss (gfr:rtl) | listed: 3,758 of 40,225 registers (same netlist) |
-| slack | listed: setup -148.9 ps R400 SS | listed: setup -30.5 ps R400 SS; hold -24.6 ps FF, -74.6 ps SS in shift |
-| electrical | listed: 296 pins over the slew limit, 50 ports unbuffered | listed: 300 pins, 50 ports |
-| clocks | listed: 51 clock pins over 60 ps at TT | listed: the same 51 pins, 115.0 ps (same tree) |
-| lvs | listed: 37 shorts | listed: 17 shorts |
-| routing | listed: 229 rule violations and 53 shorts | listed: 46 rule violations and 24 shorts |
-| record | the run wrote runs/signoff.csv (`--record`) | fail: setup slack and excepted endpoints moved from the recorded figures; renewed by run `record_repair2` |
-| antenna | not applicable: the kit has no antenna rules | not applicable |
+| Check | `signoff_full` (route_full) | `signoff_repair2_full` (route_repair2) | `signoff_reflow` (route_reflow) |
+|---|---|---|---|
+| lock, design, bench, coverage, mutants, gatesim, equiv | pass | pass | gatesim and equiv pass; the others not run |
+| size, structure, placement, macros, grid | pass | pass | pass |
+| power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) | pass (137.65 mW), ir not run |
+| sdc, constrained, exceptions, goals | pass | pass | not run |
+| crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | pass (14 of 14) | pass (14 of 14) |
+| drc | listed: 4 via spacing markers | pass: no marker in its 144 windows | pass: no marker in its 144 windows |
+| rtl | listed miss (gfr:rtl) | listed: 3,758 of 40,225 registers (same netlist) | listed: 3,584 of 41,766 registers, 195 RTL registers unpaired (new netlist) |
+| slack | listed: setup -148.9 ps R400 SS | listed: setup -30.5 ps R400 SS; hold -24.6 ps FF, -74.6 ps SS in shift | listed: setup -52.5 ps R400 SS; hold -8.4 ps FF, -50.4 ps SS in shift |
+| electrical | listed: 296 pins over the slew limit, 50 ports unbuffered | listed: 300 pins, 50 ports | listed: 259 pins, the 3 clock ports |
+| clocks | listed: 51 clock pins over 60 ps at TT | listed: the same 51 pins, 115.0 ps (same tree) | not run |
+| lvs | listed: 37 shorts | listed: 17 shorts | pass |
+| routing | listed: 229 rule violations and 53 shorts | listed: 46 rule violations and 24 shorts | not run; the router's check found none |
+| record | the run wrote runs/signoff.csv (`--record`) | fail: setup slack and excepted endpoints moved from the recorded figures; renewed by run `record_repair2` | not run |
+| antenna | not applicable: the kit has no antenna rules | not applicable | not applicable |
 
 Closed:
 
@@ -109,7 +114,12 @@ Closed:
   hold at FF closes (+5.0 ps after repair, -4.7 ps after legalization),
   where BUFx2 alone had stopped at -81.5 ps.
 - Global route with no overflow (31.8% of resources in `full_first`, 31.0%
-  in `reflow_clock`).
+  in `reflow_clock`), now with hold repaired on its parasitics (run
+  `grt_hold`: -52.8 to -6.0 ps at FF with 1,491 buffers).
+- Detailed route with no violation of the router's own check (run
+  `route_reflow`: six steps, 139 minutes on 12 threads), and sign-off LVS
+  with no short on that layout (run `signoff_reflow`); the gfr:lvs row is
+  removed. The repair stage saves such a route unchanged.
 - Sign-off checks that pass on the layout in run `signoff_repair2_full`:
   lock, design, bench, coverage, mutants, gatesim (22 of 22 runs on both
   netlists), size, equiv, structure, placement, macros, grid, power, ir,
@@ -122,25 +132,27 @@ Closed:
 
 Open:
 
-- Routing (gfr:routing, gfr:lvs): on the repaired route the sign-off
-  routing check finds 46 violations of the technology LEF's rules and 24
-  shorts between nets (229 and 53 on the route of `route_full`), and the
-  LVS trace 17 shorts, VDD and VSS to clock nets among them (run
-  `signoff_repair2_full`); the router's own check counted 142.
-- Slack (gfr:slack): setup -30.5 ps in R400 at SS (142 endpoints); R400 at
-  TT and FF and R200 meet. Hold -21.0 ps at SS, -19.1 ps at TT and -24.6 ps
-  at FF (262 endpoints) in the rate modes, and -74.6 ps at SS in shift,
-  where the cp tree's FIFO pointer meets its synchronizer on the core tree
-  (run `signoff_repair2_full`). From commit 0125a69 the tree stage delays
-  the cp and reg trees to the core tree's mean (run `reflow_clock`: 422.5
-  and 429.2 ps against 428.5 ps at SS), for shift hold; not yet routed.
-- Electrical (gfr:electrical, run `signoff_repair2_full`): 300 pins over
-  the 320 ps slew limit at SS (31 at FF), worst at the select inputs of the u_clkctl clock muxes
-  (490.4 ps from the scan_mode port, and the select inverters at the south
-  edge); 50 ports meet a cell other than a buffer or an inverter. From
-  commit 0125a69 placement buffers every switching port and puts the muxes
-  and their select inverters beside the pins, which should end both; no
-  layout has been made with it yet.
+- The whole sign-off command on the layout of `route_reflow`, with
+  `--record`: the routing check, ir, clocks, sdc, constrained and
+  exceptions have not run on it.
+- Routing (gfr:routing): on the repaired route of `route_repair2` the
+  sign-off routing check found 46 violations of the technology LEF's rules
+  and 24 shorts between nets (run `signoff_repair2_full`). The route of
+  `route_reflow` has none by the router's check and passes LVS and drc,
+  but the routing check has not read it.
+- Slack (gfr:slack, run `signoff_reflow`): setup -52.5 ps in R400 at SS
+  (181 endpoints, the egress data from u_reasm.b_data to out_data), -30.5
+  ps on `route_repair2`; R400 at TT and FF and R200 meet. Hold -8.4 ps at
+  FF in the rate modes (52 endpoints), met at SS and TT, against -24.6 ps
+  on `route_repair2`. In shift -50.4 ps at SS (-74.6 ps before), now from
+  the core tree's u_update.core_open into its cp-side synchronizer: the cp
+  tree, balanced to the core mean in R400, arrives about 24 ps after the
+  core mean in shift.
+- Electrical (gfr:electrical, run `signoff_reflow`): 259 pins over the 320
+  ps slew limit at SS (300 on `route_repair2`), worst a hold buffer from the
+  global-route repair (hold23245/Y, 440.9 ps); 8 at TT and FF. The data
+  ports are all buffered now; the three clock ports meet the rate switch's
+  gates and the scan mux directly.
 - The ECO stage (`flow/eco.tcl`, `make eco`, outside the chain): on its own
   extraction of the repaired route it buffers the 50 unbuffered ports,
   repairs all but 18 slew pins, and reaches +5.0 ps setup and hold in R400
@@ -152,25 +164,25 @@ Open:
   ECO therefore stays outside the chain, and the port buffers move into
   placement for the next pass (below). Shift hold is not part of the ECO.
 - Clocks (gfr:clocks): 51 clock pins over the 60 ps clock slew at TT, worst
-  115.0 ps (runs `signoff_full` and `signoff_repair2_full`, same tree). Splitting the leaf nets in the
+  115.0 ps (runs `signoff_full` and `signoff_repair2_full`, same tree); not
+  yet run on the tree of `route_reflow`. Splitting the leaf nets in the
   ECO moved SRAM clock pins late and took hold to -210 ps (run
   `eco_trial`).
-- rtl (gfr:rtl): 3,758 of 40,225 registers' next states differ from the
-  RTL in the proof. Synthesis reshapes the reassembler's arrays (pc_start,
-  pc_hdr, ctx_sum, the replay entry fields) into wide rows inside `synth`,
-  so those flops are named after rows that do not pair with the RTL's, and
-  adds 11 unnamed copies of read-address registers. On the reassembler
-  alone, `memory -nowiden -nordff` ahead of `synth` gave every array flop
-  its RTL name. flow/synth.tcl now does that (commit 0125a69); the full
-  netlist made with it (run `reflow_clock`, 155,872 cells against 155,572)
-  has not yet been through the check, which reads the final netlist.
-  equiv and gatesim pass.
+- rtl (gfr:rtl, run `signoff_reflow`): 3,584 of 41,766 registers' next
+  states are not proved equal to the RTL (3,583 unmatched, one differs,
+  u_reasm.u_replay.last_sel, and 15 undecided), and 195 RTL registers have
+  no partner, against 3,758 and 1,737 on the first netlist. With
+  `memory -nowiden -nordff` (commit 0125a69) the array flops pair by name.
+  The RTL-only registers are mostly the per-lane copies that synthesis
+  merges (below), and the unmatched ones include the wide registers that
+  those copies steer. equiv and gatesim pass.
 - Clock tree (DR-6, listed in signoff/pending): on the layout of
-  `route_repair2` with the parasitics of `signoff_repair2_full`, 534.2 ps
-  insertion at SS in R400 against 350 ps (366.7 ps at FF), of which 193.5
-  ps lie ahead of the tree root against the plan's 75 ps, and 165.7 ps of
-  skew at SS (121.4 ps at FF) against 80 ps, by `scripts/check_clock`. The
-  SRAMs are clocked about 70 ps ahead of the mean flop.
+  `route_reflow` with the sign-off parasitics of `signoff_reflow`, 483.7
+  ps insertion at SS in R400 against 350 ps (334.3 ps at FF), of which
+  92.6 ps lie ahead of the tree root against the plan's 75 ps, and 114.9
+  ps of skew at SS (91.3 ps at FF) against 80 ps, by `scripts/check_clock`;
+  the SRAMs are clocked 32.5 ps after the mean flop. On `route_repair2`
+  the check read 534.2 ps and 165.7 ps, with 193.5 ps at the root.
   Tree-stage trials on the placed database of that pass (run
   `clock_probe`, estimated parasitics) found the cause of the long root
   path: the legs' clock gates and the OR were placed 166 um north, and the
@@ -180,8 +192,9 @@ Open:
   stage gates and the cp and reg tree roots, the root arrival fell from
   220.6 to 107.6 ps and the latest sink from 568.1 to 486.4 ps at SS; skew
   fell from 167.8 to 96.7 ps at SS and from 115.7 to 79.6 ps at FF. The
-  350 ps limit stays missed: the tree below the root takes about 379 ps. These changes are in the flow from commits 0125a69 and 1cddf4b and
-  have not yet reached a routed layout.
+  350 ps limit stays missed: the tree below the root takes about 380 to
+  390 ps. These changes are in the flow from commits 0125a69 and 1cddf4b,
+  and `route_reflow` is their layout.
 - Synthesis merges the per-lane select copies that the plan keeps for the
   512-bit fan-out (u_aligner.select_*, u_egress.truncate_lane,
   u_replay.t3_rot_lane, queue_step_lane), so one flop drives each group.
@@ -199,8 +212,9 @@ Open:
   database.
 - `make signoff` has not run as one command from a clean checkout: the
   chain to the GDS takes more than six hours here (runs `full_first`,
-  `route_full`, `route_repair2`), and the stages ran one by one on saved
-  databases. Its second half, `scripts/signoff_checks`, ran as one command
+  `route_full`, `route_repair2`; `reflow_clock`, `grt_hold` and
+  `route_reflow` took about 4.3 hours of stages), and the stages ran one by one on
+  saved databases. Its second half, `scripts/signoff_checks`, ran as one command
   on the layout of `route_repair2` (run `signoff_repair2_full`, 175
   minutes): the sign-off command gave SIGNOFF FAIL on the record check
   (renewed since by run `record_repair2`); the floorplan and scan check, the SLVT share, the
@@ -225,21 +239,21 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 534.2 ps on the layout (366.7 ps at FF; R200 528.7, shift 461.0); 487.6 ps on the tree of the new pass (estimated parasitics) | route_repair2 with the signoff_repair2_full parasitics, reflow_clock; scripts/check_clock |
-| Skew within core_clk, every mode | 80 ps | 165.7 ps at SS, 121.4 ps at FF on the layout; 94.1 ps at SS, 63.6 ps at FF on the tree of the new pass | route_repair2 with the signoff_repair2_full parasitics, reflow_clock; scripts/check_clock |
+| Insertion delay, SS, R400 | 350 ps | 483.7 ps (334.3 ps at FF; R200 483.4, shift 444.7); 534.2 ps on the first layout | route_reflow with the signoff_reflow parasitics, route_repair2 with those of signoff_repair2_full; scripts/check_clock |
+| Skew within core_clk, every mode | 80 ps | 114.9 ps at SS, 91.3 ps at FF; 165.7 and 121.4 ps on the first layout | route_reflow with the signoff_reflow parasitics, route_repair2; scripts/check_clock |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the new pass | full_first_cts, reflow_clock |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
-| Global-route overflow | none | 0, 31.8% of resources used (31.0% in the new pass) | full_first_grt, reflow_clock |
-| Detailed route | no violation | 142 violations of the router's check (27 shorts); sign-off routing check 46 rule violations and 24 shorts; no deck marker in 144 windows; 17 LVS shorts | route_repair2, signoff_repair2_full |
-| Setup slack on the layout | 0 | -30.5 ps R400 SS (142 endpoints), R400 TT and FF and R200 met | signoff_repair2_full |
-| Hold slack on the layout | 0 | -21.0 ps SS and -24.6 ps FF in R400 and R200, -74.6 ps SS in shift | signoff_repair2_full |
+| Global-route overflow | none | 0, 31.8% of resources used (31.0% in the new pass); hold -6.0 ps at FF after its repair there | full_first_grt, reflow_clock, grt_hold |
+| Detailed route | no violation | none by the router's check; no deck marker in 144 windows; LVS passes; routing check not run. First layout: 142 router violations, routing check 46 rule violations and 24 shorts, 17 LVS shorts | route_reflow, signoff_reflow; route_repair2, signoff_repair2_full |
+| Setup slack on the layout | 0 | -52.5 ps R400 SS (181 endpoints), R400 TT and FF and R200 met; -30.5 ps on the first layout | signoff_reflow, signoff_repair2_full |
+| Hold slack on the layout | 0 | -8.4 ps FF in R400 and R200 (met at SS and TT), -50.4 ps SS in shift; first layout -24.6 ps FF, -74.6 ps shift | signoff_reflow, signoff_repair2_full |
 | Setup and hold after the ECO edits | 0 | +5.0 ps and +5.0 ps in R400 on the flow's extraction, before routing; routed, 5,164 router violations (ECO left outside the chain) | eco_first, eco_route |
-| SLVT share | 32% of instances | 10.79% of 186,062 cells (final database, fill excluded) | route_repair2, scripts/check_slvt |
+| SLVT share | 32% of instances | 11.79% of 191,954 cells (final database, fill excluded); 10.79% on the first layout | route_reflow, route_repair2; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element | full_first_place, signoff size, reflow_clock |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst); `grt_hold` is the global-route stage of commit 1688aea on its tree-repair database (runs/reflow_clock.rst). `record_repair2` renewed the recorded slack and exception figures on the layout of `route_repair2` with the configuration of commit d00cfc1 (runs/route_repair2.rst). The earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst); `grt_hold` is the global-route stage of commit 1688aea on its tree-repair database (runs/reflow_clock.rst). `record_repair2` renewed the recorded slack and exception figures on the layout of `route_repair2` with the configuration of commit d00cfc1 (runs/route_repair2.rst). `route_reflow` is the detailed route of commit 1688aea on the global route of `grt_hold`, with the repair, fill and GDS stages of commit 0c8a2cd, and `signoff_reflow` 17 sign-off checks on its layout with the configuration of commit 1390d42, followed by the own checks one by one (runs/route_reflow.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
