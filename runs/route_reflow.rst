@@ -130,7 +130,7 @@ structure,crossings,placement,macros,grid,antenna,drc,lvs,corners,
 parasitics,slack,electrical,power`` on the final database, the GDS and the
 netlist of this pass, with the configuration and constraints of commit
 1390d42, took 28 minutes beside the clock check.  The routing check
-(about 140 minutes), ir, and the clock and constraint audits (clocks, sdc,
+(about 140 minutes), ir (run apart, below), and the clock and constraint audits (clocks, sdc,
 constrained, exceptions, about 110 minutes) were left for the whole run.
 
 .. list-table::
@@ -189,6 +189,11 @@ pointer to the core tree's u_update.core_open into its cp-side
 synchronizer: in shift the cp tree arrives about 24 ps after the core mean
 at SS, which helps the cp-to-core paths and hurts the core-to-cp ones.
 
+``signoff run --only ir`` then ran on the same layout (run ``ir_reflow``,
+4 threads, 16 minutes) and passed: 1.42% drop on VDD (9.97 mV, at the
+SRAM u_reasm.u_buf1) and 1.40% on VSS, against 3% (1.62% on
+``route_repair2``).
+
 Own checks
 ----------
 
@@ -198,6 +203,6 @@ run): the floorplan and scan check passes (16 chains, lengths 2,936 down
 to 71, none leaving its tree or ending on a synchronizer); the SLVT share
 is 11.79% of 191,954 cells; the scan shift simulation passes all 16 chains
 (3,192 shift cycles, 492 s) and its broken copies fail on the broken
-chains; the four-state reset simulation passes (its bad copy was not run
-here).  The clock check fails as
+chains; the four-state reset simulation passes and its bad copy fails as it
+should.  The clock check fails as
 tabled above.

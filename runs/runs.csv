@@ -41,5 +41,6 @@ reflow_clock,"155,872","synthesis to global route with the clock and port change
 grt_hold,"155,872","global route of reflow_clock with hold repair on its parasitics and a second repair_design (4 threads; 1,491 hold buffers; no overflow)",0.1,0,-6.0,0,,"41,072",67,reflow_clock.rst
 route_reflow,"155,872","detailed route of grt_hold to no router violation in six steps (12 threads), repair skipped, fill and GDS",,,,0,0,"41,072",139,route_reflow.rst
 signoff_reflow,"155,872","17 sign-off checks on the layout of route_reflow (lvs, drc, crossings, equiv, gatesim pass; slack, electrical, rtl listed); routing, ir and the audits not run",-52.5,"-1,863",-50.4,,,"41,072",28,route_reflow.rst
+ir_reflow,"155,872","sign-off ir on the layout of route_reflow (pass: 1.42% VDD, 1.40% VSS)",,,,,,"41,072",16,route_reflow.rst
 signoff_repair2_full,"155,572","the whole sign-off command and the own checks on the layout of route_repair2 (SIGNOFF FAIL: record; rtl, routing, lvs, slack, clocks, electrical listed)",-30.5,"-1,191",-74.6,,46,"40,472",175,route_repair2.rst
 record_repair2,"155,572","sign-off slack and exceptions with --record on the layout of route_repair2 (runs/signoff.csv renewed; slack listed, exceptions pass)",-30.5,"-1,191",-74.6,,,,91,route_repair2.rst

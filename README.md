@@ -41,13 +41,13 @@ that layout (`--only slack,exceptions --record`).
 A second pass with the flow of commits 0125a69 to 0c8a2cd (arrays kept by
 element in synthesis, the rate switch beside the clock pins, port buffers,
 a rebalanced tree, hold repair at global route) is the current layout:
-run `route_reflow` routed it with no violation of the router's check, and
-17 sign-off checks ran on it (run `signoff_reflow`, 28 minutes). LVS, drc,
-crossings, equiv and gatesim pass there; setup is -52.5 ps, hold -8.4 ps
-at FF and -50.4 ps in shift, and rtl and electrical stay listed. The
-routing check, ir and the clock and constraint audits have not run on it,
-nor has the whole command, whose record check will need `--record` on this
-layout. The figures of both layouts are in the table below and in
+run `route_reflow` routed it with no violation of the router's check.
+Seventeen sign-off checks (run `signoff_reflow`, 28 minutes) and the ir
+check (run `ir_reflow`) ran on it. LVS, drc, ir, crossings, equiv and
+gatesim pass there; setup is -52.5 ps, hold -8.4 ps at FF and -50.4 ps in
+shift, and rtl and electrical stay listed. The routing check and the clock
+and constraint audits have not run on it, nor has the whole command, whose
+record check will need `--record` on this layout. The figures of both layouts are in the table below and in
 runs/route_reflow.rst.
 
 Sign-off runs of the layouts: `signoff_full` is the whole command on the
@@ -60,7 +60,7 @@ final database of `route_reflow` (configuration of commit 1390d42):
 |---|---|---|---|
 | lock, design, bench, coverage, mutants, gatesim, equiv | pass | pass | gatesim and equiv pass; the others not run |
 | size, structure, placement, macros, grid | pass | pass | pass |
-| power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) | pass (137.65 mW), ir not run |
+| power, ir, corners, parasitics | pass | pass (137.6 mW, 1.62% drop) | pass (137.65 mW; ir 1.42% drop, run `ir_reflow`) |
 | sdc, constrained, exceptions, goals | pass | pass | not run |
 | crossings | fail: a scan chain tail unnamed by its entry; passed with the entry widened | pass (14 of 14) | pass (14 of 14) |
 | drc | listed: 4 via spacing markers | pass: no marker in its 144 windows | pass: no marker in its 144 windows |
@@ -133,8 +133,8 @@ Closed:
 Open:
 
 - The whole sign-off command on the layout of `route_reflow`, with
-  `--record`: the routing check, ir, clocks, sdc, constrained and
-  exceptions have not run on it.
+  `--record`: the routing check, clocks, sdc, constrained and exceptions
+  have not run on it.
 - Routing (gfr:routing): on the repaired route of `route_repair2` the
   sign-off routing check found 46 violations of the technology LEF's rules
   and 24 shorts between nets (run `signoff_repair2_full`). The route of
@@ -253,7 +253,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 100,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element | full_first_place, signoff size, reflow_clock |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst); `grt_hold` is the global-route stage of commit 1688aea on its tree-repair database (runs/reflow_clock.rst). `record_repair2` renewed the recorded slack and exception figures on the layout of `route_repair2` with the configuration of commit d00cfc1 (runs/route_repair2.rst). `route_reflow` is the detailed route of commit 1688aea on the global route of `grt_hold`, with the repair, fill and GDS stages of commit 0c8a2cd, and `signoff_reflow` 17 sign-off checks on its layout with the configuration of commit 1390d42, followed by the own checks one by one (runs/route_reflow.rst). The earlier runs are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on commit 1e680f4); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL (commit 0eb9180 and one later assertion change), run `route_full` is the detailed route of commit 0083284 on that global route, with fill and GDS, and `signoff_full` the full sign-off run of its layout with the configuration of commit 0660055 (runs/route_full.rst). Run `route_repair2` is the repair stage of commit f7872bb (its passes, run from the script of commit 4b600d9 with the budget added) on that route, with fill and GDS, and `signoff_repair2` its 14 sign-off checks with the constraints of commit f7872bb (runs/route_repair2.rst); `eco_trial` and `eco_first` are earlier versions of the ECO stage and `eco_second` the stage of commit 7cdabc7, whose edits `eco_route` routed (runs/eco_first.rst). `signoff_repair2_full` is the whole sign-off command with the configuration and constraints of commit 7cdabc7 on the final database of `route_repair2`, followed by the own checks of `scripts/signoff_checks` (runs/route_repair2.rst). `clock_probe` tried the tree stage of commits 0125a69 to 1cddf4b on the placed database of the `route_full` chain (runs/clock_probe.rst), and `reflow_clock` is the flow of commit 1cddf4b (placement of commit 0125a69) from synthesis to global route (runs/reflow_clock.rst); `grt_hold` is the global-route stage of commit 1688aea on its tree-repair database (runs/reflow_clock.rst). `record_repair2` renewed the recorded slack and exception figures on the layout of `route_repair2` with the configuration of commit d00cfc1 (runs/route_repair2.rst). `route_reflow` is the detailed route of commit 1688aea on the global route of `grt_hold`, with the repair, fill and GDS stages of commit 0c8a2cd, and `signoff_reflow` 17 sign-off checks on its layout with the configuration of commit 1390d42, followed by the own checks one by one, and `ir_reflow` the ir check on it (runs/route_reflow.rst). The earlier runs are recorded in runs/.
 
 ## Layout of the repository
 
