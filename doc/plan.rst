@@ -1345,7 +1345,9 @@ to the middle of the tree it drives. Placement now legalizes and fixes
 these cells on the two rows under the clock pins, as section 9.6 asks, and
 the root arrival at SS falls to about 107 ps. The tree below the root still
 takes about 380 ps to its latest flop, so the split of this section is not
-met by the tree either, and the 350 ps limit stays open.
+met by the tree either, and the 350 ps limit stays open. On the routed
+layout of run route_reflow the root arrives at 92.6 ps and the latest sink
+at 483.7 ps at SS in R400, with 114.9 ps of skew.
 
 8.3 Paths inside the core period
 --------------------------------
