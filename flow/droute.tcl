@@ -34,17 +34,33 @@ if {![grt::have_routes]} {
 }
 
 # Wires of a routed database
-# The ECO's database is routed again from its guides.  Routed in place,
-# with only the ECO's nets cleared, its third repair step stopped with
-# DRT-1231 on a scan enable pin that no edit had touched (run eco_tree).
+# With GFR_ROUTE_KEEP=1 the wires stay, and the first step runs in the
+# router's incremental mode (INCR), which routes only the nets that have no
+# wire and leaves every routed net as it is; the repair steps then work
+# where markers are.  Without it, every signal and clock wire is cleared
+# and the block is routed again from its guides.  Routed in place with the
+# first step in ALL mode, which rips up every net of each clip, the ECO's
+# route left 5,286 violations after its first step and its third step
+# stopped with DRT-1231 on a scan enable pin that no edit had touched (run
+# eco_tree).
+set keep [expr {[info exists ::env(GFR_ROUTE_KEEP)] && $::env(GFR_ROUTE_KEEP)}]
 set cleared 0
+set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    } elseif {!$keep} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-puts "Wires cleared: $cleared nets"
+puts "Wires cleared: $cleared nets; nets without wires before: $unrouted"
+if {$keep && $unrouted == 0} {
+    puts "No net lacks its wires: the first step has nothing to route"
+}
 
 # ============================================================================
 # Detailed route, one pass at a time
@@ -99,7 +115,7 @@ set schedule {
     {7 -3  8   8  2   10 0.950 DRC     0}
     {7 -4  8   8  2   10 0.950 DRC     0}
 }
-set modes {DRC 0 ALL 1 NEARDRC 2}
+set modes {DRC 0 ALL 1 NEARDRC 2 INCR 3}
 
 # Track grids above the top signal layer, kept to be made again
 set saved_tracks [remove_upper_tracks]
@@ -117,6 +133,9 @@ foreach row $schedule {
         break
     }
     lassign $row size offset maze drc marker fixed decay mode guide
+    if {$keep && $mode eq "ALL" && $step == 0} {
+        set mode INCR
+    }
     set clip [expr {$mode eq "ALL" ? $clip_all : $clip_other}]
     set size [expr {min($size, $clip)}]
     set offset [expr {max($offset, 1 - $size)}]

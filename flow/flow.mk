@@ -88,8 +88,7 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 
 # Timing and slew ECO on extracted parasitics (the extraction runs in a
 # process of its own, flow/extract.tcl), one round in R400 and one in
-# shift, then the block routed again from its guides (routed in place, the
-# ECO's nets stopped the router with DRT-1231, run eco_tree)
+# shift, then the ECO's route
 $(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400
 $(FLOW_DB)/6_2_eco_r400.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(GFR_ROOT)/flow/extract.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_r400.log flow/eco.tcl
@@ -98,9 +97,18 @@ $(FLOW_DB)/6_2_eco_edit.odb: private STAGE_ENV = GFR_MODE=shift GFR_ECO_FROM=6_2
 $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_2_eco_r400.odb
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_edit.log flow/eco.tcl
 
-$(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco
+# The ECO's route keeps the standing wires and routes the nets that lost
+# theirs (GFR_ROUTE_KEEP=1: the router's incremental mode, then its repair
+# steps).  If that stops with an error, such as DRT-1231 on a pin of a net
+# that it rips up near a marker (run eco_tree), or leaves a violation, the
+# block is routed again from its guides with every wire cleared.
+$(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco GFR_ROUTE_KEEP=$$keep
 $(FLOW_DB)/6_2_eco.odb: $(FLOW_DB)/6_2_eco_edit.odb $(GFR_ROOT)/flow/droute.tcl
-	$(STAGE) -log $(FLOW_DB)/6_2_eco.log flow/droute.tcl
+	rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt
+	keep=1; ( $(STAGE) -log $(FLOW_DB)/6_2_eco_keep.log flow/droute.tcl ) \
+		&& test -f $(FLOW_DB)/6_2_eco_drc.rpt && test ! -s $(FLOW_DB)/6_2_eco_drc.rpt \
+		|| { echo "The ECO's route in place failed or left violations: routing again from the guides"; \
+		rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt; keep=0; $(STAGE) -log $(FLOW_DB)/6_2_eco.log flow/droute.tcl; }
 
 # Threshold-voltage swaps for the setup paths that the second route moved
 $(FLOW_DB)/6_3_eco_swap.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_SWAPS_ONLY=1 GFR_ECO_FROM=6_2_eco GFR_ECO_TO=6_3_eco_swap
