@@ -1778,21 +1778,23 @@ module gfr_tb;
         fail("script has no end");
     endtask
 
+    // An if chain, not a case on the string: Icarus Verilog 13 compiles a
+    // case on a string argument into vector compares of the wrong width,
+    // reports "VVP ERROR: %cmp/u operand width mismatch" and takes the first
+    // label for every name.
     function automatic string purpose(input string name);
-        case (name)
-            "workload":    return "one-beat G-PDUs back to back, beat and packet rate, output in order";
-            "mixed":       return "every class and header form, late second beats, MAC errors, exact counters and records";
-            "rate":        return "R400 to R200 and back with traffic paused, hold until RESUME, core reset in the hold";
-            "cp":          return "1,024 tunnels, turnover, duplicates, stash, events racing lookups in R400 and R200";
-            "records":     return "one subscriber and a shared record word at one packet every two cycles, reads mid-traffic";
-            "resets_r400": return "each reset alone in mid-traffic in R400, first accesses after release";
-            "resets_r200": return "each reset alone in mid-traffic in R200, first accesses after release";
-            "reset_len":   return "100 ns resets from random states, power-on from R200, reset edges across crossings, scan mode";
-            "frag":        return "reassembly in any order, half line rate, timeout, overlap, nine pieces, full contexts, replay under load";
-            "spacing":     return "one-beat frames back to back and before G-PDUs, smallest G-PDUs at wire rate";
-            "replay":      return "one-beat pieces replayed between G-PDUs, rate switch with a replay pending";
-            default:       return "case files given by +test";
-        endcase
+        if (name == "workload")    return "one-beat G-PDUs back to back, beat and packet rate, output in order";
+        if (name == "mixed")       return "every class and header form, late second beats, MAC errors, exact counters and records";
+        if (name == "rate")        return "R400 to R200 and back with traffic paused, hold until RESUME, core reset in the hold";
+        if (name == "cp")          return "1,024 tunnels, turnover, duplicates, stash, events racing lookups in R400 and R200";
+        if (name == "records")     return "one subscriber and a shared record word at one packet every two cycles, reads mid-traffic";
+        if (name == "resets_r400") return "each reset alone in mid-traffic in R400, first accesses after release";
+        if (name == "resets_r200") return "each reset alone in mid-traffic in R200, first accesses after release";
+        if (name == "reset_len")   return "100 ns resets from random states, power-on from R200, reset edges across crossings, scan mode";
+        if (name == "frag")        return "reassembly in any order, half line rate, timeout, overlap, nine pieces, full contexts, replay under load";
+        if (name == "spacing")     return "one-beat frames back to back and before G-PDUs, smallest G-PDUs at wire rate";
+        if (name == "replay")      return "one-beat pieces replayed between G-PDUs, rate switch with a replay pending";
+        return "case files given by +test";
     endfunction
 
     // ------------------------------------------------------------------------
