@@ -41,14 +41,11 @@ include tests/rate_switch/rate_switch.mk
 # Sign-off: the block from the checkout to GDS, then the command, the
 # project's own checks and the hand-off views of the final layout
 # ----------------------------------------------------------------------------
-# The views are built whatever the checks found, and the target then fails
-# with the checks.  The sub-make stands on a line of its own, because make
-# runs a line that names $(MAKE) even under -n.
+# scripts/signoff_checks runs the command, the own checks and the views
+# (make views) side by side, and fails with any check that fails.
 signoff: gds
 	mkdir -p $(BUILD)/checks
-	THREADS=$(THREADS) scripts/signoff_checks; echo $$? > $(BUILD)/checks/signoff_checks.status
-	$(MAKE) --no-print-directory views
-	test "$$(cat $(BUILD)/checks/signoff_checks.status)" = 0
+	THREADS=$(THREADS) scripts/signoff_checks
 
 clean:
 	rm -rf $(BUILD)/*
