@@ -117,8 +117,15 @@ foreach {clock mux period} {core_clk u_core_mux 853.333 cp_clk_t u_cp_mux 2000.0
 # a free flop sees one buffer.  Under the builder, the gates got subtrees
 # of their own, three levels and 84 ps at SS on the path to the latest
 # flop (run reflow_clock).  Sinks are halved by location along the
-# wider side of their spread until each group is small enough.
+# wider side of their spread until each group has at most 24 sinks and
+# their box a half perimeter of at most 30 um (GFR_LEAF_SPAN_UM; 0 splits
+# by count only).  Split by count only, gates whose flops lie far apart
+# drove leaf wires of up to 97 x 28 um, and 384 clock pins had over 60 ps
+# of slew at TT in sign-off (run signoff_final); with the span limit the
+# tree of the same placement read 55.5 ps at worst on placement estimates,
+# against 161.8 ps (run tree_span).
 set leaf_group 24
+set leaf_span [expr {[info exists ::env(GFR_LEAF_SPAN_UM)] ? $::env(GFR_LEAF_SPAN_UM) : 30}]
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -127,13 +134,16 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 proc split_groups {members limit} {
-    if {[llength $members] <= $limit} {
-        return [list $members]
-    }
+    global leaf_span dbu
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
-    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $limit
+        && ($leaf_span <= 0 || [llength $members] < 2 || $dx + $dy <= $leaf_span * $dbu)} {
+        return [list $members]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
     set sorted [lsort -integer -index $index $members]
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
@@ -243,7 +253,7 @@ detailed_placement
 # buffer's time; the top node is a buffer where the count of levels would
 # otherwise invert the clock.  A strong root buffer next to the scan mux
 # drives the trunk to the top node.
-set node_fanout 10
+set node_fanout [expr {[info exists ::env(GFR_NODE_FANOUT)] ? $::env(GFR_NODE_FANOUT) : 10}]
 set leaf_drivers {}
 foreach member [sinks_of $core_net] {
     if {[regexp {^(ICG|BUF)} [[[[lindex $member 0] getInst] getMaster] getName]]} {

@@ -15,6 +15,9 @@ GFR_SETUP_REPAIR ?= 1
 GFR_REPAIR_STEPS ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 8
+# The router stages: their memory follows the router's batches, not the
+# threads, and nothing runs beside them in make signoff
+DRT_THREADS ?= 12
 OPENROAD    ?= openroad
 
 ORFS_WORK   := $(FLOW_BUILD)/orfs
@@ -79,10 +82,12 @@ $(FLOW_DB)/5_cts.odb: $(FLOW_DB)/5_1_tree.odb $(GFR_ROOT)/flow/cts_repair.tcl $(
 $(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
 	$(STAGE) -log $(FLOW_DB)/5_2_grt.log flow/route.tcl
 
+$(FLOW_DB)/6_route.odb: private THREADS = $(DRT_THREADS)
 $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
 	$(STAGE) -log $(FLOW_DB)/6_route.log flow/droute.tcl
 
 # Further repair passes on the routed database
+$(FLOW_DB)/6_1_repair.odb: private THREADS = $(DRT_THREADS)
 $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tcl
 	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
 
@@ -103,6 +108,7 @@ $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_2_eco_r400.odb
 # that it rips up near a marker (run eco_tree), or leaves a violation, the
 # block is routed again from its guides with every wire cleared.
 $(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco GFR_ROUTE_KEEP=$$keep
+$(FLOW_DB)/6_2_eco.odb: private THREADS = $(DRT_THREADS)
 $(FLOW_DB)/6_2_eco.odb: $(FLOW_DB)/6_2_eco_edit.odb $(GFR_ROOT)/flow/droute.tcl
 	rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt
 	keep=1; ( $(STAGE) -log $(FLOW_DB)/6_2_eco_keep.log flow/droute.tcl ) \

@@ -272,6 +272,11 @@ along y = 97.956 um, and its re-checks held 36 to 47.  The router's own
 check had found none on this route.  The markers have not been read
 further, so the gfr:routing row stays with these figures.
 
+Later note: run signoff_routing ended after this record was written (1,222
+s), with no rule violation, short or open: the markers of the first checks
+were not confirmed by the re-checks.  Run signoff_final confirmed it
+(runs/signoff_final.rst), and the gfr:routing row was removed.
+
 Views of the final layout (run views_swap)
 ------------------------------------------
 

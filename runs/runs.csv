@@ -61,4 +61,6 @@ rate_switch_first,"157,254","timed gate-level rate switch on the layout of reflo
 rate_switch_swap,"157,254","timed gate-level rate switch on the final layout of eco_swap at SS and FF (94 packets match; the pulse figures of rate_switch_first)",,,,,,,25,eco_tree.rst
 views_swap,"157,254","hand-off views of the final layout built and read back in one make views (6 threads; every read-back passes)",,,,,,,14,eco_tree.rst
 signoff_rc,"157,254","routing and clocks checks on the final layout, stopped 9 minutes into the clocks audit (its routing tiles waited for memory)",,,,,,,25,eco_tree.rst
-signoff_routing,"157,254","routing check alone on the final layout (not ended when this record was written: 45 and 8 markers of the LEF's rules in the two tiles of 18 it read)",,,,,,,20,eco_tree.rst
+signoff_routing,"157,254","routing check alone on the final layout: no rule violation, short or open; the markers of two tiles' first checks (45 and 8) were not confirmed by their re-checks",,,,,,,20,eco_tree.rst
+signoff_final,"157,254","the whole sign-off command on the final layout of eco_swap with --record: SIGNOFF OPEN, 27 checks pass, clocks open (TT clock slew 130.7 ps at 384 pins, pll_a port-register skew 58.6 ps at SS)",+4.5,,+0.3,,0,,86,signoff_final.rst
+tree_span,"157,254","tree stage with leaf groups split by span (30 um) on the placement of chain_clean: TT clock-pin slew 55.5 ps on placement estimates (161.8 ps before); insertion 469.3 ps and skew 77.6 ps at SS",,,,,,,12,signoff_final.rst

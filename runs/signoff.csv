@@ -15,5 +15,5 @@ gfr,period_ns,0.853333
 gfr,power_mw,125.388
 gfr,setup_slack_ns,0.004513
 gfr,synth_cells,157246
-gfr,timed_endpoints,255232
+gfr,timed_endpoints,260749
 gfr,wire_length_um,1.61084e+06
