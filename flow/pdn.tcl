@@ -30,7 +30,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 21.6 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails lie on each other, and pdngen fills their overlap
+# with cuts at the minimum pitch (36 nm), 5.6 of the 6.25 million V1
+# shapes that the detailed router loads into every clip.  At a cut every
+# 216 nm the router's first step held 30.9 GB at 30%, without swap, where
+# it had held 40 GB and more (run v1_pitch, runs/stage_times.rst).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.216 0.216}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
