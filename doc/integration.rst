@@ -509,10 +509,10 @@ clock_insertion_delay            508.9 ps at SS and 379.4 ps at FF in R400, agai
                                  350 ps                                                signoff_swap
 clock_skew                       118.3 ps at SS and 94.2 ps at FF, against 80 ps       eco_swap, parasitics of
                                                                                        signoff_swap
-gfr:clocks                       Not read on the final layout; 51 clock pins over      signoff_repair2_full, on the layout
-                                 60 ps at TT on route_repair2 (builder's tree)         of route_repair2
-gfr:routing                      Two tiles of 18 read: 45 and 8 markers of the         signoff_routing (not ended), on the
-                                 technology LEF's rules, where the router found none   final layout
+gfr:clocks                       Clock slew at TT of 130.7 ps against 60 ps at 384     signoff_final, on the final layout
+                                 of 41,770 clock pins; pll_a port-register skew in
+                                 R400 of 58.6 ps at SS and 47.4 ps at TT against
+                                 42.7 ps (2 and 1 of 1,245 port registers)
 rate_switch                      Steady R400 low pulses of core_clk 402.2 ps at the    rate_switch_swap, rate_switch_first
                                  latest core sink at SS, under half a pll_a period
                                  (426.7 ps); pulses beside the switches are whole
@@ -524,11 +524,10 @@ an amount that grows with the run, while datagrams of three or more
 Eight interleaved datagrams of two 1,514-byte pieces need 78 beats, bounded,
 and no repository test covers that case.
 
-The final layout has been read by the sign-off checks of runs signoff_swap
-and signoff_routing, and its wires by the ir check of run signoff_eco. The
-constraint audits (sdc, constrained, exceptions) and the record check have
-not read it, the whole sign-off command has not run on it, and ``make
-signoff`` has not run as one command from a clean checkout. Of the own
+The whole sign-off command has read the final layout (run signoff_final):
+SIGNOFF OPEN, with every check but clocks passing, routing and the
+constraint audits among them. ``make signoff`` has not run as one command
+from a clean checkout. Of the own
 checks, the floorplan and scan check, the SLVT share (8.59%) and the scan
 shift simulation pass on this layout, and the clock-tree check and the rate
 switch miss as listed.

@@ -33,8 +33,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 21.6 -off
 # The M1 and M2 rails lie on each other, and pdngen fills their overlap
 # with cuts at the minimum pitch (36 nm), 5.6 of the 6.25 million V1
 # shapes that the detailed router loads into every clip.  At a cut every
-# 216 nm the router's first step held 30.9 GB at 30%, without swap, where
-# it had held 40 GB and more (run v1_pitch, runs/stage_times.rst).
+# 216 nm the router's first step held 29.4 GB at 20% and 30.9 GB at 30%
+# without swap, against 42.7 and 43.9 GB on the same global route with the
+# denser cuts (runs v1_pitch and v1_base, runs/stage_times.rst).
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.216 0.216}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

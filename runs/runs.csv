@@ -64,3 +64,5 @@ signoff_rc,"157,254","routing and clocks checks on the final layout, stopped 9 m
 signoff_routing,"157,254","routing check alone on the final layout: no rule violation, short or open; the markers of two tiles' first checks (45 and 8) were not confirmed by their re-checks",,,,,,,20,eco_tree.rst
 signoff_final,"157,254","the whole sign-off command on the final layout of eco_swap with --record: SIGNOFF OPEN, 27 checks pass, clocks open (TT clock slew 130.7 ps at 384 pins, pll_a port-register skew 58.6 ps at SS)",+4.5,,+0.3,,0,,86,signoff_final.rst
 tree_span,"157,254","tree stage with leaf groups split by span (30 um) on the placement of chain_clean: TT clock-pin slew 55.5 ps on placement estimates (161.8 ps before); insertion 469.3 ps and skew 77.6 ps at SS",,,,,,,12,signoff_final.rst
+v1_pitch,"157,254","detailed route of chain_clean's global route with the M1-M2 rail cuts every 216 nm (12 threads, stopped in step 1): 29.4 GB at 20% of step 0, 45.2 GB at its end, 1,053 s",,,,,55579 after step 0,,22,stage_times.rst
+v1_base,"157,254","the same route with the flow's grid (rail cuts every 36 nm), stopped at 80% of step 0: 42.7 GB at 20%, 44 GB and 10 GB of swap at 80%",,,,,,,21,stage_times.rst

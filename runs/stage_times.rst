@@ -136,3 +136,47 @@ the views (13 minutes) bring ``make signoff`` to about 7 hours, against the
 six-hour goal.  The second route is the largest new term: routing the
 ECO's nets in place instead stopped with DRT-1231 (runs/eco_tree.rst).
 ``make signoff`` has not run as one command.
+
+7. Router memory and the rail cuts (run v1_pitch)
+-------------------------------------------------
+
+Runs v1_pitch and v1_base routed the same global route (run chain_clean's
+``5_2_grt.odb``, the final layout's pass) with the committed detailed-route
+stage on 12 threads and logged the router's memory every 20 seconds.  For
+v1_pitch the grid was made again on that database with the M1-M2 rail cuts
+at a pitch of 216 nm (``add_pdn_connect -cut_pitch``), and pdngen reported
+both supplies connected, with the same 109 warnings about the SRAM rails as
+the flow's grid stage.  v1_base kept the flow's grid, whose rail cuts stand
+at the minimum pitch of 36 nm.  Both were stopped once the figures below
+were read; v1_base ran beside the tree-repair and global-route stages of
+chain_clean, v1_pitch beside its grid and placement.
+
+=================  ================================  ================================
+First step         v1_pitch (cuts every 216 nm)      v1_base (cuts every 36 nm)
+=================  ================================  ================================
+10%                23.4 GB                           24.0 to 35.4 GB
+20%                29.4 GB                           42.7 GB
+30%                30.9 GB                           43.9 GB
+50%                35.6 GB                           about 44 GB and 4 to 5 GB of swap
+100%               45.2 GB, 0.5 GB of swap, 1,053 s  80% after 1,242 s, 44 GB and
+                   (55,579 violations)               10 GB of swap
+=================  ================================  ================================
+
+The sparser cuts take 10 to 13 GB off the router's memory through most of
+the first step, which then ran without swap until its end, and the step
+took 17.5 minutes against 20.2 for the route of reflow_tree.  The grid
+stage (``flow/pdn.tcl``) now places the rail cuts every 216 nm.  The rails
+carry a cell's current less than 0.11 um to a cut, against 0.018 um
+before; the sign-off checks (grid, ir, drc, lvs) have not read a layout
+with the sparser cuts.
+
+8. Sign-off beside the own checks
+---------------------------------
+
+Run signoff_final took 86 minutes for the whole command with ``-j 10``,
+against 138 minutes for run signoff_repair2_full, with the guides removed
+from the final database.  ``scripts/signoff_checks`` now starts the views
+(two sessions of two threads) with the other own checks, and the clock
+check and the rate switch once the command's parasitics check has a
+verdict (29 minutes into run signoff_final), so that the three end with or
+before the command instead of after it (about 40 minutes).

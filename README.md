@@ -35,34 +35,38 @@ routed database with a second detailed route from the guides (run
 `eco_swap`), then fill and GDS. It is built by the committed chain of
 commit 1009f75, whose stages ran one by one on saved databases, not as one
 `make signoff`. It is the layout in build/ and the one that the
-integration notes describe. On it, 16 sign-off checks pass, among them slack (setup +4.5 ps in R400
-at SS, hold +0.3 ps at FF in every mode), electrical, LVS and drc (run
-`signoff_swap`), so the gfr:slack and gfr:electrical rows
-are removed. The routing check (run `signoff_routing`) had not ended when this record was written: the two of its 18 tiles that it had read held 45 and 8 markers of the technology LEF's rules in their first checks (end-of-line keep-out, metal spacing, corner spacing, minimum width and end-of-line spacing, 36 of the first 45 on M2). The clocks check has not read it. The own checks pass but for the clock-tree check,
-whose insertion delay and skew are listed, and the rate switch, whose pulse
-limit is listed.
+integration notes describe. The whole sign-off command read it with
+`--record` (run `signoff_final`, runs/signoff_final.rst, configuration of
+commit ac56988): SIGNOFF OPEN, with 27 checks passing, among them slack
+(setup +4.5 ps in R400 at SS, hold +0.28 ps at FF in every mode),
+electrical, routing (no rule violation, short or open), LVS, drc, the
+constraint audits and goals, and only the clocks check open (listed as
+gfr:clocks): 384 clock pins over the 60 ps slew limit at TT and two pll_a
+port registers over the port skew limit. The own checks pass but for the
+clock-tree check, whose insertion delay and skew are listed, and the rate
+switch, whose pulse limit is listed.
 
 The sign-off checks of the last three layouts are as follows. Run
 `signoff_tree` read the layout of `reflow_tree` (configuration of commit
-5598460), run `signoff_eco` that of `eco_tree` (commit e7ea67e) and runs
-`signoff_swap` and `signoff_routing` that of `eco_swap` (commit 1009f75;
-`signoff_routing` ran the routing check alone, after a run of the routing
-and clocks checks was stopped so that routing could finish). None of them ran the whole command: the constraint audits (sdc, constrained, exceptions), goals
-and record did not run, and the RTL checks (lock, design, bench, coverage,
-mutants) pass in CI on the same RTL.
+5598460) and run `signoff_eco` that of `eco_tree` (commit e7ea67e), each
+with every layout check but the constraint audits; run `signoff_final` ran
+the whole command on the final layout of `eco_swap` (commit ac56988).
 
-| Check | `signoff_tree` (reflow_tree) | `signoff_eco` (eco_tree) | `signoff_swap` and `signoff_routing` (eco_swap, final) |
+| Check | `signoff_tree` (reflow_tree) | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, final, whole command) |
 |---|---|---|---|
+| lock, design, bench, coverage, mutants | in CI | in CI | pass |
 | size, structure, placement, macros, grid | pass | pass | pass |
 | equiv, rtl, gatesim (22 of 22 runs) | pass; rtl pairs every register (84 of 127,320 compare points on random cycles), so its row was removed | pass | pass |
 | crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
 | lvs, drc | pass; no deck marker in 144 windows | pass | pass |
 | power, corners, parasitics | pass (125.36 mW) | pass | pass (125.39 mW) |
-| ir | not run | pass (1.40% on VDD, 1.14% on VSS) | not run; the wires are those of `eco_tree` |
-| slack | listed: setup -65.9 ps R400 SS (81 endpoints); hold -24.9 ps FF in R400 and R200, -52.6 ps FF in shift | listed: setup -9.1 ps R400 SS (2 endpoints, u_reasm.skid_full to out_data[332]); hold met in every mode and corner | pass: setup +4.5 ps R400 SS, hold +0.3 ps at FF; the gfr:slack row is removed |
-| electrical | listed: 8 pins over the 320 ps slew limit at SS | listed: 3 pins over at SS, worst 347 ps | pass; the gfr:electrical row is removed |
-| routing | not run | stopped before it ended; run on the final layout instead | not ended when this record was written; its first two tiles held 45 and 8 markers, so the row stays |
-| clocks | not run | stopped before it ended | not run: its audit was stopped unfinished so that the routing check could end |
+| ir | not run | pass (1.40% on VDD, 1.14% on VSS) | pass |
+| slack | listed: setup -65.9 ps R400 SS (81 endpoints); hold -24.9 ps FF in R400 and R200, -52.6 ps FF in shift | listed: setup -9.1 ps R400 SS (2 endpoints, u_reasm.skid_full to out_data[332]); hold met in every mode and corner | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF |
+| electrical | listed: 8 pins over the 320 ps slew limit at SS | listed: 3 pins over at SS, worst 347 ps | pass |
+| routing | not run | stopped before it ended | pass: no rule violation, short or open (also run `signoff_routing`); the gfr:routing row is removed |
+| sdc, constrained, exceptions | not run | not run | pass |
+| clocks | not run | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps (2 and 1 of 1,245 registers) |
+| goals | not run | not run | pass |
 | antenna | not applicable: the kit has no antenna rules | not applicable | not applicable |
 
 Earlier layouts and their sign-off runs (`signoff_full`,
@@ -138,19 +142,17 @@ Open:
   of one level of the drawn tree drive unequal loads (24.9 against 15.9 fF
   on the worst setup path of `signoff_tree`), which the tree stage does not
   balance.
-- Clocks (gfr:clocks): the clock slew at TT (60 ps) and the port-register
-  skew (30 ps) have not been read on the final layout: the audit was
-  stopped unfinished twice (runs `signoff_eco` and `signoff_rc`), since it
-  would not have ended in time. On the layout of `route_repair2`, with the
-  builder's tree, 51 clock pins were over 60 ps at TT (worst 115.0 ps).
-- Routing (gfr:routing): the routing check (run `signoff_routing`) had read
-  two of its 18 tiles, with re-checks, when this record was written. Their
-  first checks held 45 and 8 markers of the technology LEF's rules (in the
-  first tile 29 end-of-line keep-out, 7 metal spacing, 3 corner spacing, 3
-  minimum width and 3 end-of-line spacing; 36 on M2, many along y = 97.956
-  um), where the router's own check found none. They have not been read
-  further. On the layout of `route_repair2` the check found 46 rule
-  violations and 24 shorts.
+- Clocks (gfr:clocks, run `signoff_final`): 384 of 41,770 clock pins are
+  over the 60 ps slew limit at TT (130.7 ps at worst), all on 37 leaf
+  nets, 33 of them driven by stage-gate clones whose 14 to 24 flops spread
+  over as much as 97 um: the tree stage split a gate's sinks by count only.
+  The tree stage now also splits them by span (at most 30 um of half
+  perimeter); on the same placement that took the worst TT slew on
+  placement estimates from 161.8 to 55.5 ps, for 2.6 ps more insertion
+  (run `tree_span`, runs/signoff_final.rst), but no layout has been routed
+  with it. Two pll_a port registers (u_reasm.u_replay.queue_data[2][148]
+  and one more) sit on a late branch, 58.6 ps after the mean of the port
+  registers at SS against 42.7 ps; that is the listed skew.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
   a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.7 ps at the
   tree root and 402.2 ps at the latest core sink at SS (426.0, 424.7 and
@@ -166,10 +168,6 @@ Open:
   deeper replay queue bounded the 3-piece case at depths 32 and 40 only,
   and no depth bounds four or more pieces (design review RQ-5); the RTL is
   unchanged.
-- The whole sign-off command has not run on the final layout: the constraint
-  audits (sdc, constrained, exceptions), goals and record did not run on
-  it, and runs/signoff.csv holds the figures of the checks that
-  `signoff_swap` renewed with `--record`.
 - `make signoff` has not run as one command from a clean checkout. From the
   runs of this pass it would take about 2.5 hours of stages to the first
   route, about 2 hours for the ECO and its second route (the route of
