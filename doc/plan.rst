@@ -1659,6 +1659,14 @@ wire. A BUFx24 beside the scan mux drives the trunk to the top node. The cp
 and reg trees are built by the tree builder below their scan muxes, and
 buffers after the muxes bring their flops to the core tree's mean arrival.
 
+The final layout's tree split the sinks of a gate by count only, and
+sign-off found 384 clock pins over 60 ps of slew at TT on leaf nets whose
+flops spread over as much as 97 um (run signoff_final). The tree stage now
+also halves a group until the box of its sinks has a half perimeter of at
+most 30 um, which gives 3,656 leaf drivers and one more node level on the
+same placement (run tree_span, runs/signoff_final.rst); no layout has been
+routed with it yet.
+
 9.7 RTL freeze
 --------------
 

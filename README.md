@@ -122,6 +122,16 @@ Closed:
   pulse limit is missed (below).
 - Extraction (`flow/extract.tcl`) fails when its SPEF is cut short (a 64 MB
   file system left 25,784 of 189,934 nets).
+- The whole sign-off command on the final layout (run `signoff_final`, 86
+  minutes, `--record`): every check but clocks passes, routing, the
+  constraint audits and goals among them.
+- The flow repeats from a clean clone: `make grt` in a fresh clone gave the
+  final pass's tree repair line for line (run `chain_clean`,
+  runs/chain_clean.rst).
+- The testbench no longer relies on a case statement on a string, which
+  Icarus Verilog 13 compiles wrongly (every run of the timed rate switch
+  logged "VVP ERROR: %cmp/u operand width mismatch" and printed the wrong
+  purpose).
 - Own checks, each seen to fail on a bad input: the scan shift simulation
   (`tests/scan`), the scan rules in the floorplan check, the four-state
   reset simulation, the SLVT share, the clock-tree insertion and skew check
@@ -168,13 +178,13 @@ Open:
   deeper replay queue bounded the 3-piece case at depths 32 and 40 only,
   and no depth bounds four or more pieces (design review RQ-5); the RTL is
   unchanged.
-- `make signoff` has not run as one command from a clean checkout. From the
-  runs of this pass it would take about 2.5 hours of stages to the first
-  route, about 2 hours for the ECO and its second route (the route of
-  `eco_tree` took 107 minutes on 12 threads with swap behind memory), and
-  then the sign-off command (about 2.3 hours whole), the own checks beside
-  it, the rate switch (about 25 minutes) and the views (13 minutes): about
-  7 hours, against a six-hour goal for the release run (runs/stage_times.rst).
+- `make signoff` has not run as one command from a clean checkout, and
+  release 1.0 is not marked. Measured parts: the stages of run
+  `chain_clean` from a clean clone (runs/chain_clean.rst), the whole
+  sign-off command in 86 minutes (run `signoff_final`), with the views,
+  the clock check and the rate switch now beside it, and a first
+  detailed-route step of 17.5 minutes without swap once the rail cuts are
+  sparser (run `v1_pitch`, runs/stage_times.rst).
 - Hold margin: hold is met by 0.3 ps at FF on the final layout, so a chip
   that times the block flat must allow for the few ps that flat timing
   adds.
@@ -269,11 +279,12 @@ The test command is `make ci`. It runs, in order:
 `make signoff` builds the block from the checkout to GDS (`make gds`,
 the ECO stage included) and then runs `scripts/signoff_checks`: the full
 `signoff run signoff/gfr.toml`, with the floorplan and scan check, the SLVT
-share, the scan shift simulation with its broken copies and the four-state
-reset simulation beside it, then the clock-tree check and the timed rate
-switch with its broken copy on the command's parasitics. It then builds
-and reads back the hand-off views (`make views`), and fails on any check
-that fails and is not listed in signoff/pending.
+share, the scan shift simulation with its broken copies, the four-state
+reset simulation and the hand-off views (`make views`, built and read
+back) beside it, and the clock-tree check and the timed rate switch with
+its broken copy on the command's parasitics as soon as the command's
+parasitics check has a verdict. It fails on any check that fails and is
+not listed in signoff/pending.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` (one
@@ -292,7 +303,11 @@ repairs hold on global-route parasitics unless `GFR_GRT_HOLD=0`. `make repair` r
 repair passes on the routed database into `6_1_repair.odb`, which the ECO
 stage reads; `GFR_REPAIR_STEPS` (2, as in run `route_repair2`) and
 `GFR_REPAIR_MINUTES` (none) bound it. `make eco` runs the ECO stage on the routed database: a round in R400
-and one in shift into `6_2_eco_edit.odb`, the second detailed route from
-the guides into `6_2_eco.odb`, and the swap round into `6_3_eco_swap.odb`,
-which fill reads (runs/eco_tree.rst). `SIGNOFF_ARGS=--record make
+and one in shift into `6_2_eco_edit.odb`, the ECO's route into
+`6_2_eco.odb`, and the swap round into `6_3_eco_swap.odb`, which fill
+reads (runs/eco_tree.rst). The ECO's route keeps the standing wires and
+routes the nets that lost theirs with the router's incremental first step
+(`GFR_ROUTE_KEEP=1` in `flow/droute.tcl`); if that fails or leaves a
+violation, the block is routed again from its guides. The router stages
+run on `DRT_THREADS` (12), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
 signoff` renews runs/signoff.csv.
