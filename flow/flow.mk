@@ -102,18 +102,22 @@ $(FLOW_DB)/6_2_eco_edit.odb: private STAGE_ENV = GFR_MODE=shift GFR_ECO_FROM=6_2
 $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_2_eco_r400.odb
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_edit.log flow/eco.tcl
 
-# The ECO's route keeps the standing wires and routes the nets that lost
-# theirs (GFR_ROUTE_KEEP=1: the router's incremental mode, then its repair
-# steps).  If that stops with an error, such as DRT-1231 on a pin of a net
-# that it rips up near a marker (run eco_tree), or leaves a violation, the
-# block is routed again from its guides with every wire cleared.
-$(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco GFR_ROUTE_KEEP=$$keep
+# The ECO's route clears every wire and routes the block again from its
+# guides.  With GFR_ECO_ROUTE_KEEP=1 it first keeps the standing wires and
+# routes only the nets that lost theirs (GFR_ROUTE_KEEP=1: the router's
+# incremental mode, then its repair steps), and falls back to the full
+# route if that stops with an error or leaves a violation.  In place, the
+# router stopped with DRT-1231 on a scan-enable pin that no edit had
+# touched, once in its third repair step (run eco_tree) and once in its
+# third step after the incremental one, 38 minutes in (run chain_clean).
+GFR_ECO_ROUTE_KEEP ?= 0
 $(FLOW_DB)/6_2_eco.odb: private THREADS = $(DRT_THREADS)
+$(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco GFR_ROUTE_KEEP=$$keep
 $(FLOW_DB)/6_2_eco.odb: $(FLOW_DB)/6_2_eco_edit.odb $(GFR_ROOT)/flow/droute.tcl
 	rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt
-	keep=1; ( $(STAGE) -log $(FLOW_DB)/6_2_eco_keep.log flow/droute.tcl ) \
+	keep=$(GFR_ECO_ROUTE_KEEP); test "$$keep" = 1 && ( $(STAGE) -log $(FLOW_DB)/6_2_eco_keep.log flow/droute.tcl ) \
 		&& test -f $(FLOW_DB)/6_2_eco_drc.rpt && test ! -s $(FLOW_DB)/6_2_eco_drc.rpt \
-		|| { echo "The ECO's route in place failed or left violations: routing again from the guides"; \
+		|| { test "$$keep" = 1 && echo "The ECO's route in place failed or left violations: routing again from the guides"; \
 		rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt; keep=0; $(STAGE) -log $(FLOW_DB)/6_2_eco.log flow/droute.tcl; }
 
 # Threshold-voltage swaps for the setup paths that the second route moved

@@ -71,3 +71,32 @@ clones instead of 1,623, and the worst setup after the tree repair and at
 the end of global route is 50 and 37 ps worse than with the old tree.  The
 ECO's swaps leave -24.5 ps in R400 at SS on a few endpoints (total -40.8
 ps).
+
+The ECO's route in place
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain of commit ef73330 tried the ECO's route in place first
+(``GFR_ROUTE_KEEP=1``): the standing wires kept, the router's incremental
+mode for its first step, then its repair steps, on 12 threads.  5,484 nets
+had no wires.
+
+==========  ==========  ======================  ==============================
+Step        Seconds     Violations after it     Note
+==========  ==========  ======================  ==============================
+0 (INCR)    761         5,751                   the whole die, as a full step
+1 (DRC)     874         2,669
+2 (DRC)     stopped     1,852 at 40%            ``[ERROR DRT-1231] Pin
+                                                u_reasm.skid_second[274]$_DFFE_PP_/SE
+                                                does not have access point``
+==========  ==========  ======================  ==============================
+
+The router held 44 to 46 GB, as in a full route, and stopped 38 minutes in,
+on the scan-enable pin of a flop that no edit had changed, as in run
+eco_tree.  The recipe then routed the block again from its guides.  The
+router computes its access points with the standing wires in place, so a
+pin whose every access point lies under another net's wire can be kept
+while its net stands and fails once a repair step rips that net up; that
+is a reading of the two failures, not a proven cause.  The incremental
+first step also takes as long as a full first step and leaves far fewer
+violations but converges slower, so the route in place saves no time
+here.  It is now off by default (``GFR_ECO_ROUTE_KEEP=1`` turns it on).

@@ -305,9 +305,12 @@ stage reads; `GFR_REPAIR_STEPS` (2, as in run `route_repair2`) and
 `GFR_REPAIR_MINUTES` (none) bound it. `make eco` runs the ECO stage on the routed database: a round in R400
 and one in shift into `6_2_eco_edit.odb`, the ECO's route into
 `6_2_eco.odb`, and the swap round into `6_3_eco_swap.odb`, which fill
-reads (runs/eco_tree.rst). The ECO's route keeps the standing wires and
-routes the nets that lost theirs with the router's incremental first step
-(`GFR_ROUTE_KEEP=1` in `flow/droute.tcl`); if that fails or leaves a
-violation, the block is routed again from its guides. The router stages
-run on `DRT_THREADS` (12), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
+reads (runs/eco_tree.rst). The ECO's route clears every wire and routes
+the block again from its guides. `GFR_ECO_ROUTE_KEEP=1` first tries to
+keep the standing wires and route only the nets that lost theirs with the
+router's incremental first step (`GFR_ROUTE_KEEP=1` in `flow/droute.tcl`),
+falling back to the full route if that fails or leaves a violation; in run
+`chain_clean` it stopped with DRT-1231 after 38 minutes
+(runs/chain_clean.rst), so it is off by default. The router stages run on
+`DRT_THREADS` (12), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
 signoff` renews runs/signoff.csv.
