@@ -1661,11 +1661,13 @@ buffers after the muxes bring their flops to the core tree's mean arrival.
 
 The final layout's tree split the sinks of a gate by count only, and
 sign-off found 384 clock pins over 60 ps of slew at TT on leaf nets whose
-flops spread over as much as 97 um (run signoff_final). The tree stage now
-also halves a group until the box of its sinks has a half perimeter of at
-most 30 um, which gives 3,656 leaf drivers and one more node level on the
-same placement (run tree_span, runs/signoff_final.rst); no layout has been
-routed with it yet.
+flops spread over as much as 97 um (run signoff_final). With
+``GFR_LEAF_SPAN_UM=30`` the tree stage also halves a group until the box of
+its sinks has a half perimeter of at most 30 um, which gives 3,656 leaf
+drivers and one more node level on the same placement (run tree_span,
+runs/signoff_final.rst). Its 2,943 gate clones cost setup that the ECO did
+not recover (-24.5 ps in R400 at SS, run chain_clean), so the limit is not
+the default yet.
 
 9.7 RTL freeze
 --------------

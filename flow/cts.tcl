@@ -117,15 +117,17 @@ foreach {clock mux period} {core_clk u_core_mux 853.333 cp_clk_t u_cp_mux 2000.0
 # a free flop sees one buffer.  Under the builder, the gates got subtrees
 # of their own, three levels and 84 ps at SS on the path to the latest
 # flop (run reflow_clock).  Sinks are halved by location along the
-# wider side of their spread until each group has at most 24 sinks and
-# their box a half perimeter of at most 30 um (GFR_LEAF_SPAN_UM; 0 splits
-# by count only).  Split by count only, gates whose flops lie far apart
-# drove leaf wires of up to 97 x 28 um, and 384 clock pins had over 60 ps
-# of slew at TT in sign-off (run signoff_final); with the span limit the
-# tree of the same placement read 55.5 ps at worst on placement estimates,
-# against 161.8 ps (run tree_span).
+# wider side of their spread until each group has at most 24 sinks and,
+# with GFR_LEAF_SPAN_UM set, their box a half perimeter of at most that
+# many um (0, the default, splits by count only).  Split by count only,
+# gates whose flops lie far apart drove leaf wires of up to 97 x 28 um, and
+# 384 clock pins had over 60 ps of slew at TT in sign-off (run
+# signoff_final); with a span of 30 um the tree of the same placement read
+# 55.5 ps at worst on placement estimates, against 161.8 ps (run
+# tree_span), but the 2,943 gate clones cost setup that the ECO did not
+# recover (-24.5 ps, run chain_clean), so the limit is not yet the default.
 set leaf_group 24
-set leaf_span [expr {[info exists ::env(GFR_LEAF_SPAN_UM)] ? $::env(GFR_LEAF_SPAN_UM) : 30}]
+set leaf_span [expr {[info exists ::env(GFR_LEAF_SPAN_UM)] ? $::env(GFR_LEAF_SPAN_UM) : 0}]
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {

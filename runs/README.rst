@@ -38,6 +38,7 @@ Records:
 * ``route_reflow.rst``: detailed route of that pass with no router violation, fill, GDS, the clock check and 17 sign-off checks (``signoff_reflow``)
 * ``clock_tree_trials.rst``: three core trees drawn by the tree stage on one placement (``tree_top``, ``tree_drawn``, ``tree_drawn2``)
 * ``stage_times.rst``: where the time and memory of the stages and the sign-off go, and the cuts made
+* ``chain_clean.rst``: the stages from a clean clone, with the new grid and tree, and the ECO's route in place
 * ``signoff_final.rst``: the whole sign-off command on the final layout, the clock slew it found, and leaf groups split by span (``tree_span``)
 * ``reflow_tree.rst``: a third pass from synthesis with the drawn tree, to global route and its detailed route
 * ``check_floorplan_fail.rst``: the floorplan check on bad inputs

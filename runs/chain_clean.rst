@@ -97,6 +97,13 @@ router computes its access points with the standing wires in place, so a
 pin whose every access point lies under another net's wire can be kept
 while its net stands and fails once a repair step rips that net up; that
 is a reading of the two failures, not a proven cause.  The incremental
-first step also takes as long as a full first step and leaves far fewer
-violations but converges slower, so the route in place saves no time
-here.  It is now off by default (``GFR_ECO_ROUTE_KEEP=1`` turns it on).
+first step took 761 s against 925 s for the full route's first step and
+left 5,751 violations against 56,459, but the repair steps took them down
+far slower (to 1,852 after two and a half, where the full route left 545
+after three), so the route in place saved no time here.  It is now off by default (``GFR_ECO_ROUTE_KEEP=1`` turns it on).
+
+After this run the span limit became an option of the tree stage, off by
+default (``GFR_LEAF_SPAN_UM=30`` turns it on), and the ECO's route in place
+an option as well (``GFR_ECO_ROUTE_KEEP=1``).  The full reroute from the
+guides that the recipe started after the failure had not ended when this
+record was written; the swap round, fill and GDS of this run did not run.

@@ -66,3 +66,4 @@ signoff_final,"157,254","the whole sign-off command on the final layout of eco_s
 tree_span,"157,254","tree stage with leaf groups split by span (30 um) on the placement of chain_clean: TT clock-pin slew 55.5 ps on placement estimates (161.8 ps before); insertion 469.3 ps and skew 77.6 ps at SS",,,,,,,12,signoff_final.rst
 v1_pitch,"157,254","detailed route of chain_clean's global route with the M1-M2 rail cuts every 216 nm (12 threads, stopped in step 1): 29.4 GB at 20% of step 0, 45.2 GB at its end, 1,053 s",,,,,55579 after step 0,,22,stage_times.rst
 v1_base,"157,254","the same route with the flow's grid (rail cuts every 36 nm), stopped at 80% of step 0: 42.7 GB at 20%, 44 GB and 10 GB of swap at 80%",,,,,,,21,stage_times.rst
+chain_clean,"157,254","make grt at ac56988, then make gds at ef73330 from a clean clone (new grid and tree): route 55.7 min on 12 threads, no violation; ECO setup -24.5 ps left; route in place stopped with DRT-1231; full reroute not ended at landing",-24.5,-40.8,-0.06,0,0,"40,172",,chain_clean.rst

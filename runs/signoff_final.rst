@@ -148,6 +148,7 @@ The stage took 700 s.  The extra node level costs 2.6 ps of insertion and
 6.1 ps of skew at SS on these estimates.  A trial with 12 leaf drivers a
 node gave the same tree, since the depth stays at nine cuts either way;
 two more trials (40 um with 14 a node, 30 um with 15 a node) were stopped
-before their checks to give the memory to the router.  The span limit is
-now the tree stage's default.  It has not been routed: the stages after the
-tree have not run with it.
+before their checks to give the memory to the router.  Run chain_clean
+then took the span limit through the whole chain to the ECO
+(runs/chain_clean.rst), where setup stayed at -24.5 ps, so the limit is an
+option of the tree stage (``GFR_LEAF_SPAN_UM=30``), off by default.

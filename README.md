@@ -46,6 +46,16 @@ port registers over the port skew limit. The own checks pass but for the
 clock-tree check, whose insertion delay and skew are listed, and the rate
 switch, whose pulse limit is listed.
 
+The flow at the head of main is not the one that built the final layout.
+After run `signoff_final` the grid stage got sparser M1-M2 rail cuts (for
+the router's memory, run `v1_pitch`), and the router stages run on 12
+threads; no layout from the head has been routed through the ECO yet. The
+tree stage can also split leaf groups by span (`GFR_LEAF_SPAN_UM=30`, for
+the clock slew), but that is off by default: run `chain_clean` built it
+from a clean clone and the ECO's swaps left setup at -24.5 ps. The final
+layout comes from the stages of commit 1009f75, run one by one on saved
+databases (runs/eco_tree.rst).
+
 The sign-off checks of the last three layouts are as follows. Run
 `signoff_tree` read the layout of `reflow_tree` (configuration of commit
 5598460) and run `signoff_eco` that of `eco_tree` (commit e7ea67e), each
@@ -156,11 +166,16 @@ Open:
   over the 60 ps slew limit at TT (130.7 ps at worst), all on 37 leaf
   nets, 33 of them driven by stage-gate clones whose 14 to 24 flops spread
   over as much as 97 um: the tree stage split a gate's sinks by count only.
-  The tree stage now also splits them by span (at most 30 um of half
-  perimeter); on the same placement that took the worst TT slew on
+  The tree stage can also split them by span (`GFR_LEAF_SPAN_UM=30`, at
+  most 30 um of half perimeter); on the same placement that took the worst TT slew on
   placement estimates from 161.8 to 55.5 ps, for 2.6 ps more insertion
-  (run `tree_span`, runs/signoff_final.rst), but no layout has been routed
-  with it. Two pll_a port registers (u_reasm.u_replay.queue_data[2][148]
+  (run `tree_span`, runs/signoff_final.rst). Run `chain_clean` took it
+  from a clean clone through detailed route and the ECO rounds
+  (runs/chain_clean.rst): with 2,943 gate clones instead of 1,623, setup
+  is worse after the tree (-49.4 ps) and at global route (-65.6 ps), and
+  the ECO's threshold-voltage swaps leave -24.5 ps in R400 at SS (total
+  -40.8 ps), so the span limit is off by default until that is solved;
+  its route had not ended at landing. Two pll_a port registers (u_reasm.u_replay.queue_data[2][148]
   and one more) sit on a late branch, 58.6 ps after the mean of the port
   registers at SS against 42.7 ps; that is the listed skew.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
