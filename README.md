@@ -226,12 +226,14 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
 | Insertion delay, SS, R400 | 350 ps | 508.9 ps (379.4 ps at FF) on the final layout; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | eco_swap with the signoff_swap parasitics; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
 | Skew within core_clk, every mode | 80 ps | 118.3 ps at SS and 94.2 ps at FF on the final layout; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Clock-pin slew at TT (sign-off) | 60 ps | 130.7 ps at 384 of 41,770 pins on the final layout; 55.5 ps at worst on placement estimates with the span-limited leaf groups (161.8 ps without) | signoff_final; tree_span |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 58.6 ps at SS and 47.4 ps at TT (2 and 1 of 1,245 registers), 41.4 ps at FF | signoff_final |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
-| Detailed route | no violation | none by the router's check after four steps (the ECO's second route, 107 minutes on 12 threads); LVS passes and drc finds no marker; not ended when this record was written, 45 and 8 markers of the LEF's rules in the two tiles of 18 that it read (signoff_routing). reflow_tree: four steps in 74.6 minutes. First layout: routing check 46 rule violations and 24 shorts | eco_tree, signoff_eco, signoff_swap; reflow_tree; signoff_repair2_full |
-| Setup slack on the layout | 0 | +4.5 ps R400 SS on the final layout; -9.1 ps after the ECO's second route, -65.9 ps before the ECO (81 endpoints) | signoff_swap, signoff_eco, signoff_tree |
-| Hold slack on the layout | 0 | +0.3 ps at FF in R400, R200 and shift on the final layout (met in every mode and corner after the ECO); before the ECO -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_swap, signoff_eco, signoff_tree |
+| Detailed route | no violation | final layout: none by the router's check after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
+| Setup slack on the layout | 0 | +4.5 ps R400 SS on the final layout; -9.1 ps after the ECO's second route, -65.9 ps before the ECO (81 endpoints) | signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Hold slack on the layout | 0 | +0.3 ps at FF in R400, R200 and shift on the final layout (met in every mode and corner after the ECO); before the ECO -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_final (as signoff_swap), signoff_eco, signoff_tree |
 | ECO on the routed database | setup and hold met | 695 swaps, 4 buffers and 834 hold cells, then a second route and 39 more swaps: setup +4.5 ps, hold +0.3 ps, no slew violation | eco_tree, eco_swap, signoff_swap |
 | Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 402.2 ps at the latest core sink at SS (426.0, 424.7, 411.5 ps at FF), on the final layout as on reflow_tree | rate_switch_swap, rate_switch_first |
 | SLVT share | 32% of instances | 8.59% of 180,711 cells on the final layout (fill, decap and taps excluded) | eco_swap; scripts/check_slvt |
@@ -240,7 +242,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/.
 
 ## Layout of the repository
 
