@@ -124,8 +124,11 @@ foreach {clock mux period} {core_clk u_core_mux 853.333 cp_clk_t u_cp_mux 2000.0
 # 384 clock pins had over 60 ps of slew at TT in sign-off (run
 # signoff_final); with a span of 30 um the tree of the same placement read
 # 55.5 ps at worst on placement estimates, against 161.8 ps (run
-# tree_span), but the 2,943 gate clones cost setup that the ECO did not
-# recover (-24.5 ps, run chain_clean), so the limit is not yet the default.
+# tree_span), but the ECO left setup at -24.5 ps (run chain_clean).  With
+# 45 um the tree repair ended at -95.9 ps, on the input ports' paths to
+# u_ingress: at FF its free port flops reach their clock 95 ps after the
+# input delays' reference flop, and the hold cells that this asks for cost
+# that setup at SS (run tree_gate).  So the limit is not yet the default.
 set leaf_group 24
 set leaf_span [expr {[info exists ::env(GFR_LEAF_SPAN_UM)] ? $::env(GFR_LEAF_SPAN_UM) : 0}]
 proc pin_xy {iterm} {
@@ -169,8 +172,26 @@ proc sinks_of {net} {
     }
     return $sinks
 }
-proc gate_master {count} {
-    return [expr {$count > 12 ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+proc half_perimeter {members} {
+    global dbu
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+# A gate drives up to 12 sinks as ICGx2 and more as ICGx4.  With the span
+# limit set, a group whose box spans over 30 um gets the strongest gate,
+# ICGx8DC, since the wire then sets its slew: in sign-off such nets with
+# ICGx4 reached 68.3 ps at TT against 44.6 ps below 30 um (run
+# signoff_final), and on placement estimates the 30 to 45 um groups of a
+# 45 um limit read 31.3 ps at worst with ICGx8DC against 47.4 ps with
+# ICGx4 and 59.1 ps with the count rule (run tree_gate).
+proc gate_master {members} {
+    global leaf_span
+    if {$leaf_span > 0 && [half_perimeter $members] > 30.0} {
+        return ICGx8DC_ASAP7_75t_SL
+    }
+    return [expr {[llength $members] > 12 ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
 }
 
 # Stage gates, cloned per group
@@ -185,7 +206,7 @@ foreach gate [$block getInsts] {
     set index 0
     foreach members [split_groups [sinks_of [[$gate findITerm GCLK] getNet]] $leaf_group] {
         lassign [centre $members] x y
-        set master [$db findMaster [gate_master [llength $members]]]
+        set master [$db findMaster [gate_master $members]]
         if {$index == 0} {
             $gate swapMaster $master
             $gate setLocation $x $y
