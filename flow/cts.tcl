@@ -128,7 +128,10 @@ foreach {clock mux period} {core_clk u_core_mux 853.333 cp_clk_t u_cp_mux 2000.0
 # 45 um the tree repair ended at -95.9 ps, on the input ports' paths to
 # u_ingress: at FF its free port flops reach their clock 95 ps after the
 # input delays' reference flop, and the hold cells that this asks for cost
-# that setup at SS (run tree_gate).  So the limit is not yet the default.
+# that setup at SS (run tree_gate).  With a node fan-out of 11 (9 levels)
+# the tree repair met setup, but global route started hold at -160 ps and
+# ended setup at -189.9 ps (run tree_gate).  So the limit is not yet the
+# default.
 set leaf_group 24
 set leaf_span [expr {[info exists ::env(GFR_LEAF_SPAN_UM)] ? $::env(GFR_LEAF_SPAN_UM) : 0}]
 proc pin_xy {iterm} {

@@ -119,4 +119,34 @@ hold cells                12,885      15,269      15,729
 worst probe slew, TT      163.3 ps    59.9 ps     44.5 ps
 ========================  ==========  ==========  ==========
 
-NF11_GRT
+Global route
+------------
+
+Variant nf11 then ran the global-route stage (``flow/route.tcl``) on four
+threads, beside the release run's detailed route, and was judged there
+against the release run's own global route:
+
+========================================  ==============  ==============
+Global route                              release_1       nf11
+========================================  ==============  ==============
+setup before repair, SS, R400             -263.3 ps       -396.0 ps
+hold before repair, FF                    -52.1 ps        -145.8 ps
+hold endpoints at the first hold repair   849             2,271
+hold cells (scan/other)                   278/867         976/2,273
+setup at the stage's end                  -52.4 ps        -189.9 ps
+hold at the stage's end                   -25.2 ps        -40.0 ps
+========================================  ==============  ==============
+
+On nf11 the first hold repair started at -160.2 ps on
+``u_reasm.u_replay.t3_rot_lane[32]``, a path inside one unit, where the
+release run's started at -37.7 ps: on the routed estimates the tree's
+branches part further at FF than on placement estimates.  Its 2,273 hold
+buffers then cost setup: at the stage's end the misses are the scan input
+of ``u_reasm.u_replay.queue_data[2][148]`` (-189.9 ps, a port path in the
+flow, whose scan enable it leaves free), u_reasm's own paths (-92.4 ps on
+1,662 endpoints) and the input ports to u_ingress (-83.0 ps).  The
+span-limited tree is not a candidate for the default in this form, and was
+not routed.  Both the span limit and the gate rule stay options, off by
+default; the listed clock slew stays open.  What the next tree needs is
+node branches balanced by load and by corner, so that its leaves meet at
+FF as well as at SS, before the leaf groups are cut smaller.
