@@ -21,10 +21,11 @@ Its function is given in the Coshocton-GFR specification (doc/plan.rst), and
 what is seen at its ports and registers in the Coshocton-GFR interface
 specification (doc/interface.rst).
 
-The layout handed over is that of run eco_swap (157,254 synthesized cells):
-the routed layout of run reflow_tree after the ECO stage, its second route
-and a round of threshold-voltage swaps (runs/eco_tree.rst). It is not
-signed off, and section 10 lists what it misses and which checks have not
+The layout handed over is that of release 1.0 (commit 229c060), built by
+``make signoff`` from a clean checkout (run release_1, runs/release_1.rst;
+157,254 synthesized cells): the committed flow from synthesis to the ECO
+stage, its second route and a round of threshold-voltage swaps, then fill
+and GDS. It is not signed off, and section 10 lists what it misses and which checks have not
 read it. The
 SRAM macro has a typical timing view only, so every timing figure in these
 notes is an estimate. Corners are SS (0.63 V, 100 C) for setup, FF for hold
@@ -155,21 +156,21 @@ The specification, section 8.2, caps the insertion delay at 350 ps from the
 clock pin to every flop and macro, through the switch and the scan mux, so
 that the block matches the neighbours' trees. The following figures are
 those of ``scripts/check_clock`` on the final layout with the sign-off
-parasitics of run signoff_swap, in R400. The specification, section 8.2,
+parasitics of run release_1, in R400. The specification, section 8.2,
 gives every mode.
 
 =============================================== =========== =========== ===========
 Figure                                          SS (ps)     FF (ps)     Limit (ps)
 =============================================== =========== =========== ===========
-Latest core sink                                508.9       379.4       350
-Mean core arrival                               415.1       302.2
-Skew within core_clk                            118.3       94.2        80
-Tree root (core scan mux output)                79.5        49.2
-cp and reg trees, ahead of the core mean        22 to 23    41 to 43
+Latest core sink                                507.7       378.2       350
+Mean core arrival                               414.2       301.6
+Skew within core_clk                            118.1       92.1        80
+Tree root (core scan mux output)                79.1        48.9
+cp and reg trees, ahead of the core mean        21 to 23    42
 =============================================== =========== =========== ===========
 
 R200 and shift read within 2 ps of R400. Hold inside the block is met by
-0.3 ps at FF, so a chip that times the block flat must allow for the few
+2.2 ps at FF (run release_1), so a chip that times the block flat must allow for the few
 ps that flat timing can add.
 
 
@@ -434,12 +435,12 @@ M9    vertical   1.6         2.0          21.6        Mesh and the block's suppl
 The M9 straps, 14 of each net, run over the whole
 height of the die and are the supply pins. The chip's grid must join them
 along their length, because the block's static drop was analysed with the
-supply entering along every M9 strap. On the routed layout of run eco_tree,
-whose wires the final layout keeps, the sign-off ir check (run signoff_eco)
-read 1.40% on VDD and 1.14% on VSS, with 5 mW added to each macro, against
-3% per rail. The chip's own drop up to the M9 straps adds to that figure
-within the 3%. The sign-off power check gives 125.39 mW on the final layout
-(run signoff_swap).
+supply entering along every M9 strap. On the final layout the sign-off ir
+check read 1.45% of drop (10.1 mV, run release_1; 1.40% on VDD and 1.14%
+on VSS on the layout of run eco_tree), with 5 mW added to each macro,
+against 3% per rail. The chip's own drop up to the M9 straps adds to that
+figure within the 3%. The sign-off power check gives 125.39 mW on the final
+layout (run release_1).
 
 
 9 Hand-off views
@@ -488,8 +489,10 @@ budgets keep the timer's ``-reference_pin`` on the block's own registers,
 so it suits flat timing of the block's netlist. A chip that times the block
 through its Liberty models uses the models' arcs instead.
 
-The views of the final layout took 818 seconds at six threads, and every
-read-back passed (run views_swap, runs/eco_tree.rst).
+The views of the final layout were built and read back by ``make views``
+inside ``make signoff`` (run release_1), and every read-back passed; on
+the earlier layout of eco_swap the target took 818 seconds at six threads
+(run views_swap, runs/eco_tree.rst).
 
 
 10 Open items
@@ -505,15 +508,15 @@ reassembly_sustained_3x1514      MAC backlog of 79 beats after 12 datagrams of t
                                  1,514-byte outer pieces and 240 after 48, against 64
 reassembly_sustained_2x130       MAC backlog of 7 beats after 24 datagrams of two      tests/sustained (design review RQ-2)
                                  130-byte outer pieces and 91 after 480, against 64
-clock_insertion_delay            508.9 ps at SS and 379.4 ps at FF in R400, against    eco_swap, parasitics of
-                                 350 ps                                                signoff_swap
-clock_skew                       118.3 ps at SS and 94.2 ps at FF, against 80 ps       eco_swap, parasitics of
-                                                                                       signoff_swap
-gfr:clocks                       Clock slew at TT of 130.7 ps against 60 ps at 384     signoff_final, on the final layout
+clock_insertion_delay            507.7 ps at SS and 378.2 ps at FF in R400, against    release_1, its sign-off
+                                 350 ps                                                parasitics
+clock_skew                       118.1 ps at SS and 92.1 ps at FF, against 80 ps       release_1, its sign-off
+                                                                                       parasitics
+gfr:clocks                       Clock slew at TT of 127.4 ps against 60 ps at 366     release_1, on the final layout
                                  of 41,770 clock pins; pll_a port-register skew in
-                                 R400 of 58.6 ps at SS and 47.4 ps at TT against
+                                 R400 of 56.9 ps at SS and 45.6 ps at TT against
                                  42.7 ps (2 and 1 of 1,245 port registers)
-rate_switch                      Steady R400 low pulses of core_clk 402.2 ps at the    rate_switch_swap, rate_switch_first
+rate_switch                      Steady R400 low pulses of core_clk 402.5 ps at the    release_1, rate_switch_swap
                                  latest core sink at SS, under half a pll_a period
                                  (426.7 ps); pulses beside the switches are whole
 ================================ ===================================================== ======================================
@@ -524,10 +527,10 @@ an amount that grows with the run, while datagrams of three or more
 Eight interleaved datagrams of two 1,514-byte pieces need 78 beats, bounded,
 and no repository test covers that case.
 
-The whole sign-off command has read the final layout (run signoff_final):
-SIGNOFF OPEN, with every check but clocks passing, routing and the
-constraint audits among them. ``make signoff`` has not run as one command
-from a clean checkout. Of the own
-checks, the floorplan and scan check, the SLVT share (8.59%) and the scan
-shift simulation pass on this layout, and the clock-tree check and the rate
+``make signoff`` ran from a clean checkout of commit 229c060 and built
+this layout (run release_1): the whole sign-off command gave SIGNOFF OPEN,
+with every check but clocks passing, slack (setup +9.5 ps in R400 at SS,
+hold +2.2 ps at FF), routing and the constraint audits among them. Of the
+own checks, the floorplan and scan check, the SLVT share (8.58%), the scan
+shift simulation and the views pass on this layout, and the clock-tree check and the rate
 switch miss as listed.

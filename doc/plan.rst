@@ -1405,26 +1405,29 @@ reflow_tree) the tree reads 503.3 ps and 112.8 ps of skew at SS, because
 its latest sinks, in the sparse regions of the macro row, come 88 ps after
 its mean of 415.1 ps. The 350 ps limit and the skew limit stay open.
 
-The final layout is that of run eco_swap, whose ECO rounds routed the
-block again (runs/eco_tree.rst). ``scripts/check_clock`` on it, with the
-sign-off parasitics of run signoff_swap, gives the following figures in ps.
+The final layout is that of run release_1, ``make signoff`` from a clean
+checkout of commit 229c060 (runs/release_1.rst), whose ECO rounds route the
+block again from the guides. ``scripts/check_clock`` on it, with the
+sign-off parasitics of the same run, gives the following figures in ps.
 Insertion is the latest core sink (flop or macro) from the clock pin
 through the switch and the scan mux, skew is the spread over the core
 sinks, and the root is the arrival at the output of the core scan mux.
+The final layout of the earlier chain (run eco_swap) read within 1.5 ps of
+these.
 
 ====== ====== ========= ====== ====== ====== ========= ======== =========
 Mode   Corner Insertion Mean   Skew   Root   SRAM mean cp mean  reg mean
 ====== ====== ========= ====== ====== ====== ========= ======== =========
-R400   SS     508.9     415.1  118.3  79.5   433.2     393.1    391.9
-R400   FF     379.4     302.2  94.2   49.2   316.9     261.7    259.0
-R200   SS     507.9     414.1  118.3  78.5   432.2     393.1    391.9
-R200   FF     378.7     301.5  94.2   48.5   316.2     261.7    259.0
-shift  SS     509.8     416.0  118.3  80.4   434.1     391.6    390.9
-shift  FF     378.6     301.4  94.2   48.4   316.1     260.5    258.1
+R400   SS     507.7     414.2  118.1  79.1   431.2     391.3    392.8
+R400   FF     378.2     301.6  92.1   48.9   315.1     260.0    259.4
+R200   SS     507.0     413.4  118.1  78.3   430.5     391.3    392.8
+R200   FF     377.7     301.0  92.1   48.4   314.5     260.0    259.4
+shift  SS     508.4     414.8  118.1  79.7   431.9     390.0    391.8
+shift  FF     377.4     300.8  92.1   48.1   314.3     258.8    258.5
 ====== ====== ========= ====== ====== ====== ========= ======== =========
 
-In every mode the SRAMs are clocked about 18 ps (SS) after the mean flop,
-and the cp and reg trees 22 to 23 ps (SS) and 41 to 43 ps (FF) before it.
+In every mode the SRAMs are clocked about 17 ps (SS) after the mean flop,
+and the cp and reg trees 21 to 25 ps (SS) and 41 to 43 ps (FF) before it.
 
 8.3 Paths inside the core period
 --------------------------------
@@ -1667,7 +1670,14 @@ its sinks has a half perimeter of at most 30 um, which gives 3,656 leaf
 drivers and one more node level on the same placement (run tree_span,
 runs/signoff_final.rst). Its 2,943 gate clones cost setup that the ECO did
 not recover (-24.5 ps in R400 at SS, run chain_clean), so the limit is not
-the default yet.
+the default yet. With a 45 um limit and ICGx8DC for groups over 30 um the
+leaf slew on placement estimates falls to 44.5 ps, but the tree repair
+misses setup on the input ports' paths to u_ingress, whose hold at FF asks
+for cells that cost setup at SS, and with a node fan-out of 11 (nine
+levels) the tree repair meets setup while global route starts hold at
+-160 ps and ends setup at -189.9 ps (run tree_gate, runs/tree_gate.rst).
+The tree's node branches are balanced by wire, not by load or corner; that
+is the next step before the leaf groups are cut smaller.
 
 9.7 RTL freeze
 --------------
@@ -1680,6 +1690,17 @@ failing test, and that reason is given in its commit and in the design
 review record. Constraint, flow and test changes are not bound by the
 freeze.
 
+
+9.8 Release 1.0
+---------------
+
+Release 1.0 of gfr is commit 229c060. ``make signoff`` ran once from a
+clean checkout of it (run release_1, runs/release_1.rst) and built the
+final layout, with exit 0: the sign-off command gave SIGNOFF OPEN (27
+checks pass; clocks is open, listed as gfr:clocks), and the own checks
+pass but for the listed clock-tree check and rate switch. The release is
+not signed off; its misses are listed in ``signoff/pending`` and in the
+integration notes, section 10.
 
 10 Model checking
 =================

@@ -38,6 +38,8 @@ Records:
 * ``route_reflow.rst``: detailed route of that pass with no router violation, fill, GDS, the clock check and 17 sign-off checks (``signoff_reflow``)
 * ``clock_tree_trials.rst``: three core trees drawn by the tree stage on one placement (``tree_top``, ``tree_drawn``, ``tree_drawn2``)
 * ``stage_times.rst``: where the time and memory of the stages and the sign-off go, and the cuts made
+* ``release_1.rst``: ``make signoff`` from a clean checkout of commit 229c060, release 1.0: stage times, the sign-off verdict and the own checks
+* ``tree_gate.rst``: leaf groups split by span with the gate sized by span, and why they lose timing at the tree repair and global route
 * ``chain_clean.rst``: the stages from a clean clone, with the new grid and tree, and the ECO's route in place
 * ``signoff_final.rst``: the whole sign-off command on the final layout, the clock slew it found, and leaf groups split by span (``tree_span``)
 * ``reflow_tree.rst``: a third pass from synthesis with the drawn tree, to global route and its detailed route
@@ -47,4 +49,4 @@ Records:
 * ``rate_switch_first.rst``: the timed gate-level rate switch at SS and FF, its broken copy, and the duty-cycle distortion of the core clock
 * ``placed.png``: the placed design of ``place_setup_repair``
 * ``eco_tree.rst``: the ECO stage on the routed layout of reflow_tree, its second route, the swap round and the sign-off checks of the final layout
-* ``routed.png``: the routed design of the final layout, run ``eco_swap``
+* ``routed.png``: the routed design of the final layout, run ``release_1`` (``make picture-routed``)

@@ -67,3 +67,5 @@ tree_span,"157,254","tree stage with leaf groups split by span (30 um) on the pl
 v1_pitch,"157,254","detailed route of chain_clean's global route with the M1-M2 rail cuts every 216 nm (12 threads, stopped in step 1): 29.4 GB at 20% of step 0, 45.2 GB at its end, 1,053 s",,,,,55579 after step 0,,22,stage_times.rst
 v1_base,"157,254","the same route with the flow's grid (rail cuts every 36 nm), stopped at 80% of step 0: 42.7 GB at 20%, 44 GB and 10 GB of swap at 80%",,,,,,,21,stage_times.rst
 chain_clean,"157,254","make grt at ac56988, then make gds at ef73330 from a clean clone (new grid and tree): route 55.7 min on 12 threads, no violation; ECO setup -24.5 ps left; route in place stopped with DRT-1231; full reroute not ended at landing",-24.5,-40.8,-0.06,0,0,"40,172",,chain_clean.rst
+release_1,"157,254","make signoff from a clean checkout of commit 229c060 (release 1.0), 363 minutes, exit 0: SIGNOFF OPEN, 27 checks pass, clocks open (TT clock slew 127.4 ps at 366 pins, pll_a port-register skew 56.9 ps at SS); own checks pass but the listed clock check and rate switch",+9.5,,+2.2,0,0,,363,release_1.rst
+tree_gate,"157,254","tree stage and tree repair on release_1's placement with leaf groups of at most 45 um and ICGx8DC over 30 um: probe slew 44.5 ps (163.3 ps default); setup -115.8 ps at the tree repair, and with a node fan-out of 11 -0.65 ps there but -189.9 ps and hold -40.0 ps at global route",-189.9,,-40.0,0,,,,tree_gate.rst

@@ -135,7 +135,9 @@ the rate switch (about 25 minutes, beside the command's last checks) and
 the views (13 minutes) bring ``make signoff`` to about 7 hours, against the
 six-hour goal.  The second route is the largest new term: routing the
 ECO's nets in place instead stopped with DRT-1231 (runs/eco_tree.rst).
-``make signoff`` has not run as one command.
+``make signoff`` had not run as one command when this section was
+written; run release_1 later took 363 minutes from a clean checkout
+(runs/release_1.rst).
 
 7. Router memory and the rail cuts (run v1_pitch)
 -------------------------------------------------

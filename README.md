@@ -13,7 +13,7 @@ register port. The block is one flat level (`gfr`) in ASAP7 at 1.171875 GHz,
 with eight `fakeram_256x128` macros, in three modes: R400, R200 and scan
 shift.
 
-![Routed gfr, run eco_swap](runs/routed.png)
+![Routed gfr, final layout of run release_1](runs/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst) and the design review record in
@@ -27,59 +27,54 @@ with its outline fixed at a 295.110 x 227.070 um core and a die of
 69,285 um2. The block is flat, so flat timing across a hierarchy does not
 apply.
 
-The final layout is that of run `eco_swap` (runs/eco_tree.rst): the third
-pass of the flow from synthesis (run `reflow_tree`, with the core clock
-tree drawn by the tree stage, runs/reflow_tree.rst), the ECO stage on its
-routed database with a second detailed route from the guides (run
-`eco_tree`), and a round of threshold-voltage swaps on that route (run
-`eco_swap`), then fill and GDS. It is built by the committed chain of
-commit 1009f75, whose stages ran one by one on saved databases, not as one
-`make signoff`. It is the layout in build/ and the one that the
-integration notes describe. The whole sign-off command read it with
-`--record` (run `signoff_final`, runs/signoff_final.rst, configuration of
-commit ac56988): SIGNOFF OPEN, with 27 checks passing, among them slack
-(setup +4.5 ps in R400 at SS, hold +0.28 ps at FF in every mode),
-electrical, routing (no rule violation, short or open), LVS, drc, the
-constraint audits and goals, and only the clocks check open (listed as
-gfr:clocks): 384 clock pins over the 60 ps slew limit at TT and two pll_a
-port registers over the port skew limit. The own checks pass but for the
-clock-tree check, whose insertion delay and skew are listed, and the rate
-switch, whose pulse limit is listed.
+Release 1.0 is commit 229c060. `make signoff` ran once from a clean
+checkout of it (run `release_1`, runs/release_1.rst): 363 minutes, exit 0,
+`signoff_checks: 8 passed, 0 failed, 3 listed misses`. Its layout is the
+final layout, the one that the integration notes describe. The sign-off
+command on it gave SIGNOFF OPEN: 27 checks pass, among them slack (setup
++9.5 ps in R400 at SS, hold +2.2 ps at FF in every mode), electrical,
+routing, LVS, drc, ir (1.45%), grid, the constraint audits, goals and
+record; only the clocks check is open (listed as gfr:clocks): 366 clock
+pins over the 60 ps slew limit at TT (127.4 ps at worst) and two pll_a
+port registers over the port skew limit (56.9 ps at SS against 42.7 ps).
+Of the own checks, the clock-tree check (insertion and skew) and the rate
+switch (pulse limit) miss as listed; the rest and the views pass.
 
-The flow at the head of main is not the one that built the final layout.
-After run `signoff_final` the grid stage got sparser M1-M2 rail cuts (for
-the router's memory, run `v1_pitch`), and the router stages run on 12
-threads; no layout from the head has been routed through the ECO yet. The
-tree stage can also split leaf groups by span (`GFR_LEAF_SPAN_UM=30`, for
-the clock slew), but that is off by default: run `chain_clean` built it
-from a clean clone and the ECO's swaps left setup at -24.5 ps. The final
-layout comes from the stages of commit 1009f75, run one by one on saved
-databases (runs/eco_tree.rst).
+The earlier final layout, of run `eco_swap` (runs/eco_tree.rst), was built
+by the stages of commit 1009f75 run one by one on saved databases, and the
+whole sign-off command read it with `--record` (run `signoff_final`,
+runs/signoff_final.rst): SIGNOFF OPEN with the same open check. Since the
+release the tree stage's span option (`GFR_LEAF_SPAN_UM`, off by default)
+also gives a leaf group over 30 um the strongest clock gate. With a 45 um
+span and a node fan-out of 11 (`GFR_NODE_FANOUT`), run `tree_gate`
+(runs/tree_gate.rst) took the clock slew on placement estimates from
+163.3 to 44.5 ps, but lost setup at the tree
+repair, or hold and setup at global route (-189.9 ps), so the release's
+tree stays the default.
 
 The sign-off checks of the last three layouts are as follows. Run
-`signoff_tree` read the layout of `reflow_tree` (configuration of commit
-5598460) and run `signoff_eco` that of `eco_tree` (commit e7ea67e), each
-with every layout check but the constraint audits; run `signoff_final` ran
-the whole command on the final layout of `eco_swap` (commit ac56988).
+`signoff_eco` read the layout of `eco_tree` (commit e7ea67e) with every
+layout check but the constraint audits; runs `signoff_final` (commit
+ac56988) and `release_1` (commit 229c060) ran the whole command.
 
-| Check | `signoff_tree` (reflow_tree) | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, final, whole command) |
+| Check | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, whole command) | `release_1` (final layout, `make signoff`) |
 |---|---|---|---|
-| lock, design, bench, coverage, mutants | in CI | in CI | pass |
-| size, structure, placement, macros, grid | pass | pass | pass |
-| equiv, rtl, gatesim (22 of 22 runs) | pass; rtl pairs every register (84 of 127,320 compare points on random cycles), so its row was removed | pass | pass |
+| lock | in CI | pass | not applicable in a clean clone (as in CI) |
+| design, bench, coverage, mutants | in CI | pass | pass |
+| size, structure, placement, macros, grid | pass | pass | pass (grid with rail cuts every 216 nm) |
+| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass |
 | crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
-| lvs, drc | pass; no deck marker in 144 windows | pass | pass |
-| power, corners, parasitics | pass (125.36 mW) | pass | pass (125.39 mW) |
-| ir | not run | pass (1.40% on VDD, 1.14% on VSS) | pass |
-| slack | listed: setup -65.9 ps R400 SS (81 endpoints); hold -24.9 ps FF in R400 and R200, -52.6 ps FF in shift | listed: setup -9.1 ps R400 SS (2 endpoints, u_reasm.skid_full to out_data[332]); hold met in every mode and corner | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF |
-| electrical | listed: 8 pins over the 320 ps slew limit at SS | listed: 3 pins over at SS, worst 347 ps | pass |
-| routing | not run | stopped before it ended | pass: no rule violation, short or open (also run `signoff_routing`); the gfr:routing row is removed |
-| sdc, constrained, exceptions | not run | not run | pass |
-| clocks | not run | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps (2 and 1 of 1,245 registers) |
-| goals | not run | not run | pass |
+| lvs, drc | pass | pass | pass |
+| power, corners, parasitics | pass | pass (125.39 mW) | pass (125.39 mW) |
+| ir | pass (1.40% on VDD, 1.14% on VSS) | pass | pass (1.45%) |
+| slack | listed: setup -9.1 ps R400 SS (2 endpoints); hold met | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF |
+| electrical | listed: 3 pins over at SS, worst 347 ps | pass | pass |
+| routing | stopped before it ended | pass: no rule violation, short or open | pass |
+| sdc, constrained, exceptions, goals, record | not run | pass | pass |
+| clocks | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) |
 | antenna | not applicable: the kit has no antenna rules | not applicable | not applicable |
 
-Earlier layouts and their sign-off runs (`signoff_full`,
+Earlier layouts and their sign-off runs (`signoff_tree`, `signoff_full`,
 `signoff_repair2_full`, `signoff_reflow`) are recorded in runs/.
 
 Closed:
@@ -120,21 +115,26 @@ Closed:
   GDS, abstract LEF, netlists with and without physical cells, SPEF, a
   Liberty model of each mode at SS, TT and FF written one corner a
   session, and the SDC of each mode, each read back by a tool; a cut model
-  fails the target (runs/views_first.rst). On the final layout the whole
-  target took 818 seconds at six threads and every read-back passed (run
-  `views_swap`, runs/eco_tree.rst).
+  fails the target (runs/views_first.rst). On the final layout every view
+  was built and read back inside `make signoff` (run `release_1`); on
+  eco_swap the target took 818 seconds at six threads (run `views_swap`).
 - The timed gate-level rate switch (`make rate-switch`, run by `make
   signoff`): the final netlist with the SDF of SS or FF, traffic switched
   from R400 to R200 and back with a datagram held and a replay pending
   across the switches. All 94 packets match the reference model at both
-  corners on the final layout (run `rate_switch_swap`), and its broken copy
-  (the pll_a gate without its latch) fails (run `rate_switch_first`). Its
+  corners on the final layout (run `release_1`, as `rate_switch_swap`), and
+  its broken copy (the pll_a gate without its latch) fails there too. Its
   pulse limit is missed (below).
 - Extraction (`flow/extract.tcl`) fails when its SPEF is cut short (a 64 MB
   file system left 25,784 of 189,934 nets).
-- The whole sign-off command on the final layout (run `signoff_final`, 86
-  minutes, `--record`): every check but clocks passes, routing, the
-  constraint audits and goals among them.
+- `make signoff` from a clean checkout of commit 229c060, release 1.0 (run
+  `release_1`, 363 minutes): the block from the RTL to GDS, the whole
+  sign-off command (every check but clocks passes), the own checks and the
+  views, with exit 0. The grid with the sparser rail cuts passes the
+  grid, ir, drc and LVS checks there, and the default flow of the head
+  routes through the ECO to setup +9.5 ps and hold +2.2 ps.
+- The whole sign-off command on the earlier final layout (run
+  `signoff_final`, 86 minutes, `--record`): every check but clocks passes.
 - The flow repeats from a clean clone: `make grt` in a fresh clone gave the
   final pass's tree repair line for line (run `chain_clean`,
   runs/chain_clean.rst).
@@ -146,43 +146,45 @@ Closed:
   (`tests/scan`), the scan rules in the floorplan check, the four-state
   reset simulation, the SLVT share, the clock-tree insertion and skew check
   (`scripts/check_clock`) and the rate switch.
-  On the final layout the floorplan and scan check, the SLVT share (8.59%)
-  and the scan shift simulation (16 chains) pass.
+  On the final layout the floorplan and scan check, the SLVT share (8.58%),
+  the scan shift simulation (16 chains) and their broken copies pass (run
+  `release_1`).
 
 Open:
 
-- Clock insertion delay (DR-6, listed in signoff/pending): 508.9 ps at SS
-  and 379.4 ps at FF in R400 on the final layout against 350 ps, by
-  `scripts/check_clock` with the sign-off parasitics of `signoff_swap`
+- Clock insertion delay (DR-6, listed in signoff/pending): 507.7 ps at SS
+  and 378.2 ps at FF in R400 on the final layout against 350 ps, by
+  `scripts/check_clock` with the sign-off parasitics of `release_1`
   (doc/plan.rst, section 8.2, gives every mode). Three drawn trees were
   tried and recorded (runs/clock_tree_trials.rst); the best is the flow's
   tree.
-- Skew within core_clk (listed): 118.3 ps at SS and 94.2 ps at FF against
-  80 ps. The latest sinks come 94 ps after the mean of 415.1 ps, and nodes
+- Skew within core_clk (listed): 118.1 ps at SS and 92.1 ps at FF against
+  80 ps (run `release_1`). The latest sinks come 94 ps after the mean of 414.2 ps, and nodes
   of one level of the drawn tree drive unequal loads (24.9 against 15.9 fF
   on the worst setup path of `signoff_tree`), which the tree stage does not
   balance.
-- Clocks (gfr:clocks, run `signoff_final`): 384 of 41,770 clock pins are
-  over the 60 ps slew limit at TT (130.7 ps at worst), all on 37 leaf
-  nets, 33 of them driven by stage-gate clones whose 14 to 24 flops spread
-  over as much as 97 um: the tree stage split a gate's sinks by count only.
-  The tree stage can also split them by span (`GFR_LEAF_SPAN_UM=30`, at
-  most 30 um of half perimeter); on the same placement that took the worst TT slew on
-  placement estimates from 161.8 to 55.5 ps, for 2.6 ps more insertion
-  (run `tree_span`, runs/signoff_final.rst). Run `chain_clean` took it
-  from a clean clone through detailed route and the ECO rounds
-  (runs/chain_clean.rst): with 2,943 gate clones instead of 1,623, setup
-  is worse after the tree (-49.4 ps) and at global route (-65.6 ps), and
-  the ECO's threshold-voltage swaps leave -24.5 ps in R400 at SS (total
-  -40.8 ps), so the span limit is off by default until that is solved;
-  its route had not ended at landing. Two pll_a port registers (u_reasm.u_replay.queue_data[2][148]
-  and one more) sit on a late branch, 58.6 ps after the mean of the port
-  registers at SS against 42.7 ps; that is the listed skew.
+- Clocks (gfr:clocks, run `release_1`): 366 of 41,770 clock pins are over
+  the 60 ps slew limit at TT (127.4 ps at worst). On the earlier final
+  layout they hung on 37 leaf nets, 33 of them driven by stage-gate clones
+  whose 14 to 24 flops spread over as much as 97 um: the tree stage splits
+  a gate's sinks by count only. Two pll_a port registers
+  (u_reasm.u_replay.queue_data[2][148] and one more) sit on a late branch,
+  56.9 ps after the mean of the port registers at SS against 42.7 ps.
+  The span-limited leaf groups (`GFR_LEAF_SPAN_UM`, off by default) fix
+  the slew on placement estimates but not yet the timing: with 30 um the
+  ECO left setup at -24.5 ps (run `chain_clean`); with 45 um and the
+  strongest gate for groups over 30 um, the tree repair missed setup by
+  95.9 to 115.8 ps on the input ports' paths to u_ingress, and with a node
+  fan-out of 11 global route started hold at -160 ps and ended setup at
+  -189.9 ps (run `tree_gate`, runs/tree_gate.rst). The tree's node
+  branches are balanced by wire, not by load or corner; that is the next
+  step.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
-  a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.7 ps at the
-  tree root and 402.2 ps at the latest core sink at SS (426.0, 424.7 and
-  411.5 ps at FF), from the unequal rise and fall delays of the legs and the
-  tree (run `rate_switch_swap` on the final layout, as `rate_switch_first`).
+  a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.8 ps at the
+  tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7 and
+  412.0 ps at FF), from the unequal rise and fall delays of the legs and the
+  tree (run `release_1` on the final layout, as `rate_switch_swap` and
+  `rate_switch_first` before it).
   The pulses beside both switches are whole (428.0 ps at FF), and all 94
   packets match the reference model. A tree with matched rise and fall
   delays, or a duty-cycle budget in the specification, would be needed.
@@ -193,14 +195,7 @@ Open:
   deeper replay queue bounded the 3-piece case at depths 32 and 40 only,
   and no depth bounds four or more pieces (design review RQ-5); the RTL is
   unchanged.
-- `make signoff` has not run as one command from a clean checkout, and
-  release 1.0 is not marked. Measured parts: the stages of run
-  `chain_clean` from a clean clone (runs/chain_clean.rst), the whole
-  sign-off command in 86 minutes (run `signoff_final`), with the views,
-  the clock check and the rate switch now beside it, and a first
-  detailed-route step of 17.5 minutes without swap once the rail cuts are
-  sparser (run `v1_pitch`, runs/stage_times.rst).
-- Hold margin: hold is met by 0.3 ps at FF on the final layout, so a chip
+- Hold margin: hold is met by 2.2 ps at FF on the final layout, so a chip
   that times the block flat must allow for the few ps that flat timing
   adds.
 - The power-on reset of the rate switch is the OR of two reset ports in a
@@ -224,25 +219,25 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 508.9 ps (379.4 ps at FF) on the final layout; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | eco_swap with the signoff_swap parasitics; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Skew within core_clk, every mode | 80 ps | 118.3 ps at SS and 94.2 ps at FF on the final layout; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Clock-pin slew at TT (sign-off) | 60 ps | 130.7 ps at 384 of 41,770 pins on the final layout; 55.5 ps at worst on placement estimates with the span-limited leaf groups (161.8 ps without) | signoff_final; tree_span |
-| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 58.6 ps at SS and 47.4 ps at TT (2 and 1 of 1,245 registers), 41.4 ps at FF | signoff_final |
+| Insertion delay, SS, R400 | 350 ps | 507.7 ps (378.2 ps at FF) on the final layout; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_1 (scripts/check_clock with its sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
+| Skew within core_clk, every mode | 80 ps | 118.1 ps at SS and 92.1 ps at FF on the final layout; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route | release_1; signoff_final; tree_gate |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap | release_1; signoff_final |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
-| Detailed route | no violation | final layout: none by the router's check after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
-| Setup slack on the layout | 0 | +4.5 ps R400 SS on the final layout; -9.1 ps after the ECO's second route, -65.9 ps before the ECO (81 endpoints) | signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| Hold slack on the layout | 0 | +0.3 ps at FF in R400, R200 and shift on the final layout (met in every mode and corner after the ECO); before the ECO -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| ECO on the routed database | setup and hold met | 695 swaps, 4 buffers and 834 hold cells, then a second route and 39 more swaps: setup +4.5 ps, hold +0.3 ps, no slew violation | eco_tree, eco_swap, signoff_swap |
-| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 402.2 ps at the latest core sink at SS (426.0, 424.7, 411.5 ps at FF), on the final layout as on reflow_tree | rate_switch_swap, rate_switch_first |
-| SLVT share | 32% of instances | 8.59% of 180,711 cells on the final layout (fill, decap and taps excluded) | eco_swap; scripts/check_slvt |
+| Detailed route | no violation | final layout: none by the router's check after five steps (80 minutes on 12 threads) and again after the ECO's route from the guides (four steps, 79 minutes), and the sign-off routing check passes (release_1); eco_swap: none after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | release_1; eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
+| Setup slack on the layout | 0 | +9.5 ps R400 SS on the final layout; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Hold slack on the layout | 0 | +2.2 ps at FF in R400, R200 and shift on the final layout; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| ECO on the routed database | setup and hold met | final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | release_1; eco_tree, eco_swap, signoff_swap |
+| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.8 ps at the tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7, 412.0 ps at FF) on the final layout; within 0.5 ps of that on eco_swap and reflow_tree | release_1, rate_switch_swap, rate_switch_first |
+| SLVT share | 32% of instances | 8.58% of 180,697 cells on the final layout (fill, decap and taps excluded) | release_1; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Die area | 69,280 to 69,290 um2 (goal) | 69,285 um2 (299.430 x 231.390 um) | floorplan of every pass |
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 980f365, in 26 minutes; the commits after it change flow options and records.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 229c060, in 22 minutes; the commits after it change tree options that are off by default, records and documents.
 
 ## Layout of the repository
 
@@ -301,7 +296,10 @@ reset simulation and the hand-off views (`make views`, built and read
 back) beside it, and the clock-tree check and the timed rate switch with
 its broken copy on the command's parasitics as soon as the command's
 parasitics check has a verdict. It fails on any check that fails and is
-not listed in signoff/pending.
+not listed in signoff/pending. From a clean checkout it took 363 minutes
+on 15 cores with 47 GB of memory and a 48 GB swap file (run `release_1`):
+about 4.6 hours of stages, two detailed routes of 80 and 79 minutes among
+them, and 90 minutes of sign-off. The detailed routes hold up to 44.5 GB.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` (one
@@ -330,4 +328,7 @@ falling back to the full route if that fails or leaves a violation; in run
 `chain_clean` it stopped with DRT-1231 after 38 minutes
 (runs/chain_clean.rst), so it is off by default. The router stages run on
 `DRT_THREADS` (12), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
-signoff` renews runs/signoff.csv.
+signoff` renews runs/signoff.csv. The tree stage's options `GFR_LEAF_SPAN_UM` (leaf
+groups split by span, with ICGx8DC for groups over 30 um) and
+`GFR_NODE_FANOUT` (10) are for trials; runs/tree_gate.rst gives why the
+span limit is off.
