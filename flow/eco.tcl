@@ -52,15 +52,370 @@ proc report_state {title} {
 }
 report_state "$flow_mode, routed, before the ECO"
 
+# A round of swaps only (GFR_ECO_SWAPS_ONLY=1) follows the second route,
+# whose wires moved the clock arrivals: it changes no footprint, so the
+# route stands as it is.
+set swaps_only [expr {[info exists ::env(GFR_ECO_SWAPS_ONLY)] && $::env(GFR_ECO_SWAPS_ONLY)}]
+
+# ============================================================================
+# Clock leaf slew
+# ============================================================================
+# Sign-off bars clock-pin slew over 60 ps at TT.  The tree stage cuts a
+# gate's flops into groups by count, and on the route a group that spans
+# far reads up to 127 ps: its leaf net runs mostly on M2 and M3 (46 and
+# 36 ohm/um), since the router keeps leaf clock nets to the signal layers,
+# and the far pins sit behind 1 to 2 kohm (run release_1, 366 pins on 39
+# drivers).  Measured at TT on this stage's extraction (clock_slew.tcl),
+# each leaf driver over GFR_ECO_CLOCK_SLEW ps (default 50) keeps the group
+# of its sinks nearest to it, and each other group, cut at the median
+# across the wider side until its box has a half perimeter of at most
+# GFR_ECO_CLOCK_SPAN um (default 30), gets a copy of the driver at its
+# centre, on the driver's own inputs.  A copy of a clock gate gates the
+# same flops on the same enable.  This runs in the R400 round only.  The
+# nets changed here are routed globally and their estimated parasitics
+# replace the extracted ones before the timing repair, so that hold and
+# setup are repaired on the new clock arrivals.
+set slew_limit [expr {[info exists ::env(GFR_ECO_CLOCK_SLEW)] ? $::env(GFR_ECO_CLOCK_SLEW) : 50.0}]
+set slew_span  [expr {[info exists ::env(GFR_ECO_CLOCK_SPAN)] ? $::env(GFR_ECO_CLOCK_SPAN) : 30.0}]
+proc span_cut {members span} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] < 2 || $wide_x + $wide_y <= $span * $dbu} {
+        return [list $members]
+    }
+    set ordered [lsort -integer -index [expr {$wide_x >= $wide_y ? 1 : 2}] $members]
+    set cut [expr {[llength $ordered] / 2}]
+    concat [span_cut [lrange $ordered 0 [expr {$cut - 1}]] $span] \
+        [span_cut [lrange $ordered $cut end] $span]
+}
+proc clock_leaf_repair {limit span} {
+    global flow_db from to block
+    set list $flow_db/${to}_clock_slew.txt
+    set threads [expr {[info exists ::env(GFR_EXTRACT_THREADS)] ? $::env(GFR_EXTRACT_THREADS) : 8}]
+    exec env GFR_CORNERS=TT GFR_SLEW_FROM=$from GFR_SLEW_OUT=$list GFR_SLEW_LIMIT=$limit \
+        openroad -exit -no_init -threads $threads -no_splash flow/clock_slew.tcl \
+        >& $flow_db/${to}_clock_slew.log
+    set channel [open $list r]
+    set drivers {}
+    set summary ""
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line]} {
+            set summary $line
+        } else {
+            lappend drivers [lindex $line 0]
+        }
+    }
+    close $channel
+    if {$summary eq ""} {
+        error "$list has no summary line"
+    }
+    puts "Clock slew before the ECO:[string range $summary 1 end]"
+
+    set copies {}
+    set changed {}
+    foreach name $drivers {
+        set driver [$block findInst $name]
+        set leaf_net ""
+        set input_net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_net [$iterm getNet]
+            } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set input_net [$iterm getNet]
+            }
+        }
+        set members {}
+        foreach iterm [$leaf_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend members [list $iterm $x $y]
+            }
+        }
+        set groups [span_cut $members $span]
+        # The group whose centre lies nearest the driver stays on it
+        lassign [$driver getLocation] driver_x driver_y
+        set nearest ""
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $group $distance]
+            }
+        }
+        set index 0
+        foreach group $groups {
+            if {$group eq [lindex $nearest 0]} {
+                continue
+            }
+            lassign [copy_leaf_driver $driver [lmap member $group {lindex $member 0}] $input_net slew[incr index]] copy nets
+            lappend copies $copy
+            lappend changed {*}$nets
+        }
+    }
+    puts "Clock slew: [llength $drivers] leaf drivers over $limit ps, [llength $copies] copies added"
+    return [list $copies $changed]
+}
+
+# A copy of a leaf driver on another input net, for the given sinks, at
+# their centre
+proc copy_leaf_driver {driver sinks input_net suffix} {
+    global block
+    set copy_name [$driver getName]_$suffix
+    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+    if {$copy eq "NULL"} {
+        error "a cell named $copy_name exists already"
+    }
+    set changed {}
+    set x 0
+    set y 0
+    foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set copy_net [odb::dbNet_create $block ${copy_name}_y]
+            $copy_net setSigType CLOCK
+            [$copy findITerm $name] connect $copy_net
+            lappend changed $net $copy_net
+        } elseif {[$net getSigType] eq "CLOCK"} {
+            [$copy findITerm $name] connect $input_net
+            lappend changed $input_net
+        } else {
+            [$copy findITerm $name] connect $net
+            lappend changed $net
+        }
+    }
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+    return [list $copy $changed]
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+# Sign-off wants the registers on port paths clocked within 5% of the
+# period of their mean at every corner.  In run release_1 one scan-in flop,
+# u_reasm.u_replay.queue_data[2][148], came 57 ps after the mean at SS:
+# its gate hangs below a node net whose route climbs to M5 for 81 um over
+# a 30 um span next to the SRAM row, so the whole branch runs late.  A port
+# register over GFR_ECO_PORT_SKEW ps (default 36, against the bar of
+# 42.7) after the mean at SS gets a copy of its leaf driver, shared with
+# the driver's other late port registers and placed at their centre, on
+# the nearest node net of the leaf level's polarity whose sinks start that
+# much earlier, give or take the limit, so that the registers land between
+# the mean and the limit before it.
+# The scan enable is left out of the port paths: sign-off holds it by case
+# analysis.
+proc port_register_repair {limit} {
+    global block flow_mode
+    set clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
+    set skip {scan_en pll_a_clk pll_b_clk cp_clk reg_clk scan_clk}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $skip} {
+            lappend inputs $port
+        }
+    }
+    # The registers at the far end of a path from an input, and those that
+    # launch the worst path to each output
+    set ends {}
+    foreach path [find_timing_paths -from $inputs -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend ends [get_property $path startpoint]
+    }
+    set registers [dict create]
+    foreach pin $ends {
+        # Ports among the ends have no cell
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+            dict set registers [get_full_name $cell] 1
+        }
+    }
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set arrivals $pin [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        error "no register on a port path of $clock was found"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "Port registers of %s: %d, mean clock arrival %.1f ps at SS, latest %.1f ps after it" \
+        $clock [dict size $arrivals] $mean [expr {$latest - $mean}]]
+    # Node nets of the last level's polarity (every second level, since the
+    # nodes are inverters), by the arrival at their sinks' clock pins
+    set levels {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^core_node_(\d+)_\d+$} [$inst getName]]} {
+            lappend levels [lindex [split [$inst getName] _] 2]
+        }
+    }
+    set last [tcl::mathfunc::max {*}$levels]
+    set nodes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^core_node_(\d+)_\d+$} [$inst getName] all level] || ($last - $level) % 2 != 0} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set first ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set first $iterm
+                break
+            }
+        }
+        if {$first eq ""} {
+            continue
+        }
+        set pin [sta::find_pin "[[$first getInst] getName]/[[$first getMTerm] getName]"]
+        lassign [$inst getLocation] x y
+        lappend nodes [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+
+    # The late registers by leaf driver: each driver's late ones share a copy
+    set late [dict create]
+    dict for {pin arrival} $arrivals {
+        if {$arrival - $mean > $limit} {
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "[get_full_name $pin] has no leaf driver"
+            }
+            dict lappend late $driver [list $iterm [expr {$arrival - $mean}] [get_full_name $pin]]
+        }
+    }
+    set copies {}
+    set changed {}
+    dict for {driver registers} $late {
+        set input ""
+        foreach other [$driver getITerms] {
+            if {![$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                set input $other
+            }
+        }
+        set input_arrival [get_property [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+        set lateness [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 1}]]
+        set target [expr {$input_arrival - $lateness}]
+        set iterms [lmap register $registers {lindex $register 0}]
+        lassign [[lindex $iterms 0] getAvgXY] found x y
+        set best ""
+        foreach node $nodes {
+            lassign $node net start node_x node_y
+            if {$start > $target || $start < $target - $limit} {
+                continue
+            }
+            set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance $start]
+            }
+        }
+        set names [join [lmap register $registers {lindex $register 2}] ", "]
+        if {$best eq ""} {
+            puts [format "Port registers %s: up to %.1f ps after the mean, no node net starts early enough" $names $lateness]
+            continue
+        }
+        lassign [copy_leaf_driver $driver $iterms [lindex $best 0] port[llength $copies]] copy nets
+        lappend copies $copy
+        lappend changed {*}$nets
+        puts [format "Port registers %s: up to %.1f ps after the mean at SS; a copy of %s of their own on %s (sinks at %.1f ps against %.1f ps, %.1f um away)" \
+            $names $lateness [$driver getName] [[lindex $best 0] getName] \
+            [lindex $best 2] $input_arrival [expr {[lindex $best 1] / 1000.0}]]
+    }
+    return [list $copies $changed]
+}
+
+# Legalization of the new clock cells, their nets' global routes, and the
+# estimated parasitics of the changed nets over the extracted ones
+proc finish_clock_edits {copies changed_nets} {
+    global flow_db from to block
+    if {[llength $copies] == 0} {
+        return
+    }
+    set changed_nets [lsort -unique $changed_nets]
+    global_connect
+
+    # The copies are legalized with every other cell held in place
+    set new [dict create]
+    foreach copy $copies {
+        dict set new $copy 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    # Estimated parasitics of the changed nets over the extraction.  With
+    # two corners the resizer writes a file for each, named after the
+    # corner.
+    set estimated $flow_db/${to}_clock_estimate
+    estimate_parasitics -global_routing -spef_file $estimated.spef
+    set names [open $flow_db/${to}_clock_nets.txt w]
+    foreach net $changed_nets {
+        puts $names [$net getName]
+    }
+    close $names
+    foreach corner {SS FF} {
+        set subset $flow_db/${to}_clock_nets_$corner.spef
+        exec python3 flow/spef_subset.py ${estimated}_$corner.spef $flow_db/${to}_clock_nets.txt $subset
+        read_spef -corner $corner $flow_db/$from.spef
+        read_spef -corner $corner $subset
+        file delete ${estimated}_$corner.spef
+    }
+    global_route -start_incremental
+}
+
+set port_limit [expr {[info exists ::env(GFR_ECO_PORT_SKEW)] ? $::env(GFR_ECO_PORT_SKEW) : 36.0}]
+if {$flow_mode eq "R400" && !$swaps_only} {
+    global_route -start_incremental
+    lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
+    lassign [port_register_repair $port_limit] port_copies port_nets
+    finish_clock_edits [concat $copies $port_copies] [concat $changed_nets $port_nets]
+    global_route -end_incremental
+    report_state "after the clock leaf and port register repairs, on estimated parasitics for their nets"
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# A round of swaps only (GFR_ECO_SWAPS_ONLY=1) follows the second route,
-# whose wires moved the clock arrivals: it changes no footprint, so the
-# route stands as it is.
-set swaps_only [expr {[info exists ::env(GFR_ECO_SWAPS_ONLY)] && $::env(GFR_ECO_SWAPS_ONLY)}]
 if {!$swaps_only} {
     global_route -start_incremental
 }

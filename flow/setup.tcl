@@ -16,9 +16,12 @@ set flow_mode    [expr {[info exists ::env(GFR_MODE)] ? $::env(GFR_MODE) : "R400
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
-define_corners SS FF
+# A process that only measures may ask for other corners (GFR_CORNERS,
+# for example TT for the clock-slew measurement of the ECO).
+set flow_corners [expr {[info exists ::env(GFR_CORNERS)] ? $::env(GFR_CORNERS) : "SS FF"}]
+define_corners {*}$flow_corners
 
-foreach corner {SS FF} {
+foreach corner $flow_corners {
     foreach vt {LVT RVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                        OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
