@@ -50,6 +50,37 @@ proc report_state {title} {
     puts "slew violations: [sta::max_slew_violation_count]"
     puts "capacitance violations: [sta::max_capacitance_violation_count]"
 }
+# A cell is unchanged while it keeps its place and footprint (a swapped
+# flavour keeps its pins); the others are legalized into free sites with
+# every unchanged cell held in place
+proc footprint {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {}
+}
+proc unchanged {inst} {
+    global before
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        return 0
+    }
+    lassign [dict get $before $name] location master
+    expr {$location eq [$inst getLocation]
+        && [footprint $master] eq [footprint [[$inst getMaster] getName]]}
+}
+proc legalize_new_cells {} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
 report_state "$flow_mode, routed, before the ECO"
 
 # A round of swaps only (GFR_ECO_SWAPS_ONLY=1) follows the second route,
@@ -72,9 +103,10 @@ set swaps_only [expr {[info exists ::env(GFR_ECO_SWAPS_ONLY)] && $::env(GFR_ECO_
 # GFR_ECO_CLOCK_SPAN um (default 30), gets a copy of the driver at its
 # centre, on the driver's own inputs.  A copy of a clock gate gates the
 # same flops on the same enable.  This runs in the R400 round only.  The
-# nets changed here are routed globally and their estimated parasitics
-# replace the extracted ones before the timing repair, so that hold and
-# setup are repaired on the new clock arrivals.
+# nets changed here are routed globally and then timed on the global
+# route's estimate (for the net of u_reasm.b_count[6], 180.6 ps of slew at
+# SS against 152.5 ps extracted), every other net on the extraction, so
+# that hold and setup are repaired on the new clock arrivals.
 set slew_limit [expr {[info exists ::env(GFR_ECO_CLOCK_SLEW)] ? $::env(GFR_ECO_CLOCK_SLEW) : 50.0}]
 set slew_span  [expr {[info exists ::env(GFR_ECO_CLOCK_SPAN)] ? $::env(GFR_ECO_CLOCK_SPAN) : 30.0}]
 proc span_cut {members span} {
@@ -337,11 +369,22 @@ proc port_register_repair {limit} {
             puts [format "Port registers %s: up to %.1f ps after the mean, no node net starts early enough" $names $lateness]
             continue
         }
-        lassign [copy_leaf_driver $driver $iterms [lindex $best 0] port[llength $copies]] copy nets
-        lappend copies $copy
-        lappend changed {*}$nets
-        puts [format "Port registers %s: up to %.1f ps after the mean at SS; a copy of %s of their own on %s (sinks at %.1f ps against %.1f ps, %.1f um away)" \
-            $names $lateness [$driver getName] [[lindex $best 0] getName] \
+        set loads [expr {[llength [[[lindex $iterms 0] getNet] getITerms]] - 1}]
+        if {$loads == [llength $iterms]} {
+            # The driver serves these registers only: it moves to the node net
+            set old [$input getNet]
+            $input disconnect
+            $input connect [lindex $best 0]
+            lappend changed $old [lindex $best 0]
+            set how "their driver %s moves"
+        } else {
+            lassign [copy_leaf_driver $driver $iterms [lindex $best 0] port[llength $copies]] copy nets
+            lappend copies $copy
+            lappend changed {*}$nets
+            set how "a copy of %s of their own"
+        }
+        puts [format "Port registers %s: up to %.1f ps after the mean at SS; [format $how [$driver getName]] on %s (sinks at %.1f ps against %.1f ps, %.1f um away)" \
+            $names $lateness [[lindex $best 0] getName] \
             [lindex $best 2] $input_arrival [expr {[lindex $best 1] / 1000.0}]]
     }
     return [list $copies $changed]
@@ -351,29 +394,15 @@ proc port_register_repair {limit} {
 # estimated parasitics of the changed nets over the extracted ones
 proc finish_clock_edits {copies changed_nets} {
     global flow_db from to block
-    if {[llength $copies] == 0} {
+    if {[llength $changed_nets] == 0} {
         return
     }
     set changed_nets [lsort -unique $changed_nets]
     global_connect
 
-    # The copies are legalized with every other cell held in place
-    set new [dict create]
-    foreach copy $copies {
-        dict set new $copy 1
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
+    # The copies, and the slew repair's buffers, are legalized with every
+    # cell that was there before the ECO held in place
+    legalize_new_cells
     foreach net $changed_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -388,28 +417,31 @@ proc finish_clock_edits {copies changed_nets} {
     estimate_parasitics -global_routing -spef_file $estimated.spef
     set names [open $flow_db/${to}_clock_nets.txt w]
     foreach net $changed_nets {
+        if {[llength [$net getITerms]] < 2} {
+            error "[$net getName] was left with no load by the clock edits"
+        }
         puts $names [$net getName]
     }
     close $names
+    # read_spef replaces every parasitic of the corner (read alone, the
+    # changed nets' file left the rest of the block with no wires: setup
+    # +79.3 ps against -60.4 ps), so the two are merged into one file.
     foreach corner {SS FF} {
-        set subset $flow_db/${to}_clock_nets_$corner.spef
-        exec python3 flow/spef_subset.py ${estimated}_$corner.spef $flow_db/${to}_clock_nets.txt $subset
-        read_spef -corner $corner $flow_db/$from.spef
-        read_spef -corner $corner $subset
-        file delete ${estimated}_$corner.spef
+        set merged $flow_db/${to}_clock_$corner.spef
+        exec python3 flow/spef_merge.py $flow_db/$from.spef ${estimated}_$corner.spef \
+            $flow_db/${to}_clock_nets.txt $merged
+        read_spef -corner $corner $merged
+        file delete ${estimated}_$corner.spef $merged
     }
+    # The estimate leaves the resizer on global-route parasitics, with which
+    # repair_design built trees from global routes that the routed nets do
+    # not have (RSZ-0074, in a trial that called it after this): set it as
+    # repair_timing itself does on a routed block.
+    est::set_parasitics_src detailed_routing
     global_route -start_incremental
 }
 
 set port_limit [expr {[info exists ::env(GFR_ECO_PORT_SKEW)] ? $::env(GFR_ECO_PORT_SKEW) : 36.0}]
-if {$flow_mode eq "R400" && !$swaps_only} {
-    global_route -start_incremental
-    lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
-    lassign [port_register_repair $port_limit] port_copies port_nets
-    finish_clock_edits [concat $copies $port_copies] [concat $changed_nets $port_nets]
-    global_route -end_incremental
-    report_state "after the clock leaf and port register repairs, on estimated parasitics for their nets"
-}
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -603,37 +635,28 @@ proc hold_cells_at_pins {margin setup_margin prefix} {
     return $added
 }
 
+# The clock repairs come after the resizer's last call: the estimate that
+# times their nets leaves the resizer tracking edits, and repair_design
+# then stopped on the swaps' nets (EST-0104).  Setup swaps follow the
+# second route; the hold cells below see the new clock arrivals.
+if {$flow_mode eq "R400" && !$swaps_only} {
+    lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
+    lassign [port_register_repair $port_limit] port_copies port_nets
+    finish_clock_edits [concat $copies $port_copies] [concat $changed_nets $port_nets]
+    # The copies are legal and routed globally: they stay where they are
+    foreach copy [concat $copies $port_copies] {
+        dict set before [$copy getName] [list [$copy getLocation] [[$copy getMaster] getName]]
+    }
+    report_state "after the clock leaf and port register repairs, on estimated parasitics for their nets"
+}
+
 set hold_added [hold_cells_at_pins 5.0 10.0 eco_hold_$flow_mode]
 report_state "after $hold_added hold cells (their nets as lumped loads)"
 
 # ============================================================================
 # Legalization of the new and resized cells only
 # ============================================================================
-proc footprint {master} {
-    regsub {_ASAP7_75t_[A-Z]+$} $master {}
-}
-proc unchanged {inst} {
-    upvar before before
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        return 0
-    }
-    lassign [dict get $before $name] location master
-    expr {$location eq [$inst getLocation]
-        && [footprint $master] eq [footprint [[$inst getMaster] getName]]}
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells
 
 # Wires of every net on a new or moved cell, and on a cell whose footprint
 # changed.  A swapped flavour keeps its pins, so its nets keep their wires.

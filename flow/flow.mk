@@ -93,13 +93,13 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 
 # Timing and slew ECO on extracted parasitics (the extraction runs in a
 # process of its own, flow/extract.tcl), one round in R400 and one in
-# shift, then the ECO's route.  The R400 round first splits the leaf
-# clock nets whose pins are over the slew limit at TT (measured by
-# flow/clock_slew.tcl) and gives late port registers a leaf driver of
-# their own.
+# shift, then the ECO's route.  Before its hold repair, the R400 round
+# splits the leaf clock nets whose pins are over the slew limit at TT
+# (measured by flow/clock_slew.tcl) and gives late port registers a leaf
+# driver of their own.
 $(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400
 $(FLOW_DB)/6_2_eco_r400.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(GFR_ROOT)/flow/extract.tcl \
-	$(GFR_ROOT)/flow/clock_slew.tcl $(GFR_ROOT)/flow/spef_subset.py $(wildcard $(GFR_ROOT)/constraints/*.sdc)
+	$(GFR_ROOT)/flow/clock_slew.tcl $(GFR_ROOT)/flow/spef_merge.py $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_r400.log flow/eco.tcl
 
 $(FLOW_DB)/6_2_eco_edit.odb: private STAGE_ENV = GFR_MODE=shift GFR_ECO_FROM=6_2_eco_r400 GFR_ECO_TO=6_2_eco_edit

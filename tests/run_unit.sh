@@ -61,9 +61,9 @@ run clkctl_bad   make -C tests/clkctl bad
 run xcheck       make -C tests/xcheck test
 run xcheck_bad   make -C tests/xcheck bad
 
-# The ECO's parasitics subset
-run spef_subset     bash tests/spef_subset/run.sh good
-run spef_subset_bad bash tests/spef_subset/run.sh bad
+# The ECO's parasitics merge
+run spef_merge     bash tests/spef_merge/run.sh good
+run spef_merge_bad bash tests/spef_merge/run.sh bad
 
 # Half line rate of fragments over long runs
 run_listed reassembly_sustained_2x1514       sustained_2x1514       bash tests/sustained/run.sh sustained_2x1514
