@@ -639,7 +639,8 @@ proc hold_cells_at_pins {margin setup_margin prefix} {
 # times their nets leaves the resizer tracking edits, and repair_design
 # then stopped on the swaps' nets (EST-0104).  Setup swaps follow the
 # second route; the hold cells below see the new clock arrivals.
-if {$flow_mode eq "R400" && !$swaps_only} {
+set clock_repair [expr {[info exists ::env(GFR_ECO_CLOCK_REPAIR)] ? $::env(GFR_ECO_CLOCK_REPAIR) : 1}]
+if {$flow_mode eq "R400" && !$swaps_only && $clock_repair} {
     lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
     lassign [port_register_repair $port_limit] port_copies port_nets
     finish_clock_edits [concat $copies $port_copies] [concat $changed_nets $port_nets]

@@ -97,7 +97,8 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 # splits the leaf clock nets whose pins are over the slew limit at TT
 # (measured by flow/clock_slew.tcl) and gives late port registers a leaf
 # driver of their own.
-$(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400
+GFR_ECO_CLOCK_REPAIR ?= 1
+$(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400 GFR_ECO_CLOCK_REPAIR=$(GFR_ECO_CLOCK_REPAIR)
 $(FLOW_DB)/6_2_eco_r400.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(GFR_ROOT)/flow/extract.tcl \
 	$(GFR_ROOT)/flow/clock_slew.tcl $(GFR_ROOT)/flow/spef_merge.py $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/6_2_eco_r400.log flow/eco.tcl
