@@ -1679,6 +1679,20 @@ levels) the tree repair meets setup while global route starts hold at
 The tree's node branches are balanced by wire, not by load or corner; that
 is the next step before the leaf groups are cut smaller.
 
+On the route, a leaf net's slew comes from its wire: the router keeps leaf
+clock nets on the signal layers, mostly M2 and M3 at 46 and 36 ohm/um, so
+the far pins of a wide group sit behind 1 to 2 kohm whatever drives them.
+The ECO stage's clock repair (``GFR_ECO_CLOCK_REPAIR=1``) measures each
+leaf driver at TT on the route's extraction and gives the far groups of
+those over 50 ps copies of their driver, and a late port register a
+driver on an earlier node net. On the route of release_1 it left no clock
+pin over 60 ps at TT (51.3 ps worst, by the flow's probe), but its gate
+copies overloaded the gates' scan-enable nets and hold ended 6.6 ps short
+at FF (run clock_eco, runs/clock_eco.rst), so it is off by default until
+a copy's scan enable joins its own flops' local net, the port-register
+window centres on its target and the hold repair keeps a margin for the
+estimated clock nets.
+
 9.7 RTL freeze
 --------------
 

@@ -52,6 +52,22 @@ span and a node fan-out of 11 (`GFR_NODE_FANOUT`), run `tree_gate`
 repair, or hold and setup at global route (-189.9 ps), so the release's
 tree stays the default.
 
+The ECO stage can now repair the clock on the route
+(`GFR_ECO_CLOCK_REPAIR=1`, off by default; runs/clock_eco.rst). The slew
+comes from the leaf nets' wires: the router keeps leaf clock nets on the
+signal layers, mostly M2 and M3, so the far pins of a wide leaf group sit
+behind 1 to 2 kohm. The R400 round measures each leaf driver at TT on the
+extraction and gives the far groups of those over 50 ps copies of their
+driver, and gives late port registers a driver on an earlier node net. On
+release_1's route (run `clock_eco`, commit 1fe45dc, then the ECO route,
+swaps, fill and GDS) the flow's probes read no clock pin over 60 ps at TT
+(51.3 ps worst, against 363 pins before), port registers 45.1 ps from
+their mean at SS (one register, now early) and 33.8 ps at TT, and setup
++10.65 ps in R400. But the gate copies overloaded the gates' scan-enable
+nets (287 pins over the slew limit, up to 637 ps at SS) and hold ended at
+-6.6 ps at FF, so the repair stays off until those are fixed; the sign-off
+command has not read that layout.
+
 The sign-off checks of the last three layouts are as follows. Run
 `signoff_eco` read the layout of `eco_tree` (commit e7ea67e) with every
 layout check but the constraint audits; runs `signoff_final` (commit
@@ -176,9 +192,14 @@ Open:
   strongest gate for groups over 30 um, the tree repair missed setup by
   95.9 to 115.8 ps on the input ports' paths to u_ingress, and with a node
   fan-out of 11 global route started hold at -160 ps and ended setup at
-  -189.9 ps (run `tree_gate`, runs/tree_gate.rst). The tree's node
-  branches are balanced by wire, not by load or corner; that is the next
-  step.
+  -189.9 ps (run `tree_gate`, runs/tree_gate.rst). The ECO's clock
+  repair (off by default) took every pin under the limit on the route in
+  run `clock_eco`, by the flow's probes; before it can be the default, a
+  gate copy's scan enable must join its own flops' local scan-enable net
+  (the gates' shared nets reached 637 ps), the port-register window must
+  centre on the target (`queue_data[2][148]` went from 66.8 ps late to
+  45.1 ps early), and hold must keep a margin for the estimated clock
+  nets (-6.6 ps at FF on three endpoints).
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
   a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.8 ps at the
   tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7 and
@@ -221,8 +242,8 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
 | Insertion delay, SS, R400 | 350 ps | 507.7 ps (378.2 ps at FF) on the final layout; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_1 (scripts/check_clock with its sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
 | Skew within core_clk, every mode | 80 ps | 118.1 ps at SS and 92.1 ps at FF on the final layout; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route | release_1; signoff_final; tree_gate |
-| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap | release_1; signoff_final |
+| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the ECO's clock repair on release_1's route (flow extraction, probe) | release_1; signoff_final; tree_gate; clock_eco |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap; with the ECO's clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off | release_1; signoff_final; clock_eco |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
@@ -237,7 +258,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 7440b7f, in 29 minutes; the commit after it changes only this line.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba (runs/clock_eco.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 7440b7f, in 29 minutes; the commit after it changes only this line.
 
 ## Layout of the repository
 
@@ -331,4 +352,10 @@ falling back to the full route if that fails or leaves a violation; in run
 signoff` renews runs/signoff.csv. The tree stage's options `GFR_LEAF_SPAN_UM` (leaf
 groups split by span, with ICGx8DC for groups over 30 um) and
 `GFR_NODE_FANOUT` (10) are for trials; runs/tree_gate.rst gives why the
-span limit is off.
+span limit is off. `make eco GFR_ECO_CLOCK_REPAIR=1` adds the ECO's clock
+repairs to its R400 round (`GFR_ECO_CLOCK_SLEW`, 50 ps at TT;
+`GFR_ECO_CLOCK_SPAN`, 30 um; `GFR_ECO_PORT_SKEW`, 36 ps at SS); it is off
+by default (runs/clock_eco.rst). Between sign-off runs,
+`scripts/probe_slack.tcl` reads one mode's setup and hold on a routed
+stage, and `scripts/clock_ports.tcl` the port registers' clock spread at
+one corner, each on the flow's extraction (usage in their headers).
