@@ -7,9 +7,10 @@ run on the routed database of run release_1 (``6_1_repair.odb`` and its
 extraction, the committed flow of commit 229c060 from a clean checkout),
 and the stages after it: the ECO round in shift, the ECO's route, the swap
 round, fill and GDS.  Each stage ran by itself from a clone of the commit,
-on 8 threads (12 for the route), as ``make`` runs them.  The sign-off
-command has not read its layout: the figures below come from the flow's
-own extraction and probes, named with each figure.
+on 8 threads (12 for the route), as ``make`` runs them.  Of the sign-off
+command, only the electrical check read its layout (run
+signoff_clock_eco); the other figures below come from the flow's own
+extraction and probes, named with each figure.
 
 Why
 ---
@@ -133,6 +134,14 @@ slew limit, SS              met                     287 pins over, up to
                                                     637.4 ps: clock gates'
                                                     scan enable
 ==========================  ======================  ======================
+
+The sign-off command's electrical check then read the final layout
+(run signoff_clock_eco: ``signoff run --only electrical`` from the clone,
+configuration of commit 1fe45dc, 25.6 minutes at -j 6): it fails, 10 of
+19 items pass, and slew fails in every mode and corner, 253 pins over at
+SS (worst ``_254169__split4/SE``, 605.3 ps), 251 at TT and 287 at FF
+(636.9 ps), all on the clock gates' scan-enable nets.  No other check of
+the command has read this layout.
 
 The port probe reads about 10% above sign-off on release_1's final
 layout (66.8 against 57.0 ps for ``queue_data[2][148]``) and finds the

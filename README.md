@@ -65,8 +65,10 @@ swaps, fill and GDS) the flow's probes read no clock pin over 60 ps at TT
 their mean at SS (one register, now early) and 33.8 ps at TT, and setup
 +10.65 ps in R400. But the gate copies overloaded the gates' scan-enable
 nets (287 pins over the slew limit, up to 637 ps at SS) and hold ended at
--6.6 ps at FF, so the repair stays off until those are fixed; the sign-off
-command has not read that layout.
+-6.6 ps at FF, so the repair stays off until those are fixed. Of the
+sign-off command only the electrical check read that layout (run
+`signoff_clock_eco`): it fails on those scan-enable pins in every mode and
+corner (253 pins over at SS, 605.3 ps at worst).
 
 The sign-off checks of the last three layouts are as follows. Run
 `signoff_eco` read the layout of `eco_tree` (commit e7ea67e) with every
@@ -258,7 +260,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba (runs/clock_eco.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 63c45ba, in 34 minutes; the commits after it change the ECO's clock-repair default, comments and the records only.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 63c45ba, in 34 minutes; the commits after it change the ECO's clock-repair default, comments and the records only.
 
 ## Layout of the repository
 
