@@ -104,7 +104,7 @@ set swaps_only [expr {[info exists ::env(GFR_ECO_SWAPS_ONLY)] && $::env(GFR_ECO_
 # centre, on the driver's own inputs.  A copy of a clock gate gates the
 # same flops on the same enable.  This runs in the R400 round only, with
 # GFR_ECO_CLOCK_REPAIR=1 (off by default: in run clock_eco the gate copies
-# joined the gates' scan-enable nets and took their slew to 637 ps at SS,
+# joined the gates' scan-enable nets and took their slew to 637 ps at FF,
 # and hold ended at -6.6 ps at FF; runs/clock_eco.rst).  The
 # nets changed here are routed globally and then timed on the global
 # route's estimate (for the net of u_reasm.b_count[6], 180.6 ps of slew at

@@ -98,8 +98,8 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 # over the slew limit at TT (measured by flow/clock_slew.tcl) and gives
 # late port registers a leaf driver of their own.  It is off by default:
 # in run clock_eco it took every clock pin under 60 ps, but the clock
-# gate copies overloaded the gates' scan-enable net (287 pins up to 637 ps
-# at SS) and hold ended at -6.6 ps at FF (runs/clock_eco.rst).
+# gate copies overloaded the gates' scan-enable net (287 pins, up to 637 ps
+# at FF) and hold ended at -6.6 ps at FF (runs/clock_eco.rst).
 GFR_ECO_CLOCK_REPAIR ?= 0
 $(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400 GFR_ECO_CLOCK_REPAIR=$(GFR_ECO_CLOCK_REPAIR)
 $(FLOW_DB)/6_2_eco_r400.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(GFR_ROOT)/flow/extract.tcl \

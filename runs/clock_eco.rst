@@ -130,7 +130,7 @@ setup, R400, SS             +9.5 ps                 +10.65 ps
 hold, R400, FF              +2.2 ps                 -6.59 ps (3 endpoints,
                                                     TNS -18.9 ps)
 hold, shift, FF             +2.2 ps                 +2.88 ps
-slew limit, SS              met                     287 pins over, up to
+slew limit, SS and FF       met                     287 pins over, up to
                                                     637.4 ps: clock gates'
                                                     scan enable
 ==========================  ======================  ======================
@@ -159,7 +159,7 @@ What it shows
   pessimistic (180.6 against 152.5 ps of slew on one net at SS).
 * Each gate copy joined its gate's scan-enable net, which serves clock
   gates across the die: the copies' loads took those nets from under the
-  320 ps limit (release_1's electrical check passed) to 637 ps at SS.  A
+  320 ps limit (release_1's electrical check passed) to 605 ps at SS and 637 ps at FF (sign-off).  A
   copy's scan enable belongs on the scan-enable net of its own flops,
   which is local and buffered.
 * The port register fix overshot: ``queue_data[2][148]`` went from

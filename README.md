@@ -64,7 +64,7 @@ swaps, fill and GDS) the flow's probes read no clock pin over 60 ps at TT
 (51.3 ps worst, against 363 pins before), port registers 45.1 ps from
 their mean at SS (one register, now early) and 33.8 ps at TT, and setup
 +10.65 ps in R400. But the gate copies overloaded the gates' scan-enable
-nets (287 pins over the slew limit, up to 637 ps at SS) and hold ended at
+nets (287 pins over the slew limit, 605 ps at worst at SS and 637 ps at FF) and hold ended at
 -6.6 ps at FF, so the repair stays off until those are fixed. Of the
 sign-off command only the electrical check read that layout (run
 `signoff_clock_eco`): it fails on those scan-enable pins in every mode and
