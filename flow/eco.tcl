@@ -195,6 +195,56 @@ proc clock_leaf_repair {limit span} {
     return [list $copies $changed]
 }
 
+# The port that drives a net through buffers and delay cells only, or ""
+# if anything else drives it
+proc buffered_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {!([string match BUF* $master] || [string match HB* $master])} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A clock gate's copy takes the scan enable from the scan-enable net of its
+# own flops, which the scan-enable tree routes to them anyway.  On the
+# gate's own net, shared by up to 50 gates, the copies took its slew over
+# the 320 ps limit (run signoff_clock_eco: 605 ps at SS).  The gate's net
+# stays where no sink has a scan-enable pin on the same port's tree.
+proc local_scan_enable {gate_net sinks} {
+    set root [buffered_root $gate_net]
+    if {$root eq ""} {
+        return ""
+    }
+    foreach iterm $sinks {
+        set se [[$iterm getInst] findITerm SE]
+        if {$se eq "NULL" || [$se getNet] eq "NULL"} {
+            continue
+        }
+        if {[buffered_root [$se getNet]] eq $root} {
+            return [$se getNet]
+        }
+    }
+    return ""
+}
+
 # A copy of a leaf driver on another input net, for the given sinks, at
 # their centre
 proc copy_leaf_driver {driver sinks input_net suffix} {
@@ -221,6 +271,9 @@ proc copy_leaf_driver {driver sinks input_net suffix} {
         } elseif {[$net getSigType] eq "CLOCK"} {
             [$copy findITerm $name] connect $input_net
             lappend changed $input_net
+        } elseif {$name eq "SE" && [set local [local_scan_enable $net $sinks]] ne ""} {
+            [$copy findITerm $name] connect $local
+            lappend changed $local
         } else {
             [$copy findITerm $name] connect $net
             lappend changed $net
@@ -249,13 +302,14 @@ proc copy_leaf_driver {driver sinks input_net suffix} {
 # register over GFR_ECO_PORT_SKEW ps (default 36, against the bar of
 # 42.7) after the mean at SS gets a copy of its leaf driver, shared with
 # the driver's other late port registers and placed at their centre, on
-# the nearest node net of the leaf level's polarity whose sinks start that
-# much earlier, give or take the limit, so that the registers land between
-# the mean and the limit before it.
+# the nearest node net of the leaf level's polarity whose sinks' arrival
+# lies within GFR_ECO_PORT_WINDOW ps (default 12) of the one that puts the
+# registers on the mean (GFR_ECO_PORT_COPY_DELAY, default 22.6 ps, is the
+# copy's delay from there).
 # The scan enable is left out of the port paths: sign-off holds it by case
 # analysis.
 proc port_register_repair {limit} {
-    global block flow_mode
+    global block flow_mode port_copy_delay port_window
     set clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
     set skip {scan_en pll_a_clk pll_b_clk cp_clk reg_clk scan_clk}
     set inputs {}
@@ -353,13 +407,28 @@ proc port_register_repair {limit} {
         }
         set input_arrival [get_property [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"] arrival_max_rise]
         set lateness [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 1}]]
-        set target [expr {$input_arrival - $lateness}]
+        set average [expr {[tcl::mathop::+ {*}[lmap register $registers {lindex $register 1}]] / [llength $registers]}]
         set iterms [lmap register $registers {lindex $register 0}]
+        set loads [expr {[llength [[[lindex $iterms 0] getNet] getITerms]] - 1}]
+        set moves [expr {$loads == [llength $iterms]}]
+        # The node net is chosen so that the registers land on the mean: a
+        # driver that moves keeps its delay to them; a copy drives only
+        # them, from their centre, and its delay from the node net's sinks
+        # to the register read 22.6 ps at SS in run clock_eco (sinks of
+        # core_node_6_8_y at 339.6 ps, queue_data[2][148] at 362.2 ps),
+        # where the old window (any node that brought the registers between
+        # the mean and the limit before it) left the register 45.1 ps early.
+        if {$moves} {
+            set delay [expr {$mean + $average - $input_arrival}]
+        } else {
+            set delay $port_copy_delay
+        }
+        set target [expr {$mean - $delay}]
         lassign [[lindex $iterms 0] getAvgXY] found x y
         set best ""
         foreach node $nodes {
             lassign $node net start node_x node_y
-            if {$start > $target || $start < $target - $limit} {
+            if {abs($start - $target) > $port_window} {
                 continue
             }
             set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
@@ -369,11 +438,10 @@ proc port_register_repair {limit} {
         }
         set names [join [lmap register $registers {lindex $register 2}] ", "]
         if {$best eq ""} {
-            puts [format "Port registers %s: up to %.1f ps after the mean, no node net starts early enough" $names $lateness]
+            puts [format "Port registers %s: up to %.1f ps after the mean, no node net's sinks within %.1f ps of %.1f ps" $names $lateness $port_window $target]
             continue
         }
-        set loads [expr {[llength [[[lindex $iterms 0] getNet] getITerms]] - 1}]
-        if {$loads == [llength $iterms]} {
+        if {$moves} {
             # The driver serves these registers only: it moves to the node net
             set old [$input getNet]
             $input disconnect
@@ -386,9 +454,9 @@ proc port_register_repair {limit} {
             lappend changed {*}$nets
             set how "a copy of %s of their own"
         }
-        puts [format "Port registers %s: up to %.1f ps after the mean at SS; [format $how [$driver getName]] on %s (sinks at %.1f ps against %.1f ps, %.1f um away)" \
+        puts [format "Port registers %s: up to %.1f ps after the mean at SS; [format $how [$driver getName]] on %s (sinks at %.1f ps for a target of %.1f ps, driver input at %.1f ps, %.1f um away)" \
             $names $lateness [[lindex $best 0] getName] \
-            [lindex $best 2] $input_arrival [expr {[lindex $best 1] / 1000.0}]]
+            [lindex $best 2] $target $input_arrival [expr {[lindex $best 1] / 1000.0}]]
     }
     return [list $copies $changed]
 }
@@ -445,6 +513,8 @@ proc finish_clock_edits {copies changed_nets} {
 }
 
 set port_limit [expr {[info exists ::env(GFR_ECO_PORT_SKEW)] ? $::env(GFR_ECO_PORT_SKEW) : 36.0}]
+set port_window [expr {[info exists ::env(GFR_ECO_PORT_WINDOW)] ? $::env(GFR_ECO_PORT_WINDOW) : 12.0}]
+set port_copy_delay [expr {[info exists ::env(GFR_ECO_PORT_COPY_DELAY)] ? $::env(GFR_ECO_PORT_COPY_DELAY) : 22.6}]
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -572,37 +642,68 @@ report_state "after $swapped setup swaps and the slew repair"
 # to HB4xp67), placed at the pin so that the driver's other loads keep
 # their timing.  A pin keeps twice the added delay in setup slack,
 # because the cells are about twice as slow at SS.
-proc hold_cells_at_pins {margin setup_margin prefix} {
+# A path that starts or ends on a register whose clock net is in
+# clock_nets (a dict by name) gets clock_margin ps more.
+proc clocked_by {pin clock_nets} {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+        return 0
+    }
+    foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $clock_nets [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc hold_cells_at_pins {margin setup_margin prefix {clock_nets {}} {clock_margin 0.0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set paths [find_timing_paths -path_delay min -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $margin]
+        -endpoint_path_count 1 -slack_max [expr {$margin + $clock_margin}]]
 
     # Every figure is read before the first edit, since an edit frees the
     # paths found.
     set plan {}
+    set widened 0
     foreach path $paths {
         set pin [get_property $path endpoint]
         if {[llength [get_ports -quiet [get_full_name $pin]]]} {
             continue
         }
-        lappend plan [list $pin [get_property $path slack]]
+        set slack [get_property $path slack]
+        set pin_margin $margin
+        if {[dict size $clock_nets] > 0
+            && ([clocked_by $pin $clock_nets] || [clocked_by [get_property $path startpoint] $clock_nets])} {
+            set pin_margin [expr {$margin + $clock_margin}]
+            if {$slack >= $margin} {
+                incr widened
+            }
+        }
+        if {$slack < $pin_margin} {
+            lappend plan [list $pin $slack $pin_margin]
+        }
     }
     set misses {}
     foreach item $plan {
-        lassign $item pin slack
-        lappend misses [list [lindex [sta::sta_to_db_pin $pin] 0] $slack [get_property $pin slack_max]]
+        lassign $item pin slack pin_margin
+        lappend misses [list [lindex [sta::sta_to_db_pin $pin] 0] $slack [get_property $pin slack_max] $pin_margin]
+    }
+    if {$clock_margin > 0} {
+        puts [format "Hold: %d pins under %.1f ps only with the %.1f ps more on the changed clock nets" \
+            $widened [expr {$margin + $clock_margin}] $clock_margin]
     }
 
     set added 0
     set pins 0
     set short 0
     foreach item $misses {
-        lassign $item iterm slack setup_slack
+        lassign $item iterm slack setup_slack pin_margin
         if {$iterm eq "NULL" || $iterm eq ""} {
             error "a pin that misses hold has no database pin"
         }
-        set deficit [expr {$margin - $slack}]
+        set deficit [expr {$pin_margin - $slack}]
         set room [expr {($setup_slack - $setup_margin) / 2.0}]
         if {$room < $deficit} {
             incr short
@@ -643,6 +744,8 @@ proc hold_cells_at_pins {margin setup_margin prefix} {
 # then stopped on the swaps' nets (EST-0104).  Setup swaps follow the
 # second route; the hold cells below see the new clock arrivals.
 set clock_repair [expr {[info exists ::env(GFR_ECO_CLOCK_REPAIR)] ? $::env(GFR_ECO_CLOCK_REPAIR) : 0}]
+set clock_nets [dict create]
+set clock_margin 0.0
 if {$flow_mode eq "R400" && !$swaps_only && $clock_repair} {
     lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
     lassign [port_register_repair $port_limit] port_copies port_nets
@@ -652,9 +755,19 @@ if {$flow_mode eq "R400" && !$swaps_only && $clock_repair} {
         dict set before [$copy getName] [list [$copy getLocation] [[$copy getMaster] getName]]
     }
     report_state "after the clock leaf and port register repairs, on estimated parasitics for their nets"
+    # The hold repair reads the changed clock nets on their global-route
+    # estimate.  In run clock_eco the routed layout missed hold by up to
+    # 6.6 ps at FF on three registers, each clocked from a changed net
+    # (u_reasm.ctx_rhdr[3][5] below _254138__split5_slew4), with the 5 ps
+    # margin: paths from or to such registers get
+    # GFR_ECO_CLOCK_HOLD_MARGIN ps more (default 10).
+    foreach net [concat $changed_nets $port_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set clock_margin [expr {[info exists ::env(GFR_ECO_CLOCK_HOLD_MARGIN)] ? $::env(GFR_ECO_CLOCK_HOLD_MARGIN) : 10.0}]
 }
 
-set hold_added [hold_cells_at_pins 5.0 10.0 eco_hold_$flow_mode]
+set hold_added [hold_cells_at_pins 5.0 10.0 eco_hold_$flow_mode $clock_nets $clock_margin]
 report_state "after $hold_added hold cells (their nets as lumped loads)"
 
 # ============================================================================
