@@ -53,9 +53,11 @@ run teid_bad     bash tests/unit/teid/run.sh bad
 run back         make -C tests/unit/back all
 run back_bad     make -C tests/unit/back bad
 
-# Clock switch pulse widths
-run clkctl       make -C tests/clkctl test
-run clkctl_bad   make -C tests/clkctl bad
+# Clock switch pulse widths and reset crossings
+run clkctl              make -C tests/clkctl test
+run clkctl_bad          make -C tests/clkctl bad
+run_listed reset_crossing clkctl_crossing make -C tests/clkctl crossing
+run clkctl_crossing_bad make -C tests/clkctl crossing-bad
 
 # Four-state reset check
 run xcheck       make -C tests/xcheck test

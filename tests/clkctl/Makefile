@@ -10,7 +10,7 @@ SEED  ?= 1
 SRC := $(RTL)/gfr_clkctl.v $(RTL)/gfr_clkctl_leg.v $(RTL)/gfr_clk_gate.v $(RTL)/gfr_clk_or.v \
        $(RTL)/gfr_clk_mux.v $(RTL)/gfr_rst_sync.v kit_cells.v
 
-.PHONY: test bad clean
+.PHONY: test bad crossing crossing-bad clean
 
 $(BUILD)/clkctl.vvp: clkctl_tb.v $(SRC)
 	mkdir -p $(BUILD)
@@ -32,6 +32,24 @@ bad: $(BUILD)/clkctl.vvp
 
 no-interlock: $(BUILD)/clkctl.vvp
 	$(call run,+seed=$(SEED) +no_interlock,no_interlock)
+
+# Core and register resets crossing around the power-on
+crossing: $(BUILD)/clkctl.vvp
+	$(call run,+seed=$(SEED) +crossing,crossing)
+
+# Without the power-on, or with one that outlasts the overlap, the crossing
+# run must fail on the outcome check.
+crossing-bad: $(BUILD)/clkctl.vvp
+	! $(MAKE) --no-print-directory no-power-on
+	grep -q 'no power-on although' $(BUILD)/no_power_on.log
+	! $(MAKE) --no-print-directory wide-power-on
+	grep -q 'power-on without overlap' $(BUILD)/wide_power_on.log
+
+no-power-on: $(BUILD)/clkctl.vvp
+	$(call run,+seed=$(SEED) +crossing +no_power_on,no_power_on)
+
+wide-power-on: $(BUILD)/clkctl.vvp
+	$(call run,+seed=$(SEED) +crossing +wide_power_on,wide_power_on)
 
 clean:
 	rm -rf $(BUILD)
