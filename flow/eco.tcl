@@ -102,10 +102,8 @@ set swaps_only [expr {[info exists ::env(GFR_ECO_SWAPS_ONLY)] && $::env(GFR_ECO_
 # across the wider side until its box has a half perimeter of at most
 # GFR_ECO_CLOCK_SPAN um (default 30), gets a copy of the driver at its
 # centre, on the driver's own inputs.  A copy of a clock gate gates the
-# same flops on the same enable.  This runs in the R400 round only, with
-# GFR_ECO_CLOCK_REPAIR=1 (off by default: in run clock_eco the gate copies
-# joined the gates' scan-enable nets and took their slew to 637 ps at FF,
-# and hold ended at -6.6 ps at FF; runs/clock_eco.rst).  The
+# same flops on the same enable.  This runs in the R400 round only, unless
+# GFR_ECO_CLOCK_REPAIR=0 (runs clock_eco and clock_eco2).  The
 # nets changed here are routed globally and then timed on the global
 # route's estimate (for the net of u_reasm.b_count[6], 180.6 ps of slew at
 # SS against 152.5 ps extracted), every other net on the extraction, so
@@ -743,7 +741,7 @@ proc hold_cells_at_pins {margin setup_margin prefix {clock_nets {}} {clock_margi
 # times their nets leaves the resizer tracking edits, and repair_design
 # then stopped on the swaps' nets (EST-0104).  Setup swaps follow the
 # second route; the hold cells below see the new clock arrivals.
-set clock_repair [expr {[info exists ::env(GFR_ECO_CLOCK_REPAIR)] ? $::env(GFR_ECO_CLOCK_REPAIR) : 0}]
+set clock_repair [expr {[info exists ::env(GFR_ECO_CLOCK_REPAIR)] ? $::env(GFR_ECO_CLOCK_REPAIR) : 1}]
 set clock_nets [dict create]
 set clock_margin 0.0
 if {$flow_mode eq "R400" && !$swaps_only && $clock_repair} {

@@ -96,11 +96,9 @@ $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tc
 # shift, then the ECO's route.  With GFR_ECO_CLOCK_REPAIR=1, the R400
 # round splits, before its hold repair, the leaf clock nets whose pins are
 # over the slew limit at TT (measured by flow/clock_slew.tcl) and gives
-# late port registers a leaf driver of their own.  It is off by default:
-# in run clock_eco it took every clock pin under 60 ps, but the clock
-# gate copies overloaded the gates' scan-enable net (287 pins, up to 637 ps
-# at FF) and hold ended at -6.6 ps at FF (runs/clock_eco.rst).
-GFR_ECO_CLOCK_REPAIR ?= 0
+# late port registers a leaf driver of their own (runs/clock_eco2.rst).
+# GFR_ECO_CLOCK_REPAIR=0 gives the ECO of release 1.0.
+GFR_ECO_CLOCK_REPAIR ?= 1
 $(FLOW_DB)/6_2_eco_r400.odb: private STAGE_ENV = GFR_MODE=R400 GFR_ECO_FROM=6_1_repair GFR_ECO_TO=6_2_eco_r400 GFR_ECO_CLOCK_REPAIR=$(GFR_ECO_CLOCK_REPAIR)
 $(FLOW_DB)/6_2_eco_r400.odb: $(FLOW_DB)/6_1_repair.odb $(GFR_ROOT)/flow/eco.tcl $(GFR_ROOT)/flow/extract.tcl \
 	$(GFR_ROOT)/flow/clock_slew.tcl $(GFR_ROOT)/flow/spef_merge.py $(wildcard $(GFR_ROOT)/constraints/*.sdc)
