@@ -79,11 +79,18 @@ set_propagated_clock [all_clocks]
 set mean_a [mean_clock_arrival pll_a]
 
 # Earliest and latest register of the core tree.  The macros and the leg's
-# own flops, which take pll_a ahead of the switch, are left out.
+# own flops, which take pll_a ahead of the switch, are left out, and so are
+# registers behind a clock gate: their clock stops whenever the gate's
+# enable is low, which the pulse monitor reads as a gap (u_reasm.b_data[35],
+# the latest register of run clock_eco2, clocked once in the first 690 ns).
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] pll_a]
 set ranked {}
 dict for {pin corners} $latencies {
     if {[string match u_clkctl.u_leg_* [get_full_name $pin]]} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
         continue
     }
     lappend ranked [list [expr {1e12 * [lindex [dict values $corners] 0]}] [get_full_name $pin]]
