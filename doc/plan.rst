@@ -1685,13 +1685,14 @@ the far pins of a wide group sit behind 1 to 2 kohm whatever drives them.
 The ECO stage's clock repair (``GFR_ECO_CLOCK_REPAIR=1``) measures each
 leaf driver at TT on the route's extraction and gives the far groups of
 those over 50 ps copies of their driver, and a late port register a
-driver on an earlier node net. On the route of release_1 it left no clock
-pin over 60 ps at TT (51.3 ps worst, by the flow's probe), but its gate
-copies overloaded the gates' scan-enable nets and hold ended 6.6 ps short
-at FF (run clock_eco, runs/clock_eco.rst), so it is off by default until
-a copy's scan enable joins its own flops' local net, the port-register
-window centres on its target and the hold repair keeps a margin for the
-estimated clock nets.
+driver on a node net whose arrival brings them to the mean. A clock-gate
+copy takes its scan enable from its own flops' scan-enable net, and hold
+paths on the changed clock nets get 10 ps more margin, because the hold
+repair reads those nets on their global-route estimate. On the route of
+release_1 it left no clock pin over 60 ps at TT (52.0 ps worst) and the
+port registers within 31.3 ps of their mean at SS, by the flow's probes,
+and the sign-off clocks check passes on that layout (runs clock_eco2 and
+signoff_clock_eco2, runs/clock_eco2.rst). It is part of the default flow.
 
 9.7 RTL freeze
 --------------

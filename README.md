@@ -52,45 +52,46 @@ span and a node fan-out of 11 (`GFR_NODE_FANOUT`), run `tree_gate`
 repair, or hold and setup at global route (-189.9 ps), so the release's
 tree stays the default.
 
-The ECO stage can now repair the clock on the route
-(`GFR_ECO_CLOCK_REPAIR=1`, off by default; runs/clock_eco.rst). The slew
-comes from the leaf nets' wires: the router keeps leaf clock nets on the
-signal layers, mostly M2 and M3, so the far pins of a wide leaf group sit
-behind 1 to 2 kohm. The R400 round measures each leaf driver at TT on the
-extraction and gives the far groups of those over 50 ps copies of their
-driver, and gives late port registers a driver on an earlier node net. On
-release_1's route (run `clock_eco`, commit 1fe45dc, then the ECO route,
-swaps, fill and GDS) the flow's probes read no clock pin over 60 ps at TT
-(51.3 ps worst, against 363 pins before), port registers 45.1 ps from
-their mean at SS (one register, now early) and 33.8 ps at TT, and setup
-+10.65 ps in R400. But the gate copies overloaded the gates' scan-enable
-nets (287 pins over the slew limit, 605 ps at worst at SS and 637 ps at FF) and hold ended at
--6.6 ps at FF, so the repair stays off until those are fixed. Of the
-sign-off command only the electrical check read that layout (run
-`signoff_clock_eco`): it fails on those scan-enable pins in every mode and
-corner (253 pins over at SS, 605.3 ps at worst).
+Since the release the ECO stage repairs the clock on the route, and
+does so by default (`GFR_ECO_CLOCK_REPAIR=1`; runs/clock_eco.rst and
+runs/clock_eco2.rst). The slew comes from the leaf nets' wires: the router
+keeps leaf clock nets on the signal layers, mostly M2 and M3, so the far
+pins of a wide leaf group sit behind 1 to 2 kohm. The R400 round measures
+each leaf driver at TT on the extraction and gives the far groups of those
+over 50 ps copies of their driver, a clock-gate copy taking its scan
+enable from its own flops' scan-enable net. Late port registers get a
+driver on a node net chosen to bring them to the mean, and hold paths on
+the changed clock nets get 10 ps more margin. On release_1's routed
+database (run `clock_eco2`, commit a36f35d, then the shift round, the
+ECO route, swaps, fill and GDS) the whole sign-off command passed every
+check but one item: the clocks check failed only because its pending row
+no longer had anything to cover (run `signoff_clock_eco2`, configuration
+of commit a36f35d). That row is removed.
+`make signoff` from a clean checkout with the repair on has not run yet;
+it is the next release run, and the figures below for `clock_eco2` come
+from the stages run one by one.
 
-The sign-off checks of the last three layouts are as follows. Run
+The sign-off checks of the last four layouts are as follows. Run
 `signoff_eco` read the layout of `eco_tree` (commit e7ea67e) with every
 layout check but the constraint audits; runs `signoff_final` (commit
-ac56988) and `release_1` (commit 229c060) ran the whole command.
+ac56988), `release_1` (commit 229c060) and `signoff_clock_eco2` (commit a36f35d) ran the whole command.
 
-| Check | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, whole command) | `release_1` (final layout, `make signoff`) |
-|---|---|---|---|
-| lock | in CI | pass | not applicable in a clean clone (as in CI) |
-| design, bench, coverage, mutants | in CI | pass | pass |
-| size, structure, placement, macros, grid | pass | pass | pass (grid with rail cuts every 216 nm) |
-| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass |
-| crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
-| lvs, drc | pass | pass | pass |
-| power, corners, parasitics | pass | pass (125.39 mW) | pass (125.39 mW) |
-| ir | pass (1.40% on VDD, 1.14% on VSS) | pass | pass (1.45%) |
-| slack | listed: setup -9.1 ps R400 SS (2 endpoints); hold met | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF |
-| electrical | listed: 3 pins over at SS, worst 347 ps | pass | pass |
-| routing | stopped before it ended | pass: no rule violation, short or open | pass |
-| sdc, constrained, exceptions, goals, record | not run | pass | pass |
-| clocks | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) |
-| antenna | not applicable: the kit has no antenna rules | not applicable | not applicable |
+| Check | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, whole command) | `release_1` (final layout, `make signoff`) | `signoff_clock_eco2` (clock_eco2, whole command) |
+|---|---|---|---|---|
+| lock | in CI | pass | not applicable in a clean clone (as in CI) | not applicable in a clone (as in CI) |
+| design, bench, coverage, mutants | in CI | pass | pass | pass |
+| size, structure, placement, macros, grid | pass | pass | pass (grid with rail cuts every 216 nm) | pass |
+| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass | pass |
+| crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
+| lvs, drc | pass | pass | pass | pass |
+| power, corners, parasitics | pass | pass (125.39 mW) | pass (125.39 mW) | pass |
+| ir | pass (1.40% on VDD, 1.14% on VSS) | pass | pass (1.45%) | pass |
+| slack | listed: setup -9.1 ps R400 SS (2 endpoints); hold met | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF | pass: setup +7.8 ps R400 SS, hold +2.3 ps at FF in every mode |
+| electrical | listed: 3 pins over at SS, worst 347 ps | pass | pass | pass (19 of 19 items) |
+| routing | stopped before it ended | pass: no rule violation, short or open | pass | ROUTING |
+| sdc, constrained, exceptions, goals, record | not run | pass | pass | GOALS |
+| clocks | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) | pass but for its pending row (27 of 28 items): clock slew, port-register skew and every other item pass |
+| antenna | not applicable: the kit has no antenna rules | not applicable | not applicable | not applicable |
 
 Earlier layouts and their sign-off runs (`signoff_tree`, `signoff_full`,
 `signoff_repair2_full`, `signoff_reflow`) are recorded in runs/.
@@ -153,6 +154,12 @@ Closed:
   routes through the ECO to setup +9.5 ps and hold +2.2 ps.
 - The whole sign-off command on the earlier final layout (run
   `signoff_final`, 86 minutes, `--record`): every check but clocks passes.
+- Clock-pin slew and port-register skew (the sign-off clocks check) on a
+  layout of the committed flow: the ECO's clock repair on release_1's
+  routed database gave a layout on which every item of the clocks check
+  passes (run `signoff_clock_eco2`; by the flow's probes 52.0 ps worst
+  clock-pin slew at TT, port registers within 31.3 ps of their mean at
+  SS), and with it every other check of the command.
 - The flow repeats from a clean clone: `make grt` in a fresh clone gave the
   final pass's tree repair line for line (run `chain_clean`,
   runs/chain_clean.rst).
@@ -170,38 +177,21 @@ Closed:
 
 Open:
 
-- Clock insertion delay (DR-6, listed in signoff/pending): 507.7 ps at SS
-  and 378.2 ps at FF in R400 on the final layout against 350 ps, by
-  `scripts/check_clock` with the sign-off parasitics of `release_1`
-  (doc/plan.rst, section 8.2, gives every mode). Three drawn trees were
-  tried and recorded (runs/clock_tree_trials.rst); the best is the flow's
-  tree.
-- Skew within core_clk (listed): 118.1 ps at SS and 92.1 ps at FF against
-  80 ps (run `release_1`). The latest sinks come 94 ps after the mean of 414.2 ps, and nodes
-  of one level of the drawn tree drive unequal loads (24.9 against 15.9 fF
-  on the worst setup path of `signoff_tree`), which the tree stage does not
-  balance.
-- Clocks (gfr:clocks, run `release_1`): 366 of 41,770 clock pins are over
-  the 60 ps slew limit at TT (127.4 ps at worst). On the earlier final
-  layout they hung on 37 leaf nets, 33 of them driven by stage-gate clones
-  whose 14 to 24 flops spread over as much as 97 um: the tree stage splits
-  a gate's sinks by count only. Two pll_a port registers
-  (u_reasm.u_replay.queue_data[2][148] and one more) sit on a late branch,
-  56.9 ps after the mean of the port registers at SS against 42.7 ps.
-  The span-limited leaf groups (`GFR_LEAF_SPAN_UM`, off by default) fix
-  the slew on placement estimates but not yet the timing: with 30 um the
-  ECO left setup at -24.5 ps (run `chain_clean`); with 45 um and the
-  strongest gate for groups over 30 um, the tree repair missed setup by
-  95.9 to 115.8 ps on the input ports' paths to u_ingress, and with a node
-  fan-out of 11 global route started hold at -160 ps and ended setup at
-  -189.9 ps (run `tree_gate`, runs/tree_gate.rst). The ECO's clock
-  repair (off by default) took every pin under the limit on the route in
-  run `clock_eco`, by the flow's probes; before it can be the default, a
-  gate copy's scan enable must join its own flops' local scan-enable net
-  (the gates' shared nets reached 637 ps), the port-register window must
-  centre on the target (`queue_data[2][148]` went from 66.8 ps late to
-  45.1 ps early), and hold must keep a margin for the estimated clock
-  nets (-6.6 ps at FF on three endpoints).
+- Release run: `make signoff` from a clean checkout has not run with the
+  ECO's clock repair on, so the design is not signed off. Its layout
+  should be that of `clock_eco2`, whose stages ran one by one on
+  release_1's routed database with the committed flow.
+- Clock insertion delay (DR-6, listed in signoff/pending): 490.3 ps at SS
+  and 374.6 ps at FF in R400 on the layout of `clock_eco2` (507.7 and
+  378.2 ps on release_1's final layout) against 350 ps, by
+  `scripts/check_clock` with the sign-off parasitics (doc/plan.rst,
+  section 8.2, gives every mode). Three drawn trees were tried and
+  recorded (runs/clock_tree_trials.rst); the best is the flow's tree.
+- Skew within core_clk (listed): 99.1 ps at SS and 88.5 ps at FF against
+  80 ps on the layout of `clock_eco2` (118.1 and 92.1 ps on release_1's).
+  Nodes of one level of the drawn tree drive unequal loads (24.9 against
+  15.9 fF on the worst setup path of `signoff_tree`), which the tree
+  stage does not balance.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
   a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.8 ps at the
   tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7 and
@@ -221,10 +211,23 @@ Open:
 - Hold margin: hold is met by 2.2 ps at FF on the final layout, so a chip
   that times the block flat must allow for the few ps that flat timing
   adds.
-- The power-on reset of the rate switch is the OR of two reset ports in a
-  plain gate. Resets that change in opposite directions at once could give
-  a short low pulse; the specification defines power-on as both low
-  together, and no test makes the two resets cross.
+- Reset crossing (`reset_crossing`, listed): the crossing run of the
+  clock and reset unit test (`make -C tests/clkctl crossing`, in the unit
+  suite) makes core_rst_n and reg_rst_n cross at R200, 176 times at
+  offsets from -0.5 to +0.5 ns. Where the two are low together for 1 ps
+  to about 1.5 ns, the power-on forces the pll_a leg on, but rate_sel,
+  which core_por resets synchronously, is still 1 at the first core_clk
+  edge after the overlap, so the leg starts a switch away from pll_a and
+  core_clk stops for 0.85 to 1.7 ns (70 of 176 crossings at seed 1). No
+  short pulse comes outside reset, the legs are never on together, and
+  the block ends in R400. The RTL is frozen. The zero-delay simulation
+  cannot show what a real OR gate makes of an overlap of a few ps.
+- Not simulated, found by reading the RTL: the register port clears its
+  RATE_SEL request on `reg_rst & core_rst_reg`, both synchronized into
+  reg_clk, so a core or register-port reset that begins within about two
+  reg_clk periods after the other ends would clear the request and switch
+  the block from R200 to R400, although neither reset alone should change
+  the rate. No test covers it.
 
 ## Targets and results
 
@@ -242,25 +245,25 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 507.7 ps (378.2 ps at FF) on the final layout; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_1 (scripts/check_clock with its sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
-| Skew within core_clk, every mode | 80 ps | 118.1 ps at SS and 92.1 ps at FF on the final layout; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the ECO's clock repair on release_1's route (flow extraction, probe) | release_1; signoff_final; tree_gate; clock_eco |
-| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap; with the ECO's clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off | release_1; signoff_final; clock_eco |
+| Insertion delay, SS, R400 | 350 ps | 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on the final layout; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
+| Skew within core_clk, every mode | 80 ps | 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on the final layout; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
 | Detailed route | no violation | final layout: none by the router's check after five steps (80 minutes on 12 threads) and again after the ECO's route from the guides (four steps, 79 minutes), and the sign-off routing check passes (release_1); eco_swap: none after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | release_1; eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
-| Setup slack on the layout | 0 | +9.5 ps R400 SS on the final layout; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| Hold slack on the layout | 0 | +2.2 ps at FF in R400, R200 and shift on the final layout; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| ECO on the routed database | setup and hold met | final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | release_1; eco_tree, eco_swap, signoff_swap |
+| Setup slack on the layout | 0 | +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on the final layout; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Hold slack on the layout | 0 | +2.3 ps at FF in R400, R200 and shift on the layout of clock_eco2; +2.2 ps at FF in R400, R200 and shift on the final layout; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| ECO on the routed database | setup and hold met | clock_eco2: 780 swaps, 5 slew buffers, 289 leaf and 4 port clock copies and 3,278 hold cells in R400, 795 hold cells in shift, the route from the guides (82.3 minutes) and 259 swaps: setup +7.79 ps and hold +2.26 ps on the flow's extraction; final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | clock_eco2; release_1; eco_tree, eco_swap, signoff_swap |
 | Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.8 ps at the tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7, 412.0 ps at FF) on the final layout; within 0.5 ps of that on eco_swap and reflow_tree | release_1, rate_switch_swap, rate_switch_first |
-| SLVT share | 32% of instances | 8.58% of 180,697 cells on the final layout (fill, decap and taps excluded) | release_1; scripts/check_slvt |
+| SLVT share | 32% of instances | 8.59% of 184,230 cells on the layout of clock_eco2, 8.58% of 180,697 on the final layout (fill, decap and taps excluded) | clock_eco2; release_1; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Die area | 69,280 to 69,290 um2 (goal) | 69,285 um2 (299.430 x 231.390 um) | floorplan of every pass |
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 63c45ba, in 34 minutes; the commits after it change the ECO's clock-repair default, comments and the records only.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 63c45ba, in 34 minutes; the commits after it change the ECO's clock-repair default, comments and the records only.
 
 ## Layout of the repository
 
@@ -354,10 +357,12 @@ falling back to the full route if that fails or leaves a violation; in run
 signoff` renews runs/signoff.csv. The tree stage's options `GFR_LEAF_SPAN_UM` (leaf
 groups split by span, with ICGx8DC for groups over 30 um) and
 `GFR_NODE_FANOUT` (10) are for trials; runs/tree_gate.rst gives why the
-span limit is off. `make eco GFR_ECO_CLOCK_REPAIR=1` adds the ECO's clock
-repairs to its R400 round (`GFR_ECO_CLOCK_SLEW`, 50 ps at TT;
-`GFR_ECO_CLOCK_SPAN`, 30 um; `GFR_ECO_PORT_SKEW`, 36 ps at SS); it is off
-by default (runs/clock_eco.rst). Between sign-off runs,
+span limit is off. The ECO's R400 round repairs the clock on the route
+(`GFR_ECO_CLOCK_SLEW`, 50 ps at TT; `GFR_ECO_CLOCK_SPAN`, 30 um;
+`GFR_ECO_PORT_SKEW`, 36 ps at SS; `GFR_ECO_PORT_WINDOW`, 12 ps;
+`GFR_ECO_PORT_COPY_DELAY`, 22.6 ps; `GFR_ECO_CLOCK_HOLD_MARGIN`, 10 ps);
+`make eco GFR_ECO_CLOCK_REPAIR=0` leaves it out, as release 1.0 did
+(runs/clock_eco2.rst). Between sign-off runs,
 `scripts/probe_slack.tcl` reads one mode's setup and hold on a routed
 stage, and `scripts/clock_ports.tcl` the port registers' clock spread at
 one corner, each on the flow's extraction (usage in their headers).
