@@ -118,6 +118,21 @@ failure it must show.  The test now takes the earliest and latest
 ungated registers (``u_reasm.u_replay.t3_rot_lane[2]``, 430.2 ps at SS,
 of 11,528).
 
+With that change (run rate_switch_eco2, commit a064ab5, on this layout
+with the sign-off parasitics of signoff_clock_eco2) all 94 packets match
+at SS and FF, and the broken copy fails on a 334.2 ps high pulse at the
+switch output beside the first switch, as on release_1.  The pulse limit
+is missed as listed.
+
+=======================  ================  ================
+Shortest low pulse, SS   release_1         clock_eco2
+=======================  ================  ================
+switch output            421.7 ps          421.7 ps
+tree root                417.8 ps          417.7 ps
+latest sink              402.5 ps          400.5 ps
+beside the switches      432.3 ps (high)   432.3 ps (high)
+=======================  ================  ================
+
 What was not run
 ----------------
 

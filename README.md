@@ -142,8 +142,10 @@ Closed:
   from R400 to R200 and back with a datagram held and a replay pending
   across the switches. All 94 packets match the reference model at both
   corners on the final layout (run `release_1`, as `rate_switch_swap`), and
-  its broken copy (the pll_a gate without its latch) fails there too. Its
-  pulse limit is missed (below).
+  its broken copy (the pll_a gate without its latch) fails there too, as
+  on the layout of `clock_eco2` (run `rate_switch_eco2`), where the test
+  now watches the earliest and latest ungated registers. Its pulse limit
+  is missed (below).
 - Extraction (`flow/extract.tcl`) fails when its SPEF is cut short (a 64 MB
   file system left 25,784 of 189,934 nets).
 - `make signoff` from a clean checkout of commit 229c060, release 1.0 (run
@@ -193,9 +195,10 @@ Open:
   15.9 fF on the worst setup path of `signoff_tree`), which the tree
   stage does not balance.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
-  a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.8 ps at the
-  tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7 and
-  412.0 ps at FF), from the unequal rise and fall delays of the legs and the
+  a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.7 ps at the
+  tree root and 400.5 ps at the latest ungated core sink at SS (426.0,
+  424.7 and 410.7 ps at FF) on the layout of `clock_eco2` (run
+  `rate_switch_eco2`; 402.5 and 412.0 ps at the latest sink on release_1), from the unequal rise and fall delays of the legs and the
   tree (run `release_1` on the final layout, as `rate_switch_swap` and
   `rate_switch_first` before it).
   The pulses beside both switches are whole (428.0 ps at FF), and all 94
@@ -256,14 +259,14 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Setup slack on the layout | 0 | +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on the final layout; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
 | Hold slack on the layout | 0 | +2.3 ps at FF in R400, R200 and shift on the layout of clock_eco2; +2.2 ps at FF in R400, R200 and shift on the final layout; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
 | ECO on the routed database | setup and hold met | clock_eco2: 780 swaps, 5 slew buffers, 289 leaf and 4 port clock copies and 3,278 hold cells in R400, 795 hold cells in shift, the route from the guides (82.3 minutes) and 259 swaps: setup +7.79 ps and hold +2.26 ps on the flow's extraction; final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | clock_eco2; release_1; eco_tree, eco_swap, signoff_swap |
-| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.8 ps at the tree root and 402.5 ps at the latest core sink at SS (426.0, 424.7, 412.0 ps at FF) on the final layout; within 0.5 ps of that on eco_swap and reflow_tree | release_1, rate_switch_swap, rate_switch_first |
+| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 400.5 ps at the latest ungated core sink at SS (426.0, 424.7, 410.7 ps at FF) on the layout of clock_eco2; 402.5 and 412.0 ps at the latest sink on the final layout; within 0.5 ps of that on eco_swap and reflow_tree | rate_switch_eco2, release_1, rate_switch_swap, rate_switch_first |
 | SLVT share | 32% of instances | 8.59% of 184,230 cells on the layout of clock_eco2, 8.58% of 180,697 on the final layout (fill, decap and taps excluded) | clock_eco2; release_1; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Die area | 69,280 to 69,290 um2 (goal) | 69,285 um2 (299.430 x 231.390 um) | floorplan of every pass |
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 63c45ba, in 34 minutes; the commits after it change the ECO's clock-repair default, comments and the records only.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 691fa1c, in 31 minutes (the crossing run of the clock and reset test listed as a miss); the commits after it change the records and documents only.
 
 ## Layout of the repository
 
