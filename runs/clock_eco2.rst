@@ -136,6 +136,12 @@ beside the switches      432.3 ps (high)   432.3 ps (high)
 What was not run
 ----------------
 
+A second whole run of the command on this layout, with the row removed
+and ``--record`` (commit 5b7e572, 6 threads), was stopped for landing
+after 110 minutes: 21 checks had passed (electrical, slack, LVS, drc and
+ir among them), and the constraint audits, clocks and routing had not
+ended.  So it gave no verdict, and runs/signoff.csv is not renewed.
+
 ``make signoff`` from a clean checkout has not run with the repair on.
 Its layout should be this one, since every stage before the ECO runs
 as in release_1 with its defaults (the tree stage's span option, added

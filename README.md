@@ -66,7 +66,11 @@ database (run `clock_eco2`, commit a36f35d, then the shift round, the
 ECO route, swaps, fill and GDS) the whole sign-off command passed every
 check but one item: the clocks check failed only because its pending row
 no longer had anything to cover (run `signoff_clock_eco2`, configuration
-of commit a36f35d). That row is removed.
+of commit a36f35d). That row is removed. A second run with the row
+removed and `--record` was stopped for landing before its constraint
+audits, clocks and routing checks ended (21 checks had passed), so no
+SIGNOFF PASS has been seen yet and runs/signoff.csv keeps release_1's
+figures.
 `make signoff` from a clean checkout with the repair on has not run yet;
 it is the next release run, and the figures below for `clock_eco2` come
 from the stages run one by one.
