@@ -59,6 +59,10 @@ run clkctl_bad          make -C tests/clkctl bad
 run_listed reset_crossing clkctl_crossing make -C tests/clkctl crossing
 run clkctl_crossing_bad make -C tests/clkctl crossing-bad
 
+# Core and register resets one after the other at R200
+run_listed reset_sequence reset_sequence       bash tests/reset_sequence/run.sh real
+run                       reset_sequence_fixed bash tests/reset_sequence/run.sh fixed
+
 # Four-state reset check
 run xcheck       make -C tests/xcheck test
 run xcheck_bad   make -C tests/xcheck bad
