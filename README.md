@@ -229,12 +229,19 @@ Open:
   short pulse comes outside reset, the legs are never on together, and
   the block ends in R400. The RTL is frozen. The zero-delay simulation
   cannot show what a real OR gate makes of an overlap of a few ps.
-- Not simulated, found by reading the RTL: the register port clears its
-  RATE_SEL request on `reg_rst & core_rst_reg`, both synchronized into
-  reg_clk, so a core or register-port reset that begins within about two
-  reg_clk periods after the other ends would clear the request and switch
-  the block from R200 to R400, although neither reset alone should change
-  the rate. No test covers it.
+- Reset sequence (`reset_sequence`, listed): a core reset and a
+  register-port reset that follow each other without overlapping at the
+  ports are taken for a power-on when the second is asserted less than
+  20 ns (two reg_clk edges, less the release phase) after the first is
+  released. The register port then clears its RATE_SEL request, because
+  it judges the power-on from `reg_rst & core_rst_reg` after their
+  synchronizers, so the block drops from R200 to R400 and holds
+  `s_axis_tready` low until RESUME. The unit test `tests/reset_sequence`
+  fails 102 of 180 pairs (gaps of 0.1 to 40 ns, both orders, five phases
+  against reg_clk). A copy of the RTL that clears the request from a
+  reg_clk synchronizer of the ports' power-on (`core_rst_n | reg_rst_n`)
+  passes every pair, and true power-ons still return to R400
+  (`reset_sequence_fixed`). The RTL is frozen and unchanged.
 
 ## Targets and results
 
