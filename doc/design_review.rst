@@ -58,13 +58,16 @@ specification unless the interface specification is named.
 |      |          |                                    | 75 ps.                         |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-4 | serious  | In R200 a core reset alone moved   | A reset of one domain alone    | Unit back (register testbench, | Unit and bench |
-|      |          | the core to pll_a while the        | keeps the rate. The switch     | each reset alone keeps the     | pass.          |
-|      |          | neighbours stayed on pll_b, so     | returns to pll_a only on the   | rate) and clkctl. Bench        |                |
-|      |          | every beat after it crossed        | power-on reset, with both PLLs | test=resets_r400 and           |                |
-|      |          | asynchronous clocks. With pll_a    | running. RATE_SEL reads return | test=resets_r200, with an      |                |
-|      |          | stopped, the core clock never      | the switch state               | access in the first cycle      |                |
+|      |          | the core to pll_a while the        | keeps the rate. The switch     | each reset alone keeps the     | pass, but      |
+|      |          | neighbours stayed on pll_b, so     | returns to pll_a only on the   | rate) and clkctl. Bench        | reset_sequence |
+|      |          | every beat after it crossed        | power-on reset, with both PLLs | test=resets_r400 and           | misses 102 of  |
+|      |          | asynchronous clocks. With pll_a    | running. RATE_SEL reads return | test=resets_r200, with an      | 180 pairs      |
+|      |          | stopped, the core clock never      | the switch state               | access in the first cycle      | (listed).      |
 |      |          | restarted and the reset never      | (specification 5.2 and 6.2).   | after each reset, and          |                |
-|      |          | acted.                             |                                | test=rate.                     |                |
+|      |          | acted.                             |                                | test=rate. Unit reset_sequence |                |
+|      |          |                                    |                                | (the two resets one after the  |                |
+|      |          |                                    |                                | other, never together at the   |                |
+|      |          |                                    |                                | ports, 180 pairs).             |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-5 | serious  | With the replay merged at the      | Fragments stop at the store    | Unit reasm (mixed traffic,     | Unit and bench |
 |      |          | ingress every fragment crossed the | point, and the replay          | datagrams longer than the      | pass. Backlog  |
