@@ -92,8 +92,8 @@ ac56988), `release_1` (commit 229c060) and `signoff_clock_eco2` (commit a36f35d)
 | ir | pass (1.40% on VDD, 1.14% on VSS) | pass | pass (1.45%) | pass |
 | slack | listed: setup -9.1 ps R400 SS (2 endpoints); hold met | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF | pass: setup +7.8 ps R400 SS, hold +2.3 ps at FF in every mode |
 | electrical | listed: 3 pins over at SS, worst 347 ps | pass | pass | pass (19 of 19 items) |
-| routing | stopped before it ended | pass: no rule violation, short or open | pass | ROUTING |
-| sdc, constrained, exceptions, goals, record | not run | pass | pass | GOALS |
+| routing | stopped before it ended | pass: no rule violation, short or open | pass | pass |
+| sdc, constrained, exceptions, goals, record | not run | pass | pass | pass |
 | clocks | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) | pass but for its pending row (27 of 28 items): clock slew, port-register skew and every other item pass |
 | antenna | not applicable: the kit has no antenna rules | not applicable | not applicable | not applicable |
 
