@@ -21,12 +21,13 @@ Its function is given in the Coshocton-GFR specification (doc/plan.rst), and
 what is seen at its ports and registers in the Coshocton-GFR interface
 specification (doc/interface.rst).
 
-The layout handed over is that of release 1.0 (commit 229c060), built by
-``make signoff`` from a clean checkout (run release_1, runs/release_1.rst;
+The layout handed over is that of release 2.0 (commit 275c861), built by
+``make signoff`` from a clean checkout (run release_2, runs/release_2.rst;
 157,254 synthesized cells): the committed flow from synthesis to the ECO
-stage, its second route and a round of threshold-voltage swaps, then fill
-and GDS. It is not signed off, and section 10 lists what it misses and which checks have not
-read it. The
+stage with its clock repair, its second route and a round of
+threshold-voltage swaps, then fill and GDS. The sign-off command gives it
+SIGNOFF PASS, and section 10 lists the requirements that it still misses.
+The
 SRAM macro has a typical timing view only, so every timing figure in these
 notes is an estimate. Corners are SS (0.63 V, 100 C) for setup, FF for hold
 and TT for power.
@@ -156,21 +157,21 @@ The specification, section 8.2, caps the insertion delay at 350 ps from the
 clock pin to every flop and macro, through the switch and the scan mux, so
 that the block matches the neighbours' trees. The following figures are
 those of ``scripts/check_clock`` on the final layout with the sign-off
-parasitics of run release_1, in R400. The specification, section 8.2,
+parasitics of run release_2, in R400. The specification, section 8.2,
 gives every mode.
 
 =============================================== =========== =========== ===========
 Figure                                          SS (ps)     FF (ps)     Limit (ps)
 =============================================== =========== =========== ===========
-Latest core sink                                507.7       378.2       350
-Mean core arrival                               414.2       301.6
-Skew within core_clk                            118.1       92.1        80
-Tree root (core scan mux output)                79.1        48.9
-cp and reg trees, ahead of the core mean        21 to 23    42
+Latest core sink                                494.0       374.4       350
+Mean core arrival                               418.1       304.2
+Skew within core_clk                            102.1       88.0        80
+Tree root (core scan mux output)                79.8        49.6
+cp and reg trees, ahead of the core mean        26          43 to 45
 =============================================== =========== =========== ===========
 
 R200 and shift read within 2 ps of R400. Hold inside the block is met by
-2.2 ps at FF (run release_1), so a chip that times the block flat must allow for the few
+1.7 ps at FF (run release_2), so a chip that times the block flat must allow for the few
 ps that flat timing can add.
 
 
@@ -436,11 +437,11 @@ The M9 straps, 14 of each net, run over the whole
 height of the die and are the supply pins. The chip's grid must join them
 along their length, because the block's static drop was analysed with the
 supply entering along every M9 strap. On the final layout the sign-off ir
-check read 1.45% of drop (10.1 mV, run release_1; 1.40% on VDD and 1.14%
-on VSS on the layout of run eco_tree), with 5 mW added to each macro,
+check read 1.49% of drop (10.5 mV, run release_2; 1.45% on release 1.0's
+layout), with 5 mW added to each macro,
 against 3% per rail. The chip's own drop up to the M9 straps adds to that
-figure within the 3%. The sign-off power check gives 125.39 mW on the final
-layout (run release_1).
+figure within the 3%. The sign-off power check gives 126.99 mW on the final
+layout (run release_2).
 
 
 9 Hand-off views
@@ -490,7 +491,7 @@ so it suits flat timing of the block's netlist. A chip that times the block
 through its Liberty models uses the models' arcs instead.
 
 The views of the final layout were built and read back by ``make views``
-inside ``make signoff`` (run release_1), and every read-back passed; on
+inside ``make signoff`` (run release_2), and every read-back passed; on
 the earlier layout of eco_swap the target took 818 seconds at six threads
 (run views_swap, runs/eco_tree.rst).
 
@@ -498,8 +499,9 @@ the earlier layout of eco_swap the target took 818 seconds at six threads
 10 Open items
 =============
 
-The block is not signed off. The misses listed in ``signoff/pending`` are
-given in the following table with their figures and the runs that made them.
+The sign-off command passes the block, but the misses listed in
+``signoff/pending`` are requirements that it does not meet. They are given
+in the following table with their figures and the runs that made them.
 
 ================================ ===================================================== ======================================
 Item                             Figure                                                Run
@@ -508,17 +510,19 @@ reassembly_sustained_3x1514      MAC backlog of 79 beats after 12 datagrams of t
                                  1,514-byte outer pieces and 240 after 48, against 64
 reassembly_sustained_2x130       MAC backlog of 7 beats after 24 datagrams of two      tests/sustained (design review RQ-2)
                                  130-byte outer pieces and 91 after 480, against 64
-clock_insertion_delay            507.7 ps at SS and 378.2 ps at FF in R400, against    release_1, its sign-off
+clock_insertion_delay            494.0 ps at SS and 374.4 ps at FF in R400, against    release_2, its sign-off
                                  350 ps                                                parasitics
-clock_skew                       118.1 ps at SS and 92.1 ps at FF, against 80 ps       release_1, its sign-off
+clock_skew                       102.1 ps at SS and 88.0 ps at FF, against 80 ps       release_2, its sign-off
                                                                                        parasitics
-gfr:clocks                       Clock slew at TT of 127.4 ps against 60 ps at 366     release_1, on the final layout
-                                 of 41,770 clock pins; pll_a port-register skew in
-                                 R400 of 56.9 ps at SS and 45.6 ps at TT against
-                                 42.7 ps (2 and 1 of 1,245 port registers)
-rate_switch                      Steady R400 low pulses of core_clk 402.5 ps at the    release_1, rate_switch_swap
+rate_switch                      Steady R400 low pulses of core_clk 400.2 ps at the    release_2
                                  latest core sink at SS, under half a pll_a period
                                  (426.7 ps); pulses beside the switches are whole
+reset_crossing                   core_rst_n and reg_rst_n crossing with an overlap of  tests/clkctl, crossing run
+                                 1 ps to 1.5 ns stop core_clk for 0.85 to 1.7 ns
+                                 before pll_a returns
+reset_sequence                   A core and a register-port reset one after the other, tests/reset_sequence
+                                 the second asserted less than 20 ns after the first
+                                 ends, drop R200 to R400 (102 of 180 pairs)
 ================================ ===================================================== ======================================
 
 The two reassembly misses mean that the MAC must hold more than 64 beats, and
@@ -527,10 +531,15 @@ an amount that grows with the run, while datagrams of three or more
 Eight interleaved datagrams of two 1,514-byte pieces need 78 beats, bounded,
 and no repository test covers that case.
 
-``make signoff`` ran from a clean checkout of commit 229c060 and built
-this layout (run release_1): the whole sign-off command gave SIGNOFF OPEN,
-with every check but clocks passing, slack (setup +9.5 ps in R400 at SS,
-hold +2.2 ps at FF), routing and the constraint audits among them. Of the
-own checks, the floorplan and scan check, the SLVT share (8.58%), the scan
-shift simulation and the views pass on this layout, and the clock-tree check and the rate
-switch miss as listed.
+``make signoff`` ran from a clean checkout of commit 275c861 and built
+this layout (run release_2): the whole sign-off command gave SIGNOFF PASS,
+with slack (setup +4.7 ps in R400 at SS, hold +1.7 ps at FF in every
+mode), clocks (54.7 ps of clock slew at TT, 34.2 ps of port-register
+skew), routing and the constraint audits among its 27 passing checks. Of
+the own checks, the floorplan and scan check, the SLVT share (8.59%), the
+scan shift simulation, the four-state reset simulation and the views pass
+on this layout, and the clock-tree check and the rate switch miss as
+listed. The two reset items are misses of the frozen RTL, seen in unit
+simulations. A chip that asserts core_rst_n and reg_rst_n must assert
+them together for a power-on, and otherwise keep 20 ns or more between
+the end of one and the start of the other.

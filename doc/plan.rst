@@ -1405,29 +1405,29 @@ reflow_tree) the tree reads 503.3 ps and 112.8 ps of skew at SS, because
 its latest sinks, in the sparse regions of the macro row, come 88 ps after
 its mean of 415.1 ps. The 350 ps limit and the skew limit stay open.
 
-The final layout is that of run release_1, ``make signoff`` from a clean
-checkout of commit 229c060 (runs/release_1.rst), whose ECO rounds route the
-block again from the guides. ``scripts/check_clock`` on it, with the
+The final layout is that of run release_2, ``make signoff`` from a clean
+checkout of commit 275c861 (runs/release_2.rst), whose ECO rounds repair
+the clock on the route and route the block again from the guides. ``scripts/check_clock`` on it, with the
 sign-off parasitics of the same run, gives the following figures in ps.
 Insertion is the latest core sink (flop or macro) from the clock pin
 through the switch and the scan mux, skew is the spread over the core
 sinks, and the root is the arrival at the output of the core scan mux.
-The final layout of the earlier chain (run eco_swap) read within 1.5 ps of
-these.
+Release 1.0's final layout (run release_1), without the ECO's clock
+repair, read 507.7 ps of insertion and 118.1 ps of skew at SS in R400.
 
 ====== ====== ========= ====== ====== ====== ========= ======== =========
 Mode   Corner Insertion Mean   Skew   Root   SRAM mean cp mean  reg mean
 ====== ====== ========= ====== ====== ====== ========= ======== =========
-R400   SS     507.7     414.2  118.1  79.1   431.2     391.3    392.8
-R400   FF     378.2     301.6  92.1   48.9   315.1     260.0    259.4
-R200   SS     507.0     413.4  118.1  78.3   430.5     391.3    392.8
-R200   FF     377.7     301.0  92.1   48.4   314.5     260.0    259.4
-shift  SS     508.4     414.8  118.1  79.7   431.9     390.0    391.8
-shift  FF     377.4     300.8  92.1   48.1   314.3     258.8    258.5
+R400   SS     494.0     418.1  102.1  79.8   432.8     392.4    392.1
+R400   FF     374.4     304.2  88.0   49.6   316.3     261.3    259.2
+R200   SS     492.6     416.7  102.1  78.3   431.4     392.4    392.1
+R200   FF     373.3     303.0  88.0   48.4   315.2     261.3    259.2
+shift  SS     494.5     418.7  102.1  80.3   433.3     391.0    391.0
+shift  FF     373.3     303.0  88.0   48.4   315.2     260.1    258.2
 ====== ====== ========= ====== ====== ====== ========= ======== =========
 
-In every mode the SRAMs are clocked about 17 ps (SS) after the mean flop,
-and the cp and reg trees 21 to 25 ps (SS) and 41 to 43 ps (FF) before it.
+In every mode the SRAMs are clocked about 15 ps (SS) after the mean flop,
+and the cp and reg trees 24 to 28 ps (SS) and 42 to 45 ps (FF) before it.
 
 8.3 Paths inside the core period
 --------------------------------
@@ -1692,7 +1692,8 @@ repair reads those nets on their global-route estimate. On the route of
 release_1 it left no clock pin over 60 ps at TT (52.0 ps worst) and the
 port registers within 31.3 ps of their mean at SS, by the flow's probes,
 and the sign-off clocks check passes on that layout (runs clock_eco2 and
-signoff_clock_eco2, runs/clock_eco2.rst). It is part of the default flow.
+signoff_clock_eco2, runs/clock_eco2.rst). It is part of the default flow,
+and the clocks check passes on the final layout too (run release_2).
 
 9.7 RTL freeze
 --------------
@@ -1710,12 +1711,24 @@ freeze.
 ---------------
 
 Release 1.0 of gfr is commit 229c060. ``make signoff`` ran once from a
-clean checkout of it (run release_1, runs/release_1.rst) and built the
-final layout, with exit 0: the sign-off command gave SIGNOFF OPEN (27
+clean checkout of it (run release_1, runs/release_1.rst) and built its
+layout, with exit 0: the sign-off command gave SIGNOFF OPEN (27
 checks pass; clocks is open, listed as gfr:clocks), and the own checks
 pass but for the listed clock-tree check and rate switch. The release is
-not signed off; its misses are listed in ``signoff/pending`` and in the
-integration notes, section 10.
+not signed off.
+
+
+9.9 Release 2.0
+---------------
+
+Release 2.0 of gfr is commit 275c861, whose ECO stage repairs the clock on
+the route (section 8.2). ``make signoff`` with ``--record`` ran once from a
+clean checkout of it (run release_2, runs/release_2.rst) in 345 minutes and
+built the final layout, with exit 0: the sign-off command gave SIGNOFF PASS
+for gfr in R400, R200 and shift at SS, TT and FF (27 checks pass), and the
+own checks pass but for the listed clock-tree check and rate switch. The
+misses are listed in ``signoff/pending`` and in the integration notes,
+section 10.
 
 10 Model checking
 =================

@@ -40,6 +40,7 @@ Records:
 * ``stage_times.rst``: where the time and memory of the stages and the sign-off go, and the cuts made
 * ``release_1.rst``: ``make signoff`` from a clean checkout of commit 229c060, release 1.0: stage times, the sign-off verdict and the own checks
 * ``tree_gate.rst``: leaf groups split by span with the gate sized by span, and why they lose timing at the tree repair and global route
+* ``release_2.rst``: ``make signoff --record`` from a clean checkout of commit 275c861, release 2.0: stage times, SIGNOFF PASS and the own checks
 * ``clock_eco.rst``: the ECO stage's clock leaf and port register repairs on release_1's route, why the leaf nets' slew comes from their wires, and the stages after it
 * ``clock_eco2.rst``: the clock repairs with local scan enables, centred port windows and a hold margin on changed clock nets, and the whole sign-off command on the result
 * ``chain_clean.rst``: the stages from a clean clone, with the new grid and tree, and the ECO's route in place
@@ -51,4 +52,4 @@ Records:
 * ``rate_switch_first.rst``: the timed gate-level rate switch at SS and FF, its broken copy, and the duty-cycle distortion of the core clock
 * ``placed.png``: the placed design of ``place_setup_repair``
 * ``eco_tree.rst``: the ECO stage on the routed layout of reflow_tree, its second route, the swap round and the sign-off checks of the final layout
-* ``routed.png``: the routed design of the final layout, run ``release_1`` (``make picture-routed``)
+* ``routed.png``: the routed design of the final layout, run ``release_2`` (``flow/picture.tcl`` on its final database, as ``make picture-routed`` does)

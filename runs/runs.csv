@@ -71,3 +71,4 @@ release_1,"157,254","make signoff from a clean checkout of commit 229c060 (relea
 tree_gate,"157,254","tree stage and tree repair on release_1's placement with leaf groups of at most 45 um and ICGx8DC over 30 um: probe slew 44.5 ps (163.3 ps default); setup -115.8 ps at the tree repair, and with a node fan-out of 11 -0.65 ps there but -189.9 ps and hold -40.0 ps at global route",-189.9,,-40.0,0,,,,tree_gate.rst
 clock_eco,"157,254","ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database, then the shift round, the ECO route (94.6 min, 0 violations), swaps, fill and GDS: probes read 0 of 41,778 clock pins over 60 ps at TT (51.3 ps worst), port registers 45.1 ps at SS (1 over, early), hold -6.59 ps at FF (3 endpoints), 287 scan-enable pins over the slew limit (sign-off electrical fails: 253 pins over at SS, 605.3 ps, run signoff_clock_eco); the repair stays off by default",+10.65,,-6.59,0,0,,,clock_eco.rst
 clock_eco2,"157,254","ECO stage of commit a36f35d with its clock repairs on release_1's routed database, then the shift round, the ECO route (82.3 min, 0 violations), swaps, fill and GDS: probes read 0 of 41,778 clock pins over 60 ps at TT (52.0 ps worst), port registers within 31.3 ps of the mean at SS, no slew violation; the whole sign-off command (run signoff_clock_eco2) passes every check but the clocks check's stale pending row",+7.8,,+2.3,0,0,,,clock_eco2.rst
+release_2,"157,254","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 275c861 (release 2.0), 345 minutes, exit 0: SIGNOFF PASS, 27 checks pass (clock slew 54.7 ps at TT, port-register skew 34.2 ps); own checks pass but the listed clock check and rate switch",+4.7,,+1.7,0,0,,345,release_2.rst

@@ -13,7 +13,7 @@ register port. The block is one flat level (`gfr`) in ASAP7 at 1.171875 GHz,
 with eight `fakeram_256x128` macros, in three modes: R400, R200 and scan
 shift.
 
-![Routed gfr, final layout of run release_1](runs/routed.png)
+![Routed gfr, final layout of run release_2](runs/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst) and the design review record in
@@ -22,83 +22,69 @@ The notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is not signed off. The RTL is frozen (doc/plan.rst, section 9.7)
-with its outline fixed at a 295.110 x 227.070 um core and a die of
-69,285 um2. The block is flat, so flat timing across a hierarchy does not
-apply.
+Release 2.0 is commit 275c861. `make signoff` ran once from a clean
+checkout of it with `--record` (run `release_2`, runs/release_2.rst):
+345 minutes on 15 cores, exit 0,
+`signoff_checks: 9 passed, 0 failed, 2 listed misses`. The sign-off command gave
+`SIGNOFF PASS gfr: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record` for gfr in R400, R200 and shift at SS, TT and FF on that
+layout, and runs/signoff.csv holds its figures. The layout is the final
+layout, the one that the integration notes describe.
 
-Release 1.0 is commit 229c060. `make signoff` ran once from a clean
-checkout of it (run `release_1`, runs/release_1.rst): 363 minutes, exit 0,
-`signoff_checks: 8 passed, 0 failed, 3 listed misses`. Its layout is the
-final layout, the one that the integration notes describe. The sign-off
-command on it gave SIGNOFF OPEN: 27 checks pass, among them slack (setup
-+9.5 ps in R400 at SS, hold +2.2 ps at FF in every mode), electrical,
-routing, LVS, drc, ir (1.45%), grid, the constraint audits, goals and
-record; only the clocks check is open (listed as gfr:clocks): 366 clock
-pins over the 60 ps slew limit at TT (127.4 ps at worst) and two pll_a
-port registers over the port skew limit (56.9 ps at SS against 42.7 ps).
-Of the own checks, the clock-tree check (insertion and skew) and the rate
-switch (pulse limit) miss as listed; the rest and the views pass.
+The block is signed off by the sign-off command, but not every requirement
+is met. The project's own checks on the final layout pass for the
+floorplan and scan rules, the SLVT share (8.59%), the scan shift
+simulation, the four-state reset simulation and the hand-off views. The
+clock-tree check misses the insertion delay (494.0 ps at SS against
+350 ps) and the skew (102.1 ps against 80 ps), and the timed rate switch
+misses its pulse limit (400.2 ps low pulses at the latest sink against
+426.7 ps). The unit suite lists four misses of the frozen RTL: two of
+sustained reassembly (RQ-1, RQ-2), the reset crossing and the reset
+sequence. Each is listed in signoff/pending and described under Open.
 
-The earlier final layout, of run `eco_swap` (runs/eco_tree.rst), was built
-by the stages of commit 1009f75 run one by one on saved databases, and the
-whole sign-off command read it with `--record` (run `signoff_final`,
-runs/signoff_final.rst): SIGNOFF OPEN with the same open check. Since the
-release the tree stage's span option (`GFR_LEAF_SPAN_UM`, off by default)
-also gives a leaf group over 30 um the strongest clock gate. With a 45 um
-span and a node fan-out of 11 (`GFR_NODE_FANOUT`), run `tree_gate`
-(runs/tree_gate.rst) took the clock slew on placement estimates from
-163.3 to 44.5 ps, but lost setup at the tree
-repair, or hold and setup at global route (-189.9 ps), so the release's
-tree stays the default.
+The RTL is frozen (doc/plan.rst, section 9.7) with its outline fixed at a
+295.110 x 227.070 um core and a die of 69,285 um2. The block is flat, so
+flat timing across a hierarchy does not apply.
 
-Since the release the ECO stage repairs the clock on the route, and
-does so by default (`GFR_ECO_CLOCK_REPAIR=1`; runs/clock_eco.rst and
-runs/clock_eco2.rst). The slew comes from the leaf nets' wires: the router
-keeps leaf clock nets on the signal layers, mostly M2 and M3, so the far
-pins of a wide leaf group sit behind 1 to 2 kohm. The R400 round measures
-each leaf driver at TT on the extraction and gives the far groups of those
-over 50 ps copies of their driver, a clock-gate copy taking its scan
-enable from its own flops' scan-enable net. Late port registers get a
-driver on a node net chosen to bring them to the mean, and hold paths on
-the changed clock nets get 10 ps more margin. On release_1's routed
-database (run `clock_eco2`, commit a36f35d, then the shift round, the
-ECO route, swaps, fill and GDS) the whole sign-off command passed every
-check but one item: the clocks check failed only because its pending row
-no longer had anything to cover (run `signoff_clock_eco2`, configuration
-of commit a36f35d). That row is removed. A second run with the row
-removed and `--record` was stopped for landing before its constraint
-audits, clocks and routing checks ended (21 checks had passed), so no
-SIGNOFF PASS has been seen yet and runs/signoff.csv keeps release_1's
-figures.
-`make signoff` from a clean checkout with the repair on has not run yet;
-it is the next release run, and the figures below for `clock_eco2` come
-from the stages run one by one.
+The flow of release 2.0 differs from that of release 1.0 (commit 229c060,
+run `release_1`) by default only in the ECO stage, which now repairs the
+clock on the route
+(`GFR_ECO_CLOCK_REPAIR=1`; runs/clock_eco.rst and runs/clock_eco2.rst).
+The slew comes from the leaf nets' wires: the router keeps leaf clock nets
+on the signal layers, mostly M2 and M3, so the far pins of a wide leaf
+group sit behind 1 to 2 kohm. The R400 round measures each leaf driver at
+TT on the extraction and gives the far groups of those over 50 ps copies
+of their driver, a clock-gate copy taking its scan enable from its own
+flops' scan-enable net. Late port registers get a driver on a node net
+chosen to bring them to the mean, and hold paths on the changed clock nets
+get 10 ps more margin. On release 1.0 the clocks check was open (366 clock
+pins over the 60 ps slew limit at TT, two pll_a port registers over the
+port skew limit); on release 2.0 it passes with every other check.
 
-The sign-off checks of the last four layouts are as follows. Run
-`signoff_eco` read the layout of `eco_tree` (commit e7ea67e) with every
-layout check but the constraint audits; runs `signoff_final` (commit
-ac56988), `release_1` (commit 229c060) and `signoff_clock_eco2` (commit a36f35d) ran the whole command.
+The sign-off checks of the last three layouts are as follows. Runs
+`signoff_final` (commit ac56988), `release_1` (commit 229c060) and
+`release_2` (commit 275c861) ran the whole command.
 
-| Check | `signoff_eco` (eco_tree) | `signoff_final` (eco_swap, whole command) | `release_1` (final layout, `make signoff`) | `signoff_clock_eco2` (clock_eco2, whole command) |
-|---|---|---|---|---|
-| lock | in CI | pass | not applicable in a clean clone (as in CI) | not applicable in a clone (as in CI) |
-| design, bench, coverage, mutants | in CI | pass | pass | pass |
-| size, structure, placement, macros, grid | pass | pass | pass (grid with rail cuts every 216 nm) | pass |
-| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass | pass |
-| crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
-| lvs, drc | pass | pass | pass | pass |
-| power, corners, parasitics | pass | pass (125.39 mW) | pass (125.39 mW) | pass |
-| ir | pass (1.40% on VDD, 1.14% on VSS) | pass | pass (1.45%) | pass |
-| slack | listed: setup -9.1 ps R400 SS (2 endpoints); hold met | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF | pass: setup +7.8 ps R400 SS, hold +2.3 ps at FF in every mode |
-| electrical | listed: 3 pins over at SS, worst 347 ps | pass | pass | pass (19 of 19 items) |
-| routing | stopped before it ended | pass: no rule violation, short or open | pass | pass |
-| sdc, constrained, exceptions, goals, record | not run | pass | pass | pass |
-| clocks | stopped before it ended | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) | pass but for its pending row (27 of 28 items): clock slew, port-register skew and every other item pass |
-| antenna | not applicable: the kit has no antenna rules | not applicable | not applicable | not applicable |
+| Check | `signoff_final` (eco_swap) | `release_1` (`make signoff`) | `release_2` (final layout, `make signoff`) |
+|---|---|---|---|
+| lock | pass | not applicable in a clean clone (as in CI) | not applicable in a clean clone (as in CI) |
+| design, bench, coverage, mutants | pass | pass | pass |
+| size, structure, placement, macros, grid | pass | pass (grid with rail cuts every 216 nm) | pass |
+| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass |
+| crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
+| lvs, drc | pass | pass | pass |
+| power, corners, parasitics | pass (125.39 mW) | pass (125.39 mW) | pass (126.99 mW) |
+| ir | pass | pass (1.45%) | pass (1.49%) |
+| slack | pass: setup +4.5 ps R400 SS, hold +0.28 ps at FF | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF | pass: setup +4.7 ps R400 SS, hold +1.7 ps at FF in every mode |
+| electrical | pass | pass | pass (19 of 19 items) |
+| routing | pass: no rule violation, short or open | pass | pass (6 of 6 items) |
+| sdc, constrained, exceptions, goals, record | pass | pass | pass (record writes runs/signoff.csv and is not applicable) |
+| clocks | open (gfr:clocks): 130.7 ps of clock slew at TT against 60 ps (384 of 41,770 pins); pll_a port-register skew 58.6 ps at SS and 47.4 ps at TT against 42.7 ps | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) | pass (27 of 27 items): clock slew 54.7 ps at TT, port-register skew 34.2 ps |
+| antenna | not applicable: the kit has no antenna rules | not applicable | not applicable |
 
-Earlier layouts and their sign-off runs (`signoff_tree`, `signoff_full`,
-`signoff_repair2_full`, `signoff_reflow`) are recorded in runs/.
+Earlier layouts and their sign-off runs (`signoff_eco`, `signoff_tree`,
+`signoff_full`, `signoff_repair2_full`, `signoff_reflow`,
+`signoff_clock_eco2`) are recorded in runs/.
 
 Closed:
 
@@ -139,13 +125,15 @@ Closed:
   Liberty model of each mode at SS, TT and FF written one corner a
   session, and the SDC of each mode, each read back by a tool; a cut model
   fails the target (runs/views_first.rst). On the final layout every view
-  was built and read back inside `make signoff` (run `release_1`); on
+  was built and read back inside `make signoff` (runs `release_2` and
+  `release_1`); on
   eco_swap the target took 818 seconds at six threads (run `views_swap`).
 - The timed gate-level rate switch (`make rate-switch`, run by `make
   signoff`): the final netlist with the SDF of SS or FF, traffic switched
   from R400 to R200 and back with a datagram held and a replay pending
   across the switches. All 94 packets match the reference model at both
-  corners on the final layout (run `release_1`, as `rate_switch_swap`), and
+  corners on the final layout (run `release_2`, as on release_1 and in
+  `rate_switch_swap`), and
   its broken copy (the pll_a gate without its latch) fails there too, as
   on the layout of `clock_eco2` (run `rate_switch_eco2`), where the test
   now watches the earliest and latest ungated registers. Its pulse limit
@@ -158,6 +146,12 @@ Closed:
   views, with exit 0. The grid with the sparser rail cuts passes the
   grid, ir, drc and LVS checks there, and the default flow of the head
   routes through the ECO to setup +9.5 ps and hold +2.2 ps.
+- `make signoff` from a clean checkout of commit 275c861, release 2.0
+  (run `release_2`, 345 minutes, `--record`): the block from the RTL to
+  GDS with the ECO's clock repair, then SIGNOFF PASS for gfr in R400, R200
+  and shift at SS, TT and FF (setup +4.7 ps in R400 at SS, hold +1.7 ps at
+  FF in every mode, clock slew 54.7 ps at TT, port-register skew 34.2 ps,
+  ir 1.49%, 126.99 mW), with the own checks and the views, exit 0.
 - The whole sign-off command on the earlier final layout (run
   `signoff_final`, 86 minutes, `--record`): every check but clocks passes.
 - Clock-pin slew and port-register skew (the sign-off clocks check) on a
@@ -177,34 +171,32 @@ Closed:
   (`tests/scan`), the scan rules in the floorplan check, the four-state
   reset simulation, the SLVT share, the clock-tree insertion and skew check
   (`scripts/check_clock`) and the rate switch.
-  On the final layout the floorplan and scan check, the SLVT share (8.58%),
-  the scan shift simulation (16 chains) and their broken copies pass (run
-  `release_1`).
+  On the final layout the floorplan and scan check, the SLVT share (8.59%),
+  the scan shift simulation (16 chains), the four-state reset simulation
+  and their broken copies pass (run `release_2`).
 
 Open:
 
-- Release run: `make signoff` from a clean checkout has not run with the
-  ECO's clock repair on, so the design is not signed off. Its layout
-  should be that of `clock_eco2`, whose stages ran one by one on
-  release_1's routed database with the committed flow.
-- Clock insertion delay (DR-6, listed in signoff/pending): 490.3 ps at SS
-  and 374.6 ps at FF in R400 on the layout of `clock_eco2` (507.7 and
-  378.2 ps on release_1's final layout) against 350 ps, by
+- Clock insertion delay (DR-6, listed in signoff/pending): 494.0 ps at SS
+  and 374.4 ps at FF in R400 on the final layout (run `release_2`; 490.3
+  and 374.6 ps on the layout of `clock_eco2`, 507.7 and 378.2 ps on
+  release_1's) against 350 ps, by
   `scripts/check_clock` with the sign-off parasitics (doc/plan.rst,
   section 8.2, gives every mode). Three drawn trees were tried and
   recorded (runs/clock_tree_trials.rst); the best is the flow's tree.
-- Skew within core_clk (listed): 99.1 ps at SS and 88.5 ps at FF against
-  80 ps on the layout of `clock_eco2` (118.1 and 92.1 ps on release_1's).
+- Skew within core_clk (listed): 102.1 ps at SS and 88.0 ps at FF against
+  80 ps on the final layout (run `release_2`; 99.1 and 88.5 ps on the
+  layout of `clock_eco2`, 118.1 and 92.1 ps on release_1's).
   Nodes of one level of the drawn tree drive unequal loads (24.9 against
   15.9 fF on the worst setup path of `signoff_tree`), which the tree
   stage does not balance.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
   a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.7 ps at the
-  tree root and 400.5 ps at the latest ungated core sink at SS (426.0,
-  424.7 and 410.7 ps at FF) on the layout of `clock_eco2` (run
-  `rate_switch_eco2`; 402.5 and 412.0 ps at the latest sink on release_1), from the unequal rise and fall delays of the legs and the
-  tree (run `release_1` on the final layout, as `rate_switch_swap` and
-  `rate_switch_first` before it).
+  tree root and 400.2 ps at the latest ungated core sink at SS (426.0,
+  424.7 and 410.2 ps at FF) on the final layout (run `release_2`; 400.5
+  ps at the latest sink on the layout of `clock_eco2`, 402.5 ps on
+  release_1's), from the unequal rise and fall delays of the legs and the
+  tree.
   The pulses beside both switches are whole (428.0 ps at FF), and all 94
   packets match the reference model. A tree with matched rise and fall
   delays, or a duty-cycle budget in the specification, would be needed.
@@ -242,6 +234,16 @@ Open:
   reg_clk synchronizer of the ports' power-on (`core_rst_n | reg_rst_n`)
   passes every pair, and true power-ons still return to R400
   (`reset_sequence_fixed`). The RTL is frozen and unchanged.
+- Both reset misses have a failing test, which the freeze accepts as the
+  reason for an RTL change (doc/plan.rst, section 9.7), but a change
+  needs a new pass from synthesis and a new release run.
+- Memory: the detailed routes reach 47.7 GB on a machine of 47 GB, so
+  `make signoff` still needs the swap file (0.95 GB of it was used in run
+  `release_2`).
+- Repeatability: the detailed placer mirrored one instance of 184,000
+  otherwise in release_2 than in release_1 at the same thread count, so
+  the flow repeats to within that, not bit for bit, and release_2's
+  layout is not that of `clock_eco2`.
 
 ## Targets and results
 
@@ -259,25 +261,25 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on the final layout; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
-| Skew within core_clk, every mode | 80 ps | 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on the final layout; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Clock-pin slew at TT (sign-off) | 60 ps | 127.4 ps at 366 of 41,770 pins on the final layout (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
-| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on the final layout; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
+| Insertion delay, SS, R400 | 350 ps | 494.0 ps (374.4 ps at FF) on the final layout; 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on release_1; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_2, clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
+| Skew within core_clk, every mode | 80 ps | 102.1 ps at SS and 88.0 ps at FF on the final layout; 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on release_1; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_2; clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Clock-pin slew at TT (sign-off) | 60 ps | 54.7 ps on the final layout, the clocks check passes; 127.4 ps at 366 of 41,770 pins on release_1 (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 34.2 ps on the final layout, the clocks check passes; 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on release_1; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
-| Detailed route | no violation | final layout: none by the router's check after five steps (80 minutes on 12 threads) and again after the ECO's route from the guides (four steps, 79 minutes), and the sign-off routing check passes (release_1); eco_swap: none after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | release_1; eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
-| Setup slack on the layout | 0 | +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on the final layout; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| Hold slack on the layout | 0 | +2.3 ps at FF in R400, R200 and shift on the layout of clock_eco2; +2.2 ps at FF in R400, R200 and shift on the final layout; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Detailed route | no violation | final layout: none by the router's check after four steps (81.5 minutes on 12 threads) and again after the ECO's route from the guides (five steps, 59.4 minutes), and the sign-off routing check passes (release_2); release_1: none after five steps (80 minutes on 12 threads) and again after the ECO's route from the guides (four steps, 79 minutes), and the sign-off routing check passes (release_1); eco_swap: none after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | release_1; eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
+| Setup slack on the layout | 0 | +4.7 ps R400 SS on the final layout; +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on release_1; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Hold slack on the layout | 0 | +1.7 ps at FF in R400, R200 and shift on the final layout; +2.3 ps on the layout of clock_eco2; +2.2 ps on release_1; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
 | ECO on the routed database | setup and hold met | clock_eco2: 780 swaps, 5 slew buffers, 289 leaf and 4 port clock copies and 3,278 hold cells in R400, 795 hold cells in shift, the route from the guides (82.3 minutes) and 259 swaps: setup +7.79 ps and hold +2.26 ps on the flow's extraction; final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | clock_eco2; release_1; eco_tree, eco_swap, signoff_swap |
-| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 400.5 ps at the latest ungated core sink at SS (426.0, 424.7, 410.7 ps at FF) on the layout of clock_eco2; 402.5 and 412.0 ps at the latest sink on the final layout; within 0.5 ps of that on eco_swap and reflow_tree | rate_switch_eco2, release_1, rate_switch_swap, rate_switch_first |
-| SLVT share | 32% of instances | 8.59% of 184,230 cells on the layout of clock_eco2, 8.58% of 180,697 on the final layout (fill, decap and taps excluded) | clock_eco2; release_1; scripts/check_slvt |
+| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 400.2 ps at the latest ungated core sink at SS (426.0, 424.7, 410.2 ps at FF) on the final layout; 400.5 ps at the latest sink on the layout of clock_eco2 and 402.5 ps on release_1; within 0.5 ps of that on eco_swap and reflow_tree | release_2, rate_switch_eco2, release_1, rate_switch_swap, rate_switch_first |
+| SLVT share | 32% of instances | 8.59% of 184,212 cells on the final layout, 8.59% of 184,230 on the layout of clock_eco2, 8.58% of 180,697 on release_1 (fill, decap and taps excluded) | release_2; clock_eco2; release_1; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Die area | 69,280 to 69,290 um2 (goal) | 69,285 um2 (299.430 x 231.390 um) | floorplan of every pass |
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_1` is `make signoff` from a clean checkout of commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 691fa1c, in 31 minutes (the crossing run of the clock and reset test listed as a miss); the commits after it change the records and documents only.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_2` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 275c861, release 2.0 (runs/release_2.rst), and run `release_1` the same without `--record` at commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit f412958, in 35 minutes (the crossing run of the clock and reset test and the reset-sequence test listed as misses); the commits after it change the records and documents only.
 
 ## Layout of the repository
 
@@ -292,6 +294,7 @@ The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI r
 | tests/scan/ | Scan shift simulation through every chain of a placed database (`make -f tests/scan/Makefile scan`) |
 | tests/rate_switch/ | Timed gate-level rate switch on the final database at SS and FF (`make rate-switch`, `make rate-switch-bad`) |
 | tests/sustained/ | Half-line-rate reassembly over long runs (two listed misses) |
+| tests/reset_sequence/ | Core and register-port resets one after the other at R200, on the RTL and on a patched copy (listed miss on the RTL) |
 | model/ | Python reference model, and the Murphi models (`make model`) |
 | constraints/ | SDC for R400, R200 and shift |
 | flow/ | ORFS synthesis settings, the own Tcl stages (floorplan, grid, placement, clock trees, repair, routing, ECO, fill), the GDS script and the hand-off views (`views.mk`) |
@@ -336,10 +339,11 @@ reset simulation and the hand-off views (`make views`, built and read
 back) beside it, and the clock-tree check and the timed rate switch with
 its broken copy on the command's parasitics as soon as the command's
 parasitics check has a verdict. It fails on any check that fails and is
-not listed in signoff/pending. From a clean checkout it took 363 minutes
-on 15 cores with 47 GB of memory and a 48 GB swap file (run `release_1`):
-about 4.6 hours of stages, two detailed routes of 80 and 79 minutes among
-them, and 90 minutes of sign-off. The detailed routes hold up to 44.5 GB.
+not listed in signoff/pending. From a clean checkout it took 345 minutes
+on 15 cores with 47 GB of memory and a 48 GB swap file (run `release_2`):
+4.6 hours of stages, two detailed routes of 81.5 and 59.4 minutes among
+them, and 67 minutes of sign-off. The detailed routes hold up to 47.7 GB,
+and the machine put up to 0.95 GB in swap beside them.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make route`, `make repair`, `make final`, `make gds` (one
