@@ -83,13 +83,18 @@ set_output_delay {*}$reg_arrival -min 0 $reg_outputs
 # ----------------------------------------------------------------------------
 # Resets and scan, mid-south
 # ----------------------------------------------------------------------------
-# The resets are asynchronous.  They are timed against the core clock, the
-# fastest that they reach, and bounded into the other domains by the
-# crossing limits below.  Each takes the budget of its interface.
-set_input_delay {*}$core_arrival -max [expr {0.40 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core_arrival -max [expr {0.50 * $core_period}] [get_ports cp_rst_n]
-set_input_delay {*}$core_arrival -max [expr {0.55 * $core_period}] [get_ports reg_rst_n]
-set_input_delay {*}$core_arrival -min 0 [get_ports {core_rst_n cp_rst_n reg_rst_n}]
+# Each reset comes from its own domain with that interface's budget.  The
+# budget only places the arrival; the paths are bounded as asynchronous
+# inputs under Crossings below.
+set core_reset_budget [expr {0.40 * $core_period}]
+set cp_reset_budget   [expr {0.50 * $cp_period}]
+set reg_reset_budget  [expr {0.55 * $reg_period}]
+set_input_delay {*}$core_arrival -max $core_reset_budget [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cp_arrival -max $cp_reset_budget [get_ports cp_rst_n]
+set_input_delay {*}$cp_arrival -min 0 [get_ports cp_rst_n]
+set_input_delay {*}$reg_arrival -max $reg_reset_budget [get_ports reg_rst_n]
+set_input_delay {*}$reg_arrival -min 0 [get_ports reg_rst_n]
 
 # Each scan chain links the flops of one tree (core, cp or reg), so its
 # scan_in and scan_out take 40% of the period of the clock that the tree
@@ -133,16 +138,6 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     }
 }
 
-# Resets into the asynchronous pins of the synchronizers and the switch.
-# Assertion is asynchronous and every release is synchronized again in its
-# own domain (the switch's flops see D equal to their reset value), so these
-# paths are bounded instead of timed against the core tree.  The bound counts
-# from the port's budgeted arrival and gives one more core period, far inside
-# the 100 ns minimum reset length.
-set reset_ports [get_ports {core_rst_n cp_rst_n reg_rst_n}]
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $reset_ports -to [all_registers -async_pins]
-# Hold is meaningless for an asynchronous assertion; the setup bound stays.
-set_false_path -hold -from $reset_ports -to [all_registers -async_pins]
 
 # ============================================================================
 # Derates
@@ -159,6 +154,25 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ============================================================================
 # Crossings
 # ============================================================================
+# Reset inputs.  Each is asynchronous to every clock: it sets its reset
+# synchronizers and the switch's flops through their asynchronous pins at
+# any time, and every release is synchronized again in its own domain.
+# Through the synchronizers' set arcs the assertion reaches only the flops
+# that each copy clears and the one register that retimes a copy for other
+# logic, so none of these paths is timed against a clock edge.  Each is
+# bounded instead to one core period after the port's budgeted arrival.
+set_max_delay [expr {$core_reset_budget + $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
+# Hold is meaningless for an asynchronous assertion; the setup bound stays.
+set_false_path -hold -from [get_ports core_rst_n]
+# cp_rst_n as core_rst_n, from its cp_clk budget
+set_max_delay [expr {$cp_reset_budget + $core_period}] -ignore_clock_latency -from [get_ports cp_rst_n]
+# Hold is meaningless for an asynchronous assertion; the setup bound stays.
+set_false_path -hold -from [get_ports cp_rst_n]
+# reg_rst_n as core_rst_n, from its reg_clk budget
+set_max_delay [expr {$reg_reset_budget + $core_period}] -ignore_clock_latency -from [get_ports reg_rst_n]
+# Hold is meaningless for an asynchronous assertion; the setup bound stays.
+set_false_path -hold -from [get_ports reg_rst_n]
+
 # Event FIFO and reset flags between cp_clk and the core: gray pointers and
 # synchronized levels, so one core period bounds the skew between their bits.
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks cp_clk] -to [get_clocks pll_a]

@@ -74,8 +74,8 @@ module gfr #(
     wire core_rst_cp;
     wire reg_rst_core;
     wire core_rst_reg;
+    wire reg_por;
     wire core_rst_port;
-    wire cp_rst_port;
     wire rate_sel;
     wire rate_leg_a_on;
     wire rate_leg_b_on;
@@ -106,8 +106,8 @@ module gfr #(
         .core_rst_cp   (core_rst_cp),
         .reg_rst_core  (reg_rst_core),
         .core_rst_reg  (core_rst_reg),
+        .reg_por       (reg_por),
         .core_rst_port (core_rst_port),
-        .cp_rst_port   (cp_rst_port),
         .core_rst_unit (core_rst),
         .core_por_unit (core_por)
     );
@@ -377,7 +377,6 @@ module gfr #(
         .cp_rst             (cp_rst),
         .cp_rst_core        (cp_rst_core),
         .core_rst_cp        (core_rst_cp),
-        .cp_rst_port        (cp_rst_port),
         .sweep_done         (sweep_done),
         .cp_data            (cp_data),
         .cp_valid           (cp_valid),
@@ -473,6 +472,7 @@ module gfr #(
         .reg_rst            (reg_rst),
         .reg_rst_core       (reg_rst_core),
         .core_rst_reg       (core_rst_reg),
+        .reg_por            (reg_por),
         .reg_req            (reg_req),
         .reg_we             (reg_we),
         .reg_addr           (reg_addr),

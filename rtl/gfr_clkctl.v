@@ -28,8 +28,8 @@ module gfr_clkctl #(
     output wire core_rst_cp,
     output wire reg_rst_core,
     output wire core_rst_reg,
+    output wire reg_por,
     output wire core_rst_port,
-    output wire cp_rst_port,
     output wire [UNITS-1:0] core_rst_unit,
     output wire core_por_unit
 );
@@ -155,11 +155,26 @@ module gfr_clkctl #(
     // ------------------------------------------------------------------------
     // Crossing copies
     // ------------------------------------------------------------------------
+    // A synchronizer output asserts between clock edges, so the copies that
+    // reach logic beyond the flops they clear are registered once more. Every
+    // load then sees the reset from one edge on.
+    wire cp_rst_core_async;
+    wire core_rst_reg_async;
+    wire core_rst_port_async;
+    reg  cp_rst_core_q;
+    reg  core_rst_reg_q;
+    reg  core_rst_port_q;
+
     gfr_rst_sync u_cp_rst_core (
         .clk         (core_clk),
         .rst_n_async (cp_rst_n),
-        .rst         (cp_rst_core)
+        .rst         (cp_rst_core_async)
     );
+
+    always @(posedge core_clk)
+        cp_rst_core_q <= cp_rst_core_async;
+
+    assign cp_rst_core = cp_rst_core_q;
 
     gfr_rst_sync u_core_rst_cp (
         .clk         (cp_clk_t),
@@ -176,26 +191,34 @@ module gfr_clkctl #(
     gfr_rst_sync u_core_rst_reg (
         .clk         (reg_clk_t),
         .rst_n_async (core_rst_n),
-        .rst         (core_rst_reg)
+        .rst         (core_rst_reg_async)
+    );
+
+    always @(posedge reg_clk_t)
+        core_rst_reg_q <= core_rst_reg_async;
+
+    assign core_rst_reg = core_rst_reg_q;
+
+    // Power-on as seen by the register port, from the overlap at the pins
+    gfr_rst_sync u_reg_por (
+        .clk         (reg_clk_t),
+        .rst_n_async (por_n),
+        .rst         (reg_por)
     );
 
     // ------------------------------------------------------------------------
-    // Port ready gates
+    // Core port copy
     // ------------------------------------------------------------------------
-    // Copies with a single load each, so the ready outputs fall at once when
-    // a reset asserts without waiting on the reset trees.
+    // A copy of its own with a small load for s_axis_tready and m_axis_tvalid
     gfr_rst_sync u_core_rst_port (
         .clk         (core_clk),
         .rst_n_async (core_rst_n),
-        .rst         (core_rst_port)
+        .rst         (core_rst_port_async)
     );
 
-    wire cp_port_rst_n = cp_rst_n & core_rst_n;
+    always @(posedge core_clk)
+        core_rst_port_q <= core_rst_port_async;
 
-    gfr_rst_sync u_cp_rst_port (
-        .clk         (cp_clk_t),
-        .rst_n_async (cp_port_rst_n),
-        .rst         (cp_rst_port)
-    );
+    assign core_rst_port = core_rst_port_q;
 
 endmodule

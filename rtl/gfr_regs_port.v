@@ -6,6 +6,7 @@ module gfr_regs_port (
     input  wire        clk,
     input  wire        rst,
     input  wire        core_rst,
+    input  wire        por,
     input  wire        reg_req,
     input  wire        reg_we,
     input  wire [15:0] reg_addr,
@@ -80,8 +81,7 @@ module gfr_regs_port (
     // Local registers
     // ------------------------------------------------------------------------
     // The requested rate survives a reset of either domain alone and returns
-    // to pll_a only when both resets are asserted together.
-    wire power_on  = rst & core_rst;
+    // to pll_a only when both reset pins are low together.
     wire pending   = rate_request ? ~leg_b_seen : ~leg_a_seen;
 
     wire core_access = (addr_q[13:6] != 8'd0) | ((addr_q == A_RESUME) & we_q);
@@ -99,9 +99,9 @@ module gfr_regs_port (
     end
 
     always @(posedge clk) begin
-        if (power_on)
+        if (por)
             rate_request <= 1'b0;
-        else if (!rst && state == S_IDLE && req_q && !core_access && we_q && addr_q == A_RATE_SEL)
+        else if (state == S_IDLE && req_q && !core_access && we_q && addr_q == A_RATE_SEL)
             rate_request <= wdata_q[0];
     end
 

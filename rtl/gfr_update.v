@@ -9,7 +9,6 @@ module gfr_update (
     input  wire               cp_rst,
     input  wire               cp_rst_core,
     input  wire               core_rst_cp,
-    input  wire               cp_rst_port,
     input  wire               sweep_done,
 
     input  wire [127:0]       cp_data,
@@ -85,11 +84,9 @@ module gfr_update (
         .q   (cp_open)
     );
 
-    // No event is taken at the first cp edge of a reset on either side,
-    // because the synchronized resets assert at once.
     wire        fifo_ready;
 
-    assign cp_ready = fifo_ready & ~cp_rst_port;
+    assign cp_ready = fifo_ready;
 
     wire [1:0]  cp_op = (cp_data[127:126] == 2'd0) ? cp_data[125:124] : OP_BAD;
     wire        fifo_empty;
@@ -321,6 +318,7 @@ module gfr_update (
             mover_armed        <= 1'b0;
             mover_fails        <= 5'd0;
             mover_pointer      <= 4'd0;
+            mover_candidate    <= 3'd0;
             st_create_ok       <= 1'b0;
             st_create_rejected <= 1'b0;
             st_modify_miss     <= 1'b0;
@@ -379,6 +377,8 @@ module gfr_update (
                 end
 
                 S_WRITE: begin
+                    if (stash_wr && stash_wr_idx == mover_pointer)
+                        mover_candidate <= 3'd0;
                     if (bucket_fire | ~plan_bucket_wr) begin
                         state <= S_IDLE;
                     end
@@ -391,10 +391,11 @@ module gfr_update (
                     end else if (pick_entry[42]) begin
                         state <= S_MOVE_HASH;
                     end else begin
-                        mover_pointer <= mover_pointer + 4'd1;
-                        mover_fails   <= mover_fails + 5'd1;
-                        mover_armed   <= (mover_fails != 5'd15);
-                        state         <= S_IDLE;
+                        mover_pointer   <= mover_pointer + 4'd1;
+                        mover_candidate <= 3'd0;
+                        mover_fails     <= mover_fails + 5'd1;
+                        mover_armed     <= (mover_fails != 5'd15);
+                        state           <= S_IDLE;
                     end
                 end
 
@@ -416,20 +417,28 @@ module gfr_update (
 
                 S_MOVE_DECIDE: begin
                     if (mover_found) begin
-                        mover_pointer <= mover_pointer + 4'd1;
-                        mover_fails   <= 5'd0;
-                        state         <= mover_home ? S_WRITE : S_WRITE_COPY;
+                        mover_pointer   <= mover_pointer + 4'd1;
+                        mover_candidate <= 3'd0;
+                        mover_fails     <= 5'd0;
+                        state           <= mover_home ? S_WRITE : S_WRITE_COPY;
                     end else if (mover_give_up) begin
-                        mover_pointer <= mover_pointer + 4'd1;
-                        mover_fails   <= mover_fails + 5'd1;
-                        mover_armed   <= (mover_fails != 5'd15);
-                        state         <= S_IDLE;
-                    end else if (event_waiting) begin
-                        state <= S_IDLE;
-                    end else if (!mover_home && mover_candidate == 3'd2) begin
-                        state <= S_MOVE_READ;
+                        mover_pointer   <= mover_pointer + 4'd1;
+                        mover_candidate <= 3'd0;
+                        mover_fails     <= mover_fails + 5'd1;
+                        mover_armed     <= (mover_fails != 5'd15);
+                        state           <= S_IDLE;
                     end else begin
-                        state <= S_MOVE_SELECT;
+                        if (!mover_home && mover_candidate == 3'd2)
+                            mover_candidate <= 3'd4;
+                        else if (!mover_home)
+                            mover_candidate <= mover_candidate + 3'd1;
+
+                        if (event_waiting)
+                            state <= S_IDLE;
+                        else if (!mover_home && mover_candidate == 3'd2)
+                            state <= S_MOVE_READ;
+                        else
+                            state <= S_MOVE_SELECT;
                     end
                 end
 
@@ -489,7 +498,6 @@ module gfr_update (
                 mover_read0     <= hash0[7:0];
                 mover_read1     <= hash1[7:0];
                 mover_home      <= 1'b1;
-                mover_candidate <= 3'd0;
             end
 
             S_MOVE_DECIDE: begin
@@ -497,9 +505,6 @@ module gfr_update (
                     mover_read0     <= event_bucket0;
                     mover_read1     <= event_bucket1;
                     mover_home      <= 1'b1;
-                    mover_candidate <= 3'd4;
-                end else if (!mover_home) begin
-                    mover_candidate <= mover_candidate + 3'd1;
                 end
             end
 

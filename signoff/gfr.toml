@@ -75,7 +75,7 @@ reason = "The event format ignores cp_data bits 123:42 (interface specification,
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cp_rst_n", "reg_rst_n"]
-to     = ["u_clkctl.u_core_rst.*", "u_clkctl.u_core_por.*", "u_clkctl.u_cp_rst.*", "u_clkctl.u_reg_rst.*", "u_clkctl.u_cp_rst_core.*", "u_clkctl.u_core_rst_cp.*", "u_clkctl.u_reg_rst_core.*", "u_clkctl.u_core_rst_reg.*", "u_clkctl.u_core_rst_port.*", "u_clkctl.u_cp_rst_port.*"]
+to     = ["u_clkctl.u_core_rst.*", "u_clkctl.u_core_por.*", "u_clkctl.u_cp_rst.*", "u_clkctl.u_reg_rst.*", "u_clkctl.u_cp_rst_core.*", "u_clkctl.u_core_rst_cp.*", "u_clkctl.u_reg_rst_core.*", "u_clkctl.u_core_rst_reg.*", "u_clkctl.u_core_rst_port.*", "u_clkctl.u_reg_por.*"]
 reason = "Each reset input asserts its gfr_rst_sync copies asynchronously, and each copy releases after two edges of its own clock (specification, section 6.1)."
 
 # Rate switch power-on

@@ -68,7 +68,7 @@ module clkctl_tb;
     wire reg_rst_core;
     wire core_rst_reg;
     wire core_rst_port;
-    wire cp_rst_port;
+    wire reg_por;
     wire [8:0] core_rst_unit;
     wire core_por_unit;
 
@@ -96,8 +96,8 @@ module clkctl_tb;
         .core_rst_cp   (core_rst_cp),
         .reg_rst_core  (reg_rst_core),
         .core_rst_reg  (core_rst_reg),
+        .reg_por       (reg_por),
         .core_rst_port (core_rst_port),
-        .cp_rst_port   (cp_rst_port),
         .core_rst_unit (core_rst_unit),
         .core_por_unit (core_por_unit)
     );
@@ -482,7 +482,7 @@ module clkctl_tb;
             // Released
             #40;
             if ({core_rst, core_por, cp_rst, reg_rst, cp_rst_core, core_rst_cp, reg_rst_core, core_rst_reg,
-                 core_rst_port, cp_rst_port, core_rst_unit, core_por_unit} !== 20'd0)
+                 core_rst_port, reg_por, core_rst_unit, core_por_unit} !== 20'd0)
                 fault("a reset output is still asserted after release");
             measure_period(expect_por ? 2.0 * HALF_A : 2.0 * HALF_B);
             watch = 1'b0;

@@ -139,7 +139,6 @@ module teid_tb;
         .cp_rst             (cp_rst),
         .cp_rst_core        (cp_rst_core),
         .core_rst_cp        (core_rst_cp),
-        .cp_rst_port        (cp_rst | core_rst_cp),
         .sweep_done         (sweep_done),
         .cp_data            (cp_data),
         .cp_valid           (cp_valid),
