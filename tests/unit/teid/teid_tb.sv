@@ -1008,10 +1008,281 @@ module teid_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Paced event streams
+    // ------------------------------------------------------------------------
+    localparam longint FILL_PERIOD = 80000;
+    localparam longint PAIR_PERIOD = 24000;
+
+    longint      paced_origin = 0;
+    integer      paced_late   = 0;
+    int          present_sub [int unsigned];
+    int unsigned removed [$];
+
+    // Start 1 ps after a falling cp_clk edge. Each send then waits for the
+    // next falling edge, which keeps the event period exact.
+    task automatic set_paced_origin;
+        begin
+            @(negedge cp_clk);
+            #1;
+            paced_origin = $time;
+        end
+    endtask
+
+    task automatic send_paced(input longint slot, input [3:0] opcode, input [31:0] teid, input [9:0] sub);
+        begin
+            if ($time > slot) paced_late = paced_late + 1;
+            else if ($time < slot) #(slot - $time);
+            send_event(opcode, teid, sub);
+        end
+    endtask
+
+    function automatic [31:0] fresh_teid();
+        reg [31:0] teid;
+        begin
+            teid = $urandom;
+            while (present_sub.exists(teid) || seq_sub.exists(teid)) teid = $urandom;
+            fresh_teid = teid;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Settled table against the sent events
+    // ------------------------------------------------------------------------
+    reg     sweep_check = 1'b0;
+    int     sweep_seen [int unsigned];
+    integer sweep_hits  = 0;
+
+    always @(posedge clk) begin
+        if (!rst && sweep_check && out_valid && out_sop) begin
+            sweep_seen[out_teid] = 1;
+            if (present_sub.exists(out_teid)) begin
+                if (out_hit !== 1'b1 || out_sub != present_sub[out_teid][9:0]) begin
+                    fail($sformatf("settled lookup %08x: hit %0d sub %0d, expected sub %0d",
+                                   out_teid, out_hit, out_sub, present_sub[out_teid]));
+                end else begin
+                    sweep_hits = sweep_hits + 1;
+                end
+            end else if (out_hit !== 1'b0) begin
+                fail($sformatf("settled lookup %08x: hit sub %0d, expected a miss", out_teid, out_sub));
+            end
+        end
+    end
+
+    // Four cycles per TEID, to give each at least one lookup
+    task automatic sweep_table(input int unsigned teids [$]);
+        integer index;
+        integer missing;
+        begin
+            sweep_seen.delete();
+            sweep_hits  = 0;
+            sweep_check = 1'b1;
+            for (index = 0; index < teids.size(); index = index + 1) begin
+                focus_teid  = teids[index];
+                lookup_mode = 3;
+                core_cycles(4);
+            end
+            lookup_mode = 0;
+            core_cycles(12);
+            sweep_check = 1'b0;
+            missing = 0;
+            for (index = 0; index < teids.size(); index = index + 1) begin
+                if (!sweep_seen.exists(teids[index])) missing = missing + 1;
+            end
+            if (missing != 0) fail($sformatf("%0d TEIDs of the sweep never looked up", missing));
+        end
+    endtask
+
+    task automatic sweep_present_and_removed;
+        int unsigned teids [$];
+        begin
+            teids.delete();
+            foreach (present_sub[teid]) teids.push_back(teid);
+            foreach (removed[index]) begin
+                if (!present_sub.exists(removed[index])) teids.push_back(removed[index]);
+            end
+            sweep_table(teids);
+            $display("settled sweep: %0d TEIDs, %0d present, %0d hits", teids.size(), present_sub.size(), sweep_hits);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Paced fill and turnover in R400
+    // ------------------------------------------------------------------------
+    task automatic scenario_paced(input integer creates, input integer pairs);
+        reg [31:0]   teid;
+        int unsigned present [$];
+        longint      slot;
+        integer      index;
+        integer      position;
+        integer      stash_high;
+        begin
+            $display("scenario: paced fill of %0d tunnels at %0d ns, then %0d delete and create pairs at %0d ns",
+                     creates, FILL_PERIOD / 1000, pairs, PAIR_PERIOD / 1000);
+            present_sub.delete();
+            removed.delete();
+            paced_late = 0;
+            stash_high = 0;
+            lookup_mode = 1;
+            set_paced_origin();
+
+            // Fill
+            for (index = 0; index < creates; index = index + 1) begin
+                teid = fresh_teid();
+                present_sub[teid] = next_sub;
+                present.push_back(teid);
+                pool.push_back(teid);
+                slot = paced_origin + index * FILL_PERIOD;
+                send_paced(slot, 4'd1, teid, next_sub[9:0]);
+                next_sub = next_sub % 1023 + 1;
+                if (stash_count > stash_high) stash_high = stash_count;
+            end
+            $display("paced fill: rejected %0d, stash peak %0d", count_rejected, stash_peak);
+
+            // Delete and create pairs
+            slot = paced_origin + creates * FILL_PERIOD;
+            for (index = 0; index < pairs; index = index + 1) begin
+                position = $urandom % present.size();
+                teid = present[position];
+                present.delete(position);
+                present_sub.delete(teid);
+                removed.push_back(teid);
+                send_paced(slot, 4'd3, teid, 10'd0);
+                slot = slot + PAIR_PERIOD;
+
+                teid = fresh_teid();
+                present_sub[teid] = next_sub;
+                present.push_back(teid);
+                pool.push_back(teid);
+                if (pool.size() > 4096) void'(pool.pop_front());
+                send_paced(slot, 4'd1, teid, next_sub[9:0]);
+                slot = slot + PAIR_PERIOD;
+                next_sub = next_sub % 1023 + 1;
+                if (stash_count > stash_high) stash_high = stash_count;
+            end
+            lookup_mode = 0;
+            wait_settled();
+
+            $display("paced: seed %0d, creates rejected %0d, stash peak %0d (sampled %0d), late events %0d",
+                     seed, count_rejected, stash_peak, stash_high, paced_late);
+            if (count_rejected != 0) fail($sformatf("%0d creates rejected under paced turnover", count_rejected));
+            if (paced_late != 0) fail($sformatf("%0d events sent behind their slot", paced_late));
+            sweep_present_and_removed();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Movable stash entry behind two blocked ones
+    // ------------------------------------------------------------------------
+    // Each bucket pair (17, 201) and (90, 150) is filled by six TEIDs of its
+    // own pair. No resident can then leave, and the further TEIDs of a pair
+    // stay in the stash until a slot of that pair is freed.
+    localparam BLOCKED_EVENTS = 120;
+    localparam BLOCKED_DELETE = 10;
+
+    // Between two events 28 core cycles apart the mover keeps at least 9
+    // cycles, since the event and its hand-over take up to 7, the restart
+    // through the home read 6, and the interrupted step loses up to 6. A
+    // blocked entry needs 50 (home read, six candidates, second home read)
+    // and an empty one 2, so the freed entry is reached within 14 events.
+    localparam BLOCKED_BOUND = 14;
+
+    reg      movable_watch       = 1'b0;
+    integer  movable_clear_cycle = -1;
+
+    always @(posedge clk) begin
+        if (!rst && movable_watch && movable_clear_cycle < 0 && !stash_all[43*2+42]) begin
+            movable_clear_cycle = cycle;
+        end
+    end
+
+    task automatic create_settled(input [31:0] teid, input [9:0] sub);
+        begin
+            present_sub[teid] = sub;
+            pool.push_back(teid);
+            send_event(4'd1, teid, sub);
+            wait_settled();
+        end
+    endtask
+
+    task automatic scenario_blocked_stash;
+        reg [31:0] blocked [0:7];
+        reg [31:0] movable [0:6];
+        reg [31:0] teid;
+        reg [42:0] entry;
+        longint    slot;
+        integer    index;
+        integer    delete_index;
+        integer    delete_pop;
+        integer    later_events;
+        integer    stream_end_count;
+        begin
+            $display("scenario: movable stash entry behind two blocked entries");
+            present_sub.delete();
+            removed.delete();
+            lookup_mode = 0;
+            for (index = 0; index < 8; index = index + 1) blocked[index] = teid_for(8'd17, 8'd201, 5000 + 4096 * index);
+            for (index = 0; index < 7; index = index + 1) movable[index] = teid_for(8'd90, 8'd150, 9000 + 4096 * index);
+
+            // Stash entries 0 and 1 blocked, entry 2 the movable one
+            for (index = 0; index < 8; index = index + 1) create_settled(blocked[index], 10'd300 + index);
+            for (index = 0; index < 7; index = index + 1) create_settled(movable[index], 10'd400 + index);
+            for (index = 0; index < 3; index = index + 1) begin
+                entry = stash_all[43*index +: 43];
+                teid  = (index < 2) ? blocked[6 + index] : movable[6];
+                if (!entry[42] || entry[31:0] != teid) fail($sformatf("stash entry %0d does not hold %08x", index, teid));
+            end
+            if (stash_count != 3) fail($sformatf("stash holds %0d entries after the setup, not 3", stash_count));
+            if (u_update.mover_pointer != 4'd0) fail("mover does not start the stream at stash entry 0");
+            sweep_present_and_removed();
+
+            // Modifies of absent TEIDs, one delete
+            movable_clear_cycle = -1;
+            movable_watch       = 1'b1;
+            delete_index  = log_sent + BLOCKED_DELETE;
+            set_paced_origin();
+            for (index = 0; index < BLOCKED_EVENTS; index = index + 1) begin
+                slot = paced_origin + index * PAIR_PERIOD;
+                if (index == BLOCKED_DELETE) begin
+                    present_sub.delete(movable[0]);
+                    removed.push_back(movable[0]);
+                    send_paced(slot, 4'd3, movable[0], 10'd0);
+                end else begin
+                    send_paced(slot, 4'd2, fresh_teid(), 10'd500 + index);
+                end
+            end
+            while (log_popped < log_sent) @(posedge clk);
+            stream_end_count = stash_count;
+            wait_settled();
+            movable_watch = 1'b0;
+
+            delete_pop = log_pop[delete_index];
+            later_events = 0;
+            for (index = delete_index + 1; index < log_sent; index = index + 1) begin
+                if (movable_clear_cycle < 0 || log_pop[index] < movable_clear_cycle) later_events = later_events + 1;
+            end
+            $display("blocked stash: stash %0d at the last event, late events %0d", stream_end_count, paced_late);
+            if (movable_clear_cycle < 0) begin
+                fail("movable entry never left the stash");
+            end else begin
+                $display("blocked stash: entry 2 left the stash %0d cycles (%0.1f event periods) after the delete, after %0d more events (bound %0d)",
+                         movable_clear_cycle - delete_pop, real'(movable_clear_cycle - delete_pop) * (2 * CORE_HALF) / PAIR_PERIOD,
+                         later_events, BLOCKED_BOUND);
+            end
+            if (later_events > BLOCKED_BOUND) begin
+                fail($sformatf("movable entry still in the stash %0d events after the delete that freed its slot", later_events));
+            end
+            if (paced_late != 0) fail($sformatf("%0d events sent behind their slot", paced_late));
+            if (stash_count != 2) fail($sformatf("stash holds %0d entries after the stream, not 2", stash_count));
+            sweep_present_and_removed();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
     integer turnover_events;
     integer turnover_gap;
+    string  case_name;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1019,24 +1290,39 @@ module teid_tb;
         if (!$value$plusargs("gap=%d", turnover_gap)) turnover_gap = 100;
         void'($urandom(seed));
         break_spacing = $test$plusargs("break_spacing");
+        if (!$value$plusargs("case=%s", case_name)) case_name = "all";
 
-        reset_all();
-        check_sweep();
-        scenario_visibility();
-        scenario_basic();
+        if (case_name == "all") begin
+            reset_all();
+            check_sweep();
+            scenario_visibility();
+            scenario_basic();
 
-        reset_all();
-        check_sweep();
-        scenario_relocation();
+            reset_all();
+            check_sweep();
+            scenario_relocation();
 
-        reset_all();
-        check_sweep();
-        count_rejected = 0;
-        scenario_fill();
-        scenario_turnover(turnover_events, turnover_gap);
-        scenario_turnover(turnover_events / 10, 0);
-        scenario_cp_reset();
-        scenario_turnover(turnover_events / 10, turnover_gap);
+            reset_all();
+            check_sweep();
+            count_rejected = 0;
+            scenario_fill();
+            scenario_turnover(turnover_events, turnover_gap);
+            scenario_turnover(turnover_events / 10, 0);
+            scenario_cp_reset();
+            scenario_turnover(turnover_events / 10, turnover_gap);
+        end else if (case_name == "paced") begin
+            reset_all();
+            check_sweep();
+            count_rejected = 0;
+            scenario_paced(1024, 1500);
+        end else if (case_name == "blocked_stash") begin
+            reset_all();
+            check_sweep();
+            count_rejected = 0;
+            scenario_blocked_stash();
+        end else begin
+            fail({"unknown case ", case_name});
+        end
 
         wait_idle();
         if (pulse_queue.size() != 0) fail("stat pulses missing");
