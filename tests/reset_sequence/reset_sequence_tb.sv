@@ -5,15 +5,11 @@
 
 module reset_sequence_tb;
 
+`include "block_bench.svh"
+
     // ========================================================================
     // Settings
     // ========================================================================
-    localparam real PLL_A_PERIOD = 0.853333;
-    localparam real PLL_B_PERIOD = 1.706667;
-    localparam real CP_PERIOD    = 2.0;
-    localparam real REG_PERIOD   = 10.0;
-    localparam real SCAN_PERIOD  = 10.0;
-
     // Every reset is held 20 ns over its minimum length of 100 ns
     localparam real RESET_NS     = 120.0;
     localparam real STAGGER_NS   = 40.0;
@@ -29,7 +25,6 @@ module reset_sequence_tb;
     localparam MAX_FRAMES  = 256;
     localparam MAX_PACKETS = 256;
     localparam MAX_EVENTS  = 64;
-    localparam MAX_REPORTS = 40;
 
     localparam [15:0] REG_RATE_SEL = 16'h0004;
     localparam [15:0] REG_RESUME   = 16'h0008;
@@ -48,103 +43,6 @@ module reset_sequence_tb;
                    40.0};
         phase_ns = '{0.3, 2.9, 5.1, 7.7, 9.6};
     end
-
-    // ========================================================================
-    // Clocks
-    // ========================================================================
-    reg pll_a_clk = 1'b0;
-    reg pll_b_clk = 1'b0;
-    reg cp_clk    = 1'b0;
-    reg reg_clk   = 1'b0;
-    reg scan_clk  = 1'b0;
-
-    initial begin
-        #0.05;
-        forever #(PLL_A_PERIOD / 2.0) pll_a_clk = ~pll_a_clk;
-    end
-
-    initial begin
-        #0.31;
-        forever #(PLL_B_PERIOD / 2.0) pll_b_clk = ~pll_b_clk;
-    end
-
-    initial begin
-        #0.17;
-        forever #(CP_PERIOD / 2.0) cp_clk = ~cp_clk;
-    end
-
-    initial begin
-        #1.3;
-        forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
-    end
-
-    initial begin
-        #2.1;
-        forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-    end
-
-    // ========================================================================
-    // Design
-    // ========================================================================
-    reg          core_rst_n;
-    reg          cp_rst_n;
-    reg          reg_rst_n;
-    wire [15:0]  scan_out;
-    reg  [511:0] s_axis_tdata;
-    reg  [63:0]  s_axis_tkeep;
-    reg          s_axis_tuser;
-    reg          s_axis_tlast;
-    reg          s_axis_tvalid;
-    wire         s_axis_tready;
-    wire [511:0] m_axis_tdata;
-    wire [63:0]  m_axis_tkeep;
-    wire [63:0]  m_axis_tuser;
-    wire         m_axis_tlast;
-    wire         m_axis_tvalid;
-    reg  [127:0] cp_data;
-    reg          cp_valid;
-    wire         cp_ready;
-    reg          reg_req;
-    reg          reg_we;
-    reg  [15:0]  reg_addr;
-    reg  [31:0]  reg_wdata;
-    wire [31:0]  reg_rdata;
-    wire         reg_ack;
-
-    gfr dut (
-        .pll_a_clk     (pll_a_clk),
-        .pll_b_clk     (pll_b_clk),
-        .cp_clk        (cp_clk),
-        .reg_clk       (reg_clk),
-        .scan_clk      (scan_clk),
-        .core_rst_n    (core_rst_n),
-        .cp_rst_n      (cp_rst_n),
-        .reg_rst_n     (reg_rst_n),
-        .scan_mode     (1'b0),
-        .scan_en       (1'b0),
-        .scan_in       (16'd0),
-        .scan_out      (scan_out),
-        .s_axis_tdata  (s_axis_tdata),
-        .s_axis_tkeep  (s_axis_tkeep),
-        .s_axis_tuser  (s_axis_tuser),
-        .s_axis_tlast  (s_axis_tlast),
-        .s_axis_tvalid (s_axis_tvalid),
-        .s_axis_tready (s_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tkeep  (m_axis_tkeep),
-        .m_axis_tuser  (m_axis_tuser),
-        .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tvalid (m_axis_tvalid),
-        .cp_data       (cp_data),
-        .cp_valid      (cp_valid),
-        .cp_ready      (cp_ready),
-        .reg_req       (reg_req),
-        .reg_we        (reg_we),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
-        .reg_rdata     (reg_rdata),
-        .reg_ack       (reg_ack)
-    );
 
     // ========================================================================
     // Case files
@@ -293,7 +191,6 @@ module reset_sequence_tb;
     int packets_good;
     int packets_altered;
     int beats_unexpected;
-    int reports;
 
     always @(negedge pll_a_clk)
         if (!mac_b)
@@ -337,12 +234,6 @@ module reset_sequence_tb;
             end
         end
         ready_q = s_axis_tready;
-    endtask
-
-    task automatic report(input string text);
-        reports++;
-        if (reports <= MAX_REPORTS)
-            $display("  at %0.3f ns: %0s", $realtime, text);
     endtask
 
     // Packets of the segment must leave in order, each exactly as expected
@@ -430,33 +321,23 @@ module reset_sequence_tb;
     endtask
 
     // ========================================================================
-    // Control-plane host
+    // Tunnels
     // ========================================================================
     // Every event of segment 0 is pushed after a core reset. A G-PDU whose
     // first beat comes 30 ns + 14 N T after the last event sees them all.
     task automatic load_tunnels(output bit ok);
-        int waited;
+        bit pushed_ok;
         int pushed;
         ok = 0;
         pushed = 0;
         for (int k = 0; k < event_count; k++) begin
             if (event_mem[k][159:144] != 0)
                 continue;
-            @(negedge cp_clk);
-            cp_data = event_mem[k][127:0];
-            cp_valid = 1;
-            waited = 0;
-            while (!cp_ready) begin
-                @(negedge cp_clk);
-                waited++;
-                if (waited > SWEEP_NS / CP_PERIOD) begin
-                    cp_valid = 0;
-                    report("cp_ready stayed low, tunnels not loaded");
-                    return;
-                end
+            push_event(event_mem[k][127:0], int'(SWEEP_NS / CP_PERIOD), pushed_ok);
+            if (!pushed_ok) begin
+                report("tunnels not loaded");
+                return;
             end
-            @(negedge cp_clk);
-            cp_valid = 0;
             pushed++;
         end
         #(30.0 + 14.0 * pushed * PLL_B_PERIOD);
@@ -464,36 +345,8 @@ module reset_sequence_tb;
     endtask
 
     // ========================================================================
-    // Register host
+    // Rate register
     // ========================================================================
-    task automatic reg_access(input bit we, input reg [15:0] addr, input reg [31:0] wdata, output reg [31:0] rdata,
-                              output bit ok);
-        int waited;
-        ok = 0;
-        rdata = 0;
-        @(negedge reg_clk);
-        reg_req = 1;
-        reg_we = we;
-        reg_addr = addr;
-        reg_wdata = wdata;
-        waited = 0;
-        while (!reg_ack) begin
-            @(negedge reg_clk);
-            waited++;
-            if (waited > 2000) begin
-                reg_req = 0;
-                report($sformatf("register access to %h not acknowledged", addr));
-                return;
-            end
-        end
-        rdata = reg_rdata;
-        reg_req = 0;
-        while (reg_ack)
-            @(negedge reg_clk);
-        @(negedge reg_clk);
-        ok = 1;
-    endtask
-
     task automatic read_rate(output reg [3:0] value);
         reg [31:0] seen;
         bit ok;
