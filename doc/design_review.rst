@@ -127,13 +127,15 @@ is given with the rule that the specifications now state.
 +======+======================================+======================================+================================+================+
 | SR-1 | Under tunnel turnover, creates that  | When no event waits, the update      | Unit teid (relocation cases,   | Unit, model    |
 |      | find both buckets full go to the     | engine moves stash entries into      | turnover at 1,024 tunnels).    | and bench      |
-|      | stash, and the slots that later      | their buckets, directly or by moving | Model runs cp_events 0 and 3.  | pass.          |
-|      | deletes free are not refilled from   | one resident entry to its other      | Bench test=cp (turnover in     |                |
-|      | it. The stash fills and creates are  | bucket first. An event waits at most | four rounds, none rejected).   |                |
-|      | rejected while the buckets have      | one move step. Creates are not       |                                |                |
-|      | room.                                | rejected at 1,024 tunnels with a     |                                |                |
-|      |                                      | mean gap of 25 core cycles between   |                                |                |
-|      |                                      | events (specification 3.6).          |                                |                |
+|      | stash, and the slots that later      | their buckets, directly or by moving | Unit turnover (1,500 delete    | pass. Unit     |
+|      | deletes free are not refilled from   | one resident entry to its other      | and create pairs at 1,024      | turnover: no   |
+|      | it. The stash fills and creates are  | bucket first. An event waits at most | tunnels, one event every 28.1  | rejection,     |
+|      | rejected while the buckets have      | one move step, and a search that     | core cycles, four seeds, and a | stash peak 2   |
+|      | room.                                | gives way resumes at its candidate.  | stash entry behind two that    | to 3. The      |
+|      |                                      | Creates are not rejected at 1,024    | cannot move). Model runs       | entry behind   |
+|      |                                      | tunnels with a mean gap of 25 core   | cp_events 0 and 3. Bench       | moved 6 events |
+|      |                                      | cycles between events                | test=cp (turnover in four      | after the      |
+|      |                                      | (specification 3.6).                 | rounds, none rejected).        | delete.        |
 +------+--------------------------------------+--------------------------------------+--------------------------------+----------------+
 | SR-2 | A create of a TEID already present   | A create searches both buckets and   | Unit teid (duplicate create).  | Unit, model    |
 |      | added a second entry with another    | the stash first, and replaces the    | Model run cp_events 1. Bench   | and bench      |

@@ -210,12 +210,16 @@ clock that its chain's tree carries in that mode (the core clock, ``cp_clk``
 or ``reg_clk``). The SDC finds that clock by walking from the port to the
 chain's first or last flop.
 
-The reset inputs are timed against the core clock of the mode, with 40%
-(``core_rst_n``), 50% (``cp_rst_n``) and 55% (``reg_rst_n``) of the core
-period. Their paths into the asynchronous pins of the reset synchronizers and
-of the switch are bounded instead by two core periods from the port, without
-clock latency and without a hold check, because assertion is asynchronous and
-every release is synchronized again in its domain.
+The reset inputs are asynchronous to every clock. Each takes the budget of
+its own domain, which only places its arrival: 40% of the core period
+(``core_rst_n``), 50% of ``cp_clk`` (``cp_rst_n``) and 55% of ``reg_clk``
+(``reg_rst_n``). Every path from a reset input, into the asynchronous pins of
+the reset synchronizers and the switch and on through their set arcs, is
+bounded to one core period after that arrival, without clock latency and
+without a hold check, because assertion is asynchronous and every release is
+synchronized again in its domain. Through the set arcs the assertion reaches
+only flops that the copy clears and the registers that retime the copies
+(specification, section 6.1).
 
 4.2 Crossings and derates
 -------------------------
@@ -234,7 +238,9 @@ pll_a to pll_b                                 853.333    853.333    853.333
 pll_b to pll_a                                 853.333    1706.667   853.333
 Idle leg's enable to reg_clk                   1706.667   853.333
 scan_clk to pll_a and pll_b, both directions                         10000
-Reset ports to asynchronous pins               1706.667   3413.333
+``core_rst_n``, every path                     1194.666   2389.334
+``cp_rst_n``, every path                       1853.333   2706.667
+``reg_rst_n``, every path                      6353.333   7206.667
 ============================================== ========== ========== ==========
 
 The constraints derate cell and net delays by 5% early and late. The SRAM
@@ -286,10 +292,12 @@ applied as follows:
    ``core_rst_n`` and ``reg_rst_n`` form the power-on reset.
 #. Release the resets in any order.
 
-The power-on reset of the switch is the OR of the two reset inputs in a plain
-gate. A change of ``core_rst_n`` and ``reg_rst_n`` in opposite directions at
-the same moment could give a short pulse on it, so the chip must not drive
-them that way. No test makes the two resets cross.
+The power-on reset of the switch and of RATE_SEL is the OR of the two reset
+inputs in a plain gate, so only an overlap at the pins is a power-on. A
+change of ``core_rst_n`` and ``reg_rst_n`` in opposite directions at the
+same moment could give a short pulse on it, so the chip must not drive them
+that way (section 10, reset_crossing). Otherwise the two resets may follow
+each other at any distance.
 
 ``scan_mode`` may change only while all three resets are low and ``scan_en``
 is 0, and the resets must stay low for at least 100 ns after the change.

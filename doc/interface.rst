@@ -57,11 +57,12 @@ reg_ack          out  1     reg_clk    Access done
 Byte 0 of a beat is ``tdata[7:0]`` and is the first byte on the wire. A
 network field at byte offset k has its most significant byte at byte k.
 The MAC and the analytics neighbour run on the same PLL output. Every output
-except ``scan_out``, ``s_axis_tready`` and ``cp_ready`` comes directly from a
-flop, and every data input goes directly into a flop or a synchronizer. The
-two ready outputs are a flop ANDed with the inverted output of a reset
-synchronizer (section 9). The port timing budgets are derived in
-the specification, section 8.1.
+except ``scan_out`` and ``s_axis_tready`` comes directly from a flop, and
+every data input goes directly into a flop or a synchronizer.
+``s_axis_tready`` is a core flop ANDed with the inverse of the port's
+registered reset copy, another core flop, so it changes only at core clock
+edges (section 9). The port timing budgets are derived in the specification,
+section 8.1.
 
 
 2 Clocks and resets
@@ -131,8 +132,10 @@ discarded beats are taken one at a time.
 
 At full 400GbE line rate the smallest G-PDU (70 bytes without FCS) arrives
 every 2.2 core cycles, so ready stays high for GTP-U traffic of any size that
-is not fragmented. Back-to-back 60-byte frames arrive every 1.97 cycles, and
-ready then falls for a few percent of the cycles.
+is not fragmented. Back-to-back 60-byte frames arrive every 1.97 cycles,
+about 1.5% faster than the block takes them (one frame every two cycles), so
+the MAC holds frames while such a run lasts, and ready is then low in about
+half of the cycles.
 
 
 4 Analytics output
@@ -198,8 +201,8 @@ when all of these hold:
 * at least one byte of inner packet follows the GTP-U headers.
 
 The 4 optional GTP-U bytes are present when any of E, S and PN is set.
-Extension headers follow only when E is 1, and the next-type byte is ignored
-when E is 0. Each extension header gives its length in 4-byte units in its
+Extension headers follow when E is 1 and the next-type byte of the GTP-U
+header is not 0. The next-type byte is ignored when E is 0. Each extension header gives its length in 4-byte units in its
 first byte, and the chain continues while its last byte, the next type, is
 not 0. An extension header of length 0, or a chain that runs past byte 127,
 makes the frame PASS. The QFI is bits 5:0 of byte 2 of the first PDU session
@@ -235,18 +238,22 @@ times out.
 Each class leaves the block as follows. TEID and QFI are those of the frame,
 and for an outer datagram those of its first fragment.
 
-=============================== ====================================== ====== ============ ===================================
-Case                            Packet on m_axis                       Lookup TEID, QFI    Flags
-=============================== ====================================== ====== ============ ===================================
-PASS                            The frame unchanged                    no     0, 0         NOT_GTP
-GPDU                            The inner packet                       yes    set          HIT or MISS
-GPDU_IFRAG, completed           The reassembled inner datagram         yes    set          REASSEMBLED, HIT or MISS
-OFRAG_*, completed              The inner packet of the datagram       yes    set          REASSEMBLED, HIT or MISS, INNER_FRAG if it is a fragment
-GPDU_IFRAG, passed through      The inner fragment                     yes    set          FRAG_PASS, INNER_FRAG, HIT or MISS
-OFRAG_*, passed through         The fragment unchanged                 no     0, 0         FRAG_PASS, OUTER_FRAG
-GPDU_IFRAG piece, replayed      The inner fragment as stored           yes    set          FRAG_REPLAY, INNER_FRAG, HIT or MISS
-OFRAG_* piece, replayed         The fragment unchanged                 no     0, 0         FRAG_REPLAY, OUTER_FRAG
-=============================== ====================================== ====== ============ ===================================
+=============================== ============================================ ====== ============ ===================================
+Case                            Packet on m_axis                             Lookup TEID, QFI    Flags
+=============================== ============================================ ====== ============ ===================================
+PASS                            The frame unchanged                          no     0, 0         NOT_GTP
+GPDU                            The inner packet, to the end of the frame    yes    set          HIT or MISS
+GPDU_IFRAG, completed           The reassembled inner datagram               yes    set          REASSEMBLED, HIT or MISS
+OFRAG_*, completed              The inner packet of the datagram             yes    set          REASSEMBLED, HIT or MISS, INNER_FRAG if it is a fragment
+GPDU_IFRAG, passed through      The inner fragment, to the end of the frame  yes    set          FRAG_PASS, INNER_FRAG, HIT or MISS
+OFRAG_*, passed through         The fragment unchanged                       no     0, 0         FRAG_PASS, OUTER_FRAG
+GPDU_IFRAG piece, replayed      The inner fragment as stored                 yes    set          FRAG_REPLAY, INNER_FRAG, HIT or MISS
+OFRAG_* piece, replayed         The fragment as stored, without Ethernet     no     0, 0         FRAG_REPLAY, OUTER_FRAG
+                                padding
+=============================== ============================================ ====== ============ ===================================
+
+"To the end of the frame" means that bytes after the outer IP packet, such as
+Ethernet padding, are included.
 
 A reassembled inner datagram carries the IPv4 header of its piece at
 offset 0 with total length = IHL x 4 + payload, MF = 0 and offset = 0. The
@@ -279,16 +286,19 @@ FRAG_PASS. A fragment that arrives at an open context with 8 pieces passes
 through, and the context is then replayed piece by piece.
 
 A context completes when its last piece (MF = 0) has arrived and the pieces
-cover the datagram from offset 0 to its end without gap or overlap. Its
-pieces are then emitted as one datagram in offset order.
+cover the datagram from offset 0 to its end without gap, overlap or empty
+piece. Its pieces are then emitted as one datagram in offset order.
 
 A completed datagram of up to 24 beats (1,536 bytes on ``m_axis``) starts on
 ``m_axis`` within 150 core cycles after the first beat of its last piece was
 accepted on ``s_axis``, when no other context is waiting for replay and no
-fragment of another datagram arrives meanwhile. The bound holds while frames that are not
-stored keep arriving back to back, and it is derived in the specification,
-section 2.4. A longer datagram, or one queued behind other replays or
-stores, has no bound beyond the timeout.
+fragment of another datagram arrives meanwhile. The bound holds while frames
+that are not stored, each of up to two beats (128 bytes), keep arriving back
+to back, and it is derived in the specification, section 2.4. A longer frame
+at the merge adds up to its length in beats (a 3-beat datagram was seen to
+start 174 cycles after its last piece behind a G-PDU of 9,051 bytes). A
+longer datagram, or one queued behind other replays or stores, has no bound
+beyond the timeout.
 
 A context is instead replayed piece by piece, in arrival order, in these
 cases:
@@ -300,7 +310,13 @@ cases:
   total length (the piece is replayed with the bytes that arrived, without
   MAC_ERROR),
 * a ninth piece arrives (the ninth piece itself passes through),
-* its pieces overlap.
+* its pieces overlap,
+* a piece is empty (its total length equals 4 x IHL).
+
+A context broken by a MAC error, a short or empty piece, a ninth piece or an
+overlap found with its last piece starts its first piece on ``m_axis``
+within 150 core cycles after the last beat of the piece that broke it, under
+the same conditions as the bound for a completed datagram.
 
 An overlap is found once the last piece is in and the pieces hold at least as
 many bytes as the datagram, and then the context is replayed at once. Until
@@ -316,13 +332,20 @@ TIMEOUT = 0 counts as 1, and TIMEOUT = 0xFFFF never times out.
 A context that completes or breaks stops taking fragments. A later fragment
 with the same key opens a new context. The contexts that are ready are
 replayed in round-robin order, and no new context is taken for replay while
-the rate-switch hold is set. A context already being replayed is finished.
+the rate-switch hold is set. A context already being replayed is finished. A
+context is free again when the replay engine takes it, before the first beat
+of its replay leaves on ``m_axis``, and each chunk is free as soon as the
+replay has read it, before the last beat leaves.
 
 The block sustains half the 400GbE line rate in fragments only for short
 datagrams, and the MAC must hold the beats that ``s_axis_tready`` keeps back.
-The testbench allows it 64 beats. The following table gives the measured peaks
-in R400 with fragments in half of the line and 70-byte G-PDUs in the other
-half. Each case was run twice, over the shorter and the longer number of
+The testbench allows it 64 beats. In its traffic each fragment is followed by
+70-byte G-PDUs until these have taken as many wire bytes as the fragments,
+counting 24 bytes of preamble, gap and FCS for every frame. The wire delivers
+50 bytes per ns, and the MAC offers a frame once the wire has delivered its
+length plus 24 bytes. "MAC holds" is the peak of the bytes that the wire has
+delivered and the MAC has not yet offered, in 64-byte beats. The following
+table gives the measured peaks in R400. Each case was run twice, over the shorter and the longer number of
 datagrams given. The same results are expected in R200, which was not run with
 this traffic, because every rule is counted in core cycles.
 
@@ -339,7 +362,9 @@ eight datagrams interleaved
 =================================== ============ ================ ==================================
 
 A datagram of more than two 1,514-byte pieces is not sustained, and the
-beats that the MAC must hold grow with the run. At the measured growth a
+beats that the MAC must hold grow with the run. The figures depend on when
+the MAC offers a frame. With each beat offered as soon as it arrives, the
+three-piece case reads 87 and 277 beats and the 130-byte case 9 and 118. At the measured growth a
 steady run of two-piece 130-byte datagrams passes 64 beats after about 330
 datagrams (4.2 us). When eight datagrams of 130-byte pieces are
 interleaved, the contexts run out and the fragments that find none pass
@@ -439,7 +464,9 @@ or later, in R400 and R200, where T is the core period and N is the number of
 earlier events whose own time by this rule is later than t. A G-PDU that
 starts earlier sees the table either before or after the event (order free),
 and it sees the events in the order they were accepted, up to some point.
-The derivation is given in the specification, section 7.3.
+A reassembled datagram or a replayed piece sees the table as a G-PDU that
+started on ``s_axis`` 19 core cycles before its first beat leaves on
+``m_axis``. The derivation is given in the specification, section 7.3.
 
 
 7 Register port
@@ -476,13 +503,14 @@ the rate mode and the clock phases (REC_LO was seen at edges 7 and 8 in R400
 and at edges 8 and 9 in R200). A record read can wait longer (section 7.5),
 so the host must wait for ``reg_ack`` in every case.
 
-=========================== ==========
-Access                      Latest edge
-=========================== ==========
-ID, RATE_SEL, unmapped      3
-RESUME and core registers   8
-REC_LO                      10
-=========================== ==========
+====================================================== ==========
+Access                                                 Latest edge
+====================================================== ==========
+ID, RATE_SEL, a read of RESUME, unmapped below 0x0100  3
+A write of RESUME, every address from 0x0100 up        8
+(mapped or not) except REC_LO
+REC_LO                                                 10
+====================================================== ==========
 
 7.2 Register map
 ----------------
@@ -619,14 +647,22 @@ reg_rst_n   ``reg_ack`` is 0 and ``reg_req`` is        An access in progress is 
 Power-on    As for core_rst_n and reg_rst_n            The block runs in R400 with RATE_SEL = 0 and no hold.
 =========== ========================================== ==========================================================
 
-``s_axis_tready`` falls as soon as ``core_rst_n`` falls, and ``cp_ready`` as
-soon as ``cp_rst_n`` or ``core_rst_n`` falls, through a reset synchronizer
-that asserts without waiting for a clock edge. No transfer takes place at the
-first clock edge of a reset, or at any later edge until ready rises again.
-In the same way ``m_axis_tvalid`` is 0 from the first core clock edge of a
-core reset on, and a beat that would have left at that edge is not sent.
-If it is the last beat of a packet that has already begun on ``m_axis``,
-that packet is closed as described below.
+Ready and valid change only at the clock edges of their port, so the block
+and its neighbour see every transfer alike. Counted from the first edge of
+the port's clock after the reset input falls (edge 1), the ports behave as
+follows. When the fall comes within the setup window of edge 1, each step
+below comes one edge later.
+
+* ``s_axis_tready`` is 0 from edge 2 on. A beat transferred at edge 1
+  belongs to the frame that the reset cuts. It is not passed on, and when it
+  is not the ``tlast`` beat the rest of that frame is discarded after the
+  sweep, as described below.
+* ``cp_ready`` is 0 from edge 2 of ``cp_clk`` on, after ``cp_rst_n`` or
+  ``core_rst_n`` falls. An event transferred at edge 1 is lost like the
+  events still in the FIFO.
+* The ``m_axis`` registers load no beat from edge 2 on, so beats are still
+  transferred at edges 1 and 2, each as an ordinary beat of its packet. A
+  packet that is still open after them is closed as described below.
 
 After a cp reset the host cannot tell which events were applied, so it
 sends them again. This is safe
@@ -642,7 +678,11 @@ begins while a packet is open on ``m_axis``, the block closes that packet
 after the reset, before any other beat, with one beat that has ``tlast`` = 1,
 ``tkeep`` = 64'h1, ``tdata`` = 0 and TUSER flags TRUNCATED and MAC_ERROR, with
 all other TUSER bits 0. It leaves five or six core cycles after
-``core_rst_n`` rises and is not counted in TX_PACKETS. After a power-on reset
+``core_rst_n`` rises and is not counted in TX_PACKETS. Here, as everywhere
+between ports, cycles are counted from the release of ``core_rst_n`` or from
+the edge at which a beat is transferred on ``s_axis`` to the edge at which
+the beat is transferred on ``m_axis``, one edge after the ``m_axis``
+registers load it. After a power-on reset
 there is nothing to discard or close.
 
 
@@ -663,7 +703,8 @@ of subscriber n leave              counted packets in output order, never a torn
                                    prefix of any earlier read. The read can wait while counted
                                    packets leave at one every two cycles (section 7.5)
 REC_HI after REC_LO                The upper bits of the same capture, whatever updates came between
-Counter read during traffic        The count at some moment during the access (order free). Counts
+Counter read during traffic        The count at some moment during the access (order free), with each
+                                   packet counted at the edge given in the table below. Counts
                                    read after 1 us without traffic on any port are exact
 Create, modify or delete of T      G-PDUs with TEID T that start at the time given in section 6.3 or
 against G-PDUs with TEID T         later see the event, earlier ones see the table before or after it
@@ -671,8 +712,9 @@ Two events on one TEID             Applied in the order accepted
 Create that finds its buckets and  Rejected, even when a stash move would have made room. Whether
 the stash full                     the move or the create comes first is free (section 6.2)
 Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
-cp transfer during a cp or core    Not accepted, because ``cp_ready`` is 0 from the moment the
-reset, or during the sweep         reset input falls, also at the first ``cp_clk`` edge (section 9)
+cp transfer during a cp or core    An event transferred at the first ``cp_clk`` edge of the reset is
+reset, or during the sweep         lost with the FIFO's contents, and ``cp_ready`` is 0 from the next
+                                   edge until the sweep has ended (section 9)
 Replay against a store in the      The store wins. The replayed packet can have idle cycles between
 fragment buffer                    its beats when the block's read-ahead runs out. No data changes
 Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
@@ -712,3 +754,23 @@ clock switch
 ID or RATE_SEL access during a     Answered normally
 core reset or switch
 ================================== ==================================================================
+
+A packet is counted at the core_clk edge given in the following table,
+relative to a transfer of the same packet on ``s_axis`` or ``m_axis``. A
+later edge trails the transfer, and an earlier one leads it.
+
+================== ====================================================================
+Counter            Edge at which it counts
+================== ====================================================================
+RX_PACKETS         3 edges after the first beat is transferred on ``s_axis``
+MAC_ERROR          3 edges after the ``tlast`` beat is transferred on ``s_axis``
+DISCARDED_BEATS    3 edges after each discarded beat is transferred on ``s_axis``
+NOT_GTP            9 edges after the first beat is transferred on ``s_axis``, plus every
+                   cycle in which the head of the pipeline is held meanwhile (section 3.2)
+GPDU_HIT,          The edge at which the first beat is transferred on ``m_axis``
+TEID_MISS
+REASM_DONE,        3 edges before the ``tlast`` beat is transferred on ``m_axis``
+PIECES_REPLAYED,
+FRAG_PASSED
+TX_PACKETS         1 edge after the first beat is transferred on ``m_axis``
+================== ====================================================================

@@ -208,6 +208,11 @@ read
 Event              4 to 6    From the FIFO pop to the last table write
 ================== ========= =================================================
 
+Cycles between ports are counted from the edge at which a beat is
+transferred on ``s_axis`` to the edge at which it is transferred on
+``m_axis``, one edge after the ``m_axis`` registers load it, so the 19 cycles
+read 18 up to that load.
+
 The replay rows add up to the bound that the interface specification,
 section 5.3, gives for a datagram of up to 24 beats behind back-to-back
 frames. The last piece takes at most 14 + 24 cycles from its first beat at
@@ -472,8 +477,8 @@ teid_sweep_done  out       The bucket sweep after a core reset has ended
 The update engine holds the asynchronous event FIFO from the cp domain to the
 core (gray pointers, depth 8), drives ``cp_ready``, and applies the events one
 at a time. A FIFO entry has 44 bits, {op[1:0], sub[9:0], teid[31:0]}, where op
-0 marks an opcode other than 1 to 3. ``cp_ready`` comes from a flop, gated
-by the port reset copy of section 6.4. It is 1 when the core half is out of
+0 marks an opcode other than 1 to 3. ``cp_ready`` is the FIFO's
+``wr_ready`` flop (section 6.4). It is 1 when the core half is out of
 reset and its sweep has ended (both seen through a synchronizer in the cp
 domain) and the FIFO is not full. A cp reset alone does
 not reset the sequencer, so an event that has already left the FIFO is
@@ -504,14 +509,22 @@ a move.
 A waiting event takes priority. The mover gives way to it at any step before
 its first write. Once a move has written, the event waits until the stash
 entry is cleared, because an event taken between the writes would find its
-TEID twice. A move step delays an event by at most 7 core cycles.
+TEID twice. A move step delays an event by at most 7 core cycles. A search
+that gives way keeps its place: after the event it reads the home buckets
+again and goes on with the candidate it had reached. It starts again from
+the home buckets' first resident only when the pointer moves on or an event
+rewrites the stash entry under it. An entry that cannot move costs its home
+read and six candidates, about 50 cycles of mover time, so the mover
+reaches every stash entry however that time is split between events.
 
 A create is rejected when both of its buckets and the stash are full, even if
 a move could free a stash entry, so rejection depends on the timing of
 events. The table was run under steady turnover of delete and create pairs,
 both in a Python model of the table and the mover (five seeds of 100,000
-pairs each) and in the unit testbench of the RTL. The results are as
-follows.
+pairs each) and in the unit testbench of the RTL (``tests/unit/turnover``,
+which also holds three stash entries behind two that cannot move and
+requires the third to move within 14 events of a delete that frees its
+bucket). The results are as follows.
 
 =========================================== ============ ============ ==========================
 Case                                        Run          Rejections   Stash
@@ -522,8 +535,9 @@ Up to 1,300 tunnels                         model        0
 1,400 tunnels                               model        first seen
 1,024 tunnels, events back to back,         RTL          56           mean 14.54, maximum 16
 2,000 events
-1,024 tunnels, mean gap of 25 core cycles   RTL          0
-or more between events
+1,024 tunnels, 1,500 delete and create      RTL          0            peak 2 to 3
+pairs, one event every 28.1 core cycles,
+four seeds
 Fill of 1,024 random tunnels                RTL          0            peak 3 to 7
 =========================================== ============ ============ ==========================
 
@@ -549,8 +563,8 @@ without MAC error is on the port, it sends a record update to u_record
 ``core_por``. If it is set when a core reset begins, the egress sends one
 TRUNCATED beat in the second cycle after its own reset copy is released,
 before any other beat. A second reset input, ``rst_port``, takes the port
-copy ``core_rst_port`` and clears ``m_axis_tvalid`` at the first edge of a
-core reset, one cycle before the unit's own copy arrives (section 6.4). The
+copy ``core_rst_port`` and clears ``m_axis_tvalid`` together with the unit's
+own copy (section 6.4). The
 unit reports ``egress_busy`` and sends ``st_tx_packet`` for every
 first beat. The TRUNCATED beat is not counted.
 
@@ -932,6 +946,14 @@ edges of the domain's clock). Functional flops use a synchronous, active-high
 reset, because no ASAP7 scan flop has an asynchronous one. Only the reset
 synchronizers and the switch's own flops are reset asynchronously.
 
+A synchronizer output asserts between clock edges, so it reaches its loads on
+either side of an edge, as the arrival differs from flop to flop. That is
+harmless only where the output feeds nothing but the synchronous reset of the
+flops that it clears, since those are cleared at the next edge in any case.
+An output that also reaches logic into flops it does not clear, or a port's
+ready or valid, is registered once more on its own clock first, so that all
+of that logic sees the reset from one edge on.
+
 u_clkctl produces the resets in the following table.
 
 ============= ========== ======================================================
@@ -941,12 +963,12 @@ core_rst      core       core_rst_n
 core_por      core       core_rst_n and reg_rst_n low together (power-on)
 cp_rst        cp_clk_t   cp_rst_n
 reg_rst       reg_clk_t  reg_rst_n
-cp_rst_core   core       cp_rst_n
+cp_rst_core   core       cp_rst_n, registered once more
 core_rst_cp   cp_clk_t   core_rst_n
 reg_rst_core  core       reg_rst_n
-core_rst_reg  reg_clk_t  core_rst_n
-core_rst_port core       core_rst_n, gates ``s_axis_tready`` and ``m_axis_tvalid``
-cp_rst_port   cp_clk_t   cp_rst_n or core_rst_n, gates ``cp_ready`` only
+core_rst_reg  reg_clk_t  core_rst_n, registered once more
+reg_por       reg_clk_t  core_rst_n and reg_rst_n low together (power-on), clears RATE_SEL only
+core_rst_port core       core_rst_n, registered once more, for ``s_axis_tready`` and ``m_axis_tvalid``
 core_rst_unit core       core_rst one cycle later, one copy per unit (9 bits)
 core_por_unit core       core_por one cycle later
 ============= ========== ======================================================
@@ -958,12 +980,11 @@ cycle after the synchronizer. The copies are carried at the top level on
 ``core_rst[8:0]`` in the order ingress, parser, aligner, reasm, teid,
 update, egress, record and regs, while the synchronizer outputs of the same
 names stay unconnected. Each copy is placed with its unit and starts
-that unit's reset tree, so the synchronizer drives only the nine copies and
-the two port gates instead of reset trees that span the die. Every copy and
-every reset synchronizer is an always block with a keep attribute, because
-synthesis otherwise merges equal flops back into one. ``core_rst_port`` had
-been merged into ``core_rst`` in this way, which put the ready gate behind
-the shared reset tree.
+that unit's reset tree, so the synchronizer drives only the nine copies
+instead of reset trees that span the die. Every copy and every reset
+synchronizer is an always block with a keep attribute, because synthesis
+otherwise merges equal flops back into one, which would put the port copy
+behind a shared reset tree.
 
 A reset on either side of a crossing resets both halves of it. The core half
 of the event FIFO is reset by ``core_rst`` or ``cp_rst_core``, and its cp half
@@ -1028,22 +1049,22 @@ The core sweeps its table macros for 256 cycles after the unit copies of
 ``s_axis_tready`` and ``cp_ready`` are 0 and core register accesses wait.
 ID and RATE_SEL answer throughout a core reset.
 
-Each ready output is its ready flop ANDed with the inverted output of a
-reset synchronizer of its own. ``core_rst_port`` follows ``core_rst_n`` on
-``core_clk``, and ``cp_rst_port`` follows ``cp_rst_n`` or ``core_rst_n`` on
-``cp_clk_t``. These copies drive only the ready gate, so they assert
-asynchronously at once when a reset input falls, without waiting for the
-reset trees. Ready is therefore 0 at the first clock edge of a reset, and no
-transfer is taken then. The ready flops alone would fall only at that edge,
-and a transfer taken at it would be lost with the state that the reset
-clears.
+Ready and valid change only at clock edges, so the block and each neighbour
+see every transfer alike. ``s_axis_tready`` is its ready flop ANDed with the
+inverse of ``core_rst_port``, a registered copy with a small load, so it is
+0 from the second core edge after ``core_rst_n`` falls. A beat transferred
+at the first edge reaches the port registers while the unit's own reset copy
+is set, so it is dropped, and ``in_pkt`` follows it as for any beat.
+``cp_ready`` is the event FIFO's ``wr_ready`` flop, which ``cp_rst`` and
+``core_rst_cp`` clear at the first ``cp_clk`` edge. An event written at that
+edge is lost with the FIFO's contents, because the core half is reset before
+the write pointer can reach it.
 
-u_egress clears ``m_axis_tvalid`` with ``core_rst_port`` as well, so the
-output falls at the first edge of a core reset although the unit's own
-reset copy arrives one cycle later. A beat that the port copy holds back in
-that cycle is not sent and does not change ``out_pkt``. A packet whose last
-beat meets the first edge of the reset therefore stays open and is closed
-by the TRUNCATED beat below.
+u_egress clears ``m_axis_tvalid`` with ``core_rst_port`` or its own copy,
+which both assert at the first core edge, so the port registers load no beat
+from the second edge on. ``out_pkt`` follows exactly the beats that are
+loaded, so a packet whose last beat was loaded at the first edge is closed,
+and one that is still open is closed by the TRUNCATED beat below.
 
 After a core reset in the middle of a packet, the input discards the rest of
 the packet up to its ``tlast`` and the output closes its open packet with a

@@ -87,8 +87,8 @@ module gfr_egress (
             truncate_lane <= {8{truncate_pending}};
     end
 
-    // rst_port stops the port one cycle before rst arrives, and a beat held
-    // back by it must not change out_pkt.
+    // out_pkt follows exactly the beats that the port registers load, so it
+    // takes the same reset terms as m_axis_tvalid.
     wire port_running = ~rst & ~rst_port;
 
     always @(posedge clk) begin

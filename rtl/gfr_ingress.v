@@ -54,8 +54,8 @@ module gfr_ingress (
         port_ready <= s_axis_tready;
     end
 
-    // The port's own reset copy asserts at once, so no beat is taken at the
-    // first edge of a core reset.
+    // The port's reset copy is registered, so ready falls at the second edge
+    // of a core reset. A beat taken at the first edge is dropped with its frame.
     assign s_axis_tready = ready_q & ~rst_port;
 
     wire accepted = port_valid & port_ready;
