@@ -7,6 +7,7 @@ source flow/setup.tcl
 set database      $::env(CHECK_DB)
 set spef_dir      $::env(CHECK_SPEF_DIR)
 set mode          $::env(CHECK_MODE)
+set broken        [expr {[info exists ::env(CHECK_BROKEN)] ? $::env(CHECK_BROKEN) : 0}]
 set max_insertion 350.0
 set max_skew      80.0
 
@@ -26,6 +27,23 @@ proc fail {message} {
 # ============================================================================
 read_db $database
 set block [ord::get_db_block]
+
+# Broken copy: the clock pin of one flop is left open in memory, so the run
+# must fail on an unclocked register
+if {$broken} {
+    set opened none
+    foreach inst [$block getInsts] {
+        set master    [$inst getMaster]
+        set clock_pin [$inst findITerm CLK]
+        if {[$master isSequential] && ![regexp {^ICG} [$master getName]] && $clock_pin ne "NULL"
+            && [$clock_pin getNet] ne "NULL"} {
+            set opened "[$inst getName]/CLK"
+            $clock_pin disconnect
+            break
+        }
+    }
+    puts "Broken copy: clock pin $opened left open"
+}
 
 set ::clock_tree_built 1
 read_stage_sdc $mode
@@ -250,31 +268,27 @@ foreach corner {SS FF} {
 # ============================================================================
 # Verdict
 # ============================================================================
+# Insertion and skew are items of the pending file, judged apart from the
+# run.  The run itself fails on a missing sink, a sink count that disagrees
+# with the trees, or a register clock pin that is unclocked or outside them.
 # The insertion limit holds in the rate modes; skew is limited in every mode
 # because the tree below the scan mux is the same.
 puts ""
 set failed 0
+set expected [llength [lsearch -all [dict values $tree_of] core]]
 foreach {corner count high skew} $results {
     set problems {}
     if {$count == 0} {
         lappend problems "no core sink reached by $core_clock"
-    } else {
-        if {$mode ne "shift" && $high > $max_insertion} {
-            lappend problems [format "insertion %.1f > %.1f ps" $high $max_insertion]
-        }
-        if {$skew > $max_skew} {
-            lappend problems [format "skew %.1f > %.1f ps" $skew $max_skew]
-        }
     }
-    set expected [llength [lsearch -all [dict values $tree_of] core]]
     if {$count != $expected} {
         lappend problems "$count of $expected core sinks have an arrival"
     }
     if {[dict size $unplaced]} {
         lappend problems "[dict size $unplaced] register clock pins unclocked or outside the trees"
     }
-    set line [format "%-6s %-3s insertion %s ps, skew %s ps, OpenSTA skew %s ps" $mode $corner \
-        [expr {$count ? [format %.1f $high] : "none"}] \
+    set line [format "%-6s %-3s %d core sinks, insertion %s ps, skew %s ps, OpenSTA skew %s ps" $mode $corner \
+        $count [expr {$count ? [format %.1f $high] : "none"}] \
         [expr {$count ? [format %.1f $skew] : "none"}] [dict get $sta_skew $corner]]
     if {[llength $problems]} {
         puts "FAIL  $line: [join $problems {, }]"
@@ -282,5 +296,15 @@ foreach {corner count high skew} $results {
     } else {
         puts "PASS  $line"
     }
+
+    if {$count == 0} {
+        continue
+    }
+    if {$mode ne "shift"} {
+        puts [format "ITEM clock_insertion_delay %s %.1f ps at %s in %s against %.0f ps" \
+            [expr {$high > $max_insertion ? "FAIL" : "PASS"}] $high $corner $mode $max_insertion]
+    }
+    puts [format "ITEM clock_skew %s %.1f ps at %s in %s against %.0f ps" \
+        [expr {$skew > $max_skew ? "FAIL" : "PASS"}] $skew $corner $mode $max_skew]
 }
 exit $failed

@@ -297,6 +297,11 @@ module gfr_tb;
     bit         monitor_on;
     longint     last_sop_cycle;
 
+    // Bad-input option: packet lose_packet on m_axis is dropped unseen
+    int         lose_packet = 0;
+    int         packets_started = 0;
+    bit         losing = 0;
+
     // Tallies since the last core reset
     int          tally_tx;
     int          tally_hit;
@@ -326,6 +331,10 @@ module gfr_tb;
     real    reg_block_to;
     longint core_release_cycle;
     bit     core_release_seen;
+
+    // Clock edges since the last reset fell, the first one being edge 1
+    int     core_reset_edge;
+    int     cp_reset_edge;
 
     // Core reset handed to the MAC step
     bit     fire_request;
@@ -580,6 +589,8 @@ module gfr_tb;
         reg_block_to = 0.0;
         core_release_cycle = 0;
         core_release_seen = 1;
+        core_reset_edge = 0;
+        cp_reset_edge = 0;
         fire_request = 0;
         fire_mask = 0;
         fire_mid_packet = 0;
@@ -624,8 +635,25 @@ module gfr_tb;
         if (scan_on)
             mac_step();
 
+    // Reset edge counts
+    always @(posedge pll_a_clk)
+        if (!rate_b && !scan_on)
+            core_reset_edge++;
+
+    always @(posedge pll_b_clk)
+        if (rate_b && !scan_on)
+            core_reset_edge++;
+
+    always @(posedge scan_clk)
+        if (scan_on)
+            core_reset_edge++;
+
+    always @(posedge cp_clk)
+        cp_reset_edge++;
+
     task automatic mac_step();
         bit accepted;
+        bit power_on;
         real now;
         cycle++;
         now = $realtime;
@@ -638,13 +666,17 @@ module gfr_tb;
             idle_cycles = 0;
         end
 
-        // Core reset at a beat boundary, with nothing about to transfer
-        if (fire_request && !(s_axis_tvalid && !accepted && s_axis_tready)) begin
+        // Core reset
+        // A beat may be taken at the first edge of a core reset. At a power-on
+        // the core clock moves to pll_a as the reset falls and the MAC drops
+        // its frame, so it offers nothing at that edge.
+        power_on = (fire_mask & RESET_REG) != 0;
+        if (fire_request && !(power_on && s_axis_tvalid && !accepted && s_axis_tready)) begin
             if (!fire_mid_packet || (drv_busy && drv_beat > 0 && (!fire_open_output || out_count > 0))) begin
                 fire_resets(fire_mask);
                 fire_request = 0;
                 fire_done = 1;
-                drv_idle_once = 1;
+                drv_idle_once = power_on;
             end
         end
 
@@ -684,10 +716,15 @@ module gfr_tb;
     task automatic beat_accepted(input real now);
         int f;
         int beats;
+        bit cut;
         f = drv_frame;
         beats = frame_beats(f);
-        if (now >= core_block_from && now < core_block_to)
-            fail("s_axis accepted a beat while the core was in reset or sweeping");
+        if (now >= core_block_from && now < core_block_to && core_reset_edge >= 2)
+            fail($sformatf("s_axis accepted a beat at core clock edge %0d after core_rst_n fell, none after edge 1",
+                           core_reset_edge));
+
+        // A beat taken at edge 1 of a core reset belongs to the frame the reset cuts
+        cut = !core_rst_n && reg_rst_n && core_reset_edge == 1;
         if (!core_release_seen) begin
             core_release_seen = 1;
             if (cycle - core_release_cycle < SWEEP_CYCLES || cycle - core_release_cycle > SWEEP_CYCLES + 144)
@@ -699,11 +736,11 @@ module gfr_tb;
         drv_beats_accepted++;
         if (drv_mode == MODE_WORD_RATE && tokens > 0)
             tokens--;
-        if (drv_discarding)
+        if (drv_discarding && !cut)
             tally_discarded++;
         if (drv_beat == 0) begin
             frame_state[f] = 1;
-            frame_epoch[f] = epoch;
+            frame_epoch[f] = cut ? epoch - 1 : epoch;
             frame_sop_cycle[f] = cycle;
             frame_sop_time[f] = now - core_period() / 2.0;
             if (send_first_cycle < 0) begin
@@ -735,6 +772,13 @@ module gfr_tb;
             end
         end else begin
             drv_beat++;
+        end
+
+        // The tail of a cut frame is sent after the sweep and discarded there
+        if (cut && drv_beat > 0) begin
+            drv_busy = 1;
+            drv_discarding = 1;
+            drv_abandon = 1;
         end
     endtask
 
@@ -838,18 +882,33 @@ module gfr_tb;
         if (!monitor_on)
             return;
 
-        // The first sample on pll_a after a power-on reset from R200 may still show the last pll_b beat
+        // The first sample on a new leg after a power-on, taken before that
+        // leg's first edge, repeats the beat sampled as the reset fell.
         if (skip_sample) begin
             skip_sample = 0;
-            return;
+            if (core_reset_edge == 0)
+                return;
         end
         if (!m_axis_tvalid) begin
             idle_cycles++;
             return;
         end
         idle_cycles = 0;
-        if (!core_rst_n && now > core_block_from + 0.6 * core_period())
-            fail("m_axis_tvalid high while core_rst_n is asserted");
+        if (out_count == 0 && !losing) begin
+            packets_started++;
+            losing = packets_started == lose_packet;
+            if (losing)
+                $display("m_axis packet %0d dropped at cycle %0d (+lose_packet)", packets_started, cycle);
+        end
+        if (losing) begin
+            losing = !m_axis_tlast;
+            return;
+        end
+
+        // A sample shows the beat of the next edge
+        if (!core_rst_n && core_reset_edge >= 2)
+            fail($sformatf("m_axis beat at core clock edge %0d after core_rst_n fell, none after edge 2",
+                           core_reset_edge + 1));
         keep = m_axis_tkeep;
         tuser = m_axis_tuser;
         if (out_count >= OUT_BEATS) begin
@@ -862,7 +921,7 @@ module gfr_tb;
             last_sop_cycle = cycle;
             out_start_cycle = cycle;
             out_start_time = now;
-            out_start_epoch = epoch;
+            out_start_epoch = (!core_rst_n && core_reset_edge < 2) ? epoch - 1 : epoch;
             out_tuser = tuser;
         end
 
@@ -1114,11 +1173,11 @@ module gfr_tb;
             core_rst_n = 0;
             core_block_from = now;
             core_block_to = 1.0e30;
-            cp_block_from = now + 2.0 * cp_period;
+            core_reset_edge = 0;
+            cp_block_from = now;
             cp_block_to = 1.0e30;
-            truncated_expected = out_count > 0;
+            cp_reset_edge = 0;
             epoch++;
-            clear_tallies();
             if (drv_busy) begin
                 if (drv_beat > 0 && !(mask & RESET_REG))
                     drv_discarding = 1;
@@ -1130,15 +1189,14 @@ module gfr_tb;
             end
             if (mask & RESET_REG) begin
                 rate_b = 0;
-                truncated_expected = 0;
-                out_count = 0;
                 skip_sample = 1;
             end
         end
         if (mask & RESET_CP) begin
             cp_rst_n = 0;
-            cp_block_from = now + 2.0 * cp_period;
+            cp_block_from = now;
             cp_block_to = 1.0e30;
+            cp_reset_edge = 0;
         end
         if (mask & RESET_REG) begin
             reg_rst_n = 0;
@@ -1157,6 +1215,13 @@ module gfr_tb;
             cp_block_to = now + SWEEP_CYCLES * core_period();
             core_release_cycle = cycle;
             core_release_seen = !drv_busy;
+
+            // Beats at edges 1 and 2 are settled, and a packet they leave open
+            // is closed after a core reset but stays open after a power-on.
+            if (mask & RESET_REG)
+                out_count = 0;
+            truncated_expected = out_count > 0;
+            clear_tallies();
         end
         if (mask & RESET_CP) begin
             cp_rst_n = 1;
@@ -1263,11 +1328,20 @@ module gfr_tb;
             end
         end
         event_time[index] = $realtime + cp_period / 2.0;
-        if (event_time[index] >= cp_block_from && event_time[index] < cp_block_to)
-            fail("cp port accepted an event while its logic was in reset or sweeping");
+        if (event_time[index] >= cp_block_from && event_time[index] < cp_block_to && cp_reset_edge >= 1)
+            fail($sformatf("cp port accepted an event at cp_clk edge %0d after a reset fell, none after edge 1",
+                           cp_reset_edge + 1));
         event_done[index] = 1;
         last_event_time = event_time[index];
-        note_visibility(index);
+
+        // An event taken at edge 1 of a reset is lost with the FIFO
+        if (event_time[index] >= cp_block_from && event_time[index] < cp_block_to && cp_reset_edge == 0) begin
+            event_time[index] = 1.0e30;
+            event_visible[index] = 1.0e30;
+            $display("control-plane event %0d taken at cp_clk edge 1 of a reset, counted as lost", index);
+        end else begin
+            note_visibility(index);
+        end
         @(negedge cp_clk);
         cp_valid = 0;
         cp_busy = 0;
@@ -1827,6 +1901,8 @@ module gfr_tb;
             case_dir = "tests/cases";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("lose_packet=%d", lose_packet))
+            lose_packet = 0;
         random_state = 32'h2545F491 ^ seed;
         if (random_state == 0)
             random_state = 1;

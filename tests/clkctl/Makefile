@@ -38,11 +38,15 @@ crossing: $(BUILD)/clkctl.vvp
 	$(call run,+seed=$(SEED) +crossing,crossing)
 
 # Without the power-on, or with one that outlasts the overlap, the crossing
-# run must fail on the outcome check.
+# run must fail on the outcome check.  The wide power-on also stops the
+# clock after the overlap, and must still fail as a run where a pending
+# list names reset_crossing.
 crossing-bad: $(BUILD)/clkctl.vvp
 	! $(MAKE) --no-print-directory no-power-on
 	grep -q 'no power-on although' $(BUILD)/no_power_on.log
-	! $(MAKE) --no-print-directory wide-power-on
+	printf 'reset_crossing  listed for the broken copy\n' > $(BUILD)/pending
+	status=0; $(MAKE) --no-print-directory wide-power-on || status=$$?; \
+	$(ROOT)/scripts/verdict -p $(BUILD)/pending -e 'FAIL MISS' wide_power_on $(BUILD)/wide_power_on.log $$status reset_crossing
 	grep -q 'power-on without overlap' $(BUILD)/wide_power_on.log
 
 no-power-on: $(BUILD)/clkctl.vvp

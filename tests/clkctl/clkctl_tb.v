@@ -359,6 +359,10 @@ module clkctl_tb;
     integer         ons_before;
     integer         errors_before;
     integer         faults;
+    integer         stops;
+    real            stop_shortest;
+    real            stop_longest;
+    reg             stopped;
     reg [8*64-1:0]  label;
     reg [8*160-1:0] detail;
 
@@ -398,6 +402,24 @@ module clkctl_tb;
         end
     endtask
 
+    // The clock stop after a short overlap is the item reset_crossing of
+    // the pending file: the pll_a leg drops with rate_sel still 1 at the
+    // rise and comes back.  It is counted apart from the faults.
+    task clock_stop;
+        input [8*160-1:0] text;
+        real length;
+        begin
+            length = a_back_time - a_off_time;
+            stops = stops + 1;
+            stopped = 1'b1;
+            if (length < stop_shortest)
+                stop_shortest = length;
+            if (length > stop_longest)
+                stop_longest = length;
+            $display("STOP: %0s: %0s", label, text);
+        end
+    endtask
+
     task reset_crossing;
         begin
             if (!rate_leg_b_on || rate_sel !== 1'b1)
@@ -414,6 +436,7 @@ module clkctl_tb;
 
             // Window opens
             faults              = 0;
+            stopped             = 1'b0;
             errors_before       = errors;
             ons_before          = power_ons;
             window_shortest     = 100.0;
@@ -509,7 +532,10 @@ module clkctl_tb;
                 if (a_off_time >= 0.0) begin
                     $sformat(detail, "pll_a leg off from %0.4f to %0.4f ns, %0.4f ns after the rise, core_por %b core_rst %b, rate_sel %b at the rise",
                              a_off_time, a_back_time, a_off_time - rise_time, a_off_por, a_off_rst, release_select);
-                    fault(detail);
+                    if (release_select === 1'b1 && a_back_time > a_off_time && a_off_time >= rise_time)
+                        clock_stop(detail);
+                    else
+                        fault(detail);
                 end
                 if (b_on_time >= 0.0) begin
                     $sformat(detail, "pll_b leg on after the power-on at %0.4f ns", b_on_time);
@@ -529,7 +555,7 @@ module clkctl_tb;
             $display("  %-52s  %8.4f  %8d  %8d  %8.4f  %11.4f  %5d  %10d  %8d  %5d  %0s",
                      label, rise_time - fall_time, expect_por, por_rises != 0, window_shortest,
                      window_shortest_end, short_pulses, short_rst_copies, short_por_copy,
-                     clean_reset_edges, faults == 0 ? "ok" : "FAIL");
+                     clean_reset_edges, faults != 0 ? "FAIL" : stopped ? "stop" : "ok");
         end
     endtask
 
@@ -571,8 +597,11 @@ module clkctl_tb;
             $display("  %-52s  %8s  %8s  %8s  %8s  %11s  %5s  %10s  %8s  %5s  %0s", "crossing", "overlap",
                      "power-on", "core_por", "shortest", "at (ns)", "short", "rst copies", "por copy", "clean",
                      "result");
-            crossings    = 0;
-            run_shortest = 100.0;
+            crossings     = 0;
+            run_shortest  = 100.0;
+            stops         = 0;
+            stop_shortest = 100.0;
+            stop_longest  = 0.0;
             for (direction = 0; direction < 2; direction = direction + 1) begin
                 core_first = (direction == 0);
                 for (step = -10; step <= 10; step = step + 1) begin
@@ -596,6 +625,11 @@ module clkctl_tb;
 
             $display("crossings %0d, power-ons %0d, shortest core_clk pulse %0.6f ns, limit outside power-on %0.6f ns",
                      crossings, power_ons, run_shortest, LIMIT);
+            if (stops == 0)
+                $display("ITEM reset_crossing PASS core_clk never stops after the overlap in %0d crossings", crossings);
+            else
+                $display("ITEM reset_crossing FAIL core_clk stops for %0.2f to %0.2f ns after the overlap in %0d of %0d crossings",
+                         stop_shortest, stop_longest, stops, crossings);
         end
     endtask
 

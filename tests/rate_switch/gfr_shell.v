@@ -52,6 +52,7 @@ module gfr (
     // one period less the latency.
     real lead_a;
     real lead_b;
+    real rise_early;
     reg  early_a = 1'b0;
     reg  early_b = 1'b0;
 
@@ -60,12 +61,17 @@ module gfr (
             lead_a = 0.0;
         if (!$value$plusargs("lead_b_ps=%f", lead_b))
             lead_b = 0.0;
+        if (!$value$plusargs("pll_a_rise_early_ps=%f", rise_early))
+            rise_early = 0.0;
         lead_a = lead_a / 1000.0;
         lead_b = lead_b / 1000.0;
+        rise_early = rise_early / 1000.0;
     end
 
+    // On the RTL, pll_a may rise early at the block to stand for the duty
+    // cycle distortion of the tree, which shortens every low pulse of R400
     always @(pll_a_clk)
-        early_a <= #(gfr_tb.pll_a_period - lead_a) pll_a_clk;
+        early_a <= #(gfr_tb.pll_a_period - lead_a - (pll_a_clk ? rise_early : 0.0)) pll_a_clk;
 
     always @(pll_b_clk)
         early_b <= #(gfr_tb.pll_b_period - lead_b) pll_b_clk;
@@ -108,6 +114,17 @@ module gfr (
         .reg_ack       (reg_ack)
     );
 
+`ifdef RATE_RTL
+    // Broken copy on the RTL: each leg ignores the other's enable, so both
+    // legs run together for a few cycles at a switch
+    initial begin
+        if ($test$plusargs("no_interlock")) begin
+            force core.u_clkctl.u_leg_a.other_sync = 1'b0;
+            force core.u_clkctl.u_leg_b.other_sync = 1'b0;
+        end
+    end
+`endif
+
     // ========================================================================
     // Pulse monitors
     // ========================================================================
@@ -121,12 +138,12 @@ module gfr (
     end
 
     rate_pulse #(.NAME("switch output")) u_switch (
-        .clock (core.\u_clkctl.u_switch_or.u_or .Y),
+        .clock (`RATE_SWITCH_CLOCK),
         .judge (judge)
     );
 
     rate_pulse #(.NAME("tree root")) u_root (
-        .clock (core.\u_clkctl.u_core_mux.u_ao .Y),
+        .clock (`RATE_ROOT_CLOCK),
         .judge (judge)
     );
 
@@ -166,6 +183,35 @@ module gfr (
         end
     end
 
+    // ========================================================================
+    // Verdicts
+    // ========================================================================
+    // Short low pulses of steady running are the item rate_switch of the
+    // pending file. Every other short pulse, a short pulse beside a switch
+    // and a missing or extra gap fail the run itself.
+    string  corner;
+    real    steady_low;
+    string  steady_point;
+    integer steady_count;
+
+    initial begin
+        if (!$value$plusargs("corner=%s", corner))
+            corner = "an unnamed corner";
+    end
+
+    task steady_figure;
+        input real    shortest;
+        input integer count;
+        input string  point;
+        begin
+            steady_count = steady_count + count;
+            if (shortest < steady_low) begin
+                steady_low = shortest;
+                steady_point = point;
+            end
+        end
+    endtask
+
     final begin
         integer k;
         phase_packets[phase] = gfr_tb.matched_total;
@@ -183,6 +229,20 @@ module gfr (
             $display("rate_switch: PASS clock pulses");
         else
             $display("rate_switch: FAIL clock pulses");
+
+        steady_low = 1.0e9;
+        steady_point = "none";
+        steady_count = 0;
+        steady_figure(u_switch.shortest_steady, u_switch.short_steady, "switch output");
+        steady_figure(u_root.shortest_steady, u_root.short_steady, "tree root");
+        steady_figure(u_early.shortest_steady, u_early.short_steady, "earliest sink");
+        steady_figure(u_late.shortest_steady, u_late.short_steady, "latest sink");
+        if (steady_low > 1.0e8)
+            $display("rate_switch: no steady low pulse was measured");
+        else
+            $display("ITEM rate_switch %s steady low pulse %0.1f ps at the %0s at %0s against %0.1f ps, %0d short at the four points",
+                     steady_count ? "FAIL" : "PASS", 1000.0 * steady_low, steady_point, corner,
+                     500.0 * gfr_tb.pll_a_period, steady_count);
     end
 
     // ========================================================================
@@ -212,14 +272,19 @@ module rate_pulse #(
     // Every high and low pulse is judged against half a pll_a period. A low
     // time longer than a pll_b period can only be the gap of a switch, and
     // the high pulses on either side of it are reported as the switch's own.
+    // A short low pulse that makes a whole pll_a period (within 1%) with the
+    // high pulse before it is counted apart as steady running, because the
+    // duty cycle moved but no edge was lost or added.
     real    last_edge;
     real    last_high;
     real    shortest_high;
     real    shortest_low;
     real    shortest_beside;
+    real    shortest_steady;
     integer pulses;
     integer short_pulses;
     integer short_beside;
+    integer short_steady;
     integer gaps;
     reg     after_gap;
     reg     stop_at_switch;
@@ -230,13 +295,22 @@ module rate_pulse #(
         shortest_high = 1.0e9;
         shortest_low = 1.0e9;
         shortest_beside = 1.0e9;
+        shortest_steady = 1.0e9;
         pulses = 0;
         short_pulses = 0;
         short_beside = 0;
+        short_steady = 0;
         gaps = 0;
         after_gap = 1'b0;
         stop_at_switch = $test$plusargs("stop_at_switch");
     end
+
+    function steady;
+        input real low;
+        begin
+            steady = low + last_high > 0.99 * gfr_tb.pll_a_period && low + last_high < 1.01 * gfr_tb.pll_a_period;
+        end
+    endfunction
 
     task beside_gap;
         input real pulse;
@@ -260,7 +334,6 @@ module rate_pulse #(
         if (judge && last_edge >= 0.0 && (clock === 1'b0 || clock === 1'b1)) begin
             pulses = pulses + 1;
             if (clock === 1'b0) begin
-                last_high = pulse;
                 if (pulse < shortest_high)
                     shortest_high = pulse;
                 if (after_gap) begin
@@ -275,20 +348,28 @@ module rate_pulse #(
             end else if (pulse < shortest_low) begin
                 shortest_low = pulse;
             end
-            if (pulse < gfr_tb.pll_a_period / 2.0) begin
+            if (clock === 1'b1 && steady(pulse)) begin
+                if (pulse < shortest_steady)
+                    shortest_steady = pulse;
+                if (pulse < gfr_tb.pll_a_period / 2.0)
+                    short_steady = short_steady + 1;
+            end else if (pulse < gfr_tb.pll_a_period / 2.0) begin
                 short_pulses = short_pulses + 1;
                 if (short_pulses <= 3)
                     $display("rate_switch: FAIL %s %s pulse of %0.4f ns ends at %0.3f ns", NAME,
                              clock ? "low" : "high", pulse, $realtime);
             end
         end
+        if (last_edge >= 0.0 && clock === 1'b0)
+            last_high = pulse;
         if (clock !== 1'bx)
             last_edge = $realtime;
     end
 
     task report;
-        $display("rate_switch: %-14s %0d edges, shortest high %0.4f ns, shortest low %0.4f ns, %0d short; %0d gaps, shortest beside them %0.4f ns, %0d short",
-                 NAME, pulses, shortest_high, shortest_low, short_pulses, gaps, shortest_beside, short_beside);
+        $display("rate_switch: %-14s %0d edges, shortest high %0.4f ns, shortest low %0.4f ns, %0d short steady lows, %0d other short; %0d gaps, shortest beside them %0.4f ns, %0d short",
+                 NAME, pulses, shortest_high, shortest_low, short_steady, short_pulses, gaps, shortest_beside,
+                 short_beside);
     endtask
 
 endmodule

@@ -36,6 +36,7 @@ module regs_tb;
     wire core_rst_cp;
     wire reg_rst_core;
     wire core_rst_reg;
+    wire reg_por;
 
     gfr_clkctl u_clkctl (
         .pll_a_clk     (pll_a_clk),
@@ -60,7 +61,8 @@ module regs_tb;
         .cp_rst_core   (cp_rst_core),
         .core_rst_cp   (core_rst_cp),
         .reg_rst_core  (reg_rst_core),
-        .core_rst_reg  (core_rst_reg)
+        .core_rst_reg  (core_rst_reg),
+        .reg_por       (reg_por)
     );
 
     // ------------------------------------------------------------------------
@@ -138,6 +140,7 @@ module regs_tb;
         .reg_rst            (reg_rst),
         .reg_rst_core       (reg_rst_core),
         .core_rst_reg       (core_rst_reg),
+        .reg_por            (reg_por),
         .reg_req            (reg_req),
         .reg_we             (reg_we),
         .reg_addr           (reg_addr),
