@@ -29,9 +29,11 @@ def always_block(text, first_lines, where):
     return text[start:end]
 
 
-# A late copy of each signal, and one select per group read from the plusarg
-# +late=GROUP at time 0.
-def late_wires(delay, signals, groups):
+# Each select is (name, group, signal). A late copy is made of each signal,
+# and the flag of each group is read from the plusarg +late=GROUP at time 0.
+def late_groups(delay, selects):
+    groups = list(dict.fromkeys(group for _, group, _ in selects))
+    signals = list(dict.fromkeys(signal for _, _, signal in selects))
     lines = ["", "    // Late load groups"]
     for group in groups:
         lines.append(f"    reg late_{group};")
@@ -42,11 +44,13 @@ def late_wires(delay, signals, groups):
         lines.append(f"    wire {signal}_late;")
         lines.append(f"    assign #({delay}) {signal}_late = {signal};")
     lines.append("")
+    for name, group, signal in selects:
+        lines.append(f"    wire {name} = late_{group} ? {signal}_late : {signal};")
     return "\n".join(lines) + "\n"
 
 
-def select(name, group, signal):
-    return f"    wire {name} = late_{group} ? {signal}_late : {signal};\n"
+def add_late_groups(text, anchor, delay, selects, where):
+    return replace_once(text, anchor, anchor + late_groups(delay, selects), where)
 
 
 # ----------------------------------------------------------------------------
@@ -56,11 +60,10 @@ def edit_update(text, delay):
     where = "gfr_update.v"
 
     # Sequencer state against the event registers
-    anchor = "    assign fifo_pop = idle & sweep_done & event_waiting;\n"
-    text = replace_once(text, anchor, anchor
-                        + late_wires(delay, ["fifo_pop"], ["update_state", "update_events"])
-                        + select("fifo_pop_state", "update_state", "fifo_pop")
-                        + select("fifo_pop_events", "update_events", "fifo_pop"), where)
+    text = add_late_groups(text, "    assign fifo_pop = idle & sweep_done & event_waiting;\n", delay, [
+        ("fifo_pop_state", "update_state", "fifo_pop"),
+        ("fifo_pop_events", "update_events", "fifo_pop"),
+    ], where)
     text = replace_once(text,
                         "                    if (fifo_pop) begin\n"
                         "                        if (fifo_data[43:42] == OP_BAD) begin\n",
@@ -73,12 +76,12 @@ def edit_update(text, delay):
                         "                    event_op   <= fifo_data[43:42];\n", where)
 
     # Mover read decision against the macro read request
-    anchor = "    assign upd_rd         = event_read | mover_read;\n"
-    text = replace_once(text, anchor,
-                        late_wires(delay, ["event_waiting", "mover_read"], ["move_decision", "move_read"])
-                        + select("event_waiting_decision", "move_decision", "event_waiting")
-                        + select("mover_read_decision", "move_decision", "mover_read")
-                        + select("mover_read_request", "move_read", "mover_read")
+    text = replace_once(text, "    assign upd_rd         = event_read | mover_read;\n",
+                        late_groups(delay, [
+                            ("event_waiting_decision", "move_decision", "event_waiting"),
+                            ("mover_read_decision", "move_decision", "mover_read"),
+                            ("mover_read_request", "move_read", "mover_read"),
+                        ])
                         + "\n    assign upd_rd         = event_read | mover_read_request;\n", where)
     text = replace_once(text,
                         "                S_MOVE_READ: begin\n"
@@ -97,11 +100,10 @@ def edit_update(text, delay):
 # ----------------------------------------------------------------------------
 def edit_egress(text, delay):
     where = "gfr_egress.v"
-    anchor = "    wire port_running = ~rst & ~rst_port;\n"
-    text = replace_once(text, anchor, anchor
-                        + late_wires(delay, ["port_running", "rst_port"], ["egress_open", "egress_valid"])
-                        + select("port_running_open", "egress_open", "port_running")
-                        + select("rst_port_valid", "egress_valid", "rst_port"), where)
+    text = add_late_groups(text, "    wire port_running = ~rst & ~rst_port;\n", delay, [
+        ("port_running_open", "egress_open", "port_running"),
+        ("rst_port_valid", "egress_valid", "rst_port"),
+    ], where)
 
     block = always_block(text, "    always @(posedge clk) begin\n        if (por)\n            out_pkt <= 1'b0;\n",
                          where)
@@ -120,10 +122,9 @@ def edit_egress(text, delay):
 # ----------------------------------------------------------------------------
 def edit_ingress(text, delay):
     where = "gfr_ingress.v"
-    anchor = "    reg         ready_q;\n"
-    text = replace_once(text, anchor, anchor
-                        + late_wires(delay, ["s_axis_tready"], ["ingress_ready"])
-                        + select("s_axis_tready_port", "ingress_ready", "s_axis_tready"), where)
+    text = add_late_groups(text, "    reg         ready_q;\n", delay, [
+        ("s_axis_tready_port", "ingress_ready", "s_axis_tready"),
+    ], where)
     text = replace_once(text, "        port_ready <= s_axis_tready;\n", "        port_ready <= s_axis_tready_port;\n",
                         where)
     return text
@@ -148,11 +149,10 @@ def keep_lines(block, dropped):
 # assigning reg_ack, so that each can read its own copy of link_rst.
 def edit_regs_port(text, delay):
     where = "gfr_regs_port.v"
-    anchor = "    wire link_rst    = rst | core_rst;\n"
-    text = replace_once(text, anchor, anchor
-                        + late_wires(delay, ["link_rst"], ["port_state", "port_ack"])
-                        + select("link_rst_state", "port_state", "link_rst")
-                        + select("link_rst_ack", "port_ack", "link_rst"), where)
+    text = add_late_groups(text, "    wire link_rst    = rst | core_rst;\n", delay, [
+        ("link_rst_state", "port_state", "link_rst"),
+        ("link_rst_ack", "port_ack", "link_rst"),
+    ], where)
 
     block = always_block(text, "    always @(posedge clk) begin\n        if (rst) begin\n            state   <= S_IDLE;\n",
                          where)

@@ -12,8 +12,6 @@ module reset_copies_tb #(
     // ========================================================================
     // Settings
     // ========================================================================
-    // Every reset is held 20 ns over its minimum length of 100 ns
-    localparam real RESET_NS     = 120.0;
     localparam real SETTLE_NS    = 0.001;
     localparam real FIRST_NS     = 0.01;
     localparam real CORE_STEP_NS = 0.02;
@@ -284,6 +282,11 @@ module reset_copies_tb #(
     int cp_edges;
     int rule_breaks;
 
+    task automatic rule_broken(input string text);
+        rule_breaks++;
+        report(text);
+    endtask
+
     always @(negedge core_rst_n)
         core_edges = 0;
 
@@ -299,24 +302,18 @@ module reset_copies_tb #(
     always @(posedge dut.core_clk) begin
         if (!core_rst_n) begin
             core_edges++;
-            if (core_edges >= 3 && s_axis_tready) begin
-                rule_breaks++;
-                report($sformatf("s_axis_tready high at core edge %0d of the reset", core_edges));
-            end
-            if (core_edges >= 4 && m_axis_tvalid) begin
-                rule_breaks++;
-                report($sformatf("m_axis_tvalid high at core edge %0d of the reset", core_edges));
-            end
+            if (core_edges >= 3 && s_axis_tready)
+                rule_broken($sformatf("s_axis_tready high at core edge %0d of the reset", core_edges));
+            if (core_edges >= 4 && m_axis_tvalid)
+                rule_broken($sformatf("m_axis_tvalid high at core edge %0d of the reset", core_edges));
         end
     end
 
     always @(posedge cp_clk) begin
         if (!cp_rst_n || !core_rst_n) begin
             cp_edges++;
-            if (cp_edges >= 3 && cp_ready) begin
-                rule_breaks++;
-                report($sformatf("cp_ready high at cp_clk edge %0d of the reset", cp_edges));
-            end
+            if (cp_edges >= 3 && cp_ready)
+                rule_broken($sformatf("cp_ready high at cp_clk edge %0d of the reset", cp_edges));
         end
     end
 
@@ -349,24 +346,9 @@ module reset_copies_tb #(
         problem("s_axis_tready did not rise after the reset");
     endtask
 
-    task automatic core_reset(output bit ok);
-        core_rst_n = 0;
-        #(RESET_NS);
-        core_rst_n = 1;
-        wait_ready(ok);
-    endtask
-
     task automatic power_on(output bit ok);
         mac_beats.delete();
-        cp_valid = 0;
-        reg_req = 0;
-        core_rst_n = 0;
-        cp_rst_n = 0;
-        reg_rst_n = 0;
-        #(RESET_NS);
-        core_rst_n = 1;
-        cp_rst_n = 1;
-        reg_rst_n = 1;
+        pulse_power_on();
         wait_ready(ok);
         #(STRAY_NS);
         out_packets.delete();
@@ -503,6 +485,16 @@ module reset_copies_tb #(
         ok = 1;
     endtask
 
+    // Core reset, then the six residents and S
+    task automatic fresh_table(output bit ok);
+        core_rst_n = 0;
+        #(RESET_NS);
+        core_rst_n = 1;
+        wait_ready(ok);
+        if (ok)
+            create_tunnels(1, ok);
+    endtask
+
     // Lookups of every tunnel, where the extra tunnel may be present or not
     task automatic check_table(input bit first_deleted, input bit extra_either);
         int start;
@@ -525,12 +517,73 @@ module reset_copies_tb #(
         check_outputs(start, 0);
     endtask
 
+    // Event counters once the table has settled
+    task automatic expect_counters(input int created, input int missed_low, input int missed_high);
+        expect_register(REG_CREATE_OK, created, created, "CREATE_OK");
+        expect_register(REG_CREATE_REJECTED, 0, 0, "CREATE_REJECTED");
+        expect_register(REG_MODIFY_MISS, missed_low, missed_high, "MODIFY_MISS");
+        expect_register(REG_DELETE_MISS, 0, 0, "DELETE_MISS");
+        expect_register(REG_EVENT_BAD, 0, 0, "EVENT_BAD");
+    endtask
+
     function automatic bit extra_present(input int start);
         for (int j = start; j < out_packets.size(); j++)
             if (out_packets[j].tuser[47:16] == extra_teid())
                 return out_packets[j].tuser[F_HIT];
         return 0;
     endfunction
+
+    // ========================================================================
+    // Aimed reset
+    // ========================================================================
+    // The trigger of a case is sampled SETTLE_NS after each edge of its clock,
+    // which is reg_clk for the register case and the core clock for the rest.
+    // The reset then falls offset before the next edge.
+    int cut_frame;
+
+    function automatic bit triggered();
+        case (case_name)
+            "event_pop": return dut.u_update.fifo_pop;
+            "analytics": return dut.u_egress.in_valid && dut.u_egress.in_eop;
+            "mac":       return offered_frame() == cut_frame && s_axis_tlast && s_axis_tready;
+            "register":  return dut.u_regs.u_port.state == S_WAIT
+                                && dut.u_regs.u_port.done_seen == dut.u_regs.u_port.access_toggle;
+            default:     return 0;
+        endcase
+    endfunction
+
+    // cp_rst_n in the event_pop and mover_read cases, core_rst_n in the rest
+    task automatic pulse_reset(input real edge_at, input real offset);
+        if (case_name == "register")
+            before_next_edge(edge_at, reg_period, offset);
+        else
+            before_next_edge(edge_at, core_period, offset);
+        if (case_name == "event_pop" || case_name == "mover_read") begin
+            cp_rst_n = 0;
+            #(RESET_NS);
+            cp_rst_n = 1;
+        end else begin
+            core_rst_n = 0;
+            #(RESET_NS);
+            core_rst_n = 1;
+        end
+    endtask
+
+    task automatic aim_reset(input int edges, input real offset, output bit fired);
+        real edge_at;
+        fired = 0;
+        for (int k = 0; k < edges && !fired; k++) begin
+            if (case_name == "register")
+                @(posedge reg_clk);
+            else
+                @(posedge dut.core_clk);
+            edge_at = $realtime;
+            #(SETTLE_NS);
+            fired = triggered();
+        end
+        if (fired)
+            pulse_reset(edge_at, offset);
+    endtask
 
     // ========================================================================
     // Case event_pop: cp_rst_n at the edge that pops an event
@@ -542,35 +595,17 @@ module reset_copies_tb #(
         bit done;
         bit pushed;
         bit fired;
-        real edge_at;
         int start;
 
-        core_reset(done);
-        if (!done)
-            return;
-        create_tunnels(1, done);
+        fresh_table(done);
         if (!done)
             return;
         push(event_word(OP_DELETE, 10'd0, resident(0)), pushed);
         #(MOVER_NS);
 
-        fired = 0;
         fork
             push(event_word(OP_CREATE, 10'd9, extra_teid()), pushed);
-            begin
-                for (int k = 0; k < 400 && !fired; k++) begin
-                    @(posedge dut.core_clk);
-                    edge_at = $realtime;
-                    #(SETTLE_NS);
-                    fired = dut.u_update.fifo_pop;
-                end
-                if (fired) begin
-                    before_next_edge(edge_at, core_period, offset);
-                    cp_rst_n = 0;
-                    #(RESET_NS);
-                    cp_rst_n = 1;
-                end
-            end
+            aim_reset(400, offset, fired);
         join
         if (!fired) begin
             problem("the event was never popped");
@@ -582,11 +617,7 @@ module reset_copies_tb #(
         check_table(1, 1);
         #(QUIET_NS);
         note = extra_present(start) ? "event applied" : "event dropped";
-        expect_register(REG_CREATE_OK, 7 + extra_present(start), 7 + extra_present(start), "CREATE_OK");
-        expect_register(REG_CREATE_REJECTED, 0, 0, "CREATE_REJECTED");
-        expect_register(REG_MODIFY_MISS, 0, 0, "MODIFY_MISS");
-        expect_register(REG_DELETE_MISS, 0, 0, "DELETE_MISS");
-        expect_register(REG_EVENT_BAD, 0, 0, "EVENT_BAD");
+        expect_counters(7 + extra_present(start), 0, 0);
     endtask
 
     // ========================================================================
@@ -605,10 +636,7 @@ module reset_copies_tb #(
         reg [3:0] state;
         reg [3:0] state_before;
 
-        core_reset(done);
-        if (!done)
-            return;
-        create_tunnels(1, done);
+        fresh_table(done);
         if (!done)
             return;
         #(MOVER_NS);
@@ -641,10 +669,7 @@ module reset_copies_tb #(
                         && !dut.u_update.lookup_now) begin
                         fired = 1;
                         pushed_at_fire = pushed;
-                        before_next_edge(edge_at, core_period, offset);
-                        cp_rst_n = 0;
-                        #(RESET_NS);
-                        cp_rst_n = 1;
+                        pulse_reset(edge_at, offset);
                     end
                     state_before = state;
                 end
@@ -659,11 +684,7 @@ module reset_copies_tb #(
         check_table(0, 0);
         note = $sformatf("event %0d met the read", pushed_at_fire);
         #(QUIET_NS);
-        expect_register(REG_CREATE_OK, 7, 7, "CREATE_OK");
-        expect_register(REG_MODIFY_MISS, pushed_at_fire > 0 ? pushed_at_fire - 1 : 0, pushed, "MODIFY_MISS");
-        expect_register(REG_CREATE_REJECTED, 0, 0, "CREATE_REJECTED");
-        expect_register(REG_DELETE_MISS, 0, 0, "DELETE_MISS");
-        expect_register(REG_EVENT_BAD, 0, 0, "EVENT_BAD");
+        expect_counters(7, pushed_at_fire > 0 ? pushed_at_fire - 1 : 0, pushed);
     endtask
 
     // ========================================================================
@@ -672,25 +693,14 @@ module reset_copies_tb #(
     task automatic analytics_case(input real offset);
         bit done;
         bit fired;
-        real edge_at;
         bytes_t second;
 
         void'(queue_frame(pass_frame(500, 1)));
-        fired = 0;
-        for (int k = 0; k < 2000 && !fired; k++) begin
-            @(posedge dut.core_clk);
-            edge_at = $realtime;
-            #(SETTLE_NS);
-            fired = dut.u_egress.in_valid && dut.u_egress.in_eop;
-        end
+        aim_reset(2000, offset, fired);
         if (!fired) begin
             problem("the packet never reached the egress");
             return;
         end
-        before_next_edge(edge_at, core_period, offset);
-        core_rst_n = 0;
-        #(RESET_NS);
-        core_rst_n = 1;
         wait_ready(done);
         if (!done)
             return;
@@ -710,30 +720,19 @@ module reset_copies_tb #(
     task automatic mac_case(input real offset);
         bit done;
         bit fired;
-        int cut;
-        real edge_at;
         bytes_t third;
 
-        cut = queue_frame(pass_frame(250, 1));
+        cut_frame = queue_frame(pass_frame(250, 1));
         void'(queue_frame(gpdu(extra_teid(), 2)));
         third = pass_frame(100, 3);
         void'(queue_frame(third));
-        fired = 0;
-        for (int k = 0; k < 2000 && !fired; k++) begin
-            @(posedge dut.core_clk);
-            edge_at = $realtime;
-            #(SETTLE_NS);
-            fired = offered_frame() == cut && s_axis_tlast && s_axis_tready;
-        end
+        aim_reset(2000, offset, fired);
         if (!fired) begin
             problem("the tlast beat was never offered");
             return;
         end
-        before_next_edge(edge_at, core_period, offset);
-        core_rst_n = 0;
-        #(RESET_NS);
-        core_rst_n = 1;
-        note = (mac_beats.size() > 0 && mac_beats[0].frame == 16'(cut)) ? "tlast beat offered again" : "tlast beat sent";
+        note = (mac_beats.size() > 0 && mac_beats[0].frame == 16'(cut_frame)) ? "tlast beat offered again"
+                                                                               : "tlast beat sent";
         wait_ready(done);
         if (!done)
             return;
@@ -756,7 +755,6 @@ module reset_copies_tb #(
         bit fired;
         bit acked;
         bit early;
-        real edge_at;
         real rise_at;
         reg [31:0] value;
 
@@ -767,20 +765,9 @@ module reset_copies_tb #(
         fork
             reg_access(1, REG_TIMEOUT, TIMEOUT_WRITTEN, value, acked);
             begin
-                for (int k = 0; k < 100 && !fired; k++) begin
-                    @(posedge reg_clk);
-                    edge_at = $realtime;
-                    #(SETTLE_NS);
-                    fired = dut.u_regs.u_port.state == S_WAIT
-                            && dut.u_regs.u_port.done_seen == dut.u_regs.u_port.access_toggle;
-                end
-                if (fired) begin
-                    before_next_edge(edge_at, reg_period, offset);
-                    core_rst_n = 0;
-                    #(RESET_NS);
-                    core_rst_n = 1;
+                aim_reset(100, offset, fired);
+                if (fired)
                     rise_at = $realtime;
-                end
             end
         join
         if (!fired) begin
@@ -856,20 +843,7 @@ module reset_copies_tb #(
         int note_counts [string];
         string outcomes;
 
-        core_rst_n = 0;
-        cp_rst_n = 0;
-        reg_rst_n = 0;
-        s_axis_tdata = 0;
-        s_axis_tkeep = 0;
-        s_axis_tuser = 0;
-        s_axis_tlast = 0;
-        s_axis_tvalid = 0;
-        cp_data = 0;
-        cp_valid = 0;
-        reg_req = 0;
-        reg_we = 0;
-        reg_addr = 0;
-        reg_wdata = 0;
+        idle_inputs();
         frame_number = 0;
         core_release_at = 0.0;
         reg_wait_cycles = REG_WAIT;

@@ -108,6 +108,43 @@
     );
 
     // ========================================================================
+    // Idle inputs and power-on
+    // ========================================================================
+    // Every reset is held 20 ns over its minimum length of 100 ns
+    localparam real RESET_NS = 120.0;
+
+    // Every reset asserted, every other input low
+    task automatic idle_inputs();
+        core_rst_n = 0;
+        cp_rst_n = 0;
+        reg_rst_n = 0;
+        s_axis_tdata = 0;
+        s_axis_tkeep = 0;
+        s_axis_tuser = 0;
+        s_axis_tlast = 0;
+        s_axis_tvalid = 0;
+        cp_data = 0;
+        cp_valid = 0;
+        reg_req = 0;
+        reg_we = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+    endtask
+
+    // Requests dropped and all three resets pulsed together
+    task automatic pulse_power_on();
+        cp_valid = 0;
+        reg_req = 0;
+        core_rst_n = 0;
+        cp_rst_n = 0;
+        reg_rst_n = 0;
+        #(RESET_NS);
+        core_rst_n = 1;
+        cp_rst_n = 1;
+        reg_rst_n = 1;
+    endtask
+
+    // ========================================================================
     // Reports
     // ========================================================================
     int reports;

@@ -10,8 +10,6 @@ module reset_sequence_tb;
     // ========================================================================
     // Settings
     // ========================================================================
-    // Every reset is held 20 ns over its minimum length of 100 ns
-    localparam real RESET_NS     = 120.0;
     localparam real STAGGER_NS   = 40.0;
     localparam real SEND_NS      = 600.0;
     localparam real DRAIN_NS     = 400.0;
@@ -393,16 +391,8 @@ module reset_sequence_tb;
         send_on = 0;
         expect_on = 0;
         s_axis_tvalid = 0;
-        cp_valid = 0;
-        reg_req = 0;
-        core_rst_n = 0;
-        cp_rst_n = 0;
-        reg_rst_n = 0;
         mac_b = 0;
-        #(RESET_NS);
-        core_rst_n = 1;
-        cp_rst_n = 1;
-        reg_rst_n = 1;
+        pulse_power_on();
     endtask
 
     // ========================================================================
@@ -524,20 +514,7 @@ module reset_sequence_tb;
         bit ok;
         bit recovered;
 
-        core_rst_n = 0;
-        cp_rst_n = 0;
-        reg_rst_n = 0;
-        s_axis_tdata = 0;
-        s_axis_tkeep = 0;
-        s_axis_tuser = 0;
-        s_axis_tlast = 0;
-        s_axis_tvalid = 0;
-        cp_data = 0;
-        cp_valid = 0;
-        reg_req = 0;
-        reg_we = 0;
-        reg_addr = 0;
-        reg_wdata = 0;
+        idle_inputs();
         mac_b = 0;
         watch_on = 0;
         core_rise_last = 0.0;

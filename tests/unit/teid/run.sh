@@ -11,23 +11,6 @@ build=${BUILD:-$root/build/teid/unit}
 seed=${SEED:-1}
 mkdir -p "$build"
 
-# The kit's fakeram model ORs each write into the old word; the test uses a
-# copy with plain writes and without the specify block.
-sed -E -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' -e '/^ *specify/,/endspecify/d' \
-    "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" > "$build/fakeram_256x128.v"
-
-compile() {
-    local rtl=$1
-    local obj=$2
-    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        -I"$rtl" --top-module teid_tb -Mdir "$obj" -o teid_tb \
-        "$root/tests/unit/teid/teid_tb.sv" \
-        "$rtl/gfr_teid.v" "$rtl/gfr_teid_hash.v" "$rtl/gfr_update.v" \
-        "$rtl/gfr_update_unhash.v" "$rtl/gfr_event_fifo.v" "$rtl/gfr_sync.v" \
-        "$rtl/gfr_rst_sync.v" "$rtl/gfr_sram_256x128.v" "$build/fakeram_256x128.v" \
-        > "$obj.log" 2>&1 || { tail -30 "$obj.log"; exit 1; }
-}
-
 simulate() {
     local obj=$1
     local log=$2
@@ -37,7 +20,7 @@ simulate() {
 }
 
 if [ "${1:-}" != "bad" ]; then
-    compile "$root/rtl" "$build/obj"
+    bash "$root/tests/unit/teid/compile.sh" "$root/rtl" "$build/obj"
     status=0
     simulate "$build/obj" "$build/run.log" "$@" || status=1
     grep -v '^- ' "$build/run.log"
@@ -73,7 +56,7 @@ for name in "${!edits[@]}"; do
     else
         plusargs=(+break_spacing)
     fi
-    compile "$rtl" "$build/bad_$name/obj"
+    bash "$root/tests/unit/teid/compile.sh" "$rtl" "$build/bad_$name/obj"
     if simulate "$build/bad_$name/obj" "$build/bad_$name.log" +turnover=2000 "${plusargs[@]}"; then
         echo "$name: passed, but must fail"
         result=1

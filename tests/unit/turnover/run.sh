@@ -7,24 +7,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/turnover
+build=${TURNOVER_BUILD:-$root/build/turnover}
 mkdir -p "$build"
-
-# Plain-write copy of the kit's fakeram, as for the TEID unit testbench
-sed -E -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' -e '/^ *specify/,/endspecify/d' \
-    "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" > "$build/fakeram_256x128.v"
-
-compile() {
-    local rtl=$1
-    local obj=$2
-    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        -I"$rtl" --top-module teid_tb -Mdir "$obj" -o teid_tb \
-        "$root/tests/unit/teid/teid_tb.sv" \
-        "$rtl/gfr_teid.v" "$rtl/gfr_teid_hash.v" "$rtl/gfr_update.v" \
-        "$rtl/gfr_update_unhash.v" "$rtl/gfr_event_fifo.v" "$rtl/gfr_sync.v" \
-        "$rtl/gfr_rst_sync.v" "$rtl/gfr_sram_256x128.v" "$build/fakeram_256x128.v" \
-        > "$obj.log" 2>&1 || { tail -30 "$obj.log"; exit 1; }
-}
 
 simulate() {
     local obj=$1
@@ -61,7 +45,7 @@ run_cases() {
 }
 
 if [ "${1:-}" != bad ]; then
-    compile "$root/rtl" "$build/obj"
+    bash "$root/tests/unit/teid/compile.sh" "$root/rtl" "$build/obj"
     run_cases "$build/obj" "$build"
     exit
 fi
@@ -80,7 +64,7 @@ if ! patch -R -p1 -s --no-backup-if-mismatch -d "$bad" < "$root/tests/unit/turno
     exit 1
 fi
 
-compile "$bad/rtl" "$bad/obj"
+bash "$root/tests/unit/teid/compile.sh" "$bad/rtl" "$bad/obj"
 if run_cases "$bad/obj" "$bad"; then
     echo "FAIL  both cases pass on the release 2.0 mover"
     exit 1
