@@ -58,13 +58,13 @@ specification unless the interface specification is named.
 |      |          |                                    | 75 ps.                         |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-4 | serious  | In R200 a core reset alone moved   | A reset of one domain alone    | Unit back (register testbench, | Unit and bench |
-|      |          | the core to pll_a while the        | keeps the rate. The switch     | each reset alone keeps the     | pass, but      |
-|      |          | neighbours stayed on pll_b, so     | returns to pll_a only on the   | rate) and clkctl. Bench        | reset_sequence |
-|      |          | every beat after it crossed        | power-on reset, with both PLLs | test=resets_r400 and           | misses 102 of  |
-|      |          | asynchronous clocks. With pll_a    | running. RATE_SEL reads return | test=resets_r200, with an      | 180 pairs      |
-|      |          | stopped, the core clock never      | the switch state               | access in the first cycle      | (listed).      |
-|      |          | restarted and the reset never      | (specification 5.2 and 6.2).   | after each reset, and          |                |
-|      |          | acted.                             |                                | test=rate. Unit reset_sequence |                |
+|      |          | the core to pll_a while the        | keeps the rate. The switch and | each reset alone keeps the     | pass, and      |
+|      |          | neighbours stayed on pll_b, so     | RATE_SEL return to pll_a only  | rate) and clkctl. Bench        | reset_sequence |
+|      |          | every beat after it crossed        | on the power-on reset, the two | test=resets_r400 and           | passes all 180 |
+|      |          | asynchronous clocks. With pll_a    | reset pins low together, with  | test=resets_r200, with an      | pairs (its     |
+|      |          | stopped, the core clock never      | both PLLs running. RATE_SEL    | access in the first cycle      | release copy   |
+|      |          | restarted and the reset never      | reads return the switch state  | after each reset, and          | fails 98).     |
+|      |          | acted.                             | (specification 5.2 and 6.2).   | test=rate. Unit reset_sequence |                |
 |      |          |                                    |                                | (the two resets one after the  |                |
 |      |          |                                    |                                | other, never together at the   |                |
 |      |          |                                    |                                | ports, 180 pairs).             |                |
@@ -389,3 +389,48 @@ context can be set up for it. RQ-1 and RQ-2 stay open and listed. A later
 change for RQ-1 would need a merge queue of 17 to 19 entries (TS-1) whose
 area is taken from the replay queue (TS-2), and a streamed tail would also
 need the interface changes of TS-4.
+
+
+5 Defects found after release 2.0
+=================================
+
+Four defects of the released RTL were found by simulation after release
+2.0, each with an input that fails at the ports. They are listed below with
+their fixes, which change the RTL, and the unit tests that fail on the
+release 2.0 RTL and pass on the fixed one.
+
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| ID   | Severity | Failing case                       | Fix                            | Covered by                     | Status         |
++======+==========+====================================+================================+================================+================+
+| RD-1 | serious  | With an event every 28 core        | An interrupted search keeps    | Unit turnover (four seeds,     | Fixed. No      |
+|      |          | cycles, the mover restarted a      | its candidate and resumes      | and the entry behind two that  | rejection,     |
+|      |          | stash entry that cannot move from  | there after the event          | cannot move), bad mode with    | stash peak 2   |
+|      |          | its home read after every event,   | (specification 3.6).           | the release 2.0 mover.         | to 3.          |
+|      |          | so the entries behind it were      |                                |                                |                |
+|      |          | never tried. The stash filled and  |                                |                                |                |
+|      |          | 2 to 24 creates were rejected      |                                |                                |                |
+|      |          | under turnover at 1,024 tunnels.   |                                |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RD-2 | serious  | A core reset and a register-port   | RATE_SEL is cleared from a     | Unit reset_sequence (180       | Fixed.         |
+|      |          | reset less than 20 ns apart, never | reg_clk synchronizer of the    | pairs), release mode with the  |                |
+|      |          | low together at the pins, cleared  | pins' overlap, as the switch   | release 2.0 power-on.          |                |
+|      |          | RATE_SEL and dropped R200, because | is (specification 6.1).        |                                |                |
+|      |          | the power-on was judged after the  |                                |                                |                |
+|      |          | two synchronizers.                 |                                |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RD-3 | serious  | A synchronizer output that asserts | Each such copy is registered   | Unit reset_copies (five cases, | Fixed.         |
+|      |          | between edges fed logic into flops | once more on its clock, and    | each load group 0.1 ns late in |                |
+|      |          | it does not clear (update engine,  | cp_ready is the FIFO's ready   | turn), release mode with the   |                |
+|      |          | m_axis_tvalid and out_pkt,         | flop (specification 6.1 and    | release 2.0 copies. Bench      |                |
+|      |          | s_axis_tready, register port), so  | 6.4, interface specification   | reset runs.                    |                |
+|      |          | one reset edge split them: a       | section 9).                    |                                |                |
+|      |          | tunnel deleted or lost, a packet   |                                |                                |                |
+|      |          | appended or closed twice, a frame  |                                |                                |                |
+|      |          | discarded, the register port hung. |                                |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
+| RD-4 | moderate | The constraints timed the reset    | Each reset input takes its own | Sign-off sdc, constrained and  | Fixed.         |
+|      |          | inputs against pll_a, so paths     | domain's budget and is bounded | exceptions checks (early run   |                |
+|      |          | through the synchronizers' set     | as an asynchronous input to    | on the placed database).       |                |
+|      |          | arcs passed as ordinary core       | one core period after it       |                                |                |
+|      |          | paths.                             | (integration notes 4.1).       |                                |                |
++------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+

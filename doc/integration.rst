@@ -27,7 +27,9 @@ The layout handed over is that of release 2.0 (commit 275c861), built by
 stage with its clock repair, its second route and a round of
 threshold-voltage swaps, then fill and GDS. The sign-off command gives it
 SIGNOFF PASS, and section 10 lists the requirements that it still misses.
-The
+It is the layout of the release 2.0 RTL. The RTL has changed since, with
+new port behaviour at the start of a reset and new reset constraints
+(sections 4.1 and 10), and its own layout is not yet signed off. The
 SRAM macro has a typical timing view only, so every timing figure in these
 notes is an estimate. Corners are SS (0.63 V, 100 C) for setup, FF for hold
 and TT for power.
@@ -528,9 +530,6 @@ rate_switch                      Steady R400 low pulses of core_clk 400.2 ps at 
 reset_crossing                   core_rst_n and reg_rst_n crossing with an overlap of  tests/clkctl, crossing run
                                  1 ps to 1.5 ns stop core_clk for 0.85 to 1.7 ns
                                  before pll_a returns
-reset_sequence                   A core and a register-port reset one after the other, tests/reset_sequence
-                                 the second asserted less than 20 ns after the first
-                                 ends, drop R200 to R400 (102 of 180 pairs)
 ================================ ===================================================== ======================================
 
 The two reassembly misses mean that the MAC must hold more than 64 beats, and
@@ -547,7 +546,12 @@ skew), routing and the constraint audits among its 27 passing checks. Of
 the own checks, the floorplan and scan check, the SLVT share (8.59%), the
 scan shift simulation, the four-state reset simulation and the views pass
 on this layout, and the clock-tree check and the rate switch miss as
-listed. The two reset items are misses of the frozen RTL, seen in unit
-simulations. A chip that asserts core_rst_n and reg_rst_n must assert
-them together for a power-on, and otherwise keep 20 ns or more between
-the end of one and the start of the other.
+listed. The reset item is a miss of the RTL, seen in a unit simulation.
+
+That layout is of the release 2.0 RTL. The RTL has since been changed at
+the reset copies, the register port's power-on and the stash mover
+(design review record, section 5), and the reset inputs are constrained
+as asynchronous inputs (section 4.1). No layout of the changed RTL has
+been signed off yet, so the layout figures of these notes are those of
+release 2.0, and the port behaviour of the interface specification,
+section 9, is that of the changed RTL.

@@ -1720,12 +1720,13 @@ and the clocks check passes on the final layout too (run release_2).
 --------------
 
 The RTL is frozen as of the first routed pass of the full-size block, with
-the outline of section 9.1. The frozen RTL is that of commit 0eb9180, to
-which only an assertion of the replay engine has changed since. After the
-freeze an RTL change needs a reason from a report, a review finding or a
+the outline of section 9.1. The frozen RTL is that of commit 0eb9180. After
+the freeze an RTL change needs a reason from a report, a review finding or a
 failing test, and that reason is given in its commit and in the design
-review record. Constraint, flow and test changes are not bound by the
-freeze.
+review record. Since the freeze an assertion of the replay engine has
+changed, and the four defects of the design review record, section 5, were
+mended in the RTL of commit 63be588, each with a failing unit test as its
+reason. Constraint, flow and test changes are not bound by the freeze.
 
 
 9.8 Release 1.0

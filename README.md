@@ -22,27 +22,40 @@ The notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
+The RTL at the head of main is not the RTL of the last signed-off layout.
+Four defects found after release 2.0 (doc/design_review.rst, section 5)
+were mended in the RTL and constraints from commit 63be588 on: the stash
+mover now resumes an interrupted search, the register port takes the
+power-on from the two reset pins' overlap, the reset copies that reached
+logic between clock edges are registered once more, and the reset inputs
+are bounded as asynchronous inputs. Each has a unit test that fails on the
+release 2.0 RTL and passes now. No `make signoff` has run on this RTL yet,
+so the block at the head of main is not signed off, and the new layout
+pass with its release run is open.
+
 Release 2.0 is commit 275c861. `make signoff` ran once from a clean
 checkout of it with `--record` (run `release_2`, runs/release_2.rst):
 345 minutes on 15 cores, exit 0,
 `signoff_checks: 9 passed, 0 failed, 2 listed misses`. The sign-off command gave
 `SIGNOFF PASS gfr: 27 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults, record` for gfr in R400, R200 and shift at SS, TT and FF on that
-layout, and runs/signoff.csv holds its figures. The layout is the final
-layout, the one that the integration notes describe.
+layout, and runs/signoff.csv holds its figures. Every layout figure below
+is of that layout, built from the release 2.0 RTL.
 
-The block is signed off by the sign-off command, but not every requirement
-is met. The project's own checks on the final layout pass for the
+On release 2.0's layout the project's own checks pass for the
 floorplan and scan rules, the SLVT share (8.59%), the scan shift
 simulation, the four-state reset simulation and the hand-off views. The
 clock-tree check misses the insertion delay (494.0 ps at SS against
 350 ps) and the skew (102.1 ps against 80 ps), and the timed rate switch
 misses its pulse limit (400.2 ps low pulses at the latest sink against
-426.7 ps). The unit suite lists four misses of the frozen RTL: two of
-sustained reassembly (RQ-1, RQ-2), the reset crossing and the reset
-sequence. Each is listed in signoff/pending and described under Open.
+426.7 ps). Each own check now gives each listed item a verdict of its own
+(`scripts/verdict`), so a listed miss forgives only its named figure. The
+unit suite lists three misses: two of sustained reassembly (RQ-1, RQ-2)
+and the reset crossing. Each is listed in signoff/pending and described
+under Open.
 
-The RTL is frozen (doc/plan.rst, section 9.7) with its outline fixed at a
+The RTL is frozen (doc/plan.rst, section 9.7), changed since only by the
+four mends with their failing tests, and its outline is fixed at a
 295.110 x 227.070 um core and a die of 69,285 um2. The block is flat, so
 flat timing across a hierarchy does not apply.
 
@@ -175,8 +188,31 @@ Closed:
   the scan shift simulation (16 chains), the four-state reset simulation
   and their broken copies pass (run `release_2`).
 
+- The four defects found after release 2.0, each with a unit test that
+  fails on the release 2.0 RTL and passes on the head's (design review
+  section 5): the stash mover under turnover (`tests/unit/turnover`: no
+  rejection at one event every 28.1 core cycles on four seeds, stash peak
+  2 to 3, against 2 to 24 rejections and a full stash on release 2.0), the
+  register port's power-on (`tests/reset_sequence`: all 180 pairs keep
+  R200, against 98 failing on the release 2.0 power-on), the reset copies
+  (`tests/reset_copies`: five cases with each load group 0.1 ns late in
+  turn pass at every offset, and every case fails on the release 2.0
+  copies), and the reset inputs' constraints (the sdc, constrained and
+  exceptions checks pass on a placed database of the head's RTL, run
+  `pass3_trial`).
+- A verdict of its own for each listed item (`scripts/verdict`, in the
+  unit suite and in `make signoff`): a listed miss forgives only its
+  figure, and made-up logs, sustained runs that lose a packet, a rate
+  switch that loses one on the RTL and a clock check with an unclocked
+  flop are each seen to fail while their items are listed.
+
 Open:
 
+- A layout of the head's RTL and its release run: `make signoff` from a
+  clean checkout of the head has not run. The trial pass `pass3_trial`
+  (runs/pass3_trial.rst) is the only layout of this RTL so far.
+- The timed rate switch that loses a packet (`rate_switch_lost`, in
+  `make signoff`) has run only on the RTL, not yet on a final layout.
 - Clock insertion delay (DR-6, listed in signoff/pending): 494.0 ps at SS
   and 374.4 ps at FF in R400 on the final layout (run `release_2`; 490.3
   and 374.6 ps on the layout of `clock_eco2`, 507.7 and 378.2 ps on
@@ -219,24 +255,16 @@ Open:
   edge after the overlap, so the leg starts a switch away from pll_a and
   core_clk stops for 0.85 to 1.7 ns (70 of 176 crossings at seed 1). No
   short pulse comes outside reset, the legs are never on together, and
-  the block ends in R400. The RTL is frozen. The zero-delay simulation
-  cannot show what a real OR gate makes of an overlap of a few ps.
-- Reset sequence (`reset_sequence`, listed): a core reset and a
-  register-port reset that follow each other without overlapping at the
-  ports are taken for a power-on when the second is asserted less than
-  20 ns (two reg_clk edges, less the release phase) after the first is
-  released. The register port then clears its RATE_SEL request, because
-  it judges the power-on from `reg_rst & core_rst_reg` after their
-  synchronizers, so the block drops from R200 to R400 and holds
-  `s_axis_tready` low until RESUME. The unit test `tests/reset_sequence`
-  fails 102 of 180 pairs (gaps of 0.1 to 40 ns, both orders, five phases
-  against reg_clk). A copy of the RTL that clears the request from a
-  reg_clk synchronizer of the ports' power-on (`core_rst_n | reg_rst_n`)
-  passes every pair, and true power-ons still return to R400
-  (`reset_sequence_fixed`). The RTL is frozen and unchanged.
-- Both reset misses have a failing test, which the freeze accepts as the
-  reason for an RTL change (doc/plan.rst, section 9.7), but a change
-  needs a new pass from synthesis and a new release run.
+  the block ends in R400. The RTL leaves rate_sel as it is; the
+  integration notes (section 5.2) forbid driving the two resets in
+  opposite directions at one moment. The zero-delay simulation cannot show
+  what a real OR gate makes of an overlap of a few ps.
+- Weaknesses of the new tests: on the head's RTL every offset of
+  `tests/reset_copies` ends one way (the registered copy acts one edge
+  later), so the other outcome is checked only on the release copies; the
+  bench's reset cases never transfer a cp event or the first or last beat
+  of a frame at the first edge of a reset; the turnover test's bound for
+  the blocked entry is 14 events against the 6 that the RTL needs.
 - Memory: the detailed routes reach 47.7 GB on a machine of 47 GB, so
   `make signoff` still needs the swap file (0.95 GB of it was used in run
   `release_2`).
@@ -256,6 +284,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Throughput, beats | 100 cycles per 100 beats | 100 | bench test=workload |
 | Throughput, packets | 200 cycles per 100 packets | 200 | bench test=workload |
 | TEID table fill | 1,024 tunnels, no rejection | no rejection, stash peak 1 (13 under turnover) | bench test=cp |
+| TEID table turnover | 1,024 tunnels, mean event gap of 25 core cycles, no rejection | no rejection, stash peak 2 to 3, at one event every 28.1 core cycles (four seeds) | tests/unit/turnover at commit 9c443c8 |
 | Reassembly at half line rate | sustained | 2x1,514-byte held (37 beats of MAC backlog); 3x1,514 and 2x130 grow | bench test=frag, tests/sustained |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | met | signoff coverage |
@@ -288,17 +317,18 @@ The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI r
 | rtl/ | Verilog of the block, one module per file; `gfr.v` is the top |
 | tb/ | Self-checking top-level testbench (`gfr_tb.sv`), run by `signoff` from design.json |
 | tests/cases/ | Test inputs written by `gen_cases.py` (generated files, do not edit) |
-| tests/unit/ | Unit testbenches of the front end, reassembler, TEID table and back end |
+| tests/unit/ | Unit testbenches of the front end, reassembler, TEID table (with the turnover test) and back end |
 | tests/clkctl/ | Rate-switch pulse-width simulation of the clock control |
 | tests/xcheck/ | Four-state reset simulation of the whole block |
 | tests/scan/ | Scan shift simulation through every chain of a placed database (`make -f tests/scan/Makefile scan`) |
 | tests/rate_switch/ | Timed gate-level rate switch on the final database at SS and FF (`make rate-switch`, `make rate-switch-bad`) |
 | tests/sustained/ | Half-line-rate reassembly over long runs (two listed misses) |
-| tests/reset_sequence/ | Core and register-port resets one after the other at R200, on the RTL and on a patched copy (listed miss on the RTL) |
+| tests/reset_sequence/ | Core and register-port resets one after the other at R200, on the RTL and on the release 2.0 power-on (which must fail); the block-level bench parts it shares with tests/reset_copies |
+| tests/reset_copies/ | Each reset copy reaching one group of its loads late, the reset's fall swept across a clock period, on the RTL and on the release 2.0 copies (which must fail) |
 | model/ | Python reference model, and the Murphi models (`make model`) |
 | constraints/ | SDC for R400, R200 and shift |
 | flow/ | ORFS synthesis settings, the own Tcl stages (floorplan, grid, placement, clock trees, repair, routing, ECO, fill), the GDS script and the hand-off views (`views.mk`) |
-| scripts/ | Floorplan and scan check, SLVT share, clock-tree check, cell count, `signoff_checks` |
+| scripts/ | Floorplan and scan check, SLVT share, clock-tree check, cell count, `signoff_checks`, and `verdict`, which judges each listed item apart |
 | signoff/ | Sign-off configuration and the specification's locked limits |
 | runs/ | Table of runs, run records and the layout picture |
 | doc/ | Specification, interface specification, integration notes, design review record |
@@ -326,7 +356,10 @@ The test command is `make ci`. It runs, in order:
 1. `signoff run signoff/gfr.toml --only lock,design,bench,coverage,mutants`
    (the testbench's runs on the RTL, line and branch coverage, and the mutant bars);
 2. `bash tests/run_unit.sh` (unit testbenches with their failing variants,
-   the rate-switch pulse-width check and the four-state reset check);
+   the turnover, reset-sequence and reset-copy tests with their release
+   copies, the rate-switch pulse-width check, the rate-switch testbench on
+   the RTL with its failing copies, the four-state reset check and the
+   made-up logs of `scripts/verdict`);
 3. `flow/ci_flow.sh`: synthesis, floorplan, power grid and placement on eight
    threads, then `signoff run --early` on the placed database and the
    floorplan and scan target check.
@@ -337,9 +370,10 @@ the ECO stage included) and then runs `scripts/signoff_checks`: the full
 share, the scan shift simulation with its broken copies, the four-state
 reset simulation and the hand-off views (`make views`, built and read
 back) beside it, and the clock-tree check and the timed rate switch with
-its broken copy on the command's parasitics as soon as the command's
-parasitics check has a verdict. It fails on any check that fails and is
-not listed in signoff/pending. From a clean checkout it took 345 minutes
+their failing copies (an unclocked flop, the pll_a gate without its latch,
+a lost packet) on the command's parasitics as soon as the command's
+parasitics check has a verdict. It fails on any check that fails, and on a
+listed item's run that fails in anything but that item. From a clean checkout it took 345 minutes
 on 15 cores with 47 GB of memory and a 48 GB swap file (run `release_2`):
 4.6 hours of stages, two detailed routes of 81.5 and 59.4 minutes among
 them, and 67 minutes of sign-off. The detailed routes hold up to 47.7 GB,
