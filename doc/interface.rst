@@ -713,8 +713,8 @@ Create that finds its buckets and  Rejected, even when a stash move would have m
 the stash full                     the move or the create comes first is free (section 6.2)
 Create of a TEID already present   Its subscriber is replaced in place, and the TEID stays present once
 cp transfer during a cp or core    An event transferred at the first ``cp_clk`` edge of the reset is
-reset, or during the sweep         lost with the FIFO's contents, and ``cp_ready`` is 0 from the next
-                                   edge until the sweep has ended (section 9)
+reset, or during the sweep         lost with the FIFO's contents. ``cp_ready`` is 0 from the next edge
+                                   until it rises again as section 6.1 gives (section 9)
 Replay against a store in the      The store wins. The replayed packet can have idle cycles between
 fragment buffer                    its beats when the block's read-ahead runs out. No data changes
 Replay against a new packet at     The new packet waits and ``s_axis_tready`` may fall. No beat is
