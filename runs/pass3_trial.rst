@@ -1,0 +1,124 @@
+=====================================================================
+Run pass3_trial: the changed RTL from synthesis, a trial before release
+=====================================================================
+
+Run pass3_trial is ``make gds`` at commit 63be588, the first commit with
+the four mends of the design review record, section 5 (stash mover,
+register-port power-on, registered reset copies, asynchronous reset
+constraints). It ran from a fresh clone on the build disk with an empty
+build folder, 8 threads and 12 for the router stages. Beside it ran the
+unit simulations of the new tests, one clean-clone CI run (commit
+897b38c, during the global route) and the probes below. The run was a
+trial of the new RTL through the flow, to be read before a release run,
+and it was still in the detailed route when the session ended, so no
+stage after it ran and no layout of this RTL exists.
+
+Stages
+------
+
+Times are those of the databases and logs that each stage wrote.
+
+==========================  ==========  ==============================================
+Stage                       Minutes     Note
+==========================  ==========  ==============================================
+synthesis                   6           158,035 cells, 33,174 um2 (157,254 and
+                                        33,105 in release_2)
+floorplan and grid          2
+placement                   13          setup -0.54 ps, hold -11.1 ps (ideal
+                                        clocks); 55% utilization
+tree                        14          2,208 leaf drivers, 9 node levels; mean
+                                        of the core flops 419.8 ps at SS
+tree repair                 11          8,590 hold cells at 8,154 scan inputs and
+                                        3,194 hold buffers; setup +0.75 ps, hold
+                                        +3.42 ps at its end
+global route and repair     103         0 overflow (34.08% of resources); before
+                                        repair setup -378.1 ps and hold -50.3 ps;
+                                        setup repair to +0.03 ps, one hold round
+                                        of 55 minutes (21 buffers, -24.6 ps), then
+                                        449 slew buffers in 243 nets: at its end
+                                        setup -116.1 ps and hold -25.4 ps
+detailed route              (ended)     started at 02:22 on 12 threads, 44 GB
+                                        at 02:52; ended with the session
+==========================  ==========  ==============================================
+
+The global route took 103 minutes against 59.4 in release_2, most of it
+in the first hold round, while the CI run and the probes shared the
+machine.
+
+Setup at the end of the global route
+------------------------------------
+
+Release_2 ended its global route at -28.6 ps, and chain_clean, whose ECO
+left -24.5 ps, at -65.6 ps. This run ends at -116.1 ps, on 263 input
+paths into the MAC port registers (``port -> u_ingress``), then -69.7 ps
+inside u_reasm:
+
+::
+
+   port -> u_ingress               263    -116.1  u_ingress.port_data[470]$_DFF_P_/D
+   u_reasm -> u_reasm             1090     -69.7  u_reasm.out_data[402]$_DFF_P_/D
+   port -> u_regs                   71     -12.0  u_regs.u_port.access_addr[4]$_DFF_P_/SE
+
+A probe of ``5_2_grt.odb`` set up as ``scripts/probe_slack.tcl`` is
+(placement-estimated parasitics, so -59.9 ps rather than the flow's
+-116.1 ps) shows the cause on ``s_axis_tdata[470]``. The register's
+clock arrives at 347.0 ps at SS, 73 ps before the 420.0 ps mean that the
+input budget counts from, and the path carries three hold cells
+(``HB4xp67``, 110, 130 and 141 ps) besides its input buffer:
+
+::
+
+   341.3  761.4 v input external delay
+   109.7  876.4 v hold2859/Y (HB4xp67_ASAP7_75t_R)
+   129.7 1006.1 v hold8887/Y (HB4xp67_ASAP7_75t_R)
+    59.3 1065.5 v input612/Y (BUFx4_ASAP7_75t_R)
+   140.9 1206.4 v hold2860/Y (HB4xp67_ASAP7_75t_R)
+   347.0 1200.4   clock network delay (propagated)
+                   -59.9   slack (VIOLATED)
+
+An early port register is also outside the sign-off port-skew bar
+(42.7 ps at SS), and the ECO's port-register repair moves only late
+registers. This is the first thing to read on the release run's route:
+a layout of this RTL needs either a tree that keeps the MAC port
+registers at the mean or an ECO step for early port registers.
+
+Early sign-off checks on the placement
+--------------------------------------
+
+``signoff run signoff/gfr.toml --early`` on this run's ``4_place.odb``
+(configuration and constraints of commit 63be588) passed every check it
+makes: placement 2 of 2, constrained 26 of 26, exceptions 3 of 3 and sdc
+33 of 33 items. The reset inputs are bounded there as asynchronous
+inputs from their own domains' budgets.
+
+Timed rate switch on the global-route database
+----------------------------------------------
+
+The timed gate-level rate switch of ``make signoff`` ran at SS on
+``5_2_grt.odb`` with parasitics estimated from the placement (no routed
+layout existed), with the scripts of commit fc10d9c, to see its new
+verdicts on a netlist of the flow. It is not a sign-off figure.
+
+======================= ==============================================================
+Run                     Result
+======================= ==============================================================
+``rate-switch-ss``      ``rate_switch: PASS SS``: BENCH PASS, 94 packets (30, 33 and
+                        31 in the three phases), no short pulse beside either
+                        switch; item ``rate_switch`` FAIL, steady
+                        R400 low pulse 404.7 ps at the latest sink against 426.7 ps
+``rate-switch-lost``    packet 70 dropped at m_axis: ``FAIL rate_switch_lost (status
+                        1)`` with ``expected packet 70 (frame 73) is lost or
+                        overtaken``, and the item still a listed MISS, so the target
+                        passes
+======================= ==============================================================
+
+A lost packet after the rate switch therefore fails the run although
+``rate_switch`` is listed. The netlist took 171 s, the compile 67 s and
+the simulation 939 s at SS.
+
+Not run
+-------
+
+The detailed route did not finish, so the repair, extraction, ECO, fill
+and GDS stages, the sign-off command, the own checks of the layout and
+the views did not run on this RTL.

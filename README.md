@@ -210,9 +210,17 @@ Open:
 
 - A layout of the head's RTL and its release run: `make signoff` from a
   clean checkout of the head has not run. The trial pass `pass3_trial`
-  (runs/pass3_trial.rst) is the only layout of this RTL so far.
+  (runs/pass3_trial.rst, `make gds` of commit 63be588) reached the
+  detailed route. At the end of its global route setup was -116.1 ps on
+  263 MAC input paths (-28.6 ps in release_2): one MAC port register is
+  clocked 73 ps before the ports' mean, behind three hold cells, and the
+  ECO's port-register repair moves only late registers. The same early
+  register would miss the sign-off port-skew bar, so a tree or ECO step
+  for early port registers may be needed before the release run passes.
 - The timed rate switch that loses a packet (`rate_switch_lost`, in
-  `make signoff`) has run only on the RTL, not yet on a final layout.
+  `make signoff`) has run on the RTL and on the trial's global-route
+  database with estimated parasitics, where it fails on the lost packet
+  as it must; it has not run on a routed layout.
 - Clock insertion delay (DR-6, listed in signoff/pending): 494.0 ps at SS
   and 374.4 ps at FF in R400 on the final layout (run `release_2`; 490.3
   and 374.6 ps on the layout of `clock_eco2`, 507.7 and 378.2 ps on
