@@ -76,9 +76,16 @@ input budget counts from, and the path carries three hold cells
    347.0 1200.4   clock network delay (propagated)
                    -59.9   slack (VIOLATED)
 
-An early port register is also outside the sign-off port-skew bar
-(42.7 ps at SS), and the ECO's port-register repair moves only late
-registers. This is the first thing to read on the release run's route:
+The same probe at FF explains the hold cells. There the input budget
+counts from a gated register, ``u_reasm.u_replay.e_chunk[0][1]``, at
+244.3 ps, while the port register, on an ungated leaf (``core_leaf_28``
+under ``core_node_8_5``, on the die's west edge), is clocked at 321.9 ps,
+77.6 ps later. The hold repair at FF therefore delays the input by about
+80 ps, which the same path then lacks at SS, where the register is 73 ps
+early. The tree-repair stage placed two of the cells and the global
+route's hold round the third. A port register that far from the mean is
+also outside the sign-off port-skew bar (42.7 ps at SS), and the ECO's
+port-register repair moves only late registers. This is the first thing to read on the release run's route:
 a layout of this RTL needs either a tree that keeps the MAC port
 registers at the mean or an ECO step for early port registers.
 
