@@ -41,7 +41,7 @@ Records:
 * ``release_1.rst``: ``make signoff`` from a clean checkout of commit 229c060, release 1.0: stage times, the sign-off verdict and the own checks
 * ``tree_gate.rst``: leaf groups split by span with the gate sized by span, and why they lose timing at the tree repair and global route
 * ``release_2.rst``: ``make signoff --record`` from a clean checkout of commit 275c861, release 2.0: stage times, SIGNOFF PASS and the own checks
-* ``pass3_trial.rst``: ``make gds`` of commit 63be588 (the RTL of the four mends) to the detailed route: stage times, an early MAC port register at global route, the early checks and the timed rate switch with its lost-packet copy on the global-route database
+* ``pass3_trial.rst``: ``make gds`` of commit 63be588 (the RTL of the four mends) to the ECO: stage times, the setup that the flow leaves on this RTL (MAC inputs, u_reasm output select), the early checks and the timed rate switch with its lost-packet copy on the global-route database
 * ``clock_eco.rst``: the ECO stage's clock leaf and port register repairs on release_1's route, why the leaf nets' slew comes from their wires, and the stages after it
 * ``clock_eco2.rst``: the clock repairs with local scan enables, centred port windows and a hold margin on changed clock nets, and the whole sign-off command on the result
 * ``chain_clean.rst``: the stages from a clean clone, with the new grid and tree, and the ECO's route in place

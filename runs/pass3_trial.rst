@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run pass3_trial: the changed RTL from synthesis, a trial before release
-=====================================================================
+=======================================================================
 
 Run pass3_trial is ``make gds`` at commit 63be588, the first commit with
 the four mends of the design review record, section 5 (stash mover,
@@ -9,9 +9,10 @@ constraints). It ran from a fresh clone on the build disk with an empty
 build folder, 8 threads and 12 for the router stages. Beside it ran the
 unit simulations of the new tests, one clean-clone CI run (commit
 897b38c, during the global route) and the probes below. The run was a
-trial of the new RTL through the flow, to be read before a release run,
-and it was still in the detailed route when the session ended, so no
-stage after it ran and no layout of this RTL exists.
+trial of the new RTL through the flow, to be read before a release run.
+It reached the ECO's route, where it was ended with the session, so no
+final layout of this RTL exists. Its ECO round in R400 left setup at
+-113.6 ps, so this flow does not close the new RTL as it stands.
 
 Stages
 ------
@@ -37,8 +38,23 @@ global route and repair     103         0 overflow (34.08% of resources); before
                                         of 55 minutes (21 buffers, -24.6 ps), then
                                         449 slew buffers in 243 nets: at its end
                                         setup -116.1 ps and hold -25.4 ps
-detailed route              (ended)     started at 02:22 on 12 threads, 44 GB
-                                        at 02:52; ended with the session
+detailed route              70          12 threads, seven steps of 20, 32, 13, 1
+                                        minutes and seconds, violations 55,790,
+                                        14,327, 472, 16, 2, 2, 0; 45.7 GB at most
+repair passes and           3           none needed; on the extraction setup
+extraction                              -104.8 ps and hold -33.6 ps (probe)
+ECO round in R400           13          routed: setup -112.9 ps, hold -28.6 ps;
+                                        1,440 threshold-voltage swaps in four
+                                        rounds to -90.5 ps (231 paths under 10 ps
+                                        and no swap left), 286 leaf copies, 22
+                                        late port register groups (up to 82.2 ps
+                                        after the ports' mean of 439.9 ps at SS)
+                                        given an earlier driver (18 leaf drivers
+                                        moved, 4 copied), 4,412 hold cells:
+                                        setup -113.6 ps
+                                        and hold -23.7 ps at its end
+ECO round in shift and      (ended)     ended with the session
+the ECO's route
 ==========================  ==========  ==============================================
 
 The global route took 103 minutes against 59.4 in release_2, most of it
@@ -89,6 +105,34 @@ port-register repair moves only late registers. This is the first thing to read 
 a layout of this RTL needs either a tree that keeps the MAC port
 registers at the mean or an ECO step for early port registers.
 
+Setup on the routed database
+----------------------------
+
+On the route's extraction (``6_1_repair.spef``, the probe above at SS)
+the worst paths are the same input path and the output select of
+u_reasm:
+
+::
+
+   u_ingress.port_data[470]$_DFF_P_/D   -104.76
+   u_reasm.out_data[400]$_DFF_P_/D       -93.02
+   u_ingress.port_keep[44]$_DFF_P_/D     -85.90
+   u_reasm.out_data[398]$_DFF_P_/D       -73.80
+
+The input path's last hold cell now drives 12.1 fF across the west edge
+with a 214 ps slew (205.8 ps of delay). The u_reasm path starts at
+``skid_full`` and fans out through a chain of BUFx2 and BUFx4f buffers of
+ten loads each, whose slews reach 205 ps before an OA211 of 192 ps: the
+select of the 512-bit output is buffered with cells too weak for its
+wires. The ECO's swaps cannot recover either: after four rounds 231
+paths stay within 10 ps of the worst and no swap is left. Release_2 ended
+its routed ECO round on the same flow at +4.7 ps after its last swaps, so
+the margin that the flow leaves is smaller than the change in placement
+that the new netlist brings. Before the next release run the hold repair
+of the MAC inputs (the FF reference above) and the buffering of the
+u_reasm output select need attention, on this run's databases or a
+repeat of them.
+
 Early sign-off checks on the placement
 --------------------------------------
 
@@ -126,6 +170,7 @@ the simulation 939 s at SS.
 Not run
 -------
 
-The detailed route did not finish, so the repair, extraction, ECO, fill
-and GDS stages, the sign-off command, the own checks of the layout and
-the views did not run on this RTL.
+The ECO round in shift, the ECO's route, the swap round, fill and GDS,
+the sign-off command, the own checks of the layout and the views did not
+run on this RTL. The figures of the route and the ECO are the flow's and
+the probe's, on the flow's extraction, not the sign-off command's.

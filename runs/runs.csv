@@ -72,4 +72,4 @@ tree_gate,"157,254","tree stage and tree repair on release_1's placement with le
 clock_eco,"157,254","ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database, then the shift round, the ECO route (94.6 min, 0 violations), swaps, fill and GDS: probes read 0 of 41,778 clock pins over 60 ps at TT (51.3 ps worst), port registers 45.1 ps at SS (1 over, early), hold -6.59 ps at FF (3 endpoints), 287 scan-enable pins over the slew limit (sign-off electrical fails: 253 pins over at SS, 605.3 ps, run signoff_clock_eco); the repair stays off by default",+10.65,,-6.59,0,0,,,clock_eco.rst
 clock_eco2,"157,254","ECO stage of commit a36f35d with its clock repairs on release_1's routed database, then the shift round, the ECO route (82.3 min, 0 violations), swaps, fill and GDS: probes read 0 of 41,778 clock pins over 60 ps at TT (52.0 ps worst), port registers within 31.3 ps of the mean at SS, no slew violation; the whole sign-off command (run signoff_clock_eco2) passes every check but the clocks check's stale pending row",+7.8,,+2.3,0,0,,,clock_eco2.rst
 release_2,"157,254","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 275c861 (release 2.0), 345 minutes, exit 0: SIGNOFF PASS, 27 checks pass (clock slew 54.7 ps at TT, port-register skew 34.2 ps); own checks pass but the listed clock check and rate switch",+4.7,,+1.7,0,0,,345,release_2.rst
-pass3_trial,"158,035","make gds of commit 63be588 from a clean clone, ended in the detailed route by the session's end: global route 0 overflow, setup -116.1 ps (263 MAC input paths, an early port register behind three hold cells) and hold -25.4 ps at its end; early sign-off checks pass on its placement; the timed rate switch on the global-route database passes its packets at SS, and its lost-packet copy fails as it must",-116.1,,-25.4,0,,"33,174",,pass3_trial.rst
+pass3_trial,"158,035","make gds of commit 63be588 from a clean clone, ended in the ECO's route by the session's end: global route 0 overflow with setup -116.1 ps at its end; detailed route to 0 violations in 70 minutes; routed setup -104.8 ps (MAC inputs behind three hold cells, u_reasm output select); ECO round in R400 left setup -113.6 ps and hold -23.7 ps, so the flow does not close this RTL; early sign-off checks pass on its placement; the timed rate switch on the global-route database passes its packets at SS, and its lost-packet copy fails as it must",-113.6,,-23.7,0,0,"33,174",,pass3_trial.rst

@@ -30,8 +30,10 @@ power-on from the two reset pins' overlap, the reset copies that reached
 logic between clock edges are registered once more, and the reset inputs
 are bounded as asynchronous inputs. Each has a unit test that fails on the
 release 2.0 RTL and passes now. No `make signoff` has run on this RTL yet,
-so the block at the head of main is not signed off, and the new layout
-pass with its release run is open.
+so the block at the head of main is not signed off. A trial pass of the
+committed flow on it (run `pass3_trial`) routed it but left setup at
+-113.6 ps after the ECO's R400 round, so the flow needs changes before the
+new layout pass and its release run, which are open.
 
 Release 2.0 is commit 275c861. `make signoff` ran once from a clean
 checkout of it with `--record` (run `release_2`, runs/release_2.rst):
@@ -209,14 +211,16 @@ Closed:
 Open:
 
 - A layout of the head's RTL and its release run: `make signoff` from a
-  clean checkout of the head has not run. The trial pass `pass3_trial`
-  (runs/pass3_trial.rst, `make gds` of commit 63be588) reached the
-  detailed route. At the end of its global route setup was -116.1 ps on
-  263 MAC input paths (-28.6 ps in release_2): one MAC port register is
-  clocked 73 ps before the ports' mean, behind three hold cells, and the
-  ECO's port-register repair moves only late registers. The same early
-  register would miss the sign-off port-skew bar, so a tree or ECO step
-  for early port registers may be needed before the release run passes.
+  clean checkout of the head has not run, and the committed flow does not
+  yet close this RTL. The trial pass `pass3_trial` (runs/pass3_trial.rst,
+  `make gds` of commit 63be588) routed it to no violation, but its ECO
+  round in R400 left setup at -113.6 ps at SS (release_2: +4.7 ps after
+  its swaps) on the flow's extraction. The worst paths are the MAC inputs
+  (-104.8 ps routed), where hold repair at FF put three hold cells on
+  paths whose budget counts from a gated register 77.6 ps earlier than the
+  ungated port register at FF, and the output select of u_reasm (-93.0
+  ps), buffered through BUFx2 chains with 205 ps slews. Both need a flow
+  change before a release run can pass.
 - The timed rate switch that loses a packet (`rate_switch_lost`, in
   `make signoff`) has run on the RTL and on the trial's global-route
   database with estimated parasitics, where it fails on the lost packet
