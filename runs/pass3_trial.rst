@@ -174,3 +174,10 @@ The ECO round in shift, the ECO's route, the swap round, fill and GDS,
 the sign-off command, the own checks of the layout and the views did not
 run on this RTL. The figures of the route and the ECO are the flow's and
 the probe's, on the flow's extraction, not the sign-off command's.
+
+The run was stopped in the ECO's route once the R400 round had ended at
+-113.6 ps, which the swap round after the route cannot recover. A probe
+of ``repair_timing -setup`` with cell sizing on ``6_1_repair.odb`` and its
+extraction, to see what sizing would gain in the ECO, ended with a
+segmentation fault in OpenROAD's resizer twice (with buffer removal and
+without), so that gain is not known.
