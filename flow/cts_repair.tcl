@@ -29,9 +29,14 @@ if {!$quick} {
     # One call stops with RSZ-0064 once a pass leaves misses (-40 ps after
     # 17,238 buffers); a second call went on from there and closed.  Up to
     # three calls, while each gains (repair_hold_rounds in setup.tcl).
+    # No hold cell leaves a path under GFR_TREE_HOLD_SETUP_MARGIN ps of
+    # setup slack (default 80).  Without that margin, run pass3_trial gave
+    # the MAC input paths two HB4xp67 here, whose setup on placement
+    # estimates stood 56 ps better than at global route.
     scan_hold_at_loads 2 scan_hold_tree
     estimate_parasitics -placement
-    repair_hold_rounds 20 0
+    set tree_hold_setup_margin [expr {[info exists ::env(GFR_TREE_HOLD_SETUP_MARGIN)] ? $::env(GFR_TREE_HOLD_SETUP_MARGIN) : 80.0}]
+    repair_hold_rounds 20 0 $tree_hold_setup_margin
 }
 detailed_placement
 optimize_mirroring

@@ -37,34 +37,42 @@ report_tns -max
 # ============================================================================
 set quick [expr {[info exists ::env(GFR_QUICK)] && $::env(GFR_QUICK)}]
 if {!$quick} {
-    repair_design
+    # Slew and capacitance first, with 20% of slew margin and 10% of
+    # capacitance margin, as routed wires come out slower still (259 pins
+    # over the limit at SS in run signoff_reflow).  In run pass3_trial this
+    # repair ran last, after the setup repair had reached +0.03 ps; with the
+    # hold round between them the stage ended at -116.1 ps.  The setup
+    # repair now comes last, so that the stage ends with the setup that it
+    # hands to the router.
+    repair_design -slew_margin 20 -cap_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_design.rpt
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100 -max_passes 1000
-    # Hold is repaired after the tree (cts_repair.tcl) and again here, on
-    # global-route parasitics, unless GFR_GRT_HOLD is 0.  Run reflow_clock
-    # read -52.8 ps at FF here without it (replay queue scan inputs and the
-    # u_buf3 SRAM inputs), -7.6 ps after the tree stage; with it (run
-    # grt_hold) 1,491 buffers took it to -6.0 ps, and the stage 67 minutes
-    # instead of 23.  On the earlier tree, which needed 18,074 hold buffers,
-    # this call had not ended after 15 minutes (run grt_split).
-    if {![info exists ::env(GFR_GRT_HOLD)] || $::env(GFR_GRT_HOLD)} {
-        global_route -start_incremental
-        scan_hold_at_loads 2 scan_hold_route
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        repair_hold_rounds 5 0
-    }
-    # In run reflow_clock the setup repair removed 11 buffers and the stage
-    # ended with 17 pins over the slew limit (up to 403.5 ps at SS, on the
-    # nets from the cp_data port buffers to the lanes), where the tree stage
-    # had none.  A second repair_design runs after the timing repairs, with
-    # 20% of slew margin, as routed wires came out slower still (259 pins
-    # over the limit at SS in run signoff_reflow).
-    repair_design -slew_margin 20 -cap_margin 10
+
+    # Scan inputs get their hold cells at the pin (scan_hold_at_loads).  The
+    # resizer's hold round on global-route parasitics runs only with
+    # GFR_GRT_HOLD=1.  In run pass3_trial it took 55 of the stage's 103
+    # minutes for 21 buffers, as the setup slack of the paths that still
+    # missed left it no room; the ECO repairs hold on extracted parasitics
+    # with cells at the pins that miss (eco.tcl).  With GFR_GRT_HOLD=1 no
+    # cell leaves a path under GFR_GRT_HOLD_SETUP_MARGIN ps of setup slack
+    # (default 40).
     global_route -start_incremental
+    scan_hold_at_loads 2 scan_hold_route
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {[info exists ::env(GFR_GRT_HOLD)] && $::env(GFR_GRT_HOLD)} {
+        set grt_hold_setup_margin [expr {[info exists ::env(GFR_GRT_HOLD_SETUP_MARGIN)] ? $::env(GFR_GRT_HOLD_SETUP_MARGIN) : 40.0}]
+        repair_hold_rounds 5 0 $grt_hold_setup_margin
+    }
+
+    # Setup last, to GFR_GRT_SETUP_MARGIN ps of slack (default 20): in run
+    # pass3_trial the routed layout read 23 ps worse than the global route
+    # on the u_reasm output select, whose buffer chains ran longer wires.
+    set grt_setup_margin [expr {[info exists ::env(GFR_GRT_SETUP_MARGIN)] ? $::env(GFR_GRT_SETUP_MARGIN) : 20.0}]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 1000
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
 }

@@ -211,12 +211,19 @@ proc scan_hold_at_loads {margin prefix} {
 # Hold repair with the platform's hold cells HB1xp67 to HB4xp67, which its
 # dont-use list (*xp*) bars, and a 5 ps margin: up to three calls while the
 # worst hold slack is below the given value (ps) and each call gains.  A
-# call that stops (RSZ-0064) leaves its figures to the reports.
-proc repair_hold_rounds {max_buffer_percent below} {
+# call that stops (RSZ-0064) leaves its figures to the reports.  No cell
+# goes in where it would leave a path less than setup_margin ps of setup
+# slack: estimated parasitics understate the routed delays, and in run
+# pass3_trial the MAC input paths, given three hold cells on placement
+# estimates, missed setup by 104.8 ps once routed.  What such a margin
+# leaves is repaired by the ECO, on extracted parasitics, with hold cells
+# at the pins (eco.tcl).
+proc repair_hold_rounds {max_buffer_percent below {setup_margin 0}} {
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
     set hold_worst [worst_slack -min]
     for {set round 1} {$round <= 3 && $hold_worst < $below} {incr round} {
-        if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $max_buffer_percent} message]} {
+        if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin \
+                -max_buffer_percent $max_buffer_percent} message]} {
             puts "Hold repair stopped: $message"
         }
         set previous $hold_worst
