@@ -77,10 +77,11 @@ inside u_reasm:
 
 A probe of ``5_2_grt.odb`` set up as ``scripts/probe_slack.tcl`` is
 (placement-estimated parasitics, so -59.9 ps rather than the flow's
--116.1 ps) shows the cause on ``s_axis_tdata[470]``. The register's
-clock arrives at 347.0 ps at SS, 73 ps before the 420.0 ps mean that the
-input budget counts from, and the path carries three hold cells
-(``HB4xp67``, 110, 130 and 141 ps) besides its input buffer:
+-116.1 ps) shows the cause on ``s_axis_tdata[470]``. The setup check
+sets the register's early clock arrival at SS (347.0 ps) against the
+late arrival of the budget's reference pin (420.0 ps), and the path
+carries three hold cells (``HB4xp67``, 110, 130 and 141 ps) besides its
+input buffer:
 
 ::
 
@@ -92,18 +93,35 @@ input budget counts from, and the path carries three hold cells
    347.0 1200.4   clock network delay (propagated)
                    -59.9   slack (VIOLATED)
 
-The same probe at FF explains the hold cells. There the input budget
-counts from a gated register, ``u_reasm.u_replay.e_chunk[0][1]``, at
-244.3 ps, while the port register, on an ungated leaf (``core_leaf_28``
-under ``core_node_8_5``, on the die's west edge), is clocked at 321.9 ps,
-77.6 ps later. The hold repair at FF therefore delays the input by about
-80 ps, which the same path then lacks at SS, where the register is 73 ps
-early. The tree-repair stage placed two of the cells and the global
-route's hold round the third. A port register that far from the mean is
-also outside the sign-off port-skew bar (42.7 ps at SS), and the ECO's
-port-register repair moves only late registers. This is the first thing to read on the release run's route:
-a layout of this RTL needs either a tree that keeps the MAC port
-registers at the mean or an ECO step for early port registers.
+The hold cells come from the FF corner, and the tree is not their cause.
+A probe of this run's ``5_1_tree.odb`` (placement-estimated parasitics,
+full clock paths of ``s_axis_tdata[470]`` at SS and FF) reads the
+reference pin of the input budget, ``u_reasm.u_replay.e_chunk[0][1]``
+behind a clock gate, and the port register on the ungated leaf
+``core_leaf_28`` as follows:
+
+==========================  =========  =========  =========  =========
+Clock pin                   SS early   SS late    FF early   FF late
+==========================  =========  =========  =========  =========
+reference (gated register)  339.1      420.6      244.2      303.5
+port register               347.1      432.5      257.3      321.8
+==========================  =========  =========  =========  =========
+
+The port register is clocked 8 to 18 ps after the reference at each
+corner and in each analysis. But an input budget gets no clock
+reconvergence credit: the hold check at FF sets the reference's early
+arrival against the register's late one (244.2 against 321.8 ps), and the
+setup check at SS the reference's late arrival against the register's
+early one (420.6 against 347.1 ps). The early and late arrivals of one
+clock pin lie 59 ps apart at FF and 81 ps at SS, from the 5% derates each
+way and from the clock inverters' pin capacitance ranges, whose lower ends
+the early analysis takes (``CKINVDCx20_ASAP7_75t_SL`` input: 7.9 to 11.9
+fF at SS). So every MAC input needs about 75 ps of added delay at FF,
+two HB4xp67, while setup at SS leaves it about 350 ps for that delay. The
+tree-repair stage placed two such cells and a later hold repair a third,
+and the cells sit 4 to 18 um inside the edge while the register is 2.4
+um from its pin (the last cell drives the 16 um back to it). With three
+cells and that wire the path missed setup.
 
 Setup on the routed database
 ----------------------------

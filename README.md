@@ -117,8 +117,9 @@ Closed:
 - The flow from synthesis to GDS (`flow/`): placement with the scan chains
   (16, by placement order, the scan enable as a buffer tree), the core
   clock tree drawn by the tree stage, tree repair with hold cells at scan
-  inputs, global route with hold repair, detailed route, the ECO stage,
-  fill and the KLayout GDS.
+  inputs (hold repair leaves 80 ps of setup slack), global route with its
+  repairs (slew first, hold cells at scan inputs, setup last to 20 ps of
+  margin), detailed route, the ECO stage, fill and the KLayout GDS.
 - The ECO stage on the routed database (`flow/eco.tcl`), which changes the
   fewest cells it can. In one round in R400 and one in shift it repaired
   setup by 695 threshold-voltage swaps (no footprint changed), slew by 4
@@ -404,7 +405,10 @@ mode at SS, TT and FF, and the SDC of each mode) and reads each back
 `GFR_DRT_STEPS` (detailed-route steps, 29 by default), `GFR_DRT_CLIP` (clip
 size in gcells, 7), `GFR_DRT_MINUTES` (no step is started that would end
 past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); `make grt`
-repairs hold on global-route parasitics unless `GFR_GRT_HOLD=0`. `make repair` runs further
+runs the resizer's hold repair on global-route parasitics only with
+`GFR_GRT_HOLD=1` (leaving `GFR_GRT_HOLD_SETUP_MARGIN`, 40 ps, of setup
+slack), and repairs setup last to `GFR_GRT_SETUP_MARGIN` (20 ps); the
+tree repair's hold repair leaves `GFR_TREE_HOLD_SETUP_MARGIN` (80 ps). `make repair` runs further
 repair passes on the routed database into `6_1_repair.odb`, which the ECO
 stage reads; `GFR_REPAIR_STEPS` (2, as in run `route_repair2`) and
 `GFR_REPAIR_MINUTES` (none) bound it. `make eco` runs the ECO stage on the routed database: a round in R400
