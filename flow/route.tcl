@@ -70,9 +70,11 @@ if {!$quick} {
     # Setup last, to GFR_GRT_SETUP_MARGIN ps of slack (default 20): in run
     # pass3_trial the routed layout read 23 ps worse than the global route
     # on the u_reasm output select, whose buffer chains ran longer wires.
+    # The resizer runs outside the router's incremental mode, where it
+    # stops with EST-0104 (inconsistent parasitics state).
     set grt_setup_margin [expr {[info exists ::env(GFR_GRT_SETUP_MARGIN)] ? $::env(GFR_GRT_SETUP_MARGIN) : 20.0}]
-    global_route -start_incremental
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 1000
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
 }
