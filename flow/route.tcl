@@ -42,12 +42,26 @@ if {!$quick} {
     # over the limit at SS in run signoff_reflow).  In run pass3_trial this
     # repair ran last, after the setup repair had reached +0.03 ps; with the
     # hold round between them the stage ended at -116.1 ps.  The setup
-    # repair now comes last, so that the stage ends with the setup that it
-    # hands to the router.
+    # repair now comes right after it, and no repair that buffers for slew
+    # follows it.
     repair_design -slew_margin 20 -cap_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_design.rpt
+    estimate_parasitics -global_routing
+
+    # Setup to GFR_GRT_SETUP_MARGIN ps of slack (default 20): in run
+    # pass3_trial the routed layout read 23 ps worse than the global route
+    # on the u_reasm output select, whose buffer chains ran longer wires.
+    # The setup repair comes before the scan hold cells and outside the
+    # router's incremental mode: after the cells, which are added through
+    # the database, it stopped with EST-0104 (inconsistent parasitics
+    # state), inside the mode as well as outside.
+    set grt_setup_margin [expr {[info exists ::env(GFR_GRT_SETUP_MARGIN)] ? $::env(GFR_GRT_SETUP_MARGIN) : 20.0}]
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 1000
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
     estimate_parasitics -global_routing
 
     # Scan inputs get their hold cells at the pin (scan_hold_at_loads).  The
@@ -61,22 +75,11 @@ if {!$quick} {
     global_route -start_incremental
     scan_hold_at_loads 2 scan_hold_route
     global_route -end_incremental
-    estimate_parasitics -global_routing
     if {[info exists ::env(GFR_GRT_HOLD)] && $::env(GFR_GRT_HOLD)} {
         set grt_hold_setup_margin [expr {[info exists ::env(GFR_GRT_HOLD_SETUP_MARGIN)] ? $::env(GFR_GRT_HOLD_SETUP_MARGIN) : 40.0}]
+        estimate_parasitics -global_routing
         repair_hold_rounds 5 0 $grt_hold_setup_margin
     }
-
-    # Setup last, to GFR_GRT_SETUP_MARGIN ps of slack (default 20): in run
-    # pass3_trial the routed layout read 23 ps worse than the global route
-    # on the u_reasm output select, whose buffer chains ran longer wires.
-    # The resizer runs outside the router's incremental mode, where it
-    # stops with EST-0104 (inconsistent parasitics state).
-    set grt_setup_margin [expr {[info exists ::env(GFR_GRT_SETUP_MARGIN)] ? $::env(GFR_GRT_SETUP_MARGIN) : 20.0}]
-    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 1000
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $flow_db/5_2_congestion_repair_timing.rpt
 }
 global_connect
 check_placement -verbose
