@@ -56,6 +56,14 @@ module gfr_tb;
     localparam RESET_CP   = 2;
     localparam RESET_REG  = 4;
 
+    localparam RESET_AT_ONCE     = 0;
+    localparam RESET_MID_PACKET  = 1;
+    localparam RESET_RANDOM      = 2;
+    localparam RESET_OPEN_OUTPUT = 3;
+    localparam RESET_FIRST_BEAT  = 4;
+    localparam RESET_LAST_BEAT   = 5;
+    localparam RESET_CP_EVENT    = 6;
+
     localparam KIND_FREE     = 1;
     localparam KIND_RACE     = 2;
     localparam KIND_ERR      = 4;
@@ -336,12 +344,23 @@ module gfr_tb;
     int     core_reset_edge;
     int     cp_reset_edge;
 
+    // Transfers seen at the ports at edge 1
+    bit     core_edge1_valid;
+    bit     core_edge1_ready;
+    bit     core_edge1_last;
+    bit     cp_edge1_transfer;
+    reg [127:0] cp_edge1_data;
+
     // Core reset handed to the MAC step
     bit     fire_request;
     int     fire_mask;
-    bit     fire_mid_packet;
-    bit     fire_open_output;
+    int     fire_mode;
     bit     fire_done;
+
+    // Beat at edge 1 of a core reset, and the beat aimed there
+    bit     edge1_pending;
+    int     aim_frame;
+    int     aim_beat;
 
     // Register host
     bit     reg_abort;
@@ -593,9 +612,16 @@ module gfr_tb;
         cp_reset_edge = 0;
         fire_request = 0;
         fire_mask = 0;
-        fire_mid_packet = 0;
-        fire_open_output = 0;
+        fire_mode = RESET_AT_ONCE;
         fire_done = 0;
+        edge1_pending = 0;
+        aim_frame = 0;
+        aim_beat = 0;
+        core_edge1_valid = 0;
+        core_edge1_ready = 0;
+        core_edge1_last = 0;
+        cp_edge1_transfer = 0;
+        cp_edge1_data = 0;
         reg_abort = 0;
         reg_busy = 0;
         reg_waits = 0;
@@ -635,21 +661,36 @@ module gfr_tb;
         if (scan_on)
             mac_step();
 
-    // Reset edge counts
+    // Reset edge counts, with the ports sampled at edge 1 before the design
+    // updates them
     always @(posedge pll_a_clk)
         if (!rate_b && !scan_on)
-            core_reset_edge++;
+            core_edge();
 
     always @(posedge pll_b_clk)
         if (rate_b && !scan_on)
-            core_reset_edge++;
+            core_edge();
 
     always @(posedge scan_clk)
         if (scan_on)
-            core_reset_edge++;
+            core_edge();
 
-    always @(posedge cp_clk)
+    always @(posedge cp_clk) begin
         cp_reset_edge++;
+        if (cp_reset_edge == 1) begin
+            cp_edge1_transfer = cp_valid && cp_ready;
+            cp_edge1_data = cp_data;
+        end
+    end
+
+    task automatic core_edge();
+        core_reset_edge++;
+        if (core_reset_edge == 1) begin
+            core_edge1_valid = s_axis_tvalid;
+            core_edge1_ready = s_axis_tready;
+            core_edge1_last = s_axis_tlast;
+        end
+    endtask
 
     task automatic mac_step();
         bit accepted;
@@ -661,6 +702,10 @@ module gfr_tb;
 
         // Beat presented in the last cycle
         accepted = s_axis_tvalid && ready_q;
+        if (edge1_pending) begin
+            edge1_pending = 0;
+            check_edge1_beat();
+        end
         if (accepted) begin
             beat_accepted(now);
             idle_cycles = 0;
@@ -672,11 +717,18 @@ module gfr_tb;
         // its frame, so it offers nothing at that edge.
         power_on = (fire_mask & RESET_REG) != 0;
         if (fire_request && !(power_on && s_axis_tvalid && !accepted && s_axis_tready)) begin
-            if (!fire_mid_packet || (drv_busy && drv_beat > 0 && (!fire_open_output || out_count > 0))) begin
+            if (fire_due()) begin
+                edge1_pending = !power_on;
+                aim_frame = drv_frame;
+                aim_beat = drv_beat;
                 fire_resets(fire_mask);
                 fire_request = 0;
                 fire_done = 1;
                 drv_idle_once = power_on;
+
+                // The MAC still offers the aimed first beat and stops after its frame
+                if (fire_mode == RESET_FIRST_BEAT)
+                    drv_busy = 1;
             end
         end
 
@@ -708,6 +760,40 @@ module gfr_tb;
             if (wire_credit - wire_next > backlog_bytes)
                 backlog_bytes = wire_credit - wire_next;
         end
+    endtask
+
+    // s_axis_tready at this falling edge holds until edge 1, so the beat that
+    // the MAC offers now is transferred there.
+    function automatic bit fire_due();
+        bit offered;
+        int beats;
+        offered = drv_busy && !drv_idle_once && drv_mode == MODE_SATURATE && s_axis_tready;
+        beats = frame_beats(drv_frame);
+        case (fire_mode)
+            RESET_MID_PACKET: return drv_busy && drv_beat > 0;
+            RESET_OPEN_OUTPUT: return drv_busy && drv_beat > 0 && out_count > 0;
+            RESET_FIRST_BEAT: return offered && beats > 1 && drv_beat == 0;
+            RESET_LAST_BEAT: return offered && beats > 1 && drv_beat == beats - 1;
+            default: return 1;
+        endcase
+    endfunction
+
+    // ready_q still holds s_axis_tready from the falling edge before edge 1
+    task automatic check_edge1_beat();
+        string which;
+        if (ready_q != core_edge1_ready)
+            fail($sformatf("s_axis_tready changed between core clock edges as core_rst_n fell: %0d before, %0d at edge 1",
+                           ready_q, core_edge1_ready));
+        if (fire_mode != RESET_FIRST_BEAT && fire_mode != RESET_LAST_BEAT)
+            return;
+        which = fire_mode == RESET_FIRST_BEAT ? "first beat" : "tlast beat";
+        if (!core_edge1_valid || !core_edge1_ready || drv_frame != aim_frame || drv_beat != aim_beat
+            || core_edge1_last != (fire_mode == RESET_LAST_BEAT))
+            fail($sformatf("the %s of frame %0d was not transferred at core clock edge 1 of the core reset", which,
+                           aim_frame));
+        else
+            $display("s_axis %s of frame %0d (%0d beats) transferred at core clock edge 1 of the core reset", which,
+                     aim_frame, frame_beats(aim_frame));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1378,6 +1464,43 @@ module gfr_tb;
         return -1;
     endfunction
 
+    // Event offered while cp_ready is 1, and the reset asserted before the next edge
+    task automatic cp_event_at_edge1(input int mask, input int index);
+        if (index < 0 || ((mask & RESET_CORE) && drv_busy)) begin
+            fail("a control-plane event at cp_clk edge 1 needs an event and an idle s_axis");
+            return;
+        end
+        wait (!cp_busy);
+        cp_busy = 1;
+        @(negedge cp_clk);
+        while (!cp_ready)
+            @(negedge cp_clk);
+        cp_data = event_mem[index][127:0];
+        cp_valid = 1;
+        #0.013;
+        fire_resets(mask);
+        if (mask & RESET_CORE)
+            fire_done = 1;
+
+        // Lost with the FIFO, so no packet may see it
+        event_done[index] = 1;
+        event_time[index] = 1.0e30;
+        event_visible[index] = 1.0e30;
+        fork
+            begin
+                @(negedge cp_clk);
+                cp_valid = 0;
+                cp_busy = 0;
+                if (!cp_edge1_transfer || cp_edge1_data != event_mem[index][127:0])
+                    fail($sformatf("control-plane event %0d was not transferred at cp_clk edge 1 of reset mask %0d",
+                                   index, mask));
+                else
+                    $display("control-plane event %0d transferred at cp_clk edge 1 of reset mask %0d, %s", index, mask,
+                             "to be lost with the FIFO");
+            end
+        join_none
+    endtask
+
     // ------------------------------------------------------------------------
     // Waits
     // ------------------------------------------------------------------------
@@ -1489,7 +1612,8 @@ module gfr_tb;
     // ------------------------------------------------------------------------
     // Reset operation and the first accesses after it
     // ------------------------------------------------------------------------
-    task automatic reset_operation(input int mask, input real length, input int mode, input real delay_max);
+    task automatic reset_operation(input int mask, input real length, input int mode, input real delay_max,
+                                   input int aim_seg);
         real asserted;
         real released_at;
         int cp_index;
@@ -1498,14 +1622,15 @@ module gfr_tb;
         bit reg_done;
         bit cp_pending;
 
-        if (mode == 2)
+        if (mode == RESET_RANDOM)
             #(delay_max * (next_random() % 1000) / 1000.0);
 
         // Assert
-        if (mask & RESET_CORE) begin
+        if (mode == RESET_CP_EVENT) begin
+            cp_event_at_edge1(mask, first_event(aim_seg));
+        end else if (mask & RESET_CORE) begin
             fire_mask = mask;
-            fire_mid_packet = mode == 1 || mode == 3;
-            fire_open_output = mode == 3;
+            fire_mode = mode;
             fire_done = 0;
             fire_request = 1;
             wait (fire_done);
@@ -1564,8 +1689,7 @@ module gfr_tb;
     // cycles.
     task automatic scan_reset(input bit on, input real length, input int seg);
         fire_mask = RESET_CORE | RESET_CP | RESET_REG;
-        fire_mid_packet = 0;
-        fire_open_output = 0;
+        fire_mode = RESET_AT_ONCE;
         fire_done = 0;
         fire_request = 1;
         wait (fire_done);
@@ -1814,7 +1938,7 @@ module gfr_tb;
                     after_mask = d;
                     after_cp_seg = e;
                 end
-                OP_RESET: reset_operation(a, b, c, d);
+                OP_RESET: reset_operation(a, b, c, d, e);
                 OP_DUE: released[a] = 1;
                 OP_FIG_RATE: figure_rate(b, c);
                 OP_FIG_STATUS: figure_status(a == 0 ? "stash_peak" : "stash_peak_turnover");
@@ -1862,8 +1986,8 @@ module gfr_tb;
         if (name == "rate")        return "R400 to R200 and back with traffic paused, hold until RESUME, core reset in the hold";
         if (name == "cp")          return "1,024 tunnels, turnover, duplicates, stash, events racing lookups in R400 and R200";
         if (name == "records")     return "one subscriber and a shared record word at one packet every two cycles, reads mid-traffic";
-        if (name == "resets_r400") return "each reset alone in mid-traffic in R400, first accesses after release";
-        if (name == "resets_r200") return "each reset alone in mid-traffic in R200, first accesses after release";
+        if (name == "resets_r400") return "each reset alone in mid-traffic in R400, first accesses after release, transfers at edge 1";
+        if (name == "resets_r200") return "each reset alone in mid-traffic in R200, first accesses after release, transfers at edge 1";
         if (name == "reset_len")   return "100 ns resets from random states, power-on from R200, reset edges across crossings, scan mode";
         if (name == "frag")        return "reassembly in any order, half line rate, timeout, overlap, nine pieces, full contexts, replay under load";
         if (name == "spacing")     return "one-beat frames back to back and before G-PDUs, smallest G-PDUs at wire rate";

@@ -68,6 +68,14 @@ RESET_CORE = 1
 RESET_CP = 2
 RESET_REG = 4
 
+RESET_AT_ONCE = 0
+RESET_MID_PACKET = 1
+RESET_RANDOM = 2
+RESET_OPEN_OUTPUT = 3
+RESET_FIRST_BEAT = 4
+RESET_LAST_BEAT = 5
+RESET_CP_EVENT = 6
+
 KIND_FREE = 1
 KIND_RACE = 2
 KIND_ERR = 4
@@ -717,7 +725,7 @@ def case_rate():
     case.op(OP_RATE, 1)
     case.model.core_reset()
     case.op(OP_AFTER, 0, gm.REG_RATE_SEL, 0xB, 0xF, NONE16)
-    case.op(OP_RESET, RESET_CORE, 100, 0)
+    case.op(OP_RESET, RESET_CORE, 100, RESET_AT_ONCE)
     for teid, sub in table:
         case.create(4, teid, sub)
     case.load(4)
@@ -1026,7 +1034,7 @@ def case_resets(name, leg, seed):
     case.op(OP_SEND, 1, MODE_SATURATE)
     case.op(OP_WAIT_NS, 150)
     case.op(OP_AFTER, 0, gm.REG_TIMEOUT, gm.TIMEOUT_DEFAULT, 0xFFFFFFFF, 2)
-    case.op(OP_RESET, RESET_CORE, 100, 3)
+    case.op(OP_RESET, RESET_CORE, 100, RESET_OPEN_OUTPUT)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.op(OP_GUARD, 30)
@@ -1055,7 +1063,7 @@ def case_resets(name, leg, seed):
     case.op(OP_SEND, 6, MODE_SATURATE)
     case.op(OP_WAIT_NS, 120)
     case.op(OP_AFTER, 0, gm.REG_RATE_SEL, rate_value, 0xF, 7)
-    case.op(OP_RESET, RESET_CP, 100, 0)
+    case.op(OP_RESET, RESET_CP, 100, RESET_AT_ONCE)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.op(OP_GUARD, 30)
@@ -1073,7 +1081,7 @@ def case_resets(name, leg, seed):
     case.op(OP_SEND, 9, MODE_SATURATE)
     case.op(OP_WAIT_NS, 120)
     case.op(OP_AFTER, 0, gm.REG_TIMEOUT, 0x0123, 0xFFFFFFFF, 10)
-    case.op(OP_RESET, RESET_REG, 100, 0)
+    case.op(OP_RESET, RESET_REG, 100, RESET_AT_ONCE)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.op(OP_GUARD, 30)
@@ -1082,7 +1090,55 @@ def case_resets(name, leg, seed):
     case.read(gm.REG_ID, gm.ID_VALUE)
     case.read(gm.REG_RATE_SEL, rate_value, 0xF)
     case.op(OP_AFTER, 0, gm.REG_ID, gm.ID_VALUE, 0xFFFFFFFF, NONE16)
-    case.op(OP_RESET, RESET_REG, 100, 0)
+    case.op(OP_RESET, RESET_REG, 100, RESET_AT_ONCE)
+    case.op(OP_TALLY, 0, gm.COUNTERS["TX_PACKETS"])
+    case.check_counters(skip=("TX_PACKETS", "DISCARDED_BEATS"))
+    case.check_records([sub for _, sub in table])
+
+    # Core resets with the first or the tlast beat of a frame at edge 1
+    seg = 12
+    for mode in (RESET_FIRST_BEAT, RESET_LAST_BEAT):
+        traffic(seg, 40)
+        case.model.core_reset()
+        case.op(OP_SEND, seg, MODE_SATURATE)
+        case.op(OP_WAIT_NS, 100)
+        case.op(OP_RESET, RESET_CORE, 100, mode)
+        case.op(OP_WAIT_SENT)
+        case.op(OP_DRAIN, 64)
+        case.op(OP_GUARD, 30)
+        case.op(OP_TALLY, 0, gm.COUNTERS["DISCARDED_BEATS"])
+        case.op(OP_TALLY, 0, gm.COUNTERS["TX_PACKETS"])
+        case.check_counters(skip=("TX_PACKETS", "DISCARDED_BEATS"))
+        reload(seg + 1)
+        traffic(seg + 2, 20)
+        case.run_traffic(seg + 2)
+        case.op(OP_TALLY, 0, gm.COUNTERS["DISCARDED_BEATS"])
+        case.op(OP_TALLY, 0, gm.COUNTERS["TX_PACKETS"])
+        case.check_counters(skip=("TX_PACKETS", "DISCARDED_BEATS"))
+        seg += 3
+
+    # Control-plane event at cp_clk edge 1 of a cp reset, then of a core reset
+    used = {word & 0xFFFFFFFF for _, word in case.events}
+    for mask in (RESET_CP, RESET_CORE):
+        lost = fresh_teid(rng, used)
+        follower = fresh_teid(rng, used)
+        case.create(seg, lost, 1003, apply=False)
+        if mask == RESET_CORE:
+            case.model.core_reset()
+        case.create(seg + 1, follower, 1004)
+        case.op(OP_AFTER, 0, gm.REG_RATE_SEL, rate_value, 0xF, seg + 1)
+        case.op(OP_RESET, mask, 100, RESET_CP_EVENT, 0, seg)
+        case.op(OP_GUARD, 30)
+        case.send(seg + 2, gpdu(rng, lost, inner_ipv4(rng, 64)))
+        case.send(seg + 2, gpdu(rng, follower, inner_ipv4(rng, 64)))
+        case.run_traffic(seg + 2)
+        case.op(OP_TALLY, 0, gm.COUNTERS["TX_PACKETS"])
+        case.check_counters(skip=("TX_PACKETS", "DISCARDED_BEATS"))
+        seg += 3
+
+    reload(seg)
+    traffic(seg + 1, 30)
+    case.run_traffic(seg + 1, MODE_GAPS)
     case.op(OP_TALLY, 0, gm.COUNTERS["TX_PACKETS"])
     case.check_counters(skip=("TX_PACKETS", "DISCARDED_BEATS"))
     case.check_records([sub for _, sub in table])
@@ -1149,7 +1205,7 @@ def case_reset_len():
         after_value = gm.ID_VALUE if mask != RESET_CORE else 0
         case.op(OP_SEND, running, MODE_GAPS)
         case.op(OP_AFTER, 0, after_reg, after_value, 0xFFFFFFFF, s)
-        case.op(OP_RESET, mask, 100, 2, 400)
+        case.op(OP_RESET, mask, 100, RESET_RANDOM, 400)
         case.op(OP_WAIT_SENT)
         case.op(OP_DRAIN, 64)
         case.op(OP_GUARD, 30)
@@ -1169,7 +1225,7 @@ def case_reset_len():
     case.model.core_reset()
     case.op(OP_SEND, running, MODE_GAPS)
     case.op(OP_AFTER, 0, gm.REG_ID, gm.ID_VALUE, 0xFFFFFFFF, NONE16)
-    case.op(OP_RESET, RESET_CORE | RESET_CP | RESET_REG, 100, 2, 400)
+    case.op(OP_RESET, RESET_CORE | RESET_CP | RESET_REG, 100, RESET_RANDOM, 400)
     case.op(OP_WAIT_SENT)
     case.op(OP_DRAIN, 64)
     case.read(gm.REG_RATE_SEL, 0, 0xF)
