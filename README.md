@@ -275,9 +275,12 @@ Open:
 - Weaknesses of the new tests: on the head's RTL every offset of
   `tests/reset_copies` ends one way (the registered copy acts one edge
   later), so the other outcome is checked only on the release copies; the
-  bench's reset cases never transfer a cp event or the first or last beat
-  of a frame at the first edge of a reset; the turnover test's bound for
-  the blocked entry is 14 events against the 6 that the RTL needs.
+  bench transfers the first beat, the tlast beat and a cp event at the
+  first edge of a reset in one case each (resets_r400 and resets_r200, one
+  seed, multi-beat frames, no one-beat frame, and always half a period or
+  more before the edge, so never inside the setup window); the turnover
+  test's bound for the blocked entry is 14 events against the 6 that the
+  RTL needs.
 - Memory: the detailed routes reach 47.7 GB on a machine of 47 GB, so
   `make signoff` still needs the swap file (0.95 GB of it was used in run
   `release_2`).
