@@ -73,3 +73,4 @@ clock_eco,"157,254","ECO stage of commit 1fe45dc with its clock repairs on relea
 clock_eco2,"157,254","ECO stage of commit a36f35d with its clock repairs on release_1's routed database, then the shift round, the ECO route (82.3 min, 0 violations), swaps, fill and GDS: probes read 0 of 41,778 clock pins over 60 ps at TT (52.0 ps worst), port registers within 31.3 ps of the mean at SS, no slew violation; the whole sign-off command (run signoff_clock_eco2) passes every check but the clocks check's stale pending row",+7.8,,+2.3,0,0,,,clock_eco2.rst
 release_2,"157,254","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 275c861 (release 2.0), 345 minutes, exit 0: SIGNOFF PASS, 27 checks pass (clock slew 54.7 ps at TT, port-register skew 34.2 ps); own checks pass but the listed clock check and rate switch",+4.7,,+1.7,0,0,,345,release_2.rst
 pass3_trial,"158,035","make gds of commit 63be588 from a clean clone, ended in the ECO's route by the session's end: global route 0 overflow with setup -116.1 ps at its end; detailed route to 0 violations in 70 minutes; routed setup -104.8 ps (MAC inputs behind three hold cells, u_reasm output select); ECO round in R400 left setup -113.6 ps and hold -23.7 ps, so the flow does not close this RTL; early sign-off checks pass on its placement; the timed rate switch on the global-route database passes its packets at SS, and its lost-packet copy fails as it must",-113.6,,-23.7,0,0,"33,174",,pass3_trial.rst
+pass3_flow,"158,035","flow of commit 9093f98 from the tree on, on pass3_trial's placement: global route 0 overflow, setup +14.8 ps and hold -22.8 ps at its end (MAC inputs +21.7 ps); detailed route to 0 violations in 110 minutes; routed setup -46.3 ps (TNS -421.7 ps) and hold -40.2 ps; ECO round in R400 +10.3 ps after 555 swaps, -56.1 ps after the clock edits and 4,384 hold cells on its estimate; ECO route not finished within the session, no sign-off check",-56.1,,-21.6,0,0,,,pass3_flow.rst
