@@ -72,8 +72,11 @@ ECO round in R400           14          555 swaps (two rounds), 13 slew buffers,
                                         groups given an earlier driver, 4,384 hold
                                         cells at 4,365 pins (4 limited by setup)
 ECO round in shift          4           903 hold cells, hold -48.8 to -2.1 ps
-ECO route                   (stopped)   started at the end of the shift round;
-                                        see below
+ECO route                   (stopped)   from the guides; its first step ended at
+                                        56,986 violations after about 35 minutes
+                                        (release_2: 56,629), and the run was
+                                        stopped in the second step to end the
+                                        session
 ==========================  ==========  ==============================================
 
 Results
@@ -113,8 +116,8 @@ last swap round. Run pass3_trial had no swap left at -90.5 ps.
 Not run or not checked
 ----------------------
 
-- The ECO's route, the swap round after it, fill and GDS did not finish
-  within the session (see the ECO route row). So no final layout of this
+- The ECO's route was stopped in its second step, so the swap round
+  after it, fill and GDS did not run. So no final layout of this
   RTL exists, and the setup after the last swap round is not known.
 - No sign-off check ran on any database of this run, and no layout
   picture was drawn, because the router held 47 GB.
