@@ -331,7 +331,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_2` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 275c861, release 2.0 (runs/release_2.rst), and run `release_1` the same without `--record` at commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit ad6d48c, in 30.1 minutes (`unit: 31 passed, 0 failed`, with reset_crossing and the two sustained backlogs listed as misses, and the early checks passing on the CI placement). The commits after it change the flow's route stage, which CI does not run, the bench's reset cases (their CI part, `signoff run --only lock,design,bench,coverage,mutants`, passed on them with line coverage 99.35%, branch coverage 98.41% and mutants 28 of 30 and 19 of 20, as did the unit runs that compile the bench: the sustained cases and the RTL rate switch), and the records and documents. The turnover, reset-sequence and reset-copy figures above are from the unit suite of commit 897b38c, run `pass3_trial` is `make gds` of commit 63be588, and run `pass3_flow` the flow of commit 9093f98 from the tree on, on pass3_trial's placement.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_2` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 275c861, release 2.0 (runs/release_2.rst), and run `release_1` the same without `--record` at commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 241c94f, in 31.7 minutes (`unit: 31 passed, 0 failed`, with reset_crossing and the two sustained backlogs listed as misses, and the early checks passing on the CI placement); the commits after it change documents only. The turnover, reset-sequence and reset-copy figures above are from the unit suite of commit 897b38c, run `pass3_trial` is `make gds` of commit 63be588, and run `pass3_flow` the flow of commit 9093f98 from the tree on, on pass3_trial's placement.
 
 ## Layout of the repository
 
