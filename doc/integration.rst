@@ -529,7 +529,7 @@ rate_switch                      Steady R400 low pulses of core_clk 400.2 ps at 
                                  latest core sink at SS, under half a pll_a period
                                  (426.7 ps); pulses beside the switches are whole
 reset_crossing                   core_rst_n and reg_rst_n crossing with an overlap of  tests/clkctl, crossing run
-                                 1 ps to 1.5 ns stop core_clk for 0.85 to 1.7 ns
+                                 1 ps to 1.5 ns stop core_clk for 0.85 to 1.71 ns
                                  before pll_a returns
 ================================ ===================================================== ======================================
 
@@ -538,6 +538,15 @@ an amount that grows with the run, while datagrams of three or more
 1,514-byte pieces, or of 130-byte pieces, arrive at half the line rate.
 Eight interleaved datagrams of two 1,514-byte pieces need 78 beats, bounded,
 and no repository test covers that case.
+
+Each row of ``signoff/pending`` gives, right after its key, the figure that
+the miss forgives in each case it covers (for example ``R400/SS<=494.0`` for
+the insertion delay, or ``latest_sink/SS>=400.2`` for the rate switch, whose
+shorter pulses are worse). ``scripts/verdict`` fails a listed item whose
+failing line names a case that the row does not bound, or a figure past the
+bound. Read against these bounds, the logs of run release_3 fail the
+insertion delay (524.8 ps at SS in R400), the skew (131.1 ps at SS) and the
+rate switch at FF (407.4 ps against 410.2 ps).
 
 ``make signoff`` ran from a clean checkout of commit 275c861 and built
 this layout (run release_2): the whole sign-off command gave SIGNOFF PASS,

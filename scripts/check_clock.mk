@@ -15,8 +15,7 @@ check-clock:
 # unclocked register, although a pending list of its own names both items
 check-clock-bad:
 	mkdir -p $(CLOCK_BUILD)
-	printf 'clock_insertion_delay  listed for the broken copy\nclock_skew  listed for the broken copy\n' \
-		> $(CLOCK_BUILD)/pending
+	printf '%s  bound *<=1000.0  listed for the broken copy\n' clock_insertion_delay clock_skew > $(CLOCK_BUILD)/pending
 	status=0; CHECK_MODES=R400 CHECK_BROKEN=1 scripts/check_clock $(DB) $(CLOCK_SPEF) > $(CLOCK_BUILD)/broken.log 2>&1 \
 		|| status=$$?; \
 	scripts/verdict -p $(CLOCK_BUILD)/pending clock_broken $(CLOCK_BUILD)/broken.log $$status \

@@ -269,8 +269,9 @@ foreach corner {SS FF} {
 # Verdict
 # ============================================================================
 # Insertion and skew are items of the pending file, judged apart from the
-# run.  The run itself fails on a missing sink, a sink count that disagrees
-# with the trees, or a register clock pin that is unclocked or outside them.
+# run, and each ITEM line names its case as mode/corner.  The run itself
+# fails on a missing sink, a sink count that disagrees with the trees, or a
+# register clock pin that is unclocked or outside them.
 # The insertion limit holds in the rate modes; skew is limited in every mode
 # because the tree below the scan mux is the same.
 puts ""
@@ -301,10 +302,10 @@ foreach {corner count high skew} $results {
         continue
     }
     if {$mode ne "shift"} {
-        puts [format "ITEM clock_insertion_delay %s %.1f ps at %s in %s against %.0f ps" \
-            [expr {$high > $max_insertion ? "FAIL" : "PASS"}] $high $corner $mode $max_insertion]
+        puts [format "ITEM clock_insertion_delay %s %s/%s %.1f ps against %.0f ps" \
+            [expr {$high > $max_insertion ? "FAIL" : "PASS"}] $mode $corner $high $max_insertion]
     }
-    puts [format "ITEM clock_skew %s %.1f ps at %s in %s against %.0f ps" \
-        [expr {$skew > $max_skew ? "FAIL" : "PASS"}] $skew $corner $mode $max_skew]
+    puts [format "ITEM clock_skew %s %s/%s %.1f ps against %.0f ps" \
+        [expr {$skew > $max_skew ? "FAIL" : "PASS"}] $mode $corner $skew $max_skew]
 }
 exit $failed

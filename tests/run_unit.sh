@@ -57,7 +57,14 @@ run_items() {
 # A failing copy, judged against a pending list of its own that names its
 # items, must end with the expected verdicts (run first, then each item)
 made_up=$unit/pending
-printf '%s\n' made_up_item reassembly_sustained_3x1514 reassembly_sustained_2x130 > "$made_up"
+cat > "$made_up" << 'EOF'
+made_up_item                 bound first<=3,second>=5.5  listed for the verdict cases
+any_case_item                bound *<=3  listed for the verdict cases
+unbounded_item               listed without a bound
+misread_item                 bound first=<3  listed with a bound that cannot be read
+reassembly_sustained_3x1514  bound *<=1000  listed for the lost copies
+reassembly_sustained_2x130   bound *<=1000  listed for the lost copies
+EOF
 
 run_expect() {
     local expected=$1
@@ -83,14 +90,28 @@ verdict_case() {
 
 verdict_cases() {
     local result=0
-    verdict_case listed_miss  "ITEM made_up_item FAIL 3 beats against 2" 0 made_up_item  "PASS MISS" || result=1
-    verdict_case run_failed   "ITEM made_up_item FAIL 3 beats against 2" 1 made_up_item  "FAIL MISS" || result=1
-    verdict_case listed_pass  "ITEM made_up_item PASS 1 beat against 2"  0 made_up_item  "PASS FAIL" || result=1
-    verdict_case no_line      ""                                         0 made_up_item  "PASS FAIL" || result=1
-    verdict_case not_listed   "ITEM other_item FAIL 3 beats against 2"   0 other_item    "PASS FAIL" || result=1
-    verdict_case not_carried  "ITEM other_item FAIL 3 beats against 2"   0 made_up_item  "FAIL FAIL" || result=1
-    verdict_case unparsed     "ITEM made_up_item MISSED 3 beats"         0 made_up_item  "FAIL FAIL" || result=1
-    verdict_case passes       "ITEM other_item PASS 1 beat against 2"    0 other_item    "PASS PASS" || result=1
+    local two_lines=$'ITEM made_up_item FAIL first 3 beats against 2\nITEM made_up_item FAIL second 5 ps against 8'
+    verdict_case listed_miss   "ITEM made_up_item FAIL first 3 beats against 2"   0 made_up_item   "PASS MISS" || result=1
+    verdict_case run_failed    "ITEM made_up_item FAIL first 3 beats against 2"   1 made_up_item   "FAIL MISS" || result=1
+    verdict_case listed_pass   "ITEM made_up_item PASS first 1 beat against 2"    0 made_up_item   "PASS FAIL" || result=1
+    verdict_case no_line       ""                                                 0 made_up_item   "PASS FAIL" || result=1
+    verdict_case not_listed    "ITEM other_item FAIL first 3 beats against 2"     0 other_item     "PASS FAIL" || result=1
+    verdict_case not_carried   "ITEM other_item FAIL first 3 beats against 2"     0 made_up_item   "FAIL FAIL" || result=1
+    verdict_case unparsed      "ITEM made_up_item MISSED first 3 beats"           0 made_up_item   "FAIL FAIL" || result=1
+    verdict_case passes        "ITEM other_item PASS first 1 beat against 2"      0 other_item     "PASS PASS" || result=1
+
+    # Listed figures
+    verdict_case past_figure   "ITEM made_up_item FAIL first 4 beats against 2"   0 made_up_item   "PASS FAIL" || result=1
+    verdict_case lower_within  "ITEM made_up_item FAIL second 5.5 ps against 8"   0 made_up_item   "PASS MISS" || result=1
+    verdict_case lower_past    "ITEM made_up_item FAIL second 5.4 ps against 8"   0 made_up_item   "PASS FAIL" || result=1
+    verdict_case later_past    "$two_lines"                                       0 made_up_item   "PASS FAIL" || result=1
+    verdict_case any_case      "ITEM any_case_item FAIL third 3 beats against 2"  0 any_case_item  "PASS MISS" || result=1
+    verdict_case any_case_past "ITEM any_case_item FAIL third 4 beats against 2"  0 any_case_item  "PASS FAIL" || result=1
+    verdict_case not_covered   "ITEM made_up_item FAIL third 3 beats against 2"   0 made_up_item   "PASS FAIL" || result=1
+    verdict_case no_figure     "ITEM made_up_item FAIL first beats against 2"     0 made_up_item   "PASS FAIL" || result=1
+    verdict_case no_case       "ITEM made_up_item FAIL 3 beats against 2"         0 made_up_item   "PASS FAIL" || result=1
+    verdict_case unbounded     "ITEM unbounded_item FAIL first 3 beats against 2" 0 unbounded_item "PASS FAIL" || result=1
+    verdict_case misread       "ITEM misread_item FAIL first 3 beats against 2"   0 misread_item   "PASS FAIL" || result=1
     return $result
 }
 

@@ -44,7 +44,7 @@ crossing: $(BUILD)/clkctl.vvp
 crossing-bad: $(BUILD)/clkctl.vvp
 	! $(MAKE) --no-print-directory no-power-on
 	grep -q 'no power-on although' $(BUILD)/no_power_on.log
-	printf 'reset_crossing  listed for the broken copy\n' > $(BUILD)/pending
+	printf 'reset_crossing  bound seed1<=1.71  listed for the broken copy\n' > $(BUILD)/pending
 	status=0; $(MAKE) --no-print-directory wide-power-on || status=$$?; \
 	$(ROOT)/scripts/verdict -p $(BUILD)/pending -e 'FAIL MISS' wide_power_on $(BUILD)/wide_power_on.log $$status reset_crossing
 	grep -q 'power-on without overlap' $(BUILD)/wide_power_on.log

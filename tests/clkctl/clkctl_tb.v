@@ -22,12 +22,14 @@ module clkctl_tb;
     reg scan_mode = 1'b0;
 
     integer seed;
+    integer start_seed;
     real    start_a;
     real    start_b;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        start_seed = seed;
         start_a = ({$random(seed)} % 1000) / 1000.0;
         start_b = ({$random(seed)} % 2000) / 1000.0;
         fork
@@ -625,11 +627,13 @@ module clkctl_tb;
 
             $display("crossings %0d, power-ons %0d, shortest core_clk pulse %0.6f ns, limit outside power-on %0.6f ns",
                      crossings, power_ons, run_shortest, LIMIT);
+            // Case is the seed, figure the longest stop
             if (stops == 0)
-                $display("ITEM reset_crossing PASS core_clk never stops after the overlap in %0d crossings", crossings);
+                $display("ITEM reset_crossing PASS seed%0d 0.00 ns, core_clk never stops after the overlap in %0d crossings",
+                         start_seed, crossings);
             else
-                $display("ITEM reset_crossing FAIL core_clk stops for %0.2f to %0.2f ns after the overlap in %0d of %0d crossings",
-                         stop_shortest, stop_longest, stops, crossings);
+                $display("ITEM reset_crossing FAIL seed%0d %0.2f ns, core_clk stops for %0.2f to %0.2f ns after the overlap in %0d of %0d crossings",
+                         start_seed, stop_longest, stop_shortest, stop_longest, stops, crossings);
         end
     endtask
 

@@ -192,6 +192,7 @@ module gfr (
     string  corner;
     real    steady_low;
     string  steady_point;
+    string  steady_case;
     integer steady_count;
 
     initial begin
@@ -203,11 +204,13 @@ module gfr (
         input real    shortest;
         input integer count;
         input string  point;
+        input string  label;
         begin
             steady_count = steady_count + count;
             if (shortest < steady_low) begin
                 steady_low = shortest;
                 steady_point = point;
+                steady_case = label;
             end
         end
     endtask
@@ -230,18 +233,20 @@ module gfr (
         else
             $display("rate_switch: FAIL clock pulses");
 
+        // The item's case is the point of the shortest pulse and the corner
         steady_low = 1.0e9;
         steady_point = "none";
+        steady_case = "none";
         steady_count = 0;
-        steady_figure(u_switch.shortest_steady, u_switch.short_steady, "switch output");
-        steady_figure(u_root.shortest_steady, u_root.short_steady, "tree root");
-        steady_figure(u_early.shortest_steady, u_early.short_steady, "earliest sink");
-        steady_figure(u_late.shortest_steady, u_late.short_steady, "latest sink");
+        steady_figure(u_switch.shortest_steady, u_switch.short_steady, "switch output", "switch_output");
+        steady_figure(u_root.shortest_steady, u_root.short_steady, "tree root", "tree_root");
+        steady_figure(u_early.shortest_steady, u_early.short_steady, "earliest sink", "earliest_sink");
+        steady_figure(u_late.shortest_steady, u_late.short_steady, "latest sink", "latest_sink");
         if (steady_low > 1.0e8)
             $display("rate_switch: no steady low pulse was measured");
         else
-            $display("ITEM rate_switch %s steady low pulse %0.1f ps at the %0s at %0s against %0.1f ps, %0d short at the four points",
-                     steady_count ? "FAIL" : "PASS", 1000.0 * steady_low, steady_point, corner,
+            $display("ITEM rate_switch %s %0s/%0s %0.1f ps, steady low pulse at the %0s at %0s against %0.1f ps, %0d short at the four points",
+                     steady_count ? "FAIL" : "PASS", steady_case, corner, 1000.0 * steady_low, steady_point, corner,
                      500.0 * gfr_tb.pll_a_period, steady_count);
     end
 

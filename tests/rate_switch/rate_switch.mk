@@ -21,10 +21,12 @@ rate-switch-ff:
 	$(RATE_RUN) FF $(FLOW_DB)/final.odb $(RATE_PARASITICS)
 
 # The failing copies keep their run's output in a log of their own, so that
-# its ITEM line is judged only against the made-up pending list below.
-$(RATE_BUILD)/pending:
+# its ITEM line is judged only against the made-up pending list below.  Its
+# bound forgives the RTL runs with pll_a rising 25 ps early (402.0 ps), and
+# the list is written again whenever this file changes.
+$(RATE_BUILD)/pending: tests/rate_switch/rate_switch.mk
 	mkdir -p $(RATE_BUILD)
-	printf 'rate_switch  listed for the failing copies\n' > $@
+	printf 'rate_switch  bound *>=400.0  listed for the failing copies\n' > $@
 
 # Without the latch of the pll_a leg gate the run must fail, and on a high
 # pulse cut beside a switch at the switch output or the tree root.

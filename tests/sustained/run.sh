@@ -29,9 +29,10 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     tb/gfr_tb.sv > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
 # One run per case.  The MAC backlog over the case's limit is the item
-# reassembly_CASE of the pending file, printed as an ITEM line for
-# scripts/verdict.  Any other error, a lost or altered packet among them,
-# or a run that stops early fails the run itself.
+# reassembly_CASE of the pending file, printed as an ITEM line a segment
+# for scripts/verdict, with the segment's datagram count as its case.  Any
+# other error, a lost or altered packet among them, or a run that stops
+# early fails the run itself.
 failed=0
 for name in $cases; do
     start=$SECONDS
@@ -73,12 +74,22 @@ for name in $cases; do
         printf '      %s\n' "${problems[@]}"
         grep -v 'the MAC had to hold' "$log" | grep -m 3 -E 'FAIL|ERROR|error'
     fi
-    if [ -n "$backlog" ]; then
-        if [ "$over" -gt 0 ]; then
-            echo "ITEM reassembly_$name FAIL MAC backlog peak $backlog beats, over the limit of the case"
-        else
-            echo "ITEM reassembly_$name PASS MAC backlog peak $backlog beats"
-        fi
-    fi
+
+    # Backlog item per segment
+    awk '
+        /^reassembly: [0-9]+ of [0-9]+ datagrams .* MAC backlog peak [0-9]+ beats$/ {
+            count++
+            datagrams[count] = $4
+            peak[count] = $(NF - 1)
+        }
+        /^ERROR at .*: the MAC had to hold [0-9]+ beats at half line rate of fragments$/ {
+            over[count] = 1
+        }
+        END {
+            for (s = 1; s <= count; s++)
+                printf "ITEM reassembly_%s %s %s_datagrams %s beats of MAC backlog%s\n", name,
+                    over[s] ? "FAIL" : "PASS", datagrams[s], peak[s], over[s] ? ", over the limit of the case" : ""
+        }
+    ' name="$name" "$log"
 done
 exit $failed

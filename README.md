@@ -297,7 +297,7 @@ Open:
   to about 1.5 ns, the power-on forces the pll_a leg on, but rate_sel,
   which core_por resets synchronously, is still 1 at the first core_clk
   edge after the overlap, so the leg starts a switch away from pll_a and
-  core_clk stops for 0.85 to 1.7 ns (70 of 176 crossings at seed 1). No
+  core_clk stops for 0.85 to 1.71 ns (70 of 176 crossings at seed 1). No
   short pulse comes outside reset, the legs are never on together, and
   the block ends in R400. The RTL leaves rate_sel as it is; the
   integration notes (section 5.2) forbid driving the two resets in
