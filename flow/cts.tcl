@@ -341,14 +341,64 @@ foreach members [cut_groups $leaf_drivers $depth 1] {
 }
 
 # Parents at the midpoints of pairs, up to the top node
+# A midpoint on an SRAM was legalized to the macro's edge: core_node_2_0
+# of run release_3 sat 61 and 43 um from its children, and its routed
+# branches reached them 20 ps apart at SS.  Such a parent takes the point
+# nearest the midpoint, off the macros and within 20 um of its children's
+# box, whose distances to the two children differ by at most a grid step.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+            [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    }
+}
+proc on_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box low_x low_y high_x high_y
+        if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
+            return 1
+        }
+    }
+    return 0
+}
+proc parent_site {x1 y1 x2 y2} {
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    if {![on_macro $x $y]} {
+        return [list $x $y]
+    }
+    set step 0.5
+    set best [list $x $y]
+    set best_distance ""
+    set reach 20.0
+    for {set cx [expr {min($x1, $x2) - $reach}]} {$cx <= max($x1, $x2) + $reach} {set cx [expr {$cx + $step}]} {
+        for {set cy [expr {min($y1, $y2) - $reach}]} {$cy <= max($y1, $y2) + $reach} {set cy [expr {$cy + $step}]} {
+            set first  [expr {abs($cx - $x1) + abs($cy - $y1)}]
+            set second [expr {abs($cx - $x2) + abs($cy - $y2)}]
+            if {abs($first - $second) > $step || [on_macro $cx $cy]} {
+                continue
+            }
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best [list $cx $cy]
+                set best_distance $distance
+            }
+        }
+    }
+    puts [format "Node between (%.1f, %.1f) and (%.1f, %.1f): midpoint on a macro, placed at (%.1f, %.1f)" \
+        $x1 $y1 $x2 $y2 {*}$best]
+    return $best
+}
 while {[llength $nodes] > 1} {
     incr level -1
     set parents {}
     foreach {first second} $nodes {
         lassign $first first_inst x1 y1
         lassign $second second_inst x2 y2
-        set x [expr {($x1 + $x2) / 2.0}]
-        set y [expr {($y1 + $y2) / 2.0}]
+        lassign [parent_site $x1 $y1 $x2 $y2] x y
         set name core_node_${level}_[llength $parents]
         set node [clock_cell $name [node_master $level $depth] $x $y]
         set net [clock_net ${name}_y]

@@ -8,7 +8,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 read_db $::env(GFR_DRC_DB)
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_tree_layer-$top_signal_layer
 remove_upper_tracks
 if {[info exists ::env(GFR_DRC_BOX)]} {
     drt::check_drc -output_file $::env(GFR_DRC_REPORT) -box $::env(GFR_DRC_BOX)

@@ -28,7 +28,7 @@ load_stage $from
 set ::clock_tree_built 1
 read_stage_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_tree_layer-$top_signal_layer
 if {![grt::have_routes]} {
     error "$from holds no global route"
 }

@@ -19,7 +19,7 @@ read_db $flow_db/$from.odb
 set ::clock_tree_built 1
 read_stage_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_tree_layer-$top_signal_layer
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -401,6 +401,7 @@ proc port_register_repair {limit} {
     }
     set copies {}
     set changed {}
+    set moved {}
     dict for {driver registers} $late {
         set input ""
         foreach other [$driver getITerms] {
@@ -450,6 +451,7 @@ proc port_register_repair {limit} {
             $input disconnect
             $input connect [lindex $best 0]
             lappend changed $old [lindex $best 0]
+            lappend moved $input
             set how "their driver %s moves"
         } else {
             lassign [copy_leaf_driver $driver $iterms [lindex $best 0] port[llength $copies]] copy nets
@@ -461,7 +463,78 @@ proc port_register_repair {limit} {
             $names $lateness [[lindex $best 0] getName] \
             [lindex $best 2] $target $input_arrival [expr {[lindex $best 1] / 1000.0}]]
     }
-    return [list $copies $changed]
+    return [list $copies $changed $moved]
+}
+
+# ============================================================================
+# Node nets of the clock repairs
+# ============================================================================
+# Both repairs hang new loads on nets of the drawn tree, whose cells were
+# sized for their own loads.  In run release_3, 23 slew copies took one
+# last-level node from 24 to 93 ps, and two port copies 43 and 48 um from
+# core_node_6_2 added 13 ps to its whole branch, which held the latest
+# sinks (524.8 ps at SS on the route against 489.3 ps on the tree's
+# estimate).  The new loads of each tree net are cut by location into
+# groups of at most GFR_ECO_RELIEF_LOADS (default 8) within
+# GFR_ECO_CLOCK_SPAN um, and each group hangs on a copy of the net's driver
+# placed beside it, so that the tree above sees one more pin and the
+# driver keeps its own loads.
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no clock input"
+}
+proc count_cut {members limit} {
+    if {[llength $members] <= $limit} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set ordered [lsort -integer -index [expr {$wide_x >= $wide_y ? 1 : 2}] $members]
+    set cut [expr {[llength $ordered] / 2}]
+    concat [count_cut [lrange $ordered 0 [expr {$cut - 1}]] $limit] \
+        [count_cut [lrange $ordered $cut end] $limit]
+}
+proc relieve_tree_nets {loads limit} {
+    global block
+    set by_net [dict create]
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend by_net [[$iterm getNet] getName] [list $iterm $x $y]
+    }
+    set copies {}
+    set changed {}
+    set restored {}
+    dict for {name members} $by_net {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "$name has no driver"
+        }
+        set groups [count_cut $members $limit]
+        set index 0
+        foreach group $groups {
+            lassign [copy_leaf_driver $driver [lmap member $group {lindex $member 0}] \
+                [[clock_input $driver] getNet] relief[incr index]] copy nets
+            $copy setLocation {*}[$driver getLocation]
+            lappend copies $copy
+            lappend changed {*}$nets
+        }
+        lappend restored $net
+        puts [format "Tree net %s: %d new loads on %d copies of %s" $name [llength $members] \
+            [llength $groups] [$driver getName]]
+    }
+    return [list $copies $changed $restored]
 }
 
 # Legalization of the new clock cells, their nets' global routes, and the
@@ -856,9 +929,31 @@ set clock_repair [expr {[info exists ::env(GFR_ECO_CLOCK_REPAIR)] ? $::env(GFR_E
 set clock_nets [dict create]
 set clock_margin 0.0
 if {$flow_mode eq "R400" && !$swaps_only && !$hold_only && $clock_repair} {
+    report_core_sinks "on the route"
     lassign [clock_leaf_repair $slew_limit $slew_span] copies changed_nets
-    lassign [port_register_repair $port_limit] port_copies port_nets
+    lassign [port_register_repair $port_limit] port_copies port_nets moved
+    set relief_loads [expr {[info exists ::env(GFR_ECO_RELIEF_LOADS)] ? $::env(GFR_ECO_RELIEF_LOADS) : 8}]
+    set relief_copies {}
+    set relief_nets {}
+    if {$relief_loads > 0} {
+        set loads $moved
+        foreach copy [concat $copies $port_copies] {
+            lappend loads [clock_input $copy]
+        }
+        lassign [relieve_tree_nets $loads $relief_loads] relief_copies relief_nets restored
+        # A tree net is back to its own loads and keeps its wire
+        set changed_nets [lmap net [concat $changed_nets $relief_nets] {
+            if {$net in $restored} continue
+            set net
+        }]
+        set port_nets [lmap net $port_nets {
+            if {$net in $restored} continue
+            set net
+        }]
+    }
+    set copies [concat $copies $relief_copies]
     finish_clock_edits [concat $copies $port_copies] [concat $changed_nets $port_nets]
+    report_core_sinks "after the clock edits"
     # The copies are legal and routed globally: they stay where they are
     foreach copy [concat $copies $port_copies] {
         dict set before [$copy getName] [list [$copy getLocation] [[$copy getMaster] getName]]

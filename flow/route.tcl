@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 # with more held back on M2 and M3: the detailed route of run route_reflow
 # left 71,623 violations after its first step, 86% of them on M2 and M3,
 # where the global route had used 54.5% of M2 and 16.0% to 2.0% of M5 to M7.
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_routing_layers -signal M2-$top_signal_layer -clock $clock_tree_layer-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
@@ -28,6 +28,7 @@ global_route -congestion_iterations 100 \
 
 estimate_parasitics -global_routing
 puts "Global route, before repair"
+report_core_sinks "on the global route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

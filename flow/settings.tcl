@@ -69,4 +69,5 @@ set vertical_pin_layers   {M5}
 # ----------------------------------------------------------------------------
 set scan_chains      16
 set top_signal_layer M7
+set clock_tree_layer M6
 set supply_pin_layer M9

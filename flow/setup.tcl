@@ -86,6 +86,36 @@ proc read_stage_sdc {{mode ""}} {
     set_wire_rc -clock -layer M5
 }
 
+# Latest and earliest core sink of the core clock at each corner
+proc report_core_sinks {title} {
+    global flow_mode
+    set clock [dict get {R400 pll_a R200 pll_b shift scan_clk} $flow_mode]
+    sta::worst_slack_cmd max
+    set figures [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[string match u_clkctl.* [get_full_name [$pin instance]]]} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+            lassign $key name corner
+            if {$name eq $clock} {
+                dict lappend figures $corner [expr {$time * 1e12}]
+            }
+        }
+    }
+    dict for {corner times} $figures {
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts [format "Core sinks %s at %s: %d, earliest %.1f ps, latest %.1f ps, spread %.1f ps" \
+            $title $corner [llength $times] $low $high [expr {$high - $low}]]
+    }
+}
+
 proc save_stage {name} {
     global flow_db
     write_db $flow_db/$name.odb
