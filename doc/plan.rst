@@ -1683,6 +1683,16 @@ wire. A BUFx24 beside the scan mux drives the trunk to the top node. The cp
 and reg trees are built by the tree builder below their scan muxes, and
 buffers after the muxes bring their flops to the core tree's mean arrival.
 
+The node nets, the clock nets above the leaf drivers, route on M6 and M7
+(12 ohm/um against 20 on M4 and M5), while leaf nets stay on the signal
+layers. A parent node whose midpoint falls on an SRAM takes the nearest
+point off the macros, within 20 um of its children, whose wire to the two
+children is equal to the 0.5 um grid, rather than the macro's edge that
+legalization would give it. Together they took the latest core sink of
+release_3's placement from 489.3 to 478.2 ps at SS on the tree stage's
+estimate, and the node layers alone from 543.2 to 505.4 ps on its global
+route (runs tree_mends and grt_m6, runs/tree_mends.rst).
+
 The final layout's tree split the sinks of a gate by count only, and
 sign-off found 384 clock pins over 60 ps of slew at TT on leaf nets whose
 flops spread over as much as 97 um (run signoff_final). With
@@ -1706,7 +1716,11 @@ the far pins of a wide group sit behind 1 to 2 kohm whatever drives them.
 The ECO stage's clock repair (``GFR_ECO_CLOCK_REPAIR=1``) measures each
 leaf driver at TT on the route's extraction and gives the far groups of
 those over 50 ps copies of their driver, and a late port register a
-driver on a node net whose arrival brings them to the mean. A clock-gate
+driver on a node net whose arrival brings them to the mean. The new loads
+of each tree net hang on copies of the net's driver placed beside it, at
+most eight each, so that the node keeps the loads it was sized for (on
+release_3's route the latest sink after the clock edits read 519.6 ps at
+SS against 526.4 ps without, runs relief and relief_off). A clock-gate
 copy takes its scan enable from its own flops' scan-enable net, and hold
 paths on the changed clock nets get 10 ps more margin, because the hold
 repair reads those nets on their global-route estimate. On the route of

@@ -44,6 +44,7 @@ Records:
 * ``pass3_trial.rst``: ``make gds`` of commit 63be588 (the RTL of the four mends) to the ECO: stage times, the setup that the flow leaves on this RTL (MAC inputs, u_reasm output select), the early checks and the timed rate switch with its lost-packet copy on the global-route database
 * ``pass3_flow.rst``: the flow of commit 9093f98 (repairs before the route keep a setup margin, setup repaired last at global route) from the tree on, on pass3_trial's placement, to the ECO's route: global-route, routed and ECO-round slack against pass3_trial
 * ``release_3.rst``: ``make signoff --record`` from a clean checkout of commit c83a6fe, the RTL of the four mends: stage times, SIGNOFF FAIL on hold after the ECO's second route, the own checks, and the trial of the last hold round on its route (``hold_fix``)
+* ``tree_mends.rst``: the causes of run ``release_3``'s clock figures and the trials of the tree mends on its databases (``relief_off``, ``relief``, ``grt_m4``, ``grt_m6``, ``tree_site``, ``tree_mends``)
 * ``clock_eco.rst``: the ECO stage's clock leaf and port register repairs on release_1's route, why the leaf nets' slew comes from their wires, and the stages after it
 * ``clock_eco2.rst``: the clock repairs with local scan enables, centred port windows and a hold margin on changed clock nets, and the whole sign-off command on the result
 * ``chain_clean.rst``: the stages from a clean clone, with the new grid and tree, and the ECO's route in place

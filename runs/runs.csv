@@ -76,3 +76,9 @@ pass3_trial,"158,035","make gds of commit 63be588 from a clean clone, ended in t
 pass3_flow,"158,035","flow of commit 9093f98 from the tree on, on pass3_trial's placement: global route 0 overflow, setup +14.8 ps and hold -22.8 ps at its end (MAC inputs +21.7 ps); detailed route to 0 violations in 110 minutes; routed setup -46.3 ps (TNS -421.7 ps) and hold -40.2 ps; ECO round in R400 +10.3 ps after 555 swaps, -56.1 ps after the clock edits and 4,384 hold cells on its estimate; ECO route not finished within the session, no sign-off check",-56.1,,-21.6,0,0,,,pass3_flow.rst
 release_3,"158,035","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit c83a6fe (the RTL of the four mends), 308 minutes, exit 2: SIGNOFF FAIL, slack fails on hold -9.25 ps at FF in every mode (2 endpoints, u_reasm.b_data[437] to u_reasm.skid_second[502]), 26 checks pass (clock slew 52.1 ps at TT, port-register skew 40.0 ps); own checks pass but the listed clock check and rate switch",+4.1,,-9.25,0,0,"28,357",308,release_3.rst
 hold_fix,"158,035","swap round with hold swaps, last hold round and its route in place (flow of commits b9538a4 to 75f08bb) on release_3's route: 2 cells slowed, 4 hold cells, route in place to 0 violations in 22 minutes; probe setup +4.14 ps, hold +2.00 ps (R400) and +0.17 ps (shift); signoff run --only slack passes (60 of 60 items); no other sign-off check",+4.1,,+2.0,0,0,,,release_3.rst
+relief_off,,"ECO round in R400 on release_3's route with its clock repairs as in release_3: latest core sink 526.4 ps at SS and 390.2 ps at FF after the clock edits, spread 133.7 and 104.2 ps",,,,,,,,tree_mends.rst
+relief,,"the same with the new loads of each tree net on copies of its driver (at most 8): latest core sink 519.6 ps at SS and 389.0 ps at FF, spread 126.9 and 102.9 ps",,,,,,,,tree_mends.rst
+grt_m4,,"global route of release_3's tree with clock nets on M4 to M7: latest core sink 543.2 ps at SS and 417.7 ps at FF before repair, spread 136.8 and 121.9 ps",,,,,,,,tree_mends.rst
+grt_m6,,"the same with node nets on M6 and M7: latest core sink 505.4 ps at SS and 383.4 ps at FF, spread 119.2 and 104.5 ps; at the global route's end setup -7.6 ps and hold -36.7 ps; not routed in detail",-7.6,-7.6,-36.7,,,,,tree_mends.rst
+tree_site,,"tree stage with parent nodes off the macros on release_3's placement: latest core sink 481.3 ps at SS on the estimate (release_3's tree 489.3), tree repair setup +0.24 ps and hold +2.00 ps; stopped before the global route",+0.24,,+2.00,,,,,tree_mends.rst
+tree_mends,,"tree, tree repair and global route of the flow of commit 75586f2 on release_3's placement: latest core sink 478.2 ps at SS on the estimate, tree repair setup +0.47 ps and hold +1.99 ps; global route not finished within the session",+0.47,,+1.99,,,,,tree_mends.rst
