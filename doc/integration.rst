@@ -29,9 +29,9 @@ threshold-voltage swaps, then fill and GDS. The sign-off command gives it
 SIGNOFF PASS, and section 10 lists the requirements that it still misses.
 It is the layout of the release 2.0 RTL. The RTL has changed since, with
 new port behaviour at the start of a reset and new reset constraints
-(sections 4.1 and 10). Its own layout (run release_3, runs/release_3.rst)
-fails sign-off on hold by 9.25 ps at FF on one path, so it is not handed
-over. The SRAM macro has a typical timing view only, so every timing figure in these
+(sections 4.1 and 10). Its own layout (run release_4, runs/release_4.rst)
+passes the sign-off command but misses the skew that section 10 forgives
+(108.9 ps at SS against 102.1 ps), so it is not handed over. The SRAM macro has a typical timing view only, so every timing figure in these
 notes is an estimate. Corners are SS (0.63 V, 100 C) for setup, FF for hold
 and TT for power.
 
@@ -544,9 +544,8 @@ the miss forgives in each case it covers (for example ``R400/SS<=494.0`` for
 the insertion delay, or ``latest_sink/SS>=400.2`` for the rate switch, whose
 shorter pulses are worse). ``scripts/verdict`` fails a listed item whose
 failing line names a case that the row does not bound, or a figure past the
-bound. Read against these bounds, the logs of run release_3 fail the
-insertion delay (524.8 ps at SS in R400), the skew (131.1 ps at SS) and the
-rate switch at FF (407.4 ps against 410.2 ps).
+bound. The bounds are the figures of release 2.0's layout in the table
+above.
 
 ``make signoff`` ran from a clean checkout of commit 275c861 and built
 this layout (run release_2): the whole sign-off command gave SIGNOFF PASS,
@@ -561,9 +560,10 @@ listed. The reset item is a miss of the RTL, seen in a unit simulation.
 That layout is of the release 2.0 RTL. The RTL has since been changed at
 the reset copies, the register port's power-on and the stash mover
 (design review record, section 5), and the reset inputs are constrained
-as asynchronous inputs (section 4.1). The one layout of the changed RTL,
-from ``make signoff`` at commit c83a6fe (run release_3), fails the
-sign-off slack check on hold (-9.25 ps at FF in every mode, on two
-endpoints), while its other 26 checks pass. So the layout figures of
+as asynchronous inputs (section 4.1). The latest layout of the changed
+RTL, from ``make signoff`` at commit 75586f2 (run release_4), passes the
+sign-off command (setup +10.1 ps, hold +2.5 ps) and reads 463.7 ps of
+insertion at SS and 340.3 ps at FF, but its skew at SS, 108.9 ps, is past
+the 102.1 ps that its row forgives, so it is not signed off. So the layout figures of
 these notes are those of release 2.0, and the port behaviour of the
 interface specification, section 9, is that of the changed RTL.

@@ -1770,8 +1770,14 @@ The RTL of the four mends (section 9.7) was built by ``make signoff``
 with ``--record`` from a clean checkout of commit c83a6fe (run release_3,
 runs/release_3.rst), with exit 2: the sign-off command gave SIGNOFF FAIL,
 with slack failing on hold (-9.25 ps at FF in every mode, two endpoints)
-and its other 26 checks passing. That RTL is not released, and the final
-layout stays that of release 2.0.
+and its other 26 checks passing. With the tree mends of section 9.6 and
+hold repair after the ECO's second route, ``make signoff`` with
+``--record`` from a clean checkout of commit 75586f2 (run release_4,
+runs/release_4.rst) gave SIGNOFF PASS from the sign-off command, with
+exit 2: the own clock-tree check reads a skew of 108.9 ps at SS, past
+the 102.1 ps listed for release 2.0 (insertion 463.7 ps at SS and 340.3
+ps at FF, within its listed figures). That RTL is not released, and the
+final layout stays that of release 2.0.
 
 10 Model checking
 =================

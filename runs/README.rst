@@ -44,6 +44,7 @@ Records:
 * ``pass3_trial.rst``: ``make gds`` of commit 63be588 (the RTL of the four mends) to the ECO: stage times, the setup that the flow leaves on this RTL (MAC inputs, u_reasm output select), the early checks and the timed rate switch with its lost-packet copy on the global-route database
 * ``pass3_flow.rst``: the flow of commit 9093f98 (repairs before the route keep a setup margin, setup repaired last at global route) from the tree on, on pass3_trial's placement, to the ECO's route: global-route, routed and ECO-round slack against pass3_trial
 * ``release_3.rst``: ``make signoff --record`` from a clean checkout of commit c83a6fe, the RTL of the four mends: stage times, SIGNOFF FAIL on hold after the ECO's second route, the own checks, and the trial of the last hold round on its route (``hold_fix``)
+* ``release_4.rst``: ``make signoff --record`` from a clean checkout of commit 75586f2 (tree mends, hold repair after the second route, bounded listed items): stage times, SIGNOFF PASS from the command, and the own clock check's skew at SS past its listed figure
 * ``tree_mends.rst``: the causes of run ``release_3``'s clock figures and the trials of the tree mends on its databases (``relief_off``, ``relief``, ``grt_m4``, ``grt_m6``, ``tree_site``, ``tree_mends``)
 * ``clock_eco.rst``: the ECO stage's clock leaf and port register repairs on release_1's route, why the leaf nets' slew comes from their wires, and the stages after it
 * ``clock_eco2.rst``: the clock repairs with local scan enables, centred port windows and a hold margin on changed clock nets, and the whole sign-off command on the result
@@ -57,4 +58,5 @@ Records:
 * ``placed.png``: the placed design of ``place_setup_repair``
 * ``eco_tree.rst``: the ECO stage on the routed layout of reflow_tree, its second route, the swap round and the sign-off checks of the final layout
 * ``routed.png``: the routed design of the final layout, run ``release_2`` (``flow/picture.tcl`` on its final database, as ``make picture-routed`` does)
+* ``release_4.png``: the routed design of run ``release_4``, drawn as ``make picture-routed`` does
 * ``release_3.png``: the routed design of run ``release_3`` (the head's RTL, which fails sign-off on hold), drawn as ``make picture-routed`` does

@@ -22,105 +22,77 @@ The notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The RTL at the head of main is not the RTL of the last signed-off layout.
-Four defects found after release 2.0 (doc/design_review.rst, section 5)
-were mended in the RTL and constraints from commit 63be588 on: the stash
-mover now resumes an interrupted search, the register port takes the
-power-on from the two reset pins' overlap, the reset copies that reached
-logic between clock edges are registered once more, and the reset inputs
-are bounded as asynchronous inputs. Each has a unit test that fails on the
-release 2.0 RTL and passes now.
+**The head is not signed off.** The last signed-off layout is that of
+release 2.0, commit 275c861 (run `release_2`, runs/release_2.rst); its RTL
+has the four defects that the head's RTL mends.
 
-`make signoff` ran once from a clean checkout of this RTL with `--record`
-(run `release_3`, commit c83a6fe, runs/release_3.rst): 308 minutes, exit
-2, `signoff_checks: 12 passed, 1 failed, 3 listed misses`. The sign-off
-command gave `SIGNOFF FAIL gfr (not signed off): 26 passed; failed:
-slack`: hold misses by 9.25 ps at FF in R400, R200 and shift on
-u_reasm.b_data[437] to u_reasm.skid_second[502] (2 of 86,486 endpoints,
-12.7 ps in all). Setup is met by 4.1 ps, and clocks (clock slew 52.1 ps
-at TT, port-register skew 40.0 ps), routing, drc, LVS and the constraint
-audits pass. **The head is therefore not signed off.** On the R400
-ECO round's estimate u_reasm.skid_second[502] was not under the hold
-margin and got no hold cell, and the other endpoint got one that fell
-3.46 ps short. The ECO's second route moved both, and no stage after
-that route repaired hold. Since commit b9538a4 the swap round also slows
-cells on hold paths, and a last round puts hold cells at the pins that
-still miss and routes only their nets (stages 6_4_eco_hold and
-6_4_eco_route). A trial of those stages on release_3's route (run
-`hold_fix`) is described under Open; the release run of that flow has
-not run.
+`SIGNOFF_ARGS=--record make signoff` ran once from a clean checkout of
+commit 75586f2, the head's RTL and flow (run `release_4`,
+runs/release_4.rst): 276 minutes on 15 cores, exit 2,
+`signoff_checks: 13 passed, 1 failed, 2 listed misses`. The sign-off
+command gave `SIGNOFF PASS gfr: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record` in R400, R200 and shift at SS,
+TT and FF (setup +10.1 ps in R400 at SS, hold +2.5 ps at FF, clock slew
+52.7 ps at TT, port-register skew 26.7 ps, ir 1.40%, 126.99 mW). The one
+failure is the own clock-tree check: the skew within core_clk reads
+108.9 ps at SS in every mode, past the 102.1 ps that signoff/pending
+forgives (release_2's figure); at FF it reads 85.4 ps, within its listed
+88.0 ps. The insertion delay reads 463.7 ps at SS and 340.3 ps at FF in
+R400 (461.6 and 338.7 ps in R200), within its listed 494.0 and 374.4 ps
+and under the 350 ps target at FF, and the rate switch's shortest steady
+low pulse at the latest sink 405.2 ps at SS and 414.8 ps at FF, within its
+listed 400.2 and 410.2 ps. runs/signoff.csv keeps release_2's figures.
+Each figure below names its run; "the final layout" in them is that of
+release_2, the last signed-off layout.
 
-Release 2.0 is commit 275c861. `make signoff` ran once from a clean
-checkout of it with `--record` (run `release_2`, runs/release_2.rst):
-345 minutes on 15 cores, exit 0,
-`signoff_checks: 9 passed, 0 failed, 2 listed misses`. The sign-off command gave
-`SIGNOFF PASS gfr: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record` for gfr in R400, R200 and shift at SS, TT and FF on that
-layout, and runs/signoff.csv holds its figures. It is the last layout
-that passed. Every layout figure below is of that layout, built from the
-release 2.0 RTL, unless it names run `release_3`.
+The RTL carries the four mends after release 2.0 (doc/design_review.rst,
+section 5): the stash mover resumes an interrupted search, the register
+port takes the power-on from the two reset pins' overlap, the reset copies
+that reached logic between clock edges are registered once more, and the
+reset inputs are bounded as asynchronous inputs. Each has a unit test that
+fails on the release 2.0 RTL and passes on the head. The flow of the head
+draws the core tree's node nets on M6 and M7 and keeps its nodes off the
+macros, hangs the new loads of the ECO's clock repair on copies of the
+tree nets' drivers, and repairs hold after the ECO's second route
+(doc/plan.rst, section 9.6; runs/tree_mends.rst).
 
-On release 2.0's layout the project's own checks pass for the
-floorplan and scan rules, the SLVT share (8.59%), the scan shift
-simulation, the four-state reset simulation and the hand-off views. The
-clock-tree check misses the insertion delay (494.0 ps at SS against
-350 ps) and the skew (102.1 ps against 80 ps), and the timed rate switch
-misses its pulse limit (400.2 ps low pulses at the latest sink against
-426.7 ps). On release_3's layout the same own checks pass (SLVT
-7.92%), the insertion delay reads 524.8 ps at SS, the skew 131.1 ps and
-the rate switch's low pulses 400.6 ps, and all 94 packets match after
-the switch. Each own check now gives each listed item a verdict of its own
-(`scripts/verdict`), so a listed miss forgives only its named figure. The
-unit suite lists three misses: two of sustained reassembly (RQ-1, RQ-2)
-and the reset crossing. Each is listed in signoff/pending and described
-under Open.
+On release_4's layout the own checks pass for the floorplan and scan
+rules, the SLVT share (7.90%), the scan shift simulation, the four-state
+reset simulation and the hand-off views. Each own check gives each listed
+item a verdict of its own (`scripts/verdict`), and each row of
+signoff/pending gives, after its key, the figure that the miss forgives in
+each case (for example `R400/SS<=494.0`); an item past its figure, of a
+case that the row does not bound, or without a figure fails. The unit
+suite lists three misses: two of sustained reassembly (RQ-1, RQ-2) and
+the reset crossing. Each is described under Open.
 
 The RTL is frozen (doc/plan.rst, section 9.7), changed since only by the
 four mends with their failing tests, and its outline is fixed at a
 295.110 x 227.070 um core and a die of 69,285 um2. The block is flat, so
 flat timing across a hierarchy does not apply.
 
-The flow of release 2.0 differs from that of release 1.0 (commit 229c060,
-run `release_1`) by default only in the ECO stage, which now repairs the
-clock on the route
-(`GFR_ECO_CLOCK_REPAIR=1`; runs/clock_eco.rst and runs/clock_eco2.rst).
-The slew comes from the leaf nets' wires: the router keeps leaf clock nets
-on the signal layers, mostly M2 and M3, so the far pins of a wide leaf
-group sit behind 1 to 2 kohm. The R400 round measures each leaf driver at
-TT on the extraction and gives the far groups of those over 50 ps copies
-of their driver, a clock-gate copy taking its scan enable from its own
-flops' scan-enable net. Late port registers get a driver on a node net
-chosen to bring them to the mean, and hold paths on the changed clock nets
-get 10 ps more margin. On release 1.0 the clocks check was open (366 clock
-pins over the 60 ps slew limit at TT, two pll_a port registers over the
-port skew limit); on release 2.0 it passes with every other check.
+The sign-off checks of the last signed-off layout and of the head's
+layout are as follows. Runs `release_2` (commit 275c861) and `release_4`
+(commit 75586f2) ran the whole command within `make signoff` from a clean
+checkout; earlier layouts are recorded in runs/.
 
-The sign-off checks of the last three layouts are as follows. Runs
-`release_1` (commit 229c060), `release_2` (commit 275c861) and
-`release_3` (commit c83a6fe, the head's RTL) ran the whole command
-within `make signoff` from a clean checkout; run `signoff_final`
-(commit ac56988) is in runs/.
-
-| Check | `release_1` (`make signoff`) | `release_2` (last passing layout, `make signoff`) | `release_3` (head's RTL, `make signoff`) |
-|---|---|---|---|
-| lock | not applicable in a clean clone (as in CI) | not applicable in a clean clone (as in CI) | not applicable in a clean clone (as in CI) |
-| design, bench, coverage, mutants | pass | pass | pass |
-| size, structure, placement, macros, grid | pass (grid with rail cuts every 216 nm) | pass | pass |
-| equiv, rtl, gatesim (22 of 22 runs) | pass | pass | pass |
-| crossings | pass (14 of 14) | pass (14 of 14) | pass (14 of 14) |
-| lvs, drc | pass | pass | pass |
-| power, corners, parasitics | pass (125.39 mW) | pass (126.99 mW) | pass (127.35 mW) |
-| ir | pass (1.45%) | pass (1.49%) | pass (1.63%) |
-| slack | pass: setup +9.5 ps R400 SS, hold +2.2 ps at FF | pass: setup +4.7 ps R400 SS, hold +1.7 ps at FF in every mode | **fail**: hold -9.25 ps at FF in every mode (2 endpoints); setup +4.1 ps R400 SS |
-| electrical | pass | pass (19 of 19 items) | pass (19 of 19 items) |
-| routing | pass | pass (6 of 6 items) | pass (6 of 6 items) |
-| sdc, constrained, exceptions, goals, record | pass | pass (record writes runs/signoff.csv and is not applicable) | pass (record not applicable; its figures are not committed) |
-| clocks | open (gfr:clocks): 127.4 ps at TT (366 of 41,770 pins); port-register skew 56.9 ps at SS and 45.6 ps at TT against 42.7 ps (2 and 1 of 1,245) | pass (27 of 27 items): clock slew 54.7 ps at TT, port-register skew 34.2 ps | pass (27 of 27 items): clock slew 52.1 ps at TT, port-register skew 40.0 ps |
-| antenna | not applicable | not applicable | not applicable |
-
-Earlier layouts and their sign-off runs (`signoff_final`, `signoff_eco`,
-`signoff_tree`, `signoff_full`, `signoff_repair2_full`, `signoff_reflow`,
-`signoff_clock_eco2`) are recorded in runs/.
+| Check | `release_2` (last signed-off layout) | `release_4` (head, not signed off) |
+|---|---|---|
+| lock | not applicable in a clean clone (as in CI) | not applicable in a clean clone (as in CI) |
+| design, bench, coverage, mutants | pass | pass |
+| size, structure, placement, macros, grid | pass | pass |
+| equiv, rtl, gatesim (22 of 22 runs) | pass | pass |
+| crossings | pass (14 of 14) | pass (14 of 14) |
+| lvs, drc | pass | pass |
+| power, corners, parasitics | pass (126.99 mW) | pass (126.99 mW) |
+| ir | pass (1.49%) | pass (1.40%) |
+| slack | pass: setup +4.7 ps R400 SS, hold +1.7 ps at FF in every mode | pass: setup +10.1 ps R400 SS, hold +2.5 ps at FF |
+| electrical | pass (19 of 19 items) | pass (19 of 19 items) |
+| routing | pass (6 of 6 items) | pass (6 of 6 items) |
+| sdc, constrained, exceptions, goals, record | pass (record writes runs/signoff.csv and is not applicable) | pass (record not applicable; its figures are not committed) |
+| clocks | pass (27 of 27 items): clock slew 54.7 ps at TT, port-register skew 34.2 ps | pass (27 of 27 items): clock slew 52.7 ps at TT, port-register skew 26.7 ps |
+| antenna | not applicable | not applicable |
+| own clock-tree check (`scripts/check_clock`) | listed misses: insertion 494.0 ps SS, skew 102.1 ps SS | **fail**: skew 108.9 ps at SS past its listed 102.1 ps; insertion 463.7 ps SS, 340.3 ps FF (listed miss) |
 
 Closed:
 
@@ -236,50 +208,38 @@ Closed:
 
 Open:
 
-- Sign-off of the head's RTL. Run `release_3` (`make signoff` from a
-  clean checkout of commit c83a6fe, runs/release_3.rst) built its layout
-  in 222 minutes. The flow matched run `pass3_flow` up to the ECO's
-  route, which routed to no violation. The swap round then took setup
-  to +4.14 ps, but hold stayed at -9.25 ps. The sign-off command failed
-  only on slack (hold -9.25 ps at FF in every mode, 2 endpoints), so the
-  head is not signed off. The flow now repairs hold after the second
-  route (hold swaps in the swap round, then hold cells at the pins that
-  still miss, with only their nets routed). On release_3's route these
-  stages (run `hold_fix`) slowed two cells, put 4 hold cells at 4 pins,
-  and routed them in place to no violation in 22 minutes. The flow's
-  probe then read setup +4.14 ps and hold +2.00 ps in R400, and hold
-  +0.17 ps in shift, and the sign-off command's slack check alone
-  (`signoff run --only slack`) passed on its final layout: 60 of 60
-  items, setup +4.1 ps and hold +2.0 ps. The other sign-off checks and
-  the own checks did not run on that layout. A release
-  run of the head's flow (`make signoff` from a clean checkout, about
-  5.5 hours) is what closes this item.
-- Clock insertion delay (DR-6, listed in signoff/pending): 494.0 ps at SS
-  and 374.4 ps at FF in R400 on the final layout (run `release_2`; 524.8
-  and 388.5 ps on release_3's layout of the head's RTL; 490.3
-  and 374.6 ps on the layout of `clock_eco2`, 507.7 and 378.2 ps on
-  release_1's) against 350 ps, by
-  `scripts/check_clock` with the sign-off parasitics (doc/plan.rst,
-  section 8.2, gives every mode). Three drawn trees were tried and
-  recorded (runs/clock_tree_trials.rst); the best is the flow's tree.
-- Skew within core_clk (listed): 102.1 ps at SS and 88.0 ps at FF against
-  80 ps on the final layout (run `release_2`; 131.1 and 101.7 ps on
-  release_3's layout; 99.1 and 88.5 ps on the
-  layout of `clock_eco2`, 118.1 and 92.1 ps on release_1's).
-  Nodes of one level of the drawn tree drive unequal loads (24.9 against
-  15.9 fF on the worst setup path of `signoff_tree`), which the tree
-  stage does not balance.
-- Rate-switch pulse limit (`rate_switch`, listed): every low pulse of steady R400 is shorter than half
-  a pll_a period (426.7 ps): 421.7 ps at the switch output, 417.7 ps at the
-  tree root and 400.2 ps at the latest ungated core sink at SS (426.0,
-  424.7 and 410.2 ps at FF) on the final layout (run `release_2`; 400.6
-  ps at the latest sink on release_3's layout; 400.5
-  ps at the latest sink on the layout of `clock_eco2`, 402.5 ps on
-  release_1's), from the unequal rise and fall delays of the legs and the
-  tree.
-  The pulses beside both switches are whole (428.0 ps at FF), and all 94
-  packets match the reference model. A tree with matched rise and fall
-  delays, or a duty-cycle budget in the specification, would be needed.
+- Sign-off of the head's RTL and flow. `make signoff` from a clean
+  checkout of commit 75586f2 (run `release_4`) gave SIGNOFF PASS from the
+  sign-off command, but the own clock-tree check fails the skew at SS
+  (108.9 ps against the listed 102.1 ps), so the head is not signed off
+  and release 2.0 (commit 275c861) stays the last signed-off layout. The
+  tree mends moved the mean core arrival at SS from 418.1 to 389.6 ps and
+  the latest sink from 494.0 to 463.7 ps, but the latest sink stands 74.1
+  ps after the mean and the earliest 34.8 ps before it. Which sinks and
+  nodes set that tail on this layout was not read; a layout whose skew at
+  SS is within 102.1 ps, and one more `make signoff` from a clean
+  checkout, close this item.
+- Clock insertion delay (DR-6, listed in signoff/pending): 463.7 ps at SS
+  and 340.3 ps at FF in R400 (461.6 and 338.7 ps in R200) against 350 ps
+  on release_4's layout, by `scripts/check_clock` with the sign-off
+  parasitics (listed figure: release_2's 494.0 and 374.4 ps). About 80 ps
+  lie ahead of the tree root at SS against the plan's 75 ps, and the tree
+  below it has nine node levels and a leaf driver over a 125 um trunk.
+  The clock-tree trials are recorded in runs/clock_tree_trials.rst and
+  runs/tree_mends.rst.
+- Skew within core_clk: 108.9 ps at SS (**past** its listed 102.1 ps) and
+  85.4 ps at FF (listed 88.0 ps) against 80 ps on release_4's layout, in
+  every mode. The drawn tree balances its node branches by wire, not by
+  load or corner.
+- Rate-switch pulse limit (`rate_switch`, listed): every low pulse of
+  steady R400 is shorter than half a pll_a period (426.7 ps): 421.6 ps at
+  the switch output, 417.7 ps at the tree root and 405.2 ps at the latest
+  ungated core sink at SS (414.8 ps at FF) on release_4's layout (listed
+  figures: release_2's 400.2 and 410.2 ps at the latest sink), from the
+  unequal rise and fall delays of the legs and the tree. The pulses beside
+  both switches are whole, and all 94 packets match the reference model.
+  A tree with matched rise and fall delays, or a duty-cycle budget in the
+  specification, would be needed.
 - Sustained reassembly at half line rate (RQ-1, RQ-2, listed): 3-piece
   1,514-byte datagrams and 130-byte fragments make the MAC backlog grow. A
   third attempt, streaming the completing piece, was reviewed and closes
@@ -287,7 +247,8 @@ Open:
   deeper replay queue bounded the 3-piece case at depths 32 and 40 only,
   and no depth bounds four or more pieces (design review RQ-5); the RTL is
   unchanged.
-- Hold margin: hold is met by 2.2 ps at FF on the final layout, so a chip
+- Hold margin: hold is met by 2.5 ps at FF on release_4's layout (1.7 ps on
+  release_2's), so a chip
   that times the block flat must allow for the few ps that flat timing
   adds.
 - Reset crossing (`reset_crossing`, listed): the crossing run of the
@@ -346,25 +307,25 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Coverage | 90% lines and branches | met | signoff coverage |
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
-| Insertion delay, SS, R400 | 350 ps | 494.0 ps (374.4 ps at FF) on the final layout; 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on release_1; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_2, clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
-| Skew within core_clk, every mode | 80 ps | 102.1 ps at SS and 88.0 ps at FF on the final layout; 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on release_1; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_2; clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
-| Clock-pin slew at TT (sign-off) | 60 ps | 54.7 ps on the final layout, the clocks check passes; 127.4 ps at 366 of 41,770 pins on release_1 (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
-| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 34.2 ps on the final layout, the clocks check passes; 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on release_1; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
+| Insertion delay, SS, R400 | 350 ps | 463.7 ps (340.3 ps at FF) on release_4's layout (head, not signed off); 494.0 ps (374.4 ps at FF) on the final layout; 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on release_1; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_2, clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
+| Skew within core_clk, every mode | 80 ps | 108.9 ps at SS and 85.4 ps at FF on release_4's layout (head, not signed off; past the listed 102.1 ps at SS); 102.1 ps at SS and 88.0 ps at FF on the final layout; 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on release_1; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_2; clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Clock-pin slew at TT (sign-off) | 60 ps | 52.7 ps on release_4's layout; 54.7 ps on the final layout, the clocks check passes; 127.4 ps at 366 of 41,770 pins on release_1 (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
+| Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 26.7 ps on release_4's layout; 34.2 ps on the final layout, the clocks check passes; 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on release_1; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
 | Setup slack, SS, R400, after the tree | report | -240.1 ps on two flow-only scan-input paths, -74 ps on 578 ingress endpoints | full_first_cts |
 | Global-route overflow | none | 0, 31.8% of resources used (31.0% in the second pass, 33.8% in the third with M2 and M3 held back); hold -6.0 ps at FF after its repair there; in the third pass setup -28.6 ps and hold -24.4 ps at the stage's end | full_first_grt, reflow_clock, grt_hold, reflow_tree |
 | Detailed route | no violation | final layout: none by the router's check after four steps (81.5 minutes on 12 threads) and again after the ECO's route from the guides (five steps, 59.4 minutes), and the sign-off routing check passes (release_2); release_1: none after five steps (80 minutes on 12 threads) and again after the ECO's route from the guides (four steps, 79 minutes), and the sign-off routing check passes (release_1); eco_swap: none after four steps (the ECO's second route, 107 minutes on 12 threads), and the sign-off routing check finds no rule violation, short or open; LVS passes and drc finds no marker. reflow_tree: four steps in 74.6 minutes. With the sparser rail cuts: six steps in 55.7 minutes on 12 threads, no violation. First layout: routing check 46 rule violations and 24 shorts | release_1; eco_tree, signoff_final, signoff_routing; reflow_tree; chain_clean; signoff_repair2_full |
-| Setup slack on the layout | 0 | +4.1 ps R400 SS on the layout of the head's RTL (release_3); +4.7 ps R400 SS on the final layout; +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on release_1; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | release_3; release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
-| Hold slack on the layout | 0 | **-9.25 ps** at FF in R400, R200 and shift on the layout of the head's RTL (release_3, 2 endpoints, sign-off fails); +1.7 ps at FF in R400, R200 and shift on the final layout; +2.3 ps on the layout of clock_eco2; +2.2 ps on release_1; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | release_3; release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Setup slack on the layout | 0 | +10.1 ps R400 SS on release_4's layout; +4.1 ps R400 SS on the layout of the head's RTL (release_3); +4.7 ps R400 SS on the final layout; +7.8 ps R400 SS on the layout of clock_eco2; +9.5 ps R400 SS on release_1; +4.5 ps on eco_swap; -9.1 ps after the ECO's second route of eco_tree, -65.9 ps before the ECO (81 endpoints) | release_3; release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
+| Hold slack on the layout | 0 | +2.5 ps at FF on release_4's layout; **-9.25 ps** at FF in R400, R200 and shift on the layout of the head's RTL (release_3, 2 endpoints, sign-off fails); +1.7 ps at FF in R400, R200 and shift on the final layout; +2.3 ps on the layout of clock_eco2; +2.2 ps on release_1; +0.3 ps on eco_swap; before the ECO of eco_tree -24.9 ps FF in the rate modes and -52.6 ps FF in shift | release_3; release_2; signoff_clock_eco2; release_1; signoff_final (as signoff_swap), signoff_eco, signoff_tree |
 | ECO on the routed database | setup and hold met | clock_eco2: 780 swaps, 5 slew buffers, 289 leaf and 4 port clock copies and 3,278 hold cells in R400, 795 hold cells in shift, the route from the guides (82.3 minutes) and 259 swaps: setup +7.79 ps and hold +2.26 ps on the flow's extraction; final layout: routed -60.4 ps and -24.6 ps, then 780 swaps, 5 slew buffers and 624 hold cells in R400 and 209 cells in shift, a second route from the guides and 53 swaps: setup +9.45 ps and hold +2.15 ps on the flow's extraction; eco_tree and eco_swap: 695 swaps, 4 buffers and 834 hold cells, a second route and 39 more swaps | clock_eco2; release_1; eco_tree, eco_swap, signoff_swap |
-| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 400.2 ps at the latest ungated core sink at SS (426.0, 424.7, 410.2 ps at FF) on the final layout; 400.5 ps at the latest sink on the layout of clock_eco2 and 402.5 ps on release_1; within 0.5 ps of that on eco_swap and reflow_tree | release_2, rate_switch_eco2, release_1, rate_switch_swap, rate_switch_first |
-| SLVT share | 32% of instances | 8.59% of 184,212 cells on the final layout, 8.59% of 184,230 on the layout of clock_eco2, 8.58% of 180,697 on release_1 (fill, decap and taps excluded) | release_2; clock_eco2; release_1; scripts/check_slvt |
+| Rate switch on the layout, timed | no core_clk pulse under half a pll_a period (426.7 ps), no lost or altered packet | 94 of 94 packets match at SS and FF; no short pulse beside either switch (432.3 ps at SS); release_4's layout: 405.2 ps at the latest ungated sink at SS and 414.8 ps at FF, 94 of 94 packets; steady R400 low pulses 421.7 ps at the switch output, 417.7 ps at the tree root and 400.2 ps at the latest ungated core sink at SS (426.0, 424.7, 410.2 ps at FF) on the final layout; 400.5 ps at the latest sink on the layout of clock_eco2 and 402.5 ps on release_1; within 0.5 ps of that on eco_swap and reflow_tree | release_2, rate_switch_eco2, release_1, rate_switch_swap, rate_switch_first |
+| SLVT share | 32% of instances | 7.90% of 184,880 cells on release_4's layout; 8.59% of 184,212 cells on the final layout, 8.59% of 184,230 on the layout of clock_eco2, 8.58% of 180,697 on release_1 (fill, decap and taps excluded) | release_2; clock_eco2; release_1; scripts/check_slvt |
 | Utilization at the start | 54% | 55% | full_first_place |
 | Die area | 69,280 to 69,290 um2 (goal) | 69,285 um2 (299.430 x 231.390 um) | floorplan of every pass |
 | Synthesized cells | 1.5 x 160,000 planned (size check) | 155,572, size check passes; 155,872 with arrays mapped by element; 157,254 with the lane copies kept | full_first_place, signoff size, reflow_clock, reflow_tree |
 | Macro area | at least 11,235 um2 | 11,236 um2 (8 macros) | floorplan |
 
-The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_2` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 275c861, release 2.0 (runs/release_2.rst), and run `release_1` the same without `--record` at commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit df88494, in 27.4 minutes (`unit: 31 passed, 0 failed`, with reset_crossing and the two sustained backlogs listed as misses, and the early checks passing on the CI placement); the commits after it change the flow's stages after the ECO's route, which CI does not reach, and documents. Run `release_3` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit c83a6fe, the head's RTL (runs/release_3.rst), and run `hold_fix` the swap round and last hold round of commits b9538a4 to 75f08bb on its route (same record). The turnover, reset-sequence and reset-copy figures above are from the unit suite of commit 897b38c, run `pass3_trial` is `make gds` of commit 63be588, and run `pass3_flow` the flow of commit 9093f98 from the tree on, on pass3_trial's placement.
+The bench, coverage and mutant figures are from commit a53c012 (clean-clone CI run, repeated on later commits, and by run `signoff_final`); the runs named full_first are the committed flow of commit 1e680f4 on the frozen RTL. Run `reflow_tree` is the flow of commits 7557c2d and 51fa091 from synthesis to GDS and `signoff_tree` its 17 sign-off checks (configuration of commit 5598460, runs/reflow_tree.rst). Run `eco_tree` is the ECO stage of commit 612325b on that route with the second route of commit e7ea67e, `signoff_eco` its sign-off checks (commit e7ea67e), `eco_swap` the swap round of commit 1009f75 with fill and GDS, and `signoff_swap` the sign-off checks of that final layout with `--record` (commit 1009f75, runs/eco_tree.rst). `rate_switch_first` is the timed rate switch of commit b08e568 on the layout of `reflow_tree` (runs/rate_switch_first.rst), `rate_switch_swap` the same on the final layout (commit 1009f75, runs/eco_tree.rst), and `views_first` the views of commit f786566 on the same layout (runs/views_first.rst). `signoff_final` is the whole sign-off command on the final layout with the configuration of commit ac56988 (runs/signoff_final.rst), `tree_span` the span-limited tree on one placement (same record), `v1_pitch` and `v1_base` the router-memory runs (runs/stage_times.rst), and `chain_clean` the stages from a clean clone at commits ac56988 and ef73330 (runs/chain_clean.rst). Run `release_2` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 275c861, release 2.0 (runs/release_2.rst), and run `release_1` the same without `--record` at commit 229c060, release 1.0 (runs/release_1.rst), and `tree_gate` the tree options tried beside it on its placement (runs/tree_gate.rst). Run `clock_eco` is the ECO stage of commit 1fe45dc with its clock repairs on release_1's routed database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco` the sign-off command's electrical check on its final layout (runs/clock_eco.rst). Run `clock_eco2` is the ECO stage of commit a36f35d with its clock repairs on the same database and the stages after it, probed by the scripts of commit 63c45ba, and `signoff_clock_eco2` the whole sign-off command on its final layout with the configuration of commit a36f35d, with the own checks of `scripts/signoff_checks` beside it; `rate_switch_eco2` is the timed rate switch of commit a064ab5 and its broken copy on that layout (runs/clock_eco2.rst). Earlier runs, the clock-tree trials and the earlier layouts are recorded in runs/. Run `release_4` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit 75586f2 (runs/release_4.rst), and the runs of the tree mends are recorded in runs/tree_mends.rst. The test command (`.ci/run` on a clean clone with an empty HOME) last passed on commit 75586f2, in 23.3 minutes (`unit: 31 passed, 0 failed`, beside run release_4), and before that on commit df88494, in 27.4 minutes (`unit: 31 passed, 0 failed`, with reset_crossing and the two sustained backlogs listed as misses, and the early checks passing on the CI placement); the commits after 75586f2 change documents and run records only. Run `release_3` is `SIGNOFF_ARGS=--record make signoff` from a clean checkout of commit c83a6fe, the head's RTL (runs/release_3.rst), and run `hold_fix` the swap round and last hold round of commits b9538a4 to 75f08bb on its route (same record). The turnover, reset-sequence and reset-copy figures above are from the unit suite of commit 897b38c, run `pass3_trial` is `make gds` of commit 63be588, and run `pass3_flow` the flow of commit 9093f98 from the tree on, on pass3_trial's placement.
 
 ## Layout of the repository
 
