@@ -52,6 +52,12 @@ $(NETLIST): $(wildcard $(GFR_ROOT)/rtl/*) $(GFR_ROOT)/flow/config.mk $(GFR_ROOT)
 # ----------------------------------------------------------------------------
 # Own stages, one database each
 # ----------------------------------------------------------------------------
+# The placement, tree-repair and global-route stages end with reports on
+# estimated parasitics; the setup, hold, slew and capacitance violations that
+# they list are repaired by the stages after them, so each of these stages
+# closes with a line that says so.
+STAGE_REPORT_NOTE = @echo "== $(1): its reports above are on $(2); their violations are repaired by the later stages, and the block's figures are the sign-off command's, at the end of make signoff =="
+
 floorplan: $(FLOW_DB)/2_floorplan.odb
 pdn:       $(FLOW_DB)/3_pdn.odb
 place:     $(FLOW_DB)/4_place.odb
@@ -72,15 +78,18 @@ $(FLOW_DB)/3_pdn.odb: $(FLOW_DB)/2_floorplan.odb $(GFR_ROOT)/flow/pdn.tcl
 
 $(FLOW_DB)/4_place.odb: $(FLOW_DB)/3_pdn.odb $(GFR_ROOT)/flow/place.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/4_place.log flow/place.tcl
+	$(call STAGE_REPORT_NOTE,4_place,placement parasitics)
 
 $(FLOW_DB)/5_1_tree.odb: $(FLOW_DB)/4_place.odb $(GFR_ROOT)/flow/cts.tcl
 	$(STAGE) -log $(FLOW_DB)/5_1_tree.log flow/cts.tcl
 
 $(FLOW_DB)/5_cts.odb: $(FLOW_DB)/5_1_tree.odb $(GFR_ROOT)/flow/cts_repair.tcl $(wildcard $(GFR_ROOT)/constraints/*.sdc)
 	$(STAGE) -log $(FLOW_DB)/5_cts.log flow/cts_repair.tcl
+	$(call STAGE_REPORT_NOTE,5_cts,placement parasitics)
 
 $(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
 	$(STAGE) -log $(FLOW_DB)/5_2_grt.log flow/route.tcl
+	$(call STAGE_REPORT_NOTE,5_2_grt,the global route's parasitics)
 
 $(FLOW_DB)/6_route.odb: private THREADS = $(DRT_THREADS)
 $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
