@@ -60,3 +60,4 @@ Records:
 * ``routed.png``: the routed design of the final layout, run ``release_2`` (``flow/picture.tcl`` on its final database, as ``make picture-routed`` does)
 * ``release_4.png``: the routed design of run ``release_4``, drawn as ``make picture-routed`` does
 * ``release_3.png``: the routed design of run ``release_3`` (the head's RTL, which fails sign-off on hold), drawn as ``make picture-routed`` does
+* ``drt_memory.rst``: the detailed router's memory on a machine without swap, by thread count

@@ -45,6 +45,21 @@ listed 400.2 and 410.2 ps. runs/signoff.csv keeps release_2's figures.
 Each figure below names its run; "the final layout" in them is that of
 release_2, the last signed-off layout.
 
+**`make signoff` does not run on a machine of 47 GB without swap.** It
+stops at the detailed route, whose stage refuses to start with less than
+90 GB of memory and swap together, because the router keeps every worker
+of a batch of up to 1,024 clips until the batch ends: about 20 MB a clip
+over a 7 GB base, whatever the thread count (16.0 GB at 10% of the first
+step on 12 threads, 15.1 GB on 6; run `drt_memory`, runs/drt_memory.rst),
+and 43 to 47.7 GB at the routes' peaks in release_2 to release_4. A route
+that fits in 47 GB without swap is open; until then the machine needs the
+swap file of the Tools section. The setup, hold and slew violations that
+the placement, tree-repair and global-route stages print before the route
+(on a clean checkout of 4604e24: hold -12.14 ps and slew 431.6 ps on
+global-route parasitics) are those stages' reports on estimated
+parasitics, which the later stages repair; each of those stages now closes
+with a line that says so.
+
 The RTL carries the four mends after release 2.0 (doc/design_review.rst,
 section 5): the stash mover resumes an interrupted search, the register
 port takes the power-on from the two reset pins' overlap, the reset copies
@@ -274,10 +289,13 @@ Open:
   test's bound for the blocked entry is 14 events against the 6 that the
   RTL needs.
 - Memory: the detailed routes reach 47.7 GB on a machine of 47 GB, so
-  `make signoff` still needs the swap file (0.95 GB of it was used in run
-  `release_2`, none in the routes of `release_3`). The last hold round's
-  route in place took 43 GB too (run `hold_fix`), as its incremental step
-  visits every clip.
+  `make signoff` needs the swap file (0.95 GB of it was used in run
+  `release_2`, none in the routes of `release_3`), and on a machine
+  without swap it stops at the route's memory check (run `drt_memory`).
+  Fewer threads do not help: the router holds about 20 MB for each clip
+  of its current batch of up to 1,024 clips, at 6 threads as at 12. The
+  last hold round's route in place took 43 GB too (run `hold_fix`), as
+  its incremental step visits every clip.
 - Repeatability: the detailed placer mirrored one instance of 184,000
   otherwise in release_2 than in release_1 at the same thread count, so
   the flow repeats to within that, not bit for bit, and release_2's
@@ -359,9 +377,10 @@ slang front end, Verilator, Icarus Verilog, KLayout and Python 3. `make model`
 also needs Debian's `rumur` (`apt-get install rumur`).
 
 Detailed routing needs 90 GB of memory and swap together (run `route_full`
-held 47.8 GB of memory and 27 GB of swap at its peak), and `flow/droute.tcl`
-refuses to start with less. On a 48 GB machine, add a swap file on the build
-disk before `make route`:
+held 47.8 GB of memory and 27 GB of swap at its peak; runs/drt_memory.rst
+gives the cause), and `flow/droute.tcl` refuses to start with less. On a
+48 GB machine, add a swap file on the build disk before `make route` (or
+`make signoff`), which needs root:
 
     fallocate -l 48G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
