@@ -5,22 +5,8 @@
 source flow/setup.tcl
 source flow/settings.tcl
 
-# Memory and swap
-# The route of run route_full held 47 GB of memory and 27 GB of swap at
-# its peak, so it refuses to start with less than GFR_DRT_MEMORY_GB (90 GB
-# by default) of memory and swap together.
-set memory_kb 0
-set meminfo [open /proc/meminfo]
-foreach line [split [read $meminfo] "\n"] {
-    if {[regexp {^(MemTotal|SwapTotal):\s+(\d+) kB} $line -> field kb]} {
-        incr memory_kb $kb
-    }
-}
-close $meminfo
-set memory_needed [expr {[info exists ::env(GFR_DRT_MEMORY_GB)] ? $::env(GFR_DRT_MEMORY_GB) : 90}]
-if {$memory_kb < $memory_needed * 1024 * 1024} {
-    error "detailed route needs $memory_needed GB of memory and swap, the machine has [expr {$memory_kb / 1048576}] GB"
-}
+# The router's memory and allocator (check_router_memory, setup.tcl)
+check_router_memory
 
 set from [expr {[info exists ::env(GFR_ROUTE_FROM)] ? $::env(GFR_ROUTE_FROM) : "5_2_grt"}]
 set to   [expr {[info exists ::env(GFR_ROUTE_TO)] ? $::env(GFR_ROUTE_TO) : "6_route"}]
@@ -65,11 +51,8 @@ if {$keep && $unrouted == 0} {
 # ============================================================================
 # Detailed route, one pass at a time
 # ============================================================================
-# The router holds every worker of a batch (up to 1,024 clips) in memory
-# until the batch ends.  On this die that passed 40 GB at a fifth of the
-# first pass with the schedule's 7-gcell clips, and 49 GB with 4-gcell
-# clips; with 2-gcell clips a pass took 85 minutes.  The route therefore
-# runs with swap behind memory (see the check above).  The track grids of M8, M9 and Pad, where no signal
+# The router's memory follows its batches of clips (check_router_memory in
+# setup.tcl).  The track grids of M8, M9 and Pad, where no signal
 # is routed, are taken out of the router's grid for the route and put back
 # after it.  The steps are the router's own schedule (costs in units of its
 # route-shape cost 8 and marker cost 32) without its second and third

@@ -16,8 +16,10 @@ GFR_REPAIR_STEPS ?= 2
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 8
 # The router stages: their memory follows the router's batches, not the
-# threads, and nothing runs beside them in make signoff
+# threads, and nothing runs beside them in make signoff.  They run with the
+# jemalloc allocator preloaded (check_router_memory in setup.tcl).
 DRT_THREADS ?= 12
+JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 OPENROAD    ?= openroad
 
 ORFS_WORK   := $(FLOW_BUILD)/orfs
@@ -29,7 +31,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	WORK_HOME=$(ORFS_WORK) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-STAGE = cd $(GFR_ROOT) && $(STAGE_ENV) \
+STAGE = cd $(GFR_ROOT) && $(STAGE_ENV) $(STAGE_PRELOAD) \
 	FLOW_DB=$(FLOW_DB) GFR_NETLIST=$(NETLIST) GFR_QUICK=$(GFR_QUICK) GFR_SETUP_REPAIR=$(GFR_SETUP_REPAIR) GFR_REPAIR_STEPS=$(GFR_REPAIR_STEPS) FLOW_HOME=$(FLOW_HOME) \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -no_splash
 
@@ -92,11 +94,13 @@ $(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_cts.odb $(GFR_ROOT)/flow/route.tcl
 	$(call STAGE_REPORT_NOTE,5_2_grt,the global route's parasitics)
 
 $(FLOW_DB)/6_route.odb: private THREADS = $(DRT_THREADS)
+$(FLOW_DB)/6_route.odb: private STAGE_PRELOAD = LD_PRELOAD=$(JEMALLOC)
 $(FLOW_DB)/6_route.odb: $(FLOW_DB)/5_2_grt.odb $(GFR_ROOT)/flow/droute.tcl
 	$(STAGE) -log $(FLOW_DB)/6_route.log flow/droute.tcl
 
 # Further repair passes on the routed database
 $(FLOW_DB)/6_1_repair.odb: private THREADS = $(DRT_THREADS)
+$(FLOW_DB)/6_1_repair.odb: private STAGE_PRELOAD = LD_PRELOAD=$(JEMALLOC)
 $(FLOW_DB)/6_1_repair.odb: $(FLOW_DB)/6_route.odb $(GFR_ROOT)/flow/drc_repair.tcl
 	$(STAGE) -log $(FLOW_DB)/6_1_repair.log flow/drc_repair.tcl
 
@@ -127,6 +131,7 @@ $(FLOW_DB)/6_2_eco_edit.odb: $(FLOW_DB)/6_2_eco_r400.odb
 # third step after the incremental one, 38 minutes in (run chain_clean).
 GFR_ECO_ROUTE_KEEP ?= 0
 $(FLOW_DB)/6_2_eco.odb: private THREADS = $(DRT_THREADS)
+$(FLOW_DB)/6_2_eco.odb: private STAGE_PRELOAD = LD_PRELOAD=$(JEMALLOC)
 $(FLOW_DB)/6_2_eco.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_2_eco_edit GFR_ROUTE_TO=6_2_eco GFR_ROUTE_KEEP=$$keep
 $(FLOW_DB)/6_2_eco.odb: $(FLOW_DB)/6_2_eco_edit.odb $(GFR_ROOT)/flow/droute.tcl
 	rm -f $@ $(FLOW_DB)/6_2_eco_drc.rpt
@@ -149,6 +154,7 @@ $(FLOW_DB)/6_4_eco_hold.odb: $(FLOW_DB)/6_3_eco_swap.odb
 	$(STAGE) -log $(FLOW_DB)/6_4_eco_hold.log flow/eco.tcl
 
 $(FLOW_DB)/6_4_eco_route.odb: private THREADS = $(DRT_THREADS)
+$(FLOW_DB)/6_4_eco_route.odb: private STAGE_PRELOAD = LD_PRELOAD=$(JEMALLOC)
 $(FLOW_DB)/6_4_eco_route.odb: private STAGE_ENV = GFR_ROUTE_FROM=6_4_eco_hold GFR_ROUTE_TO=6_4_eco_route GFR_ROUTE_KEEP=1
 $(FLOW_DB)/6_4_eco_route.odb: $(FLOW_DB)/6_4_eco_hold.odb
 	rm -f $@ $(FLOW_DB)/6_4_eco_route_drc.rpt

@@ -272,7 +272,40 @@ proc repair_hold_rounds {max_buffer_percent below {setup_margin 0}} {
 # onward.  PREFIX_STEPS (20) caps the passes; with PREFIX_MINUTES set, no
 # pass is started that would end past that many minutes if it took as long
 # as the pass before it.  The caller saves the database whatever the count.
+# Memory of the detailed router
+# The router keeps every worker of a batch (up to 1,024 clips of 7 gcells,
+# each with its copy of the clip and 2 um around it) until the batch ends,
+# about 24 MB a clip here.  Under the C library's allocator the memory freed
+# at a batch's end stayed with the process and the next batches added to
+# it, so the first step of the first route passed 42 GB at 70%; with the
+# jemalloc allocator it goes back at each batch's end, and that step peaked
+# at 33 GB, 8 GB between batches (run drt_jemalloc).  The router stages of
+# flow/flow.mk therefore preload jemalloc (Debian package libjemalloc2), and
+# a router stage stops unless it is loaded and the machine has at least
+# GFR_DRT_MEMORY_GB (40 GB by default) of memory and swap together.
+proc check_router_memory {} {
+    set maps [open /proc/self/maps]
+    set loaded [string match "*libjemalloc*" [read $maps]]
+    close $maps
+    if {!$loaded} {
+        error "the detailed router runs with the jemalloc allocator preloaded (LD_PRELOAD, Debian package libjemalloc2), and this process has not loaded it"
+    }
+    set memory_kb 0
+    set meminfo [open /proc/meminfo]
+    foreach line [split [read $meminfo] "\n"] {
+        if {[regexp {^(MemTotal|SwapTotal):\s+(\d+) kB} $line -> field kb]} {
+            incr memory_kb $kb
+        }
+    }
+    close $meminfo
+    set needed [expr {[info exists ::env(GFR_DRT_MEMORY_GB)] ? $::env(GFR_DRT_MEMORY_GB) : 40}]
+    if {$memory_kb < $needed * 1024 * 1024} {
+        error "detailed route needs $needed GB of memory and swap, the machine has [expr {$memory_kb / 1048576}] GB"
+    }
+}
+
 proc repair_route_steps {drc_report prefix} {
+    check_router_memory
     set shape 8
     set mark  32
     set max_steps [expr {[info exists ::env(${prefix}_STEPS)] ? $::env(${prefix}_STEPS) : 20}]
