@@ -56,13 +56,11 @@ if {$keep && $unrouted == 0} {
 # is routed, are taken out of the router's grid for the route and put back
 # after it.  The steps are the router's own schedule (costs in units of its
 # route-shape cost 8 and marker cost 32) without its second and third
-# rip-up-all passes.  GFR_DRT_CLIP caps the clip size (7 by default).  The
+# rip-up-all passes, on clips of at most router_clip gcells.  The
 # route stops once no violation is left, after GFR_DRT_STEPS steps (29 by
 # default), or, with GFR_DRT_MINUTES set, before a step that would end past
 # that many minutes if it took as long as the step before it; the database
 # is saved in every case, and the violations left are reported.
-set clip_all   [expr {[info exists ::env(GFR_DRT_CLIP)] ? $::env(GFR_DRT_CLIP) : 7}]
-set clip_other $clip_all
 set shape      8
 set mark       32
 set max_steps  [expr {[info exists ::env(GFR_DRT_STEPS)] ? $::env(GFR_DRT_STEPS) : 29}]
@@ -119,15 +117,13 @@ foreach row $schedule {
     if {$keep && $mode eq "ALL" && $step == 0} {
         set mode INCR
     }
-    set clip [expr {$mode eq "ALL" ? $clip_all : $clip_other}]
-    set size [expr {min($size, $clip)}]
-    set offset [expr {max($offset, 1 - $size)}]
+    lassign [router_step_clip $size $offset] size offset
     set t0 [clock seconds]
     drt::step_dr $size $offset $maze [expr {$drc * $shape}] [expr {int($marker * $mark)}] \
         [expr {$fixed * $shape}] $decay [dict get $modes $mode] $guide
     set last [expr {[clock seconds] - $t0}]
     set violations [drt::detailed_route_num_drvs]
-    puts "Step $step: $violations violations, $last s"
+    puts "Step $step ($size-gcell clips, offset $offset, $mode): $violations violations, $last s"
     incr step
     if {$violations == 0 || $step >= $max_steps} {
         break

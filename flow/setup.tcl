@@ -273,16 +273,30 @@ proc repair_hold_rounds {max_buffer_percent below {setup_margin 0}} {
 # pass is started that would end past that many minutes if it took as long
 # as the pass before it.  The caller saves the database whatever the count.
 # Memory of the detailed router
-# The router keeps every worker of a batch (up to 1,024 clips of 7 gcells,
-# each with its copy of the clip and 2 um around it) until the batch ends,
-# about 24 MB a clip here.  Under the C library's allocator the memory freed
-# at a batch's end stayed with the process and the next batches added to
-# it, so the first step of the first route passed 42 GB at 70%; with the
-# jemalloc allocator it goes back at each batch's end, and that step peaked
-# at 33 GB, 8 GB between batches (run drt_jemalloc).  The router stages of
-# flow/flow.mk therefore preload jemalloc (Debian package libjemalloc2), and
-# a router stage stops unless it is loaded and the machine has at least
-# GFR_DRT_MEMORY_GB (40 GB by default) of memory and swap together.
+# The router keeps every worker of a batch (up to 1,024 clips, each with its
+# copy of the clip and 2 um around it) until the batch ends.  Under the C
+# library's allocator the memory freed at a batch's end stayed with the
+# process and the next batches added to it; with the jemalloc allocator it
+# goes back at each batch's end (8 GB between batches).  A clip also holds
+# more as the die around it gets routed: with 7-gcell clips and jemalloc
+# the first route's first step peaked at 28.6, 33, 38 and over 42 GB in its
+# four interleaved sets (run drt_jemalloc).  The router stages of
+# flow/flow.mk therefore preload jemalloc (Debian package libjemalloc2),
+# every step of the route and its repair uses clips of at most router_clip
+# gcells (GFR_DRT_CLIP, 4 by default), and a router stage stops unless
+# jemalloc is loaded and the machine has at least GFR_DRT_MEMORY_GB (40 GB
+# by default) of memory and swap together.
+proc router_clip {} {
+    return [expr {[info exists ::env(GFR_DRT_CLIP)] ? $::env(GFR_DRT_CLIP) : 4}]
+}
+
+# A step's clip size capped at router_clip, and its offset taken modulo that
+# size, so that the schedule's offsets still shift the clip grid
+proc router_step_clip {size offset} {
+    set size [expr {min($size, [router_clip])}]
+    return [list $size [expr {-((-$offset) % $size)}]]
+}
+
 proc check_router_memory {} {
     set maps [open /proc/self/maps]
     set loaded [string match "*libjemalloc*" [read $maps]]
@@ -344,12 +358,13 @@ proc repair_route_steps {drc_report prefix} {
             break
         }
         lassign $row size offset maze drc marker fixed decay mode guide
+        lassign [router_step_clip $size $offset] size offset
         set t0 [clock seconds]
         drt::step_dr $size $offset $maze [expr {$drc * $shape}] [expr {int($marker * $mark)}] \
             [expr {$fixed * $shape}] $decay $mode $guide
         set last [expr {[clock seconds] - $t0}]
         set violations [drt::detailed_route_num_drvs]
-        puts "Step $step: $violations violations, $last s"
+        puts "Step $step ($size-gcell clips, offset $offset): $violations violations, $last s"
         incr step
         if {$violations == 0 || $step >= $max_steps} {
             break
