@@ -280,7 +280,7 @@ proc repair_hold_rounds {max_buffer_percent below {setup_margin 0}} {
 # goes back at each batch's end (8 GB between batches).  A clip also holds
 # more as the die around it gets routed: with 7-gcell clips and jemalloc
 # the first route's first step peaked at 28.6, 33, 38 and over 42 GB in its
-# four interleaved sets (run drt_jemalloc).  The router stages of
+# four interleaved sets (run drt_alloc).  The router stages of
 # flow/flow.mk therefore preload jemalloc (Debian package libjemalloc2),
 # every step of the route and its repair uses clips of at most router_clip
 # gcells (GFR_DRT_CLIP, 4 by default), and a router stage stops unless

@@ -45,15 +45,18 @@ listed 400.2 and 410.2 ps. runs/signoff.csv keeps release_2's figures.
 Each figure below names its run; "the final layout" in them is that of
 release_2, the last signed-off layout.
 
-**`make signoff` does not run on a machine of 47 GB without swap.** It
-stops at the detailed route, whose stage refuses to start with less than
-90 GB of memory and swap together, because the router keeps every worker
-of a batch of up to 1,024 clips until the batch ends: about 20 MB a clip
-over a 7 GB base, whatever the thread count (16.0 GB at 10% of the first
-step on 12 threads, 15.1 GB on 6; run `drt_memory`, runs/drt_memory.rst),
-and 43 to 47.7 GB at the routes' peaks in release_2 to release_4. A route
-that fits in 47 GB without swap is open; until then the machine needs the
-swap file of the Tools section. The setup, hold and slew violations that
+**`make signoff` on a machine of 47 GB without swap has not yet run to its
+end.** Up to commit 4604e24 it stopped at the detailed route, whose stage
+asked for 90 GB of memory and swap together. The router keeps every worker
+of a batch of up to 1,024 clips until the batch ends. With the C library's
+allocator the memory of finished batches also stayed with the process, and
+the first step passed 42 GB (run `drt_alloc`, runs/drt_alloc.rst). Since
+commit 57fe653 the router stages preload jemalloc, which gives that memory
+back at each batch's end, and route on clips of at most 4 gcells. They ask
+for 40 GB. The first step of the first route then peaked at 34.4 GB. The
+later steps, the ECO's route and the hold round's route in place were not
+measured on their own; run `release_5`, a clean-checkout `make signoff`
+on such a machine, is the first whole route on these settings. The setup, hold and slew violations that
 the placement, tree-repair and global-route stages print before the route
 (on a clean checkout of 4604e24: hold -12.14 ps and slew 431.6 ps on
 global-route parasitics) are those stages' reports on estimated
@@ -288,14 +291,15 @@ Open:
   more before the edge, so never inside the setup window); the turnover
   test's bound for the blocked entry is 14 events against the 6 that the
   RTL needs.
-- Memory: the detailed routes reach 47.7 GB on a machine of 47 GB, so
-  `make signoff` needs the swap file (0.95 GB of it was used in run
-  `release_2`, none in the routes of `release_3`), and on a machine
-  without swap it stops at the route's memory check (run `drt_memory`).
-  Fewer threads do not help: the router holds about 20 MB for each clip
-  of its current batch of up to 1,024 clips, at 6 threads as at 12. The
-  last hold round's route in place took 43 GB too (run `hold_fix`), as
-  its incremental step visits every clip.
+- Memory: with jemalloc and 4-gcell clips, only the first route's first
+  step has been measured whole on a machine of 47 GB without swap (34.4
+  GB, run `drt_alloc`). Its second step held 31.3 GB and was still rising
+  when it was stopped. The router's batch holds more in each later set of a
+  step, as the die around its clips gets routed. The 4-gcell clips left
+  82,052 violations after the first step, against about 27,000 at 90% of
+  the step with 7-gcell clips, so the later steps have more to repair.
+  Larger clips, which make fewer clips a set and so smaller batches, were
+  not tried.
 - Repeatability: the detailed placer mirrored one instance of 184,000
   otherwise in release_2 than in release_1 at the same thread count, so
   the flow repeats to within that, not bit for bit, and release_2's
@@ -376,14 +380,13 @@ uses OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
 slang front end, Verilator, Icarus Verilog, KLayout and Python 3. `make model`
 also needs Debian's `rumur` (`apt-get install rumur`).
 
-Detailed routing needs 90 GB of memory and swap together (run `route_full`
-held 47.8 GB of memory and 27 GB of swap at its peak; runs/drt_memory.rst
-gives the cause), and `flow/droute.tcl` refuses to start with less. On a
-48 GB machine, add a swap file on the build disk before `make route` (or
-`make signoff`), which needs root:
-
-    fallocate -l 48G /var/cache/swapfile && chmod 600 /var/cache/swapfile
-    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+The detailed-router stages preload the jemalloc allocator (Debian package
+`libjemalloc2`, `/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`; the make
+variable `JEMALLOC` names another path) and stop if it is not loaded or if the
+machine has less than 40 GB of memory and swap together
+(`GFR_DRT_MEMORY_GB`). With the C library's allocator the router kept the
+memory of its finished batches of clips, so the first route's first step
+passed 42 GB (run `drt_alloc`, runs/drt_alloc.rst).
 
 ## Commands
 
@@ -425,9 +428,10 @@ hand-off views of the final layout into `build/flow/views` (GDS, abstract
 LEF, netlists with and without physical cells, SPEF, a Liberty model of each
 mode at SS, TT and FF, and the SDC of each mode) and reads each back
 (runs/views_first.rst). `make route` takes
-`GFR_DRT_STEPS` (detailed-route steps, 29 by default), `GFR_DRT_CLIP` (clip
-size in gcells, 7), `GFR_DRT_MINUTES` (no step is started that would end
-past this budget, none by default) and `GFR_DRT_MEMORY_GB` (90); `make grt`
+`GFR_DRT_STEPS` (detailed-route steps, 29 by default), `GFR_DRT_CLIP` (largest
+clip size in gcells of the route and its repair, 4), `GFR_DRT_MINUTES` (no
+step is started that would end past this budget, none by default) and
+`GFR_DRT_MEMORY_GB` (40); `make grt`
 runs the resizer's hold repair on global-route parasitics only with
 `GFR_GRT_HOLD=1` (leaving `GFR_GRT_HOLD_SETUP_MARGIN`, 40 ps, of setup
 slack), and repairs setup last to `GFR_GRT_SETUP_MARGIN` (20 ps); the
