@@ -62,3 +62,4 @@ Records:
 * ``release_3.png``: the routed design of run ``release_3`` (the head's RTL, which fails sign-off on hold), drawn as ``make picture-routed`` does
 * ``drt_memory.rst``: the detailed router's memory on a machine without swap, by thread count
 * ``drt_alloc.rst``: the detailed router's memory without swap with the jemalloc allocator and with 4-gcell clips
+* ``tree_tail.rst``: which nodes and sinks set the core tree's spread at SS on a global route of release_4's flow

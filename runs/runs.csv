@@ -85,3 +85,4 @@ tree_mends,,"tree, tree repair and global route of the flow of commit 75586f2 on
 release_4,"158,027","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 75586f2 (tree mends, hold repair after the second route), 276 minutes, exit 2: SIGNOFF PASS, 27 checks pass (clock slew 52.7 ps at TT, port-register skew 26.7 ps); own checks pass but the clock check's skew at SS (108.9 ps, past its listed 102.1 ps), with insertion 463.7 ps at SS and 340.3 ps at FF and the rate switch (405.2 ps) within their listed figures",+10.1,,+2.5,0,0,"28,294",276,release_4.rst
 drt_memory,"158,035","synthesis to global route from a clean clone of commit 4604e24 on a machine without swap, then one step of the detailed route stopped before 20%: router memory 7.0 GB at the step's start and 16.0 GB at 10% on 12 threads (15.1 GB on 6), about 20 MB per clip of a batch of up to 1,024",+19.96,,-12.14,0,,,80,drt_memory.rst
 drt_alloc,"158,035","first steps of the detailed route on drt_memory's global route without swap: with the C library's allocator and 7-gcell clips the first step passed 42 GB in its third set; with jemalloc 8 to 11.5 GB between batches and the same violation counts, but 38 GB in the third set and past 42 GB in the fourth; with jemalloc and 4-gcell clips the step took 37.0 minutes on 7 threads, peaked at 34.4 GB and left 82,052 violations, and the second step held 31.3 GB, still rising, when stopped",,,,,"82,052",,37,drt_alloc.rst
+tree_tail,"158,035","the core tree of drt_memory's global route (the tree of release_4's flow) read in R400 at SS: sinks 377.1 to 467.0 ps (spread 89.9 ps); the leaf drivers' arrival follows their wire from the top node (221 to 355 um, correlation 0.86, 0.47 ps/um), and the bottom-left quarter, where the count-balanced cuts span the macros, comes 25 to 56 ps late from level 3 on; two gate clones with groups over 100 um wide hold the latest sinks",,,,,,,,tree_tail.rst

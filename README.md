@@ -233,10 +233,17 @@ Open:
   and release 2.0 (commit 275c861) stays the last signed-off layout. The
   tree mends moved the mean core arrival at SS from 418.1 to 389.6 ps and
   the latest sink from 494.0 to 463.7 ps, but the latest sink stands 74.1
-  ps after the mean and the earliest 34.8 ps before it. Which sinks and
-  nodes set that tail on this layout was not read; a layout whose skew at
-  SS is within 102.1 ps, and one more `make signoff` from a clean
-  checkout, close this item.
+  ps after the mean and the earliest 34.8 ps before it. Release_4's
+  routed layout was not read for this. On a global route of the same flow
+  (run `tree_tail`, runs/tree_tail.rst), each leaf driver's arrival
+  follows its wire from the top node (221 to 355 um, 0.47 ps per um). The
+  parents sit at their children's midpoints while the wire below the
+  children differs by up to 106 um. The bottom-left quarter, where the
+  count-balanced cuts span the macros, comes 25 to 56 ps late from level 3
+  on, and two gate clones with groups over 100 um wide hold the latest
+  sinks. No mend of this was tried. A layout whose skew at SS is within
+  102.1 ps, and one more `make signoff` from a clean checkout, close this
+  item.
 - Clock insertion delay (DR-6, listed in signoff/pending): 463.7 ps at SS
   and 340.3 ps at FF in R400 (461.6 and 338.7 ps in R200) against 350 ps
   on release_4's layout, by `scripts/check_clock` with the sign-off
