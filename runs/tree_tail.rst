@@ -79,6 +79,51 @@ come more than 50 ps before the 99th percentile of the placement estimate.
 They do not reach this tail. On the global route, 12,557 sinks lie below
 395 ps.
 
+Drivers
+-------
+
+The tree balances its drivers' inputs, but gates and buffers differ
+downstream of them. On this global route, the 29,773 sinks behind
+ICGx4 gate clones read 384.5 to 467.0 ps (mean 406.1, 99th percentile
+446.6). The 11,530 sinks behind BUFx12f leaf buffers read 377.1 to 467.0
+ps (mean 394.1, 99th percentile 438.5), and the eight SRAM clock pins
+behind BUFx16f read 409.3 to 433.3 ps. Gated flops therefore come about 12
+ps after free ones. Within each kind, the 10th to 99th percentile spans
+53 ps.
+
+Trial tree_dme: parents placed by the wire below them
+-----------------------------------------------------
+
+For this trial, the tree stage of a clone placed each parent on the line
+between its children. It chose the point where the two paths down to the
+midrange of each child's nearest and farthest leaf drivers are equal, and
+clamped it to a child where no such point exists. On an SRAM the parent
+took the point off the macros, within 20 um, nearest to equal. The trial
+ran the tree, tree-repair and global-route stages of commit 57fe653's flow
+with that change, on drt_memory's placement, on 3 threads beside
+release_5.
+
+==================================  ===============  ===============
+Figure (global route, R400, SS)     tree of 4604e24  tree_dme
+==================================  ===============  ===============
+Wire from top node to leaf buffers  221 to 355 um    216 to 305 um
+Level-8 node outputs                347.7 to 405.7   345.7 to 400.3
+Leaf buffer outputs                 376.0 to 442.4   373.0 to 430.8
+Core sinks, earliest / latest       377.1 / 467.0    373.8 / 462.8
+Spread                              89.9 ps          89.0 ps
+Gated sinks, mean / latest          406.1 / 467.0    411.4 / 461.1
+Free sinks, mean / latest           394.1 / 467.0    393.0 / 462.8
+Setup / hold at the stage's end     +20.0 / -12.1    +3.5 / -30.1
+==================================  ===============  ===============
+
+The wire was balanced better, and the leaf buffers' spread fell by 8.6 ps.
+The level-8 outputs still span 54.6 ps, so a path's wire length does not
+set its delay by itself: the nodes' loads and strengths matter too. The
+spread of the sinks did not change. The gates moved 5 ps later against
+the buffers, and two SRAM pins that the tree stage now delayed (BUFx4
+ahead of the pin) read 461.3 ps. The global route ended with worse setup
+and hold. The change was not adopted, and the flow keeps the midpoints.
+
 Cause and what was not done
 ---------------------------
 
@@ -89,8 +134,9 @@ Nodes of a fixed strength drive those wires 25 to 56 ps later than the rest
 of the tree. Two gate clones with groups over 100 um wide add the very
 latest sinks.
 
-None of the mends that this points to was tried: node strength chosen by
-the wire a node drives, parents placed to balance their children's path
-lengths instead of at the midpoint, or a span limit on the gates' groups. Neither was the ECO's share of the
+Balancing the wire alone (trial tree_dme) did not narrow the spread. Two
+mends were not tried: node strength or delay chosen from the arrivals the
+tree stage reads, rather than from the wire, with the gate-buffer offset
+counted; and a span limit on the gates' groups. Neither was the ECO's share of the
 spread read (release_4: 100.2 to 107.3 ps across its clock edits). The
 tail of a routed, extracted layout of the head was not read either.

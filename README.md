@@ -241,7 +241,9 @@ Open:
   children differs by up to 106 um. The bottom-left quarter, where the
   count-balanced cuts span the macros, comes 25 to 56 ps late from level 3
   on, and two gate clones with groups over 100 um wide hold the latest
-  sinks. No mend of this was tried. A layout whose skew at SS is within
+  sinks. Gated flops come about 12 ps after free ones. Parents placed to
+  balance the wire below them (trial `tree_dme`, not adopted) narrowed the
+  wire but left the spread at 89.0 ps against 89.9. A layout whose skew at SS is within
   102.1 ps, and one more `make signoff` from a clean checkout, close this
   item.
 - Clock insertion delay (DR-6, listed in signoff/pending): 463.7 ps at SS
