@@ -18,7 +18,7 @@ THREADS     ?= 8
 # The router stages: their memory follows the router's batches, not the
 # threads, and nothing runs beside them in make signoff.  They run with the
 # jemalloc allocator preloaded (check_router_memory in setup.tcl).
-DRT_THREADS ?= 12
+DRT_THREADS ?= 14
 JEMALLOC    ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 OPENROAD    ?= openroad
 

@@ -457,7 +457,7 @@ router's incremental first step (`GFR_ROUTE_KEEP=1` in `flow/droute.tcl`),
 falling back to the full route if that fails or leaves a violation; in run
 `chain_clean` it stopped with DRT-1231 after 38 minutes
 (runs/chain_clean.rst), so it is off by default. The router stages run on
-`DRT_THREADS` (12), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
+`DRT_THREADS` (14), the others on `THREADS` (8). `SIGNOFF_ARGS=--record make
 signoff` renews runs/signoff.csv. The tree stage's options `GFR_LEAF_SPAN_UM` (leaf
 groups split by span, with ICGx8DC for groups over 30 um) and
 `GFR_NODE_FANOUT` (10) are for trials; runs/tree_gate.rst gives why the
