@@ -83,7 +83,8 @@ clips of at most 4 gcells (``GFR_DRT_CLIP``).
 
 The check was seen to fail on a bad input: without ``LD_PRELOAD``, with a
 preload path that does not exist, and with ``GFR_DRT_MEMORY_GB=90`` on this
-machine. Run release_5 is the first whole route on these settings.
+machine. Run release_5 (runs/release_5.rst) then ran the whole first route
+on these settings without swap: 38 GB at its highest, 82 minutes.
 
 Not measured:
 
