@@ -64,3 +64,4 @@ Records:
 * ``drt_alloc.rst``: the detailed router's memory without swap with the jemalloc allocator and with 4-gcell clips
 * ``tree_tail.rst``: which nodes and sinks set the core tree's spread at SS on a global route of release_4's flow
 * ``release_5.rst``: ``make signoff`` from a clean checkout of commit 57fe653 on 47 GB without swap, stopped in the ECO route: stage times, the first route's memory and time, the ECO clock edits' share of the spread
+* ``tree_span60.rst``: leaf groups split at a 60 um span, better on the tree stage's estimate and far worse on the global route

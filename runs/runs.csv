@@ -88,3 +88,4 @@ drt_alloc,"158,035","first steps of the detailed route on drt_memory's global ro
 tree_tail,"158,035","the core tree of drt_memory's global route (the tree of release_4's flow) read in R400 at SS: sinks 377.1 to 467.0 ps (spread 89.9 ps); the leaf drivers' arrival follows their wire from the top node (221 to 355 um, correlation 0.86, 0.47 ps/um), and the bottom-left quarter, where the count-balanced cuts span the macros, comes 25 to 56 ps late from level 3 on; two gate clones with groups over 100 um wide hold the latest sinks",,,,,,,,tree_tail.rst
 tree_dme,"158,035","tree, tree repair and global route of commit 57fe653's flow on drt_memory's placement with parents placed to balance the wire below them (not adopted): wire from the top node to the leaf buffers 216 to 305 um against 221 to 355, core sinks 373.8 to 462.8 ps at SS (spread 89.0 ps against 89.9), gated sinks 5 ps later against free ones; setup +3.5 ps and hold -30.1 ps at the global route's end",+3.51,,-30.07,,,,65,tree_tail.rst
 release_5,,"SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 57fe653 on a machine of 47 GB without swap, stopped in the ECO route when the session ended: global route as release_4's; first route 82 minutes on 12 threads to 0 violations, 38 GB at its highest; ECO clock edits widened the core spread at SS from 102.0 to 108.0 ps; ECO route at 35 GB when stopped",,,,0,,,196,release_5.rst
+tree_span60,,"tree, tree repair and global route of commit a75820a's flow on release_6's placement with leaf groups split at a 60 um span (not adopted): core sinks on the tree stage's placement estimate 391.0 to 467.2 ps at SS (76.2 ps against 81.8), but on the global route before repair 369.9 to 520.7 ps (150.8 ps against 106.6); stopped in the global route's repair",,,,,,,91,tree_span60.rst
