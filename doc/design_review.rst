@@ -83,19 +83,26 @@ specification unless the interface specification is named.
 |      |          |                                    | (specification 3.4 and 7.2).   |                                |                |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-6 | serious  | The switch and scan mux had 70 ps, | SLVT switch and scan mux at    | The CTS trial before RTL       | Missed and     |
-|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    | listed: 484 ps |
-|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF | and 115 ps of  |
-|      |          | SS. With 260 to 300 ps for the     | split of 75 + 240 + 17 + 18 ps | on the final layout.           | skew at SS on  |
-|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                | the second     |
-|      |          | size, insertion came to 335 to 392 |                                |                                | routed layout  |
-|      |          | ps against 350. A root above the   |                                |                                | (route_reflow; |
-|      |          | logic band put the farthest sink   |                                |                                | 533 and 165 ps |
-|      |          | 328 um from the pins.              |                                |                                | on the first). |
-|      |          |                                    |                                |                                | With the drawn |
-|      |          |                                    |                                |                                | tree 505 ps    |
-|      |          |                                    |                                |                                | and 102 ps on  |
-|      |          |                                    |                                |                                | global routes  |
-|      |          |                                    |                                |                                | (reflow_tree). |
+|      |          | but an ICG, an OR and a mux take   | the pins, root at the north    | freeze, and insertion delay    | listed: 463.7  |
+|      |          | 81 ps in SLVT and 99 ps in LVT at  | end of the central gap, and a  | and skew per mode at SS and FF | ps of          |
+|      |          | SS. With 260 to 300 ps for the     | split of 75 + 240 + 17 + 18 ps | on the final layout.           | insertion and  |
+|      |          | tree of a flat ASAP7 block of this | (specification 8.2 and 9.6).   |                                | 108.9 ps of    |
+|      |          | size, insertion came to 335 to 392 |                                |                                | skew at SS     |
+|      |          | ps against 350. A root above the   |                                |                                | (340.3 and     |
+|      |          | logic band put the farthest sink   |                                |                                | 85.4 ps at FF) |
+|      |          | 328 um from the pins.              |                                |                                | on release_4,  |
+|      |          |                                    |                                |                                | the last       |
+|      |          |                                    |                                |                                | finished       |
+|      |          |                                    |                                |                                | layout of the  |
+|      |          |                                    |                                |                                | mended RTL;    |
+|      |          |                                    |                                |                                | release 2.0's  |
+|      |          |                                    |                                |                                | signed-off     |
+|      |          |                                    |                                |                                | layout reads   |
+|      |          |                                    |                                |                                | 494.0 and      |
+|      |          |                                    |                                |                                | 102.1 ps       |
+|      |          |                                    |                                |                                | (374.4 and     |
+|      |          |                                    |                                |                                | 88.0 ps at     |
+|      |          |                                    |                                |                                | FF).           |
 +------+----------+------------------------------------+--------------------------------+--------------------------------+----------------+
 | DR-7 | minor    | The MAC flags an error on the      | MAC_ERROR is valid on tlast    | Unit reasm (MAC error, short   | Unit and bench |
 |      |          | tlast beat, after the first beats  | only, errored packets are not  | piece) and back (egress        | pass.          |

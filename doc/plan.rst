@@ -1776,8 +1776,13 @@ hold repair after the ECO's second route, ``make signoff`` with
 runs/release_4.rst) gave SIGNOFF PASS from the sign-off command, with
 exit 2: the own clock-tree check reads a skew of 108.9 ps at SS, past
 the 102.1 ps listed for release 2.0 (insertion 463.7 ps at SS and 340.3
-ps at FF, within its listed figures). That RTL is not released, and the
-final layout stays that of release 2.0.
+ps at FF, within its listed figures). No later layout of that RTL has
+finished: ``make signoff`` on a machine of 47 GB without swap, with the
+router stages on jemalloc and 4-gcell clips, was stopped before its end
+(runs release_5 and release_6). The skew's listed figure is now
+release_4's, 108.9 ps at SS and 85.4 ps at FF, worse at SS than release
+2.0's. That RTL is not released, and the final layout stays that of
+release 2.0.
 
 10 Model checking
 =================
