@@ -65,3 +65,4 @@ Records:
 * ``tree_tail.rst``: which nodes and sinks set the core tree's spread at SS on a global route of release_4's flow
 * ``release_5.rst``: ``make signoff`` from a clean checkout of commit 57fe653 on 47 GB without swap, stopped in the ECO route: stage times, the first route's memory and time, the ECO clock edits' share of the spread
 * ``tree_span60.rst``: leaf groups split at a 60 um span, better on the tree stage's estimate and far worse on the global route
+* ``release_6.rst``: ``make signoff`` from a clean checkout of commit a75820a on 47 GB without swap, stopped in the ECO route: stage times, each router step's time and memory, the routed layout's spread by leaf driver

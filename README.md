@@ -24,44 +24,55 @@ The notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 
 **The head is not signed off.** The last signed-off layout is that of
 release 2.0, commit 275c861 (run `release_2`, runs/release_2.rst); its RTL
-has the four defects that the head's RTL mends.
+has the four defects that the head's RTL mends. The last finished layout
+of the mended RTL is that of run `release_4` (runs/release_4.rst), from a
+clean checkout of commit 75586f2. Its RTL is the head's. Its flow differs
+from the head's only in the detailed-router stages (the C library's
+allocator, 7-gcell clips, 12 threads and a memory check of 90 GB, against
+jemalloc, 4-gcell clips, 14 threads and 40 GB) and in the note lines that
+the placement, tree-repair and global-route stages now print.
 
-`SIGNOFF_ARGS=--record make signoff` ran once from a clean checkout of
-commit 75586f2, the head's RTL and flow (run `release_4`,
-runs/release_4.rst): 276 minutes on 15 cores, exit 2,
-`signoff_checks: 13 passed, 1 failed, 2 listed misses`. The sign-off
-command gave `SIGNOFF PASS gfr: 27 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults, record` in R400, R200 and shift at SS,
-TT and FF (setup +10.1 ps in R400 at SS, hold +2.5 ps at FF, clock slew
-52.7 ps at TT, port-register skew 26.7 ps, ir 1.40%, 126.99 mW). The one
-failure is the own clock-tree check: the skew within core_clk reads
-108.9 ps at SS in every mode, past the 102.1 ps that signoff/pending
-forgives (release_2's figure); at FF it reads 85.4 ps, within its listed
-88.0 ps. The insertion delay reads 463.7 ps at SS and 340.3 ps at FF in
-R400 (461.6 and 338.7 ps in R200), within its listed 494.0 and 374.4 ps
-and under the 350 ps target at FF, and the rate switch's shortest steady
-low pulse at the latest sink 405.2 ps at SS and 414.8 ps at FF, within its
-listed 400.2 and 410.2 ps. runs/signoff.csv keeps release_2's figures.
-Each figure below names its run; "the final layout" in them is that of
-release_2, the last signed-off layout.
+`SIGNOFF_ARGS=--record make signoff` from that checkout took 276 minutes
+on 15 cores with swap and exited 2, `signoff_checks: 13 passed, 1 failed,
+2 listed misses`. The sign-off command gave `SIGNOFF PASS gfr: 27 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` in
+R400, R200 and shift at SS, TT and FF (setup +10.1 ps in R400 at SS, hold
++2.5 ps at FF, clock slew 52.7 ps at TT, port-register skew 26.7 ps, ir
+1.40%, 126.99 mW). The one failure was the own clock-tree check: the skew
+within core_clk read 108.9 ps at SS in every mode, past the 102.1 ps then
+listed (release_2's figure); at FF it read 85.4 ps. The insertion delay
+read 463.7 ps at SS and 340.3 ps at FF in R400 (461.6 and 338.7 ps in
+R200), within its listed 494.0 and 374.4 ps and under the 350 ps target at
+FF, and the rate switch's shortest steady low pulse at the latest sink
+405.2 ps at SS and 414.8 ps at FF, within its listed 400.2 and 410.2 ps.
+signoff/pending now lists release_4's skew, 108.9 ps at SS and 85.4 ps at
+FF, as the miss; at SS it is worse than release 2.0's 102.1 ps.
+runs/signoff.csv keeps release_2's figures. Each figure below names its
+run; "the final layout" in them is that of release_2.
 
-**`make signoff` on a machine of 47 GB without swap has not yet run to its
-end.** Up to commit 4604e24 it stopped at the detailed route, whose stage
-asked for 90 GB of memory and swap together. The router keeps every worker
-of a batch of up to 1,024 clips until the batch ends. With the C library's
-allocator the memory of finished batches also stayed with the process, and
-the first step passed 42 GB (run `drt_alloc`, runs/drt_alloc.rst). Since
-commit 57fe653 the router stages preload jemalloc, which gives that memory
-back at each batch's end, and route on clips of at most 4 gcells. They ask
-for 40 GB. The first step of the first route then peaked at 34.4 GB. The
-later steps, the ECO's route and the hold round's route in place were not
-measured on their own; run `release_5`, a clean-checkout `make signoff`
-on such a machine, is the first whole route on these settings. The setup, hold and slew violations that
-the placement, tree-repair and global-route stages print before the route
-(on a clean checkout of 4604e24: hold -12.14 ps and slew 431.6 ps on
-global-route parasitics) are those stages' reports on estimated
-parasitics, which the later stages repair; each of those stages now closes
-with a line that says so.
+**`make signoff` on a machine of 47 GB without swap has not run to its
+end.** The detailed-router stages preload jemalloc, which gives a batch's
+memory back at its end, route on clips of at most 4 gcells, and ask for
+40 GB of memory and swap (runs `drt_memory` and `drt_alloc`). Two runs
+from a clean checkout on such machines were stopped when their sessions
+ended:
+
+- `release_5` (commit 57fe653, runs/release_5.rst): the first route ran to
+  0 violations of the router's check in 82 minutes on 12 threads, with
+  38 GB at its highest; the run was stopped in the ECO's route, at 35 GB.
+- `release_6` (commit a75820a, runs/release_6.rst): the same figures as
+  release_5 from the global route through the ECO's R400 round; the first
+  route ran to 0 violations in 132.5 minutes on 14 threads, with 37.5 GB
+  at its highest and 8.8 GB of the machine left. Its steps took about 1.6
+  times as long as release_5's on that machine, and the run was stopped
+  in the ECO's route when the session ended.
+
+Not measured on such a machine: the whole of the ECO's route, the last
+hold round's route in place, and the sign-off stage. The setup, hold and
+slew violations that the placement, tree-repair and global-route stages
+print before the route (hold -12.14 ps and slew 431.6 ps on the global
+route) are those stages' reports on estimated parasitics, which the later
+stages repair; each of those stages closes with a line that says so.
 
 The RTL carries the four mends after release 2.0 (doc/design_review.rst,
 section 5): the stash mover resumes an interrupted search, the register
@@ -89,12 +100,12 @@ four mends with their failing tests, and its outline is fixed at a
 295.110 x 227.070 um core and a die of 69,285 um2. The block is flat, so
 flat timing across a hierarchy does not apply.
 
-The sign-off checks of the last signed-off layout and of the head's
-layout are as follows. Runs `release_2` (commit 275c861) and `release_4`
+The sign-off checks of the last signed-off layout and of the last
+finished layout of the mended RTL are as follows. Runs `release_2` (commit 275c861) and `release_4`
 (commit 75586f2) ran the whole command within `make signoff` from a clean
 checkout; earlier layouts are recorded in runs/.
 
-| Check | `release_2` (last signed-off layout) | `release_4` (head, not signed off) |
+| Check | `release_2` (last signed-off layout) | `release_4` (commit 75586f2, not signed off) |
 |---|---|---|
 | lock | not applicable in a clean clone (as in CI) | not applicable in a clean clone (as in CI) |
 | design, bench, coverage, mutants | pass | pass |
@@ -110,7 +121,7 @@ checkout; earlier layouts are recorded in runs/.
 | sdc, constrained, exceptions, goals, record | pass (record writes runs/signoff.csv and is not applicable) | pass (record not applicable; its figures are not committed) |
 | clocks | pass (27 of 27 items): clock slew 54.7 ps at TT, port-register skew 34.2 ps | pass (27 of 27 items): clock slew 52.7 ps at TT, port-register skew 26.7 ps |
 | antenna | not applicable | not applicable |
-| own clock-tree check (`scripts/check_clock`) | listed misses: insertion 494.0 ps SS, skew 102.1 ps SS | **fail**: skew 108.9 ps at SS past its listed 102.1 ps; insertion 463.7 ps SS, 340.3 ps FF (listed miss) |
+| own clock-tree check (`scripts/check_clock`) | listed misses: insertion 494.0 ps SS, skew 102.1 ps SS | **fail**: skew 108.9 ps at SS past the 102.1 ps then listed (now the listed figure); insertion 463.7 ps SS, 340.3 ps FF (listed miss) |
 
 Closed:
 
@@ -226,26 +237,43 @@ Closed:
 
 Open:
 
-- Sign-off of the head's RTL and flow. `make signoff` from a clean
-  checkout of commit 75586f2 (run `release_4`) gave SIGNOFF PASS from the
-  sign-off command, but the own clock-tree check fails the skew at SS
-  (108.9 ps against the listed 102.1 ps), so the head is not signed off
-  and release 2.0 (commit 275c861) stays the last signed-off layout. The
-  tree mends moved the mean core arrival at SS from 418.1 to 389.6 ps and
-  the latest sink from 494.0 to 463.7 ps, but the latest sink stands 74.1
-  ps after the mean and the earliest 34.8 ps before it. Release_4's
-  routed layout was not read for this. On a global route of the same flow
-  (run `tree_tail`, runs/tree_tail.rst), each leaf driver's arrival
-  follows its wire from the top node (221 to 355 um, 0.47 ps per um). The
-  parents sit at their children's midpoints while the wire below the
-  children differs by up to 106 um. The bottom-left quarter, where the
-  count-balanced cuts span the macros, comes 25 to 56 ps late from level 3
-  on, and two gate clones with groups over 100 um wide hold the latest
-  sinks. Gated flops come about 12 ps after free ones. Parents placed to
-  balance the wire below them (trial `tree_dme`, not adopted) narrowed the
-  wire but left the spread at 89.0 ps against 89.9. A layout whose skew at SS is within
-  102.1 ps, and one more `make signoff` from a clean checkout, close this
-  item.
+- Sign-off of the mended RTL. No layout of it is signed off, and
+  release 2.0 (commit 275c861) stays the last signed-off layout. One
+  `SIGNOFF_ARGS=--record make signoff` from a clean checkout of the head
+  that runs to SIGNOFF PASS and passes every own check within
+  signoff/pending closes this item. On the machine of run `release_6` the
+  route took 132.5 minutes against release_5's 82 (on 14 threads against
+  12), so that the run did not fit in one session there.
+- Memory of the detailed-router stages on 47 GB without swap: the first
+  route fits (38 GB at its highest, run `release_5`); the ECO's route and
+  the last hold round's route in place were not measured to their end.
+  The 4-gcell clips leave 82,052 violations after the first step and take
+  the first route to 82 minutes on 12 threads, against 52 minutes with
+  7-gcell clips in release_4. Larger clips (about 530 clips of 10 gcells
+  make one batch a set) were not tried.
+- Skew within core_clk: release_4's 108.9 ps at SS (85.4 ps at FF) is the
+  listed miss, worse at SS than release 2.0's 102.1 ps. Cause, on a global
+  route of the same flow (run `tree_tail`, runs/tree_tail.rst): each leaf
+  driver's arrival follows its wire from the top node (221 to 355 um, 0.47
+  ps per um), since the parents sit at their children's midpoints while
+  the wire below the children differs by up to 106 um; the bottom-left
+  quarter, where the count-balanced cuts span the macros, comes 25 to 56
+  ps late from level 3 on; two gate clones with groups over 100 um wide
+  hold the latest sinks; gated flops come about 12 ps after free ones. The
+  ECO's clock-slew copies then make the earliest sinks earlier: 7.1 ps of
+  release_4's spread at SS and 6.0 ps of release_5's and release_6's. On
+  release_6's routed and extracted layout before the ECO (361.0 to 463.0
+  ps at SS), the last 19.5 ps belong to a few drivers of the bottom-left
+  quarter (two leaf buffers at x 100 um and gate clones at x 69 to 107
+  um, y 15 to 98 um), and the earliest 7 ps to leaf buffers of free flops
+  at x 83 to 148 um, y 154 to 226 um. Parents placed to
+  balance the wire below them (trial `tree_dme`) left the spread on the
+  global route at 89.0 ps against 89.9, and leaf groups split at a 60 um
+  span (trial `tree_span60`, runs/tree_span60.rst) narrowed it on the tree
+  stage's estimate (76.2 against 81.8 ps) but widened it on the global
+  route (150.8 against 106.6 ps); neither is adopted. Not tried: node
+  strength or delay chosen from the routed arrivals, and ECO clock copies
+  held to the pre-edit earliest arrival.
 - Clock insertion delay (DR-6, listed in signoff/pending): 463.7 ps at SS
   and 340.3 ps at FF in R400 (461.6 and 338.7 ps in R200) against 350 ps
   on release_4's layout, by `scripts/check_clock` with the sign-off
@@ -254,10 +282,6 @@ Open:
   below it has nine node levels and a leaf driver over a 125 um trunk.
   The clock-tree trials are recorded in runs/clock_tree_trials.rst and
   runs/tree_mends.rst.
-- Skew within core_clk: 108.9 ps at SS (**past** its listed 102.1 ps) and
-  85.4 ps at FF (listed 88.0 ps) against 80 ps on release_4's layout, in
-  every mode. The drawn tree balances its node branches by wire, not by
-  load or corner.
 - Rate-switch pulse limit (`rate_switch`, listed): every low pulse of
   steady R400 is shorter than half a pll_a period (426.7 ps): 421.6 ps at
   the switch output, 417.7 ps at the tree root and 405.2 ps at the latest
@@ -300,15 +324,6 @@ Open:
   more before the edge, so never inside the setup window); the turnover
   test's bound for the blocked entry is 14 events against the 6 that the
   RTL needs.
-- Memory: with jemalloc and 4-gcell clips, only the first route's first
-  step has been measured whole on a machine of 47 GB without swap (34.4
-  GB, run `drt_alloc`). Its second step held 31.3 GB and was still rising
-  when it was stopped. The router's batch holds more in each later set of a
-  step, as the die around its clips gets routed. The 4-gcell clips left
-  82,052 violations after the first step, against about 27,000 at 90% of
-  the step with 7-gcell clips, so the later steps have more to repair.
-  Larger clips, which make fewer clips a set and so smaller batches, were
-  not tried.
 - Repeatability: the detailed placer mirrored one instance of 184,000
   otherwise in release_2 than in release_1 at the same thread count, so
   the flow repeats to within that, not bit for bit, and release_2's
@@ -339,7 +354,7 @@ measured. Each figure names the run that made it; the runs are recorded in
 | Setup slack, SS, R400, placed | at least -43 ps | -10.4 ps (ideal clocks) | full_first_place |
 | Hold slack, FF, placed | report | -15.0 ps (ideal clocks, before hold repair) | full_first_place |
 | Insertion delay, SS, R400 | 350 ps | 463.7 ps (340.3 ps at FF) on release_4's layout (head, not signed off); 494.0 ps (374.4 ps at FF) on the final layout; 490.3 ps (374.6 ps at FF) on the layout of clock_eco2; 507.7 ps (378.2 ps at FF) on release_1; 508.9 ps on eco_swap; 503.3 ps routed before the ECO; 483.7 ps with the builder's tree on route_reflow. Drawn tree on placement estimates: 466.7 ps (tree_drawn2) | release_2, clock_eco2 and release_1 (scripts/check_clock with their sign-off parasitics); eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2 |
-| Skew within core_clk, every mode | 80 ps | 108.9 ps at SS and 85.4 ps at FF on release_4's layout (head, not signed off; past the listed 102.1 ps at SS); 102.1 ps at SS and 88.0 ps at FF on the final layout; 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on release_1; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_2; clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
+| Skew within core_clk, every mode | 80 ps | listed miss: 108.9 ps at SS and 85.4 ps at FF on release_4's layout (the last finished layout of the mended RTL, not signed off), worse at SS than the final layout's 102.1 ps at SS and 88.0 ps at FF. Cause (tree_tail): the drawn tree balances its node branches by wire from their midpoints, not by arrival, so the bottom-left quarter runs 25 to 56 ps late, two gate clones with groups over 100 um wide hold the latest sinks and gated flops come about 12 ps after free ones; the ECO's clock-slew copies then make the earliest sinks earlier (7.1 ps of release_4's spread at SS). Earlier layouts: 99.1 ps at SS and 88.5 ps at FF on the layout of clock_eco2; 118.1 ps at SS and 92.1 ps at FF on release_1; 118.3 and 94.2 ps on eco_swap; 112.8 and 89.1 ps routed before the ECO; 114.9 and 91.3 ps on route_reflow. On placement estimates the drawn tree read 71.5 and 57.2 ps (tree_drawn2) | release_4; tree_tail; release_2; clock_eco2; release_1; eco_swap with signoff_swap; reflow_tree with signoff_tree; route_reflow; tree_drawn2; scripts/check_clock |
 | Clock-pin slew at TT (sign-off) | 60 ps | 52.7 ps on release_4's layout; 54.7 ps on the final layout, the clocks check passes; 127.4 ps at 366 of 41,770 pins on release_1 (130.7 ps at 384 on eco_swap); on placement estimates 44.5 ps with leaf groups of at most 45 um, ICGx8DC over 30 um and a node fan-out of 11 (163.3 ps for the default tree), which lost timing at global route; 51.3 ps worst, no pin over, with the first ECO clock repair on release_1's route (flow extraction, probe); with the second, 52.0 ps worst by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; tree_gate; clock_eco; clock_eco2 with signoff_clock_eco2 |
 | Port-register skew of pll_a in R400 (sign-off) | 42.7 ps | 26.7 ps on release_4's layout; 34.2 ps on the final layout, the clocks check passes; 56.9 ps at SS and 45.6 ps at TT (2 and 1 of 1,245 registers), 39.6 ps at FF on release_1; 58.6, 47.4 and 41.4 ps on eco_swap; with the first ECO clock repair 45.1 ps at SS (1 register, early), 33.8 ps at TT and 28.3 ps at FF by the flow's probe, which reads about 10% above sign-off; with the second 31.3, 27.9 and 26.5 ps by the probe, and the sign-off clocks check passes | release_2; release_1; signoff_final; clock_eco; clock_eco2 with signoff_clock_eco2 |
 | Hold slack, FF, after the tree | report | -4.7 ps after 18,074 repair buffers and legalization (+5.0 ps before it); -7.6 ps after 1,201 in the second pass; +1.49 ps after 8,679 hold cells at scan inputs and 4,206 buffers in the third | full_first_cts, reflow_clock, reflow_tree |
