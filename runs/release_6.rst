@@ -53,8 +53,11 @@ ECO round in R400           20:01       298 setup swaps (worst setup +2.6 ps);
                                         (108.0 ps) and 253.8 to 339.3 ps at FF
                                         (85.5 ps); 3,946 hold cells at 3,932 pins
 ECO round in shift          20:12       1,245 hold cells at 1,244 pins
-ECO route                   (stopped)   started about 20:18; first step at 20%
-                                        after 6 minutes, router at 17.5 GB
+ECO route                   (stopped)   started about 20:18; first step (from the
+                                        guides, 4-gcell clips) at 60% at 20:46
+                                        with 35,748 violations; 30.6 GB at its
+                                        highest up to then, MemAvailable 15.8 GB
+                                        at its lowest
 ==========================  ==========  ==============================================
 
 Findings

@@ -89,4 +89,4 @@ tree_tail,"158,035","the core tree of drt_memory's global route (the tree of rel
 tree_dme,"158,035","tree, tree repair and global route of commit 57fe653's flow on drt_memory's placement with parents placed to balance the wire below them (not adopted): wire from the top node to the leaf buffers 216 to 305 um against 221 to 355, core sinks 373.8 to 462.8 ps at SS (spread 89.0 ps against 89.9), gated sinks 5 ps later against free ones; setup +3.5 ps and hold -30.1 ps at the global route's end",+3.51,,-30.07,,,,65,tree_tail.rst
 release_5,,"SIGNOFF_ARGS=--record make signoff from a clean checkout of commit 57fe653 on a machine of 47 GB without swap, stopped in the ECO route when the session ended: global route as release_4's; first route 82 minutes on 12 threads to 0 violations, 38 GB at its highest; ECO clock edits widened the core spread at SS from 102.0 to 108.0 ps; ECO route at 35 GB when stopped",,,,0,,,196,release_5.rst
 tree_span60,,"tree, tree repair and global route of commit a75820a's flow on release_6's placement with leaf groups split at a 60 um span (not adopted): core sinks on the tree stage's placement estimate 391.0 to 467.2 ps at SS (76.2 ps against 81.8), but on the global route before repair 369.9 to 520.7 ps (150.8 ps against 106.6); stopped in the global route's repair",,,,,,,91,tree_span60.rst
-release_6,"158,035","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit a75820a on a machine of 47 GB without swap (router on 14 threads), stopped in the ECO route when the session ended: global route, first route and ECO R400 round as release_5's; first route 132.5 minutes to 0 violations, 37.5 GB at its highest; routed core sinks 361.0 to 463.0 ps at SS, 108.0 ps after the ECO clock edits",,,,0,,,338,release_6.rst
+release_6,"158,035","SIGNOFF_ARGS=--record make signoff from a clean checkout of commit a75820a on a machine of 47 GB without swap (router on 14 threads), stopped in the ECO route when the session ended: global route, first route and ECO R400 round as release_5's; first route 132.5 minutes to 0 violations, 37.5 GB at its highest; routed core sinks 361.0 to 463.0 ps at SS, 108.0 ps after the ECO clock edits; ECO route 30.6 GB at its highest to 60% of its first step",,,,0,,,350,release_6.rst

@@ -65,7 +65,8 @@ ended:
   route ran to 0 violations in 132.5 minutes on 14 threads, with 37.5 GB
   at its highest and 8.8 GB of the machine left. Its steps took about 1.6
   times as long as release_5's on that machine, and the run was stopped
-  in the ECO's route when the session ended.
+  in the ECO's route when the session ended, at 60% of its first step
+  with 30.6 GB at its highest.
 
 Not measured on such a machine: the whole of the ECO's route, the last
 hold round's route in place, and the sign-off stage. The setup, hold and
